@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off entry points for atvd
+# ------------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+CONFIG       := signoff/atvd.toml
+export TMPDIR ?= /tmp
+
+.DEFAULT_GOAL := help
+
+help:
+	@echo "targets: ci signoff model cases bench-local synth floorplan place unit"
+
+include $(sort $(wildcard mk/*.mk))
+
+# ------------------------------------------------------------------------------
+# Function checks that need only the sources
+# ------------------------------------------------------------------------------
+
+check-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	$(MAKE) check-function
+	$(MAKE) place
+	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb
+	$(MAKE) check-floorplan
+	@echo "ci: 4 passed, 0 failed"
+
+.PHONY: help check-function ci
