@@ -1,0 +1,126 @@
+# ------------------------------------------------------------------------------
+# unit_video.mk
+# Carrier loop and video path unit tests against the model
+# ------------------------------------------------------------------------------
+
+VERILATOR        ?= verilator
+YOSYS            ?= yosys
+UNIT_VIDEO_DIR   := build/h4/unit_video
+UNIT_VIDEO_CASES := $(UNIT_VIDEO_DIR)/cases
+UNIT_VIDEO_TAPS  := 24 32 40 48
+UNIT_VIDEO_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
+
+UNIT_VIDEO_PKG     := rtl/atvd_pkg.sv rtl/video_tables_pkg.sv rtl/product_pair.sv
+UNIT_VIDEO_CARRIER := rtl/cmixer.sv rtl/nco.sv rtl/phase_detect.sv rtl/freq_detect.sv rtl/pi_filter.sv \
+                      rtl/carrier_loop.sv
+UNIT_VIDEO_BACK    := rtl/window_mean.sv rtl/if_agc.sv rtl/synctip_clamp.sv rtl/interp2.sv
+
+# The PDK clock-gate cell has no simulation model that Verilator takes, so the
+# unit benches use a latch model of the same wrapper.
+UNIT_VIDEO_GATE    := tests/unit/video/clock_gate_model.sv
+
+.PHONY: unit_video unit_video_lint unit_video_model unit_video_carrier unit_video_nyquist \
+        unit_video_back unit_video_checks unit_video_cells
+
+unit_video: unit_video_lint unit_video_model unit_video_carrier unit_video_nyquist unit_video_back \
+            unit_video_checks
+	@echo "unit_video: passed"
+
+# ------------------------------------------------------------------------------
+# Lint and generated tables
+# ------------------------------------------------------------------------------
+unit_video_lint:
+	$(PYTHON) model/gen_video_tables.py --check
+	for top in carrier_loop nyquist_filter if_agc synctip_clamp interp2; do \
+	  $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $$top \
+	    $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_CARRIER) rtl/nyquist_filter.sv $(UNIT_VIDEO_BACK) \
+	    $(UNIT_VIDEO_GATE) || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Model: acquisition from line-frequency offsets, lock after a carrier step,
+# and the false lock that remains without the lock-loss detector
+# ------------------------------------------------------------------------------
+unit_video_model:
+	$(PYTHON) tests/unit/video/check_carrier_model.py
+	$(PYTHON) tests/unit/video/check_carrier_model.py --false-lock
+
+$(UNIT_VIDEO_CASES)/info: tests/unit/video/gen_unit_cases.py tests/unit/video/tv_signal.py \
+                          model/atvd_model/carrier.py model/atvd_model/video.py model/atvd_model/video_tables.py
+	rm -rf $(UNIT_VIDEO_CASES)
+	$(PYTHON) tests/unit/video/gen_unit_cases.py $(UNIT_VIDEO_CASES)
+	ls $(UNIT_VIDEO_CASES) > $@
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+$(UNIT_VIDEO_DIR)/carrier/tb: $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_CARRIER) tests/unit/video/tb_carrier_loop.sv
+	mkdir -p $(UNIT_VIDEO_DIR)
+	$(VERILATOR) $(UNIT_VIDEO_FLAGS) --top-module tb_carrier_loop -Mdir $(UNIT_VIDEO_DIR)/carrier -o tb \
+	  $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_CARRIER) tests/unit/video/tb_carrier_loop.sv
+
+$(UNIT_VIDEO_DIR)/nyquist_%/tb: $(UNIT_VIDEO_PKG) rtl/nyquist_filter.sv tests/unit/video/tb_nyquist_filter.sv
+	mkdir -p $(UNIT_VIDEO_DIR)
+	$(VERILATOR) $(UNIT_VIDEO_FLAGS) --top-module tb_nyquist_filter -GNYQ_TAPS=$* \
+	  -Mdir $(UNIT_VIDEO_DIR)/nyquist_$* -o tb \
+	  $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_GATE) rtl/nyquist_filter.sv tests/unit/video/tb_nyquist_filter.sv
+
+$(UNIT_VIDEO_DIR)/back/tb: $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_BACK) tests/unit/video/tb_video_back.sv
+	mkdir -p $(UNIT_VIDEO_DIR)
+	$(VERILATOR) $(UNIT_VIDEO_FLAGS) --top-module tb_video_back -Mdir $(UNIT_VIDEO_DIR)/back -o tb \
+	  $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_BACK) tests/unit/video/tb_video_back.sv
+
+# Each run passes when its last line is PASS
+unit_video_carrier: $(UNIT_VIDEO_DIR)/carrier/tb $(UNIT_VIDEO_CASES)/info
+	for name in carrier_bg_line carrier_mn_small carrier_l_lines carrier_dk_zero; do \
+	  $< +case=$(UNIT_VIDEO_CASES)/$$name > $(UNIT_VIDEO_DIR)/$$name.log; \
+	  grep RESULT $(UNIT_VIDEO_DIR)/$$name.log; \
+	  grep -v '^- ' $(UNIT_VIDEO_DIR)/$$name.log | tail -n 1 | grep -qx PASS || exit 1; \
+	done
+
+unit_video_nyquist: $(foreach taps,$(UNIT_VIDEO_TAPS),$(UNIT_VIDEO_DIR)/nyquist_$(taps)/tb) $(UNIT_VIDEO_CASES)/info
+	for taps in $(UNIT_VIDEO_TAPS); do \
+	  for standard in 0 3 4; do \
+	    log=$(UNIT_VIDEO_DIR)/nyquist_$${taps}_$${standard}.log; \
+	    $(UNIT_VIDEO_DIR)/nyquist_$$taps/tb +case=$(UNIT_VIDEO_CASES)/nyquist_$${taps}_$$standard > $$log; \
+	    grep RESULT $$log; \
+	    grep -v '^- ' $$log | tail -n 1 | grep -qx PASS || exit 1; \
+	  done; \
+	done
+
+unit_video_back: $(UNIT_VIDEO_DIR)/back/tb $(UNIT_VIDEO_CASES)/info
+	for standard in 0 3 4; do \
+	  $< +case=$(UNIT_VIDEO_CASES)/back_$$standard > $(UNIT_VIDEO_DIR)/back_$$standard.log; \
+	  grep RESULT $(UNIT_VIDEO_DIR)/back_$$standard.log; \
+	  grep -v '^- ' $(UNIT_VIDEO_DIR)/back_$$standard.log | tail -n 1 | grep -qx PASS || exit 1; \
+	done
+
+# The round-trip and quiesce checks must fail on a bad input: a 7-cycle limit
+# and a quiesce dropped while samples are in flight
+unit_video_checks: $(UNIT_VIDEO_DIR)/carrier/tb $(UNIT_VIDEO_CASES)/info
+	$< +case=$(UNIT_VIDEO_CASES)/carrier_dk_zero +round_trip_limit=7 > $(UNIT_VIDEO_DIR)/bad_round_trip.log
+	grep -q '^ROUND TRIP: 8 cycles' $(UNIT_VIDEO_DIR)/bad_round_trip.log
+	grep -v '^- ' $(UNIT_VIDEO_DIR)/bad_round_trip.log | tail -n 1 | grep -qx FAIL
+	$< +case=$(UNIT_VIDEO_CASES)/carrier_dk_zero +quiesce_fault > $(UNIT_VIDEO_DIR)/bad_quiesce.log
+	grep -q '^QUIESCE: loop state changed' $(UNIT_VIDEO_DIR)/bad_quiesce.log
+	grep -v '^- ' $(UNIT_VIDEO_DIR)/bad_quiesce.log | tail -n 1 | grep -qx FAIL
+	@echo "unit_video_checks: both checks fired on bad input"
+
+# ------------------------------------------------------------------------------
+# Quick cell counts (typical library), one Yosys run per unit and tap count
+# ------------------------------------------------------------------------------
+unit_video_cells:
+	mkdir -p $(UNIT_VIDEO_DIR)/cells
+	for top in carrier_loop if_agc synctip_clamp interp2; do \
+	  TOP=$$top NYQ_TAPS=32 REPORT=$(UNIT_VIDEO_DIR)/cells/$$top.rpt \
+	    $(YOSYS) -q -c tests/unit/video/cells.tcl > $(UNIT_VIDEO_DIR)/cells/$$top.log 2>&1 || exit 1; \
+	done
+	for taps in $(UNIT_VIDEO_TAPS); do \
+	  TOP=nyquist_filter NYQ_TAPS=$$taps REPORT=$(UNIT_VIDEO_DIR)/cells/nyquist_$$taps.rpt \
+	    $(YOSYS) -q -c tests/unit/video/cells.tcl > $(UNIT_VIDEO_DIR)/cells/nyquist_$$taps.log 2>&1 || exit 1; \
+	done
+	for report in $(UNIT_VIDEO_DIR)/cells/*.rpt; do \
+	  count=$$(awk '$$NF == "cells" { print $$1 }' $$report); \
+	  [ -n "$$count" ] || { echo "no cell count in $$report"; exit 1; }; \
+	  printf '%-24s %7s cells\n' $$(basename $$report .rpt) $$count; \
+	done

@@ -1,0 +1,252 @@
+# ----------------------------------------------------------------------------
+# carrier.py
+# Bit-exact model of the carrier loop
+# ----------------------------------------------------------------------------
+"""Carrier loop: NCO, complex mixer, phase detector, PI filter and frequency
+detector.  One call runs the loop over a slot-stream sequence, one entry per
+13.5 Msps sample, with the sync flags of the same samples."""
+
+import numpy as np
+
+from .video_tables import NCO_SINE
+
+# ----------------------------------------------------------------------------
+# Rates and standards
+# ----------------------------------------------------------------------------
+SLOT_RATE_HZ = 13.5e6
+STANDARD_BG  = 0
+STANDARD_DK  = 1
+STANDARD_I   = 2
+STANDARD_L   = 3
+STANDARD_MN  = 4
+
+# picture carrier relative to the channel centre (channel on DC)
+PICTURE_OFFSET_HZ = {
+    STANDARD_BG: -2.75e6,
+    STANDARD_DK: -2.75e6,
+    STANDARD_I:  -2.75e6,
+    STANDARD_L:  -2.75e6,
+    STANDARD_MN: -1.75e6,
+}
+LINE_SAMPLES = {
+    STANDARD_BG: 864,
+    STANDARD_DK: 864,
+    STANDARD_I:  864,
+    STANDARD_L:  864,
+    STANDARD_MN: 858,
+}
+
+# ----------------------------------------------------------------------------
+# Timing in clk_dsp cycles (flags arrive 3 cycles after slot_valid)
+# ----------------------------------------------------------------------------
+BB_LATENCY       = 4                   # slot_valid to bb_valid
+ROUND_TRIP       = 8                   # mixer input register to cosine and sine
+ROUND_TRIP_LIMIT = 9
+
+# ----------------------------------------------------------------------------
+# NCO and mixer
+# ----------------------------------------------------------------------------
+PHASE_BITS     = 24                    # 2**24 = one turn
+LUT_PHASE_BITS = 10                    # quadrant (2) + quarter index (8)
+MIX_SHIFT      = 11                    # cos/sin amplitude 2047
+MIX_ROUND      = 1 << (MIX_SHIFT - 1)
+
+
+def standard_code(standard):
+    return standard if standard in PICTURE_OFFSET_HZ else STANDARD_BG
+
+
+def nominal_word(standard):
+    offset = PICTURE_OFFSET_HZ[standard_code(standard)]
+    return int(round(offset / SLOT_RATE_HZ * (1 << PHASE_BITS))) & ((1 << PHASE_BITS) - 1)
+
+
+NOMINAL_WORD = {code: nominal_word(code) for code in PICTURE_OFFSET_HZ}
+
+# ----------------------------------------------------------------------------
+# Detectors and loop filter
+# ----------------------------------------------------------------------------
+NORM_TARGET_BIT  = 12                  # leading one of the normalized level
+NORM_MIN_BIT     = 4                   # left shift at most 8
+FD_SHIFT         = 3                   # frequency-detector operands: normalized >> 3, +-2047
+FD_SMOOTH        = (1, 6, 15, 20, 15, 6, 1)  # binomial, gain 64, suppresses sound carriers
+FD_SMOOTH_SHIFT  = 6
+P_SHIFT          = 5                   # proportional term: e << 5 phase LSB
+INTEG_FRACTION   = 6                   # integrator LSB = 2**-6 phase LSB (0.0126 Hz)
+INTEG_BITS       = 24
+FD_BITS          = 24
+FD_GAIN_SHIFT    = 2                   # acquisition: integrator += fd << 2
+LOCK_THRESHOLD   = 1 << 13             # |fd| below: frequency acquired
+DROP_THRESHOLD   = 1 << 15             # |fd| at or above: lock lost
+LOCK_WINDOWS     = 4
+DROP_WINDOWS     = 8
+MODE_ACQUIRE     = 0
+MODE_TRACK       = 1
+
+
+def saturate(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def saturate_symmetric(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top, min(top, value))
+
+
+def nco_cos_sin(phase):
+    index = phase >> (PHASE_BITS - LUT_PHASE_BITS)
+    quadrant = index >> 8
+    step = index & 255
+    direct = NCO_SINE[step]
+    mirror = NCO_SINE[255 - step]
+    sine = (direct, mirror, -direct, -mirror)[quadrant]
+    cosine = (mirror, -direct, -mirror, direct)[quadrant]
+    return cosine, sine
+
+
+def normalize(value, level_bit):
+    shift_bit = max(level_bit, NORM_MIN_BIT)
+    if shift_bit >= NORM_TARGET_BIT:
+        scaled = value >> (shift_bit - NORM_TARGET_BIT)
+    else:
+        scaled = value << (NORM_TARGET_BIT - shift_bit)
+    return saturate(scaled, 16)
+
+
+def magnitude(value):
+    # ones' complement magnitude of an 18-bit word
+    return value ^ -1 if value < 0 else value
+
+
+def initial_state():
+    return {
+        "phase": 0,
+        "integ": 0,
+        "mode": MODE_ACQUIRE,
+        "count": 0,
+        "level_bit": NORM_TARGET_BIT,
+        "level_valid": 0,
+        "level_or": 0,
+        "fd": 0,
+        "last_window": 0,
+        "history": [(0, 0)] * (len(FD_SMOOTH) - 1),
+        "fill": 0,
+        "last_fi": 0,
+        "last_fq": 0,
+    }
+
+
+def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=None):
+    """Runs the loop over one sample sequence from the given state.
+
+    Returns a dict of per-sample arrays (bb_i, bb_q, bb_window,
+    bb_line_start, lock, integ), a list of per-window records
+    (sample index, fd, mode after) and the final state."""
+    count = len(slot_i)
+    slot_i = [int(v) for v in slot_i]
+    slot_q = [int(v) for v in slot_q]
+    window = [int(v) for v in window]
+    enable = np.broadcast_to(np.asarray(enable, dtype=int), (count,)).tolist()
+    nominal = NOMINAL_WORD[standard_code(standard)]
+    s = dict(initial_state() if state is None else state)
+
+    bb_i = np.zeros(count, dtype=np.int64)
+    bb_q = np.zeros(count, dtype=np.int64)
+    lock = np.zeros(count, dtype=np.int64)
+    integ_out = np.zeros(count, dtype=np.int64)
+    windows = []
+    mask = (1 << PHASE_BITS) - 1
+    mix_top = (1 << 15) - 1
+
+    for n in range(count):
+        # mixer
+        cosine, sine = nco_cos_sin(s["phase"])
+        xi = slot_i[n]
+        xq = slot_q[n]
+        mix_i = (xi * cosine + xq * sine + MIX_ROUND) >> MIX_SHIFT
+        mix_q = (xq * cosine - xi * sine + MIX_ROUND) >> MIX_SHIFT
+        bb_i[n] = max(-mix_top - 1, min(mix_top, mix_i))
+        bb_q[n] = max(-mix_top - 1, min(mix_top, mix_q))
+
+        # detectors
+        in_window = window[n]
+        active = enable[n] and s["level_valid"]
+        window_end = (not in_window) and s["last_window"]
+        norm_i = normalize(mix_i, s["level_bit"])
+        norm_q = normalize(mix_q, s["level_bit"])
+        fd_i = saturate_symmetric(norm_i >> FD_SHIFT, 12)
+        fd_q = saturate_symmetric(norm_q >> FD_SHIFT, 12)
+        track = in_window and active and s["mode"] == MODE_TRACK
+        error = norm_q if track else 0
+        if in_window:
+            s["level_or"] |= magnitude(mix_i) | magnitude(mix_q)
+
+        # integrator and window end
+        if window_end:
+            fd = s["fd"]
+            if active:
+                if s["mode"] == MODE_ACQUIRE:
+                    step = saturate(fd << FD_GAIN_SHIFT, INTEG_BITS)
+                    s["integ"] = saturate(s["integ"] + step, INTEG_BITS)
+                    if abs(fd) < LOCK_THRESHOLD:
+                        s["count"] += 1
+                        if s["count"] == LOCK_WINDOWS:
+                            s["mode"] = MODE_TRACK
+                            s["count"] = 0
+                    else:
+                        s["count"] = 0
+                else:
+                    if abs(fd) >= DROP_THRESHOLD:
+                        s["count"] += 1
+                        if s["count"] == DROP_WINDOWS:
+                            s["mode"] = MODE_ACQUIRE
+                            s["count"] = 0
+                    else:
+                        s["count"] = 0
+            if s["level_or"]:
+                s["level_bit"] = s["level_or"].bit_length() - 1
+                s["level_valid"] = 1
+            s["level_or"] = 0
+            s["fd"] = 0
+            windows.append((n, fd, s["mode"]))
+        else:
+            s["integ"] = saturate(s["integ"] + error, INTEG_BITS)
+
+        # frequency detector on smoothed window samples
+        if in_window:
+            taps = [(fd_i, fd_q)] + s["history"]
+            smooth_i = (sum(b * t[0] for b, t in zip(FD_SMOOTH, taps)) + 32) >> FD_SMOOTH_SHIFT
+            smooth_q = (sum(b * t[1] for b, t in zip(FD_SMOOTH, taps)) + 32) >> FD_SMOOTH_SHIFT
+            fill = s["fill"] if s["last_window"] else 0
+            if fill == len(FD_SMOOTH):
+                s["fd"] = saturate_symmetric(s["fd"] + s["last_fi"] * smooth_q, FD_BITS)
+                s["fd"] = saturate_symmetric(s["fd"] - s["last_fq"] * smooth_i, FD_BITS)
+            s["history"] = taps[:-1]
+            s["fill"] = min(fill + 1, len(FD_SMOOTH))
+            s["last_fi"] = smooth_i
+            s["last_fq"] = smooth_q
+        s["last_window"] = in_window
+
+        # NCO
+        proportional = error << P_SHIFT
+        word = (nominal + (s["integ"] >> INTEG_FRACTION) + proportional) & mask
+        s["phase"] = (s["phase"] + word) & mask
+
+        lock[n] = s["mode"]
+        integ_out[n] = s["integ"]
+
+    return {
+        "bb_i": bb_i,
+        "bb_q": bb_q,
+        "bb_window": np.asarray(window, dtype=np.int64),
+        "bb_line_start": np.asarray(line_start, dtype=np.int64),
+        "lock": lock,
+        "integ": integ_out,
+        "windows": windows,
+        "state": s,
+    }
+
+
+def integ_to_hz(integ):
+    return integ / (1 << INTEG_FRACTION) / (1 << PHASE_BITS) * SLOT_RATE_HZ
