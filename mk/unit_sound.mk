@@ -6,7 +6,7 @@
 VERILATOR        ?= verilator
 IVERILOG         ?= iverilog
 VVP              ?= vvp
-UNIT_SOUND_DIR   := build/h5/unit_sound
+UNIT_SOUND_DIR   := build/unit/sound
 UNIT_SOUND_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 UNIT_SOUND_RTL   := rtl/sound_path.sv rtl/sound_mixer.sv rtl/cordic_rotator.sv \
                     rtl/cic_decimator.sv rtl/channel_fir.sv rtl/channel_fir_rom.sv rtl/multiply_accumulate.sv \

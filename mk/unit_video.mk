@@ -5,7 +5,7 @@
 
 VERILATOR        ?= verilator
 YOSYS            ?= yosys
-UNIT_VIDEO_DIR   := build/h4/unit_video
+UNIT_VIDEO_DIR   := build/unit/video
 UNIT_VIDEO_CASES := $(UNIT_VIDEO_DIR)/cases
 UNIT_VIDEO_TAPS  := 24 32 40 48
 UNIT_VIDEO_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style

@@ -1,0 +1,711 @@
+# ----------------------------------------------------------------------------
+# frontend.py
+# Bit-exact model of the front end
+# ----------------------------------------------------------------------------
+"""Front end from the ADC FIFO read side to the I/Q weights.
+
+Each unit has a streaming class (state kept between calls) and a function
+that runs a whole sequence.  FrontEnd closes the weight loop from iq_lms back
+to iq_correct and is what the chain calls."""
+
+import numpy as np
+
+# ----------------------------------------------------------------------------
+# Rates and standards
+# ----------------------------------------------------------------------------
+ADC_RATE_HZ  = 54.0e6
+SLOT_RATE_HZ = 13.5e6
+STANDARD_BG  = 0
+STANDARD_DK  = 1
+STANDARD_I   = 2
+STANDARD_L   = 3
+STANDARD_MN  = 4
+
+LINE_SAMPLES = {STANDARD_BG: 864, STANDARD_DK: 864, STANDARD_I: 864,
+                STANDARD_L: 864, STANDARD_MN: 858}
+FIELD_LINES  = {STANDARD_BG: 625, STANDARD_DK: 625, STANDARD_I: 625,
+                STANDARD_L: 625, STANDARD_MN: 525}
+
+# carrier offsets before the mixer (channel centred on DC)
+PICTURE_OFFSET_HZ = {STANDARD_BG: -2.75e6, STANDARD_DK: -2.75e6, STANDARD_I: -2.75e6,
+                     STANDARD_L: -2.75e6, STANDARD_MN: -1.75e6}
+SOUND_SPACING_HZ  = {STANDARD_BG: 5.5e6, STANDARD_DK: 6.5e6, STANDARD_I: 6.0e6,
+                     STANDARD_L: 6.5e6, STANDARD_MN: 4.5e6}
+CHROMA_SPACING_HZ = {STANDARD_BG: 4.43361875e6, STANDARD_DK: 4.43361875e6,
+                     STANDARD_I: 4.43361875e6, STANDARD_L: 4.40625e6,
+                     STANDARD_MN: 3.579545e6}
+
+
+def standard_code(standard):
+    """Reserved codes 5 to 7 run as B/G."""
+    return standard if standard in LINE_SAMPLES else STANDARD_BG
+
+
+def positive_modulation(standard):
+    return standard_code(standard) == STANDARD_L
+
+
+# ----------------------------------------------------------------------------
+# dc_remove
+# ----------------------------------------------------------------------------
+DC_INPUT_SHIFT  = 3            # s12 code to s16 (gain 8)
+DC_BLOCK_BITS   = 8            # block mean over 256 samples
+DC_LEAK_BITS    = 8            # dc_acc leaks 1/256 per block
+DC_ACC_BITS     = 24           # dc_acc = 256 x DC estimate
+DC_LATENCY      = 1            # in_valid to out_valid, cycles
+
+
+class DcRemove:
+    """Block-mean leaky integrator; the estimate of one block applies from
+    the end of the next block."""
+
+    def __init__(self):
+        self.block_sum = [0, 0]
+        self.count = 0
+        self.dc_acc = [0, 0]
+        self.dc = [0, 0]
+
+    def process(self, in_i, in_q):
+        in_i = np.asarray(in_i, dtype=np.int64)
+        in_q = np.asarray(in_q, dtype=np.int64)
+        out = [np.empty(len(in_i), dtype=np.int64), np.empty(len(in_i), dtype=np.int64)]
+        block = 1 << DC_BLOCK_BITS
+        start = 0
+        while start < len(in_i):
+            stop = min(len(in_i), start + block - self.count)
+            for rail, data in enumerate((in_i, in_q)):
+                x16 = data[start:stop] << DC_INPUT_SHIFT
+                out[rail][start:stop] = x16 - self.dc[rail]
+                self.block_sum[rail] += int(x16.sum())
+            self.count += stop - start
+            if self.count == block:
+                for rail in range(2):
+                    mean = (self.block_sum[rail] + (1 << (DC_BLOCK_BITS - 1))) >> DC_BLOCK_BITS
+                    self.dc[rail] = self.dc_acc[rail] >> DC_LEAK_BITS
+                    self.dc_acc[rail] += mean - (self.dc_acc[rail] >> DC_LEAK_BITS)
+                    self.block_sum[rail] = 0
+                self.count = 0
+            start = stop
+        return out[0], out[1]
+
+
+def dc_remove(in_i, in_q):
+    return DcRemove().process(in_i, in_q)
+
+
+# ----------------------------------------------------------------------------
+# iq_correct
+# ----------------------------------------------------------------------------
+WEIGHT_FRAC_BITS   = 15        # weight = value / 2**15
+IQ_PRODUCT_SHIFT   = 8         # each product floor-shifted before the sum
+IQ_SUM_SHIFT       = 7         # remaining shift, rounded half up
+IQ_INDEX_BITS      = 10        # input sample counter for weight loads
+IQ_LATENCY         = 5
+
+
+def saturate(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return np.clip(value, -top - 1, top)
+
+
+class IqCorrect:
+    """y = x + w conj(x).  A weight load takes effect at the input sample
+    whose count (modulo 1024) equals its index."""
+
+    def __init__(self):
+        self.weight = (0, 0)
+        self.count = 0          # absolute input count
+
+    def process(self, in_i, in_q, loads=()):
+        """loads: list of (absolute input index, weight_re, weight_im)."""
+        in_i = np.asarray(in_i, dtype=np.int64)
+        in_q = np.asarray(in_q, dtype=np.int64)
+        weight_re = np.empty(len(in_i), dtype=np.int64)
+        weight_im = np.empty(len(in_i), dtype=np.int64)
+        position = 0
+        for index, re, im in sorted(loads):
+            local = index - self.count
+            if local < 0 or local >= len(in_i):
+                raise ValueError("weight load outside this chunk")
+            weight_re[position:local] = self.weight[0]
+            weight_im[position:local] = self.weight[1]
+            self.weight = (re, im)
+            position = local
+        weight_re[position:] = self.weight[0]
+        weight_im[position:] = self.weight[1]
+        self.count += len(in_i)
+        return iq_apply(in_i, in_q, weight_re, weight_im)
+
+
+def iq_apply(in_i, in_q, weight_re, weight_im):
+    s = IQ_PRODUCT_SHIFT
+    real_sum = ((weight_re * in_i) >> s) + ((weight_im * in_q) >> s)
+    imag_sum = ((weight_im * in_i) >> s) - ((weight_re * in_q) >> s)
+    half = 1 << (IQ_SUM_SHIFT - 1)
+    out_i = saturate(in_i + ((real_sum + half) >> IQ_SUM_SHIFT), 16)
+    out_q = saturate(in_q + ((imag_sum + half) >> IQ_SUM_SHIFT), 16)
+    return out_i, out_q
+
+
+def iq_correct(in_i, in_q, loads=()):
+    return IqCorrect().process(in_i, in_q, loads)
+
+
+# ----------------------------------------------------------------------------
+# halfband_dec
+# ----------------------------------------------------------------------------
+# 23-tap half-band, Kaiser beta 6.5, Q15.  Taps 11 +- (2k+1) carry
+# HB_COEF[k], the centre tap is 1/2, the rest are zero.  DC gain is exactly 1.
+HB_COEF        = (10174, -2773, 1089, -387, 98, -9)
+HB_TAPS        = 23
+HB_GUARD_BITS  = 6             # partial terms kept to 2**-6 LSB, floor
+HB_LATENCY     = 5             # odd input valid to out_valid, cycles
+
+
+def csd_digits(value):
+    """Canonical signed digits as (sign, exponent), lowest first."""
+    digits = []
+    exponent = 0
+    while value != 0:
+        if value & 1:
+            digit = 2 - (value & 3)
+            digits.append((digit, exponent))
+            value -= digit
+        value >>= 1
+        exponent += 1
+    return digits
+
+
+HB_DIGITS = tuple(tuple(csd_digits(c)) for c in HB_COEF)
+HB_TERM_SHIFT = WEIGHT_FRAC_BITS - HB_GUARD_BITS   # digit 2**e lands at 2**(e - 9)
+
+
+def shift_term(value, shift):
+    """value * 2**shift, floor for negative shifts."""
+    return value << shift if shift >= 0 else value >> (-shift)
+
+
+class HalfbandDec:
+    """Decimate by 2.  Outputs on every second input (phase 1)."""
+
+    def __init__(self):
+        self.history = [np.zeros(HB_TAPS - 1, dtype=np.int64), np.zeros(HB_TAPS - 1, dtype=np.int64)]
+        self.phase = 0
+
+    def process(self, in_i, in_q):
+        result = []
+        start = 1 - self.phase
+        for rail, data in enumerate((in_i, in_q)):
+            data = np.asarray(data, dtype=np.int64)
+            full = np.concatenate((self.history[rail], data))
+            n = np.arange(start, len(data), 2) + (HB_TAPS - 1)
+            acc = full[n - (HB_TAPS - 1) // 2] << (HB_GUARD_BITS - 1)
+            for k, digits in enumerate(HB_DIGITS):
+                pair = full[n - (10 - 2 * k)] + full[n - (12 + 2 * k)]
+                for sign, exponent in digits:
+                    acc = acc + sign * shift_term(pair, exponent - HB_TERM_SHIFT)
+            out = saturate((acc + (1 << (HB_GUARD_BITS - 1))) >> HB_GUARD_BITS, 16)
+            result.append(out)
+            self.history[rail] = full[-(HB_TAPS - 1):]
+        self.phase = (self.phase + len(in_i)) & 1
+        return result[0], result[1]
+
+
+def halfband_dec(in_i, in_q):
+    return HalfbandDec().process(in_i, in_q)
+
+
+# ----------------------------------------------------------------------------
+# slot_buffer
+# ----------------------------------------------------------------------------
+SLOT_CYCLES   = 8              # slot_valid pulses at least this far apart
+SLOT_DEPTH    = 2
+SLOT_LATENCY  = 2              # in_valid to earliest slot_valid, cycles
+
+
+def slot_buffer_times(in_cycles):
+    """Cycle of each slot_valid for hb2 valids at in_cycles.  Data pass
+    unchanged.  Returns (slot cycles, samples lost to overflow)."""
+    pending = sorted(in_cycles)
+    held = 0
+    since = SLOT_CYCLES
+    out = []
+    lost = 0
+    position = 0
+    cycle = pending[0] if pending else 0
+    while position < len(pending) or held:
+        issue = held > 0 and since >= SLOT_CYCLES
+        if issue:
+            held -= 1
+            out.append(cycle + 1)
+        since = 1 if issue else min(since + 1, SLOT_CYCLES)
+        if position < len(pending) and pending[position] == cycle:
+            if held < SLOT_DEPTH:
+                held += 1
+            else:
+                lost += 1
+            position += 1
+        cycle += 1
+    return out, lost
+
+
+# ----------------------------------------------------------------------------
+# sync_detect
+# ----------------------------------------------------------------------------
+SYNC_FLAG_LATENCY   = 3        # slot_valid to flags_valid, cycles
+ENV_INPUT_SHIFT     = 4        # i, q to 12 bits before squaring
+ENV_POWER_SHIFT     = 3        # power to 20 bits before the average
+ENV_TAPS            = 8        # moving sum of the power
+ENV_MAX             = (1 << 23) - 1
+PULSE_WIDTH_MAX     = 511
+PULSE_GLITCH        = 16       # shorter pulses are ignored
+PULSE_NORMAL_MIN    = 48       # line sync 4.7 us = 63 samples
+PULSE_NORMAL_MAX    = 80
+PULSE_BROAD_MIN     = 160      # broad pulse 27.3 us = 369 samples
+EDGE_GATE           = 4        # locked: edges further off are ignored
+LOCK_LINES          = 8        # good lines to lock
+UNLOCK_LINES        = 16       # lines without a good edge to unlock
+VSYNC_LINES_MAX     = 511
+VSYNC_SKIP_FROM     = {625: 306, 525: 255}     # lines after the last broad pulse
+# Positions count from the detected leading edge, which lies 13 samples
+# (0.96 us) after the 50 % point of the sync edge at the ADC.
+TRAIN_START         = 22       # training window, negative modulation (tip)
+TRAIN_START_L       = 90       # training window, L (back porch)
+TRAIN_LENGTH        = 48
+CAPTURE_TIP_START   = 42       # estimator capture, sync level
+CAPTURE_PORCH_START = 123      # estimator capture, back porch after the burst
+CAPTURE_LENGTH      = 15       # porch start - tip start = 81 = 3 x 27
+
+
+def thresholds(peak, floor, positive):
+    """(sync threshold, porch bound) from the previous line's envelope peak
+    and floor.  L takes the floor into account because its sound carrier
+    alone fills the sync tip."""
+    if positive:
+        threshold = floor + ((peak - floor) >> 4)
+        return threshold, threshold
+    return (peak >> 1) + (peak >> 2) + (peak >> 6), peak >> 2
+
+
+class SyncDetect:
+    """Flags of a sample come from the state left by the samples before it."""
+
+    def __init__(self, standard):
+        code = standard_code(standard)
+        self.positive = positive_modulation(code)
+        self.line_samples = LINE_SAMPLES[code]
+        self.skip_from = VSYNC_SKIP_FROM[FIELD_LINES[code]]
+        self.history = [0] * ENV_TAPS
+        self.env = 0
+        self.line_max = 0
+        self.line_min = ENV_MAX
+        self.threshold, self.porch = thresholds(0, 0, self.positive)
+        self.in_pulse = 0
+        self.width = 0
+        self.edge_pos = 0
+        self.pos = 0
+        self.locked = 0
+        self.lock_count = 0
+        self.miss_count = 0
+        self.line_hit = 0
+        self.vert_seen = 0
+        self.vert_prev = 0
+        self.since_vsync = VSYNC_LINES_MAX
+        self.skip = 1
+
+    def flags(self):
+        """window, line_start, skip_line, capture, capture_last, level_ok"""
+        pos = self.pos
+        env = self.env
+        active = self.locked and not self.skip
+        in_tip = CAPTURE_TIP_START <= pos < CAPTURE_TIP_START + CAPTURE_LENGTH
+        in_porch = CAPTURE_PORCH_START <= pos < CAPTURE_PORCH_START + CAPTURE_LENGTH
+        if self.positive:
+            train = TRAIN_START_L <= pos < TRAIN_START_L + TRAIN_LENGTH
+            window = active and train and env >= self.porch
+            tip_ok = env < self.threshold
+            porch_ok = env >= self.porch
+        else:
+            train = TRAIN_START <= pos < TRAIN_START + TRAIN_LENGTH
+            window = active and train and env >= self.threshold
+            tip_ok = env >= self.threshold
+            porch_ok = self.porch <= env < self.threshold
+        capture = active and (in_tip or in_porch)
+        last = capture and pos == CAPTURE_PORCH_START + CAPTURE_LENGTH - 1
+        level_ok = (tip_ok if in_tip else porch_ok) if capture else 0
+        return (int(window), int(pos == 0), int(self.skip), int(capture), int(last),
+                int(level_ok))
+
+    def step(self, i, q):
+        # envelope
+        a = i >> ENV_INPUT_SHIFT
+        b = q >> ENV_INPUT_SHIFT
+        power = (a * a + b * b) >> ENV_POWER_SHIFT
+        self.env += power - self.history[-1]
+        self.history = [power] + self.history[:-1]
+        env = self.env
+        if env > self.line_max:
+            self.line_max = env
+        if env < self.line_min:
+            self.line_min = env
+
+        # pulse measurement
+        above = env < self.threshold if self.positive else env >= self.threshold
+        correction = 0
+        if above:
+            if not self.in_pulse:
+                self.in_pulse = 1
+                self.width = 1
+                self.edge_pos = self.pos
+            elif self.width < PULSE_WIDTH_MAX:
+                self.width += 1
+        elif self.in_pulse:
+            self.in_pulse = 0
+            correction = self.classify()
+
+        # flywheel
+        pos = self.pos + 1 - correction
+        if pos >= self.line_samples:
+            pos -= self.line_samples
+        elif pos < 0:
+            pos += self.line_samples
+        self.pos = pos
+        if pos == 0:
+            self.new_line()
+
+    def classify(self):
+        width = self.width
+        if width < PULSE_GLITCH:
+            return 0
+        if width < PULSE_NORMAL_MIN or width > PULSE_NORMAL_MAX:
+            self.vert_seen = 1
+            if width >= PULSE_BROAD_MIN:
+                self.since_vsync = 0
+            return 0
+        error = self.edge_pos
+        if error >= self.line_samples // 2:
+            error -= self.line_samples
+        if abs(error) <= EDGE_GATE:
+            self.line_hit = 1
+            if abs(error) <= 1:
+                return 0
+            return 1 if error > 0 else -1
+        if self.locked:
+            return 0
+        self.lock_count = 0
+        return error
+
+    def new_line(self):
+        self.threshold, self.porch = thresholds(self.line_max, self.line_min, self.positive)
+        self.line_max = 0
+        self.line_min = ENV_MAX
+        if self.since_vsync < VSYNC_LINES_MAX:
+            self.since_vsync += 1
+        self.vert_prev = self.vert_seen
+        self.vert_seen = 0
+        if self.line_hit:
+            self.miss_count = 0
+            if self.lock_count < LOCK_LINES:
+                self.lock_count += 1
+            if self.lock_count >= LOCK_LINES:
+                self.locked = 1
+        else:
+            if self.miss_count < UNLOCK_LINES:
+                self.miss_count += 1
+            if self.miss_count >= UNLOCK_LINES:
+                self.locked = 0
+                self.lock_count = 0
+        self.line_hit = 0
+        predicted = self.skip_from <= self.since_vsync < VSYNC_LINES_MAX
+        self.skip = int((not self.locked) or self.vert_prev or predicted)
+
+    def process(self, slot_i, slot_q):
+        out = np.empty((len(slot_i), 6), dtype=np.int64)
+        locked = np.empty(len(slot_i), dtype=np.int64)
+        for n in range(len(slot_i)):
+            out[n] = self.flags()
+            locked[n] = self.locked
+            self.step(int(slot_i[n]), int(slot_q[n]))
+        return out, locked
+
+
+FLAG_WINDOW, FLAG_LINE_START, FLAG_SKIP, FLAG_CAPTURE, FLAG_CAPTURE_LAST, FLAG_LEVEL_OK = range(6)
+
+
+def sync_detect(slot_i, slot_q, standard):
+    """Returns (flags[n, 6], sync_lock per sample) for the flags of each slot
+    sample, columns as FLAG_*."""
+    return SyncDetect(standard).process(slot_i, slot_q)
+
+
+# ----------------------------------------------------------------------------
+# synctip_store
+# ----------------------------------------------------------------------------
+STORE_LINES      = 8
+STORE_LINE_WORDS = 2 * CAPTURE_LENGTH          # 30: tip then porch
+STORE_WORDS      = STORE_LINES * STORE_LINE_WORDS   # 240 of 512
+
+
+class SynctipStore:
+    """Writes capture samples in pairs of consecutive lines.  A line is good
+    when all 30 of its samples passed the level check, and a pair counts
+    only when both of its lines are good, because the second A2 carrier
+    (15.5 line frequencies above the first) changes sign from line to line
+    and cancels only over a pair.  Returns the buffers filled."""
+
+    def __init__(self):
+        self.buffers = [[(0, 0)] * 512, [(0, 0)] * 512]
+        self.fill = 0
+        self.line = 0             # committed lines, even
+        self.count = 0
+        self.line_ok = 1
+        self.pair_open = 0
+        self.age = 0
+        self.slot = 0
+
+    def process(self, slot_i, slot_q, flags, enable=1):
+        filled = []
+        for n in range(len(slot_i)):
+            window, line_start, skip, capture, last, level_ok = (int(v) for v in flags[n])
+            if line_start:
+                self.count = 0
+                self.line_ok = 1
+                if self.pair_open:
+                    self.age += 1
+                    if self.age >= 2:
+                        self.pair_open = 0
+            if capture and enable:
+                if self.count < STORE_LINE_WORDS:
+                    address = (self.line + self.pair_open) * STORE_LINE_WORDS + self.count
+                    self.buffers[self.fill][address] = (int(slot_i[n]), int(slot_q[n]))
+                    self.count += 1
+                self.line_ok &= level_ok
+                if last:
+                    good = self.line_ok and self.count == STORE_LINE_WORDS
+                    if good and self.pair_open:
+                        self.pair_open = 0
+                        self.line += 2
+                        if self.line == STORE_LINES:
+                            filled.append((self.slot, self.fill,
+                                           list(self.buffers[self.fill][:STORE_WORDS])))
+                            self.fill ^= 1
+                            self.line = 0
+                    elif good:
+                        self.pair_open = 1
+                        self.age = 0
+                    else:
+                        self.pair_open = 0
+                    self.count = 0
+                    self.line_ok = 1
+            self.slot += 1
+        return filled
+
+
+# ----------------------------------------------------------------------------
+# iq_lms
+# ----------------------------------------------------------------------------
+LMS_PRODUCT_SHIFT   = 8        # products floor-shifted before accumulation
+LMS_ACC_BITS        = 40
+LMS_NOTCH_FRAC      = 13       # notch coefficients Q13
+LMS_NOTCH_SHIFT     = 2        # notch output scaled down to s16
+LMS_STEP_SHIFT      = 3        # step size mu = 2**-3
+LMS_CUBE_LEVELS     = (20642, 26008)   # 2**14 * 2**(1/3), 2**14 * 2**(2/3)
+LMS_DELTA_LIMIT     = 1 << 26  # per update, in weight accumulator units
+LMS_WEIGHT_LIMIT    = 1 << 30  # |w| <= 1/2
+LMS_WEIGHT_SHIFT    = 16       # Q31 accumulator to Q15 weight
+LMS_APPLY_WAIT      = 1700     # slots from buffer fill to the earliest load
+LMS_APPLY_DELAY     = 120      # slots from that line start to the load point
+
+
+def notch_constants(standard):
+    """k1 = cs + cc, k2 = cs * cc (Q13) for zeros on the main sound carrier
+    and on the chroma subcarrier, so that g carries the picture alone."""
+    code = standard_code(standard)
+    picture = PICTURE_OFFSET_HZ[code]
+    sound = np.exp(2j * np.pi * (picture + SOUND_SPACING_HZ[code]) / SLOT_RATE_HZ)
+    chroma = np.exp(2j * np.pi * (picture + CHROMA_SPACING_HZ[code]) / SLOT_RATE_HZ)
+    scale = 1 << LMS_NOTCH_FRAC
+    k1 = sound + chroma
+    k2 = sound * chroma
+    return (int(round(k1.real * scale)), int(round(k1.imag * scale)),
+            int(round(k2.real * scale)), int(round(k2.imag * scale)))
+
+
+NOTCH = {code: notch_constants(code) for code in LINE_SAMPLES}
+
+
+def isqrt(value):
+    """Floor square root, bit by bit as the RTL does it."""
+    root = 0
+    bit = 1 << 30
+    remainder = value
+    while bit:
+        if remainder >= root + bit:
+            remainder -= root + bit
+            root = (root >> 1) + bit
+        else:
+            root >>= 1
+        bit >>= 2
+    return root
+
+
+def window_sums(samples, notch):
+    """Sums of q = y[n]^2 - y[n-1] y[n+1] and of |g|^2 over one window."""
+    s = LMS_PRODUCT_SHIFT
+    k1r, k1i, k2r, k2i = notch
+    f = LMS_NOTCH_FRAC
+    q_re = q_im = power = 0
+    for j in range(2, CAPTURE_LENGTH):
+        a0, b0 = samples[j - 2]
+        a1, b1 = samples[j - 1]
+        a2, b2 = samples[j]
+        q_re += ((a1 * a1) >> s) - ((b1 * b1) >> s) - ((a0 * a2) >> s) + ((b0 * b2) >> s)
+        q_im += 2 * ((a1 * b1) >> s) - ((a0 * b2) >> s) - ((b0 * a2) >> s)
+        g_re = (a2 - ((k1r * a1) >> f) + ((k1i * b1) >> f)
+                + ((k2r * a0) >> f) - ((k2i * b0) >> f))
+        g_im = (b2 - ((k1r * b1) >> f) - ((k1i * a1) >> f)
+                + ((k2r * b0) >> f) + ((k2i * a0) >> f))
+        g_re >>= LMS_NOTCH_SHIFT
+        g_im >>= LMS_NOTCH_SHIFT
+        power += ((g_re * g_re) >> s) + ((g_im * g_im) >> s)
+    return q_re, q_im, power
+
+
+def lms_block(words, standard, weight_acc):
+    """One block update from a filled buffer.  Returns the new Q31 weight
+    accumulator and a dict of intermediate values."""
+    notch = NOTCH[standard_code(standard)]
+    sums = [0] * 6            # tip re, tip im, porch re, porch im, tip power, porch power
+    for line in range(STORE_LINES):
+        base = line * STORE_LINE_WORDS
+        tip = window_sums(words[base:base + CAPTURE_LENGTH], notch)
+        porch = window_sums(words[base + CAPTURE_LENGTH:base + STORE_LINE_WORDS], notch)
+        sums[0] += tip[0]
+        sums[1] += tip[1]
+        sums[2] += porch[0]
+        sums[3] += porch[1]
+        sums[4] += tip[2]
+        sums[5] += porch[2]
+    info = {"sums": tuple(sums)}
+    tip_re, tip_im, porch_re, porch_im, tip_power, porch_power = sums
+
+    # picture amplitudes, common exponent
+    largest = max(tip_power, porch_power)
+    largest_q = max(abs(tip_re), abs(tip_im), abs(porch_re), abs(porch_im))
+    if largest == 0 or largest_q == 0:
+        info["skipped"] = True
+        return weight_acc, info
+    bits = largest.bit_length()
+    shift = 30 - bits if (30 - bits) % 2 == 0 else 29 - bits
+    amp_tip = isqrt(shift_term(tip_power, shift))
+    amp_porch = isqrt(shift_term(porch_power, shift))
+
+    # moments to 16-bit mantissas, common exponent
+    shift_q = 15 - largest_q.bit_length()
+    m_tip_re, m_tip_im, m_porch_re, m_porch_im = (
+        shift_term(v, shift_q) for v in (tip_re, tip_im, porch_re, porch_im))
+
+    # error, free of the sound carrier to first order
+    error_re = amp_porch * m_tip_re - amp_tip * m_porch_re
+    error_im = amp_porch * m_tip_im - amp_tip * m_porch_im
+
+    # normalise by the cube of the larger amplitude
+    amp_max = max(amp_tip, amp_porch)
+    cube = sum(amp_max >= level for level in LMS_CUBE_LEVELS)
+    total = shift - shift_q - 11 - cube - LMS_STEP_SHIFT
+    delta_re = shift_term(error_re, total)
+    delta_im = shift_term(error_im, total)
+    delta_re = max(-LMS_DELTA_LIMIT, min(LMS_DELTA_LIMIT, delta_re))
+    delta_im = max(-LMS_DELTA_LIMIT, min(LMS_DELTA_LIMIT, delta_im))
+    new_re = max(-LMS_WEIGHT_LIMIT, min(LMS_WEIGHT_LIMIT, weight_acc[0] - delta_re))
+    new_im = max(-LMS_WEIGHT_LIMIT, min(LMS_WEIGHT_LIMIT, weight_acc[1] - delta_im))
+    info.update(amp=(amp_tip, amp_porch), shift=shift, shift_q=shift_q,
+                error=(error_re, error_im), delta=(delta_re, delta_im), cube=cube)
+    return (new_re, new_im), info
+
+
+def weight_word(weight_acc):
+    return weight_acc[0] >> LMS_WEIGHT_SHIFT, weight_acc[1] >> LMS_WEIGHT_SHIFT
+
+
+class IqLms:
+    """Block updates, each applied at a sample-defined point: the first line
+    start at least LMS_APPLY_WAIT slots after the fill, plus LMS_APPLY_DELAY
+    slots, counted in iq_correct input samples (4 per slot)."""
+
+    def __init__(self, standard):
+        self.standard = standard_code(standard)
+        self.weight_acc = (0, 0)
+        self.pending = None           # (earliest slot, weight word)
+        self.slot = 0
+        self.updates = []
+
+    def process(self, flags, filled, enable=1):
+        """filled: list of (slot index, buffer, words) from SynctipStore.
+        Returns weight loads (iq_correct input index, re, im)."""
+        loads = []
+        fills = {slot: words for slot, _, words in filled}
+        for n in range(len(flags)):
+            slot = self.slot + n
+            line_start = flags[n][FLAG_LINE_START]
+            if line_start and self.pending is not None and slot >= self.pending[0]:
+                re, im = self.pending[1]
+                loads.append((4 * (slot + LMS_APPLY_DELAY), re, im))
+                self.pending = None
+            if slot in fills and enable:
+                self.weight_acc, info = lms_block(fills[slot], self.standard, self.weight_acc)
+                self.updates.append((slot, weight_word(self.weight_acc), info))
+                self.pending = (slot + LMS_APPLY_WAIT, weight_word(self.weight_acc))
+        self.slot += len(flags)
+        return loads
+
+
+# ----------------------------------------------------------------------------
+# Whole front end with the weight loop closed
+# ----------------------------------------------------------------------------
+CHUNK_SLOTS = 64
+
+
+class FrontEnd:
+    """initial_weight (re, im as fractions) presets iq_correct and iq_lms as
+    a weight left from earlier operation would."""
+
+    def __init__(self, standard, lms_enable=1, initial_weight=(0.0, 0.0)):
+        self.standard = standard_code(standard)
+        self.lms_enable = lms_enable
+        self.dc = DcRemove()
+        self.iq = IqCorrect()
+        self.hb1 = HalfbandDec()
+        self.hb2 = HalfbandDec()
+        self.sync = SyncDetect(self.standard)
+        self.store = SynctipStore()
+        self.lms = IqLms(self.standard)
+        self.lms.weight_acc = tuple(int(round(v * (1 << 31))) for v in initial_weight)
+        self.iq.weight = weight_word(self.lms.weight_acc)
+        self.loads = []
+
+    def run(self, adc_i, adc_q):
+        """ADC codes (s12) at 54 Msps in, slot stream and flags out."""
+        dc_i, dc_q = self.dc.process(adc_i, adc_q)
+        chunk = 4 * CHUNK_SLOTS
+        outputs = {k: [] for k in ("slot_i", "slot_q", "flags", "lock", "iq_i", "iq_q")}
+        for start in range(0, len(dc_i), chunk):
+            stop = min(len(dc_i), start + chunk)
+            base = self.iq.count
+            due = [load for load in self.loads if base <= load[0] < base + stop - start]
+            self.loads = [load for load in self.loads if load not in due]
+            iq_i, iq_q = self.iq.process(dc_i[start:stop], dc_q[start:stop], due)
+            h1_i, h1_q = self.hb1.process(iq_i, iq_q)
+            h2_i, h2_q = self.hb2.process(h1_i, h1_q)
+            flags, lock = self.sync.process(h2_i, h2_q)
+            filled = self.store.process(h2_i, h2_q, flags, self.lms_enable)
+            self.loads += self.lms.process(flags, filled, self.lms_enable)
+            for key, value in (("slot_i", h2_i), ("slot_q", h2_q), ("flags", flags),
+                               ("lock", lock), ("iq_i", iq_i), ("iq_q", iq_q)):
+                outputs[key].append(value)
+        result = {k: np.concatenate(v) if v else np.zeros(0, dtype=np.int64)
+                  for k, v in outputs.items()}
+        result["dc_i"] = dc_i
+        result["dc_q"] = dc_q
+        result["updates"] = list(self.lms.updates)
+        return result

@@ -1,0 +1,56 @@
+// ----------------------------------------------------------------------------
+// tb_iq_correct.sv
+// Stimulus player for iq_correct
+// ----------------------------------------------------------------------------
+module tb_iq_correct;
+
+  logic               clk = 1'b0;
+  logic               rst_n = 1'b0;
+  logic               in_valid = 1'b0;
+  logic signed [15:0] in_i = '0;
+  logic signed [15:0] in_q = '0;
+  logic signed [15:0] weight_re = '0;
+  logic signed [15:0] weight_im = '0;
+  logic               weight_load = 1'b0;
+  logic        [9:0]  weight_index = '0;
+  logic               out_valid;
+  logic signed [15:0] out_i;
+  logic signed [15:0] out_q;
+  logic        [75:0] word;
+  int                 stim;
+  int                 result;
+
+  iq_correct u_dut (
+    .clk(clk), .rst_n(rst_n), .rst_keep_n(rst_n), .dsp_quiesce(1'b0),
+    .in_valid(in_valid), .in_i(in_i), .in_q(in_q),
+    .weight_re(weight_re), .weight_im(weight_im), .weight_load(weight_load),
+    .weight_index(weight_index),
+    .out_valid(out_valid), .out_i(out_i), .out_q(out_q)
+  );
+
+  always #5 clk = ~clk;
+
+  always @(posedge clk) begin
+    if (out_valid) begin
+      $fwrite(result, "%0d %0d\n", out_i, out_q);
+    end
+  end
+
+  initial begin
+    stim   = $fopen("stim.hex", "r");
+    result = $fopen("result.txt", "w");
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    while ($fscanf(stim, "%h\n", word) == 1) begin
+      @(negedge clk);
+      {weight_load, weight_index, weight_im, weight_re, in_valid, in_q, in_i} = word;
+    end
+    @(negedge clk);
+    in_valid    = 1'b0;
+    weight_load = 1'b0;
+    repeat (20) @(negedge clk);
+    $fclose(result);
+    $finish;
+  end
+
+endmodule
