@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// clock_gate_model.sv
+// Latch clock gate in place of the kit cell
+// ----------------------------------------------------------------------------
+/* verilator lint_off DECLFILENAME */
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!clk) begin
+      enable_latch = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latch;
+
+endmodule
+/* verilator lint_on DECLFILENAME */
