@@ -165,6 +165,7 @@ module atvd
   logic               cvbs_wr_sync;
   logic               cvbs_wr_discard;
   logic               cvbs_wr_skip;
+  logic               adc_read_phase;
   logic               cvbs_rd_en;
   logic               cvbs_rd_valid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -293,7 +294,17 @@ module atvd
     .adc_drop_event (adc_drop_event)
   );
 
-  // The front end takes a sample in every cycle, so the read side never waits
+  // Reads are paced to every second cycle, which caps the front end at
+  // 57.5 Msps. A faster clk_adc then fills the FIFO and is counted in
+  // ADC_DROP, and the slot buffer can never overflow.
+  always_ff @(posedge clk_dsp or negedge rst_fifo_dsp_n) begin
+    if (!rst_fifo_dsp_n) begin
+      adc_read_phase <= 1'b0;
+    end else begin
+      adc_read_phase <= ~adc_read_phase;
+    end
+  end
+
   cdc_fifo #(
     .WORDS (ADC_FIFO_WORDS),
     .WIDTH (ADC_FIFO_WIDTH),
@@ -316,7 +327,7 @@ module atvd
     .rd_rst_n     (rst_fifo_dsp_n),
     .rd_stop_n    (1'b1),
     .rd_quiesce   (dsp_quiesce),
-    .rd_en        (1'b1),
+    .rd_en        (adc_read_phase),
     .rd_valid     (fe_valid),
     .rd_data      (fe_data),
     .rd_count     (),
@@ -380,7 +391,7 @@ module atvd
     .out_q     (hb2_q)
   );
 
-  // Overflow cannot occur at 54 Msps and is left unread
+  // Paced reads keep slots 8 cycles apart, so overflow is left unread
   slot_buffer u_slot_buffer (
     .clk        (clk_dsp),
     .rst_n      (rst_dsp_n[REGION_DECIMATE]),

@@ -1,0 +1,1729 @@
+===============================================
+ATVD analog TV demodulator: block specification
+===============================================
+
+1 Design
+========
+
+The ``atvd`` block demodulates one analog TV channel of the B/G, D/K, I, L or
+M/N standard from the zero-IF I/Q samples of the tuner's ADC. It delivers
+composite video (CVBS) at 27 Msps on its own clock and two audio channels at
+48 kHz on the audio clock, and it drives the tuner's IF gain. The block is one
+flat level in IHP SG13G2 with four mutually asynchronous clock domains and
+seven SRAM macros.
+
+All signal processing runs in clk_dsp. The three stoppable domains hold only
+their side of a FIFO and their port registers, so the main work of the block
+around the datapath is reset distribution and the stop and restart of those
+three clocks without losing or repeating a sample.
+
+1.1 Clocks
+----------
+
+The four clocks enter on their own pins and the block generates no clock.
+Rate changes inside a domain use clock enables and clock gates only. The
+clocks and the specification's setup uncertainty (3% of each period) are
+listed below.
+
+========  ==============  ==========  ===========  ===========  ===============
+clock     source          frequency   period (ns)  setup unc.   stops
+                                                   (ns)
+========  ==============  ==========  ===========  ===========  ===============
+clk_dsp   system PLL      115 MHz     8.695        0.261        never
+clk_adc   sampling PLL    54 MHz      18.518       0.556        every retune
+clk_vid   video decoder   27 MHz      37.037       1.112        video standby
+clk_aud   audio PLL       12.288 MHz  81.380       2.442        relock
+========  ==============  ==========  ===========  ===========  ===============
+
+Hold uncertainty is 0.05 ns on every clock. Timing is signed off at
+slow_1p08V_125C for setup and hold and at fast_1p32V_m40C for hold, with 5%
+OCV derates. The SRAM fast views are characterised at -55 C, and how they
+pair with the -40 C cell corner is recorded with the first timing run.
+
+1.2 Standards
+-------------
+
+The standard is selected by the STANDARD field of CONTROL. The tuner centres
+the channel on DC, so the picture carrier lies at a standard-dependent offset,
+which the nominal NCO frequency removes. The sound mixers work after the
+carrier mixer, where the picture carrier is at DC, so each sound carrier sits
+at its standard spacing. Every mixer turns by a 24-bit phase word
+round(f / 13.5 MHz x 2^24). The standards are listed below.
+
+=====  ========  =====  ==========  =========  =========  =========  =====  ===========
+code   standard  lines  picture     picture    carrier 0  carrier 1  sound  de-emphasis
+                        modulation  offset     (MHz)      (MHz)
+                                    (MHz)
+=====  ========  =====  ==========  =========  =========  =========  =====  ===========
+0      B/G       625    negative    -2.75      5.5        5.7421875  FM     50 us
+1      D/K       625    negative    -2.75      6.5        6.2578125  FM     50 us
+2      I         625    negative    -2.75      6.0        6.0        FM     50 us
+3      L         625    positive    -2.75      6.5        6.5        AM     none
+4      M/N       525    negative    -1.75      4.5        4.724212   FM     75 us
+=====  ========  =====  ==========  =========  =========  =========  =====  ===========
+
+Codes 5 to 7 are reserved and run as B/G. A line holds 864 samples at
+13.5 Msps (858 for M/N). With two FM carriers (A2) carrier 0 feeds aud_ch1
+and carrier 1 feeds aud_ch2, and the stereo matrix and the pilot are left to
+the system. D/K uses the A2 second carrier at 6.2578125 MHz, because STANDARD
+has one D/K code. The mono standards (I and L) run both sound mixers on their
+one carrier, so both channels carry the same audio. Pre-emphasis is defined
+for FM only, so L has no de-emphasis and removes the carrier level instead.
+
+2 Signal processing
+===================
+
+2.1 Data flow and the slot rule
+-------------------------------
+
+Samples flow from west to east. The front end takes one complex sample in
+every clk_dsp cycle in which the ADC FIFO offers one, and there is no
+back-pressure in the datapath. At 54 Msps the FIFO offers a sample in
+54 / 115 = 47% of the clk_dsp cycles, 2 or 3 cycles apart. Two half-band
+stages decimate to 27 Msps and then to 13.5 Msps.
+
+After the second half-band stage a two-entry skid buffer issues the 13.5 Msps
+stream as slots. Consecutive slot_valid pulses are at least 8 clk_dsp cycles
+apart, and every 13.5 Msps unit accepts a new sample 8 cycles after the
+previous one. The mean slot spacing is 115 / 13.5 = 8.52 cycles, which leaves
+6% of the slot capacity as margin against clk_adc running fast and against the
+read jitter of the ADC FIFO, which the skid buffer absorbs. A sample that
+finds both entries full is dropped. Four ADC samples make one slot, so the
+datapath sustains at most one ADC sample per two clk_dsp cycles (57.5 Msps)
+over any stretch longer than about 30 samples. The ADC FIFO read side reads
+whenever a word is visible, so a backlog is read back to back. The only
+backlog in operation is the few words (at most 6) that collect during the 11
+cycles of a dsp soft reset, which the skid buffer absorbs. A clk_adc faster
+than 57.5 MHz would overflow the skid buffer, and such a drop is not counted
+in any register.
+
+Every unit has a fixed latency from its input valid to its output valid, and
+loop updates take effect at sample-defined points. The output sequence is
+therefore a function of the input sample sequence alone, and the reference
+model is bit-exact. The only exceptions are the audio rate trim (section 5.2)
+and the moment at which a dsp soft reset cuts the stream (section 9.5).
+
+2.2 Streams
+-----------
+
+Every stream between units is a one-cycle ``<name>_valid`` pulse with data,
+registered at the producer's output. All samples are signed two's complement
+unless stated. The streams and their word widths are given in this table.
+
+===========  ===============================  ==================  =====================
+stream       producer to consumer             rate                format
+===========  ===============================  ==================  =====================
+fe_in        ADC FIFO read side to dc_remove  up to 1 per cycle   i, q s12, ovr 1 bit
+fe_dc        dc_remove to iq_correct          up to 1 per cycle   i, q s16
+fe_iq        iq_correct to half-band 1        up to 1 per cycle   i, q s16
+hb1          half-band 1 to half-band 2       27 Msps mean        i, q s16
+hb2          half-band 2 to skid buffer       13.5 Msps mean      i, q s16
+slot         skid buffer to sync_detect,      13.5 Msps, pulses   i, q s16 (pre-mixer)
+             synctip_store, carrier_loop      8 or more apart
+sync flags   sync_detect to carrier_loop,     one set per slot    window, line_start,
+             synctip_store, iq_lms                                skip_line, capture,
+                                                                  capture_last, level_ok
+bb           carrier_loop to nyquist_filter,  1 per slot          i, q s16, picture
+             sound_path                                           carrier at DC, window,
+                                                                  line_start
+vid          nyquist_filter to if_agc,        1 per slot          s16 real, window,
+             synctip_clamp                                        line_start
+clamp        synctip_clamp to interp2         1 per slot          s16 real (code x 32),
+                                                                  sync
+cvbs_wr      interp2 to CVBS FIFO write side  2 per slot          data u10, sync 1 bit
+aud_wr       audio_resampler to audio FIFO    48 kHz mean         ch1, ch2 s16
+===========  ===============================  ==================  =====================
+
+The sync flags are registered and valid exactly 3 cycles after slot_valid.
+They enter the carrier loop and the estimator only, and the window and
+line-start flags travel on with the bb stream and, delayed to the Nyquist
+filter's group delay, with the vid stream.
+The window flag marks a carrier training sample, line_start the first sample
+of a line and skip_line a line that is not used. The capture flags mark the
+estimator's two sample ranges and the last sample of each, and level_ok a
+sample that passed the level check (section 2.5).
+
+A full-scale ADC code (plus or minus 2047) maps to plus or minus 16376 on fe_dc
+and after it, because the input is shifted left by 3 and every filter has a DC
+gain of 1 to within rounding. Rounding is half up (add half an LSB, then shift
+arithmetically) unless a unit's model states otherwise.
+
+2.3 Units
+---------
+
+The units are listed below with their latency from input valid to output valid
+where it is fixed, the first cell estimate made before the RTL and, where a
+unit has been synthesized on its own, the count of that quick synthesis (Yosys
+synth, dfflibmap and abc on the typical library, without buffering). These
+counts are estimates, and the first synthesis of the block replaces both
+columns.
+
+===================  ===========================  ===================  =======  ==========
+unit                 modules                      latency (cycles)     first    unit
+                                                                       cells    synthesis
+===================  ===========================  ===================  =======  ==========
+ADC capture          adc_capture                  1 capture, 1 write   300
+two-clock FIFO (3x)  cdc_fifo, sram_2p            pointer sync 2       750
+DC removal           dc_remove                    1                    600      1,444
+I/Q corrector        iq_correct                   5                    2,400    7,187
+decimator            halfband_dec (2x)            5 each, from the     4,500    12,044
+                                                  odd input
+skid buffer          slot_buffer                  2 at least           -        256
+sync detector        sync_detect                  flags 3 after slot   900      3,437
+sync-tip store, LMS  synctip_store, iq_lms        section 3.2          2,600    6,466
+carrier loop         carrier_loop (nco, cmixer,   bb 4 after slot,     4,000    10,079
+                     phase_detect, pi_filter,     round trip 8
+                     freq_detect)
+Nyquist filter       nyquist_filter               15                   7,000    12,898
+IF AGC               if_agc                       4 after the 32nd     800      589
+                                                  window sample
+sync-tip clamp       synctip_clamp                3                    500      1,136
+interpolator         interp2                      13 and 14            1,500    2,535
+sound path           sound_path                   section 4            7,000    18,265
+CVBS output          vid_out                      -                    300
+audio output         aud_out                      -                    250
+register port, file  reg_port, reg_file           4 cycles to ack      1,800
+resets, gates        reset_ctrl, sync_reset,      -                    150
+                     sync_bit, clock_gate
+total                                                                  35,350   76,336 for
+                                                                                the units
+                                                                                above
+===================  ===========================  ===================  =======  ==========
+
+The size parameter is NYQ_TAPS, a multiple of 8 from 24 to 48. Each group of 8
+taps adds one multiply lane of two multipliers and 256 delay-line flops, and
+the taps are time-shared over the 8-cycle slot, so throughput is the same at
+every tap count. The first estimate put a lane at about 1,750 cells, and the
+Nyquist filter's own synthesis gives about 3,000 (9,783, 12,898, 15,841 and
+18,721 cells at 24, 32, 40 and 48 taps). A tap count that is not a multiple of
+8 from 24 to 48 stops elaboration. NYQ_TAPS is planned at 32 and set after the
+first synthesis to the value that comes nearest 32,000 cells.
+
+The units synthesized on their own come to 76,336 cells against 31,800
+estimated for them. The first full synthesis of the block at NYQ_TAPS = 32
+gives 88,879 cells and 11,110 flops (section 7.1), 2.8 times the first
+estimate and above the specification's ceiling of 64,000 cells. At NYQ_TAPS =
+24 the block would still have about 85,800 cells. NYQ_TAPS = 24 therefore
+comes nearest 32,000, and the ceiling is missed at every tap count with the
+present RTL and synthesis settings. The planned size is corrected to the
+synthesized figure, and the outline of section 7.1 follows it. The design is
+neither padded nor cut to meet a figure, so the miss of the ceiling stands as
+an open item with its figure.
+
+Every multiplier is pipelined over two stages (the coefficient split into a
+signed upper part and an unsigned lower part, so the second stage adds at
+most 24 bits), no adder is wider than 24 bits in one cycle, and every SRAM
+read port feeds a register with no logic between them. Pure delay-line
+registers carry no reset. Loop, control and status registers do.
+
+After any reset, a chip reset or a dsp soft reset that leaves the delay lines
+holding old data, every unit's output depends only on samples taken after the
+reset. Only the surviving state of section 3.4 is exempt, because it is meant
+to be. The delay lines take no reset, so each unit holds back the outputs
+whose taps still reach older samples, and the model drops the same outputs.
+The outputs held back are listed below.
+
+==============  ======================  ============================================
+unit            outputs held back       reason
+==============  ======================  ============================================
+halfband_dec    11 in each stage        23-tap delay line, so the first slot comes
+                                        after the 70th input of iq_correct
+nyquist_filter  NYQ_TAPS - 1 samples    delay line of NYQ_TAPS samples
+interp2         15 samples (30 words)   delay line of 16 samples
+CIC decimator   first 3 outputs         comb delays without reset
+channel filter  none                    taps not yet written are multiplied by 0
+synctip_store   none                    a buffer counts as filled only when every
+                                        word was written after the reset
+other units     none                    registers read only under a valid that
+                                        takes the reset
+==============  ======================  ============================================
+
+The unit testbenches also run from a random start (every register and memory
+at all ones and from three seeds), and judge outputs only once reset has
+acted. No unknown value reaches an output port or a surviving register.
+
+2.4 Front end
+-------------
+
+The ADC FIFO read side issues fe_in whenever the FIFO holds a word, within the
+pacing of section 2.1.
+
+DC removal shifts the s12 input left by 3 to the s16 scale and subtracts a DC
+estimate from a leaky integrator that runs at the block rate. Each block of
+256 samples gives a rounded mean, (sum + 128) >> 8, and a 24-bit accumulator
+steps by mean - (acc >> 8). The estimate acc >> 8 of one block applies from
+the last sample of the next block, so the time constant is 65,536 samples
+(1.2 ms at 54 Msps) and no adder exceeds 24 bits. The output cannot leave s16,
+because both terms lie in the shifted s12 range, so no saturation is built.
+The latency is 1 cycle.
+
+The I/Q corrector forms y = x + w conj(x), where w is the Q15 weight pair
+(IQ_WEIGHT_RE, IQ_WEIGHT_IM, w = value / 2^15). Each of the four products is
+floor-shifted by 8 before the sum, the sum is rounded half up by the remaining
+7 bits and added to the delayed input, and the result saturates to s16. The
+latency is 5 cycles. A new weight applies from a counted input sample (a
+10-bit count from reset), so the model stays bit-exact (section 3.2).
+
+Both half-band stages use one 23-tap filter from a Kaiser window (beta 6.5),
+quantized to Q15 with a DC gain of exactly 1. The centre tap is 1/2, the other
+even offsets are zero, and the odd offsets are given in the following table.
+
+=====================  ========
+tap offset             Q15
+=====================  ========
++-1                    10174
++-3                    -2773
++-5                    1089
++-7                    -387
++-9                    98
++-11                   -9
+=====================  ========
+
+Every coefficient is built from signed digits. Each digit term of each pair
+sum is kept to 2^-6 of an LSB (floor), the terms are summed in 24 bits, and the
+total is rounded half up by 6 bits and saturated to s16. The passband ripple
+is 0.004 dB up to 4.1 MHz at 27 Msps and the stopband rejection is 67 dB from
+9.4 MHz, which passes the sound carriers up to +4 MHz (D/K) and the vestige
+down to -4 MHz. Each stage gives one output on every second input, 5 cycles
+after the odd input.
+
+2.5 Sync detection and training window
+---------------------------------------
+
+The sync detector works on an envelope, the sum of the last 8 powers
+((i >> 4)^2 + (q >> 4)^2) >> 3 of the slot stream. Its thresholds come from
+the envelope peak and floor of the previous line. Positions on a line count
+in slot samples from the detected leading edge (position 0, the line_start
+flag), which lies 13 samples (0.96 us) after the 50% point of the sync edge at
+the ADC because of the half-band delay and the envelope average. The
+thresholds and sample ranges are listed below.
+
+=============================  =================================  ====================
+quantity                       negative modulation                L (positive)
+=============================  =================================  ====================
+sync threshold                 peak x 49/64 (0.875 amplitude)     floor + (peak -
+                                                                  floor) / 16
+porch bound                    peak / 4                           as sync threshold
+carrier training window        positions 22 to 69, sync tip       90 to 137, porch
+estimator capture, level 1     42 to 56, sync tip                 42 to 56, sync
+estimator capture, level 2     123 to 137, back porch             123 to 137, porch
+=============================  =================================  ====================
+
+The training window holds at most 48 samples (3.6 us) and must lie inside the
+flat part of the 4.7 us sync tip, and it is gated by level. For L, whose
+modulation is positive, it lies on the back porch, because the sync tip
+carries almost no carrier. The L floor term is needed because the L sound
+carrier alone fills the sync tip.
+
+The end of the window is still open. A check of the front-end model on a B/G
+signal without sound shows the flat tip, in slot samples, ending near position
+54, while the level gate, which looks at the lagging 8-sample envelope, lets
+the window run to position 63. Its last samples then lie on the trailing edge
+down to blanking (0.75 of the tip amplitude). The level-1 capture range ends
+at position 56, where the carrier has fallen by 3%. The AGC and clamp use only
+the first 32 window samples (positions 22 to 53) and are not affected.
+
+Pulses are measured between threshold crossings. A width of 48 to 80 samples
+is a line sync, 16 to 47 an equalizing pulse and 160 or more a broad pulse,
+and shorter pulses are ignored. A line sync whose edge lies within 4 samples
+of position 0 is a hit, and an error of 2 or more moves the flywheel by one
+sample. Eight lines with a hit lock the detector (SYNC_LOCK), and 16 lines
+without one unlock it. While unlocked, a line sync moves position 0 onto its
+edge. A line is skipped (skip_line) when the detector is unlocked, when the
+previous line carried a pulse other than a line sync, or from 306 lines (625)
+or 255 lines (525) after the last broad pulse until the next one. Equalizing
+and broad-pulse lines are therefore never used, because their pulses
+(2.35 us and shorter) cannot hold the window.
+
+Every flag refers to the state left by the samples before it.
+
+2.6 Video path
+--------------
+
+The video path turns the bb stream into CVBS words in three units, the
+Nyquist filter, the sync-tip clamp and the interpolator, with the IF AGC
+(section 3.3) reading the Nyquist filter's output.
+
+2.6.1 Nyquist filter
+^^^^^^^^^^^^^^^^^^^^
+
+The Nyquist filter forms the real video from the bb stream as
+vid[n] = sum(h_re[k] i[n-k] - h_im[k] q[n-k]) over NYQ_TAPS complex taps. The
+taps are conjugate-symmetric, h[N-1-k] = conj(h[k]), so the response has linear
+phase with a group delay of (NYQ_TAPS - 1) / 2 samples. They are a weighted
+least-squares fit to the response below, in which the slope makes the two
+sidebands of the vestigial region add to a flat response and the gain of 2 in
+the single-sideband region gives unity gain for the video. The stopbands have
+weight 5.
+
+===================  ==============  =====================================
+region               response        band
+===================  ==============  =====================================
+lower stopband       0               below -1.75 MHz
+Nyquist slope        1 + f/0.75 MHz  -0.75 to +0.75 MHz
+passband             2               0.75 MHz to the passband edge
+upper stopband       0               from the stopband edge
+===================  ==============  =====================================
+
+Three coefficient sets serve the standards. B/G passes to 4.8 MHz and stops
+from 5.4 MHz. D/K, I and L pass to 5.0 MHz and stop from 5.8 MHz, which also
+covers NICAM at 5.85 MHz. M/N passes to 3.9 MHz and stops from 4.4 MHz. The
+taps are quantized to 12 bits with 11 fraction bits. The figures of the
+quantized sets at the planned 32 taps are given below. The slope error is the
+largest deviation of the summed vestigial response from 1, and the sound
+rejection is given at 5.5 and 5.742 MHz (B/G), at 5.85, 6.0, 6.5 and 6.552 MHz
+(D/K, I, L) and at 4.5 MHz (M/N).
+
+==========  ========  ========  ===========  ====================
+set         stopband  ripple    slope error  sound rejection (dB)
+==========  ========  ========  ===========  ====================
+B/G         -26.6 dB  1.23 dB   0.028        59, 45
+D/K, I, L   -33.9 dB  0.54 dB   0.006        44, 43, 67, 54
+M/N         -23.7 dB  1.74 dB   0.044        53
+==========  ========  ========  ===========  ====================
+
+At 24 taps the passband ripple exceeds 2 dB for B/G (2.19 dB) and M/N
+(2.85 dB), because the transition from passband to sound carrier is only 0.5
+to 0.6 MHz wide. The generator that writes the tables also gives the figures
+at 40 and 48 taps.
+
+Each tap term is (i h_re - q h_im + 256) >> 9. A lane of two multipliers
+handles 8 taps, one per cycle of the slot, and accumulates them in 23 bits.
+The lane sums are added in two stages to 24 bits, and the output is
+saturate16((sum + 2) >> 2). The generator shows that no lane and no sum can
+wrap for a full-scale input with any table, so only the output saturates. The
+delay line and the flag delay are clocked through a clock gate enabled by
+bb_valid, while the lanes, the sequencer and the sums run on the free clock.
+The output valid rises from the NYQ_TAPS-th sample after the reset, and the
+window and line-start flags are delayed by NYQ_TAPS / 2 samples to follow the
+group delay.
+
+2.6.2 Levels and clamp
+^^^^^^^^^^^^^^^^^^^^^^
+
+The CVBS codes fix the sync amplitude at 240 codes. For negative modulation
+the carrier is at 100% at the sync tip and 75% at blanking. For L it is at 0%
+at the sync tip, 30% at blanking and 100% at peak white, which is why the
+window lies on the back porch. The levels are given below. The clamp stream
+carries the code times 32.
+
+========  =====  ======  ==========================================
+level     code   clamp   Nyquist output (s16)
+========  =====  ======  ==========================================
+sync tip  16     512     8192 (negative), 0 (L)
+blanking  256    8192    6144 (negative), 2458 (L)
+white     816    26112   1365 (negative, 16.7%), 8192 (L)
+========  =====  ======  ==========================================
+
+The clamp reference R is the rounded mean of the first 32 window samples of a
+line. The first one is taken as it is, each later one moves R by a quarter of
+the difference (rounded), and a new reference applies from the sample after
+the 32nd window sample. The output is 512 + (((R - vid) 15 + 2) >> 2) for
+negative modulation and 8192 + (((vid - R) 25 + 4) >> 3) for L, saturated to
+s16. A clamp sample is marked sync when it lies within 64 samples of the line
+start (the line-start sample counts as 0) and its code is below 136, midway
+between sync tip and blanking. The position limit keeps colour undershoots in
+the picture out of the flag.
+
+The windows open when the sync detector locks, about 8 lines before the
+carrier loop does, so the first references are means of an unlocked carrier.
+After the carrier locks, each line removes a quarter of the remaining error,
+and the sync tip reaches code 16 about 45 lines after the start of the signal
+(within 16 plus or minus 2 from line 46 for D/K and line 47 for M/N in the
+video model's standard cases run to 96 lines). A test case shorter than that
+ends inside this settling. For L the tip code also depends on the input level
+until the AGC has settled, because the clamp holds the back porch.
+
+2.6.3 Interpolator
+^^^^^^^^^^^^^^^^^^
+
+The interpolator doubles the rate with a half-band filter. Its even phase is
+the input delayed by 8 samples, and its odd phase is
+sum(((x[k] + x[15-k]) c[k] + 32) >> 6) over 8 coefficient pairs, rounded by
+(acc + 512) >> 10. The coefficients (12 bits, 11 fraction bits) are -5, 15,
+-34, 65, -117, 207, -400 and 1292, a least-squares fit up to 5.4 MHz that
+rejects the image by 49.3 dB there. Both words are limited to 0 to 1023. Each
+input from the 16th on gives two cvbs_wr words on consecutive cycles, the even
+one first. The even word carries the sync flag of its input, and the odd word
+the AND of the flags of the two samples around it.
+
+Every CVBS word carries this sync flag, and the output side may repeat or
+skip a word with the flag set (section 5.1) and never touches any other.
+
+3 Loops
+=======
+
+3.1 Carrier loop
+----------------
+
+The carrier loop turns the pre-mixer slot stream into the bb stream, with the
+picture carrier at DC and in phase (sync tip on the positive real axis). It
+is a second-order phase-locked loop that updates on every training-window
+sample, aided by a frequency detector that measures the phase slope across
+each window. It is built from cmixer, phase_detect, freq_detect, pi_filter and
+nco, and the bb stream leaves it 4 cycles after slot_valid.
+
+3.1.1 NCO and mixer
+^^^^^^^^^^^^^^^^^^^
+
+The phase accumulator has 24 bits for one turn (0.805 Hz per LSB). Its top 10
+bits address a quarter-wave table of 256 entries, 11 bits plus sign with an
+amplitude of 2047, sampled at the middle of each step so that the truncation
+error is centred. The mixer forms (x_i + j x_q)(cos - j sin), adds 1024 and
+shifts right by 11. The frequency word is nominal + integ / 64 + 32 e, where
+the nominal word of the standard is 0xCBDA13 (-2.75 MHz) or 0xDED098 for M/N
+(-1.75 MHz).
+
+3.1.2 Round trip
+^^^^^^^^^^^^^^^^
+
+The round trip from the mixer input register to the updated NCO phase is at
+most 9 clk_dsp cycles. The budget and the registers that meet it are set out
+below. Cycle 0 is the mixer input register, one cycle after slot_valid, and
+the sync flags arrive in cycle 2 together with the mixer output.
+
+======  ============================================  ========================================
+cycle   budget                                        register
+======  ============================================  ========================================
+0       mixer input register                          mixer input (slot_i, slot_q)
+1-2     complex multiply by the NCO's cosine and      partial products, then mixer output
+        sine                                          (18 bits, rounded)
+3       phase detector                                bb output, phase error, detector
+                                                      operands
+4       proportional and integral terms               integrator
+5       frequency word                                NCO frequency word
+6       NCO phase accumulate (updated phase)          NCO phase
+7-8     sine and cosine lookup for the next sample    quarter-wave lookup, then cosine and
+                                                      sine
+======  ============================================  ========================================
+
+The cosine and sine that carry the correction from sample n are in their
+register in cycle 8, which is the earliest cycle 0 of sample n+1, so the round
+trip is 8 cycles against the limit of 9 and the correction applies from
+sample n+1. The frequency detector runs in cycles 3 to 9 beside the loop and
+acts only at the end of a window. The testbench asserts the round trip.
+
+3.1.3 Detectors
+^^^^^^^^^^^^^^^
+
+The loop works on normalized samples. During every window the OR of the
+ones'-complement magnitudes of both mixer outputs is collected, and at the
+window end its leading-one position becomes the level of the next line. The
+mixer output is shifted so that this bit lands on bit 12, which holds the
+sync-tip amplitude A between 4096 and 8191 whatever the input level. The first
+window after a chip reset only measures the level.
+
+The phase error is the normalized quadrature sample, e = Q, on window samples
+in the tracking mode and zero otherwise. On a sync tip it equals A sin(phi).
+
+A loop that acts only in a 48-sample window of every 64 us line cannot see
+whole turns made between windows. With the NCO off by k times 15.625 kHz the
+phase turns k times per line, every window starts at the same phase, the
+phase error sums to zero and the integrator holds the wrong frequency while
+the carrier rotates once per line. The phase inside the window still moves by
+41 x 2 pi k f_line / 13.5 MHz (0.3 rad for k = 1), which the frequency
+detector reads.
+
+The frequency detector works on the normalized samples shifted right by 3 and
+limited to plus or minus 2047. Each window sample passes a 7-tap binomial
+filter (1, 6, 15, 20, 15, 6, 1)/64 that runs only inside the window, and each
+filtered sample from the seventh on forms the cross product
+I[n-1] Q[n] - Q[n-1] I[n] with its predecessor. The products (41 in a 48-sample
+window) are added into a 24-bit accumulator fd that saturates. The sum of
+cross products telescopes to the phase change between the first and last
+samples, so a sound carrier of relative amplitude s adds up to 2s rad of
+phase noise at the two ends (0.4 rad for the B/G main carrier, a false reading
+of up to 21 kHz). The filter's response ((1 + cos w) / 2)^3 is -65 dB at
+5.5 MHz, -36 dB at 4.5 MHz and below -90 dB at 6.0 and 6.5 MHz, which leaves
+under 330 Hz of error in the worst standard (M/N).
+
+3.1.4 Gains, modes and lock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The integrator has 24 bits with its LSB at 2^-6 of the NCO word's LSB
+(0.0126 Hz), a range of plus or minus 105.5 kHz, and it saturates. The gains
+that follow from these formats are listed below, with A the normalized
+amplitude (4096 to 8191) and A_f = A / 8.
+
+=========================  ==========================  ========================
+term                       definition                  value
+=========================  ==========================  ========================
+proportional, per sample   32 A 2 pi / 2^24            0.049 to 0.098 rad/rad
+integral, per sample       A 2 pi / 2^30               2.4e-5 to 4.8e-5
+integral, per line         Ki 864 / Kp                 0.42
+frequency step, per        41 x 4 A_f^2 2 pi / 2^30    0.25 to 1.0
+window (acquisition)
+=========================  ==========================  ========================
+
+The proportional term settles the phase inside a window with a time constant
+of 10 to 20 samples. The integral gain per line does not depend on the level,
+because both terms scale with A. The acquisition step is a first-order
+frequency loop with a gain between 0.25 and 1 per window, so it converges
+without overshoot. The two modes are decided at every window end, on the
+thresholds below.
+
+===========  ==============================================  =====================
+mode         action                                          leave when
+===========  ==============================================  =====================
+acquire      integ += 4 fd (saturating) at the window end,   abs(fd) < 8192 for 4
+             no P or I term                                  windows in a row
+                                                             (410 to 1640 Hz)
+track        P and I terms on every window sample            abs(fd) >= 32768 for
+                                                             8 windows in a row
+                                                             (1.6 to 6.6 kHz)
+===========  ==============================================  =====================
+
+Both thresholds lie well below half the line frequency (7.8 kHz), while a
+false lock at one line frequency reads at least 78,000. The frequency step
+enters the integrator only and at the end of the window, a sample-defined
+point, so it does not lengthen the round trip. CARRIER_LOCK reads 1 in the
+tracking mode. The pull-in range is that of the integrator, plus or minus
+105 kHz about the nominal carrier.
+
+The acquisition check of make unit_video_model starts the carrier-loop model
+from a carrier offset, or locks it and then steps the carrier after 40 lines. Every case must lock within 40
+lines, stay locked, end within 100 Hz of the carrier and hold the mean window
+phase within 3 degrees. The results are given below.
+
+==============  ========  ============  =============  ==========  ===========
+case            standard  offset (Hz)   lines to lock  error (Hz)  phase (deg)
+==============  ========  ============  =============  ==========  ===========
+zero            B/G       0             4.7            2.3         0.01
+3 kHz           B/G       3000          8.7            2.8         0.04
+-5 kHz          D/K       -5000         6.7            -4.0        -0.15
++1 line         B/G       15625         18.7           2.1         0.02
+-1 line         I         -15625        13.7           -0.1        -0.05
++3 lines        B/G       46875         18.7           2.8         0.04
+-4 lines        D/K       -62500        19.7           -3.4        -0.13
++2 lines        L         31250         18.8           5.5         0.01
++1 line         M/N       15734         6.7            -6.6        0.06
+step +1 line    B/G       0, then       20.7 after     2.2         0.02
+                          +15625        the step
+step -2 lines   B/G       1000, then    25.7 after     2.5         0.03
+                          -31250        the step
+==============  ========  ============  =============  ==========  ===========
+
+3.1.5 Reset and enable
+^^^^^^^^^^^^^^^^^^^^^^
+
+The phase accumulator, integrator, mode, window counters, level, frequency
+accumulator and detector history are reset by rst_keep_n only, so lock
+survives valid loss and the dsp soft reset, and none of them changes while
+dsp_quiesce is high. The pipeline valids take the region reset, and the data
+stages have none. With CARRIER_ENABLE low the NCO runs at the nominal word
+plus the held integrator, and the P and I terms, the acquisition step and the
+mode stay still, while the level and the detector sum keep running.
+
+3.2 LMS imbalance estimator
+---------------------------
+
+The estimator trains the corrector weight w on pre-mixer slot samples, where
+the picture carrier is a tone at its offset, so the carrier loop's rotation
+does not enter the error. It uses two sample ranges of 15 samples on every
+good line (section 2.5), at two different picture levels (the sync tip and
+the back porch for negative modulation, the sync and the porch for L). The
+porch range lies after the colour burst, whose cross term with the picture
+would not cancel. Each line gives 30 words, and one sync-tip buffer holds
+8 lines (240 of its 512 words) while the estimator reads the other. A line is
+good when all 30 samples passed the level check, and lines are kept in pairs
+of consecutive good lines, because the second A2 carrier lies 15.5 line
+frequencies from the first and its cross term with the picture changes sign
+from line to line.
+
+A sound carrier on the mirror of the picture carrier is the difficult case.
+For a centred B/G channel the main sound carrier (+2.75 MHz) lies exactly on
+the mirror of the picture carrier (-2.75 MHz). A plain E[y^2] = 0 error then
+settles on a weight that cancels the sound carrier and injects a -13 dB image.
+Subtracting the sound carrier taken as the window average of the first sound
+mixer's output does not help, because that average is S + r conj(P) and its
+subtraction also removes the image, so the error no longer depends on r.
+
+The estimator therefore separates the sound carrier from the image by their
+different dependence on picture level. After correction the window signal is
+y = A e^(jwn) + B e^(-jwn), with A = a P + r conj(S) and B = a S + r conj(P),
+where P is the picture carrier, S a sound carrier on its mirror, a is close to
+1 and r = v + w conj(u) is the residual image of an imbalance
+x = u s + v conj(s). The operator::
+
+    q[n] = y[n]^2 - y[n-1] y[n+1]
+
+is free of every term at twice a carrier frequency, sample by sample, and its
+mean is 4 sin(w)^2 A B. With picture amplitudes p1 and p2 in the two ranges
+and the same S::
+
+    e = p2 Q(p1) - p1 Q(p2) = 4 sin(w)^2 a r (p1 - p2)(p1 p2 - |S|^2),
+
+so the sound carrier cancels exactly, and the factor in front of r is real
+and positive both for negative modulation (p1 > p2, p1 p2 > abs(S)^2) and for L
+(p1 < p2, p1 p2 < abs(S)^2). The amplitudes are the square roots of the powers
+of g = (1 - cs z^-1)(1 - cc z^-1) y, which has zeros on the nominal main sound
+carrier and on the chroma subcarrier and so carries the picture alone. The
+porch range starts 81 samples (3 x 27) after the tip range. The sum
+frequency of picture and main sound carrier is a multiple of 0.5 MHz in every
+standard with the channel centred, so any term linear in the picture
+amplitude has the same phase in both ranges and cancels in e.
+
+Per block the sums Q1 and Q2 (complex, 40 bits) over 13 values of q per range,
+and the powers G1 and G2, are formed with every product floor-shifted by 8.
+G1 and G2 are scaled by a common even power of two into [2^28, 2^30), and
+their integer square roots give p1 and p2. The Q components are scaled by a
+common power of two into 16-bit mantissas. The error e is normalised by the
+cube of the larger amplitude (a shift, refined by comparing the amplitude with
+20642 and 26008) and by the step 2^-3, limited to 2^26 per update, and
+subtracted from the Q31 weight accumulator, which is limited to plus or minus
+1/2. The weight word is the accumulator shifted right by 16.
+
+An update computed from a buffer filled at slot k becomes due at the first
+line start at or after slot k + 1700, and it applies from the I/Q corrector
+input sample 4 (slot + 120) of that line, which lies after its porch range.
+The 1700 slots (at least 13,600 cycles) bound the sequential computation,
+which works through a buffer with one 17 x 17 multiplier and split 24-bit sum
+adders, and took at most 5,367 cycles in the front-end unit run (make
+unit_frontend_rtl). The
+carrier loop updates on every training-window sample, so the two loops act on
+time scales more than 100 times apart and do not chase each other.
+
+The estimator convergence run of the model (make unit_frontend_lms) gives the
+following results over 240 lines (27 updates), with VSB shaping, burst and ADC
+noise. The image left is
+20 log10 of the weight error.
+
+======================  ===============  ============  ==========  ========
+case                    imbalance        start weight  image (dB)  result
+======================  ===============  ============  ==========  ========
+B/G, sound on mirror    0.5 dB, 3 deg    0             -44.9       pass
+B/G, sound on mirror    0.5 dB, 3 deg    -0.05+0.04j   -44.6       pass
+B/G, sound on mirror    -0.9 dB, -4 deg  0.06+0.06j    -45.0       pass
+B/G, A2 FM, 3 kHz off   -1.0 dB, -5 deg  0             -18.9       fail
+B/G, mirror, 3 kHz off  0.5 dB, 3 deg    0             -33.5       fail
+D/K, 2 kHz off          0.3 dB, 6 deg    0             -47.9       pass
+I                       0.6 dB, -2 deg   0.02j         -49.7       pass
+L, 1 kHz off            -0.8 dB, 2 deg   0             -65.9       pass
+M/N                     1.0 dB, -3 deg   0             -68.1       pass
+======================  ===============  ============  ==========  ========
+
+The floor near -45 dB in the mirror case comes from the quadrature component
+that VSB shaping leaves on the back porch, which gives the picture a slightly
+different phase in the two ranges. The level difference cancels a sound
+carrier only while its phase is the same in both ranges, 6 us apart. A
+carrier a few kHz off the exact mirror, or an FM carrier with large
+deviation, leaves a residual that rotates at the offset and biases the weight
+when the offset aliases onto the block rate. The two failing cases above fail
+for that reason and remain open. The notch constants assume the picture
+offsets of section 1.2 and change with them.
+
+LMS_ENABLE low freezes the weight at its value. The weight accumulator and
+the active weight are reset by rst_n only and survive a dsp soft reset and
+every clock stop.
+
+3.3 IF AGC
+----------
+
+The AGC compares the mean of the first 32 training-window samples of each line
+(the same mean as the clamp's) with a target of 8192 for the sync tip or 2458
+for the L back porch. A 16-bit accumulator, reset to 0x8000, adds
+clamp((target - mean) >> 4, -512, 512) once per line and saturates at 0 and
+0xFFFF. agc_gain is its top 10 bits (reset 512), so one line moves the gain by
+at most 8 codes, and a rising word asks for more gain. agc_strobe pulses for
+one cycle together with the new agc_gain whenever the word changes, 4 cycles
+after the 32nd window sample. The accumulator and the outputs take rst_keep_n
+only, do not change while dsp_quiesce is high and hold while AGC_ENABLE is
+low. AGC_ENABLE is sampled two cycles after the line's 32nd window sample.
+
+3.4 State that survives
+-----------------------
+
+The state that must survive a clock stop or a dsp soft reset is reset by
+rst_n only (reset_ctrl output rst_keep_n). It is listed below.
+
+=================  ===============================================================
+unit               surviving state
+=================  ===============================================================
+dc_remove          DC accumulator and applied estimate
+iq_correct         active weight
+iq_lms             weight accumulator and weight words
+carrier_loop       NCO phase, integrator, mode, window counters, level, frequency
+                   accumulator and detector history
+if_agc             gain accumulator, agc_gain and agc_strobe
+=================  ===============================================================
+
+None of it changes while dsp_quiesce is high or while no samples arrive, so a
+clock stop or a dsp soft reset leaves carrier lock, imbalance weights, AGC
+state and DC estimates as they were.
+
+4 Sound chain
+=============
+
+The sound path takes the bb stream, in which the picture carrier is at DC,
+mixes each of two sound carriers to DC, decimates by 25 in a CIC to 540 ksps
+and by 2 in a channel filter to 270 ksps, demodulates in one time-shared
+CORDIC, removes the pre-emphasis and resamples the real audio by 8/45 to
+48 kHz. Frames {ch2, ch1} go to the audio FIFO on the aud_wr stream. The
+stages, their rates and latencies are given in the following table.
+
+==================  ============  =============  ====================  ================
+stage               input rate    output rate    latency (cycles)      reset region
+==================  ============  =============  ====================  ================
+sound mixer (2x)    13.5 Msps     13.5 Msps      18                    6
+CIC decimator (2x)  13.5 Msps     540 ksps       5 from 25th input     6
+channel filter      540 ksps      270 ksps       73 and 137 (carrier   6
+                                                 0 and 1)
+detector            270 ksps      270 ksps       19                    7
+de-emphasis         270 ksps      270 ksps       17                    7
+resampler           270 ksps      48 kHz         176 from its start    7
+==================  ============  =============  ====================  ================
+
+The channel filter latencies count from the odd CIC output, and the
+resampler's from its start pulse, which follows the next even CIC output.
+
+4.1 Mixers
+----------
+
+Each mixer's phase starts at zero after reset and steps by the carrier's
+phase word (section 1.2) on every sample. Sample n is rotated by minus its
+phase. The phase plus 1/8 turn gives the quadrant (top two bits), by which
+the input is turned in steps of 90 degrees, and a residual within 1/8 turn,
+kept as s20 in 2^-20 turn. Sixteen CORDIC iterations on s20 values holding the
+input times 4 rotate by the residual, each iteration truncating its shifted
+terms. The output is (x + 8) >> 4, a gain of 0.4117, which keeps any s16 input
+inside s16. A rotation takes 16 cycles at one iteration per cycle, so two
+rotator lanes per mixer take samples in turn.
+
+4.2 CIC decimator
+-----------------
+
+The CIC has order 3, ratio 25 and differential delay 1, a gain of 15625 and a
+full word of 30 bits. Its registers are pruned for an s16 output as listed
+below.
+
+=============  =====  =====  =====  =====  =====  =====
+stage          I1     I2     I3     C1     C2     C3
+=============  =====  =====  =====  =====  =====  =====
+discard bits   1      5      9      10     11     12
+width (bits)   29     25     21     20     19     18
+=============  =====  =====  =====  =====  =====  =====
+
+I1 and I2 add their low part (14 and 12 bits) in the input cycle and their
+high part one cycle later with a stored carry, so no adder exceeds 21 bits.
+The output is (c3 + 2) >> 2, a gain of 0.9537. The comb delays carry no
+reset, so the first three outputs after a reset are not issued. Chroma at
+4.43 MHz (1.07 MHz from the B/G carrier) is attenuated by at least 67 dB in
+the plus or minus 80 kHz band.
+
+4.3 Channel filter
+------------------
+
+The channel filter has 32 symmetric taps (Kaiser window, beta 7) at 540 ksps.
+It passes plus or minus 80 kHz within 0.01 dB and rejects 61.6 dB at 155 kHz,
+84 dB at 177 kHz and 95.7 dB at 242 kHz, the spacing of the A2 carriers. One
+decimated output is formed after every second CIC output. Taps beyond the
+samples written since reset are multiplied by zero.
+
+Each carrier's complex samples {q, i} are written as a ring to words 0 to 127
+of that carrier's 256x32 SRAM (u_delay0, u_delay1). The filter reads tap j of
+carrier c at step 64c + 2j after the write, and the word enters a register
+three steps later, straight from the macro. One multiplier serves the channel
+filter and the resampler. Each product is floor-shifted by 10 into one of four
+s24 accumulators in Q5, a run starts from 16 plus half the tap count, which
+rounds the result and cancels the mean floor error, and the result is the
+accumulator shifted right by 5 and saturated.
+
+CIC outputs of both carriers are issued together, at least 25 slots
+(200 cycles) apart. An odd output starts the channel filter, which uses the
+SRAMs up to step 127 and the accumulators up to step 134. An even output
+starts the resampler, which uses the SRAMs up to step 158 and the
+accumulators up to step 174. Each job therefore ends before the next CIC
+output, and the two never meet on an SRAM port or on the multiplier, even with
+every slot exactly 8 cycles apart.
+
+4.4 Detector
+------------
+
+The discriminator must run at 270 ksps. FM sound at plus or minus 50 kHz
+deviation is about 130 kHz wide, and a 50 kHz step moves the phase by
+2 pi 50 / 270 = 1.16 rad per sample at 270 ksps, well inside plus or minus pi,
+where at 48 ksps it would be 6.5 rad and wrap. One CORDIC in vectoring mode
+serves both carriers at one iteration per cycle for 16 iterations, and
+left-half-plane inputs are first turned by half a turn. The FM output is the
+wrapped difference of successive 20-bit angles (2^-20 turn) as (d + 4) >> 3,
+saturated to s16, so plus or minus 50 kHz gives plus or minus 24272 and full
+scale is plus or minus 67.5 kHz. For M/N (25 kHz deviation) the output is
+(d + 2) >> 2, twice that gain. The AM output for L is the magnitude,
+(x + 4) >> 3, which is 0.82 times the input magnitude.
+
+4.5 De-emphasis
+---------------
+
+The de-emphasis is the first-order loop y += floor(((x << 6) - y) a / 2^16),
+with y an s22 in Q6 and the output (y + 32) >> 6. The coefficient
+a = 2^16 (1 - exp(-T / tau)) at T = 1 / 270 kHz is 4679 for 50 us and 3158 for
+75 us (M/N). For L the same loop with a = 30 (a 20 Hz corner) tracks the
+carrier level m, and the output is x - ((m + 32) >> 6).
+
+4.6 Resampler
+-------------
+
+The resampler is a polyphase filter of 8 phases of 40 taps. Its prototype
+(319 taps, Kaiser window, beta 5, cut-off 23 kHz at 2.16 MHz) has a gain of 8,
+so each phase has unit gain. It passes 15 kHz within 0.37 dB and rejects
+42 dB at 33 kHz, the lowest frequency that folds into 0 to 15 kHz at 48 kHz,
+54 dB from 36 kHz and 68 dB at the A2 pilot (54.6875 kHz). The de-emphasis
+adds 20 dB at 33 kHz.
+
+The output position is held in 2^-17 input samples. Each input lowers it by
+one sample, and when it falls below one sample an output is due. Its top
+three fraction bits select the phase p and its low 14 bits the fraction f,
+and the step 737280 + trim (45/8 samples plus the trim) is added. Phases p and
+p+1 are both filtered, and the output is y_p + floor(sat(y_p+1 - y_p) 2f /
+2^10), rounded out of Q5. With the trim at zero f is always zero, so the
+output is y_p exactly. The de-emphasized samples of both channels are held in
+words 128 to 255 of the carriers' SRAMs, and a due output reads 40 words from
+both SRAMs together.
+
+An output is due at an even CIC output, 5 or 6 resampler inputs after the
+previous one, and every input takes 50 slots. The longest gap between frames
+is therefore 300 slots of 115 / 13.5 cycles, 2555.6 clk_dsp cycles or
+273.1 clk_aud cycles, plus the slot jitter. The sound unit testbench measured
+2558 cycles (273.3 clk_aud cycles) with up to 2.5 cycles of slot jitter. The
+trim does not change the number of inputs between frames. The restart budget
+of section 9.6 uses 274 clk_aud cycles.
+
+4.7 Enables and quality
+-----------------------
+
+SOUND_ENABLE low stops the sound input and keeps every state, so no frames
+are written and the audio output runs empty and waits for its start rule.
+STANDARD takes effect on the next sample, so a change of standard needs a dsp
+soft reset for output that matches the model. A frame that meets dsp_quiesce
+is dropped.
+
+The sound model check (make unit_sound_model) gives the following THD+N of
+the 48 kHz output after settling,
+over a least-squares fit of the tone. Carrier 0 carries 15 kHz and carrier 1
+1 kHz, each at full deviation (25 kHz for M/N), so the ch2 figure includes
+the crosstalk from carrier 0. The model check fails above -40 dB.
+
+========  =================  ==============  ==============
+standard  signal             ch1 THD+N (dB)  ch2 THD+N (dB)
+========  =================  ==============  ==============
+B/G       FM 15 kHz, 1 kHz   -75.5           -74.7
+D/K       FM 15 kHz, 1 kHz   -75.5           -74.7
+I         FM 15 kHz          -76.2           -76.2
+M/N       FM 15 kHz, 1 kHz   -73.9           -74.2
+L         AM 1 kHz at 80%    -66.0           -66.0
+========  =================  ==============  ==============
+
+5 Rate matching
+===============
+
+The output rates follow clk_adc, while clk_vid and clk_aud are independent
+sources. Each output side is therefore matched to its own clock by a slow
+correction. The correction ranges below cover the tolerance of both sources
+(for example 200 ppm each).
+
+5.1 CVBS slip
+-------------
+
+vid_out starts output when the CVBS FIFO holds 64 words (the start level) and
+nothing is in flight from before. The fill is then held in a band of 48 to 80
+words by slipping words whose sync flag is 1.
+
+* Skip. When the write side finds more than 80 words in the FIFO as it is
+  offered a flagged word, it drops that word. It drops at most one word per
+  run of flagged words, that is once per line.
+* Repeat. When vid_out is sending a flagged word and the read side sees fewer
+  than 48 words, it sends that word again. It repeats at most once per run of
+  flagged words.
+
+One word still leaves in every clk_vid cycle, and every skip and repeat is
+counted in CVBS_SLIP. At a combined offset of 400 ppm the fill drifts by
+27 Msps x 400 ppm = 10,800 words per second, below the 15,625 slips per second
+that one slip per line allows. The half-width of 16 words covers the fill's
+jitter from two writes per slot and the pointer synchronizers (a few words).
+
+5.2 Audio trim
+--------------
+
+The resampler's phase step is trimmed by a slow loop of at most plus or minus
+500 ppm. One frame lasts 256 clk_aud cycles and output starts with one frame
+stored, so the whole-frame fill only alternates between 0 and 1 and cannot
+steer the trim. The trim is therefore driven by the time that frames spend in
+the audio FIFO, measured in clk_dsp cycles on the write side.
+
+Every frame write stores a 16-bit cycle count in a four-entry queue, and
+every wr_read_seen pulse (the synchronized read pointer advancing) takes the
+oldest entry and gives one latency. After 16 cycles without a write or a
+read, entries beyond the write side's count are dropped, which covers frames
+that the FIFO discarded or dropped at a restart. The latencies are summed over
+blocks of eight reads, one whole pattern of the 45/8 ratio, whose frame
+spacing alternates between 5 and 6 inputs. The block mean m sets the trim once
+per block, two cycles after the read that completes the block.
+
+* If m lies within TRIM_BAND of TRIM_CENTRE, the trim is 0.
+* Otherwise the trim is half the distance outside the band, in step LSBs,
+  limited to plus or minus 368 (499 ppm).
+
+One trim LSB is 1/737280 of the nominal step, 1.356 ppm, and a positive trim
+lowers the frame rate. With a gain of 0.68 ppm per cycle the loop settles
+with a time constant of about 13 ms, and a 200 ppm offset leaves the mean
+about 295 cycles outside the band.
+
+The centre is the mean latency at nominal clocks, which is the start delay D
+of the audio output side plus the pointer synchronizers, so
+TRIM_CENTRE = D x 115 / 12.288 + 31. With D = 200 clk_aud cycles, TRIM_CENTRE
+is 1900 and TRIM_BAND is 320. The block mean at nominal clocks lies between
+1716 and 2090 cycles, depending on where in the 5/6 pattern the first frame
+falls, so the band keeps about 130 cycles in hand on either side and nominal
+clocks leave the trim at zero. TRIM_CENTRE and TRIM_BAND are parameters of
+sound_path, set at the top from D. The trim is kept across a clk_aud restart.
+
+The sound model's FIFO timing study (make unit_sound_model, 1 s of clk_dsp
+time per row, D = 200) gave the following results. Least latency is the
+smallest time, in clk_dsp cycles, from a frame becoming visible to its read.
+
+============  ========  ==========  =============  =========  ========
+clk_aud       frames    underflows  least latency  trim peak  trim end
+============  ========  ==========  =============  =========  ========
+nominal       48000     0           1498 to 1871   0          0
++200 ppm      48010     0           1041           162        -143
+-200 ppm      47991     0           1872           162        145
+============  ========  ==========  =============  =========  ========
+
+The nominal row covers the eight start phases of the 5/6 pattern. A 0.5 s
+run at +500 ppm saturates the trim at -368 with 555 cycles still in hand.
+
+While the trim is zero the audio sequence is bit-exact to the model. A trim
+step moves the resampler phase at a time set by two clock phases, so after
+the first step the audio is compared with the model replaying the same trim
+events, or else checked for continuity and level.
+
+6 Memories
+==========
+
+The seven macros are the kit's and sit behind the sram_2p and sram_1p
+wrappers. Port A of a two-port macro writes and port B reads. The BIST ports
+are tied inactive, BM is all ones and A_DLY and B_DLY are tied to 1. In scan
+mode every memory enable is held low. The macros are listed in this table.
+
+==================  ===============================  ===============  =================
+role                macro                            size (um)        clocks (A / B)
+==================  ===============================  ===============  =================
+ADC FIFO            RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  clk_adc / clk_dsp
+sync-tip buffer 0   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  clk_dsp
+sync-tip buffer 1   RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  clk_dsp
+audio FIFO          RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  clk_dsp / clk_aud
+sound delay line 0  RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78  clk_dsp
+sound delay line 1  RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78  clk_dsp
+CVBS FIFO           RM_IHPSG13_2P_512x16_c2_bm_bist  402.61 x 219.77  clk_dsp / clk_vid
+==================  ===============================  ===============  =================
+
+The macros' pins are all on one long edge, and each macro is placed with that
+edge facing its logic. Their places and orientations are listed below.
+
+=====================  =====================================  ===============
+role                   place                                  orientation
+=====================  =====================================  ===============
+ADC FIFO               west edge, just north of the keep-out  MX, pins north
+sync-tip buffers 0, 1  north edge, west half                  R0, pins south
+audio FIFO             north-east corner                      R0, pins south
+sound delay lines 0,1  south edge, east of the keep-out       MX, pins north
+CVBS FIFO              south-east corner                      MX, pins north
+=====================  =====================================  ===============
+
+Each sync-tip buffer holds the estimator's 8 lines of 30 words (240 of its
+512 words). Each sound delay line holds its carrier's complex channel-filter
+samples as a ring in words 0 to 127 and the de-emphasized audio for the
+resampler in words 128 to 255.
+
+The instance names are u_adc_fifo/u_ram/u_macro, u_cvbs_fifo/u_ram/u_macro,
+u_aud_fifo/u_ram/u_macro, u_synctip_store/u_ram0/u_macro,
+u_synctip_store/u_ram1/u_macro, u_sound/u_delay0/u_macro and
+u_sound/u_delay1/u_macro.
+
+The FIFO words are {7'b0, ovr, q[11:0], i[11:0]} for the ADC FIFO,
+{5'b0, sync, data[9:0]} for the CVBS FIFO and {ch2, ch1} for the audio FIFO.
+
+The slow-corner clock-to-output read from the kit's timing views is 5.13 to
+5.39 ns for the 256-word macros and 6.36 to 6.52 ns for the 512-word ones. The
+sync-tip buffers are read in clk_dsp, so their read registers are placed at
+the macro pins and keep about 0.8 ns of the 8.695 ns period after uncertainty
+and derates. This margin is an estimate until placed timing.
+
+7 Floorplan and clocking
+========================
+
+7.1 Outline
+-----------
+
+The die is a rectangle 1.6 times as wide as it is tall. Utilization is the
+area of cells and macros over the core area outside the keep-out, because the
+keep-out can hold nothing, and it starts at 52%. The outline is fixed at RTL
+freeze from the area of the scan-inserted netlist. Until then the cell area is
+that of the synthesized netlist without the synthesis buffers, plus the growth
+of every flop into its scan twin of the same drive (sg13g2_dfrbpq_1 to
+sg13g2_sdfrbpq_1 adds 14.5 um2). The floorplan solves for the die height H,
+with the width W = 1.6 H and a core margin m of 10.08 um, from::
+
+    U ((W - 2m)(H - 2m) - (W/4 - m)(H/3 - m)) = A
+
+where U is 0.52 and A is the sum of cell area, scan growth and macro area. The
+core is then rounded up to whole rows (3.78 um) and sites (0.48 um).
+
+The first estimate and the figures of the first full synthesis of the block
+(NYQ_TAPS = 32) are compared below. The macro area is 2 x 96,267 + 88,482 +
+2 x 79,720 + 2 x 49,488 um2.
+
+====================================  ====================  =====================
+quantity                              first estimate        first synthesis
+====================================  ====================  =====================
+cells                                 32,000                88,879
+flops                                 7,000                 11,110
+cell area                             0.723 mm2             1.258 mm2
+scan growth                           included              0.161 mm2, estimate
+macro area                            0.539 mm2             0.539 mm2
+core area outside the keep-out        2.428 mm2             3.770 mm2
+utilization                           52%                   51.96%
+die                                   2.059 x 1.287 mm      2.591 x 1.619 mm
+keep-out                              0.515 x 0.429 mm      0.648 x 0.543 mm
+====================================  ====================  =====================
+
+The first synthesis has 2.8 times the estimated cell count, so the outline is
+1.26 times as wide and as tall as the first estimate. The figures below are
+given at that outline and are fixed again at RTL freeze.
+
+7.2 Keep-out
+------------
+
+The south-west corner holds the sampling-clock PLL of the chip. The keep-out
+is a quarter of the die's width by a third of its height, rounded outwards to
+whole sites and rows (648.00 um by 543.06 um at the first outline). It has no
+rows, since every row that meets it starts at its east edge, a placement
+blockage over its whole area, and routing obstructions on Metal1 to TopMetal1.
+The grid script cuts every supply shape below TopMetal2 back to its edge,
+because the grid generator does not see routing obstructions, so only the
+TopMetal2 straps cross it.
+
+7.3 Macro rows and channels
+---------------------------
+
+The macros lie in two rows along the long edges and one block above the
+keep-out, with the logic in the band between them. Every SRAM has its signal
+pins on its lower edge in R0, so R0 turns them south and MX north. Each macro
+stands 10 um from the core edge, 20 um from the keep-out and 20 um from its
+row neighbour, and rows are cut 5 um around it. Row slivers under 40 um wide,
+which no strap would reach, are dropped. The positions at the first outline
+are given below, with x and y from the die's south-west corner.
+
+==================  ======  =====================  =====================
+macro               orient  x (um)                 y (um)
+==================  ======  =====================  =====================
+ADC FIFO            MX      20.24 to 723.07        563.06 to 700.03
+sync-tip buffer 0   R0      20.58 to 437.22        1,407.68 to 1,599.02
+sync-tip buffer 1   R0      457.38 to 874.02       1,407.68 to 1,599.02
+audio FIFO          R0      1,867.76 to 2,570.59   1,462.05 to 1,599.02
+sound delay line 0  MX      668.58 to 1,085.22     20.08 to 138.86
+sound delay line 1  MX      1,104.90 to 1,521.54   20.08 to 138.86
+CVBS FIFO           MX      2,167.76 to 2,570.37   20.08 to 239.85
+==================  ======  =====================  =====================
+
+The pin edge of every macro faces the logic band with at least 40 um free in
+front of it. The narrowest band is the one in front of the sync-tip buffers,
+which reaches down 707 um to the ADC FIFO's north channel. The front end and
+the decimators sit west, the carrier loop and the Nyquist filter in the
+centre, the sound path south of the centre near its delay lines, and the
+output sides east. In the flat netlist each macro instance carries its
+wrapper's generate block (for example u_adc_fifo.u_ram.g_256x32.u_macro), and
+the scripts find the macros by pattern.
+
+7.4 Pins
+--------
+
+Each interface group is held to a window of its side that keeps a macro
+channel (40 um) from the macros beside it, so that each interface sits next
+to the logic and the clock that serve it. The windows at the first outline
+are given below.
+
+=============================================  ======  =========================
+ports                                          side    window (um)
+=============================================  ======  =========================
+adc_*, clk_adc, agc_*, scan_in_adc,            west    y 740.03 to 1,367.68
+scan_out_adc
+reg_*, rst_n, valid_*, clk_dsp, test_mode,     north   x 914.02 to 1,827.76
+scan_en, scan_in_dsp, scan_out_dsp
+cvbs_*, clk_vid, scan_in_vid, scan_out_vid     east    y 279.85 to 809.55
+aud_*, clk_aud, scan_in_aud, scan_out_aud      east    y 809.55 to 1,422.05
+=============================================  ======  =========================
+
+Signal pins are on Metal2 on the north edge and on Metal3 on the west and east
+edges. The placer puts them within their windows after a first global
+placement, so that each pin stands next to its registers.
+
+7.5 Power grid
+--------------
+
+Metal1 to TopMetal1 carry signals and the SRAM grid, and TopMetal2 carries
+power only. VDD and VSS straps alternate, so the spacing between a VDD and a
+VSS strap is half the pitch. The layers of the grid are listed below.
+
+==========  ==========  ==========  ==============================================
+layer       width (um)  pitch (um)  role
+==========  ==========  ==========  ==============================================
+Metal1      0.44        3.78        rails along the rows
+Metal5      2.4         20.0        across each SRAM's Metal4 VDD!, VDDARRAY!
+                                    and VSS! pins
+TopMetal1   2.2         75.6        straps down to the rails and the SRAM Metal5
+                                    straps, not in the keep-out
+TopMetal2   10.0        100.0       straps east to west over the whole die, the
+                                    only layer in the keep-out
+==========  ==========  ==========  ==============================================
+
+Each TopMetal2 strap ends in a 10 um pin at the east and at the west edge, and
+these pins are the only supply pins. IR drop is judged with them as the only
+sources, so the worst drop lies near the middle of the die. At 0.0145 ohm per
+square a strap of 2,590 um by 10 um has 3.8 ohm. Fed from both ends and loaded
+evenly, its drop at the middle is an eighth of its current times that
+resistance, so the 16 straps of each net drop about 0.03 mV for every
+milliampere of block current. This estimate covers the TopMetal2 straps only,
+and the static drop is judged by sign-off with the workload run's activity
+against the specification's 3% per rail. At the LEF's DC limit of 16 mA/um a
+strap end carries 160 mA and a TopMetal1 strap 33 mA.
+
+The SRAM Metal5 straps leave about 64 Metal4 pin ends with a sliver overlap
+and no via. Every pin column still has a full crossing.
+
+7.6 Clock trees
+---------------
+
+The clk_dsp tree is rooted at its north pin and driven to the die centre,
+about 810 um south at the first outline, before it branches, so that every
+branch from the centre has a similar length. The farthest sinks lie about
+2.1 mm (Manhattan) from the centre at the corners. The tree serves nearly all
+of the 11,110 flops of the first synthesis and seven macro clock pins (both
+sync-tip buffers, both sound delay lines, ADC FIFO port B, CVBS FIFO port A
+and audio FIFO port A). With IHP's fanout limit of 8 this takes five buffer
+levels below the trunk, which serve up to 32,768 sinks, and one of them is the
+clock gate of the 13.5 Msps sample and delay-line registers. At about 0.3 ns
+per level and 0.6 ns for the trunk the insertion delay is about 2.4 ns
+against the specification's 2.7 ns. This is an estimate until the clock-tree
+run, and the margin is thin enough that the trunk must be driven hard.
+
+The clk_adc, clk_vid and clk_aud trees are small and start at their pins
+beside their data. Each two-port FIFO macro takes its clocks from two trees
+and is balanced to both, so its port A and port B pins count as sinks of their
+own trees for skew. Skew is at most 0.6 ns within each domain, macro clock
+pins included.
+
+Clock gates sit only on the sample and delay-line registers of the 13.5 Msps
+units, which load once per slot (the Nyquist delay line and its flag delay,
+for example, are gated by bb_valid). The time-shared multiply lanes and the
+carrier loop run on the free clock.
+
+7.7 Reset distribution
+----------------------
+
+The clk_dsp reset reaches every loop, control and status register of the
+datapath, a large part of the 11,110 flops of the first synthesis, and every
+macro control register. It must release all of them within one 8.695 ns
+period at the slow corner and meet removal at the fast corner, while the PLL
+keep-out pushes logic east. The central synchronizer is placed at the centre
+of the clk_dsp logic, not at the north pins. Its output feeds eight
+registered copies, one per region, each placed with its region and driving a
+buffered local tree. All copies release on the same cycle.
+
+A region holds at most about 1,400 reset pins, which four buffer levels serve
+at a fanout of 8 (4,096). The path from a copy to its farthest pin is then
+roughly 1.2 ns of buffers, 0.4 ns of clock-to-output and some wire, against
+8.695 - 0.261 ns less the recovery time and the clock skew. The copy and its
+pins share a branch of the clock tree, so the removal check at the fast corner
+sees little skew. Both margins are estimates until the recovery and removal
+report of the placed design.
+
+The chip-reset-only copies (rst_reg_n, rst_keep_n and the clk_dsp FIFO reset)
+are registered from the chip reset synchronizer in the same way. The test_mode
+bypass sits at the output of every copy, so in scan mode rst_n drives the
+reset trees directly, and the copies are kept off the scan chains.
+
+7.8 Register-port timing
+------------------------
+
+reg_req is taken through a two-stage synchronizer, and the address, write
+data and write flag are captured in the cycle after the second stage shows the
+request. The earliest edge that can sample reg_req high is therefore followed
+by two more edges before the capture, so the data, which is stable at the pins
+no later than reg_req rises, has two clk_dsp periods to reach its capture
+flops. This is the specification's max-delay of 2 x 8.695 = 17.39 ns, with
+the capture setup inside it. The data is held until reg_ack rises, so the hold
+check on these paths is false.
+
+reg_rdata is loaded one clk_dsp cycle before reg_ack rises, and both are
+bounded by a max-delay of one clk_dsp period from their registers to the
+pins. reg_rdata is therefore settled at the pins before reg_ack can change
+there.
+
+8 Modes and constraints
+=======================
+
+There are two modes, each with its own SDC. The SDC clock names are the four
+clock port names in both modes. The modes are set out below.
+
+======  =========  =======  ==========================================================
+mode    test_mode  scan_en  clocks
+======  =========  =======  ==========================================================
+func    0          0        four functional clocks at the periods of section 1.1
+scan    1          1        25 MHz tester clock (40.0 ns, setup uncertainty 1.2 ns)
+                            on all four clock pins under the same four clock names
+======  =========  =======  ==========================================================
+
+In scan mode every reset synchronizer is bypassed, rst_n drives the reset trees
+and is timed to the reset pins, every memory enable is held low and each chain
+stays within one domain (8 chains for clk_dsp, one each for clk_adc, clk_vid
+and clk_aud).
+
+The constraints follow these rules.
+
+* The clocks are mutually asynchronous, and no path between two clocks is
+  timed as synchronous.
+* Port budgets count from the mean clock arrival at the port registers,
+  because the integrator balances the block's clock latency in the chip tree.
+  Every port is driven by sg13g2_buf_2 and loaded with 15 fF.
+* FIFO pointers cross in Gray code, and every other crossing passes a
+  synchronizer. FIFO data is read only after the pointer has passed, so the
+  macro ports are timed within their own clocks.
+* test_mode and scan_en are set by case analysis.
+
+Every bound is a max-delay that ignores clock latency, with its hold check
+false. The bounds of both modes are listed below in ns.
+
+============================================  ======  ======  ==================================
+paths                                         func    scan    reason
+============================================  ======  ======  ==================================
+reg_addr, reg_wdata, reg_write to capture     17.39   17.39   bundled with reg_req, two periods
+                                                              (section 7.8)
+reg_req to its first stage                    8.695   8.695   synchronizer input
+reg_rdata, reg_ack from their registers       8.695   8.695   stable a cycle before reg_ack
+rst_n to every pin it reaches                 8.695   8.695   first stages in func, every reset
+                                                              pin in scan (test_mode bypass)
+valid_clk_* to their first stages             8.695   8.695   synchronizer input
+clk_dsp to and from each stoppable clock      8.695   8.695   Gray pointers and synchronizers,
+                                                              the shorter period of each pair
+ADC inputs, AGC, CVBS and audio outputs       timed   8.695   no budget in scan shift
+============================================  ======  ======  ==================================
+
+In scan mode the scan ports take 10.0 ns in and out against their own
+domain's clock at the mean arrival. The functional data ports have no budget
+there, and a port delay without a budget would fail the specification's
+limits, so they are bounded like the asynchronous inputs instead.
+
+Every exception carries its reason beside it in the SDC.
+
+9 Resets and clock stop
+=======================
+
+9.1 Reset sources
+-----------------
+
+There is one asynchronous chip reset (rst_n) and a valid flag for each
+stoppable clock. Every domain has a two-stage synchronizer that asserts
+asynchronously and releases on its own clock. test_mode selects rst_n in place
+of each synchronizer output. The reset signals from reset_ctrl, all active
+low, are listed below.
+
+=================  =======  ===================================================
+signal             clock    asserted by
+=================  =======  ===================================================
+rst_dsp_n[7:0]     clk_dsp  rst_n, SOFT_RESET_DSP (eight regional copies)
+rst_keep_n         clk_dsp  rst_n only (surviving loop state)
+rst_reg_n          clk_dsp  rst_n only (register port and register file)
+rst_adc_n          clk_adc  rst_n, SOFT_RESET_ADC, valid_clk_adc low
+rst_vid_n          clk_vid  rst_n, SOFT_RESET_VID, valid_clk_vid low
+rst_aud_n          clk_aud  rst_n, SOFT_RESET_AUD, valid_clk_aud low
+rst_fifo_*_n       each     rst_n only (FIFO pointers, pointer synchronizers
+                   side     and restart handshake state)
+=================  =======  ===================================================
+
+The regions of rst_dsp_n are: 0 for the ADC FIFO read side, dc_remove and
+iq_correct, 1 for the half-band stages and skid buffer, 2 for sync_detect,
+synctip_store and iq_lms, 3 for carrier_loop, 4 for nyquist_filter, 5 for
+if_agc, synctip_clamp, interp2 and the CVBS FIFO write side, 6 for the sound
+mixers, CIC and channel filters, and 7 for the detector, de-emphasis,
+resampler and audio FIFO write side.
+
+A stoppable domain leaves reset at the second rising edge of its clock after
+its last reset source is removed. The first sample of clk_adc can be taken at
+the third rising edge after valid_clk_adc rises (with rst_n high and
+SOFT_RESET_ADC clear).
+
+9.2 Reset of one domain alone
+-----------------------------
+
+A reset of one domain leaves the other domains running. What each reset does
+on its own is given in this table.
+
+===============  ================================================================
+reset            effect
+===============  ================================================================
+rst_n            Every domain enters reset at once. Both sides of every FIFO,
+                 their pointers, pointer synchronizers and handshake state are
+                 cleared asynchronously and together, with the release
+                 synchronized in each domain. The register file returns to its
+                 reset values and any register transfer is abandoned. This works
+                 with any clock stopped, and nothing is left in flight.
+dsp soft reset   The quiesce sequence of section 9.5 runs. The datapath and the
+                 FIFO dsp sides stop, the datapath registers are cleared, and the
+                 surviving state (section 3.4), the register port, the register
+                 file and every FIFO pointer are kept. The ADC FIFO keeps filling
+                 and loses nothing. The CVBS and audio FIFOs receive no words, so
+                 their outputs drain and restart at their start rules.
+clk_adc reset    Capture stops at once. A sample already captured is written once
+(valid low or    at the next clk_adc edge (section 9.4). The dsp side drains
+SOFT_RESET_ADC)  every entry that was written and then sees no samples, so the
+                 datapath and loops wait with their state. Nothing is flushed.
+clk_vid reset    cvbs_data, cvbs_valid and cvbs_sync fall at once. The dsp write
+(valid low or    side of the CVBS FIFO stops writing and discards (counted in
+SOFT_RESET_VID)  CVBS_DROP). On release the restart handshake runs and output
+                 starts at the 64-word threshold.
+clk_aud reset    aud_ch1, aud_ch2 and aud_strobe fall at once. The dsp write side
+(valid low or    of the audio FIFO stops writing and discards (counted in
+SOFT_RESET_AUD)  AUD_DROP). On release the restart handshake runs and the first
+                 strobe follows the start delay. The trim is kept.
+===============  ================================================================
+
+9.3 FIFO rules
+--------------
+
+The three FIFOs use Gray pointers and are designed so that a dropped valid
+loses or repeats no sample on the clk_dsp side. The rules below hold for all
+three.
+
+* rst_n alone clears a FIFO pointer, a pointer synchronizer or the restart
+  handshake state, on both sides at once. A domain reset never does, so the
+  other side never sees a pointer move by more than one Gray step.
+* In a stoppable domain the memory enable and the pointer of the FIFO path
+  take no asynchronous domain reset. They stop one registered stage after the
+  domain reset asserts, because the stage before them is blocked by the reset,
+  and run again after the domain's own release. An asynchronous clear there
+  could split a memory write from its pointer step. Every other register of
+  the domain, the output ports among them, takes the asynchronous reset,
+  except the ADC capture registers of section 9.4.
+* On the dsp side the FIFO enables and pointer steps are stopped by
+  dsp_quiesce, never by the asynchronous dsp reset (section 9.5).
+* The read side reads only entries that the synchronized write pointer has
+  passed, and the write side writes only entries that the synchronized read
+  pointer has freed. A macro entry is therefore never read and written at the
+  same time.
+
+The ADC FIFO is written on clk_adc and read on clk_dsp, which never stops.
+While clk_adc is in reset the write side takes no new sample, and clk_dsp
+drains every entry that was written. Nothing is flushed. A sample that finds
+the FIFO full is refused and counted in ADC_DROP.
+
+The CVBS and audio FIFOs are written on clk_dsp and read on a stoppable
+clock, and their restart uses a handshake of three signals that cross in
+both directions. The read side sends arm and request, and the write side
+sends grant. The sequence is as follows.
+
+1. While arm is low the write side is stopped. It writes nothing, discards
+   every word it is offered and counts each in CVBS_DROP or AUD_DROP. A word
+   that finds the FIFO full is discarded and counted in the same way.
+2. The domain reset of the read side lowers arm at once.
+3. After its release the read side toggles request, unless a request is
+   still unanswered, and waits.
+4. The stopped write side answers by copying request to grant, which tells
+   the read side that no write is under way.
+5. When grant equals request, the read side loads its pointer from the
+   synchronized write pointer, which drops every stale entry, and then raises
+   arm.
+6. The write side, seeing arm, resumes writing. Until then it ignores the
+   read pointer, so the load is never seen mid-change.
+
+A reset of the read side at any point of the sequence returns it to step 2.
+A level acknowledgement in place of the toggled request, and a request
+toggled on every restart, were both rejected. The FIFO model carries them as
+variants that it must catch (section 10.2).
+
+The CVBS read side starts output when 64 words are visible, and the audio
+read side a fixed start delay D after the first frame is visible. On an
+underflow the read side stops output (cvbs_valid low, no aud_strobe) and
+returns to its start rule.
+
+9.4 ADC capture and write pipeline
+----------------------------------
+
+A sample is taken at every clk_adc edge at which adc_valid is high and the
+domain is out of reset. The capture is blocked at the D input of the capture
+valid register by rst_adc_n itself, whose assertion is asynchronous, so no
+sample is taken while the domain is in reset. Gating the capture with a
+separately synchronized valid flag instead would take samples between the
+restart of the clock and the return of its flag (review finding R5).
+
+The capture valid register is the memory enable of the next edge. It takes no
+domain reset, so a sample captured at edge k is written, and the pointer
+steps, at the next clk_adc edge, whether or not the domain has entered reset
+in between. If the clock stops after edge k, the write happens at the first
+edge after the clock restarts, which may come before the domain's release.
+If the FIFO is full at that edge, the sample is refused and counted.
+
+The data and overrange capture registers take no reset at all and load at
+every clk_adc edge. The write of a sample captured at edge k happens at edge
+k+1, before any other value can replace it, and if the clock stops in between
+the registers hold it, so the sample is written exactly once with its own
+value. With a domain
+reset on those registers a clock stop after edge k would zero the captured
+sample, and the pending write would store zero while the count of samples
+still matched. The restart run therefore compares sample values and not only
+counts.
+
+rst_n clears the pending write, the write pointer and its synchronizers
+asynchronously, even with clk_adc stopped. A pointer cleared only at the next
+clk_adc edge would leave the two sides apart after a chip reset with the clock
+stopped (review finding R4).
+
+9.5 dsp soft reset
+------------------
+
+An asynchronous clear of the datapath near a clock edge could clear a FIFO
+enable in one flop while the pointer flop still steps, or clear part of a
+binary pointer. The dsp soft reset is therefore wrapped in a synchronous
+quiesce. reset_ctrl drives dsp_quiesce, a registered clk_dsp signal. The
+sequence after a write of 1 to SOFT_RESET_DSP is given below, counted from
+the clk_dsp edge at which the register takes the write.
+
+========  ==========================================================
+cycle     event
+========  ==========================================================
+0         SOFT_RESET_DSP and DSP_RESET read 1
+1         dsp_quiesce rises
+3         rst_dsp_n[7:0] assert, SOFT_RESET_DSP clears itself
+9         rst_dsp_n[7:0] release together, through the central
+          synchronizer, after six cycles in reset
+11        dsp_quiesce falls, DSP_RESET reads 0
+========  ==========================================================
+
+While dsp_quiesce is high the ADC FIFO read and the CVBS and audio FIFO writes
+do nothing, and the surviving state does not update. The sequencer holds the
+reset for six cycles whatever the bit does afterwards, so no runt reset pulse
+can occur.
+A write of 1 while a sequence runs, the cycle of the self-clear included,
+leaves the bit set, and a further sequence follows the running one.
+A CVBS word or audio frame that meets dsp_quiesce is dropped and not counted,
+because CVBS_DROP and AUD_DROP count only words discarded while the read side
+is in reset or the FIFO is full. Samples already read from the ADC FIFO into the
+datapath are lost with its reset. The first sample read after dsp_quiesce
+falls is the oldest entry not yet read.
+
+9.6 Restart latency
+-------------------
+
+Each domain gives its first valid output within 512 of its own cycles after
+its valid flag returns. The budget is the handshake, the wait for the first
+sample and the start delay, and it presumes that samples are arriving. It is
+derived below.
+
+=======  ===============================================================  ============
+domain   sum                                                              cycles
+=======  ===============================================================  ============
+clk_adc  synchronizer (2) and the first capture                           3
+clk_vid  handshake (about 10), pointer synchronizer (about 3) and start   about 78
+         threshold (64 words at one per clk_vid cycle)
+clk_aud  handshake (about 10), longest frame gap (274) and start delay    484
+         D (200)
+=======  ===============================================================  ============
+
+For clk_adc the first sample can be taken at the third edge after
+valid_clk_adc rises. For clk_aud the start delay must exceed one resampler
+input period (45.5 clk_aud cycles), the pointer synchronization and the dead
+band of the trim (section 5.2), and the budget limits it to 228 cycles. With
+D = 200, 28 cycles of the 512 remain for the synchronization of the first
+frame (28 clk_dsp cycles, about 3 clk_aud cycles), the three cycles from the
+end of the delay to the strobe, and the spread of the handshake.
+
+D and TRIM_CENTRE must agree (TRIM_CENTRE = D x 115 / 12.288 + 31). In the
+RTL as it stands they do not. aud_out uses D = 160 (a centre of 1528), the top
+leaves sound_path at its default TRIM_CENTRE of 2100 (D of about 221), and the
+sound model and its figures use 1900 (D = 200). With D = 160 and a centre of
+2100 the nominal block mean (about 1340 to 1720 cycles) lies below the dead
+band, so nominal clocks would not leave the trim at zero. D and TRIM_CENTRE
+must be set from one constant at the top before the figures of section 5.2
+hold.
+
+9.7 Restart run schedule
+------------------------
+
+The restart run lasts under 50,000 clk_dsp cycles (435 us). It stops clk_adc
+and clk_vid 20 times each and clk_aud 5 times, at random phase, and drops
+each valid flag with its clock. The budgets of section 9.6 presume arriving
+samples, so clk_adc stops last at most 2 us and lie outside the 512-cycle
+windows after each clk_vid and clk_aud valid return (19.0 us and 41.7 us).
+Audio stops begin only after the sound chain delivers frames. The windows of
+clk_vid and clk_aud may overlap each other, and a clk_vid stop may begin
+inside the window of the previous clk_vid return once that restart has given
+its first word. A schedule that fits in the run is estimated below.
+
+==============================================================  ==============
+part of the run                                                 time (us)
+==============================================================  ==============
+start, until audio frames leave (pipeline, start delay)         about 40
+5 clk_aud stops with their first strobe, 20 clk_vid stops of    about 230
+up to 2 us with their first word (about 5 us each) in the
+same stretch, and the last windows
+20 clk_adc stops of up to 2 us with equal gaps                  about 80
+total, against 435 us                                           about 350
+==============================================================  ==============
+
+The run prints the FIGURE lines of section 10.3 and compares the values of
+the CVBS words, not only their count, with the model.
+
+10 Verification
+===============
+
+10.1 Reference model
+--------------------
+
+The specification and a bit-exact Python model come before the RTL. The model
+writes stimulus and expected outputs into tests/cases/ (adc.hex, regs.hex,
+cvbs.hex, audio.hex, agc.hex and info.txt per case), and every generated file
+says so in its header. Output comparison allows the CVBS slip, so a word with
+sync flag 1 may be repeated or skipped at cvbs_data, while words with sync
+flag 0 appear exactly once and in order. After a clk_vid restart the output resumes
+at a later word of the expected sequence.
+
+10.2 Murphi models
+------------------
+
+The FIFO and reset protocol is a main job of the block, so it is model-checked
+in Murphi before its RTL is written. make model builds and runs the models
+outside CI, each within five minutes.
+
+The FIFO model covers the messages between the two sides of one FIFO with 4
+entries, that is the write side on clk_dsp with dsp_quiesce, the read side on
+a stoppable clock with its domain reset at any time, and the handshake of
+section 9.3. Each direction of the crossing is a queue of snapshots of the
+sender's outputs, which the receiver sees in order and may skip. A message that
+a state does not expect is an error. It checks that no entry is written that
+the reader owns, that no entry is read before it is written, that the first
+sample after a restart is the first one written after the re-arm, that no
+sample is lost or repeated, that the write side never runs on a stale read
+pointer, and that the read side can always re-arm.
+
+The write-pipeline model covers the ADC FIFO write side cycle by cycle
+(capture, enable, memory write, pointer step, synchronized stop) with
+2 entries, with rst_n, clock stop and start, valid loss, the soft reset and
+dsp_quiesce at any time, and with the domain reset asserting exactly at a
+clk_adc edge, where every register that samples it may see either level. A
+scoreboard of accepted samples checks that none is lost, repeated or
+corrupted, that nothing is captured while the clock is not valid, and that
+every accepted sample can reach the read side.
+
+Each model also carries the rejected designs as variants, which make model
+runs and requires to fail. They are listed below.
+
+===============  ========================================================  ===========
+model            variant                                                   finding
+===============  ========================================================  ===========
+FIFO             level acknowledgement in place of the toggled request     section 9.3
+FIFO             request toggled on every restart                          section 9.3
+write pipeline   memory enable cleared by the domain reset                 section 9.3
+write pipeline   data registers cleared by the domain reset                case 5
+write pipeline   capture gated by a separately synchronized valid flag     R5
+write pipeline   write pointer cleared only at a clk_adc edge              R4
+===============  ========================================================  ===========
+
+The models leave out the data path behind the FIFO, the pointer width (3 bits
+for 4 entries, 2 bits for 2), and the timing inside a clock period other than
+the coincidence of an edge with the reset. Each counterexample becomes a
+testbench test. Their results are recorded with the run that makes them.
+
+10.3 Testbench runs
+-------------------
+
+The self-checking testbench is written from this specification by someone
+other than the RTL's author, and it has at most twelve runs. The runs are
+listed below.
+
+=======================  ==================================================================
+run                      content
+=======================  ==================================================================
+workload                 sustained traffic, prints FIGURE cycles, adc_msps and cvbs_msps,
+                         each rate counted over a whole number of its own clock's cycles
+restart                  stop and restart of clk_adc, clk_vid and clk_aud (section 9.7),
+                         prints FIGURE restart_cycles, restart_adc_stops,
+                         restart_vid_stops, restart_aud_stops, restart_adc_latency,
+                         restart_vid_latency, restart_aud_latency,
+                         restart_lost_samples and restart_repeated_samples
+resets                   each domain's reset alone in mid-traffic (rst_n, the four soft
+                         resets, each valid flag), with a register access in the first
+                         cycle after each reset ends
+chip_reset_adc_stopped   rst_n while clk_adc is stopped, then restart
+valid_glitch             clock restart before valid returns, and a valid glitch with
+                         the clock running
+regs                     register port: every register, reset values, access types,
+                         RC clear against increment, soft-reset write during a transfer
+standards                every standard, full-deviation FM with a 15 kHz tone, the B/G
+                         mirror case, carrier starting offsets of one and several line
+                         frequencies
+ppm                      clk_vid and clk_aud 200 ppm off nominal in each direction, long
+                         enough for the CVBS fill to leave its band (at 200 ppm the fill
+                         moves by 5,400 words per second, about 1.5 ms per 8 words)
+fifo_limits              overflow and underflow of each FIFO
+=======================  ==================================================================
+
+The audio trim acts on a time scale of 13 ms, and without it the first
+underflow would come after about 93 ms, which no RTL run reaches. Its
+long-term behaviour is therefore covered by the sound model's FIFO timing
+study (1 s at nominal and 200 ppm each way) and by the sound unit's trim runs
+(6 million cycles against the model), while the ppm run checks the sign of
+the trim and the continuity of the audio.
+
+10.4 Project scripts
+--------------------
+
+The project's own scripts cover a scan shift simulation through every chain,
+a short four-state Icarus simulation in which no control output is unknown
+after reset (also with clk_adc held still through reset), clock insertion
+delay and skew per domain with macro clock pins, recovery and removal slack
+per domain at both corners, utilization outside the keep-out and the grid's DC
+current density.
+
+11 Targets
+==========
+
+The specification's limits and goals are listed below with the check that
+measures each.
+
+=====================================  ============================  ==========================
+target                                 limit                         checked by
+=====================================  ============================  ==========================
+setup uncertainty                      3% of each period (0.261,     SDC, sign-off timing
+                                       0.556, 1.112, 2.442 ns,
+                                       scan 1.2 ns)
+hold uncertainty                       0.05 ns on every clock        SDC, sign-off timing
+setup and hold slack                   at least 0, slow corner       sign-off timing
+                                       setup, both corners hold
+clock skew                             at most 0.6 ns per domain     clock report script
+insertion delay                        at most 2.7 ns on every       clock report script
+                                       clock
+recovery and removal                   at least 0 on every           reset report script
+                                       asynchronous reset pin,
+                                       both corners, per domain
+register-port data                     17.39 ns max-delay            sign-off timing
+static IR drop                         at most 3% per rail           sign-off IR check
+electromigration                       within the LEF's DC limits    grid current script
+utilization at RTL freeze              52% outside the keep-out      floorplan check script
+bench_adc_msps                         at least 54.0                 workload run
+bench_cvbs_msps                        at least 27.0                 workload run
+bench_restart_cycles                   at most 49,999                restart run
+bench_restart_adc_stops                at least 20                   restart run
+bench_restart_vid_stops                at least 20                   restart run
+bench_restart_aud_stops                at least 5                    restart run
+bench_restart_adc_latency              at most 512 clk_adc cycles    restart run
+bench_restart_vid_latency              at most 512 clk_vid cycles    restart run
+bench_restart_aud_latency              at most 512 clk_aud cycles    restart run
+bench_restart_lost_samples             0                             restart run
+bench_restart_repeated_samples         0                             restart run
+cell count                             at most 64,000 (ceiling)      sign-off design check
+carrier-loop round trip                at most 9 clk_dsp cycles      testbench assertion
+=====================================  ============================  ==========================
+
+The throughput goals allow no refused sample and no empty cycle. At 54 Msps
+every clk_adc cycle with adc_valid high must deliver a sample, and every
+clk_vid cycle in the steady part must carry a CVBS word.
