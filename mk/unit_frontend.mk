@@ -18,9 +18,14 @@ UNIT_FRONTEND_MACRO := $(UNIT_FRONTEND_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                        $(UNIT_FRONTEND_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                        $(UNIT_FRONTEND_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: unit_frontend unit_frontend_lint unit_frontend_rtl unit_frontend_lms
+# Start states of the registers and memories without reset: all ones and
+# three random seeds, on the units that cover every module
+UNIT_FRONTEND_STARTS      := ones 1 2 3
+UNIT_FRONTEND_START_UNITS := dc_remove iq_correct halfband halfband_burst sync_bg sync_l store_lms lms_keep
 
-unit_frontend: unit_frontend_lint unit_frontend_rtl unit_frontend_lms
+.PHONY: unit_frontend unit_frontend_lint unit_frontend_rtl unit_frontend_start unit_frontend_lms
+
+unit_frontend: unit_frontend_lint unit_frontend_rtl unit_frontend_start unit_frontend_lms
 	@echo "unit_frontend: passed"
 
 unit_frontend_lint:
@@ -31,10 +36,29 @@ unit_frontend_lint:
 	  verilator --lint-only -Wall -DFUNCTIONAL tests/unit/frontend/lint.vlt --top-module $$top \
 	    $(UNIT_FRONTEND_SYNC) $(UNIT_FRONTEND_MACRO) || exit 1; \
 	done
+	mkdir -p $(UNIT_FRONTEND_DIR)
+	for top in dc_remove iq_correct halfband_dec slot_buffer; do \
+	  iverilog -g2012 -o $(UNIT_FRONTEND_DIR)/$$top.vvp -s $$top $(UNIT_FRONTEND_RTL) || exit 1; \
+	done
+	for top in sync_detect synctip_store iq_lms; do \
+	  iverilog -g2012 -DFUNCTIONAL -o $(UNIT_FRONTEND_DIR)/$$top.vvp -s $$top \
+	    $(UNIT_FRONTEND_SYNC) $(UNIT_FRONTEND_MACRO) || exit 1; \
+	done
 
 # RTL against the model, bit for bit
 unit_frontend_rtl:
 	$(PYTHON) tests/unit/frontend/run_frontend.py --work $(UNIT_FRONTEND_DIR) $(UNIT_FRONTEND_UNITS)
+
+# The same benches from a random start, judged only after reset
+unit_frontend_start:
+	for start in $(UNIT_FRONTEND_STARTS); do \
+	  case $$start in \
+	    ones) options="--start ones" ;; \
+	    *)    options="--start random --seed $$start" ;; \
+	  esac; \
+	  $(PYTHON) tests/unit/frontend/run_frontend.py --work $(UNIT_FRONTEND_DIR)/start $$options \
+	    $(UNIT_FRONTEND_START_UNITS) || exit 1; \
+	done
 
 # Estimator convergence in the model (about one minute)
 unit_frontend_lms:

@@ -4,11 +4,16 @@
 # ------------------------------------------------------------------------------
 
 VERILATOR        ?= verilator
+IVERILOG         ?= iverilog
 YOSYS            ?= yosys
 UNIT_VIDEO_DIR   := build/unit/video
 UNIT_VIDEO_CASES := $(UNIT_VIDEO_DIR)/cases
 UNIT_VIDEO_TAPS  := 24 32 40 48
-UNIT_VIDEO_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
+UNIT_VIDEO_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique
+
+# Start states of the registers and memories without reset: all ones and
+# three random seeds. Each bench judges outputs only after its reset.
+UNIT_VIDEO_STARTS := ones 1 2 3
 
 UNIT_VIDEO_PKG     := rtl/atvd_pkg.sv rtl/video_tables_pkg.sv rtl/product_pair.sv
 UNIT_VIDEO_CARRIER := rtl/cmixer.sv rtl/nco.sv rtl/phase_detect.sv rtl/freq_detect.sv rtl/pi_filter.sv \
@@ -19,11 +24,15 @@ UNIT_VIDEO_BACK    := rtl/window_mean.sv rtl/if_agc.sv rtl/synctip_clamp.sv rtl/
 # unit benches use a latch model of the same wrapper.
 UNIT_VIDEO_GATE    := tests/unit/video/clock_gate_model.sv
 
+# Icarus compiles the real wrapper with the kit's cell models
+UNIT_VIDEO_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
 .PHONY: unit_video unit_video_lint unit_video_model unit_video_carrier unit_video_nyquist \
-        unit_video_back unit_video_checks unit_video_cells
+        unit_video_back unit_video_checks unit_video_start unit_video_cells
 
 unit_video: unit_video_lint unit_video_model unit_video_carrier unit_video_nyquist unit_video_back \
-            unit_video_checks
+            unit_video_checks unit_video_start
 	@echo "unit_video: passed"
 
 # ------------------------------------------------------------------------------
@@ -32,9 +41,15 @@ unit_video: unit_video_lint unit_video_model unit_video_carrier unit_video_nyqui
 unit_video_lint:
 	$(PYTHON) model/gen_video_tables.py --check
 	for top in carrier_loop nyquist_filter if_agc synctip_clamp interp2; do \
-	  $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $$top \
+	  $(VERILATOR) --lint-only -Wall tests/unit/video/lint.vlt --top-module $$top \
 	    $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_CARRIER) rtl/nyquist_filter.sv $(UNIT_VIDEO_BACK) \
 	    $(UNIT_VIDEO_GATE) || exit 1; \
+	done
+	mkdir -p $(UNIT_VIDEO_DIR)
+	for top in carrier_loop nyquist_filter if_agc synctip_clamp interp2; do \
+	  $(IVERILOG) -g2012 -o $(UNIT_VIDEO_DIR)/$$top.vvp -s $$top \
+	    $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_CARRIER) rtl/nyquist_filter.sv $(UNIT_VIDEO_BACK) rtl/clock_gate.sv \
+	    $(UNIT_VIDEO_CELLS) || exit 1; \
 	done
 
 # ------------------------------------------------------------------------------
@@ -105,6 +120,31 @@ unit_video_checks: $(UNIT_VIDEO_DIR)/carrier/tb $(UNIT_VIDEO_CASES)/info
 	grep -q '^QUIESCE: loop state changed' $(UNIT_VIDEO_DIR)/bad_quiesce.log
 	grep -v '^- ' $(UNIT_VIDEO_DIR)/bad_quiesce.log | tail -n 1 | grep -qx FAIL
 	@echo "unit_video_checks: both checks fired on bad input"
+
+# ------------------------------------------------------------------------------
+# Random start: every bench again from all ones and from three seeds
+# ------------------------------------------------------------------------------
+unit_video_start: $(UNIT_VIDEO_DIR)/carrier/tb $(UNIT_VIDEO_DIR)/back/tb \
+                  $(foreach taps,$(UNIT_VIDEO_TAPS),$(UNIT_VIDEO_DIR)/nyquist_$(taps)/tb) $(UNIT_VIDEO_CASES)/info
+	for start in $(UNIT_VIDEO_STARTS); do \
+	  case $$start in \
+	    ones) options=+verilator+rand+reset+1 ;; \
+	    *)    options="+verilator+rand+reset+2 +verilator+seed+$$start" ;; \
+	  esac; \
+	  runs="carrier carrier_bg_line carrier carrier_mn_small carrier carrier_l_lines carrier carrier_dk_zero"; \
+	  runs="$$runs back back_0 back back_3 back back_4"; \
+	  for taps in $(UNIT_VIDEO_TAPS); do \
+	    runs="$$runs nyquist_$$taps nyquist_$${taps}_0 nyquist_$$taps nyquist_$${taps}_3 nyquist_$$taps nyquist_$${taps}_4"; \
+	  done; \
+	  set -- $$runs; \
+	  while [ $$# -gt 0 ]; do \
+	    log=$(UNIT_VIDEO_DIR)/start_$${start}_$$2.log; \
+	    $(UNIT_VIDEO_DIR)/$$1/tb +case=$(UNIT_VIDEO_CASES)/$$2 $$options > $$log; \
+	    echo "start $$start: $$(grep RESULT $$log)"; \
+	    grep -v '^- ' $$log | tail -n 1 | grep -qx PASS || exit 1; \
+	    shift 2; \
+	  done; \
+	done
 
 # ------------------------------------------------------------------------------
 # Quick cell counts (typical library), one Yosys run per unit and tap count

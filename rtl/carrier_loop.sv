@@ -168,15 +168,12 @@ module carrier_loop (
   );
 
   // NCO, phase in cycle 6, cosine and sine in cycle 8
-  logic [23:0] phase;
-
   nco u_nco (
     .clk         (clk),
     .rst_keep_n  (rst_keep_n),
     .dsp_quiesce (dsp_quiesce),
     .advance     (word_valid),
     .word        (word),
-    .phase       (phase),
     .cosine      (cosine),
     .sine        (sine)
   );

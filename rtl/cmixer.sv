@@ -43,22 +43,20 @@ module cmixer (
   end
 
   // (x_i + j x_q)(cos - j sin), rounded by 2**10 before the shift
-  logic signed [28:0] product_i;
-  logic signed [28:0] product_q;
-
   product_pair #(
     .AW       (16),
     .BW       (12),
     .SPLIT    (6),
     .SUBTRACT (1'b0),
-    .ROUND    (1024)
+    .ROUND    (1024),
+    .DROP     (11)
   ) u_real (
     .clk     (clk),
     .a0      (x_i),
     .b0      (cosine),
     .a1      (x_q),
     .b1      (sine),
-    .product (product_i)
+    .product (mix_i)
   );
 
   product_pair #(
@@ -66,17 +64,15 @@ module cmixer (
     .BW       (12),
     .SPLIT    (6),
     .SUBTRACT (1'b1),
-    .ROUND    (1024)
+    .ROUND    (1024),
+    .DROP     (11)
   ) u_imag (
     .clk     (clk),
     .a0      (x_q),
     .b0      (cosine),
     .a1      (x_i),
     .b1      (sine),
-    .product (product_q)
+    .product (mix_q)
   );
-
-  assign mix_i = product_i[28:11];
-  assign mix_q = product_q[28:11];
 
 endmodule

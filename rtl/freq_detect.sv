@@ -99,16 +99,17 @@ module freq_detect (
   logic signed [11:0] smooth_q;
   logic               smooth_pair;
   logic               smooth_window;
-  logic signed [18:0] rounded_i;
-  logic signed [18:0] rounded_q;
+  logic signed [11:0] rounded_i;
+  logic signed [11:0] rounded_q;
 
-  assign rounded_i = (sum_i + 19'sd32) >>> 6;
-  assign rounded_q = (sum_q + 19'sd32) >>> 6;
+  // gain 64 over operands of +-2047, so the rounded sum fits 12 bits
+  assign rounded_i = 12'((sum_i + 19'sd32) >>> 6);
+  assign rounded_q = 12'((sum_q + 19'sd32) >>> 6);
 
   always_ff @(posedge clk) begin
     if (sum_window) begin
-      smooth_i <= rounded_i[11:0];
-      smooth_q <= rounded_q[11:0];
+      smooth_i <= rounded_i;
+      smooth_q <= rounded_q;
     end
   end
 

@@ -29,6 +29,7 @@ module halfband_dec (
   logic signed [17:0] rounded   [2];
   logic signed [15:0] in_data   [2];
   logic        [4:0]  valid;
+  logic        [3:0]  fill;
 
   assign in_data[0] = in_i;
   assign in_data[1] = in_q;
@@ -36,15 +37,21 @@ module halfband_dec (
   // ----------------------------------------------------------------------------
   // Polyphase delay lines
   // ----------------------------------------------------------------------------
+  // The delay lines take no reset, so the first 11 outputs after a reset,
+  // whose taps still reach samples from before it, are dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
       valid <= '0;
+      fill  <= '0;
     end else begin
       if (in_valid) begin
         phase <= ~phase;
       end
-      valid <= {valid[3:0], in_valid & phase};
+      if (in_valid & phase & (fill != 4'd11)) begin
+        fill <= fill + 4'd1;
+      end
+      valid <= {valid[3:0], in_valid & phase & (fill == 4'd11)};
     end
   end
 

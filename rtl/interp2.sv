@@ -129,27 +129,25 @@ module interp2
     coeff <= rom[step];
   end
 
-  logic signed [29:0] product;
+  logic signed [23:0] term;
 
   product_pair #(
     .AW       (17),
     .BW       (12),
     .SPLIT    (6),
     .SUBTRACT (1'b0),
-    .ROUND    (32)
+    .ROUND    (32),
+    .DROP     (6)
   ) u_product (
     .clk     (clk),
     .a0      (pair),
     .b0      (coeff),
     .a1      (17'sd0),
     .b1      (12'sd0),
-    .product (product)
+    .product (term)
   );
 
-  logic signed [23:0] term;
   logic signed [23:0] accumulator;
-
-  assign term = product[29:6];
 
   always_ff @(posedge clk) begin
     if (first_tag[2]) begin

@@ -441,7 +441,11 @@ module iq_lms (
         READ_WAIT: begin
           if (read_valid) begin
             product_step <= '0;
-            state        <= (sample_index >= 4'd2) ? ISSUE : ADVANCE;
+            if (sample_index >= 4'd2) begin
+              state <= ISSUE;
+            end else begin
+              state <= ADVANCE;
+            end
           end
         end
 
@@ -483,7 +487,11 @@ module iq_lms (
         // picture power exponent
         POWER: begin
           index <= '0;
-          state <= (power_or == 32'd0) ? IDLE : ABS_LOAD;
+          if (power_or == 32'd0) begin
+            state <= IDLE;
+          end else begin
+            state <= ABS_LOAD;
+          end
         end
 
         // largest |q| component
@@ -499,12 +507,20 @@ module iq_lms (
 
         ABS_OR: begin
           index <= index + 2'd1;
-          state <= (index == 2'd3) ? Q_BITS : ABS_LOAD;
+          if (index == 2'd3) begin
+            state <= Q_BITS;
+          end else begin
+            state <= ABS_LOAD;
+          end
         end
 
         Q_BITS: begin
           index <= '0;
-          state <= (magnitude == 32'd0) ? IDLE : MANT_LOAD;
+          if (magnitude == 32'd0) begin
+            state <= IDLE;
+          end else begin
+            state <= MANT_LOAD;
+          end
         end
 
         // q mantissas
@@ -516,7 +532,11 @@ module iq_lms (
         MANT_SHIFT: begin
           if (steps == 6'd0) begin
             index <= index + 2'd1;
-            state <= (index == 2'd3) ? AMP_LOAD : MANT_LOAD;
+            if (index == 2'd3) begin
+              state <= AMP_LOAD;
+            end else begin
+              state <= MANT_LOAD;
+            end
           end else begin
             steps <= steps - 6'd1;
           end
@@ -547,7 +567,11 @@ module iq_lms (
         AMP_STORE: begin
           index        <= index + 2'd1;
           product_step <= 5'd19;
-          state        <= index[0] ? ERROR_ISSUE : AMP_LOAD;
+          if (index[0]) begin
+            state <= ERROR_ISSUE;
+          end else begin
+            state <= AMP_LOAD;
+          end
         end
 
         // error and step
@@ -602,7 +626,11 @@ module iq_lms (
 
         WEIGHT_STORE: begin
           index <= index + 2'd1;
-          state <= index[0] ? IDLE : DELTA_LOAD;
+          if (index[0]) begin
+            state <= IDLE;
+          end else begin
+            state <= DELTA_LOAD;
+          end
         end
 
         default: begin

@@ -11,12 +11,13 @@ module nco
   input  logic               dsp_quiesce,
   input  logic               advance,
   input  logic        [23:0] word,
-  output logic        [23:0] phase,
   output logic signed [11:0] cosine,
   output logic signed [11:0] sine
 );
 
   // phase accumulate
+  logic [23:0] phase;
+
   always_ff @(posedge clk or negedge rst_keep_n) begin
     if (!rst_keep_n) begin
       phase <= 24'd0;

@@ -28,8 +28,10 @@ module nyquist_filter
   localparam int LANES = NYQ_TAPS / 8;
   localparam int DELAY = NYQ_TAPS / 2;
 
+  // An illegal tap count instantiates a module that does not exist, so
+  // elaboration stops with its name as the message.
   if (NYQ_TAPS % 8 != 0 || NYQ_TAPS < 24 || NYQ_TAPS > 48) begin : g_taps_check
-    $error("NYQ_TAPS must be a multiple of 8 from 24 to 48");
+    nyq_taps_not_a_multiple_of_8_from_24_to_48 u_taps_check ();
   end
 
   // coefficient set per standard: B/G, D/K I L, M/N
@@ -176,27 +178,25 @@ module nyquist_filter
       coeff_im  <= coeff[11:0];
     end
 
-    logic signed [28:0] product;
+    logic signed [19:0] term;
 
     product_pair #(
       .AW       (16),
       .BW       (12),
       .SPLIT    (6),
       .SUBTRACT (1'b1),
-      .ROUND    (256)
+      .ROUND    (256),
+      .DROP     (9)
     ) u_product (
       .clk     (clk),
       .a0      (operand_i),
       .b0      (coeff_re),
       .a1      (operand_q),
       .b1      (coeff_im),
-      .product (product)
+      .product (term)
     );
 
-    logic signed [19:0] term;
     logic signed [22:0] accumulator;
-
-    assign term = product[28:9];
 
     always_ff @(posedge clk) begin
       if (first_tag[2]) begin

@@ -9,6 +9,7 @@ module product_pair #(
   parameter int SPLIT    = 6,
   parameter bit SUBTRACT = 1'b0,
   parameter int ROUND    = 0,
+  parameter int DROP     = 0,
   parameter int PW       = AW + BW + 1
 ) (
   input  logic                 clk,
@@ -16,7 +17,7 @@ module product_pair #(
   input  logic signed [BW-1:0] b0,
   input  logic signed [AW-1:0] a1,
   input  logic signed [BW-1:0] b1,
-  output logic signed [PW-1:0] product
+  output logic signed [PW-DROP-1:0] product
 );
 
   localparam int HW = PW - SPLIT;
@@ -58,15 +59,16 @@ module product_pair #(
     end
   end
 
-  // stage 2: recombine, the low SPLIT bits pass straight through
+  // stage 2: recombine, the low SPLIT bits pass straight through and the
+  // lowest DROP bits of the result are not kept
   logic signed [HW-1:0] upper;
-  logic signed [LW-1:0] low_carry;
+  logic signed [HW-1:0] low_carry;
 
-  assign low_carry = low_sum >>> SPLIT;
-  assign upper     = high_sum + HW'(low_carry);
+  assign low_carry = HW'(low_sum >>> SPLIT);
+  assign upper     = high_sum + low_carry;
 
   always_ff @(posedge clk) begin
-    product <= {upper, low_sum[SPLIT-1:0]};
+    product <= (PW-DROP)'({upper, low_sum[SPLIT-1:0]} >> DROP);
   end
 
 endmodule

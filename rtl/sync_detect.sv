@@ -134,9 +134,7 @@ module sync_detect (
   logic        [23:0] threshold;
   logic        [23:0] porch;
   logic        [23:0] partial;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        [23:0] spread;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [19:0] spread;
   logic               above;
   logic               in_pulse;
   logic        [8:0]  width;
@@ -225,7 +223,7 @@ module sync_detect (
   always_ff @(posedge clk) begin
     if (stage[7]) begin
       partial <= {1'b0, line_max[23:1]} + {2'b00, line_max[23:2]};
-      spread  <= line_max - line_min;
+      spread  <= 20'((line_max - line_min) >> 4);
     end
   end
 
@@ -323,8 +321,8 @@ module sync_detect (
       // new line, cycle 8
       if (stage[8] && line_end) begin
         if (positive) begin
-          threshold <= line_min + {4'b0000, spread[23:4]};
-          porch     <= line_min + {4'b0000, spread[23:4]};
+          threshold <= line_min + {4'b0000, spread};
+          porch     <= line_min + {4'b0000, spread};
         end else begin
           threshold <= partial + {6'b000000, line_max[23:6]};
           porch     <= {2'b00, line_max[23:2]};

@@ -16,10 +16,11 @@ module window_mean (
   logic [5:0]         count;
   logic signed [20:0] sum;
   logic signed [21:0] final_sum;
-  logic signed [21:0] rounded;
+  logic signed [15:0] rounded;
 
+  // the mean of 32 s16 samples fits s16
   assign final_sum = 22'(sum) + 22'(value) + 22'sd16;
-  assign rounded   = final_sum >>> 5;
+  assign rounded   = 16'(final_sum >>> 5);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,7 +44,7 @@ module window_mean (
 
   always_ff @(posedge clk) begin
     if (sample && window && count == 6'd31) begin
-      mean <= rounded[15:0];
+      mean <= rounded;
     end
   end
 

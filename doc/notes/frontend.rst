@@ -33,6 +33,24 @@ synctip_store  13.5 Msps                   write at flags         region 2
 iq_lms         one update per buffer       see 2.7                region 2, keep
 =============  ==========================  =====================  =============
 
+After any reset (chip reset, or the dsp soft reset that leaves the delay lines
+holding old data) every unit's output depends only on samples taken after it.
+The estimates that must survive a soft reset (DC offset, weight) are the
+exception. The outputs held back after a reset are listed below.
+
+=============  ===================  ============================================
+Unit           Outputs held back    Reason
+=============  ===================  ============================================
+dc_remove      none                 output register loaded with each sample
+iq_correct     none                 pipeline read only under the reset valids
+halfband_dec   11 in each stage     23-tap delay lines (section 2.3)
+slot_buffer    none                 an entry is read only after it is written
+sync_detect    none                 envelope history takes the reset
+synctip_store  none                 every word of a filled buffer is written
+                                    after the reset (section 6.2)
+iq_lms         none                 sums cleared or loaded before they are read
+=============  ===================  ============================================
+
 2 Units
 =======
 
@@ -90,6 +108,12 @@ by 6 bits and saturated to s16. The passband ripple is 0.004 dB up to
 4.1 MHz at 27 Msps and the stopband rejection is 67 dB from 9.4 MHz, which
 passes the sound carriers up to +4 MHz (D/K) and the vestige down to
 -4 MHz. The polyphase delay lines hold 12 odd and 6 even samples per rail.
+
+The delay lines take no reset. A counter that takes the region reset holds
+back the first 11 outputs after every reset, because their taps still reach
+samples from before it, and the model drops the same outputs. The first slot
+after a reset is therefore issued after the 70th input of iq_correct, and
+slot k after input 4k + 69 (counted from 0).
 
 2.4 slot_buffer
 ---------------
@@ -355,6 +379,10 @@ selected after that. A write reaches the macro in cycle 4 after its
 slot_valid and filled rises in cycle 4, so a read requested in cycle 5 or
 later sees the whole buffer.
 
+A buffer counts as filled only when four pairs of lines have passed with
+all 30 words of each line written in that pass, so the estimator never reads
+a word left from before a reset.
+
 A sample that carries both line_start and capture would have its capture
 ignored. sync_detect never produces it, because capture lies at positions
 42 to 137.
@@ -467,6 +495,15 @@ step shift). Four buffers have a larger amplitude of exactly 20641, 20642,
 limits. One line start is placed exactly 1,699 or 1,700 slots after each
 fill. The test also checks that flags_valid follows slot_valid by exactly
 3 cycles and that no load falls while an estimate runs.
+
+``make unit_frontend_start`` runs dc_remove, iq_correct, halfband,
+halfband_burst, sync_bg, sync_l, store_lms and lms_keep again from a random
+start. Verilator builds the benches with ``--x-initial unique``, and each
+runs with every register and memory at all ones and from seeds 1, 2 and 3.
+The benches judge outputs only once reset has acted. All four starts pass.
+The halfband_dec that issued its first outputs failed this run at the first
+output of both stages from all ones and from seeds 1 and 2, while it passed
+from the zero start of the other runs.
 
 The checks were run against 22 changed copies of the RTL (thresholds,
 positions, limits, the pair rule, the square root digit, the multiplier

@@ -269,6 +269,9 @@ The delay line (NYQ_TAPS complex s16 samples) and the flag delay are clocked by
 free clock. ``vid_valid`` rises from the NYQ_TAPS-th sample after the region
 reset, so no unwritten delay-line word reaches the output. The window and
 line-start flags are delayed by NYQ_TAPS/2 samples to follow the group delay.
+A tap count that is not a multiple of 8 from 24 to 48 instantiates a module
+named ``nyq_taps_not_a_multiple_of_8_from_24_to_48``, which does not exist, so
+elaboration stops with that name in every tool.
 
 3 Levels, clamp and AGC
 =======================
@@ -307,6 +310,31 @@ The sync flag of a clamp sample is set when the sample lies within 64 samples
 of the line start (the line-start sample counts as 0) and its code is below 136,
 midway between sync tip and blanking. The position limit keeps colour
 undershoots in the picture out of the flag.
+
+The windows open when the sync detector locks, 7 to 11 lines before the
+carrier loop does, so the first references are means of an unlocked carrier
+and lie far from the tip. After the carrier locks, each line removes a
+quarter of the remaining error, and an error of about 9,000 vid units at lock
+takes about 25 lines to fall within one code (8.5 vid units). The table below
+gives the lines from carrier lock until every later sync tip lies within
+16 +-2, from a model run of the standard cases extended to 96 lines.
+
+=========  ===========  ============  =================  =========================
+standard   LMS_ENABLE   carrier lock  lines after lock   tip codes after line 60
+=========  ===========  ============  =================  =========================
+B/G        0            line 21       23                 15 to 17
+B/G        1            line 21       not reached        5 to 33
+D/K        1            line 17       26                 15 to 17
+M/N        1            line 19       25                 14 to 17
+=========  ===========  ============  =================  =========================
+
+A case of 32 lines therefore ends inside this settling, which is why its sync
+tips lie at codes 0 to 6. In B/G with LMS_ENABLE high the weight that the
+estimator reaches with FM sound on the mirror injects an image that moves the
+line level by about 1 % from line to line, and the tip code follows it. For I
+the tip codes spread from 11 to 20 with the estimator on or off, and the cause
+has not been analysed. For L the tip code also depends on the input level until
+the AGC has settled, because the clamp holds the back porch.
 
 3.3 IF AGC
 ----------
@@ -357,7 +385,35 @@ The sync flags enter the carrier loop only. They travel with the bb stream and,
 delayed to the group delay, with the vid stream, so if_agc and synctip_clamp
 take them aligned with their own input.
 
-6 Cell counts
+6 Start after reset
+===================
+
+Every unit's output after a region reset, chip reset or dsp soft reset depends
+only on samples taken after that reset. The delay lines take no reset, so the
+units hold back the outputs whose taps still reach older samples, and the model
+drops the same outputs. The state that survives a soft reset (section 1.6 and
+the AGC) is exempt because it is meant to. The outputs held back after a reset
+are listed below.
+
+================  =====================  =====================================
+unit              outputs held back      reason
+================  =====================  =====================================
+carrier_loop      none                   data stages are read only under a
+                                         valid that takes the reset
+nyquist_filter    NYQ_TAPS - 1 samples   delay line of NYQ_TAPS samples
+synctip_clamp     none                   reference is reset
+if_agc            none                   window mean is reset
+interp2           15 samples (30 words)  delay line of 16 samples
+================  =====================  =====================================
+
+The benches of ``make unit_video`` run again from a random start
+(``unit_video_start``). Verilator builds them with ``--x-initial unique``, and
+each case runs with every register and memory at all ones
+(``+verilator+rand+reset+1``) and from seeds 1, 2 and 3
+(``+verilator+rand+reset+2``). The benches judge outputs only once reset has
+acted. All 76 runs pass.
+
+7 Cell counts
 =============
 
 The counts below come from ``make unit_video_cells`` (Yosys ``synth``,

@@ -160,6 +160,7 @@ HB_COEF        = (10174, -2773, 1089, -387, 98, -9)
 HB_TAPS        = 23
 HB_GUARD_BITS  = 6             # partial terms kept to 2**-6 LSB, floor
 HB_LATENCY     = 5             # odd input valid to out_valid, cycles
+HB_DROP        = 11            # outputs after reset whose taps reach older samples
 
 
 def csd_digits(value):
@@ -186,11 +187,13 @@ def shift_term(value, shift):
 
 
 class HalfbandDec:
-    """Decimate by 2.  Outputs on every second input (phase 1)."""
+    """Decimate by 2.  Outputs on every second input (phase 1), except the
+    first HB_DROP after reset, which the RTL does not issue."""
 
     def __init__(self):
         self.history = [np.zeros(HB_TAPS - 1, dtype=np.int64), np.zeros(HB_TAPS - 1, dtype=np.int64)]
         self.phase = 0
+        self.dropped = 0
 
     def process(self, in_i, in_q):
         result = []
@@ -208,7 +211,9 @@ class HalfbandDec:
             result.append(out)
             self.history[rail] = full[-(HB_TAPS - 1):]
         self.phase = (self.phase + len(in_i)) & 1
-        return result[0], result[1]
+        skip = min(HB_DROP - self.dropped, len(result[0]))
+        self.dropped += skip
+        return result[0][skip:], result[1][skip:]
 
 
 def halfband_dec(in_i, in_q):

@@ -20,6 +20,22 @@ import tv_signal as tv                   # noqa: E402
 
 RTL = ROOT / "rtl"
 
+# Start state of registers and memories that take no reset: zeros (the
+# default build), all ones, or random from a seed
+START = {"mode": "zeros", "seed": 1}
+
+
+def start_build_options():
+    return [] if START["mode"] == "zeros" else ["--x-initial", "unique"]
+
+
+def start_run_options():
+    if START["mode"] == "zeros":
+        return []
+    if START["mode"] == "ones":
+        return ["+verilator+rand+reset+1"]
+    return ["+verilator+rand+reset+2", f"+verilator+seed+{START['seed']}"]
+
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -30,7 +46,7 @@ def build(top, sources, work):
     files = [str(HERE / f"{top}.sv")] + [str(RTL / s) for s in sources]
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wall",
                "-Wno-DECLFILENAME", "-Wno-UNUSEDSIGNAL", "--top-module", top,
-               "--Mdir", str(work / "obj"), "-o", f"V{top}"] + files
+               "--Mdir", str(work / "obj"), "-o", f"V{top}"] + start_build_options() + files
     log = work / "verilator.log"
     with open(log, "w") as handle:
         done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
@@ -43,7 +59,7 @@ def build(top, sources, work):
 def simulate(binary, work, words, width):
     digits = (width + 3) // 4
     (work / "stim.hex").write_text("".join(f"{w:0{digits}x}\n" for w in words))
-    subprocess.run([str(binary)], cwd=work, check=True, stdout=subprocess.DEVNULL)
+    subprocess.run([str(binary)] + start_run_options(), cwd=work, check=True, stdout=subprocess.DEVNULL)
     return (work / "result.txt").read_text().split("\n")
 
 
@@ -211,7 +227,7 @@ def test_halfband(tally, work, rng, burst):
     tally.check(f"{name}_first_stage", bad < 0, f"samples {len(rows['h1'])} first mismatch {bad}")
     bad = compare(list(zip(h2_i.tolist(), h2_q.tolist())), [r[1:] for r in rows["h2"]])
     tally.check(f"{name}_second_stage", bad < 0, f"samples {len(rows['h2'])} first mismatch {bad}")
-    latency1 = {rows["h1"][m][0] - int(cycles[2 * m + 1]) for m in range(len(rows["h1"]))}
+    latency1 = {rows["h1"][m][0] - int(cycles[2 * (m + fe.HB_DROP) + 1]) for m in range(len(rows["h1"]))}
     tally.check(f"{name}_fixed_latency", len(latency1) == 1, f"latencies {sorted(latency1)}")
     slot_cycles, lost = fe.slot_buffer_times([r[0] for r in rows["h2"]])
     tally.check(f"{name}_slot_times", slot_cycles[:len(rows["sl"])] == [r[0] for r in rows["sl"]]
@@ -251,7 +267,7 @@ def build_sync_lms(work):
     files = [str(HERE / f"{top}.sv")] + [str(RTL / s) for s in SYNC_LMS_RTL] + [str(m) for m in macros]
     command = ["verilator", "--binary", "--timing", "-j", "2", "-DFUNCTIONAL", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "--top-module", top,
-               "--Mdir", str(work / "obj"), "-o", f"V{top}"] + files
+               "--Mdir", str(work / "obj"), "-o", f"V{top}"] + start_build_options() + files
     log = work / "verilator.log"
     with open(log, "w") as handle:
         done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
@@ -287,7 +303,7 @@ def run_sync_lms(binary, work, standard, slot_i, slot_q, gaps, enable, file_flag
              for g, e, f, a, b in zip(gaps, enable, flags_word, slot_i, slot_q)]
     work.mkdir(parents=True, exist_ok=True)
     (work / "stim.hex").write_text("".join(f"{w:012x}\n" for w in words))
-    command = [str(binary), f"+standard={standard}"]
+    command = [str(binary), f"+standard={standard}"] + start_run_options()
     if file_flags is not None:
         command.append("+file_flags")
     command += list(options)
@@ -694,8 +710,14 @@ UNITS = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default=str(ROOT / "build" / "h3" / "unit"))
+    parser.add_argument("--start", choices=("zeros", "ones", "random"), default="zeros",
+                        help="start state of registers without reset")
+    parser.add_argument("--seed", type=int, default=1, help="seed of a random start, 1 or more")
     parser.add_argument("units", nargs="*", default=list(UNITS))
     args = parser.parse_args()
+    START["mode"] = args.start
+    START["seed"] = args.seed
+    print(f"start state {args.start}" + (f", seed {args.seed}" if args.start == "random" else ""))
     tally = Tally()
     check_compare(tally)
     rng = np.random.default_rng(11)

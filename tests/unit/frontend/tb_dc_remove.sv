@@ -26,8 +26,9 @@ module tb_dc_remove;
 
   always #5 clk = ~clk;
 
+  // outputs count only once reset has acted
   always @(posedge clk) begin
-    if (out_valid) begin
+    if (rst_n && out_valid) begin
       $fwrite(result, "%0d %0d %0d %0d\n", out_i, out_q, dc_i, dc_q);
     end
   end

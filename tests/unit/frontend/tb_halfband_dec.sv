@@ -42,19 +42,22 @@ module tb_halfband_dec;
 
   always #5 clk = ~clk;
 
+  // outputs count only once reset has acted
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (mid_valid) begin
-      $fwrite(result, "h1 %0d %0d %0d\n", cycle, mid_i, mid_q);
-    end
-    if (out_valid) begin
-      $fwrite(result, "h2 %0d %0d %0d\n", cycle, out_i, out_q);
-    end
-    if (slot_valid) begin
-      $fwrite(result, "sl %0d %0d %0d\n", cycle, slot_i, slot_q);
-    end
-    if (overflow) begin
-      $fwrite(result, "ov %0d 0 0\n", cycle);
+    if (rst_n) begin
+      if (mid_valid) begin
+        $fwrite(result, "h1 %0d %0d %0d\n", cycle, mid_i, mid_q);
+      end
+      if (out_valid) begin
+        $fwrite(result, "h2 %0d %0d %0d\n", cycle, out_i, out_q);
+      end
+      if (slot_valid) begin
+        $fwrite(result, "sl %0d %0d %0d\n", cycle, slot_i, slot_q);
+      end
+      if (overflow) begin
+        $fwrite(result, "ov %0d 0 0\n", cycle);
+      end
     end
   end
 

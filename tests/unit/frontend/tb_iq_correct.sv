@@ -30,8 +30,9 @@ module tb_iq_correct;
 
   always #5 clk = ~clk;
 
+  // outputs count only once reset has acted
   always @(posedge clk) begin
-    if (out_valid) begin
+    if (rst_n && out_valid) begin
       $fwrite(result, "%0d %0d\n", out_i, out_q);
     end
   end

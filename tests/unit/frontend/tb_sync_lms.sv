@@ -143,45 +143,49 @@ module tb_sync_lms;
   // ----------------------------------------------------------------------------
   logic [4:0] state_d = '0;
 
+  // Records are taken only while the region is out of reset, so a random
+  // start or the soft reset below adds none.
   always @(posedge clk) begin
     cycle   <= cycle + 1;
     state_d <= u_lms.state;
-    if (slot_valid) begin
-      slot_cycles.push_back(cycle);
-    end
-    if (detect_valid) begin
-      if (slot_cycles.size() == 0 || cycle - slot_cycles.pop_front() != 3) begin
-        timing_errors++;
+    if (rst_n) begin
+      if (slot_valid) begin
+        slot_cycles.push_back(cycle);
       end
-      $fwrite(result, "F %0d %0d %0d %0d %0d %0d %0d %0d\n", flags_seen, flag_window, flag_line_start,
-              flag_skip_line, flag_capture, flag_capture_last, flag_level_ok, flag_lock);
-    end
-    if (flags_valid) begin
-      flags_seen <= flags_seen + 1;
-    end
-    if (filled) begin
-      fill_cycle <= cycle;
-      $fwrite(result, "FILL %0d\n", flags_seen - 1);
-    end
-    if (weight_load) begin
-      loads_seen <= loads_seen + 1;
-      $fwrite(result, "LOAD %0d %0d %0d %0d\n", flags_seen - 1, weight_index, weight_re, weight_im);
-    end
-    // estimator state, by sequencer step
-    if (u_lms.state == u_lms.POWER && state_d != u_lms.POWER) begin
-      $fwrite(result, "SUMS %0d %0d %0d %0d %0d %0d\n",
-              $signed(u_lms.sum_word[0]), $signed(u_lms.sum_word[1]), $signed(u_lms.sum_word[2]),
-              $signed(u_lms.sum_word[3]), u_lms.sum_word[4], u_lms.sum_word[5]);
-    end
-    if (u_lms.state == u_lms.SCALE) begin
-      $fwrite(result, "SCALE %0d %0d %0d %0d %0d %0d\n", u_lms.amp_tip, u_lms.amp_porch,
-              u_lms.shift, u_lms.shift_q, $signed(u_lms.sum_word[6]), $signed(u_lms.sum_word[7]));
-    end
-    if (u_lms.state == u_lms.IDLE && state_d != u_lms.IDLE) begin
-      $fwrite(result, "DONE %0d %0d %0d\n", cycle - fill_cycle, u_lms.weight_acc[0], u_lms.weight_acc[1]);
-    end
-    if (u_lms.pending && u_lms.wait_slots == 0 && u_lms.state != u_lms.IDLE) begin
-      late_loads++;
+      if (detect_valid) begin
+        if (slot_cycles.size() == 0 || cycle - slot_cycles.pop_front() != 3) begin
+          timing_errors++;
+        end
+        $fwrite(result, "F %0d %0d %0d %0d %0d %0d %0d %0d\n", flags_seen, flag_window, flag_line_start,
+                flag_skip_line, flag_capture, flag_capture_last, flag_level_ok, flag_lock);
+      end
+      if (flags_valid) begin
+        flags_seen <= flags_seen + 1;
+      end
+      if (filled) begin
+        fill_cycle <= cycle;
+        $fwrite(result, "FILL %0d\n", flags_seen - 1);
+      end
+      if (weight_load) begin
+        loads_seen <= loads_seen + 1;
+        $fwrite(result, "LOAD %0d %0d %0d %0d\n", flags_seen - 1, weight_index, weight_re, weight_im);
+      end
+      // estimator state, by sequencer step
+      if (u_lms.state == u_lms.POWER && state_d != u_lms.POWER) begin
+        $fwrite(result, "SUMS %0d %0d %0d %0d %0d %0d\n",
+                $signed(u_lms.sum_word[0]), $signed(u_lms.sum_word[1]), $signed(u_lms.sum_word[2]),
+                $signed(u_lms.sum_word[3]), u_lms.sum_word[4], u_lms.sum_word[5]);
+      end
+      if (u_lms.state == u_lms.SCALE) begin
+        $fwrite(result, "SCALE %0d %0d %0d %0d %0d %0d\n", u_lms.amp_tip, u_lms.amp_porch,
+                u_lms.shift, u_lms.shift_q, $signed(u_lms.sum_word[6]), $signed(u_lms.sum_word[7]));
+      end
+      if (u_lms.state == u_lms.IDLE && state_d != u_lms.IDLE) begin
+        $fwrite(result, "DONE %0d %0d %0d\n", cycle - fill_cycle, u_lms.weight_acc[0], u_lms.weight_acc[1]);
+      end
+      if (u_lms.pending && u_lms.wait_slots == 0 && u_lms.state != u_lms.IDLE) begin
+        late_loads++;
+      end
     end
   end
 

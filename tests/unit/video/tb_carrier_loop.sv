@@ -78,11 +78,13 @@ module tb_carrier_loop;
   // ------------------------------------------------------------------------
   // Output comparison
   // ------------------------------------------------------------------------
+  // Outputs count only while the region is out of reset, so a random start
+  // adds none.
   int   out_index;
   logic comparing;
 
   always_ff @(posedge clk) begin
-    if (bb_valid && comparing) begin
+    if (rst_n && bb_valid && comparing) begin
       if ({bb_q, bb_i} !== expected[out_index][31:0]) begin
         errors++;
         if (errors < 10) begin
@@ -160,7 +162,7 @@ module tb_carrier_loop;
                  cycle - input_cycle, input_cycle, round_trip_limit);
       end
     end
-    if (u_dut.u_cmixer.input_valid && !dsp_quiesce) begin
+    if (rst_n && u_dut.u_cmixer.input_valid && !dsp_quiesce) begin
       if (pending) begin
         errors++;
         $display("ROUND TRIP: sample at cycle %0d entered the mixer before the last correction reached the NCO", cycle);
@@ -175,7 +177,7 @@ module tb_carrier_loop;
 
   // flags must line up with the mixer output, as the loop relies on it
   always_ff @(posedge clk) begin
-    if (flags_valid !== u_dut.mix_valid) begin
+    if (rst_n && flags_valid !== u_dut.mix_valid) begin
       errors++;
       $display("FLAGS: flags_valid and the mixer output disagree at cycle %0d", cycle);
     end

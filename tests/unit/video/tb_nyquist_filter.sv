@@ -46,8 +46,9 @@ module tb_nyquist_filter #(
   int          errors;
   int          out_index;
 
+  // outputs count only once reset has acted
   always_ff @(posedge clk) begin
-    if (vid_valid) begin
+    if (rst_n && vid_valid) begin
       if ({vid_line_start, vid_window, vid} !== expected[out_index]) begin
         errors++;
         if (errors < 10) begin

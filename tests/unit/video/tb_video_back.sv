@@ -91,12 +91,13 @@ module tb_video_back;
   int          agc_index;
   logic        comparing;
 
+  // outputs count only while the region is out of reset
   always_ff @(posedge clk) begin
-    if (!comparing) begin
+    if (rst_n && !comparing) begin
       if (agc_strobe) begin
         agc_index++;
       end
-    end else begin
+    end else if (rst_n) begin
     if (clamp_valid) begin
       if ({clamp_sync, clamp} !== clamp_ref[clamp_index]) begin
         errors++;
