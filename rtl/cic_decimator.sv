@@ -83,16 +83,11 @@ module cic_decimator (
     end
   end
 
-  always_comb begin
-    if (high) begin
-      sum1 = high1[rail] + {15{sample[15]}} + {14'd0, carry1};
-      sum2 = 13'(high2[rail] + high1[rail][14:2] + {12'd0, carry2});
-    end else begin
-      sum1 = {1'b0, low1[rail]} + {1'b0, sample[14:1]};
-      sum2 = {1'b0, low2[rail]} + {1'b0, high1[rail][1:0], low1[rail][13:4]};
-    end
-    sum3 = third[rail] + {high2[rail], low2[rail][11:4]};
-  end
+  assign sum1 = high ? high1[rail] + {15{sample[15]}} + {14'd0, carry1}
+                     : {1'b0, low1[rail]} + {1'b0, sample[14:1]};
+  assign sum2 = high ? 13'(high2[rail] + high1[rail][14:2] + {12'd0, carry2})
+                     : {1'b0, low2[rail]} + {1'b0, high1[rail][1:0], low1[rail][13:4]};
+  assign sum3 = third[rail] + {high2[rail], low2[rail][11:4]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,22 +145,12 @@ module cic_decimator (
     end
   end
 
-  always_comb begin
-    case (comb_stage)
-      2'd0: begin
-        minuend    = third[comb_rail][20:1];
-        subtrahend = delay1[comb_rail];
-      end
-      2'd1: begin
-        minuend    = {1'b0, comb1[comb_rail][19:1]};
-        subtrahend = {1'b0, delay2[comb_rail]};
-      end
-      default: begin
-        minuend    = {2'b00, comb2[comb_rail][18:1]};
-        subtrahend = {2'b00, delay3[comb_rail]};
-      end
-    endcase
-  end
+  assign minuend    = (comb_stage == 2'd0) ? third[comb_rail][20:1] :
+                      (comb_stage == 2'd1) ? {1'b0, comb1[comb_rail][19:1]} :
+                                             {2'b00, comb2[comb_rail][18:1]};
+  assign subtrahend = (comb_stage == 2'd0) ? delay1[comb_rail] :
+                      (comb_stage == 2'd1) ? {1'b0, delay2[comb_rail]} :
+                                             {2'b00, delay3[comb_rail]};
 
   /* verilator lint_off UNUSEDSIGNAL */
   assign difference = minuend - subtrahend;

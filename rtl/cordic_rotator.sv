@@ -50,11 +50,13 @@ module cordic_rotator (
   logic signed [19:0] x_next;
   logic signed [19:0] y_next;
   logic signed [19:0] z_next;
+  logic               turn_down;
 
-  assign last = busy && iteration == 4'd15;
+  assign last      = busy && iteration == 4'd15;
+  assign turn_down = !z[19];
 
   always_comb begin
-    if (!z[19]) begin
+    if (turn_down) begin
       x_next = x - (y >>> iteration);
       y_next = y + (x >>> iteration);
       z_next = z - arctangent(iteration);

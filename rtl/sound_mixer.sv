@@ -18,6 +18,7 @@ module sound_mixer (
   // Phase accumulator and start angle
   // --------------------------------------------------------------------------
   logic [23:0]        phase;
+  logic               advance;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0]        shifted;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -27,13 +28,18 @@ module sound_mixer (
   // Rotation is by minus the phase. Adding 1/8 turn centres the residual.
   assign shifted = (~phase) + 24'd1 + 24'h200000;
 
+  // The phase steps in the cycle after a sample. A sample in the first
+  // cycle after reset would otherwise step by the reset value of the word
+  // register and not by the standard's word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      advance        <= 1'b0;
       phase          <= '0;
       start_quadrant <= '0;
       start_angle    <= '0;
     end else begin
-      if (in_valid) begin
+      advance <= in_valid;
+      if (advance) begin
         phase <= phase + word;
       end
       start_quadrant <= shifted[23:22];

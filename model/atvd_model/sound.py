@@ -41,6 +41,13 @@ is saturate((acc) >> 5).
 Channel filter: 32 symmetric taps, one output after every odd-numbered CIC
 output (the second, fourth, ...); history before reset is zero.
 
+Reset: every function starts from the state that a chip reset or a dsp soft
+reset leaves, so a run after a reset is modelled by passing only the bb
+samples accepted after the release.  The RTL forces the delay-line and
+history taps beyond the written samples to zero and drops the first three
+CIC outputs, so no frame is dropped and nothing from before the reset
+reaches the audio.
+
 Detector: CORDIC vectoring, 16 iterations, s20 x and y holding the input
 times 4, angle in 20-bit 2**-20 turn units.  FM output is the wrapped
 difference of successive angles, (d + 4) >> 3 (M/N (d + 2) >> 2), saturated.

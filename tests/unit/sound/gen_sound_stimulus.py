@@ -11,6 +11,10 @@
   expected.hex  expected audio frames {ch2, ch1}, 8 hex digits
   config.txt    plusargs for the testbench
 
+A case with a mid-run reset lists the frames of the samples before the
+reset, then those of the samples after its release, because the sound path
+must forget everything it took before the reset.
+
 Usage: gen_sound_stimulus.py OUTPUT_DIR [CASE ...]
 """
 
@@ -42,6 +46,16 @@ CASES = {
                  "+quiesce_start=150000 +quiesce_cycles=30000"),
     "tight":    (0, 40000, (5.5e6, 5.7421875e6), (0.22, 0.10), (15e3, 1e3), 50e3, "+no_reads"),
     "overload": (0, 40000, (5.5e6, 5.7421875e6), (0.90, 0.90), (7e3, 11e3), 65e3, "+no_underflow"),
+    "reset_dk": (1, 72000, (6.5e6, 6.2578125e6), (0.22, 0.10), (15e3, 2e3), 50e3, "+no_reads"),
+    "reset_l":  (3, 72000, (6.5e6,), (0.30,), (1e3,), 0.8, "+no_reads"),
+}
+
+# Mid-run resets: reset asserted with sample first, released with sample last,
+# which arrives in the first cycle after the release. No frame is read, so
+# the trim stays at zero across the reset.
+RESETS = {
+    "reset_dk": (30011, 30048),
+    "reset_l":  (36007, 36020),
 }
 
 CHROMA_HZ = {0: 4.43361875e6, 1: 4.43361875e6, 2: 4.43361875e6, 3: 4.40625e6,
@@ -87,7 +101,13 @@ def write_case(directory, name):
     code, count, offsets, levels, tones, modulation, extra = CASES[name]
     seed = sum(map(ord, name))
     i, q = baseband(code, count, offsets, levels, tones, modulation, seed)
-    frames = sound.sound_path(i, q, code)
+    if name in RESETS:
+        first, last = RESETS[name]
+        before = sound.sound_path(i[:first], q[:first], code)
+        frames = before + sound.sound_path(i[last:], q[last:], code)
+        extra = f"{extra} +reset_sample={last} +reset_lead={last - first} +frames_first={len(before)}"
+    else:
+        frames = sound.sound_path(i, q, code)
 
     if name == "tight":
         gaps = np.full(count, 8)

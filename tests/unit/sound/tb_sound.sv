@@ -27,6 +27,9 @@ module tb_sound;
   int        quiesce_cycles;
   longint    aud_stop_at;
   int        aud_stop_cycles;
+  int        reset_sample;
+  int        reset_lead;
+  int        frames_first;
   bit        zero_input;
   bit        no_underflow;
   bit        no_reads;
@@ -44,6 +47,9 @@ module tb_sound;
     if (!$value$plusargs("quiesce_cycles=%d", quiesce_cycles)) quiesce_cycles = 0;
     if (!$value$plusargs("aud_stop_at=%d", aud_stop_at)) aud_stop_at = 0;
     if (!$value$plusargs("aud_stop_cycles=%d", aud_stop_cycles)) aud_stop_cycles = 0;
+    if (!$value$plusargs("reset_sample=%d", reset_sample)) reset_sample = -1;
+    if (!$value$plusargs("reset_lead=%d", reset_lead)) reset_lead = 0;
+    if (!$value$plusargs("frames_first=%d", frames_first)) frames_first = 0;
     zero_input = $test$plusargs("zero_input");
     no_underflow = $test$plusargs("no_underflow");
     no_reads = $test$plusargs("no_reads");
@@ -91,6 +97,49 @@ module tb_sound;
   );
 
   // --------------------------------------------------------------------------
+  // Delay-line SRAM contents at power-up
+  // --------------------------------------------------------------------------
+  // The kit's memory model declares its array without a start value. A
+  // random start in Verilator then gives every word the same value, and
+  // Icarus leaves the words unknown. +sram_fill=random or +sram_fill=ones
+  // writes each word and the output register of both macros before the
+  // first clock edge.
+  logic [31:0] fill_state;
+
+  task automatic next_fill(input bit ones, output logic [31:0] value);
+    fill_state = fill_state ^ (fill_state << 13);
+    fill_state = fill_state ^ (fill_state >> 17);
+    fill_state = fill_state ^ (fill_state << 5);
+    value = ones ? '1 : fill_state;
+  endtask
+
+  initial begin
+    string       fill;
+    int          seed;
+    bit          ones;
+    logic [31:0] value;
+    if (!$value$plusargs("sram_fill=%s", fill)) fill = "";
+    if (!$value$plusargs("fill_seed=%d", seed)) seed = 1;
+    fill_state = 32'h9E3779B9 ^ 32'(seed);
+    ones = fill == "ones";
+    if (fill == "random" || ones) begin
+      for (int index = 0; index < 256; index++) begin
+        next_fill(ones, value);
+        u_dut.u_delay0.g_256x32.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[index] = value;
+        next_fill(ones, value);
+        u_dut.u_delay1.g_256x32.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[index] = value;
+      end
+      next_fill(ones, value);
+      u_dut.u_delay0.g_256x32.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = value;
+      next_fill(ones, value);
+      u_dut.u_delay1.g_256x32.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = value;
+    end else if (fill != "") begin
+      $display("ERROR: unknown +sram_fill=%s", fill);
+      $fatal(1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
   logic [31:0] bb_word [MAX_SAMPLES];
@@ -101,6 +150,9 @@ module tb_sound;
   int          sent = 0;
   int          wait_cycles = 0;
   bit          done_input = 1'b0;
+  bit          reset_pending = 1'b0;
+  longint      release_cycle = -1;
+  longint      first_sample_cycle = -1;
 
   initial begin
     if (!zero_input) begin
@@ -129,13 +181,31 @@ module tb_sound;
     slot_cycle = next;
   endfunction
 
+  // A mid-run reset is asserted with sample reset_sample - reset_lead and
+  // released with reset_sample, which then arrives in the first cycle after
+  // the release. The samples in between are presented and must be ignored.
   initial begin
     repeat (5) @(posedge clk);
+    if (reset_sample >= 0 && (reset_lead < 1 || reset_lead > reset_sample)) begin
+      $display("ERROR: +reset_lead=%0d does not fit +reset_sample=%0d", reset_lead, reset_sample);
+      $fatal(1);
+    end
     #1 rst_n = 1'b1;
+    release_cycle = cycle;
     repeat (3) @(posedge clk);
     forever begin
       @(posedge clk);
       #1;
+      if (wait_cycles <= 1 && !zero_input && reset_sample >= 0) begin
+        if (rst_n && !reset_pending && sent == reset_sample - reset_lead) begin
+          rst_n = 1'b0;
+          reset_pending = 1'b1;
+        end else if (!rst_n && sent == reset_sample) begin
+          rst_n = 1'b1;
+          release_cycle = cycle;
+          first_sample_cycle = -1;
+        end
+      end
       if (wait_cycles > 1) begin
         wait_cycles = wait_cycles - 1;
         bb_valid = 1'b0;
@@ -145,6 +215,9 @@ module tb_sound;
         bb_q = zero_input ? 16'sd0 : bb_word[sent][31:16];
         wait_cycles = zero_input ? zero_gap(sent) : int'(gap[sent]);
         sent = sent + 1;
+        if (rst_n && first_sample_cycle < 0) begin
+          first_sample_cycle = cycle;
+        end
       end else begin
         bb_valid = 1'b0;
         done_input = 1'b1;
@@ -240,6 +313,9 @@ module tb_sound;
   // --------------------------------------------------------------------------
   // Frame comparison
   // --------------------------------------------------------------------------
+  // Output is judged only while rst_n is high. Frames before a mid-run reset
+  // must be a prefix of the first segment's frames, and every frame after
+  // it must follow from the samples taken after the release.
   int     frame_index = 0;
   int     compared = 0;
   int     dropped = 0;
@@ -247,8 +323,21 @@ module tb_sound;
   longint longest_gap = 0;
   longint even_write = -1;
   longint frame_latency = -1;
+  longint start_release = -1;
+  longint start_sample = -1;
+  bit     reset_taken = 1'b0;
+  int     segment_end;
+
+  assign segment_end = (reset_sample >= 0 && !reset_taken) ? frames_first : frames_expected;
 
   always @(posedge clk) begin
+    if (reset_pending && !reset_taken && !rst_n) begin
+      reset_taken = 1'b1;
+      frame_index = frames_first;
+      last_write = -1;
+      start_release = -1;
+      start_sample = -1;
+    end
     if (rst_n && u_dut.u_resampler.frame_valid) begin
       if (dsp_quiesce) begin
         dropped = dropped + 1;
@@ -258,10 +347,14 @@ module tb_sound;
     if (rst_n && u_dut.u_channel.resampler_start) begin
       even_write = cycle;
     end
-    if (aud_wr_valid) begin
+    if (rst_n && aud_wr_valid) begin
       if (dsp_quiesce) begin
         $display("ERROR: frame written while dsp_quiesce is high at cycle %0d", cycle);
         errors = errors + 1;
+      end
+      if (start_release < 0) begin
+        start_release = cycle - release_cycle;
+        start_sample = cycle - first_sample_cycle;
       end
       if (frame_latency < 0) begin
         frame_latency = cycle - even_write;
@@ -274,8 +367,8 @@ module tb_sound;
       end
       last_write = cycle;
       if (!zero_input) begin
-        if (frame_index >= frames_expected) begin
-          $display("ERROR: frame %0d beyond the %0d expected", frame_index, frames_expected);
+        if (frame_index >= segment_end) begin
+          $display("ERROR: frame %0d beyond the %0d expected", frame_index, segment_end);
           errors = errors + 1;
         end else if (aud_wr_data !== expected[frame_index]) begin
           if (errors < 10) begin
@@ -296,8 +389,12 @@ module tb_sound;
   int accepted = 0;
   int produced = 0;
 
+  // A sample produced but not taken before a reset is lost with it
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      accepted = 0;
+      produced = 0;
+    end else begin
       if ($isunknown(aud_wr_valid) || $isunknown(aud_trim) || $isunknown(u_dut.ram_enable)
           || $isunknown(u_dut.ram_write)) begin
         $display("ERROR: unknown control output at cycle %0d", cycle);
@@ -351,7 +448,7 @@ module tb_sound;
         logged_count = aud_wr_count;
       end
     end
-    if (aud_trim != logged_trim) begin
+    if (rst_n && aud_trim != logged_trim) begin
       if (log_file != 0) begin
         $fdisplay(log_file, "T %0d %0d", cycle, aud_trim);
       end
@@ -369,9 +466,13 @@ module tb_sound;
   initial begin
     wait (done_input);
     repeat (3000) @(posedge clk);
-    if (!zero_input && compared + dropped != frames_expected) begin
-      $display("ERROR: %0d frames compared and %0d dropped, %0d expected", compared, dropped,
+    if (!zero_input && frame_index != frames_expected) begin
+      $display("ERROR: frames up to %0d compared or dropped, %0d expected", frame_index,
                frames_expected);
+      errors = errors + 1;
+    end
+    if (reset_sample >= 0 && !reset_taken) begin
+      $display("ERROR: the mid-run reset was never applied");
       errors = errors + 1;
     end
     if (produced - accepted > 1 || accepted > produced) begin
@@ -385,9 +486,9 @@ module tb_sound;
     if (log_file != 0) begin
       $fclose(log_file);
     end
-    $display("RESULT frames=%0d compared=%0d dropped=%0d discarded=%0d latency=%0d longest_gap=%0d underflows=%0d trim_changes=%0d trim_peak=%0d final_trim=%0d errors=%0d",
-             frame_index, compared, dropped, discarded, frame_latency, longest_gap, underflows,
-             trim_changes, trim_peak, aud_trim, errors);
+    $display("RESULT frames=%0d compared=%0d dropped=%0d discarded=%0d latency=%0d longest_gap=%0d start_release=%0d start_sample=%0d underflows=%0d trim_changes=%0d trim_peak=%0d final_trim=%0d errors=%0d",
+             frame_index, compared, dropped, discarded, frame_latency, longest_gap, start_release,
+             start_sample, underflows, trim_changes, trim_peak, aud_trim, errors);
     if (errors != 0) begin
       $display("FAIL");
       $fatal(1);
