@@ -188,19 +188,19 @@ module cdc_fifo #(
   // ==========================================================================
   // Restart handshake
   // ==========================================================================
+  typedef enum logic [1:0] {
+    READ_IDLE,
+    READ_WAIT,
+    READ_LOAD,
+    READ_ARMED
+  } read_state_t;
+
   if (MODE == 0) begin : g_drain
     assign may_read      = ~rd_quiesce;
     assign load_now      = 1'b0;
     assign rd_armed      = 1'b1;
     assign write_stopped = 1'b0;
   end else begin : g_restart
-    typedef enum logic [1:0] {
-      READ_IDLE,
-      READ_WAIT,
-      READ_LOAD,
-      READ_ARMED
-    } read_state_t;
-
     read_state_t read_state;
     logic        read_run;
     logic        request;
