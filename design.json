@@ -83,31 +83,31 @@
     "top": "atvd_tb",
     "files": [
       "tb/atvd_tb_pkg.sv",
-      "tb/atvd_tb_adc.sv",
-      "tb/atvd_tb_agc.sv",
-      "tb/atvd_tb_audio.sv",
       "tb/atvd_tb_clock.sv",
-      "tb/atvd_tb_cvbs.sv",
       "tb/atvd_tb_registers.sv",
+      "tb/atvd_tb_adc.sv",
+      "tb/atvd_tb_cvbs.sv",
+      "tb/atvd_tb_audio.sv",
+      "tb/atvd_tb_agc.sv",
       "tb/atvd_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=restart +seed=1",
-      "+test=resets +seed=2",
-      "+test=chip_reset_adc_stopped +seed=3",
-      "+test=valid_glitch +seed=4",
-      "+test=regs +seed=5",
-      "+test=standards",
-      "+test=ppm +seed=6",
-      "+test=fifo_limits +seed=7"
-    ],
-    "timescale": "1ns/1ps"
+      "+test=workload +seed=1",
+      "+test=restart +seed=2",
+      "+test=resets +seed=3",
+      "+test=chip_reset_adc_stopped +seed=4",
+      "+test=valid_glitch +seed=5",
+      "+test=regs +seed=6",
+      "+test=standards +seed=7",
+      "+test=ppm +seed=8",
+      "+test=fifo_limits +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/atvd_model/chain.py",

@@ -609,7 +609,16 @@ module atvd
   // --------------------------------------------------------------------------
   // Sound path, regions 6 and 7
   // --------------------------------------------------------------------------
-  sound_path u_sound (
+  // The trim's dead band is centred on the nominal write-to-read time, which
+  // is the audio start delay (plus its 3-cycle strobe stage) converted to
+  // clk_dsp cycles, plus 31 cycles of pointer synchronizers.
+  localparam int AUD_START_DELAY = 160;
+  localparam int AUD_TRIM_CENTRE = (AUD_START_DELAY + 3) * 115000 / 12288 + 31;
+
+  sound_path #(
+    .TRIM_CENTRE (AUD_TRIM_CENTRE),
+    .TRIM_BAND   (320)
+  ) u_sound (
     .clk              (clk_dsp),
     .rst_sound_n      (rst_dsp_n[REGION_SOUND]),
     .rst_audio_n      (rst_dsp_n[REGION_AUDIO]),
@@ -659,7 +668,9 @@ module atvd
     .rd_armed     (aud_rd_armed)
   );
 
-  aud_out u_aud_out (
+  aud_out #(
+    .START_DELAY (AUD_START_DELAY)
+  ) u_aud_out (
     .clk_aud        (clk_aud),
     .rst_fifo_aud_n (rst_fifo_aud_n),
     .rst_aud_n      (rst_aud_n),

@@ -1,0 +1,1446 @@
+// ----------------------------------------------------------------------------
+// atvd_tb.sv
+// Self-checking top-level testbench
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module atvd_tb;
+
+  import atvd_tb_pkg::*;
+
+  localparam int DOMAIN_ADC = 0;
+  localparam int DOMAIN_VID = 1;
+  localparam int DOMAIN_AUD = 2;
+
+  localparam logic [9:0] AGC_RESET_GAIN = 10'd512;
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  string       test;
+  int          seed;
+  real         dsp_period_ns;
+  int unsigned random_state;
+  int          errors;
+  string       case_name;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+  logic clk_dsp;
+  logic clk_adc;
+  logic clk_vid;
+  logic clk_aud;
+  logic run_dsp;
+  logic run_adc;
+  logic run_vid;
+  logic run_aud;
+  real  ppm_adc;
+  real  ppm_vid;
+  real  ppm_aud;
+
+  logic        rst_n;
+  logic        valid_clk_adc;
+  logic        valid_clk_vid;
+  logic        valid_clk_aud;
+  logic [11:0] adc_i;
+  logic [11:0] adc_q;
+  logic        adc_valid;
+  logic        adc_ovr;
+  logic [9:0]  agc_gain;
+  logic        agc_strobe;
+  logic [7:0]  reg_addr;
+  logic [15:0] reg_wdata;
+  logic        reg_write;
+  logic        reg_req;
+  logic [15:0] reg_rdata;
+  logic        reg_ack;
+  logic [9:0]  cvbs_data;
+  logic        cvbs_valid;
+  logic        cvbs_sync;
+  logic [15:0] aud_ch1;
+  logic [15:0] aud_ch2;
+  logic        aud_strobe;
+  logic [7:0]  scan_out_dsp;
+  logic        scan_out_adc;
+  logic        scan_out_vid;
+  logic        scan_out_aud;
+
+  atvd_tb_clock u_clock_dsp (.run(run_dsp), .period_ns(dsp_period_ns), .ppm(0.0),     .clk(clk_dsp));
+  atvd_tb_clock u_clock_adc (.run(run_adc), .period_ns(ADC_PERIOD_NS), .ppm(ppm_adc), .clk(clk_adc));
+  atvd_tb_clock u_clock_vid (.run(run_vid), .period_ns(VID_PERIOD_NS), .ppm(ppm_vid), .clk(clk_vid));
+  atvd_tb_clock u_clock_aud (.run(run_aud), .period_ns(AUD_PERIOD_NS), .ppm(ppm_aud), .clk(clk_aud));
+
+  atvd dut (
+    .clk_dsp       (clk_dsp),
+    .clk_adc       (clk_adc),
+    .clk_vid       (clk_vid),
+    .clk_aud       (clk_aud),
+    .rst_n         (rst_n),
+    .valid_clk_adc (valid_clk_adc),
+    .valid_clk_vid (valid_clk_vid),
+    .valid_clk_aud (valid_clk_aud),
+    .adc_i         (adc_i),
+    .adc_q         (adc_q),
+    .adc_valid     (adc_valid),
+    .adc_ovr       (adc_ovr),
+    .agc_gain      (agc_gain),
+    .agc_strobe    (agc_strobe),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_write     (reg_write),
+    .reg_req       (reg_req),
+    .reg_rdata     (reg_rdata),
+    .reg_ack       (reg_ack),
+    .cvbs_data     (cvbs_data),
+    .cvbs_valid    (cvbs_valid),
+    .cvbs_sync     (cvbs_sync),
+    .aud_ch1       (aud_ch1),
+    .aud_ch2       (aud_ch2),
+    .aud_strobe    (aud_strobe),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in_dsp   (8'h00),
+    .scan_out_dsp  (scan_out_dsp),
+    .scan_in_adc   (1'b0),
+    .scan_out_adc  (scan_out_adc),
+    .scan_in_vid   (1'b0),
+    .scan_out_vid  (scan_out_vid),
+    .scan_in_aud   (1'b0),
+    .scan_out_aud  (scan_out_aud)
+  );
+
+  // ==========================================================================
+  // Drivers and checkers
+  // ==========================================================================
+  atvd_tb_registers u_registers (
+    .clk_dsp   (clk_dsp),
+    .rst_n     (rst_n),
+    .seed      (seed),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_write (reg_write),
+    .reg_req   (reg_req),
+    .reg_rdata (reg_rdata),
+    .reg_ack   (reg_ack)
+  );
+
+  atvd_tb_adc u_adc (
+    .clk_adc       (clk_adc),
+    .rst_n         (rst_n),
+    .valid_clk_adc (valid_clk_adc),
+    .seed          (seed),
+    .adc_i         (adc_i),
+    .adc_q         (adc_q),
+    .adc_valid     (adc_valid),
+    .adc_ovr       (adc_ovr)
+  );
+
+  atvd_tb_cvbs u_cvbs (
+    .clk_vid       (clk_vid),
+    .rst_n         (rst_n),
+    .valid_clk_vid (valid_clk_vid),
+    .cvbs_data     (cvbs_data),
+    .cvbs_valid    (cvbs_valid),
+    .cvbs_sync     (cvbs_sync)
+  );
+
+  atvd_tb_audio u_audio (
+    .clk_aud       (clk_aud),
+    .rst_n         (rst_n),
+    .valid_clk_aud (valid_clk_aud),
+    .aud_ch1       (aud_ch1),
+    .aud_ch2       (aud_ch2),
+    .aud_strobe    (aud_strobe)
+  );
+
+  atvd_tb_agc u_agc (
+    .clk_dsp    (clk_dsp),
+    .rst_n      (rst_n),
+    .agc_gain   (agc_gain),
+    .agc_strobe (agc_strobe)
+  );
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  longint dsp_cycles;
+  longint adc_edges;
+  longint vid_edges;
+  longint aud_edges;
+
+  initial begin
+    dsp_cycles = 0;
+    adc_edges  = 0;
+    vid_edges  = 0;
+    aud_edges  = 0;
+  end
+
+  always @(posedge clk_dsp) dsp_cycles++;
+  always @(posedge clk_adc) adc_edges++;
+  always @(posedge clk_vid) vid_edges++;
+  always @(posedge clk_aud) aud_edges++;
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL %s: %s at %0t ps", test, message, $time);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("note %s: %s", test, message);
+  endfunction
+
+  task automatic wait_ns(input real delay);
+    #(delay);
+  endtask
+
+  task automatic wait_dsp(input int cycles);
+    repeat (cycles) @(posedge clk_dsp);
+  endtask
+
+  function automatic real domain_period(input int domain);
+    case (domain)
+      DOMAIN_ADC: return ADC_PERIOD_NS / (1.0 + ppm_adc * 1.0e-6);
+      DOMAIN_VID: return VID_PERIOD_NS / (1.0 + ppm_vid * 1.0e-6);
+      default:    return AUD_PERIOD_NS / (1.0 + ppm_aud * 1.0e-6);
+    endcase
+  endfunction
+
+  task automatic wait_edges(input int domain, input int edges);
+    repeat (edges) begin
+      case (domain)
+        DOMAIN_ADC: @(posedge clk_adc);
+        DOMAIN_VID: @(posedge clk_vid);
+        default:    @(posedge clk_aud);
+      endcase
+    end
+  endtask
+
+  // Waits for an edge of the domain and then a random part of its period, so
+  // that an asynchronous change lands at a random phase but never on an edge.
+  task automatic random_phase(input int domain);
+    wait_edges(domain, 1);
+    #(random_real(random_state, 0.1, 0.9) * domain_period(domain));
+  endtask
+
+  function automatic void set_valid(input int domain, input logic value);
+    case (domain)
+      DOMAIN_ADC: valid_clk_adc = value;
+      DOMAIN_VID: valid_clk_vid = value;
+      default:    valid_clk_aud = value;
+    endcase
+  endfunction
+
+  function automatic void set_run(input int domain, input logic value);
+    case (domain)
+      DOMAIN_ADC: run_adc = value;
+      DOMAIN_VID: run_vid = value;
+      default:    run_aud = value;
+    endcase
+  endfunction
+
+  // The clock source finishes its current cycle before it stops
+  task automatic halt_clock(input int domain);
+    set_run(domain, 1'b0);
+    #(domain_period(domain) + 0.01);
+  endtask
+
+  // Valid falls, the clock stops and restarts, and valid returns at a random
+  // phase a few cycles later, as a source does on a retune or relock.
+  task automatic stop_domain(input int domain, input real stopped_ns, input int cycles_before_valid);
+    random_phase(domain);
+    set_valid(domain, 1'b0);
+    #(random_real(random_state, 20.0, 200.0));
+    halt_clock(domain);
+    #(stopped_ns);
+    set_run(domain, 1'b1);
+    wait_edges(domain, cycles_before_valid);
+    #(random_real(random_state, 0.1, 0.9) * domain_period(domain));
+    set_valid(domain, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+  logic [15:0] case_registers [64];
+  int          case_register_count;
+  int          info_samples;
+  int          info_cvbs;
+  int          info_audio;
+  int          info_agc;
+  int          info_ovr;
+  logic [15:0] control;
+
+  function automatic int open_case_file(input string file);
+    int handle;
+    handle = $fopen({"tests/cases/", case_name, "/", file}, "r");
+    if (handle == 0) fail($sformatf("cannot read tests/cases/%s/%s", case_name, file));
+    return handle;
+  endfunction
+
+  function automatic bit data_line(input string line);
+    if (line.len() < 2) return 1'b0;
+    if (line.substr(0, 1) == "//") return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name, input int limit_samples = 0);
+    int    handle;
+    int    items;
+    string line;
+    string key;
+    string value;
+    logic [31:0] word;
+    logic [15:0] address;
+    logic [15:0] data;
+
+    case_name = name;
+
+    // info.txt
+    info_samples = -1;
+    info_cvbs    = -1;
+    info_audio   = -1;
+    info_agc     = -1;
+    info_ovr     = -1;
+    handle = open_case_file("info.txt");
+    if (handle != 0) begin
+      while ($fgets(line, handle)) begin
+        if (!data_line(line)) continue;
+        items = $sscanf(line, "%s %s", key, value);
+        if (items != 2) continue;
+        case (key)
+          "samples":      items = $sscanf(value, "%d", info_samples);
+          "cvbs_words":   items = $sscanf(value, "%d", info_cvbs);
+          "audio_frames": items = $sscanf(value, "%d", info_audio);
+          "agc_updates":  items = $sscanf(value, "%d", info_agc);
+          "ovr_samples":  items = $sscanf(value, "%d", info_ovr);
+          default:        ;
+        endcase
+      end
+      $fclose(handle);
+    end
+
+    // adc.hex
+    u_adc.count = 0;
+    u_adc.next  = 0;
+    handle = open_case_file("adc.hex");
+    if (handle != 0) begin
+      while ($fgets(line, handle)) begin
+        if (!data_line(line)) continue;
+        if ($sscanf(line, "%h", word) != 1) begin
+          fail($sformatf("unreadable line in %s/adc.hex: %s", name, line));
+          break;
+        end
+        if (u_adc.count < $size(u_adc.samples)) u_adc.samples[u_adc.count] = word[24:0];
+        u_adc.count++;
+      end
+      $fclose(handle);
+    end
+
+    // cvbs.hex
+    u_cvbs.count = 0;
+    handle = open_case_file("cvbs.hex");
+    if (handle != 0) begin
+      while ($fgets(line, handle)) begin
+        if (!data_line(line)) continue;
+        if ($sscanf(line, "%h", word) != 1) begin
+          fail($sformatf("unreadable line in %s/cvbs.hex: %s", name, line));
+          break;
+        end
+        if (u_cvbs.count < $size(u_cvbs.expected)) u_cvbs.expected[u_cvbs.count] = word[10:0];
+        u_cvbs.count++;
+      end
+      $fclose(handle);
+    end
+
+    // audio.hex
+    u_audio.count = 0;
+    handle = open_case_file("audio.hex");
+    if (handle != 0) begin
+      while ($fgets(line, handle)) begin
+        if (!data_line(line)) continue;
+        if ($sscanf(line, "%h", word) != 1) begin
+          fail($sformatf("unreadable line in %s/audio.hex: %s", name, line));
+          break;
+        end
+        if (u_audio.count < $size(u_audio.expected)) u_audio.expected[u_audio.count] = word;
+        u_audio.count++;
+      end
+      $fclose(handle);
+    end
+
+    // agc.hex
+    u_agc.count = 0;
+    handle = open_case_file("agc.hex");
+    if (handle != 0) begin
+      while ($fgets(line, handle)) begin
+        if (!data_line(line)) continue;
+        if ($sscanf(line, "%h", word) != 1) begin
+          fail($sformatf("unreadable line in %s/agc.hex: %s", name, line));
+          break;
+        end
+        if (u_agc.count < $size(u_agc.expected)) u_agc.expected[u_agc.count] = word[9:0];
+        u_agc.count++;
+      end
+      $fclose(handle);
+    end
+
+    // regs.hex
+    case_register_count = 0;
+    handle = open_case_file("regs.hex");
+    if (handle != 0) begin
+      while ($fgets(line, handle)) begin
+        if (!data_line(line)) continue;
+        if ($sscanf(line, "%h %h", address, data) != 2 || case_register_count >= 32) begin
+          fail($sformatf("unreadable line in %s/regs.hex: %s", name, line));
+          break;
+        end
+        case_registers[2*case_register_count]   = address;
+        case_registers[2*case_register_count+1] = data;
+        case_register_count++;
+      end
+      $fclose(handle);
+    end
+
+    // Every count must agree with info.txt and fit the arrays
+    if (u_adc.count != info_samples)  fail($sformatf("%s: %0d samples, info.txt says %0d", name, u_adc.count, info_samples));
+    if (u_cvbs.count != info_cvbs)    fail($sformatf("%s: %0d cvbs words, info.txt says %0d", name, u_cvbs.count, info_cvbs));
+    if (u_audio.count != info_audio)  fail($sformatf("%s: %0d audio frames, info.txt says %0d", name, u_audio.count, info_audio));
+    if (u_agc.count != info_agc)      fail($sformatf("%s: %0d agc updates, info.txt says %0d", name, u_agc.count, info_agc));
+    if (u_adc.count > $size(u_adc.samples) || u_cvbs.count > $size(u_cvbs.expected) ||
+        u_audio.count > $size(u_audio.expected) || u_agc.count > $size(u_agc.expected))
+      fail($sformatf("%s does not fit the testbench arrays", name));
+    if (u_adc.count == 0 || u_cvbs.count == 0)
+      fail($sformatf("%s holds no traffic", name));
+
+    // A run may take only the first part of a long case
+    if (limit_samples > 0 && limit_samples < u_adc.count) u_adc.count = limit_samples;
+
+    control = CONTROL_RESET;
+    for (int k = 0; k < case_register_count; k++) begin
+      if (case_registers[2*k] == 16'(REG_CONTROL)) control = case_registers[2*k+1];
+    end
+  endtask
+
+  task automatic apply_case_registers();
+    for (int k = 0; k < case_register_count; k++) begin
+      u_registers.write(case_registers[2*k][7:0], case_registers[2*k+1]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  // Clocks run and valid flags are high before the chip reset releases
+  task automatic power_up(input bit adc_running = 1'b1);
+    rst_n         = 1'b0;
+    valid_clk_adc = adc_running;
+    valid_clk_vid = 1'b1;
+    valid_clk_aud = 1'b1;
+    run_adc       = adc_running;
+    run_vid       = 1'b1;
+    run_aud       = 1'b1;
+    #(random_real(random_state, 150.0, 400.0));
+    u_registers.monitor_on = 1'b1;
+    random_phase(DOMAIN_VID);
+    rst_n = 1'b1;
+    wait_dsp(4);
+  endtask
+
+  // The whole design restarts after rst_n, so the case starts again
+  task automatic restart_checkers();
+    u_adc.next = 0;
+    u_cvbs.restart_sequence();
+    u_audio.restart_sequence();
+    u_agc.position = 0;
+  endtask
+
+  // Output gaps are failed only in runs that keep the samples flowing.  A
+  // clk_adc stop or reset may empty the output FIFOs, and the start rules
+  // then leave a gap that the specification allows.
+  bit tolerate_gaps;
+
+  task automatic start_traffic(input bit strict = 1'b1);
+    tolerate_gaps        = !strict;
+    u_cvbs.checking      = 1'b1;
+    u_cvbs.gaps_allowed  = !strict;
+    u_audio.checking     = 1'b1;
+    u_audio.gaps_allowed = !strict;
+    u_agc.checking       = 1'b1;
+    u_adc.enabled        = 1'b1;
+  endtask
+
+  task automatic wait_output_started(input real limit_us);
+    real start;
+    start = $realtime;
+    while (!u_cvbs.started && $realtime - start < limit_us * 1000.0) wait_ns(100.0);
+    if (!u_cvbs.started) fail($sformatf("no CVBS output within %0.0f us", limit_us));
+  endtask
+
+  task automatic wait_audio_started(input real limit_us);
+    real start;
+    start = $realtime;
+    while (u_audio.strobes == 0 && $realtime - start < limit_us * 1000.0) wait_ns(200.0);
+    if (u_audio.strobes == 0) fail($sformatf("no audio frame within %0.0f us", limit_us));
+  endtask
+
+  task automatic wait_samples_done(input real limit_us);
+    real start;
+    start = $realtime;
+    while (u_adc.next < u_adc.count && $realtime - start < limit_us * 1000.0) wait_ns(500.0);
+    if (u_adc.next < u_adc.count) fail($sformatf("only %0d of %0d samples taken", u_adc.next, u_adc.count));
+  endtask
+
+  // The stream ends with the case, so the outputs drain and then stop
+  task automatic drain_outputs(input real drain_us);
+    wait_samples_done(2000.0);
+    u_cvbs.gaps_allowed  = 1'b1;
+    u_audio.gaps_allowed = 1'b1;
+    wait_ns(drain_us * 1000.0);
+  endtask
+
+  // Every expected word must have been seen once the stream has drained
+  task automatic check_all_delivered(input string what);
+    if (!u_cvbs.reached_end())
+      fail($sformatf("%s: CVBS reached word %0d of %0d", what, u_cvbs.position[0], u_cvbs.count));
+    if (!u_audio.reached_end())
+      fail($sformatf("%s: audio reached frame %0d of %0d", what, u_audio.position[0], u_audio.count));
+    if (u_agc.position != u_agc.count)
+      fail($sformatf("%s: agc reached update %0d of %0d", what, u_agc.position, u_agc.count));
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [15:0] data);
+    u_registers.read(address, data);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [15:0] expected, input string what);
+    u_registers.expect_read(address, expected, what);
+  endtask
+
+  // Reads the slip counter after the output has been idle and compares it
+  // with the slips that the CVBS checker saw
+  task automatic check_slip_count(input string what);
+    logic [15:0] value;
+    read_register(REG_CVBS_SLIP, value);
+    if (int'(value) != u_cvbs.repeats + u_cvbs.skips)
+      fail($sformatf("%s: CVBS_SLIP reads %0d, output showed %0d repeats and %0d skips",
+                     what, value, u_cvbs.repeats, u_cvbs.skips));
+  endtask
+
+  // ==========================================================================
+  // Audio trim watch
+  // ==========================================================================
+  // Word-for-word audio holds only while the trim is zero.  Once a poll sees
+  // a trim step, audio is checked for spacing and level instead.
+  bit          trim_watch;
+  logic [15:0] trim_value;
+
+  task automatic watch_trim();
+    logic [15:0] value;
+    while (trim_watch) begin
+      wait_ns(2000.0);
+      if (!trim_watch) break;
+      read_register(REG_AUD_TRIM, value);
+      if (value != 16'h0000 && trim_value == 16'h0000) begin
+        note($sformatf("AUD_TRIM moved to 0x%04h, audio checked for spacing and level from here", value));
+        u_audio.level_only = 1'b1;
+      end
+      trim_value = value;
+    end
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+  real adc_msps;
+  real cvbs_msps;
+
+  // Samples taken over a whole number of clk_adc cycles
+  task automatic measure_adc(input int cycles);
+    int  first;
+    real start;
+    @(posedge clk_adc);
+    #0.001;
+    first = u_adc.next;
+    start = $realtime;
+    repeat (cycles) @(posedge clk_adc);
+    #0.001;
+    adc_msps = real'(u_adc.next - first) / ($realtime - start) * 1000.0;
+  endtask
+
+  // CVBS words over a whole number of clk_vid cycles
+  task automatic measure_cvbs(input int cycles);
+    int  first;
+    real start;
+    @(posedge clk_vid);
+    #0.001;
+    first = u_cvbs.valid_cycles;
+    start = $realtime;
+    repeat (cycles) @(posedge clk_vid);
+    #0.001;
+    cvbs_msps = real'(u_cvbs.valid_cycles - first) / ($realtime - start) * 1000.0;
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  task automatic run_workload();
+    logic [15:0] drops_before;
+    logic [15:0] drops_after;
+    real         window_ns;
+
+    load_case("workload");
+    power_up();
+    apply_case_registers();
+    start_traffic();
+    trim_watch = 1'b1;
+    fork
+      watch_trim();
+    join_none
+
+    wait_output_started(200.0);
+    wait_ns(20000.0);
+
+    // Steady part: up to 40 us before the stimulus runs out
+    read_register(REG_ADC_DROP, drops_before);
+    window_ns = real'(u_adc.count - u_adc.next) * ADC_PERIOD_NS - 40000.0;
+    if (window_ns < 100000.0) fail("workload case too short for a 100 us window");
+    fork
+      measure_adc(int'(window_ns / ADC_PERIOD_NS));
+      measure_cvbs(int'(window_ns / VID_PERIOD_NS));
+    join
+    read_register(REG_ADC_DROP, drops_after);
+    if (drops_after != drops_before) fail($sformatf("ADC_DROP moved from %0d to %0d in the window", drops_before, drops_after));
+
+    drain_outputs(60.0);
+    trim_watch = 1'b0;
+    check_all_delivered("workload");
+
+    // Counters after an undisturbed run
+    expect_register(REG_ADC_DROP,  16'h0000, "workload");
+    expect_register(REG_CVBS_DROP, 16'h0000, "workload");
+    expect_register(REG_AUD_DROP,  16'h0000, "workload");
+    expect_register(REG_AUD_TRIM,  16'h0000, "nominal clocks");
+    expect_register(REG_ADC_OVR,   16'(info_ovr), "workload");
+    check_slip_count("workload");
+
+    $display("FIGURE cycles %0d", dsp_cycles);
+    $display("FIGURE adc_msps %0.4f", adc_msps);
+    $display("FIGURE cvbs_msps %0.4f", cvbs_msps);
+    if (adc_msps < 54.0)  fail($sformatf("adc_msps %0.4f below 54.0", adc_msps));
+    if (cvbs_msps < 27.0) fail($sformatf("cvbs_msps %0.4f below 27.0", cvbs_msps));
+  endtask
+
+  // ==========================================================================
+  // Run: restart
+  // ==========================================================================
+  int  adc_stops;
+  int  vid_stops;
+  int  aud_stops;
+  real vid_window_end;
+  real aud_window_end;
+  real adc_stop_longest;
+
+  task automatic restart_audio();
+    #(random_real(random_state, 0.0, 1500.0));
+    stop_domain(DOMAIN_AUD, random_real(random_state, 800.0, 3000.0), random_range(random_state, 1, 6));
+    aud_stops++;
+    aud_window_end = $realtime + RESTART_BUDGET * AUD_PERIOD_NS;
+  endtask
+
+  task automatic restart_video(input int count);
+    real start;
+    for (int k = 0; k < count; k++) begin
+      #(random_real(random_state, 300.0, 1200.0));
+      stop_domain(DOMAIN_VID, random_real(random_state, 300.0, 2000.0), random_range(random_state, 1, 6));
+      vid_stops++;
+      vid_window_end = $realtime + RESTART_BUDGET * VID_PERIOD_NS;
+      start = $realtime;
+      while (!u_cvbs.started && $realtime - start < RESTART_BUDGET * VID_PERIOD_NS + 1000.0) wait_ns(100.0);
+      #(random_real(random_state, 500.0, 2000.0));
+    end
+  endtask
+
+  // A clk_adc stop lasts at most 2 us from valid falling to valid returning
+  task automatic restart_adc(input int count);
+    real start;
+    real length;
+    for (int k = 0; k < count; k++) begin
+      #(random_real(random_state, 200.0, 1200.0));
+      start = $realtime;
+      stop_domain(DOMAIN_ADC, random_real(random_state, 100.0, 1300.0), random_range(random_state, 1, 8));
+      length = $realtime - start;
+      if (length > adc_stop_longest) adc_stop_longest = length;
+      adc_stops++;
+    end
+  endtask
+
+  task automatic run_restart();
+    logic [15:0] adc_drop;
+    logic [15:0] cvbs_drop;
+    logic [15:0] aud_drop;
+    int          lost;
+    int          repeated;
+    real         adc_free;
+
+    load_case("restart");
+    power_up();
+    apply_case_registers();
+
+    // Underflow after a clk_adc stop is allowed output behaviour, so gaps are
+    // counted but not failed here; word values are still compared.
+    start_traffic(1'b0);
+    trim_watch = 1'b1;
+    fork
+      watch_trim();
+    join_none
+    wait_output_started(200.0);
+    wait_audio_started(300.0);
+
+    u_adc.clear_latency();
+    u_cvbs.clear_latency();
+    u_audio.clear_latency();
+    adc_stops        = 0;
+    vid_stops        = 0;
+    aud_stops        = 0;
+    adc_stop_longest = 0.0;
+    vid_window_end   = 0.0;
+    aud_window_end   = 0.0;
+
+    // Five rounds: one audio stop with four video stops inside its window,
+    // then four clk_adc stops once every window has closed.
+    for (int round = 0; round < 5; round++) begin
+      fork
+        restart_audio();
+        restart_video(4);
+      join
+      adc_free = (vid_window_end > aud_window_end) ? vid_window_end : aud_window_end;
+      if ($realtime < adc_free) wait_ns(adc_free - $realtime + 100.0);
+      restart_adc(4);
+    end
+
+    wait_ns(8000.0);
+    trim_watch = 1'b0;
+    u_adc.enabled = 1'b0;
+    wait_ns(2000.0);
+
+    read_register(REG_ADC_DROP, adc_drop);
+    read_register(REG_CVBS_DROP, cvbs_drop);
+    read_register(REG_AUD_DROP, aud_drop);
+    if (adc_stop_longest > 2000.0) fail($sformatf("a clk_adc stop lasted %0.0f ns", adc_stop_longest));
+    // Words skipped at a restart are the discarded ones and the stale ones
+    if (cvbs_drop == 0) fail("CVBS_DROP did not count the words discarded during clk_vid stops");
+    if (int'(cvbs_drop) > u_cvbs.dropped) fail($sformatf("CVBS_DROP %0d, but only %0d words skipped at restarts", cvbs_drop, u_cvbs.dropped));
+    if (int'(aud_drop) > u_audio.dropped) fail($sformatf("AUD_DROP %0d, but only %0d frames skipped at restarts", aud_drop, u_audio.dropped));
+    // The comparison must have kept up with the samples taken
+    if (u_cvbs.position[0] < u_adc.next / 2 - 1200)
+      fail($sformatf("CVBS comparison at word %0d after %0d samples", u_cvbs.position[0], u_adc.next));
+    note($sformatf("%0d CVBS words compared, %0d skipped at restarts, %0d slips, %0d underflows",
+                   u_cvbs.words, u_cvbs.dropped, u_cvbs.repeats + u_cvbs.skips, u_cvbs.underflows));
+    note($sformatf("%0d audio frames compared, %0d skipped at restarts, %0d underflows, %0d agc updates",
+                   u_audio.frames, u_audio.dropped, u_audio.underflows, u_agc.position));
+    note($sformatf("CVBS_DROP %0d, AUD_DROP %0d, ADC_DROP %0d, longest clk_adc stop %0.0f ns",
+                   cvbs_drop, aud_drop, adc_drop, adc_stop_longest));
+
+    lost     = u_cvbs.lost + u_audio.lost + u_agc.lost + int'(adc_drop);
+    repeated = u_cvbs.repeated + u_audio.repeated;
+
+    $display("FIGURE restart_cycles %0d", dsp_cycles);
+    $display("FIGURE restart_adc_stops %0d", (u_adc.restarts < adc_stops) ? u_adc.restarts : adc_stops);
+    $display("FIGURE restart_vid_stops %0d", (u_cvbs.restarts < vid_stops) ? u_cvbs.restarts : vid_stops);
+    $display("FIGURE restart_aud_stops %0d", (u_audio.restarts < aud_stops) ? u_audio.restarts : aud_stops);
+    $display("FIGURE restart_adc_latency %0d", u_adc.latency_worst);
+    $display("FIGURE restart_vid_latency %0d", u_cvbs.latency_worst);
+    $display("FIGURE restart_aud_latency %0d", u_audio.latency_worst);
+    $display("FIGURE restart_lost_samples %0d", lost);
+    $display("FIGURE restart_repeated_samples %0d", repeated);
+
+    if (dsp_cycles >= 50000) fail($sformatf("restart run took %0d clk_dsp cycles", dsp_cycles));
+    if (u_adc.restarts < 20 || adc_stops < 20) fail($sformatf("%0d clk_adc restarts of %0d stops", u_adc.restarts, adc_stops));
+    if (u_cvbs.restarts < 20 || vid_stops < 20) fail($sformatf("%0d clk_vid restarts of %0d stops", u_cvbs.restarts, vid_stops));
+    if (u_audio.restarts < 5 || aud_stops < 5) fail($sformatf("%0d clk_aud restarts of %0d stops", u_audio.restarts, aud_stops));
+    if (u_adc.latency_worst > RESTART_BUDGET) fail("clk_adc restart latency over 512 cycles");
+    if (u_cvbs.latency_worst > RESTART_BUDGET) fail("clk_vid restart latency over 512 cycles");
+    if (u_audio.latency_worst > RESTART_BUDGET) fail("clk_aud restart latency over 512 cycles");
+    if (lost != 0) fail($sformatf("%0d samples lost", lost));
+    if (repeated != 0) fail($sformatf("%0d samples repeated", repeated));
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+  // Raises reg_req in the first clk_dsp cycle after a domain's release and
+  // reads STATUS, which may show the run bit either way.
+  task automatic access_after_release(input int domain);
+    logic [15:0] value;
+    wait_edges(domain, RELEASE_EDGES);
+    @(posedge clk_dsp);
+    read_register(REG_STATUS, value);
+  endtask
+
+  task automatic valid_reset(input int domain, input real held_ns);
+    random_phase(domain);
+    set_valid(domain, 1'b0);
+    #(held_ns);
+    random_phase(domain);
+    set_valid(domain, 1'b1);
+    access_after_release(domain);
+  endtask
+
+  // The shadow copy never holds the self-clearing bit
+  task automatic write_control(input logic [15:0] value);
+    control = value & ~(16'h1 << SOFT_RESET_DSP);
+    u_registers.write(REG_CONTROL, value);
+  endtask
+
+  // Sets a domain's soft reset bit with its clock running.  The moment at
+  // which the domain enters reset lies inside the transfer, so the model
+  // takes over only when the write has been acknowledged.
+  task automatic soft_reset_assert(input int domain);
+    if (domain == DOMAIN_ADC) u_adc.quiet = 1'b1;
+    if (domain == DOMAIN_VID) u_cvbs.gaps_allowed = 1'b1;
+    if (domain == DOMAIN_AUD) u_audio.gaps_allowed = 1'b1;
+    if (domain == DOMAIN_AUD) u_audio.unsure = 1'b1;
+    random_phase(domain);
+    write_control(control | (16'h1 << (SOFT_RESET_ADC + domain)));
+    wait_dsp(2);
+    case (domain)
+      DOMAIN_ADC: u_adc.soft_reset   = 1'b1;
+      DOMAIN_VID: u_cvbs.soft_reset  = 1'b1;
+      default:    u_audio.soft_reset = 1'b1;
+    endcase
+    u_adc.quiet    = 1'b0;
+    u_audio.unsure = 1'b0;
+  endtask
+
+  // Clears the bit with the domain's clock held, so that the release edges
+  // are known and the first cycle after the release can be used.
+  task automatic soft_reset_release(input int domain);
+    halt_clock(domain);
+    write_control(control & ~(16'h1 << (SOFT_RESET_ADC + domain)));
+    wait_dsp(4);
+    case (domain)
+      DOMAIN_ADC: u_adc.soft_reset   = 1'b0;
+      DOMAIN_VID: u_cvbs.soft_reset  = 1'b0;
+      default:    u_audio.soft_reset = 1'b0;
+    endcase
+    #(random_real(random_state, 5.0, 100.0));
+    set_run(domain, 1'b1);
+    access_after_release(domain);
+  endtask
+
+  task automatic settle_outputs();
+    real start;
+    start = $realtime;
+    while ((!u_cvbs.started || u_cvbs.resync) && $realtime - start < 40000.0) wait_ns(200.0);
+    if (!u_cvbs.started) fail("CVBS output did not resume");
+    u_cvbs.gaps_allowed = tolerate_gaps;
+    start = $realtime;
+    while ((!u_audio.started || u_audio.resync) && $realtime - start < 80000.0) wait_ns(500.0);
+    if (!u_audio.started) fail("audio output did not resume");
+    u_audio.gaps_allowed = tolerate_gaps;
+  endtask
+
+  // rst_n in the middle of a register transfer: the transfer is abandoned
+  // with reg_ack low, and a request raised in the first clk_dsp cycle after
+  // the port's release is served.
+  task automatic chip_reset_during_transfer();
+    logic [15:0] value;
+    u_registers.request(1'b0, REG_ID, 16'h0000);
+    wait_dsp(random_range(random_state, 1, 4));
+    #(random_real(random_state, 0.5, 8.0));
+    rst_n = 1'b0;
+    #(random_real(random_state, 50.0, 200.0));
+    u_registers.abandon();
+    #(random_real(random_state, 20.0, 100.0));
+    random_phase(DOMAIN_VID);
+    rst_n = 1'b1;
+    restart_checkers();
+    wait_dsp(RELEASE_EDGES);
+    #(random_real(random_state, 0.5, 5.0));
+    u_registers.read(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("first access after rst_n read 0x%04h", value));
+  endtask
+
+  // A request raised during rst_n and held through the release is not served
+  task automatic chip_reset_held_request();
+    rst_n = 1'b0;
+    #(random_real(random_state, 20.0, 100.0));
+    u_registers.request(1'b0, REG_ID, 16'h0000);
+    #(random_real(random_state, 20.0, 100.0));
+    random_phase(DOMAIN_VID);
+    rst_n = 1'b1;
+    restart_checkers();
+    wait_dsp(16);
+    if (reg_ack) fail("a request raised during rst_n was served after the release");
+    u_registers.abandon();
+    wait_dsp(10);
+  endtask
+
+  task automatic run_resets();
+    logic [15:0] value;
+    logic [15:0] saved [3];
+    int          words;
+
+    load_case("workload");
+    power_up();
+    apply_case_registers();
+    start_traffic(1'b0);
+    wait_output_started(200.0);
+    wait_audio_started(300.0);
+
+    // Valid flags alone, with the clocks running
+    valid_reset(DOMAIN_VID, random_real(random_state, 1000.0, 3000.0));
+    settle_outputs();
+    valid_reset(DOMAIN_AUD, random_real(random_state, 1000.0, 4000.0));
+    settle_outputs();
+    valid_reset(DOMAIN_ADC, random_real(random_state, 300.0, 1500.0));
+    wait_ns(3000.0);
+
+    // Soft reset bits
+    soft_reset_assert(DOMAIN_VID);
+    wait_ns(random_real(random_state, 1000.0, 3000.0));
+    soft_reset_release(DOMAIN_VID);
+    settle_outputs();
+    soft_reset_assert(DOMAIN_AUD);
+    wait_ns(random_real(random_state, 1000.0, 3000.0));
+    soft_reset_release(DOMAIN_AUD);
+    settle_outputs();
+    soft_reset_assert(DOMAIN_ADC);
+    wait_ns(random_real(random_state, 500.0, 1500.0));
+    soft_reset_release(DOMAIN_ADC);
+    wait_ns(5000.0);
+    check_slip_count("resets before the dsp soft reset");
+
+    // dsp soft reset: the register port keeps working, agc_gain holds and
+    // no agc_strobe comes while the datapath is quiesced.  The datapath
+    // restarts from a point set by the clock phases, so from here the
+    // outputs are checked for protocol and not word for word.
+    read_register(REG_LINE_COUNT, saved[0]);
+    read_register(REG_IQ_WEIGHT_RE, saved[1]);
+    read_register(REG_IQ_WEIGHT_IM, saved[2]);
+    u_cvbs.checking      = 1'b0;
+    u_audio.checking     = 1'b0;
+    u_agc.checking       = 1'b0;
+    u_cvbs.gaps_allowed  = 1'b1;
+    u_audio.gaps_allowed = 1'b1;
+    words = u_cvbs.valid_cycles;
+    fork
+      begin
+        @(posedge reg_ack);
+        wait_dsp(1);
+        u_agc.held = 1'b1;
+        wait_dsp(7);
+        u_agc.held = 1'b0;
+      end
+    join_none
+    write_control(control | (16'h1 << SOFT_RESET_DSP));
+    read_register(REG_CONTROL, value);
+    for (int k = 0; k < 20 && value[SOFT_RESET_DSP]; k++) read_register(REG_CONTROL, value);
+    if (value != control) fail($sformatf("CONTROL reads 0x%04h after the dsp soft reset, expected 0x%04h", value, control));
+    read_register(REG_STATUS, value);
+    if (value[DSP_RESET]) fail("STATUS.DSP_RESET still set after SOFT_RESET_DSP cleared");
+    read_register(REG_LINE_COUNT, value);
+    if (value > 1 || saved[0] < 2) fail($sformatf("LINE_COUNT %0d before and %0d after the dsp soft reset", saved[0], value));
+    expect_register(REG_IQ_WEIGHT_RE, saved[1], "IQ_WEIGHT_RE through the dsp soft reset");
+    expect_register(REG_IQ_WEIGHT_IM, saved[2], "IQ_WEIGHT_IM through the dsp soft reset");
+    wait_ns(60000.0);
+    if (u_cvbs.valid_cycles - words < 1000) fail("CVBS output did not restart after the dsp soft reset");
+    if (!cvbs_valid) fail("CVBS output not running 60 us after the dsp soft reset");
+    expect_register(REG_ADC_DROP, 16'h0000, "ADC_DROP after the dsp soft reset");
+
+    // rst_n mid-traffic, in the middle of a register transfer
+    chip_reset_during_transfer();
+    expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL after rst_n");
+    for (int a = REG_ADC_DROP; a <= REG_ADC_OVR; a++) expect_register(8'(a), 16'h0000, "counter after rst_n");
+    expect_register(REG_AGC_LEVEL, 16'(AGC_RESET_GAIN), "AGC_LEVEL after rst_n");
+    if (agc_gain != AGC_RESET_GAIN) fail($sformatf("agc_gain 0x%03h after rst_n", agc_gain));
+    u_adc.enabled = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Run: chip_reset_adc_stopped
+  // ==========================================================================
+  task automatic run_chip_reset_adc_stopped();
+    load_case("restart");
+
+    // Power-up with clk_adc held still through the chip reset
+    power_up(1'b0);
+    wait_ns(500.0);
+    set_run(DOMAIN_ADC, 1'b1);
+    random_phase(DOMAIN_ADC);
+    set_valid(DOMAIN_ADC, 1'b1);
+    apply_case_registers();
+    start_traffic(1'b0);
+    wait_output_started(200.0);
+    wait_ns(random_real(random_state, 20000.0, 40000.0));
+
+    // rst_n pulses while clk_adc is stopped with samples in flight
+    random_phase(DOMAIN_ADC);
+    set_valid(DOMAIN_ADC, 1'b0);
+    halt_clock(DOMAIN_ADC);
+    wait_ns(random_real(random_state, 100.0, 500.0));
+    random_phase(DOMAIN_VID);
+    rst_n = 1'b0;
+    wait_ns(random_real(random_state, 40.0, 300.0));
+    rst_n = 1'b1;
+    restart_checkers();
+    wait_dsp(8);
+    apply_case_registers();
+    wait_ns(random_real(random_state, 200.0, 2000.0));
+    set_run(DOMAIN_ADC, 1'b1);
+    wait_edges(DOMAIN_ADC, random_range(random_state, 1, 5));
+    #(random_real(random_state, 0.1, 0.9) * ADC_PERIOD_NS);
+    set_valid(DOMAIN_ADC, 1'b1);
+
+    // The case runs again from its first sample and no old word appears
+    drain_outputs(60.0);
+    check_all_delivered("after rst_n with clk_adc stopped");
+    expect_register(REG_ADC_DROP, 16'h0000, "ADC_DROP");
+  endtask
+
+  // ==========================================================================
+  // Run: valid_glitch
+  // ==========================================================================
+  task automatic glitch(input int domain, input real offset_ns);
+    wait_edges(domain, 1);
+    #(offset_ns);
+    set_valid(domain, 1'b0);
+    #2.0;
+    set_valid(domain, 1'b1);
+  endtask
+
+  task automatic run_valid_glitch();
+    load_case("restart");
+    power_up();
+    apply_case_registers();
+    start_traffic(1'b0);
+    wait_output_started(200.0);
+
+    // Clock restarts well before valid returns; junk is offered meanwhile
+    for (int k = 0; k < 3; k++) begin
+      random_phase(DOMAIN_ADC);
+      set_valid(DOMAIN_ADC, 1'b0);
+      halt_clock(DOMAIN_ADC);
+      wait_ns(random_real(random_state, 200.0, 800.0));
+      set_run(DOMAIN_ADC, 1'b1);
+      wait_edges(DOMAIN_ADC, random_range(random_state, 10, 40));
+      #(random_real(random_state, 0.1, 0.9) * ADC_PERIOD_NS);
+      set_valid(DOMAIN_ADC, 1'b1);
+      wait_ns(random_real(random_state, 3000.0, 6000.0));
+    end
+
+    // 2 ns glitches at phases across the clk_adc cycle, just after an edge
+    // and just before the next one included
+    for (int k = 0; k < 12; k++) begin
+      glitch(DOMAIN_ADC, 0.2 + real'(k) * (ADC_PERIOD_NS - 2.6) / 11.0);
+      wait_ns(random_real(random_state, 1000.0, 4000.0));
+    end
+
+    // The same on the output domains, which restart their output
+    u_cvbs.gaps_allowed = 1'b1;
+    glitch(DOMAIN_VID, random_real(random_state, 0.2, VID_PERIOD_NS - 2.2));
+    settle_outputs();
+    u_audio.gaps_allowed = 1'b1;
+    glitch(DOMAIN_AUD, random_real(random_state, 0.2, AUD_PERIOD_NS - 2.2));
+    settle_outputs();
+
+    drain_outputs(60.0);
+    check_all_delivered("valid glitches");
+    expect_register(REG_ADC_DROP, 16'h0000, "ADC_DROP");
+    if (u_adc.junk_offered == 0) fail("no junk sample was offered during a reset");
+    note($sformatf("%0d junk samples offered while in reset", u_adc.junk_offered));
+  endtask
+
+  // ==========================================================================
+  // Run: regs
+  // ==========================================================================
+  // One overrange sample is taken at a clk_adc edge set against the rise of
+  // reg_req for a clear of ADC_OVR.  Returns the count read afterwards.
+  task automatic clear_against_increment(input real offset_ns, output logic [15:0] value);
+    real edge_time;
+    real request_time;
+    real mark_time;
+
+    wait (!u_adc.ovr_once);
+    wait_dsp(40);
+    @(posedge clk_adc);
+    edge_time    = $realtime + ADC_PERIOD_NS;
+    request_time = edge_time + offset_ns;
+    mark_time    = $realtime + 1.0;
+    fork
+      begin
+        if (request_time > $realtime) #(request_time - $realtime);
+        u_registers.request(1'b1, REG_ADC_OVR, 16'h0000);
+        u_registers.complete(value);
+      end
+      begin
+        #(mark_time - $realtime);
+        u_adc.ovr_once = 1'b1;
+      end
+    join
+    wait (!u_adc.ovr_once);
+    wait_dsp(40);
+    read_register(REG_ADC_OVR, value);
+  endtask
+
+  task automatic run_regs();
+    logic [15:0] value;
+    logic [15:0] pattern;
+    int          results [160];
+    int          transitions;
+    int          trials;
+
+    load_case("overrange");
+    power_up();
+
+    // Reset values, before any traffic
+    expect_register(REG_ID,      ID_VALUE,      "reset value");
+    expect_register(REG_CONTROL, CONTROL_RESET, "reset value");
+    for (int a = REG_ADC_DROP; a <= REG_LINE_COUNT; a++) begin
+      if (a == REG_AGC_LEVEL) expect_register(8'(a), 16'(AGC_RESET_GAIN), "reset value");
+      else                    expect_register(8'(a), 16'h0000, "reset value");
+    end
+    read_register(REG_STATUS, value);
+    if (value != 16'h0007) fail($sformatf("STATUS reads 0x%04h after reset with every clock running", value));
+    if (agc_gain != AGC_RESET_GAIN) fail($sformatf("agc_gain 0x%03h after reset", agc_gain));
+
+    // Read-only and unused addresses ignore writes
+    pattern = 16'hFFFF;
+    for (int a = 0; a < 256; a++) begin
+      if (a == REG_CONTROL || (a >= REG_ADC_DROP && a <= REG_ADC_OVR)) continue;
+      u_registers.write(8'(a), pattern);
+      pattern = {pattern[14:0], pattern[15] ^ pattern[13]};
+    end
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    read_register(REG_STATUS, value);
+    if (value != 16'h0007) fail($sformatf("STATUS reads 0x%04h after a write", value));
+    for (int a = REG_ADC_DROP; a <= REG_LINE_COUNT; a++) begin
+      if (a == REG_AGC_LEVEL) expect_register(8'(a), 16'(AGC_RESET_GAIN), "RO after a write");
+      else                    expect_register(8'(a), 16'h0000, "after a write");
+    end
+    for (int a = 16; a < 256; a += 1 + random_range(random_state, 0, 4)) expect_register(8'(a), 16'h0000, "unused address");
+
+    // CONTROL: every writable bit both ways, reserved bits read 0
+    for (int k = 0; k < 10; k++) begin
+      pattern = 16'(random_step(random_state)) & ~16'h0001;
+      if (k == 0) pattern = 16'hFFFE;
+      if (k == 1) pattern = 16'h0000;
+      if (k == 2) pattern = 16'h0AAA;
+      if (k == 3) pattern = 16'h0554;
+      u_registers.write(REG_CONTROL, pattern);
+      expect_register(REG_CONTROL, pattern & 16'h0F7E, "CONTROL read back");
+    end
+
+    // Soft-reset bits show in STATUS, each domain on its own
+    for (int d = 0; d < 3; d++) begin
+      write_control(CONTROL_RESET | (16'h1 << (SOFT_RESET_ADC + d)));
+      wait_dsp(40);
+      read_register(REG_STATUS, value);
+      if (value[2:0] != (3'b111 & ~(3'b001 << d))) fail($sformatf("STATUS run bits 0x%0h with soft reset bit %0d set", value[2:0], d + 1));
+    end
+    write_control(CONTROL_RESET);
+    wait_dsp(40);
+    read_register(REG_STATUS, value);
+    if (value[2:0] != 3'b111) fail($sformatf("STATUS run bits 0x%0h after the soft resets cleared", value[2:0]));
+
+    // Counters after traffic, and the clear by a write of any value
+    apply_case_registers();
+    u_adc.enabled = 1'b1;
+    wait_samples_done(1000.0);
+    wait_dsp(40);
+    expect_register(REG_ADC_OVR, 16'(info_ovr), "ADC_OVR after the overrange case");
+    expect_register(REG_ADC_OVR, 16'(info_ovr), "ADC_OVR read twice");
+    u_registers.write(REG_ADC_OVR, 16'h5A5A);
+    expect_register(REG_ADC_OVR, 16'h0000, "ADC_OVR after a write");
+    read_register(REG_LINE_COUNT, value);
+    if (value == 0) fail("LINE_COUNT still 0 after traffic");
+
+    // Clear against increment: the clear moves in 2.5 ns steps from 300 ns
+    // before the overrange sample's edge to 100 ns after it.  An increment
+    // in the clear's own cycle or later is kept (1), an earlier one is
+    // cleared (0).
+    load_case("overrange");
+    u_adc.ovr_mode = 1;
+    u_adc.enabled  = 1'b1;
+    trials      = 160;
+    transitions = 0;
+    for (int k = 0; k < trials; k++) begin
+      clear_against_increment(-300.0 + 2.5 * real'(k), value);
+      results[k] = int'(value);
+      if (value > 1) fail($sformatf("ADC_OVR reads %0d after a clear and one increment", value));
+      if (k > 0 && results[k] != results[k-1]) transitions++;
+    end
+    if (transitions != 1 || results[0] != 1 || results[trials-1] != 0)
+      fail($sformatf("ADC_OVR clear sweep: %0d transitions, first %0d, last %0d", transitions, results[0], results[trials-1]));
+    u_adc.ovr_mode = 0;
+
+    // Soft-reset write during traffic: the transfer completes and the next
+    // one is served at once
+    write_control(control | (16'h1 << SOFT_RESET_DSP));
+    expect_register(REG_ID, ID_VALUE, "access right after SOFT_RESET_DSP");
+    read_register(REG_CONTROL, value);
+    for (int k = 0; k < 20 && value[SOFT_RESET_DSP]; k++) read_register(REG_CONTROL, value);
+    if (value != control) fail($sformatf("CONTROL 0x%04h after SOFT_RESET_DSP, expected 0x%04h", value, control));
+    u_adc.enabled = 1'b0;
+
+    // rst_n against a register transfer
+    chip_reset_held_request();
+    chip_reset_during_transfer();
+    note($sformatf("%0d register transfers", u_registers.transfers));
+  endtask
+
+  // ==========================================================================
+  // Run: standards
+  // ==========================================================================
+  function automatic int checker_errors();
+    return u_registers.errors + u_adc.errors + u_cvbs.errors + u_audio.errors + u_agc.errors;
+  endfunction
+
+  task automatic run_case(input string name, input int limit_samples);
+    int errors_before;
+    errors_before = checker_errors();
+    u_cvbs.shown.delete();
+    u_audio.shown.delete();
+    u_agc.shown.delete();
+    load_case(name, limit_samples);
+    rst_n = 1'b0;
+    wait_ns(random_real(random_state, 50.0, 200.0));
+    restart_checkers();
+    random_phase(DOMAIN_VID);
+    rst_n = 1'b1;
+    wait_dsp(4);
+    apply_case_registers();
+    start_traffic();
+    drain_outputs(60.0);
+    if (limit_samples == 0) begin
+      check_all_delivered(name);
+    end else if (u_cvbs.words < limit_samples / 2 - 2000) begin
+      fail($sformatf("%s: only %0d CVBS words compared", name, u_cvbs.words));
+    end
+    note($sformatf("%s: %0d samples, %0d CVBS words, %0d audio frames, %0d agc updates, %0d errors",
+                   name, u_adc.next, u_cvbs.words, u_audio.frames, u_agc.position, checker_errors() - errors_before));
+    u_cvbs.words   = 0;
+    u_audio.frames = 0;
+    u_adc.enabled  = 1'b0;
+  endtask
+
+  // A line is 3456 samples at 54 Msps (M/N 3432).  The standard cases are
+  // cut to their first 16 lines and the mirror case to 24, to keep the
+  // run's time in bounds; the comparison covers what is run.
+  localparam int LINE_SAMPLES = 3456;
+
+  task automatic run_standards();
+    power_up();
+    run_case("standard_bg", 16 * LINE_SAMPLES);
+    run_case("standard_dk", 16 * LINE_SAMPLES);
+    run_case("standard_i",  16 * LINE_SAMPLES);
+    run_case("standard_l",  16 * LINE_SAMPLES);
+    run_case("standard_mn", 16 * LINE_SAMPLES);
+    run_case("fm_full_dev", 16 * LINE_SAMPLES);
+    run_case("mirror_bg",   24 * LINE_SAMPLES);
+    run_case("vertical",    12 * LINE_SAMPLES);
+    run_case("loops_off",   0);
+    run_case("standard_reserved", 0);
+  endtask
+
+  // ==========================================================================
+  // Run: ppm
+  // ==========================================================================
+  // At 200 ppm the CVBS fill drifts by only a few words in a run this
+  // short, so each direction starts with a quarter of the run far off
+  // nominal (+3000 ppm, about 40 words, then -6000 ppm, about 80 words),
+  // which moves the fill out of the slip band without reaching empty or
+  // full, so that vid_out must slip in every line.
+  task automatic run_ppm();
+    real quarter_ns;
+
+    load_case("workload");
+    ppm_vid = 3000.0;
+    ppm_aud = 200.0;
+    power_up();
+    apply_case_registers();
+    start_traffic();
+    trim_watch = 1'b1;
+    fork
+      watch_trim();
+    join_none
+    quarter_ns = real'(u_adc.count) * ADC_PERIOD_NS / 4.0;
+    wait_output_started(200.0);
+    wait_ns(quarter_ns - 20000.0);
+    ppm_vid = 200.0;
+    wait_ns(quarter_ns);
+    ppm_vid = -6000.0;
+    ppm_aud = -200.0;
+    wait_ns(quarter_ns);
+    ppm_vid = -200.0;
+    drain_outputs(60.0);
+    trim_watch = 1'b0;
+    check_all_delivered("ppm");
+    check_slip_count("ppm");
+    if (u_cvbs.repeats == 0 || u_cvbs.skips == 0)
+      fail($sformatf("rate slip not exercised: %0d repeats, %0d skips", u_cvbs.repeats, u_cvbs.skips));
+    note($sformatf("%0d repeats and %0d skips of CVBS words, %0d audio frames, AUD_TRIM 0x%04h",
+                   u_cvbs.repeats, u_cvbs.skips, u_audio.frames, trim_value));
+  endtask
+
+  // ==========================================================================
+  // Run: fifo_limits
+  // ==========================================================================
+  task automatic run_fifo_limits();
+    logic [15:0] value;
+    int          dropped;
+    int          gaps;
+    int          missing;
+    int          offered;
+
+    load_case("workload");
+    power_up();
+    apply_case_registers();
+    start_traffic();
+    wait_output_started(200.0);
+    wait_audio_started(300.0);
+    wait_ns(5000.0);
+
+    // CVBS overflow: clk_vid is held with its valid flag high until the FIFO
+    // is full and words are discarded.  The samples are then stopped and the
+    // clock released, so the FIFO drains in order, shows one block of
+    // discarded words and runs empty.
+    u_cvbs.gaps_allowed  = 1'b1;
+    u_audio.gaps_allowed = 1'b1;
+    dropped = u_cvbs.dropped;
+    gaps    = u_cvbs.underflows;
+    missing = u_audio.underflows;
+    halt_clock(DOMAIN_VID);
+    u_cvbs.jump_expected = 1'b1;
+    wait_ns(30000.0);
+    random_phase(DOMAIN_ADC);
+    set_valid(DOMAIN_ADC, 1'b0);
+    wait_ns(3000.0);
+    set_run(DOMAIN_VID, 1'b1);
+    wait_ns(30000.0);
+    if (cvbs_valid) fail("cvbs_valid high with the CVBS FIFO empty");
+
+    // Underflow: the same stop of the samples has emptied both output
+    // FIFOs.  The outputs restart by their start rules, and the first new
+    // CVBS word shows the discarded block.
+    if (u_cvbs.underflows == gaps) fail("the CVBS FIFO never ran empty");
+    if (u_audio.underflows == missing) fail("the audio FIFO never ran empty");
+    random_phase(DOMAIN_ADC);
+    set_valid(DOMAIN_ADC, 1'b1);
+    wait_ns(60000.0);
+    if (!cvbs_valid) fail("CVBS output did not restart after the underflow");
+    if (u_audio.spacing > AUDIO_FRAME_CYCLES) fail("audio output did not restart after the underflow");
+    read_register(REG_CVBS_DROP, value);
+    if (value == 0) fail("CVBS_DROP did not count the overflow");
+    if (u_cvbs.jump_expected) fail("the output showed no discarded words after the overflow");
+    if (int'(value) != u_cvbs.dropped - dropped)
+      fail($sformatf("CVBS_DROP reads %0d, the output misses %0d words", value, u_cvbs.dropped - dropped));
+    note($sformatf("CVBS overflow: CVBS_DROP %0d, %0d words missing from the output", value, u_cvbs.dropped - dropped));
+    u_cvbs.jump_expected = 1'b0;
+    u_registers.write(REG_CVBS_DROP, 16'h0000);
+    expect_register(REG_CVBS_DROP, 16'h0000, "CVBS_DROP after a write");
+    expect_register(REG_AUD_DROP, 16'h0000, "AUD_DROP after an underflow");
+    expect_register(REG_ADC_DROP, 16'h0000, "ADC_DROP before the overflow");
+
+    // ADC overflow: only a clk_adc faster than clk_dsp can fill the FIFO,
+    // because the dsp side reads one sample per cycle.  150 MHz for 20 us.
+    u_cvbs.checking  = 1'b0;
+    u_audio.checking = 1'b0;
+    u_agc.checking   = 1'b0;
+    offered = u_adc.next;
+    ppm_adc        = (150.0 / 54.0 - 1.0) * 1.0e6;
+    u_adc.drive_ns = 0.3 * domain_period(DOMAIN_ADC);
+    wait_ns(20000.0);
+    ppm_adc        = 0.0;
+    wait_ns(100.0);
+    u_adc.drive_ns = 0.3 * ADC_PERIOD_NS;
+    offered = u_adc.next - offered;
+    wait_ns(2000.0);
+    read_register(REG_ADC_DROP, value);
+    if (value == 0) fail("ADC_DROP did not count the refused samples");
+    if (int'(value) >= offered) fail($sformatf("ADC_DROP %0d of %0d samples offered", value, offered));
+    note($sformatf("ADC overflow: ADC_DROP %0d of %0d samples offered at 150 MHz", value, offered));
+    u_registers.write(REG_ADC_DROP, 16'h0000);
+    expect_register(REG_ADC_DROP, 16'h0000, "ADC_DROP after a write");
+    u_adc.enabled = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  real watchdog_us;
+
+  initial begin
+    errors        = 0;
+    run_dsp       = 1'b0;
+    run_adc       = 1'b0;
+    run_vid       = 1'b0;
+    run_aud       = 1'b0;
+    ppm_adc       = 0.0;
+    ppm_vid       = 0.0;
+    ppm_aud       = 0.0;
+    rst_n         = 1'b0;
+    valid_clk_adc = 1'b0;
+    valid_clk_vid = 1'b0;
+    valid_clk_aud = 1'b0;
+    trim_watch    = 1'b0;
+    trim_value    = 16'h0000;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", dsp_period_ns)) dsp_period_ns = DSP_PERIOD_NS;
+    random_state = random_seed(seed, 1);
+    run_dsp = 1'b1;
+    $display("atvd_tb: test %s, seed %0d, clk_dsp %0.3f ns", test, seed, dsp_period_ns);
+
+    case (test)
+      "workload":               run_workload();
+      "restart":                run_restart();
+      "resets":                 run_resets();
+      "chip_reset_adc_stopped": run_chip_reset_adc_stopped();
+      "valid_glitch":           run_valid_glitch();
+      "regs":                   run_regs();
+      "standards":              run_standards();
+      "ppm":                    run_ppm();
+      "fifo_limits":            run_fifo_limits();
+      default:                  fail($sformatf("unknown test %s", test));
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    trim_watch = 1'b0;
+    u_audio.check_level();
+    total = errors + u_registers.errors + u_adc.errors + u_cvbs.errors + u_audio.errors + u_agc.errors;
+    $display("atvd_tb: %0d clk_dsp cycles, %0d register transfers, %0d samples, %0d CVBS words, %0d audio frames, %0d agc updates",
+             dsp_cycles, u_registers.transfers, u_adc.next, u_cvbs.words, u_audio.frames, u_agc.position);
+    $display("atvd_tb: errors bench %0d registers %0d adc %0d cvbs %0d audio %0d agc %0d",
+             errors, u_registers.errors, u_adc.errors, u_cvbs.errors, u_audio.errors, u_agc.errors);
+    if (total == 0) $display("BENCH PASS");
+    else            $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
+
+  // Watchdog: each run has a bound in simulated time
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    case (name)
+      "workload":  watchdog_us = 3000.0;
+      "restart":   watchdog_us = 600.0;
+      "standards": watchdog_us = 16000.0;
+      "ppm":       watchdog_us = 3000.0;
+      default:     watchdog_us = 2000.0;
+    endcase
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL watchdog: run not finished after %0.0f us", watchdog_us);
+    $finish;
+  end
+
+endmodule
