@@ -36,6 +36,7 @@ module vid_out #(
   logic [2:0]         committed;
   logic               in_flight [2];
   logic               fetching;
+  logic               collecting;
   logic               output_on;
   logic               output_sync;
   logic               repeat_armed;
@@ -51,11 +52,14 @@ module vid_out #(
   // --------------------------------------------------------------------------
   // All of this takes the chip reset only and is cleared synchronously when the
   // FIFO disarms, because rd_en drives the macro enable and the read pointer.
+  // An underflow stops fetching but keeps the queue and the reads in flight,
+  // because those words have already left the FIFO. A start pops only once
+  // the whole queue depth is committed, so kept words leave no bubble.
   assign committed  = {1'b0, queued} + {2'b0, in_flight[0]} + {2'b0, in_flight[1]};
-  assign arrive     = rd_valid & fetching;
+  assign arrive     = rd_valid & collecting;
   assign head       = queue[0];
   assign repeat_now = output_on & output_sync & repeat_armed & (queued != 2'd0) & (rd_count < 10'(REPEAT_BELOW));
-  assign pop        = fetching & (queued != 2'd0) & ~repeat_now;
+  assign pop        = fetching & (queued != 2'd0) & ~repeat_now & (output_on | (committed == 3'(QUEUE)));
   assign underflow  = output_on & (queued == 2'd0);
   assign fetch_now  = fetching & rd_armed & (rd_count != 10'd0) & (committed + 3'd1 - {2'd0, pop} <= 3'(QUEUE));
   assign rd_en      = fetch_now;
@@ -73,20 +77,30 @@ module vid_out #(
   always_ff @(posedge clk_vid or negedge rst_fifo_vid_n) begin
     if (!rst_fifo_vid_n) begin
       fetching     <= 1'b0;
+      collecting   <= 1'b0;
       output_on    <= 1'b0;
       output_sync  <= 1'b0;
       repeat_armed <= 1'b0;
       queued       <= 2'd0;
-    end else if (!rd_armed || underflow) begin
+    end else if (!rd_armed) begin
+      fetching     <= 1'b0;
+      collecting   <= 1'b0;
+      output_on    <= 1'b0;
+      output_sync  <= 1'b0;
+      repeat_armed <= 1'b0;
+      queued       <= 2'd0;
+    end else if (underflow) begin
       fetching     <= 1'b0;
       output_on    <= 1'b0;
       output_sync  <= 1'b0;
       repeat_armed <= 1'b0;
-      queued       <= 2'd0;
+      queued       <= queued + {1'b0, arrive};
     end else begin
-      // start only with nothing in flight, so no word from before a stop is kept
+      // A start waits until nothing is in flight, so no read from before a
+      // disarm can land in the queue.
       if (!fetching && !in_flight[0] && !in_flight[1] && rd_count >= 10'(START_LEVEL)) begin
-        fetching <= 1'b1;
+        fetching   <= 1'b1;
+        collecting <= 1'b1;
       end
 
       queued <= queued + {1'b0, arrive} - {1'b0, pop};

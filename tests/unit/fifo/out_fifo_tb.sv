@@ -228,6 +228,8 @@ module out_fifo_tb;
   // dsp soft reset clears them asynchronously in mid-traffic.
   int unsigned cvbs_phase = 0;
   int unsigned cvbs_seq = 0;
+  logic [31:0] cvbs_wr_seq;
+  logic        cvbs_pause = 1'b0;
   int unsigned aud_seq = 0;
   int          aud_wait = 100;
   int          aud_index = 0;
@@ -241,10 +243,13 @@ module out_fifo_tb;
       cvbs_wr_valid <= 1'b0;
       if (cvbs_phase >= 115) begin
         cvbs_phase    = cvbs_phase - 115;
-        cvbs_wr_valid <= 1'b1;
-        cvbs_wr_data  <= cvbs_seq[9:0];
-        cvbs_wr_sync  <= (cvbs_seq % 1728) < 127;
-        cvbs_seq      = cvbs_seq + 1;
+        if (!cvbs_pause) begin
+          cvbs_wr_valid <= 1'b1;
+          cvbs_wr_data  <= cvbs_seq[9:0];
+          cvbs_wr_seq   <= cvbs_seq;
+          cvbs_wr_sync  <= (cvbs_seq % 1728) < 127;
+          cvbs_seq      = cvbs_seq + 1;
+        end
       end
     end
   end
@@ -294,10 +299,27 @@ module out_fifo_tb;
   int          cvbs_discards = 0;
   int          aud_discards = 0;
 
+  // Skips and repeats together, at most one in each line of 1728 words
+  int          slips_in_line [int];
+
+  function automatic void count_slip(input logic [31:0] sequence_number);
+    int line;
+    line = int'(sequence_number / 1728);
+    if (!slips_in_line.exists(line)) begin
+      slips_in_line[line] = 0;
+    end
+    slips_in_line[line]++;
+    if (slips_in_line[line] > 1) begin
+      $display("ERROR %0t: %0d slips in line %0d", $time, slips_in_line[line], line);
+      errors++;
+    end
+  endfunction
+
   always @(posedge clk_dsp) begin
     if (cvbs_offered) begin
       if (cvbs_wr_skip) begin
         cvbs_skips++;
+        count_slip(cvbs_offer.value);
         if (!cvbs_offer.sync) begin
           $display("ERROR %0t: skipped a word outside a sync tip", $time);
           errors++;
@@ -329,7 +351,7 @@ module out_fifo_tb;
     aud_armed_last  = aud_wr_armed;
 
     cvbs_offered = cvbs_wr_valid && !dsp_quiesce;
-    cvbs_offer   = '{value: {22'd0, cvbs_wr_data}, sync: cvbs_wr_sync, run: cvbs_run};
+    cvbs_offer   = '{value: cvbs_wr_seq, sync: cvbs_wr_sync, run: cvbs_run};
     aud_offered  = aud_wr_valid && !dsp_quiesce;
     aud_offer    = '{value: aud_wr_data, sync: 1'b0, run: aud_run};
 
@@ -347,6 +369,9 @@ module out_fifo_tb;
   // after the write side resumed.
   int   cvbs_last = -1;
   int   cvbs_outputs = 0;
+  int   cvbs_underflows = 0;
+  int   cvbs_stretch = 0;
+  logic cvbs_gaps_allowed = 1'b0;
   int   cvbs_repeats = 0;
   logic cvbs_repeated = 1'b0;
   logic cvbs_valid_last = 1'b0;
@@ -367,6 +392,7 @@ module out_fifo_tb;
     vid_cycles++;
     if (cvbs_valid) begin
       cvbs_outputs++;
+      cvbs_stretch++;
       if (cvbs_last < 0) begin
         cvbs_last = first_of_run(cvbs_stored, cvbs_base, cvbs_run);
         if (cvbs_last < 0 || cvbs_stored[cvbs_last - cvbs_base].value[9:0] !== cvbs_data
@@ -385,6 +411,7 @@ module out_fifo_tb;
                    && cvbs_sync && cvbs_stored[cvbs_last - cvbs_base].sync) begin
         cvbs_repeats++;
         cvbs_repeated = 1'b1;
+        count_slip(cvbs_stored[cvbs_last - cvbs_base].value);
       end else begin
         cvbs_last++;
         cvbs_repeated = 1'b0;
@@ -403,9 +430,19 @@ module out_fifo_tb;
         void'(cvbs_stored.pop_front());
         cvbs_base++;
       end
+    end else if (cvbs_valid_last && rst_vid_n && cvbs_gaps_allowed) begin
+      cvbs_underflows++;
+      // a start needs 64 words, so output that stops soon after it is a bubble
+      if (cvbs_stretch < 32) begin
+        $display("ERROR %0t: CVBS output stopped %0d words after it started", $time, cvbs_stretch);
+        errors++;
+      end
     end else if (cvbs_valid_last && rst_vid_n) begin
       $display("ERROR %0t: cvbs_valid fell with the domain out of reset", $time);
       errors++;
+    end
+    if (!cvbs_valid) begin
+      cvbs_stretch = 0;
     end
     cvbs_valid_last = cvbs_valid;
   end
@@ -443,6 +480,9 @@ module out_fifo_tb;
   int aud_cycles = 0;
   int aud_latency = -1;
   int aud_latency_max = 0;
+  int aud_underflows = 0;
+  logic aud_gap = 1'b0;
+  logic aud_gaps_allowed = 1'b0;
 
   always @(posedge clk_aud) begin
     aud_cycles++;
@@ -462,7 +502,7 @@ module out_fifo_tb;
         end
       end else begin
         aud_last++;
-        if (aud_cycles - aud_strobe_at != 256) begin
+        if (aud_cycles - aud_strobe_at != 256 && !aud_gap) begin
           $display("ERROR %0t: strobe spacing %0d", $time, aud_cycles - aud_strobe_at);
           errors++;
         end
@@ -474,11 +514,17 @@ module out_fifo_tb;
         end
       end
       aud_strobe_at = aud_cycles;
+      aud_gap       = 1'b0;
       while (aud_last - aud_base > 4) begin
         void'(aud_stored.pop_front());
         aud_base++;
       end
-    end else if (aud_last >= 0 && rst_aud_n && aud_cycles - aud_strobe_at > 256) begin
+    end else if (aud_last >= 0 && rst_aud_n && aud_cycles - aud_strobe_at > 256 && aud_gaps_allowed && !aud_gap) begin
+      // after a dsp soft reset the output may run empty and start again with
+      // the next stored frame
+      aud_underflows++;
+      aud_gap = 1'b1;
+    end else if (aud_last >= 0 && rst_aud_n && aud_cycles - aud_strobe_at > 256 && !aud_gap) begin
       $display("ERROR %0t: audio strobe missing", $time);
       errors++;
       aud_last = -1;
@@ -661,6 +707,26 @@ module out_fifo_tb;
         run_dsp($urandom_range(14000, 20000));
       end
 
+      // CVBS underflows. The writer and reader run at the same rate, so a pause
+      // that ends near the FIFO's last word leaves it running empty with reads
+      // in flight, and a longer one empties it first.
+      $display("INFO %0t: CVBS underflows", $time);
+      cvbs_gaps_allowed = 1'b1;
+      for (int n = 0; n < 30; n++) begin
+        @(negedge clk_dsp);
+        cvbs_pause = 1'b1;
+        run_dsp($urandom_range(150, 450));
+        @(negedge clk_dsp);
+        cvbs_pause = 1'b0;
+        run_dsp($urandom_range(1500, 3000));
+      end
+      if (cvbs_underflows < 10) begin
+        $display("ERROR only %0d CVBS underflows in 30 pauses", cvbs_underflows);
+        errors++;
+      end
+      cvbs_gaps_allowed = 1'b0;
+      run_dsp(3000);
+
       // domain resets again within the restart handshake
       $display("INFO %0t: domain resets again within the restart handshake", $time);
       for (int n = 0; n < 20; n++) begin
@@ -700,12 +766,14 @@ module out_fifo_tb;
 
       // dsp soft reset in mid-traffic
       $display("INFO %0t: dsp soft reset in mid-traffic", $time);
+      aud_gaps_allowed = 1'b1;
       for (int n = 0; n < 20; n++) begin
         run_dsp($urandom_range(10, 600));
         @(negedge clk_dsp);
         soft_reset_dsp = 1'b1;
       end
       run_dsp(16000);
+      aud_gaps_allowed = 1'b0;
 
       // chip reset while clk_vid and clk_aud are stopped
       $display("INFO %0t: chip reset while clk_vid and clk_aud are stopped", $time);
@@ -737,8 +805,8 @@ module out_fifo_tb;
       $display("ERROR no rate slip at %0d ppm", ppm);
       errors++;
     end
-    $display("INFO ppm %0d: cvbs words %0d, repeats %0d, skips %0d, discards %0d; audio frames %0d, discards %0d",
-             ppm, cvbs_outputs, cvbs_repeats, cvbs_skips, cvbs_discards, aud_strobes, aud_discards);
+    $display("INFO ppm %0d: cvbs words %0d, repeats %0d, skips %0d, discards %0d, underflows %0d; audio frames %0d, discards %0d, underflows %0d",
+             ppm, cvbs_outputs, cvbs_repeats, cvbs_skips, cvbs_discards, cvbs_underflows, aud_strobes, aud_discards, aud_underflows);
     $display("INFO restart latency max: clk_vid %0d cycles, clk_aud %0d cycles (%0d and %0d stops)",
              vid_latency_max, aud_latency_max, vid_stops, aud_stops);
     $display("INFO handshake max, valid high to read side armed: clk_vid %0d cycles, clk_aud %0d cycles",
