@@ -31,8 +31,8 @@ check-function:
 ci:
 	$(MAKE) check-function
 	$(MAKE) place
-	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb
-	$(MAKE) check-floorplan
+	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb --out build/signoff/early
+	$(MAKE) check-floorplan FLOW_PRE_SCAN=1
 	@echo "ci: 4 passed, 0 failed"
 
 .PHONY: help check-function ci

@@ -38,7 +38,8 @@ $(BENCH_DIR)/atvd_tb: $(RTL_FILES) $(BENCH_FILES) $(wildcard design.json)
 # ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
-# Each run passes when its last line is BENCH PASS and no line says BENCH FAIL
+# Each run passes when its last line is BENCH PASS and no line says BENCH FAIL.
+# Verilator's own closing lines start with a dash and are skipped.
 bench-local: $(BENCH_DIR)/atvd_tb
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -47,11 +48,11 @@ bench-local: $(BENCH_DIR)/atvd_tb
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/atvd_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  if [ "$$(tail -n 1 $$log | grep -c '^BENCH PASS')" = 1 ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1 | grep -c '^BENCH PASS')" = 1 ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); printf '%-40s pass  %6.1f s\n' "$$args" $$seconds; \
 	  else \
 	    failed=$$((failed + 1)); printf '%-40s FAIL  %6.1f s  %s\n' "$$args" $$seconds \
-	      "$$(grep -m 1 'BENCH FAIL' $$log)"; \
+	      "$$(grep -m 1 'BENCH FAIL' $$log || grep -v '^- ' $$log | tail -n 1)"; \
 	  fi; \
 	  grep '^FIGURE' $$log | sed 's/^/    /' || true; \
 	done; \

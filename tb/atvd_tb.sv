@@ -496,7 +496,7 @@ module atvd_tb;
 
   // The stream ends with the case, so the outputs drain and then stop
   task automatic drain_outputs(input real drain_us);
-    wait_samples_done(2000.0);
+    wait_samples_done(real'(u_adc.count - u_adc.next) * ADC_PERIOD_NS * 1.5e-3 + 200.0);
     u_cvbs.gaps_allowed  = 1'b1;
     u_audio.gaps_allowed = 1'b1;
     wait_ns(drain_us * 1000.0);
@@ -700,6 +700,10 @@ module atvd_tb;
     wait_output_started(200.0);
     wait_audio_started(300.0);
 
+    // clk_adc stops are short and outside the audio windows, so once audio
+    // has started every strobe comes 256 clk_aud cycles after the last
+    // until its own domain stops
+    u_audio.gaps_allowed = 1'b0;
     u_adc.clear_latency();
     u_cvbs.clear_latency();
     u_audio.clear_latency();
@@ -782,9 +786,15 @@ module atvd_tb;
   endtask
 
   task automatic valid_reset(input int domain, input real held_ns);
+    logic [15:0] value;
+    real         start;
     random_phase(domain);
     set_valid(domain, 1'b0);
-    #(held_ns);
+    start = $realtime;
+    wait_ns(100.0);
+    read_register(REG_STATUS, value);
+    if (value[ADC_RUN + domain]) fail($sformatf("STATUS 0x%04h shows domain %0d running with its valid flag low", value, domain));
+    if ($realtime < start + held_ns) #(start + held_ns - $realtime);
     random_phase(domain);
     set_valid(domain, 1'b1);
     access_after_release(domain);
@@ -802,6 +812,7 @@ module atvd_tb;
   task automatic soft_reset_assert(input int domain);
     if (domain == DOMAIN_ADC) u_adc.quiet = 1'b1;
     if (domain == DOMAIN_VID) u_cvbs.gaps_allowed = 1'b1;
+    if (domain == DOMAIN_VID) u_cvbs.unsure = 1'b1;
     if (domain == DOMAIN_AUD) u_audio.gaps_allowed = 1'b1;
     if (domain == DOMAIN_AUD) u_audio.unsure = 1'b1;
     random_phase(domain);
@@ -813,6 +824,7 @@ module atvd_tb;
       default:    u_audio.soft_reset = 1'b1;
     endcase
     u_adc.quiet    = 1'b0;
+    u_cvbs.unsure  = 1'b0;
     u_audio.unsure = 1'b0;
   endtask
 
@@ -846,13 +858,15 @@ module atvd_tb;
 
   // rst_n in the middle of a register transfer: the transfer is abandoned
   // with reg_ack low, and a request raised in the first clk_dsp cycle after
-  // the port's release is served.
-  task automatic chip_reset_during_transfer();
+  // the port's release is served.  With stop_samples no sample follows the
+  // reset, so every register must keep its reset value.
+  task automatic chip_reset_during_transfer(input bit stop_samples = 1'b0);
     logic [15:0] value;
     u_registers.request(1'b0, REG_ID, 16'h0000);
     wait_dsp(random_range(random_state, 1, 4));
     #(random_real(random_state, 0.5, 8.0));
     rst_n = 1'b0;
+    if (stop_samples) u_adc.enabled = 1'b0;
     #(random_real(random_state, 50.0, 200.0));
     u_registers.abandon();
     #(random_real(random_state, 20.0, 100.0));
@@ -865,8 +879,13 @@ module atvd_tb;
     if (value != ID_VALUE) fail($sformatf("first access after rst_n read 0x%04h", value));
   endtask
 
-  // A request raised during rst_n and held through the release is not served
+  // A request still high after rst_n is served as a new transfer: a read
+  // raised during rst_n returns its register, and a write cut by rst_n
+  // lands once more after the release.
   task automatic chip_reset_held_request();
+    logic [15:0] value;
+    logic [15:0] written;
+
     rst_n = 1'b0;
     #(random_real(random_state, 20.0, 100.0));
     u_registers.request(1'b0, REG_ID, 16'h0000);
@@ -874,16 +893,31 @@ module atvd_tb;
     random_phase(DOMAIN_VID);
     rst_n = 1'b1;
     restart_checkers();
-    wait_dsp(16);
-    if (reg_ack) fail("a request raised during rst_n was served after the release");
-    u_registers.abandon();
-    wait_dsp(10);
+    u_registers.complete(value);
+    if (value !== ID_VALUE) fail($sformatf("read held through rst_n returned 0x%04h", value));
+
+    written = CONTROL_RESET | (16'h3 << STANDARD_LSB);
+    u_registers.request(1'b1, REG_CONTROL, written);
+    wait_dsp(random_range(random_state, 1, 3));
+    #(random_real(random_state, 0.5, 8.0));
+    rst_n = 1'b0;
+    #(random_real(random_state, 20.0, 100.0));
+    random_phase(DOMAIN_VID);
+    rst_n = 1'b1;
+    restart_checkers();
+    u_registers.complete(value);
+    expect_register(REG_CONTROL, written, "write cut by rst_n and held");
+    write_control(CONTROL_RESET);
   endtask
 
   task automatic run_resets();
     logic [15:0] value;
-    logic [15:0] saved [3];
+    logic [15:0] saved [7];
+    logic [7:0]  kept_registers [7];
     int          words;
+
+    kept_registers = '{REG_CARRIER_FREQ, REG_IQ_WEIGHT_RE, REG_IQ_WEIGHT_IM, REG_AGC_LEVEL,
+                       REG_DC_I, REG_DC_Q, REG_LINE_COUNT};
 
     load_case("workload");
     power_up();
@@ -915,25 +949,40 @@ module atvd_tb;
     wait_ns(5000.0);
     check_slip_count("resets before the dsp soft reset");
 
-    // dsp soft reset: the register port keeps working, agc_gain holds and
-    // no agc_strobe comes while the datapath is quiesced.  The datapath
-    // restarts from a point set by the clock phases, so from here the
-    // outputs are checked for protocol and not word for word.
-    read_register(REG_LINE_COUNT, saved[0]);
-    read_register(REG_IQ_WEIGHT_RE, saved[1]);
-    read_register(REG_IQ_WEIGHT_IM, saved[2]);
+    // Drop counters of the output domains, cleared by a write
+    read_register(REG_CVBS_DROP, value);
+    if (value == 0) fail("CVBS_DROP did not count the words discarded while clk_vid was in reset");
+    u_registers.write(REG_CVBS_DROP, 16'h1234);
+    expect_register(REG_CVBS_DROP, 16'h0000, "CVBS_DROP after a write");
+    u_registers.write(REG_AUD_DROP, 16'hFFFF);
+    expect_register(REG_AUD_DROP, 16'h0000, "AUD_DROP after a write");
+
+    // dsp soft reset with the samples stopped: the surviving state and
+    // LINE_COUNT keep their values, the register port keeps working,
+    // agc_gain holds and no agc_strobe comes while the datapath is
+    // quiesced.  The datapath restarts from a point set by the clock
+    // phases, so from here the outputs are checked for protocol and not
+    // word for word.
+    u_adc.enabled = 1'b0;
+    wait_ns(10000.0);
+    for (int k = 0; k < 7; k++) read_register(kept_registers[k], saved[k]);
+    if (saved[6] < 2) fail($sformatf("LINE_COUNT %0d before the dsp soft reset", saved[6]));
     u_cvbs.checking      = 1'b0;
     u_audio.checking     = 1'b0;
     u_agc.checking       = 1'b0;
     u_cvbs.gaps_allowed  = 1'b1;
     u_audio.gaps_allowed = 1'b1;
     words = u_cvbs.valid_cycles;
+    // dsp_quiesce is high from cycle 1 to cycle 11 of the sequence, and
+    // reg_ack rises at cycle 1, so no strobe may leave after edges 2 to 11
     fork
       begin
         @(posedge reg_ack);
         wait_dsp(1);
+        #0.1;
         u_agc.held = 1'b1;
-        wait_dsp(7);
+        wait_dsp(10);
+        #0.1;
         u_agc.held = 1'b0;
       end
     join_none
@@ -943,22 +992,23 @@ module atvd_tb;
     if (value != control) fail($sformatf("CONTROL reads 0x%04h after the dsp soft reset, expected 0x%04h", value, control));
     read_register(REG_STATUS, value);
     if (value[DSP_RESET]) fail("STATUS.DSP_RESET still set after SOFT_RESET_DSP cleared");
-    read_register(REG_LINE_COUNT, value);
-    if (value > 1 || saved[0] < 2) fail($sformatf("LINE_COUNT %0d before and %0d after the dsp soft reset", saved[0], value));
-    expect_register(REG_IQ_WEIGHT_RE, saved[1], "IQ_WEIGHT_RE through the dsp soft reset");
-    expect_register(REG_IQ_WEIGHT_IM, saved[2], "IQ_WEIGHT_IM through the dsp soft reset");
+    for (int k = 0; k < 7; k++) expect_register(kept_registers[k], saved[k], "kept through the dsp soft reset");
+    u_adc.enabled = 1'b1;
     wait_ns(60000.0);
     if (u_cvbs.valid_cycles - words < 1000) fail("CVBS output did not restart after the dsp soft reset");
     if (!cvbs_valid) fail("CVBS output not running 60 us after the dsp soft reset");
     expect_register(REG_ADC_DROP, 16'h0000, "ADC_DROP after the dsp soft reset");
 
-    // rst_n mid-traffic, in the middle of a register transfer
-    chip_reset_during_transfer();
+    // rst_n mid-traffic, in the middle of a register transfer.  No sample
+    // follows, so every register keeps its reset value.
+    chip_reset_during_transfer(1'b1);
     expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL after rst_n");
-    for (int a = REG_ADC_DROP; a <= REG_ADC_OVR; a++) expect_register(8'(a), 16'h0000, "counter after rst_n");
-    expect_register(REG_AGC_LEVEL, 16'(AGC_RESET_GAIN), "AGC_LEVEL after rst_n");
+    for (int a = REG_ADC_DROP; a <= REG_LINE_COUNT; a++) begin
+      if (a == REG_AGC_LEVEL) expect_register(8'(a), 16'(AGC_RESET_GAIN), "after rst_n");
+      else                    expect_register(8'(a), 16'h0000, "after rst_n");
+    end
+    expect_register(REG_STATUS, 16'h0007, "STATUS after rst_n");
     if (agc_gain != AGC_RESET_GAIN) fail($sformatf("agc_gain 0x%03h after rst_n", agc_gain));
-    u_adc.enabled = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1093,6 +1143,8 @@ module atvd_tb;
     int          results [160];
     int          transitions;
     int          trials;
+    int          first_zero;
+    int          last_one;
 
     load_case("overrange");
     power_up();
@@ -1166,16 +1218,26 @@ module atvd_tb;
     load_case("overrange");
     u_adc.ovr_mode = 1;
     u_adc.enabled  = 1'b1;
+    // The pointer and reg_req synchronizers may each resolve a cycle late,
+    // so the two outcomes may alternate, but only within two clk_dsp
+    // periods plus a step.
     trials      = 160;
     transitions = 0;
+    first_zero  = -1;
+    last_one    = -1;
     for (int k = 0; k < trials; k++) begin
       clear_against_increment(-300.0 + 2.5 * real'(k), value);
       results[k] = int'(value);
       if (value > 1) fail($sformatf("ADC_OVR reads %0d after a clear and one increment", value));
       if (k > 0 && results[k] != results[k-1]) transitions++;
+      if (value == 0 && first_zero < 0) first_zero = k;
+      if (value == 1) last_one = k;
     end
-    if (transitions != 1 || results[0] != 1 || results[trials-1] != 0)
-      fail($sformatf("ADC_OVR clear sweep: %0d transitions, first %0d, last %0d", transitions, results[0], results[trials-1]));
+    if (results[0] != 1 || results[trials-1] != 0 || first_zero < 0 ||
+        2.5 * real'(last_one - first_zero) > 2.0 * dsp_period_ns + 2.5)
+      fail($sformatf("ADC_OVR clear sweep: first %0d, last %0d, first 0 at step %0d, last 1 at step %0d",
+                     results[0], results[trials-1], first_zero, last_one));
+    note($sformatf("ADC_OVR clear sweep: %0d transitions between steps %0d and %0d", transitions, first_zero, last_one));
     u_adc.ovr_mode = 0;
 
     // Soft-reset write during traffic: the transfer completes and the next
@@ -1190,7 +1252,8 @@ module atvd_tb;
     // rst_n against a register transfer
     chip_reset_held_request();
     chip_reset_during_transfer();
-    note($sformatf("%0d register transfers", u_registers.transfers));
+    note($sformatf("%0d register transfers, reg_ack rose after at most %0d and fell after at most %0d edges",
+                   u_registers.transfers, u_registers.rise_worst, u_registers.fall_worst));
   endtask
 
   // ==========================================================================
@@ -1229,8 +1292,10 @@ module atvd_tb;
   endtask
 
   // A line is 3456 samples at 54 Msps (M/N 3432).  The standard cases are
-  // cut to their first 16 lines and the mirror case to 24, to keep the
-  // run's time in bounds; the comparison covers what is run.
+  // cut to their first 16 lines to keep the run's time in bounds, and the
+  // comparison covers what is run.  The mirror case runs in full for its
+  // estimator updates, and the vertical case for its field sync, which
+  // starts at its line 22.
   localparam int LINE_SAMPLES = 3456;
 
   task automatic run_standards();
@@ -1241,8 +1306,8 @@ module atvd_tb;
     run_case("standard_l",  16 * LINE_SAMPLES);
     run_case("standard_mn", 16 * LINE_SAMPLES);
     run_case("fm_full_dev", 16 * LINE_SAMPLES);
-    run_case("mirror_bg",   24 * LINE_SAMPLES);
-    run_case("vertical",    12 * LINE_SAMPLES);
+    run_case("mirror_bg",   0);
+    run_case("vertical",    0);
     run_case("loops_off",   0);
     run_case("standard_reserved", 0);
   endtask
@@ -1281,6 +1346,8 @@ module atvd_tb;
     trim_watch = 1'b0;
     check_all_delivered("ppm");
     check_slip_count("ppm");
+    u_registers.write(REG_CVBS_SLIP, 16'h0001);
+    expect_register(REG_CVBS_SLIP, 16'h0000, "CVBS_SLIP after a write");
     if (u_cvbs.repeats == 0 || u_cvbs.skips == 0)
       fail($sformatf("rate slip not exercised: %0d repeats, %0d skips", u_cvbs.repeats, u_cvbs.skips));
     note($sformatf("%0d repeats and %0d skips of CVBS words, %0d audio frames, AUD_TRIM 0x%04h",
@@ -1434,7 +1501,7 @@ module atvd_tb;
     case (name)
       "workload":  watchdog_us = 3000.0;
       "restart":   watchdog_us = 600.0;
-      "standards": watchdog_us = 16000.0;
+      "standards": watchdog_us = 20000.0;
       "ppm":       watchdog_us = 3000.0;
       default:     watchdog_us = 2000.0;
     endcase

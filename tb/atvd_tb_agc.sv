@@ -26,9 +26,17 @@ module atvd_tb_agc #(
   int         lost;
   int         strobes;
 
+  // A line lasts at least 858 slots of 8 clk_dsp cycles
+  localparam int LINE_CYCLES_MIN = 858 * 8;
+  localparam int STEP_MAX        = 8;
+  localparam logic [9:0] RESET_GAIN = 10'd512;
+
   logic [9:0] gain_last;
   logic       strobe_last;
   logic       rst_last;
+  longint     cycle;
+  longint     strobe_cycle;
+  int         reset_edges;
 
   initial begin
     count    = 0;
@@ -38,6 +46,9 @@ module atvd_tb_agc #(
     position = 0;
     lost     = 0;
     strobes  = 0;
+    cycle    = 0;
+    reset_edges = 0;
+    strobe_cycle = -LINE_CYCLES_MIN;
   end
 
   // Each kind of failure is shown a few times.  The kind is the message up
@@ -54,12 +65,30 @@ module atvd_tb_agc #(
     if (shown[kind] <= 4) $display("BENCH FAIL agc: %s at %0t ps", message, $time);
   endfunction
 
+  // Reset values.  At power-up the reset acts only from the first clk_dsp
+  // edges, so the outputs are judged from the fourth edge in reset on.
+  always @(negedge rst_n) begin
+    #0.001;
+    if (cycle > 0 && (agc_gain !== RESET_GAIN || agc_strobe !== 1'b0))
+      fail($sformatf("agc_gain 0x%03h agc_strobe %0d at rst_n, expected the reset values", agc_gain, agc_strobe));
+    strobe_cycle = -LINE_CYCLES_MIN;
+  end
+
   always @(posedge clk_dsp) begin
+    cycle++;
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+    if (reset_edges > 3 && (agc_gain !== RESET_GAIN || agc_strobe !== 1'b0))
+      fail($sformatf("agc_gain 0x%03h agc_strobe %0d during rst_n", agc_gain, agc_strobe));
     if (rst_n && rst_last) begin
       if (agc_strobe) begin
         strobes++;
         if (strobe_last) fail("agc_strobe longer than one cycle");
-        if (held) fail("agc_strobe while the clk_dsp datapath is held in reset");
+        if (held) fail("agc_strobe while dsp_quiesce is high");
+        if (agc_gain > gain_last + STEP_MAX || gain_last > agc_gain + STEP_MAX)
+          fail($sformatf("agc_gain stepped from 0x%03h to 0x%03h", gain_last, agc_gain));
+        if (cycle - strobe_cycle < LINE_CYCLES_MIN)
+          fail($sformatf("agc_strobe %0d clk_dsp cycles after the previous one", cycle - strobe_cycle));
+        strobe_cycle = cycle;
         if (checking) begin
           if (position >= count) begin
             fail($sformatf("more agc_strobe pulses than the %0d expected", count));

@@ -59,6 +59,7 @@ module atvd_tb_audio #(
   bit          started;
   int          spacing;
   logic [31:0] frame_last;
+  logic        strobe_last;
   bit          latency_armed;
   int          edges_since_return;
 
@@ -69,6 +70,7 @@ module atvd_tb_audio #(
     soft_reset   = 1'b0;
     level_only   = 1'b0;
     unsure       = 1'b0;
+    strobe_last  = 1'b0;
     resync_range = 64;
     clear_results();
     restart_sequence();
@@ -121,9 +123,17 @@ module atvd_tb_audio #(
   // --------------------------------------------------------------------------
   // Domain reset model
   // --------------------------------------------------------------------------
+  // Outputs in reset are judged once the reset has acted, which at
+  // power-up takes the first clock edges
   logic cause;
   int   release_edges;
   logic in_reset;
+  int   reset_edges;
+  bit   judged;
+
+  initial reset_edges = 0;
+  always @(posedge clk_aud) reset_edges = cause ? reset_edges + 1 : 0;
+  assign judged = !in_reset || reset_edges > 3 || rst_n;
 
   assign cause    = !rst_n || !valid_clk_aud || soft_reset;
   assign in_reset = cause || (release_edges != RELEASE_EDGES);
@@ -138,7 +148,7 @@ module atvd_tb_audio #(
 
   always @(posedge cause) begin
     #0.001;
-    if (aud_strobe) fail("aud_strobe did not fall with the domain reset");
+    if ($realtime > 1.0 && (aud_strobe || aud_ch1 != 16'd0 || aud_ch2 != 16'd0)) fail("audio outputs did not fall to 0 with the domain reset");
     started = 1'b0;
     if (rst_n && !resync) begin_resync();
     else if (rst_n) buffered = 0;
@@ -153,10 +163,12 @@ module atvd_tb_audio #(
   // Output sampling
   // --------------------------------------------------------------------------
   always @(posedge clk_aud) begin
-    if (in_reset && aud_strobe) fail("aud_strobe high while the clk_aud domain is in reset");
-    if (in_reset && (aud_ch1 != 16'd0 || aud_ch2 != 16'd0)) fail("aud_ch1 or aud_ch2 not 0 while the clk_aud domain is in reset");
+    if (in_reset && judged && aud_strobe) fail("aud_strobe high while the clk_aud domain is in reset");
+    if (in_reset && judged && (aud_ch1 != 16'd0 || aud_ch2 != 16'd0)) fail("aud_ch1 or aud_ch2 not 0 while the clk_aud domain is in reset");
     if (!aud_strobe && started && !in_reset && !unsure && {aud_ch2, aud_ch1} != frame_last) fail("audio frame changed without aud_strobe");
     frame_last = {aud_ch2, aud_ch1};
+    if (aud_strobe && strobe_last) fail("aud_strobe longer than one cycle");
+    strobe_last = aud_strobe;
 
     if (aud_strobe) begin
       strobes++;

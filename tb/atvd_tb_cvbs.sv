@@ -31,6 +31,7 @@ module atvd_tb_cvbs #(
   bit          gaps_allowed;
   bit          soft_reset;
   bit          jump_expected;
+  bit          unsure;
   int          resync_range;
 
   // Results
@@ -58,6 +59,7 @@ module atvd_tb_cvbs #(
   bit          started;
   logic        valid_last;
   bit          idle_dirty;
+  logic [10:0] word_last;
   bit          latency_armed;
   int          edges_since_return;
 
@@ -67,6 +69,8 @@ module atvd_tb_cvbs #(
     gaps_allowed  = 1'b1;
     soft_reset    = 1'b0;
     jump_expected = 1'b0;
+    unsure        = 1'b0;
+    word_last     = '0;
     resync_range  = 4096;
     clear_results();
     restart_sequence();
@@ -120,9 +124,17 @@ module atvd_tb_cvbs #(
   // --------------------------------------------------------------------------
   // Domain reset model
   // --------------------------------------------------------------------------
+  // Outputs in reset are judged once the reset has acted, which at
+  // power-up takes the first clock edges
   logic cause;
   int   release_edges;
   logic in_reset;
+  int   reset_edges;
+  bit   judged;
+
+  initial reset_edges = 0;
+  always @(posedge clk_vid) reset_edges = cause ? reset_edges + 1 : 0;
+  assign judged = !in_reset || reset_edges > 3 || rst_n;
 
   assign cause    = !rst_n || !valid_clk_vid || soft_reset;
   assign in_reset = cause || (release_edges != RELEASE_EDGES);
@@ -135,11 +147,13 @@ module atvd_tb_cvbs #(
     end
   end
 
-  // cvbs_valid takes the domain reset asynchronously
+  // The outputs take the domain reset asynchronously, and an idle output
+  // holds 0 until the first word after it
   always @(posedge cause) begin
     #0.001;
-    if (cvbs_valid) fail("cvbs_valid did not fall with the domain reset");
-    started = 1'b0;
+    if ($realtime > 1.0 && (cvbs_valid || cvbs_sync || cvbs_data != 10'd0)) fail("CVBS outputs did not fall to 0 with the domain reset");
+    word_last = '0;
+    started   = 1'b0;
     if (rst_n && !resync) begin_resync();
     else if (rst_n) buffered = 0;
   end
@@ -153,10 +167,15 @@ module atvd_tb_cvbs #(
   // Output sampling
   // --------------------------------------------------------------------------
   always @(posedge clk_vid) begin
-    if (in_reset && cvbs_valid) fail("cvbs_valid high while the clk_vid domain is in reset");
-    // Counted once for each stretch of cycles with cvbs_valid low
-    if (!cvbs_valid && (cvbs_data != 10'd0 || cvbs_sync) && !idle_dirty) fail("cvbs_data or cvbs_sync not 0 while cvbs_valid is low");
-    idle_dirty = !cvbs_valid && (cvbs_data != 10'd0 || cvbs_sync);
+    if (in_reset && judged && cvbs_valid) fail("cvbs_valid high while the clk_vid domain is in reset");
+    if (in_reset && judged && (cvbs_data != 10'd0 || cvbs_sync)) fail("cvbs_data or cvbs_sync not 0 while the clk_vid domain is in reset");
+
+    // An idle output holds the last word sent, counted once per stretch
+    if (!in_reset && !unsure && !cvbs_valid && {cvbs_sync, cvbs_data} != word_last && !idle_dirty)
+      fail($sformatf("idle output shows sync %0d data 0x%03h, last word sent was sync %0d data 0x%03h",
+                     cvbs_sync, cvbs_data, word_last[10], word_last[9:0]));
+    idle_dirty = !in_reset && !unsure && !cvbs_valid && {cvbs_sync, cvbs_data} != word_last;
+    if (cvbs_valid) word_last = {cvbs_sync, cvbs_data};
 
     if (cvbs_valid) begin
       valid_cycles++;

@@ -18,8 +18,11 @@ module atvd_tb_registers (
 
   import atvd_tb_pkg::*;
 
+  // Edges that sample reg_req before reg_ack follows: edges 0 to 4 for a
+  // rise and 0 to 2 for a fall, one more when the synchronizer resolves late
   localparam int ACK_TIMEOUT_CYCLES = 24;
-  localparam int ACK_LIMIT_CYCLES   = 8;
+  localparam int ACK_RISE_EDGES     = 6;
+  localparam int ACK_FALL_EDGES     = 4;
 
   int unsigned random_state;
   int          errors;
@@ -139,12 +142,16 @@ module atvd_tb_registers (
   int          fall_wait;
   int          since_release;
   bit          service_due;
+  int          rise_worst;
+  int          fall_worst;
 
   initial begin
     rise_wait     = 0;
     fall_wait     = 0;
     since_release = 0;
     service_due   = 1'b0;
+    rise_worst    = 0;
+    fall_worst    = 0;
   end
 
   // A request raised during rst_n or in the port's release cycles is not
@@ -159,17 +166,22 @@ module atvd_tb_registers (
     if (monitor_on && rst_n) begin
       if (reg_req && !reg_ack && service_due) begin
         rise_wait++;
-        if (rise_wait == ACK_LIMIT_CYCLES + 1) fail("reg_ack not high 8 clk_dsp cycles after reg_req rose");
+        if (rise_wait > rise_worst) rise_worst = rise_wait;
+        if (rise_wait == ACK_RISE_EDGES + 1) fail("reg_ack not high 6 clk_dsp edges after reg_req rose");
       end else begin
         rise_wait = 0;
       end
       if (!reg_req && reg_ack) begin
         fall_wait++;
-        if (fall_wait == ACK_LIMIT_CYCLES + 1) fail("reg_ack still high 8 clk_dsp cycles after reg_req fell");
+        if (fall_wait > fall_worst) fall_worst = fall_wait;
+        if (fall_wait == ACK_FALL_EDGES + 1) fail("reg_ack still high 4 clk_dsp edges after reg_req fell");
       end else begin
         fall_wait = 0;
       end
     end
+
+    if (monitor_on && !rst_n && (reg_ack !== 1'b0 || reg_rdata !== 16'h0000))
+      fail($sformatf("reg_ack %0d reg_rdata 0x%04h during chip reset", reg_ack, reg_rdata));
 
     if (monitor_on) begin
       if (reg_ack && !ack_last) begin
@@ -177,7 +189,7 @@ module atvd_tb_registers (
         if (!reg_write && reg_rdata !== rdata_last) fail("reg_rdata not stable one cycle before reg_ack rose");
       end
       if (reg_ack && ack_last && !reg_write && reg_rdata !== rdata_last) fail("reg_rdata changed while reg_ack was high");
-      if (!reg_ack && ack_last && (req_last || req_older)) fail("reg_ack fell while reg_req was high");
+      if (!reg_ack && ack_last && rst_n && (req_last || req_older)) fail("reg_ack fell while reg_req was high");
       if (reg_rdata !== rdata_last && rst_n && rst_last && !(req_last && !reg_write && !ack_last))
         fail("reg_rdata changed outside a read");
     end
@@ -191,7 +203,7 @@ module atvd_tb_registers (
   // The port is in reset while rst_n is low, so it must not acknowledge
   always @(negedge rst_n) begin
     #0.001;
-    if (monitor_on && reg_ack !== 1'b0) fail("reg_ack high during chip reset");
+    if (monitor_on && (reg_ack !== 1'b0 || reg_rdata !== 16'h0000)) fail("reg_ack or reg_rdata not at its reset value at rst_n");
   end
 
   always @(posedge reg_ack) begin
