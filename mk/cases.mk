@@ -5,7 +5,7 @@
 
 PYTHON    ?= python3
 CASES_DIR := tests/cases
-NYQ_TAPS  ?= 32
+NYQ_TAPS  ?= 24
 
 .PHONY: cases
 

@@ -8,7 +8,7 @@
 # ==============================================================================
 FLOW_DIR      ?= build/flow
 FLOW_THREADS  ?= 8
-NYQ_TAPS      ?= 32
+NYQ_TAPS      ?= 24
 FLOW_SDC      ?= constraints/atvd_func.sdc
 FLOW_OPENROAD ?= openroad -no_init -no_splash -exit
 FLOW_IMAGE_PX ?= 1200

@@ -7,7 +7,7 @@
 module atvd
   import atvd_pkg::*;
 #(
-  parameter int NYQ_TAPS = 32
+  parameter int NYQ_TAPS = 24
 ) (
   input  logic        clk_dsp,
   input  logic        clk_adc,

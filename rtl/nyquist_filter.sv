@@ -6,7 +6,7 @@
 module nyquist_filter
   import video_tables_pkg::*;
 #(
-  parameter int NYQ_TAPS = 32
+  parameter int NYQ_TAPS = 24
 ) (
   input  logic               clk,
   input  logic               rst_n,

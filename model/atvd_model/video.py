@@ -22,7 +22,7 @@ AGC_LATENCY      = 4                   # after the 32nd window sample
 # ----------------------------------------------------------------------------
 # Nyquist filter
 # ----------------------------------------------------------------------------
-NYQ_TAPS_DEFAULT = 32
+NYQ_TAPS_DEFAULT = 24
 NYQ_TAP_SHIFT    = 9                   # tap term = (i*re - q*im + 256) >> 9
 NYQ_OUT_SHIFT    = 2                   # vid = sat16((sum + 2) >> 2)
 NYQ_SET_OF_STANDARD = {0: 0, 1: 1, 2: 1, 3: 1, 4: 2}

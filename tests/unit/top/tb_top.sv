@@ -3,7 +3,7 @@
 // Smoke test of the assembled block against a case
 // ----------------------------------------------------------------------------
 module tb_top #(
-  parameter int NYQ_TAPS = 32
+  parameter int NYQ_TAPS = 24
 );
 
   // --------------------------------------------------------------------------
