@@ -11,12 +11,13 @@ chip reset and a valid flag for each stoppable clock. Its ports and registers
 are specified in the interface document, and its function in the block
 specification. This note gives what the chip must provide and respect.
 
-The outline is a rectangle 1.6 times as wide as it is tall. The first full
-synthesis (88,879 cells) gives a die of 2,590.56 um by 1,619.10 um with a
-keep-out of 648.00 um by 543.06 um, against the first estimate of 2.06 mm by 1.29 mm. The
-outline is fixed at RTL freeze from the scan-inserted netlist at 52%
-utilization outside the keep-out, and the abstract LEF of the hand-off carries
-the final figure.
+The outline is a rectangle 1.6 times as wide as it is tall. The first
+placement run of the full block (89,207 cells at NYQ_TAPS = 32) gave a die of
+2,594.40 um by 1,621.62 um with a keep-out of 648.96 um by 540.54 um, against
+the first estimate of 2.06 mm by 1.29 mm. NYQ_TAPS is now 24, which shrinks
+the outline slightly. The outline is fixed at RTL freeze from the
+scan-inserted netlist at 52% utilization outside the keep-out, and the
+abstract LEF of the hand-off carries the final figure.
 
 2 Clocks
 ========
@@ -48,19 +49,19 @@ power only. The chip must not route over the block on any layer except to
 connect its supply pins.
 
 The pins are placed by side, in windows that keep clear of the macros. The
-windows at the first outline are listed below, with x and y from the block's
-south-west corner. Signal pins are on Metal2 on the north edge and on Metal3
+windows at the outline of the first placement run are listed below, with x
+and y from the block's south-west corner. Signal pins are on Metal2 on the north edge and on Metal3
 on the west and east edges.
 
 =============================================  ======  =========================
 ports                                          side    window (um)
 =============================================  ======  =========================
-adc_*, clk_adc, agc_*, scan_in_adc,            west    y 740.03 to 1,367.68
+adc_*, clk_adc, agc_*, scan_in_adc,            west    y 737.51 to 1,368.94
 scan_out_adc
-reg_*, rst_n, valid_*, clk_dsp, test_mode,     north   x 914.02 to 1,827.76
+reg_*, rst_n, valid_*, clk_dsp, test_mode,     north   x 914.02 to 1,831.60
 scan_en, scan_in_dsp, scan_out_dsp
-cvbs_*, clk_vid, scan_in_vid, scan_out_vid     east    y 279.85 to 809.55
-aud_*, clk_aud, scan_in_aud, scan_out_aud      east    y 809.55 to 1,422.05
+cvbs_*, clk_vid, scan_in_vid, scan_out_vid     east    y 281.11 to 810.81
+aud_*, clk_aud, scan_in_aud, scan_out_aud      east    y 810.81 to 1,423.31
 =============================================  ======  =========================
 
 4 Power
@@ -68,7 +69,8 @@ aud_*, clk_aud, scan_in_aud, scan_out_aud      east    y 809.55 to 1,422.05
 
 The supply pins are the ends of the TopMetal2 straps on the east and west
 edges of the block, 10 um wide, with VDD and VSS straps alternating at a pitch
-of 100 um (16 straps per net at the first outline). Every strap end on both
+of 100 um (16 straps per net, 64 supply pins, at the outline of the first
+placement run). Every strap end on both
 edges must be connected, because the block's IR drop is judged with those ends
 as the only sources. At the LEF's DC limit a strap end carries 160 mA. The block
 holds its static drop within 3% per rail from the strap ends inward. The chip's
@@ -111,8 +113,10 @@ the pins the block allows two clk_dsp periods (17.39 ns) to its capture flops.
 reg_rdata is settled at the pins one clk_dsp cycle before reg_ack rises, and
 both reach the pins within 8.695 ns of their registers. The host must
 synchronize reg_ack into its own clock, and may then sample reg_rdata. A
-request still high when rst_n is released is served as a new transfer, so the
-host should lower reg_req while the block is in reset.
+request still high when rst_n is released is served as a new transfer, and
+reg_ack rises at the eighth clk_dsp edge after the release (the ninth if the
+reset synchronizer resolves late), so the host should lower reg_req while the
+block is in reset.
 
 7 Test
 ======

@@ -64,8 +64,8 @@ clk_adc, clk_vid and clk_aud pins sit beside their data. rst_n is active low.
 A valid flag is high while its clock runs. adc_i, adc_q, aud_ch1 and aud_ch2
 are signed two's complement, and agc_gain and cvbs_data are unsigned. The
 scan outputs are driven 0 until scan insertion and then carry the last flop of
-their chain, which has no defined value in functional mode. NYQ_TAPS (default
-32, a multiple of 8 from 24 to 48) is the only parameter of the block.
+their chain, which has no defined value in functional mode. NYQ_TAPS (a
+multiple of 8 from 24 to 48, set to 24) is the only parameter of the block.
 
 2 Registers
 ===========
@@ -125,6 +125,13 @@ DC_I and DC_Q are the applied DC estimates on the fe_dc scale (ADC code times
 368, and a positive value lowers the frame rate. CARRIER_FREQ, IQ_WEIGHT_RE,
 IQ_WEIGHT_IM, AGC_LEVEL, DC_I and DC_Q show surviving state and keep their
 values through a dsp soft reset.
+
+IQ_WEIGHT_RE and IQ_WEIGHT_IM show the estimator's latest weight word, which
+changes at each weight load. The corrector applies that word 480 of its input
+samples later (about 9 us at 54 Msps), so the registers lead the applied
+weight by that interval. A dsp soft reset inside the interval cancels the
+application, and the corrector then keeps its previous weight until the next
+load, while the registers already show the new word.
 
 2.2 CONTROL
 -----------
@@ -221,10 +228,15 @@ there.
 ---------
 
 The port and the register file are reset by rst_n only. While the port is in
-reset, reg_ack stays low and no request is taken. A transfer cut by rst_n is
+reset, reg_ack stays low and no request is taken. The port leaves reset at the
+third clk_dsp edge after rst_n rises, and the fourth edge is the first that
+can sample reg_req (edge 0 of section 3.1). A transfer cut by rst_n is
 abandoned. If reg_req is still high after the release, the port serves it as
-a new transfer, so a write cut by rst_n lands once more after the reset. A dsp
-soft reset and the domain resets do not touch the port.
+a new transfer, performs the access at the seventh edge after rst_n rises and
+raises reg_ack at the eighth, one edge later in each case when the first
+stage of the reset synchronizer resolves late. A write cut by rst_n therefore
+lands once more after the reset. A dsp soft reset and the domain resets do not
+touch the port.
 
 4 ADC interface
 ===============
@@ -245,10 +257,11 @@ the first edge after the clock restarts, once, even if the domain is still in
 reset then.
 
 A sample arriving while the ADC FIFO (256 entries) is full is refused and
-counted in ADC_DROP. The clk_dsp side reads every visible sample, so the FIFO
-holds only a few words in operation. The datapath sustains at most 57.5 Msps,
-and a faster clk_adc would lose samples inside the datapath before the FIFO
-could fill.
+counted in ADC_DROP. The clk_dsp side reads a visible sample in every second
+clk_dsp cycle, so the datapath takes at most 57.5 Msps and the FIFO holds
+only a few words at 54 Msps. A faster clk_adc fills the FIFO, and the samples
+it then refuses are counted in ADC_DROP. No sample is lost inside the
+datapath.
 
 5 CVBS interface
 ================
@@ -261,12 +274,16 @@ clk_vid edges, except for the asynchronous fall at reset, and they are valid
 at the pins within 37.037 - 14.8 = 22.2 ns of the edge, counted from the mean
 clock arrival.
 
-Output starts when the CVBS FIFO holds 64 words, and from then on one word
-leaves in every cycle. To follow clk_vid, a word with cvbs_sync high may be
-repeated or skipped, at most once per line. A word with cvbs_sync low appears
-exactly once and in order. If the FIFO runs empty, cvbs_valid falls and output
-starts again at 64 words. While cvbs_valid is low, cvbs_data and cvbs_sync
-hold the last word sent (0 after a reset).
+Output starts when the CVBS FIFO holds 64 words and the first three words have
+been fetched, and from then on one word leaves in every cycle. To follow
+clk_vid, a word with cvbs_sync high may be skipped when the fill exceeds 80
+words or repeated when it falls below 48, at most once per line. A word with
+cvbs_sync low appears exactly once and in order. If the FIFO runs empty,
+cvbs_valid falls, and output starts again at 64 words with the words already
+fetched sent first, so no word is lost at an underflow. While cvbs_valid is
+low, cvbs_data and cvbs_sync hold the last word sent. They are 0 only during
+and after a clk_vid reset or rst_n, until the first word. A dsp soft reset
+stops the words, and the outputs then hold the last word sent.
 
 While the clk_vid domain is in reset, cvbs_valid, cvbs_data and cvbs_sync are
 0. After valid_clk_vid returns, the first word follows the restart handshake
@@ -290,23 +307,26 @@ for M/N). While SOUND_ENABLE is low no frames are written, so the strobe stops
 once the FIFO runs empty and returns by the start rule.
 
 While the clk_aud domain is in reset aud_ch1, aud_ch2 and aud_strobe are 0.
-After valid_clk_aud returns, the first strobe comes the start delay D plus
-three cycles after the first new frame is visible on the clk_aud side, within
-512 clk_aud cycles when samples are arriving. If the FIFO runs empty at a
-strobe time, no strobe is given and output starts again by the same rule.
+After valid_clk_aud returns, the first strobe comes 163 clk_aud cycles (the
+start delay of 160 and a strobe stage of 3) after the first new frame is
+visible on the clk_aud side, within 512 clk_aud cycles when samples are
+arriving. If the FIFO runs empty at a strobe time, no strobe is given and
+output starts again by the same rule.
 
 7 AGC interface
 ===============
 
 agc_gain is the 10-bit unsigned IF gain word for the tuner, and a larger word
 asks for more gain. It resets to 512 and moves by at most 8 codes once per
-line, and each change comes with a one-cycle agc_strobe in the clk_dsp cycle
-in which the new value appears. Both are valid at the pins
-within 8.695 - 4.3 = 4.395 ns of the clk_dsp edge, counted from the mean clock
-arrival. AGC_ENABLE low holds the gain and gives no strobe. The gain is reset
-by rst_n only. It holds through a dsp soft reset, and no strobe is given while
-dsp_quiesce is high. No strobe marks the reset value, which the tuner must
-take after rst_n.
+line, and each change comes with exactly one one-cycle agc_strobe in the
+clk_dsp cycle in which the new value appears. agc_strobe never pulses without
+a change. Both are valid at the pins within 8.695 - 4.3 = 4.395 ns of the
+clk_dsp edge, counted from the mean clock arrival. AGC_ENABLE low holds the
+gain and gives no strobe. The gain is reset by rst_n only. It holds through a
+dsp soft reset and takes no new step while dsp_quiesce is high, but a step
+taken in the cycle before dsp_quiesce rises still appears, with its strobe,
+one cycle later. No strobe marks the reset value, which the tuner must take
+after rst_n.
 
 8 Reset and clock stop at the ports
 ===================================
@@ -319,9 +339,9 @@ condition          port behaviour
 =================  ===========================================================
 rst_n low          adc_valid ignored, cvbs_valid and aud_strobe low, reg_ack
                    low, agc_strobe low, every output at its reset value
-dsp soft reset     register port works, agc_gain holds, no agc_strobe, CVBS
-                   and audio outputs drain and then stop until their start
-                   rules are met again
+dsp soft reset     register port works, agc_gain takes no new step, CVBS and
+                   audio outputs drain and then stop until their start rules
+                   are met again, cvbs_data and cvbs_sync hold the last word
 clk_adc reset      adc_valid ignored, other ports unaffected
 clk_vid reset      cvbs_valid, cvbs_data and cvbs_sync 0
 clk_aud reset      aud_strobe, aud_ch1 and aud_ch2 0
@@ -382,7 +402,9 @@ flag returns                     valid flag has returned and the domain is relea
 FIFO full and read side in       the word is discarded and counted once
 reset together
 IQ_WEIGHT_RE and IQ_WEIGHT_IM    read in two transfers, the two halves may come
-read during an update            from different block updates (order free)
+read during an update            from different weight loads (order free). Each
+                                 shows the estimator's latest word, not yet
+                                 necessarily applied (section 2.1)
 rst_n during anything            every domain enters reset at once, every FIFO is
                                  emptied on both sides, the register file takes its
                                  reset values, a register transfer is abandoned with

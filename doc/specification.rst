@@ -62,7 +62,12 @@ code   standard  lines  picture     picture    carrier 0  carrier 1  sound  de-e
 4      M/N       525    negative    -1.75      4.5        4.724212   FM     75 us
 =====  ========  =====  ==========  =========  =========  =========  =====  ===========
 
-Codes 5 to 7 are reserved and run as B/G. A line holds 864 samples at
+The picture carrier lies 1.25 MHz above the lower channel edge in every
+standard, so its offset from the channel centre is 1.25 MHz less half the
+channel width. That gives -2.75 MHz on the 8 MHz raster and -1.75 MHz for M/N
+on the 6 MHz raster. B on a 7 MHz VHF raster would need -2.25 MHz, but
+STANDARD has one code for B/G, and the B/G mirror case assumes the 8 MHz
+raster. Codes 5 to 7 are reserved and run as B/G. A line holds 864 samples at
 13.5 Msps (858 for M/N). With two FM carriers (A2) carrier 0 feeds aud_ch1
 and carrier 1 feeds aud_ch2, and the stereo matrix and the pilot are left to
 the system. D/K uses the A2 second carrier at 6.2578125 MHz, because STANDARD
@@ -87,15 +92,14 @@ stream as slots. Consecutive slot_valid pulses are at least 8 clk_dsp cycles
 apart, and every 13.5 Msps unit accepts a new sample 8 cycles after the
 previous one. The mean slot spacing is 115 / 13.5 = 8.52 cycles, which leaves
 6% of the slot capacity as margin against clk_adc running fast and against the
-read jitter of the ADC FIFO, which the skid buffer absorbs. A sample that
-finds both entries full is dropped. Four ADC samples make one slot, so the
-datapath sustains at most one ADC sample per two clk_dsp cycles (57.5 Msps)
-over any stretch longer than about 30 samples. The ADC FIFO read side reads
-whenever a word is visible, so a backlog is read back to back. The only
-backlog in operation is the few words (at most 6) that collect during the 11
-cycles of a dsp soft reset, which the skid buffer absorbs. A clk_adc faster
-than 57.5 MHz would overflow the skid buffer, and such a drop is not counted
-in any register.
+read jitter of the ADC FIFO, which the skid buffer absorbs.
+
+The ADC FIFO read side is paced to every second clk_dsp cycle. Four ADC
+samples make one slot, so slots can never come closer than 8 cycles, and the
+datapath takes at most 57.5 Msps. A clk_adc faster than that fills the ADC
+FIFO, and every sample that the full FIFO refuses is counted in ADC_DROP. The
+skid buffer therefore cannot overflow. The few words that collect during the
+11 cycles of a dsp soft reset are read at the paced rate afterwards.
 
 Every unit has a fixed latency from its input valid to its output valid, and
 loop updates take effect at sample-defined points. The output sequence is
@@ -154,9 +158,9 @@ arithmetically) unless a unit's model states otherwise.
 The units are listed below with their latency from input valid to output valid
 where it is fixed, the first cell estimate made before the RTL and, where a
 unit has been synthesized on its own, the count of that quick synthesis (Yosys
-synth, dfflibmap and abc on the typical library, without buffering). These
-counts are estimates, and the first synthesis of the block replaces both
-columns.
+synth, dfflibmap and abc on the typical library, without buffering, macros as
+black boxes). These counts are estimates, and the synthesis of the block
+replaces both columns.
 
 ===================  ===========================  ===================  =======  ==========
 unit                 modules                      latency (cycles)     first    unit
@@ -171,10 +175,11 @@ decimator            halfband_dec (2x)            5 each, from the     4,500    
 skid buffer          slot_buffer                  2 at least           -        256
 sync detector        sync_detect                  flags 3 after slot   900      3,437
 sync-tip store, LMS  synctip_store, iq_lms        section 3.2          2,600    6,466
-carrier loop         carrier_loop (nco, cmixer,   bb 4 after slot,     4,000    10,079
+carrier loop         carrier_loop (nco, cmixer,   bb 4 after slot,     4,000    10,081
                      phase_detect, pi_filter,     round trip 8
                      freq_detect)
-Nyquist filter       nyquist_filter               15                   7,000    12,898
+Nyquist filter       nyquist_filter               15                   7,000    9,766 at
+                                                                                24 taps
 IF AGC               if_agc                       4 after the 32nd     800      589
                                                   window sample
 sync-tip clamp       synctip_clamp                3                    500      1,136
@@ -185,30 +190,32 @@ audio output         aud_out                      -                    250
 register port, file  reg_port, reg_file           4 cycles to ack      1,800
 resets, gates        reset_ctrl, sync_reset,      -                    150
                      sync_bit, clock_gate
-total                                                                  35,350   76,336 for
+total                                                                  35,350   73,206 for
                                                                                 the units
                                                                                 above
 ===================  ===========================  ===================  =======  ==========
 
-The size parameter is NYQ_TAPS, a multiple of 8 from 24 to 48. Each group of 8
-taps adds one multiply lane of two multipliers and 256 delay-line flops, and
-the taps are time-shared over the 8-cycle slot, so throughput is the same at
-every tap count. The first estimate put a lane at about 1,750 cells, and the
-Nyquist filter's own synthesis gives about 3,000 (9,783, 12,898, 15,841 and
-18,721 cells at 24, 32, 40 and 48 taps). A tap count that is not a multiple of
-8 from 24 to 48 stops elaboration. NYQ_TAPS is planned at 32 and set after the
-first synthesis to the value that comes nearest 32,000 cells.
+The size parameter is NYQ_TAPS, a multiple of 8 from 24 to 48, and it is set
+to 24. Each group of 8 taps adds one multiply lane of two multipliers and 256
+delay-line flops, and the taps are time-shared over the 8-cycle slot, so
+throughput is the same at every tap count. A tap count outside that set stops
+elaboration, because the filter then instantiates a module named
+nyq_taps_not_a_multiple_of_8_from_24_to_48, which does not exist.
 
-The units synthesized on their own come to 76,336 cells against 31,800
-estimated for them. The first full synthesis of the block at NYQ_TAPS = 32
-gives 88,879 cells and 11,110 flops (section 7.1), 2.8 times the first
-estimate and above the specification's ceiling of 64,000 cells. At NYQ_TAPS =
-24 the block would still have about 85,800 cells. NYQ_TAPS = 24 therefore
-comes nearest 32,000, and the ceiling is missed at every tap count with the
-present RTL and synthesis settings. The planned size is corrected to the
-synthesized figure, and the outline of section 7.1 follows it. The design is
-neither padded nor cut to meet a figure, so the miss of the ceiling stands as
-an open item with its figure.
+NYQ_TAPS takes the value whose synthesized block comes nearest the planned
+32,000 cells. The first synthesis of the block at 32 taps (netlist 7d93bb94)
+gave 89,207 cells and 11,121 flops, and a group of 8 taps costs about 2,960
+cells (the Nyquist filter alone gives 9,766, 12,766, 15,726 and 18,643 cells
+at 24, 32, 40 and 48 taps in make unit_video_cells). A lane's pair of 16 x 12
+multipliers takes about 2,400 of those cells. Every tap count therefore lies
+far above the plan, and 24 comes nearest. The planned size is corrected to the
+synthesized figure, and the design is neither padded nor cut to meet it. The
+synthesized count at 24 taps is kept in the run records, and the outline of
+section 7.1 is derived from it. The specification's ceiling of 64,000 cells is
+missed at every tap count with the present RTL and synthesis settings, and
+this miss stays open with its figure. Of the other large units, the carrier
+loop spends about 5,000 cells on the mixer's four multipliers and about 2,900
+on the frequency detector.
 
 Every multiplier is pipelined over two stages (the coefficient split into a
 signed upper part and an unsigned lower part, so the second stage adds at
@@ -223,30 +230,35 @@ to be. The delay lines take no reset, so each unit holds back the outputs
 whose taps still reach older samples, and the model drops the same outputs.
 The outputs held back are listed below.
 
-==============  ======================  ============================================
-unit            outputs held back       reason
-==============  ======================  ============================================
-halfband_dec    11 in each stage        23-tap delay line, so the first slot comes
-                                        after the 70th input of iq_correct
-nyquist_filter  NYQ_TAPS - 1 samples    delay line of NYQ_TAPS samples
-interp2         15 samples (30 words)   delay line of 16 samples
-CIC decimator   first 3 outputs         comb delays without reset
-channel filter  none                    taps not yet written are multiplied by 0
-synctip_store   none                    a buffer counts as filled only when every
-                                        word was written after the reset
-other units     none                    registers read only under a valid that
-                                        takes the reset
-==============  ======================  ============================================
+===============  ======================  ===========================================
+unit             outputs held back       reason
+===============  ======================  ===========================================
+halfband_dec     11 in each stage        23-tap delay line without reset
+nyquist_filter   NYQ_TAPS - 1 samples    delay line of NYQ_TAPS samples
+interp2          15 samples (30 words)   delay line of 16 samples
+CIC decimator    3 outputs per carrier   comb delays without reset
+                 (75 bb samples)
+channel filter,  none                    taps older than the reset read as zero
+resampler
+synctip_store    none                    a buffer counts as filled only when every
+                                         word was written after the reset
+other units      none                    registers read only under a valid that
+                                         takes the reset
+===============  ======================  ===========================================
 
-The unit testbenches also run from a random start (every register and memory
-at all ones and from three seeds), and judge outputs only once reset has
-acted. No unknown value reaches an output port or a surviving register.
+The first slot after a reset therefore comes after the 70th input of
+iq_correct, and slot k (counted from 0) after input 4k + 69. The sound mixer
+phase steps one cycle after each sample, so a sample in the first cycle
+after a reset meets the phase word of the selected standard and not the reset
+value of the word register. The timing of the first audio frame after a reset
+is derived in section 4.6. No unknown value reaches an output port or a
+surviving register once reset has acted.
 
 2.4 Front end
 -------------
 
-The ADC FIFO read side issues fe_in whenever the FIFO holds a word, within the
-pacing of section 2.1.
+The ADC FIFO read side issues fe_in whenever the FIFO holds a word, at most in
+every second cycle (section 2.1).
 
 DC removal shifts the s12 input left by 3 to the s16 scale and subtracts a DC
 estimate from a leaky integrator that runs at the block rate. Each block of
@@ -266,26 +278,32 @@ latency is 5 cycles. A new weight applies from a counted input sample (a
 
 Both half-band stages use one 23-tap filter from a Kaiser window (beta 6.5),
 quantized to Q15 with a DC gain of exactly 1. The centre tap is 1/2, the other
-even offsets are zero, and the odd offsets are given in the following table.
+even offsets are zero, and the odd offsets are given in the following table
+with the signed-digit exponents from which each coefficient is built.
 
-=====================  ========
-tap offset             Q15
-=====================  ========
-+-1                    10174
-+-3                    -2773
-+-5                    1089
-+-7                    -387
-+-9                    98
-+-11                   -9
-=====================  ========
+==========  ======  ===============================
+tap offset  Q15     signed digits (exponents)
+==========  ======  ===============================
++-1         10174   +13 +11 -6 -1
++-3         -2773   -12 +10 +8 +6 -4 -2 -0
++-5         1089    +10 +6 +0
++-7         -387    -9 +7 -2 +0
++-9         98      +7 -5 +1
++-11        -9      -3 -0
+==========  ======  ===============================
 
-Every coefficient is built from signed digits. Each digit term of each pair
-sum is kept to 2^-6 of an LSB (floor), the terms are summed in 24 bits, and the
-total is rounded half up by 6 bits and saturated to s16. The passband ripple
+Each digit term of each pair sum is kept to 2^-6 of an LSB (floor), the terms
+and the centre tap are summed in 24 bits, and the total is rounded half up by
+6 bits and saturated to s16. The polyphase delay lines hold 12 odd and 6 even
+samples per rail and take no reset. The passband ripple
 is 0.004 dB up to 4.1 MHz at 27 Msps and the stopband rejection is 67 dB from
 9.4 MHz, which passes the sound carriers up to +4 MHz (D/K) and the vestige
 down to -4 MHz. Each stage gives one output on every second input, 5 cycles
 after the odd input.
+
+The skid buffer holds two entries and issues one when at least 8 cycles have
+passed since the last issue. With the paced FIFO reads it cannot find both
+entries full.
 
 2.5 Sync detection and training window
 ---------------------------------------
@@ -335,7 +353,10 @@ or 255 lines (525) after the last broad pulse until the next one. Equalizing
 and broad-pulse lines are therefore never used, because their pulses
 (2.35 us and shorter) cannot hold the window.
 
-Every flag refers to the state left by the samples before it.
+Every flag refers to the state left by the samples before it. The detector
+works through each sample in the 8 cycles of its slot, and the next sample
+reads the state in its own second cycle, 9 cycles after the first at the
+earliest, so nothing is bypassed.
 
 2.6 Video path
 --------------
@@ -368,31 +389,42 @@ upper stopband       0               from the stopband edge
 Three coefficient sets serve the standards. B/G passes to 4.8 MHz and stops
 from 5.4 MHz. D/K, I and L pass to 5.0 MHz and stop from 5.8 MHz, which also
 covers NICAM at 5.85 MHz. M/N passes to 3.9 MHz and stops from 4.4 MHz. The
-taps are quantized to 12 bits with 11 fraction bits. The figures of the
-quantized sets at the planned 32 taps are given below. The slope error is the
-largest deviation of the summed vestigial response from 1, and the sound
-rejection is given at 5.5 and 5.742 MHz (B/G), at 5.85, 6.0, 6.5 and 6.552 MHz
-(D/K, I, L) and at 4.5 MHz (M/N).
+upper stopband rejects the sound carriers and the lower one the adjacent
+channel. The taps are quantized to 12 bits with 11 fraction bits. The figures
+of the quantized sets, as the table generator reports them for every tap
+count, are given below. The slope error is the largest deviation of the
+summed vestigial response from 1, and the sound rejection is given at 5.5 and
+5.742 MHz (B/G), at 5.85, 6.0, 6.5 and 6.552 MHz (D/K, I, L) and at 4.5 MHz
+(M/N).
 
-==========  ========  ========  ===========  ====================
-set         stopband  ripple    slope error  sound rejection (dB)
-==========  ========  ========  ===========  ====================
-B/G         -26.6 dB  1.23 dB   0.028        59, 45
-D/K, I, L   -33.9 dB  0.54 dB   0.006        44, 43, 67, 54
-M/N         -23.7 dB  1.74 dB   0.044        53
-==========  ========  ========  ===========  ====================
+====  =========  ========  =======  ===========  ====================
+taps  set        stopband  ripple   slope error  sound rejection (dB)
+====  =========  ========  =======  ===========  ====================
+24    B/G        -22.5 dB  2.19 dB  0.015        35, 33
+24    D/K, I, L  -26.9 dB  1.26 dB  0.010        32, 38, 41, 40
+24    M/N        -20.0 dB  2.85 dB  0.020        30
+32    B/G        -26.6 dB  1.23 dB  0.028        59, 45
+32    D/K, I, L  -33.9 dB  0.54 dB  0.006        44, 43, 67, 54
+32    M/N        -23.7 dB  1.74 dB  0.044        53
+40    B/G        -31.5 dB  0.68 dB  0.030        45, 46
+40    D/K, I, L  -40.6 dB  0.30 dB  0.018        59, 52, 70, 100
+40    M/N        -27.6 dB  1.10 dB  0.017        43
+48    B/G        -36.2 dB  0.41 dB  0.016        47, 54
+48    D/K, I, L  -45.5 dB  0.19 dB  0.011        69, 57, 62, 56
+48    M/N        -31.7 dB  0.67 dB  0.017        42
+====  =========  ========  =======  ===========  ====================
 
-At 24 taps the passband ripple exceeds 2 dB for B/G (2.19 dB) and M/N
-(2.85 dB), because the transition from passband to sound carrier is only 0.5
-to 0.6 MHz wide. The generator that writes the tables also gives the figures
-at 40 and 48 taps.
+At the chosen 24 taps the passband ripple exceeds 2 dB for B/G (2.19 dB) and
+M/N (2.85 dB), because the transition from passband to sound carrier is only
+0.5 to 0.6 MHz wide.
 
 Each tap term is (i h_re - q h_im + 256) >> 9. A lane of two multipliers
 handles 8 taps, one per cycle of the slot, and accumulates them in 23 bits.
 The lane sums are added in two stages to 24 bits, and the output is
 saturate16((sum + 2) >> 2). The generator shows that no lane and no sum can
 wrap for a full-scale input with any table, so only the output saturates. The
-delay line and the flag delay are clocked through a clock gate enabled by
+multipliers split the coefficient into a signed upper and an unsigned lower
+part of 6 bits, which keeps every adder within 24 bits. The delay line and the flag delay are clocked through a clock gate enabled by
 bb_valid, while the lanes, the sequencer and the sums run on the free clock.
 The output valid rises from the NYQ_TAPS-th sample after the reset, and the
 window and line-start flags are delayed by NYQ_TAPS / 2 samples to follow the
@@ -425,14 +457,32 @@ start (the line-start sample counts as 0) and its code is below 136, midway
 between sync tip and blanking. The position limit keeps colour undershoots in
 the picture out of the flag.
 
-The windows open when the sync detector locks, about 8 lines before the
-carrier loop does, so the first references are means of an unlocked carrier.
-After the carrier locks, each line removes a quarter of the remaining error,
-and the sync tip reaches code 16 about 45 lines after the start of the signal
-(within 16 plus or minus 2 from line 46 for D/K and line 47 for M/N in the
-video model's standard cases run to 96 lines). A test case shorter than that
-ends inside this settling. For L the tip code also depends on the input level
-until the AGC has settled, because the clamp holds the back porch.
+The windows open when the sync detector locks, 7 to 11 lines before the
+carrier loop locks, so the first references are means of an unlocked carrier
+and lie far from the tip. After the carrier locks, each line removes a quarter
+of the remaining error, and an error of about 9,000 vid units at lock takes
+about 25 lines to fall within one code (8.5 vid units). The lines from carrier
+lock until every later sync tip lies within code 16 plus or minus 2 are given
+below, from model runs of the standard cases extended to 96 lines.
+
+=========  ==========  ============  ===============  ===============
+standard   LMS_ENABLE  carrier lock  lines to settle  tip codes after
+                                                      line 60
+=========  ==========  ============  ===============  ===============
+D/K        1           line 17       26               15 to 17
+M/N        1           line 19       25               14 to 17
+B/G        0           line 21       23               15 to 17
+B/G        1           line 21       not settled      5 to 33
+=========  ==========  ============  ===============  ===============
+
+A test case shorter than about 45 lines ends inside this settling. In B/G with
+LMS_ENABLE high the tip code wanders, because the estimator is biased when the
+sound carrier lies off the exact mirror or is FM-modulated (section 3.2), and
+the image it then injects moves the line level by about 1% from line to line.
+This stays open with the estimator's bias. For I the tip codes spread from 11
+to 20 with the estimator on or off, and the cause has not been found. This
+also stays open. For L the tip code depends on the input level until the AGC
+has settled, because the clamp holds the back porch.
 
 2.6.3 Interpolator
 ^^^^^^^^^^^^^^^^^^
@@ -501,7 +551,9 @@ The cosine and sine that carry the correction from sample n are in their
 register in cycle 8, which is the earliest cycle 0 of sample n+1, so the round
 trip is 8 cycles against the limit of 9 and the correction applies from
 sample n+1. The frequency detector runs in cycles 3 to 9 beside the loop and
-acts only at the end of a window. The testbench asserts the round trip.
+acts only at the end of a window. The round trip is asserted on every sample
+in the carrier-loop unit testbench (make unit_video), because the top-level
+testbench cannot see it at the ports.
 
 3.1.3 Detectors
 ^^^^^^^^^^^^^^^
@@ -521,15 +573,18 @@ whole turns made between windows. With the NCO off by k times 15.625 kHz the
 phase turns k times per line, every window starts at the same phase, the
 phase error sums to zero and the integrator holds the wrong frequency while
 the carrier rotates once per line. The phase inside the window still moves by
-41 x 2 pi k f_line / 13.5 MHz (0.3 rad for k = 1), which the frequency
-detector reads.
+41 x 2 pi k f_line / 13.5 MHz (0.3 rad for k = 1). At the equilibrium of the
+integral path the proportional corrections inside the window also sum to
+zero, so the frequency detector reads the true frequency error of such a
+false lock.
 
 The frequency detector works on the normalized samples shifted right by 3 and
 limited to plus or minus 2047. Each window sample passes a 7-tap binomial
 filter (1, 6, 15, 20, 15, 6, 1)/64 that runs only inside the window, and each
 filtered sample from the seventh on forms the cross product
 I[n-1] Q[n] - Q[n-1] I[n] with its predecessor. The products (41 in a 48-sample
-window) are added into a 24-bit accumulator fd that saturates. The sum of
+window) are added into a 24-bit accumulator fd that saturates at plus or minus
+(2^23 - 1). The sum of
 cross products telescopes to the phase change between the first and last
 samples, so a sound carrier of relative amplitude s adds up to 2s rad of
 phase noise at the two ends (0.4 rad for the B/G main carrier, a false reading
@@ -581,9 +636,10 @@ tracking mode. The pull-in range is that of the integrator, plus or minus
 105 kHz about the nominal carrier.
 
 The acquisition check of make unit_video_model starts the carrier-loop model
-from a carrier offset, or locks it and then steps the carrier after 40 lines. Every case must lock within 40
-lines, stay locked, end within 100 Hz of the carrier and hold the mean window
-phase within 3 degrees. The results are given below.
+from a carrier offset, or locks it and then steps the carrier after 40 lines.
+Every case must lock within 40 lines, stay locked, end within 100 Hz of the
+carrier and hold the mean window phase within 3 degrees. The results are
+given below.
 
 ==============  ========  ============  =============  ==========  ===========
 case            standard  offset (Hz)   lines to lock  error (Hz)  phase (deg)
@@ -602,6 +658,12 @@ step +1 line    B/G       0, then       20.7 after     2.2         0.02
 step -2 lines   B/G       1000, then    25.7 after     2.5         0.03
                           -31250        the step
 ==============  ========  ============  =============  ==========  ===========
+
+The same target also runs the two step cases with the lock-loss threshold
+raised out of reach. They then end 15,620 and 31,250 Hz off the carrier while
+the window phase stays within 0.06 degrees, which is the false lock that the
+frequency detector removes. The top-level testbench has no case with such a
+starting offset yet.
 
 3.1.5 Reset and enable
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -676,12 +738,49 @@ subtracted from the Q31 weight accumulator, which is limited to plus or minus
 An update computed from a buffer filled at slot k becomes due at the first
 line start at or after slot k + 1700, and it applies from the I/Q corrector
 input sample 4 (slot + 120) of that line, which lies after its porch range.
-The 1700 slots (at least 13,600 cycles) bound the sequential computation,
-which works through a buffer with one 17 x 17 multiplier and split 24-bit sum
-adders, and took at most 5,367 cycles in the front-end unit run (make
-unit_frontend_rtl). The
-carrier loop updates on every training-window sample, so the two loops act on
-time scales more than 100 times apart and do not chase each other.
+The 1700 slots (at least 13,600 cycles) bound the sequential computation.
+It works through a buffer with one 17 x 17 multiplier over three register
+stages, because a notch output can reach 17 bits with full-scale samples.
+Every sum register is split into 24 low and 8 high bits, and the high part
+adds the registered carry one cycle after the low part, so no adder in the
+unit is wider than 24 bits. Each q value and notch output takes 19 products.
+The tip ranges of all 8 lines are processed first, then the porch ranges. The
+steps of one estimate are listed below.
+
+=======================  ===========================================  ===========
+step                     method                                       cycles
+=======================  ===========================================  ===========
+window sums              16 ranges of 13 values at 24 cycles          5,161
+power exponent           bit length of G1 OR G2                       1
+largest abs(q)           negation through the sum adder, OR, length   44
+mantissas                one-bit shifts of the work register          up to 72
+amplitudes               two-bit shifts, then 15 root digits          up to 64
+error                    4 products through the multiplier            13
+step and limits          one-bit shifts, limit checks, two additions  up to 112
+=======================  ===========================================  ===========
+
+The longest estimate measured was 5,367 cycles from the filled pulse to the
+end (make unit_frontend_rtl). The power of one range is at most about 7.5e8,
+below 2^30, which is 8 times the largest power of a 15-sample range found for
+every standard over the full-scale corner values (the power is convex in the
+samples). The exponent shift of the amplitudes is therefore never negative,
+and the RTL shifts only left there, while the model keeps the general case.
+
+The store writes each capture sample to the macro in cycle 4 after its
+slot_valid, and the filled pulse also comes in cycle 4, so a read requested
+from cycle 5 on sees the whole buffer. Read data returns 3 cycles after the
+read request. A buffer counts as filled only when four pairs of lines have
+passed with all 30 words of each line written in that pass. The weight words
+change with weight_load, one cycle after the flags of the line start, with
+the index 4 (slot + 120) mod 1024 of the input sample from which the corrector
+applies them, 480 input samples later (about 9 us at 54 Msps). A dsp soft
+reset between the two cancels that application, and the corrector keeps its
+previous weight until the next load. The slot counter behind the index counts
+flags_valid from the region reset, as the corrector's input counter counts its
+samples, and both are released in the same cycle.
+
+The carrier loop updates on every training-window sample, so the two loops act
+on time scales more than 100 times apart and do not chase each other.
 
 The estimator convergence run of the model (make unit_frontend_lms) gives the
 following results over 240 lines (27 updates), with VSB shaping, burst and ADC
@@ -704,13 +803,21 @@ M/N                     1.0 dB, -3 deg   0             -68.1       pass
 
 The floor near -45 dB in the mirror case comes from the quadrature component
 that VSB shaping leaves on the back porch, which gives the picture a slightly
-different phase in the two ranges. The level difference cancels a sound
-carrier only while its phase is the same in both ranges, 6 us apart. A
-carrier a few kHz off the exact mirror, or an FM carrier with large
-deviation, leaves a residual that rotates at the offset and biases the weight
-when the offset aliases onto the block rate. The two failing cases above fail
-for that reason and remain open. The notch constants assume the picture
-offsets of section 1.2 and change with them.
+different phase in the two ranges. Without VSB shaping the same case reaches
+about -65 dB. The same run checks two points of the derivation. With a
+window-average sound carrier subtracted, the error changes by 1.1e8 per unit
+weight against 2.9e10 for the q sum, so that error cannot steer the weight.
+On a balanced signal without sound, the plain sum of y^2 over the tip ranges
+is 6.4e-2 of the window power (the picture's own term at twice its
+frequency), while the q sum is 1.4e-3.
+
+The level difference cancels a sound carrier only while its phase is the same
+in both ranges, 6 us apart. A carrier a few kHz off the exact mirror, or an FM
+carrier with large deviation, leaves a residual that rotates at the offset and
+biases the weight when the offset aliases onto the block rate. The two
+failing cases above fail for that reason. They remain open and are listed as
+misses of the model check. The notch constants assume the picture offsets of
+section 1.2 and change with them.
 
 LMS_ENABLE low freezes the weight at its value. The weight accumulator and
 the active weight are reset by rst_n only and survive a dsp soft reset and
@@ -726,7 +833,9 @@ clamp((target - mean) >> 4, -512, 512) once per line and saturates at 0 and
 0xFFFF. agc_gain is its top 10 bits (reset 512), so one line moves the gain by
 at most 8 codes, and a rising word asks for more gain. agc_strobe pulses for
 one cycle together with the new agc_gain whenever the word changes, 4 cycles
-after the 32nd window sample. The accumulator and the outputs take rst_keep_n
+after the 32nd window sample. Every change carries exactly one strobe, and the
+strobe never pulses without a change. A step taken in the cycle before
+dsp_quiesce rises still reaches the port, with its strobe, one cycle later. The accumulator and the outputs take rst_keep_n
 only, do not change while dsp_quiesce is high and hold while AGC_ENABLE is
 low. AGC_ENABLE is sampled two cycles after the line's 32nd window sample.
 
@@ -761,33 +870,51 @@ CORDIC, removes the pre-emphasis and resamples the real audio by 8/45 to
 48 kHz. Frames {ch2, ch1} go to the audio FIFO on the aud_wr stream. The
 stages, their rates and latencies are given in the following table.
 
-==================  ============  =============  ====================  ================
-stage               input rate    output rate    latency (cycles)      reset region
-==================  ============  =============  ====================  ================
-sound mixer (2x)    13.5 Msps     13.5 Msps      18                    6
-CIC decimator (2x)  13.5 Msps     540 ksps       5 from 25th input     6
-channel filter      540 ksps      270 ksps       73 and 137 (carrier   6
-                                                 0 and 1)
-detector            270 ksps      270 ksps       19                    7
-de-emphasis         270 ksps      270 ksps       17                    7
-resampler           270 ksps      48 kHz         176 from its start    7
-==================  ============  =============  ====================  ================
+===================  ============  =============  ====================  ================
+stage                input rate    output rate    latency (cycles)      reset region
+===================  ============  =============  ====================  ================
+sound mixer (2x)     13.5 Msps     13.5 Msps      18                    6
+CIC decimator (2x)   13.5 Msps     540 ksps       11 from 25th input    6
+channel filter       540 ksps      270 ksps       73 and 137 (carrier   6
+                                                  0 and 1)
+multiply-accumulate  1 product     -              4 to the              6
+                     per cycle                    accumulator
+detector             270 ksps      270 ksps       19                    7
+de-emphasis          270 ksps      270 ksps       17                    7
+resampler            270 ksps      48 kHz         176 from its start    7
+===================  ============  =============  ====================  ================
 
-The channel filter latencies count from the odd CIC output, and the
-resampler's from its start pulse, which follows the next even CIC output.
+The latencies were measured in the sound unit testbench (case bg). The
+channel filter latencies count from the odd CIC output, and the resampler's
+from its start pulse, which follows the next even CIC output. The rate trim
+takes region 7 with the resampler.
 
 4.1 Mixers
 ----------
 
 Each mixer's phase starts at zero after reset and steps by the carrier's
-phase word (section 1.2) on every sample. Sample n is rotated by minus its
-phase. The phase plus 1/8 turn gives the quadrant (top two bits), by which
-the input is turned in steps of 90 degrees, and a residual within 1/8 turn,
-kept as s20 in 2^-20 turn. Sixteen CORDIC iterations on s20 values holding the
+phase word in the cycle after each sample. The words of the carriers of
+section 1.2 are listed below.
+
+========  =========  =========
+standard  word 0     word 1
+========  =========  =========
+B/G       6835162    7136142
+D/K       8077919    7776939
+I         7456540    7456540
+L         8077919    8077919
+M/N       5592405    5871046
+========  =========  =========
+
+Sample n is rotated by minus its phase. The phase plus 1/8 turn gives the
+quadrant (top two bits), by which the input is turned in steps of 90 degrees,
+and a residual within 1/8 turn, kept as s20 in 2^-20 turn (the four lowest
+phase bits dropped). Sixteen CORDIC iterations on s20 values holding the
 input times 4 rotate by the residual, each iteration truncating its shifted
 terms. The output is (x + 8) >> 4, a gain of 0.4117, which keeps any s16 input
-inside s16. A rotation takes 16 cycles at one iteration per cycle, so two
-rotator lanes per mixer take samples in turn.
+inside s16 without saturation. A rotation takes 16 cycles at one iteration per
+cycle, so two rotator lanes per mixer take samples in turn. Two iterations per
+cycle in one lane would chain two 20-bit adders in a cycle.
 
 4.2 CIC decimator
 -----------------
@@ -803,12 +930,16 @@ discard bits   1      5      9      10     11     12
 width (bits)   29     25     21     20     19     18
 =============  =====  =====  =====  =====  =====  =====
 
-I1 and I2 add their low part (14 and 12 bits) in the input cycle and their
-high part one cycle later with a stored carry, so no adder exceeds 21 bits.
-The output is (c3 + 2) >> 2, a gain of 0.9537. The comb delays carry no
-reset, so the first three outputs after a reset are not issued. Chroma at
-4.43 MHz (1.07 MHz from the B/G carrier) is attenuated by at least 67 dB in
-the plus or minus 80 kHz band.
+The integrators take the I low, I high, Q low and Q high parts in the four
+cycles from an input, so one adder per stage serves both rails. I1 and I2 add
+their low part (14 and 12 bits) and their high part in separate cycles with a
+stored carry, so no adder exceeds 21 bits. After the 25th input one subtractor
+forms the six comb steps, one per cycle from the fourth cycle. The output is
+(c3 + 2) >> 2, a gain of 0.9537. The comb delays carry no reset, so the first
+three outputs of each carrier after a reset (75 bb samples) are not issued.
+Aliases into the plus or minus 80 kHz band fall near nulls of the third-order
+response, and chroma at 4.43 MHz (1.07 MHz from the B/G carrier) is
+attenuated by at least 67 dB there.
 
 4.3 Channel filter
 ------------------
@@ -816,25 +947,30 @@ the plus or minus 80 kHz band.
 The channel filter has 32 symmetric taps (Kaiser window, beta 7) at 540 ksps.
 It passes plus or minus 80 kHz within 0.01 dB and rejects 61.6 dB at 155 kHz,
 84 dB at 177 kHz and 95.7 dB at 242 kHz, the spacing of the A2 carriers. One
-decimated output is formed after every second CIC output. Taps beyond the
-samples written since reset are multiplied by zero.
+decimated output is formed after every odd-numbered CIC output (the second,
+the fourth, and so on). Taps beyond the samples written since the reset are
+multiplied by zero. The SRAM words carry no reset and keep old samples over a
+dsp soft reset, but none of them reaches the output.
 
 Each carrier's complex samples {q, i} are written as a ring to words 0 to 127
 of that carrier's 256x32 SRAM (u_delay0, u_delay1). The filter reads tap j of
 carrier c at step 64c + 2j after the write, and the word enters a register
 three steps later, straight from the macro. One multiplier serves the channel
-filter and the resampler. Each product is floor-shifted by 10 into one of four
-s24 accumulators in Q5, a run starts from 16 plus half the tap count, which
-rounds the result and cancels the mean floor error, and the result is the
-accumulator shifted right by 5 and saturated.
+filter and the resampler. It splits the coefficient into an unsigned low byte
+and a signed high byte, so its second stage adds 24 bits. Each s16 by s16
+product is floor-shifted by 10 into one of four s24 accumulators in Q5, a run
+starts from 16 plus half the tap count, which rounds the result and cancels
+the mean floor error, and the result is the accumulator shifted right by 5
+and saturated.
 
 CIC outputs of both carriers are issued together, at least 25 slots
 (200 cycles) apart. An odd output starts the channel filter, which uses the
-SRAMs up to step 127 and the accumulators up to step 134. An even output
-starts the resampler, which uses the SRAMs up to step 158 and the
-accumulators up to step 174. Each job therefore ends before the next CIC
-output, and the two never meet on an SRAM port or on the multiplier, even with
-every slot exactly 8 cycles apart.
+SRAMs up to step 127 and the accumulators up to step 134, and carrier 1 leaves
+the de-emphasis 173 cycles after the odd output. An even output starts the
+resampler, which uses the SRAMs up to step 158 and the accumulators up to
+step 174. Each job therefore ends before the next CIC output, and the two
+never meet on an SRAM port or on the multiplier, even with every slot exactly
+8 cycles apart. The sound unit testbench asserts this in every cycle.
 
 4.4 Detector
 ------------
@@ -857,8 +993,10 @@ scale is plus or minus 67.5 kHz. For M/N (25 kHz deviation) the output is
 The de-emphasis is the first-order loop y += floor(((x << 6) - y) a / 2^16),
 with y an s22 in Q6 and the output (y + 32) >> 6. The coefficient
 a = 2^16 (1 - exp(-T / tau)) at T = 1 / 270 kHz is 4679 for 50 us and 3158 for
-75 us (M/N). For L the same loop with a = 30 (a 20 Hz corner) tracks the
-carrier level m, and the output is x - ((m + 32) >> 6).
+75 us (M/N). The product is formed one coefficient bit per cycle, LSB first,
+over 13 cycles. Pre-emphasis is defined for FM only, so for L the same loop
+with a = 30 (a 20 Hz corner) tracks the carrier level m, and the output is
+x - ((m + 32) >> 6).
 
 4.6 Resampler
 -------------
@@ -876,17 +1014,38 @@ three fraction bits select the phase p and its low 14 bits the fraction f,
 and the step 737280 + trim (45/8 samples plus the trim) is added. Phases p and
 p+1 are both filtered, and the output is y_p + floor(sat(y_p+1 - y_p) 2f /
 2^10), rounded out of Q5. With the trim at zero f is always zero, so the
-output is y_p exactly. The de-emphasized samples of both channels are held in
-words 128 to 255 of the carriers' SRAMs, and a due output reads 40 words from
-both SRAMs together.
+output is y_p exactly. The coefficient rows of p + 1 = 8 are those of phase 0
+shifted by one tap. The de-emphasized samples of both channels are held in
+words 128 to 255 of the carriers' SRAMs, a due output reads 40 words from
+both SRAMs together, and taps beyond the samples written since the reset are
+multiplied by zero.
 
 An output is due at an even CIC output, 5 or 6 resampler inputs after the
 previous one, and every input takes 50 slots. The longest gap between frames
 is therefore 300 slots of 115 / 13.5 cycles, 2555.6 clk_dsp cycles or
 273.1 clk_aud cycles, plus the slot jitter. The sound unit testbench measured
-2558 cycles (273.3 clk_aud cycles) with up to 2.5 cycles of slot jitter. The
-trim does not change the number of inputs between frames. The restart budget
-of section 9.6 uses 274 clk_aud cycles.
+2,558 cycles (273.3 clk_aud cycles) with up to 2.5 cycles of slot jitter, also
+after a reset. The trim does not change the number of inputs between frames.
+The restart budget of section 9.6 uses 274 clk_aud cycles.
+
+The first frame after a reset comes from the 150th bb sample after the
+release. The first three CIC outputs are not issued, the fifth starts the
+first channel-filter job and the sixth gives the resampler its first start,
+at which an output is due. The frame is written 207 cycles after that
+sample. At 54 Msps the 149 slot intervals take 596 clk_adc periods (1,269.4
+clk_dsp cycles) plus at most 2.5 cycles of slot jitter, so the first frame
+follows the first bb sample by at most 1,479 clk_dsp cycles (158.0 clk_aud
+cycles). The time from the release to the first bb sample is set by the front
+end and the carrier loop and adds to this. The sound unit testbench, whose
+first sample arrives 4 cycles after the release, measured the figures below.
+
+=========================  ==============  ==============
+slots                      from release    from sample
+=========================  ==============  ==============
+jittered                   1,479 to 1,481  1,475 to 1,477
+every 8 cycles             1,403           1,399
+sample in first cycle      1,475 to 1,476  1,475 to 1,476
+=========================  ==============  ==============
 
 4.7 Enables and quality
 -----------------------
@@ -897,9 +1056,35 @@ STANDARD takes effect on the next sample, so a change of standard needs a dsp
 soft reset for output that matches the model. A frame that meets dsp_quiesce
 is dropped.
 
+After a chip reset or a dsp soft reset the frames are a function of the bb
+samples accepted after the release alone, whatever the registers without
+reset and the SRAM words held before. The state without reset is handled as
+listed below.
+
+===================  ================================  ==========================================
+unit                 state without reset               handling after a reset
+===================  ================================  ==========================================
+sound mixer          rotator and output registers      loaded from each sample before use
+CIC decimator        comb delays, three per rail       first three outputs not issued
+channel filter       delay-line words 0 to 127         taps beyond the written samples times zero
+resampler            history words 128 to 255          taps beyond the written samples times zero
+multiply-accumulate  operand and product registers     loaded with each request
+detector             CORDIC registers                  loaded per sample, previous angle reset
+de-emphasis          sample and product registers      loaded per sample, state reset to 0
+===================  ================================  ==========================================
+
+No frame is dropped after a reset. The first 15 channel-filter outputs and
+the first 7 frames are formed partly from the zero history, and the model
+forms them the same way. The audio FIFO keeps its frames over a dsp soft
+reset, and the frames written after it have a new phase against the clk_aud
+reads, which the trim then moves back into its band. Frames after a dsp soft
+reset therefore match the model only while the trim stays at zero. In the
+sound unit testbench case reset_dk, with reads on, the trim rose to 129 LSBs
+and stood at 103 LSBs 3 ms after the reset, without an underflow. Other reset
+phases have not been checked for underflow.
+
 The sound model check (make unit_sound_model) gives the following THD+N of
-the 48 kHz output after settling,
-over a least-squares fit of the tone. Carrier 0 carries 15 kHz and carrier 1
+the 48 kHz output after settling, over a least-squares fit of the tone. Carrier 0 carries 15 kHz and carrier 1
 1 kHz, each at full deviation (25 kHz for M/N), so the ch2 figure includes
 the crosstalk from carrier 0. The model check fails above -40 dB.
 
@@ -924,19 +1109,22 @@ correction. The correction ranges below cover the tolerance of both sources
 5.1 CVBS slip
 -------------
 
-vid_out starts output when the CVBS FIFO holds 64 words (the start level) and
-nothing is in flight from before. The fill is then held in a band of 48 to 80
-words by slipping words whose sync flag is 1.
+vid_out starts fetching when the CVBS FIFO holds 64 words (the start level)
+and no read is in flight, and it sends its first word only when three words
+are queued or in flight, so the words it keeps leave no gap. The fill is then
+held in a band of 48 to 80 words by slipping words whose sync flag is 1.
 
 * Skip. When the write side finds more than 80 words in the FIFO as it is
   offered a flagged word, it drops that word. It drops at most one word per
-  run of flagged words, that is once per line.
+  run of flagged words.
 * Repeat. When vid_out is sending a flagged word and the read side sees fewer
   than 48 words, it sends that word again. It repeats at most once per run of
   flagged words.
 
-One word still leaves in every clk_vid cycle, and every skip and repeat is
-counted in CVBS_SLIP. At a combined offset of 400 ppm the fill drifts by
+There is at most one slip per line. One word still leaves in every clk_vid
+cycle, and every skip and repeat is counted in CVBS_SLIP. An underflow stops
+fetching but keeps the queue and the reads in flight, because those words have
+already left the FIFO, and they are sent first at the next start. At a combined offset of 400 ppm the fill drifts by
 27 Msps x 400 ppm = 10,800 words per second, below the 15,625 slips per second
 that one slip per line allows. The half-width of 16 words covers the fill's
 jitter from two writes per slot and the pointer synchronizers (a few words).
@@ -969,17 +1157,21 @@ with a time constant of about 13 ms, and a 200 ppm offset leaves the mean
 about 295 cycles outside the band.
 
 The centre is the mean latency at nominal clocks, which is the start delay D
-of the audio output side plus the pointer synchronizers, so
-TRIM_CENTRE = D x 115 / 12.288 + 31. With D = 200 clk_aud cycles, TRIM_CENTRE
-is 1900 and TRIM_BAND is 320. The block mean at nominal clocks lies between
-1716 and 2090 cycles, depending on where in the 5/6 pattern the first frame
-falls, so the band keeps about 130 cycles in hand on either side and nominal
-clocks leave the trim at zero. TRIM_CENTRE and TRIM_BAND are parameters of
-sound_path, set at the top from D. The trim is kept across a clk_aud restart.
+of the audio output side, its strobe stage of 3 cycles and the pointer
+synchronizers. With D = 160 clk_aud cycles the centre is
+(160 + 3) x 115 / 12.288 + 31 = 1556 clk_dsp cycles, and TRIM_BAND is 320.
+Both are set from D in one place in the top. In the sound model's study the
+block mean at nominal clocks lay within about 190 cycles of the centre,
+depending on where in the 5/6 pattern the first frame falls, so the band
+keeps about 130 cycles in hand on either side and nominal clocks leave the
+trim at zero. The trim is kept across a clk_aud restart.
 
 The sound model's FIFO timing study (make unit_sound_model, 1 s of clk_dsp
-time per row, D = 200) gave the following results. Least latency is the
-smallest time, in clk_dsp cycles, from a frame becoming visible to its read.
+time per row) gave the following results. It was run with D = 200 and a
+centre of 1900, before D was set to 160, and it has not been repeated. The
+latency and the centre move together with D, so the margins are expected to
+hold, but the figures are those of D = 200. Least latency is the smallest
+time, in clk_dsp cycles, from a frame becoming visible to its read.
 
 ============  ========  ==========  =============  =========  ========
 clk_aud       frames    underflows  least latency  trim peak  trim end
@@ -1062,46 +1254,51 @@ freeze from the area of the scan-inserted netlist. Until then the cell area is
 that of the synthesized netlist without the synthesis buffers, plus the growth
 of every flop into its scan twin of the same drive (sg13g2_dfrbpq_1 to
 sg13g2_sdfrbpq_1 adds 14.5 um2). The floorplan solves for the die height H,
-with the width W = 1.6 H and a core margin m of 10.08 um, from::
+with the width W = 1.6 H and core margins mx of 10.08 um (21 sites) and my of
+11.34 um (3 rows), from::
 
-    U ((W - 2m)(H - 2m) - (W/4 - m)(H/3 - m)) = A
+    U ((W - 2 mx)(H - 2 my) - (W/4 - mx)(H/3 - my)) = A
 
 where U is 0.52 and A is the sum of cell area, scan growth and macro area. The
-core is then rounded up to whole rows (3.78 um) and sites (0.48 um).
+core is then rounded up to whole rows (3.78 um) and sites (0.48 um), so the
+utilization lands just below 52%.
 
-The first estimate and the figures of the first full synthesis of the block
-(NYQ_TAPS = 32) are compared below. The macro area is 2 x 96,267 + 88,482 +
-2 x 79,720 + 2 x 49,488 um2.
+The first estimate and the figures of the first placement run of the full
+block (NYQ_TAPS = 32, netlist 7d93bb94) are compared below. The macro area is
+2 x 96,267 + 88,482 + 2 x 79,720 + 2 x 49,488 um2.
 
-====================================  ====================  =====================
-quantity                              first estimate        first synthesis
-====================================  ====================  =====================
-cells                                 32,000                88,879
-flops                                 7,000                 11,110
-cell area                             0.723 mm2             1.258 mm2
-scan growth                           included              0.161 mm2, estimate
-macro area                            0.539 mm2             0.539 mm2
-core area outside the keep-out        2.428 mm2             3.770 mm2
-utilization                           52%                   51.96%
-die                                   2.059 x 1.287 mm      2.591 x 1.619 mm
-keep-out                              0.515 x 0.429 mm      0.648 x 0.543 mm
-====================================  ====================  =====================
+====================================  ==================  ========================
+quantity                              first estimate      first placement run
+====================================  ==================  ========================
+cells in the synthesized netlist      32,000              89,207
+synthesis buffers removed             -                   80
+flops                                 7,000               11,121
+cell area                             0.723 mm2           1.262 mm2
+scan growth                           included            0.161 mm2, estimate
+macro area                            0.539 mm2           0.539 mm2
+core area outside the keep-out        2.428 mm2           3.778 mm2
+utilization                           52%                 51.96%
+die                                   2.059 x 1.287 mm    2,594.40 x 1,621.62 um
+keep-out                              0.515 x 0.429 mm    648.96 x 540.54 um
+====================================  ==================  ========================
 
-The first synthesis has 2.8 times the estimated cell count, so the outline is
-1.26 times as wide and as tall as the first estimate. The figures below are
-given at that outline and are fixed again at RTL freeze.
+The synthesized block has 2.8 times the estimated cell count, so the outline
+is 1.26 times as wide and as tall as the first estimate. The figures of
+sections 7.2 to 7.7 are given at that outline. The outline at NYQ_TAPS = 24
+follows from the same equation and is kept in the run records, and it is
+fixed again at RTL freeze from the scan-inserted netlist.
 
 7.2 Keep-out
 ------------
 
 The south-west corner holds the sampling-clock PLL of the chip. The keep-out
 is a quarter of the die's width by a third of its height, rounded outwards to
-whole sites and rows (648.00 um by 543.06 um at the first outline). It has no
-rows, since every row that meets it starts at its east edge, a placement
-blockage over its whole area, and routing obstructions on Metal1 to TopMetal1.
-The grid script cuts every supply shape below TopMetal2 back to its edge,
-because the grid generator does not see routing obstructions, so only the
-TopMetal2 straps cross it.
+whole sites and rows. It has no rows, since every row that meets it starts at
+its east edge, a placement blockage over its whole area, routing obstructions
+on Metal1 to TopMetal1 over its whole area, and no supply shape below
+TopMetal2. The grid generator keeps its straps out by itself, and the grid
+script stops the floorplan if it finds any shape there. Only the TopMetal2
+straps cross it.
 
 7.3 Macro rows and channels
 ---------------------------
@@ -1111,47 +1308,48 @@ keep-out, with the logic in the band between them. Every SRAM has its signal
 pins on its lower edge in R0, so R0 turns them south and MX north. Each macro
 stands 10 um from the core edge, 20 um from the keep-out and 20 um from its
 row neighbour, and rows are cut 5 um around it. Row slivers under 40 um wide,
-which no strap would reach, are dropped. The positions at the first outline
-are given below, with x and y from the die's south-west corner.
+which no strap would reach, are dropped. The positions at the outline of
+section 7.1 are given below, with x and y from the die's south-west corner.
 
 ==================  ======  =====================  =====================
 macro               orient  x (um)                 y (um)
 ==================  ======  =====================  =====================
-ADC FIFO            MX      20.24 to 723.07        563.06 to 700.03
-sync-tip buffer 0   R0      20.58 to 437.22        1,407.68 to 1,599.02
-sync-tip buffer 1   R0      457.38 to 874.02       1,407.68 to 1,599.02
-audio FIFO          R0      1,867.76 to 2,570.59   1,462.05 to 1,599.02
-sound delay line 0  MX      668.58 to 1,085.22     20.08 to 138.86
-sound delay line 1  MX      1,104.90 to 1,521.54   20.08 to 138.86
-CVBS FIFO           MX      2,167.76 to 2,570.37   20.08 to 239.85
+ADC FIFO            MX      20.24 to 723.07        560.54 to 697.51
+sync-tip buffer 0   R0      20.58 to 437.22        1,408.94 to 1,600.28
+sync-tip buffer 1   R0      457.38 to 874.02       1,408.94 to 1,600.28
+audio FIFO          R0      1,871.60 to 2,574.43   1,463.31 to 1,600.28
+sound delay line 0  MX      669.54 to 1,086.18     21.34 to 140.12
+sound delay line 1  MX      1,105.86 to 1,522.50   21.34 to 140.12
+CVBS FIFO           MX      2,171.60 to 2,574.21   21.34 to 241.11
 ==================  ======  =====================  =====================
 
 The pin edge of every macro faces the logic band with at least 40 um free in
-front of it. The narrowest band is the one in front of the sync-tip buffers,
-which reaches down 707 um to the ADC FIFO's north channel. The front end and
-the decimators sit west, the carrier loop and the Nyquist filter in the
-centre, the sound path south of the centre near its delay lines, and the
-output sides east. In the flat netlist each macro instance carries its
-wrapper's generate block (for example u_adc_fifo.u_ram.g_256x32.u_macro), and
-the scripts find the macros by pattern.
+front of it, clear of the core edge, the keep-out and the other macros. The
+narrowest band is the one in front of the sync-tip buffers, which reaches
+down 711 um to the ADC FIFO. The front end and the decimators sit west, the
+carrier loop and the Nyquist filter in the centre, the sound path south of
+the centre near its delay lines, and the output sides east. In the flat
+netlist each macro instance is named with dots and carries its wrapper's
+generate block (for example u_adc_fifo.u_ram.g_256x32.u_macro), and the
+scripts find the macros by pattern (u_adc_fifo.*u_macro).
 
 7.4 Pins
 --------
 
 Each interface group is held to a window of its side that keeps a macro
 channel (40 um) from the macros beside it, so that each interface sits next
-to the logic and the clock that serve it. The windows at the first outline
-are given below.
+to the logic and the clock that serve it. The windows at the outline of
+section 7.1 are given below.
 
 =============================================  ======  =========================
 ports                                          side    window (um)
 =============================================  ======  =========================
-adc_*, clk_adc, agc_*, scan_in_adc,            west    y 740.03 to 1,367.68
+adc_*, clk_adc, agc_*, scan_in_adc,            west    y 737.51 to 1,368.94
 scan_out_adc
-reg_*, rst_n, valid_*, clk_dsp, test_mode,     north   x 914.02 to 1,827.76
+reg_*, rst_n, valid_*, clk_dsp, test_mode,     north   x 914.02 to 1,831.60
 scan_en, scan_in_dsp, scan_out_dsp
-cvbs_*, clk_vid, scan_in_vid, scan_out_vid     east    y 279.85 to 809.55
-aud_*, clk_aud, scan_in_aud, scan_out_aud      east    y 809.55 to 1,422.05
+cvbs_*, clk_vid, scan_in_vid, scan_out_vid     east    y 281.11 to 810.81
+aud_*, clk_aud, scan_in_aud, scan_out_aud      east    y 810.81 to 1,423.31
 =============================================  ======  =========================
 
 Signal pins are on Metal2 on the north edge and on Metal3 on the west and east
@@ -1178,27 +1376,28 @@ TopMetal2   10.0        100.0       straps east to west over the whole die, the
 ==========  ==========  ==========  ==============================================
 
 Each TopMetal2 strap ends in a 10 um pin at the east and at the west edge, and
-these pins are the only supply pins. IR drop is judged with them as the only
-sources, so the worst drop lies near the middle of the die. At 0.0145 ohm per
-square a strap of 2,590 um by 10 um has 3.8 ohm. Fed from both ends and loaded
-evenly, its drop at the middle is an eighth of its current times that
-resistance, so the 16 straps of each net drop about 0.03 mV for every
-milliampere of block current. This estimate covers the TopMetal2 straps only,
+these pins are the only supply pins, 64 in all. IR drop is judged with them
+as the only sources, so the worst drop lies near the middle of the die. At
+0.0145 ohm per square a strap of 2,594 um by 10 um has 3.8 ohm. Fed from both
+ends and loaded evenly, its drop at the middle is an eighth of its current
+times that resistance, so the 16 straps of each net drop about 0.03 mV for
+every milliampere of block current. This estimate covers the TopMetal2 straps only,
 and the static drop is judged by sign-off with the workload run's activity
 against the specification's 3% per rail. At the LEF's DC limit of 16 mA/um a
 strap end carries 160 mA and a TopMetal1 strap 33 mA.
 
-The SRAM Metal5 straps leave about 64 Metal4 pin ends with a sliver overlap
-and no via. Every pin column still has a full crossing.
+The SRAM Metal5 straps leave 64 Metal4 pin ends with a sliver of overlap and
+no via (grid generator message PDN-0110). Every pin column still has a full
+crossing, and the grid check finds both nets connected.
 
 7.6 Clock trees
 ---------------
 
 The clk_dsp tree is rooted at its north pin and driven to the die centre,
-about 810 um south at the first outline, before it branches, so that every
+about 810 um south at the outline of section 7.1, before it branches, so every
 branch from the centre has a similar length. The farthest sinks lie about
 2.1 mm (Manhattan) from the centre at the corners. The tree serves nearly all
-of the 11,110 flops of the first synthesis and seven macro clock pins (both
+of the 11,121 flops of the first synthesis and seven macro clock pins (both
 sync-tip buffers, both sound delay lines, ADC FIFO port B, CVBS FIFO port A
 and audio FIFO port A). With IHP's fanout limit of 8 this takes five buffer
 levels below the trunk, which serve up to 32,768 sinks, and one of them is the
@@ -1222,7 +1421,7 @@ carrier loop run on the free clock.
 ----------------------
 
 The clk_dsp reset reaches every loop, control and status register of the
-datapath, a large part of the 11,110 flops of the first synthesis, and every
+datapath, a large part of the 11,121 flops of the first synthesis, and every
 macro control register. It must release all of them within one 8.695 ns
 period at the slow corner and meet removal at the fast corner, while the PLL
 keep-out pushes logic east. The central synchronizer is placed at the centre
@@ -1235,8 +1434,10 @@ at a fanout of 8 (4,096). The path from a copy to its farthest pin is then
 roughly 1.2 ns of buffers, 0.4 ns of clock-to-output and some wire, against
 8.695 - 0.261 ns less the recovery time and the clock skew. The copy and its
 pins share a branch of the clock tree, so the removal check at the fast corner
-sees little skew. Both margins are estimates until the recovery and removal
-report of the placed design.
+sees little skew. The first placement run (section 7.9) gave a recovery slack
+of +3.891 ns and a removal slack of +0.642 ns at the slow corner with ideal
+clocks. Both are estimates until the routed design is timed at both
+corners.
 
 The chip-reset-only copies (rst_reg_n, rst_keep_n and the clk_dsp FIFO reset)
 are registered from the chip reset synchronizer in the same way. The test_mode
@@ -1259,6 +1460,105 @@ reg_rdata is loaded one clk_dsp cycle before reg_ack rises, and both are
 bounded by a max-delay of one clk_dsp period from their registers to the
 pins. reg_rdata is therefore settled at the pins before reg_ack can change
 there.
+
+7.9 Flow to placement
+---------------------
+
+The block is built flat by Yosys and OpenROAD in stages. Each stage restarts
+from the database of the stage before it and leaves one file, and make redoes
+a stage only when the content of its scripts, constraints, RTL, parameters or
+tool versions changes (a SHA-256 stamp per stage). The placer runs on
+FLOW_THREADS threads (8 by default). The stages up to placement are listed
+below.
+
+=========  ===================  =========================================
+make       database             content
+=========  ===================  =========================================
+synth      1_synth.v            flat netlist, SRAMs as black boxes
+floorplan  2_floorplan.odb      outline, keep-out, macros, pins, grid
+place      3_place.odb          global placement, repair, legal cells
+=========  ===================  =========================================
+
+Synthesis reads the RTL with read_slang and the standard cells and the four
+SRAM masters from their slow Liberty, the SRAMs as black boxes. The design is
+flattened, multipliers are mapped with Booth encoding, and ABC maps with its
+area script under a delay target of one clk_dsp period (8,695 ps). ABC's
+buffering step is left out, because on this design it added 97,821 buffers
+and more than doubled the cell count. The few buffers left are removed at the
+start of the floorplan, and the resizer chooses its own after placement.
+Flops are renamed after the registers they drive, so that the netlist keeps
+every register's name.
+
+The placement stage fails, and leaves no database, on any of these:
+
+* an endpoint that no clock or bound reaches,
+* a name pattern in the SDC that matches nothing, or a max-delay that covers
+  no path,
+* a macro that is not fixed, lies outside the die, is off the manufacturing
+  grid or overlaps another, or fewer than seven SRAMs,
+* a supply pin of any instance left unconnected, or a supply net that fails
+  the grid check,
+* an illegal cell placement.
+
+Each of these checks was seen to fail on a scratch database: an SDC naming a
+port that does not exist, an SDC without the ADC input delays (28
+unconstrained endpoints), a macro moved onto another, and a cell with its VDD
+pin disconnected.
+
+The first placement run of the full block (NYQ_TAPS = 32, netlist 7d93bb94,
+8 threads) gave the figures below after repair and legalization.
+
+======================================  ============
+quantity                                value
+======================================  ============
+cells, repair buffers included          94,614
+flops                                   11,122
+cell area                               1.303 mm2
+utilization without scan growth         48.76%
+utilization with scan growth, estimate  53.0%
+largest legalization move               14.1 um
+synthesis                               2.6 min
+floorplan                               0.4 min
+placement                               9.8 min
+======================================  ============
+
+Its timing was taken at the slow corner (the SRAMs' slow views) with ideal
+clocks, placement parasitics from the platform's layer RC, 5% derates and the
+uncertainties of the functional SDC. The worst slack of each path group is
+listed below. Hold is repaired only after the clock trees, and all 194 hold
+misses lie at SRAM inputs, whose hold times reach about 1.0 ns at the slow
+corner.
+
+=========  =========  =========  =========  ===================================================
+group      setup WNS  setup TNS  hold WNS   worst setup path
+=========  =========  =========  =========  ===================================================
+clk_dsp    +0.196 ns  0          -0.576 ns  u_nyquist_filter.g_lane[3].coeff_re[3] to
+                                            u_nyquist_filter.g_lane[3].u_product.low_sum[21]
+clk_adc    +8.912 ns  0          -0.766 ns  adc_valid to u_adc_capture.wr_valid
+clk_vid    +20.631    0          -0.228 ns  u_vid_out.cvbs_sync to cvbs_sync
+           ns
+clk_aud    +37.807    0          -0.452 ns  u_aud_out.aud_ch1[0] to aud_ch1[0]
+           ns
+recovery   +3.891 ns  0          +0.642 ns  u_reset.fifo_copy to
+                                            u_aud_fifo.g_read_ptr_sync[7].u_sync.stage[1]
+bounds     +5.146 ns  0          none       rst_n to u_reset.region_copy[4]
+=========  =========  =========  =========  ===================================================
+
+An earlier run on the RTL of a quarter of an hour before (netlist f6cc2180)
+missed clk_dsp by 0.284 ns (TNS 1.947 ns) on a path from the audio FIFO's
+read-pointer synchronizer into the trim's block sum. On the later RTL every
+clk_dsp path meets its setup check after placement.
+
+The floorplan check script passes its 41 items on this run's database with
+the scan chains skipped (FLOW_PRE_SCAN=1), because scan is not yet inserted,
+and without that setting it fails on the missing chains. It was seen to fail,
+with exit status 1, on a copy of an earlier placement in which the ADC FIFO
+was moved into the keep-out at (20, 300) um and turned to R0. The keep-out,
+orientation, pin edge, channel and region items failed there.
+
+After scan insertion the scan ports must be looked at again in the functional
+SDC, and the scan SDC's crossing and functional-port bounds may cover no path
+once scan_en blocks the functional D inputs.
 
 8 Modes and constraints
 =======================
@@ -1314,7 +1614,9 @@ domain's clock at the mean arrival. The functional data ports have no budget
 there, and a port delay without a budget would fail the specification's
 limits, so they are bounded like the asynchronous inputs instead.
 
-Every exception carries its reason beside it in the SDC.
+Every exception carries its reason beside it in the SDC. On an earlier
+placement of the full block (netlist 55bb0a5c) the early sign-off run passed
+its lock, sdc, constrained and exceptions checks in both modes.
 
 9 Resets and clock stop
 =======================
@@ -1373,7 +1675,8 @@ dsp soft reset   The quiesce sequence of section 9.5 runs. The datapath and the
                  surviving state (section 3.4), the register port, the register
                  file and every FIFO pointer are kept. The ADC FIFO keeps filling
                  and loses nothing. The CVBS and audio FIFOs receive no words, so
-                 their outputs drain and restart at their start rules.
+                 their outputs drain and restart at their start rules, and
+                 cvbs_data and cvbs_sync hold the last word sent meanwhile.
 clk_adc reset    Capture stops at once. A sample already captured is written once
 (valid low or    at the next clk_adc edge (section 9.4). The dsp side drains
 SOFT_RESET_ADC)  every entry that was written and then sees no samples, so the
@@ -1441,10 +1744,11 @@ A level acknowledgement in place of the toggled request, and a request
 toggled on every restart, were both rejected. The FIFO model carries them as
 variants that it must catch (section 10.2).
 
-The CVBS read side starts output when 64 words are visible, and the audio
-read side a fixed start delay D after the first frame is visible. On an
-underflow the read side stops output (cvbs_valid low, no aud_strobe) and
-returns to its start rule.
+The CVBS read side starts output when 64 words are visible (section 5.1), and
+the audio read side a fixed start delay D after the first frame is visible
+(section 9.6). On an underflow the read side stops output (cvbs_valid low, no
+aud_strobe) and returns to its start rule, and the CVBS read side keeps the
+words that it has already fetched for the next start.
 
 9.4 ADC capture and write pipeline
 ----------------------------------
@@ -1500,7 +1804,10 @@ cycle     event
 ========  ==========================================================
 
 While dsp_quiesce is high the ADC FIFO read and the CVBS and audio FIFO writes
-do nothing, and the surviving state does not update. The sequencer holds the
+do nothing, and the surviving state does not update. The reset and FIFO unit
+testbenches (make unit_fifo) check that no FIFO enable or pointer step occurs
+under dsp_quiesce, because the top-level testbench cannot see it at the
+ports. The sequencer holds the
 reset for six cycles whatever the bit does afterwards, so no runt reset pulse
 can occur.
 A write of 1 while a sequence runs, the cycle of the self-clear included,
@@ -1519,32 +1826,24 @@ its valid flag returns. The budget is the handshake, the wait for the first
 sample and the start delay, and it presumes that samples are arriving. It is
 derived below.
 
-=======  ===============================================================  ============
-domain   sum                                                              cycles
-=======  ===============================================================  ============
-clk_adc  synchronizer (2) and the first capture                           3
-clk_vid  handshake (about 10), pointer synchronizer (about 3) and start   about 78
-         threshold (64 words at one per clk_vid cycle)
-clk_aud  handshake (about 10), longest frame gap (274) and start delay    484
-         D (200)
-=======  ===============================================================  ============
+=======  ==============================================================  ========  ========
+domain   sum                                                             budget    measured
+=======  ==============================================================  ========  ========
+clk_adc  synchronizer (2) and the first capture                          3         3
+clk_vid  handshake (about 8), pointer synchronizer (about 3), start      about 78  80
+         threshold (64 words at one per clk_vid cycle) and the first
+         three words fetched
+clk_aud  handshake (about 8), longest frame gap (274), start delay D     445       367
+         (160) and the strobe stage (3)
+=======  ==============================================================  ========  ========
 
-For clk_adc the first sample can be taken at the third edge after
-valid_clk_adc rises. For clk_aud the start delay must exceed one resampler
-input period (45.5 clk_aud cycles), the pointer synchronization and the dead
-band of the trim (section 5.2), and the budget limits it to 228 cycles. With
-D = 200, 28 cycles of the 512 remain for the synchronization of the first
-frame (28 clk_dsp cycles, about 3 clk_aud cycles), the three cycles from the
-end of the delay to the strobe, and the spread of the handshake.
-
-D and TRIM_CENTRE must agree (TRIM_CENTRE = D x 115 / 12.288 + 31). In the
-RTL as it stands they do not. aud_out uses D = 160 (a centre of 1528), the top
-leaves sound_path at its default TRIM_CENTRE of 2100 (D of about 221), and the
-sound model and its figures use 1900 (D = 200). With D = 160 and a centre of
-2100 the nominal block mean (about 1340 to 1720 cycles) lies below the dead
-band, so nominal clocks would not leave the trim at zero. D and TRIM_CENTRE
-must be set from one constant at the top before the figures of section 5.2
-hold.
+The measured column is the worst latency of test=restart. For clk_adc the
+first sample can be taken at the third edge after valid_clk_adc rises. For
+clk_aud the start delay must exceed one resampler input period (45.5 clk_aud
+cycles) and the pointer synchronization of the first frame, and it sets the
+centre of the trim (section 5.2). With D = 160 the budget leaves 67 of the 512
+cycles for the synchronization of the first frame (about 3 clk_aud cycles)
+and the spread of the handshake.
 
 9.7 Restart run schedule
 ------------------------
@@ -1658,31 +1957,95 @@ valid_glitch             clock restart before valid returns, and a valid glitch 
                          the clock running
 regs                     register port: every register, reset values, access types,
                          RC clear against increment, soft-reset write during a transfer
-standards                every standard, full-deviation FM with a 15 kHz tone, the B/G
-                         mirror case, carrier starting offsets of one and several line
-                         frequencies
-ppm                      clk_vid and clk_aud 200 ppm off nominal in each direction, long
-                         enough for the CVBS fill to leave its band (at 200 ppm the fill
-                         moves by 5,400 words per second, about 1.5 ms per 8 words)
+standards                every standard, the reserved code, full-deviation FM with a
+                         15 kHz tone, the B/G mirror case, the vertical interval and the
+                         loops disabled
+ppm                      clk_aud 200 ppm off nominal in each direction, clk_vid first
+                         3,000 ppm fast and then 6,000 ppm slow for a quarter of the run
+                         each, so that the CVBS fill leaves its band in a run this short,
+                         then 200 ppm each way, with a slip required in both directions
 fifo_limits              overflow and underflow of each FIFO
 =======================  ==================================================================
 
-The audio trim acts on a time scale of 13 ms, and without it the first
+No run starts the carrier loop from an offset of one or more line frequencies
+yet. The audio trim acts on a time scale of 13 ms, and without it the first
 underflow would come after about 93 ms, which no RTL run reaches. Its
 long-term behaviour is therefore covered by the sound model's FIFO timing
 study (1 s at nominal and 200 ppm each way) and by the sound unit's trim runs
-(6 million cycles against the model), while the ppm run checks the sign of
-the trim and the continuity of the audio.
+(6 million cycles against the model), while the ppm run is too short to reach
+it and checks only the continuity of the audio and the trim events that
+occur.
 
-10.4 Project scripts
+The workload and restart runs measured the figures below.
+
+==============================  ==========  =============
+figure                          measured    run
+==============================  ==========  =============
+bench_adc_msps                  54.0015     test=workload
+bench_cvbs_msps                 27.0000     test=workload
+bench_cycles                    242,540     test=workload
+bench_restart_cycles            33,728      test=restart
+bench_restart_adc_stops         20          test=restart
+bench_restart_vid_stops         20          test=restart
+bench_restart_aud_stops         5           test=restart
+bench_restart_adc_latency       3           test=restart
+bench_restart_vid_latency       80          test=restart
+bench_restart_aud_latency       367         test=restart
+bench_restart_lost_samples      0           test=restart
+bench_restart_repeated_samples  0           test=restart
+==============================  ==========  =============
+
+10.4 Unit testbenches
+---------------------
+
+Each unit group has its own testbenches against the model, run by make. The
+checks that only a unit testbench can make are listed below.
+
+================  ==================================================================
+make target       content
+================  ==================================================================
+unit_frontend     every sync flag, fill slot, estimator sum, amplitude, error,
+                  accumulator and weight load against the model, with slots 8 to
+                  12 cycles apart, on the standards, the vertical interval, a
+                  line-timing jump, short tip bursts and 73 estimator buffers
+                  (bad, short, long and skipped lines, both amplitude thresholds,
+                  both accumulator limits, load points at 1,699 and 1,700 slots).
+                  Also the estimator convergence run of section 3.2.
+unit_video        carrier-loop acquisition model (section 3.1.4), round-trip
+                  assertion, Nyquist filter at 24, 32, 40 and 48 taps, clamp, AGC
+                  and interpolator against the model
+unit_sound        every standard, reserved code, dsp_quiesce, overload, slots
+                  exactly 8 cycles apart, resets in mid-run with a sample in the
+                  first cycle after, schedule assertions in every cycle, four-state
+                  Icarus runs, trim runs at nominal, +200 and -200 ppm and across
+                  a clk_aud stop, replayed through the model
+unit_fifo         reset control (quiesce sequence, regional copies), ADC FIFO
+                  capture and write pipeline with sample values compared, CVBS
+                  and audio FIFO read sides at 500 ppm each way with underflow,
+                  restart handshake at four clock ratios, and no FIFO enable or
+                  pointer step under dsp_quiesce
+unit_regs         register port and register file
+================  ==================================================================
+
+The frontend, video and sound benches also run from a random start, with
+every register and memory at all ones and from seeds 1, 2 and 3, and judge
+outputs only once reset has acted. Every case passed in the recorded runs of
+these targets, the 76 random-start runs of the video benches among them.
+Planted faults check the checks. Each of 22 changed copies of the front-end
+RTL, four ways for old state to reach the audio and 16 listed faults of the
+reset and FIFO logic is caught by these benches.
+
+10.5 Project scripts
 --------------------
 
-The project's own scripts cover a scan shift simulation through every chain,
-a short four-state Icarus simulation in which no control output is unknown
-after reset (also with clk_adc held still through reset), clock insertion
-delay and skew per domain with macro clock pins, recovery and removal slack
-per domain at both corners, utilization outside the keep-out and the grid's DC
-current density.
+The project's own scripts are to cover a scan shift simulation through every
+chain, a short four-state Icarus simulation of the block in which no control
+output is unknown after reset (also with clk_adc held still through reset),
+clock insertion delay and skew per domain with macro clock pins, recovery and
+removal slack per domain at both corners, utilization outside the keep-out and
+the grid's DC current density. Of these only the utilization is checked so
+far, by the floorplan check of section 7.9, and the other scripts are not yet
+written.
 
 11 Targets
 ==========
@@ -1721,7 +2084,8 @@ bench_restart_aud_latency              at most 512 clk_aud cycles    restart run
 bench_restart_lost_samples             0                             restart run
 bench_restart_repeated_samples         0                             restart run
 cell count                             at most 64,000 (ceiling)      sign-off design check
-carrier-loop round trip                at most 9 clk_dsp cycles      testbench assertion
+carrier-loop round trip                at most 9 clk_dsp cycles      video unit testbench
+                                                                     assertion
 =====================================  ============================  ==========================
 
 The throughput goals allow no refused sample and no empty cycle. At 54 Msps
