@@ -1,0 +1,27 @@
+==============
+atvd run table
+==============
+
+Each row is one run that decided something. Timing is at the slow corner
+(slow_1p08V_125C) with 5% OCV derates and the specification's uncertainty.
+Before the clock tree the clocks are ideal, so hold figures there are
+before repair and the setup figures are estimates of the routed design.
+
+=====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
+run    commit     stage       taps   cells     clk_dsp WNS  TNS (ns)    hold WNS   overflow  DRC    cell area  util.
+                                     (synth)   (ns)                     (ns)                        (mm2)      (%)
+=====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
+r01    7a780d0    placement   32     89,207    +0.196       0.000       -0.576     n/a       n/a    1.303      48.76
+r02    f6d7e4d    placement   24     86,192    +0.392       0.000       -0.487     n/a       n/a    1.258      48.74
+=====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
+
+The testbench runs are recorded the same way.
+
+=====  =========  ==================================================================
+run    commit     result
+=====  =========  ==================================================================
+b01    f6d7e4d    ``make bench-local``: 9 passed, 0 failed, 24 s in total
+=====  =========  ==================================================================
+
+Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
+``b01_bench.rst``. The layout picture ``atvd_place.png`` is from r02.
