@@ -135,8 +135,10 @@ module reset_ctrl (
   soft_state_t soft_state;
   logic [1:0]  hold_count;
 
-  always_ff @(posedge clk_dsp or negedge rst_n) begin
-    if (!rst_n) begin
+  // The sequencer takes the synchronized chip reset, so its release never
+  // races a clk_dsp edge; it has nothing to do before the register file runs.
+  always_ff @(posedge clk_dsp or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
       soft_state           <= SOFT_IDLE;
       hold_count           <= 2'd0;
       soft_hold            <= 1'b0;

@@ -39,3 +39,66 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+to     = ["u_reg_port.u_req_sync.stage"]
+reason = "four-phase request from outside, two stages into clk_dsp"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr", "reg_wdata", "reg_write"]
+reason = "bundled with reg_req and held while it is high; captured only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_adc_fifo.read_gray", "u_adc_fifo.write_gray",
+          "u_cvbs_fifo.read_gray", "u_cvbs_fifo.write_gray",
+          "u_aud_fifo.read_gray", "u_aud_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cvbs_fifo.g_restart.request", "u_cvbs_fifo.g_restart.grant", "u_cvbs_fifo.g_restart.arm",
+          "u_aud_fifo.g_restart.request", "u_aud_fifo.g_restart.grant", "u_aud_fifo.g_restart.arm"]
+reason = "restart handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_adc_capture.u_drop_sync.src_gray", "u_vid_out.u_repeat_sync.src_gray"]
+reason = "event counts carried to clk_dsp as Gray counts for the drop and slip counters"
+
+[[crossing]]
+scheme = "reset"
+from   = ["valid_clk_adc", "valid_clk_vid", "valid_clk_aud"]
+reason = "a dropped valid flag asserts its domain reset at once; release through the domain's own two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs.soft_reset_adc", "u_regs.soft_reset_vid", "u_regs.soft_reset_aud",
+          "u_reset.u_adc_sync.stage[1]", "u_reset.u_vid_sync.stage[1]", "u_reset.u_aud_sync.stage[1]"]
+reason = "soft reset levels and valid synchronizer outputs assert a domain reset asynchronously; release is synchronized"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "chip reset asserts asynchronously everywhere; every release passes a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["scan"]
+reason = "test_mode bypasses every reset synchronizer, so rst_n drives the reset pins directly; the scan SDC times it to them"
+
+[[crossing]]
+scheme = "other"
+from   = ["adc_i", "adc_q", "adc_valid", "adc_ovr", "reg_addr", "reg_wdata", "reg_write", "reg_req",
+          "valid_clk_adc", "valid_clk_vid", "valid_clk_aud"]
+modes  = ["scan"]
+reason = "in scan mode the functional inputs are held by the tester and bounded by max-delay only; shift does not use them"
