@@ -7,6 +7,7 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -eu -o pipefail -c
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 12
 CONFIG       := signoff/atvd.toml
 export TMPDIR ?= /tmp
 
@@ -22,7 +23,7 @@ include $(sort $(wildcard mk/*.mk))
 # ------------------------------------------------------------------------------
 
 check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Continuous integration
