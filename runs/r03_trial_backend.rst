@@ -32,16 +32,16 @@ branch 0.49 ns early; buffer chains were added to balance them.
     antenna_violations                  0
     unrouted_nets                       0
 
-==================  ========  ========  ========  =================
-stage               clk_dsp   hold      cells     utilization (%)
+==================  ========  ========  ==========  ===============
+stage               clk_dsp   hold      cells       utilization (%)
                     WNS (ns)  WNS (ns)
-==================  ========  ========  ========  =================
-placed (input)      +0.094    -0.507    about 91k 48.61
-scan                -0.170    -0.385              55.14
-clock               +0.020    -0.029              57.89
-route (global RC)   -0.076    +0.060    
-final (extracted)   +0.563    -0.228    108,611   57.94
-==================  ========  ========  ========  =================
+==================  ========  ========  ==========  ===============
+placed (input)      +0.094    -0.507    about 91k   48.61
+scan                -0.170    -0.385    ..          55.14
+clock               +0.020    -0.029    ..          57.89
+route (global RC)   -0.076    +0.060    ..          ..
+final (extracted)   +0.563    -0.228    108,611     57.94
+==================  ========  ========  ==========  ===============
 
 The remaining hold misses end at SRAM inputs, whose hold time is 0.98 ns
 at the slow corner and 1.29 ns at the fast one. Extraction put the
