@@ -11,14 +11,17 @@ lost or repeated sample are the block's main job. The specification is
 
 ![Placed atvd, run r02](runs/atvd_place.png)
 
-The block is **not signed off**. The design is placed; clock trees, routing,
-GDS and the full sign-off run are the open work.
+The block is **not signed off**. The design is placed at its final tap
+count. A trial of the back-end stages on an earlier 32-tap placement (r03)
+reached a routed database, a GDS and the hand-off views, with hold misses
+left at SRAM inputs; the full sign-off run is the open work.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 figures. Run names refer to `runs/README.rst`; r02 and b01 are at commit
-f6d7e4d.
+f6d7e4d, r03 is a trial of the back-end stages (commit 3d0c775) on an
+earlier 32-tap placement, so its figures are not the final block's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,9 +29,9 @@ f6d7e4d.
 | outline | 1.6:1, 52% utilization outside the keep-out | 2,564.16 x 1,602.72 um, 51.87% | r02 |
 | clk_dsp setup, slow corner | slack >= 0 | +0.392 ns placed, ideal clocks (estimate) | r02 |
 | clk_adc, clk_vid, clk_aud setup | slack >= 0 | +8.845, +20.527, +37.818 ns placed (estimate) | r02 |
-| hold, slow and fast corners | slack >= 0 | not met yet: -0.487 ns before the clock tree and hold repair | r02 |
-| skew within each domain | <= 0.6 ns | not measured: no clock tree in the landed flow | |
-| insertion delay | <= 2.7 ns | not measured | |
+| hold, slow and fast corners | slack >= 0 | not met: -0.228 ns slow, -0.061 ns fast, at SRAM inputs (trial) | r03 |
+| skew within each domain | <= 0.6 ns | clk_dsp 0.56, clk_adc 0.14, clk_vid 0.17, clk_aud 0.11 ns, slow corner, macro pins included (trial) | r03 |
+| insertion delay | <= 2.7 ns | clk_dsp 2.46 ns at most, slow corner (trial) | r03 |
 | recovery and removal, per domain | >= 0 at both corners | +3.407 / +1.111 ns at the slow corner, all domains together, ideal clocks (estimate) | r02 |
 | ADC throughput | 54.0 Msps | 54.0015 Msps | b01 |
 | CVBS throughput | 27.0 Msps | 27.0000 Msps | b01 |
