@@ -181,6 +181,11 @@ module atvd_tb;
   always @(posedge clk_vid) vid_edges++;
   always @(posedge clk_aud) aud_edges++;
 
+  // Edge at which reg_ack last rose.  The access of a transfer is made one
+  // edge earlier, so two of these give the cycles between two accesses.
+  longint ack_edge;
+  always @(posedge reg_ack) ack_edge = dsp_cycles;
+
   // ==========================================================================
   // Common steps
   // ==========================================================================
@@ -272,6 +277,10 @@ module atvd_tb;
   int          info_audio;
   int          info_agc;
   int          info_ovr;
+  int          info_weight_re;
+  int          info_weight_im;
+  int          info_carrier_freq;
+  bit          info_loops;
   logic [15:0] control;
 
   function automatic int open_case_file(input string file);
@@ -305,6 +314,7 @@ module atvd_tb;
     info_audio   = -1;
     info_agc     = -1;
     info_ovr     = -1;
+    info_loops   = 1'b0;
     handle = open_case_file("info.txt");
     if (handle != 0) begin
       while ($fgets(line, handle)) begin
@@ -317,6 +327,12 @@ module atvd_tb;
           "audio_frames": items = $sscanf(value, "%d", info_audio);
           "agc_updates":  items = $sscanf(value, "%d", info_agc);
           "ovr_samples":  items = $sscanf(value, "%d", info_ovr);
+          "loaded_weight_re":  items = $sscanf(value, "%d", info_weight_re);
+          "loaded_weight_im":  items = $sscanf(value, "%d", info_weight_im);
+          "last_carrier_freq": begin
+            items = $sscanf(value, "%d", info_carrier_freq);
+            info_loops = (items == 1);
+          end
           default:        ;
         endcase
       end
@@ -415,6 +431,7 @@ module atvd_tb;
       fail($sformatf("%s does not fit the testbench arrays", name));
     if (u_adc.count == 0 || u_cvbs.count == 0)
       fail($sformatf("%s holds no traffic", name));
+    if (!info_loops) fail($sformatf("%s: info.txt gives no final carrier frequency", name));
 
     // A run may take only the first part of a long case
     if (limit_samples > 0 && limit_samples < u_adc.count) u_adc.count = limit_samples;
@@ -1137,6 +1154,38 @@ module atvd_tb;
     read_register(REG_ADC_OVR, value);
   endtask
 
+  // STATUS.DSP_RESET reads 1 from the write of SOFT_RESET_DSP (cycle 0)
+  // through cycle 10 and 0 once dsp_quiesce has fallen at cycle 11.  A
+  // STATUS read follows each write after a growing wait, and its access
+  // cycle is counted from the two reg_ack edges.  Cycles 11 and 12 are left
+  // open for the register stage between dsp_quiesce and the read data.
+  task automatic dsp_reset_status();
+    logic [15:0] value;
+    longint      write_edge;
+    longint      cycle;
+    int          during;
+    int          after;
+
+    during = 0;
+    after  = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      wait_dsp(40);
+      write_control(control | (16'h1 << SOFT_RESET_DSP));
+      write_edge = ack_edge;
+      wait_dsp(delay);
+      read_register(REG_STATUS, value);
+      cycle = ack_edge - write_edge;
+      if (cycle <= 10) begin
+        during++;
+        if (!value[DSP_RESET]) fail($sformatf("STATUS.DSP_RESET 0 at cycle %0d of the dsp soft reset", cycle));
+      end else if (cycle >= 13) begin
+        after++;
+        if (value[DSP_RESET]) fail($sformatf("STATUS.DSP_RESET 1 at cycle %0d of the dsp soft reset", cycle));
+      end
+    end
+    if (during == 0 || after == 0) fail($sformatf("STATUS read %0d times during and %0d times after the dsp soft reset", during, after));
+  endtask
+
   task automatic run_regs();
     logic [15:0] value;
     logic [15:0] pattern;
@@ -1199,10 +1248,17 @@ module atvd_tb;
     read_register(REG_STATUS, value);
     if (value[2:0] != 3'b111) fail($sformatf("STATUS run bits 0x%0h after the soft resets cleared", value[2:0]));
 
-    // Counters after traffic, and the clear by a write of any value
+    // Counters after traffic, and the clear by a write of any value.  No
+    // sample has arrived since rst_n, so the outputs of the overrange case
+    // are compared with the model as well.
     apply_case_registers();
-    u_adc.enabled = 1'b1;
-    wait_samples_done(1000.0);
+    start_traffic();
+    drain_outputs(60.0);
+    check_all_delivered("overrange");
+    check_loop_state("overrange");
+    u_cvbs.checking  = 1'b0;
+    u_audio.checking = 1'b0;
+    u_agc.checking   = 1'b0;
     wait_dsp(40);
     expect_register(REG_ADC_OVR, 16'(info_ovr), "ADC_OVR after the overrange case");
     expect_register(REG_ADC_OVR, 16'(info_ovr), "ADC_OVR read twice");
@@ -1249,6 +1305,8 @@ module atvd_tb;
     if (value != control) fail($sformatf("CONTROL 0x%04h after SOFT_RESET_DSP, expected 0x%04h", value, control));
     u_adc.enabled = 1'b0;
 
+    dsp_reset_status();
+
     // rst_n against a register transfer
     chip_reset_held_request();
     chip_reset_during_transfer();
@@ -1262,6 +1320,14 @@ module atvd_tb;
   function automatic int checker_errors();
     return u_registers.errors + u_adc.errors + u_cvbs.errors + u_audio.errors + u_agc.errors;
   endfunction
+
+  // The loop registers hold once the stream has ended, so after a whole case
+  // they show the model's last loaded weight and integrator word
+  task automatic check_loop_state(input string name);
+    expect_register(REG_IQ_WEIGHT_RE, 16'(info_weight_re),    {name, " IQ_WEIGHT_RE"});
+    expect_register(REG_IQ_WEIGHT_IM, 16'(info_weight_im),    {name, " IQ_WEIGHT_IM"});
+    expect_register(REG_CARRIER_FREQ, 16'(info_carrier_freq), {name, " CARRIER_FREQ"});
+  endtask
 
   task automatic run_case(input string name, input int limit_samples);
     int errors_before;
@@ -1281,6 +1347,7 @@ module atvd_tb;
     drain_outputs(60.0);
     if (limit_samples == 0) begin
       check_all_delivered(name);
+      check_loop_state(name);
     end else if (u_cvbs.words < limit_samples / 2 - 2000) begin
       fail($sformatf("%s: only %0d CVBS words compared", name, u_cvbs.words));
     end
@@ -1294,8 +1361,9 @@ module atvd_tb;
   // A line is 3456 samples at 54 Msps (M/N 3432).  The standard cases are
   // cut to their first 16 lines to keep the run's time in bounds, and the
   // comparison covers what is run.  The mirror case runs in full for its
-  // estimator updates, and the vertical case for its field sync, which
-  // starts at its line 22.
+  // estimator updates, the vertical case for its field sync, which starts
+  // at its line 22, and the L case for its training window, which acts only
+  // once sync has locked.
   localparam int LINE_SAMPLES = 3456;
 
   task automatic run_standards();
@@ -1303,7 +1371,7 @@ module atvd_tb;
     run_case("standard_bg", 16 * LINE_SAMPLES);
     run_case("standard_dk", 16 * LINE_SAMPLES);
     run_case("standard_i",  16 * LINE_SAMPLES);
-    run_case("standard_l",  16 * LINE_SAMPLES);
+    run_case("standard_l",  0);
     run_case("standard_mn", 16 * LINE_SAMPLES);
     run_case("fm_full_dev", 16 * LINE_SAMPLES);
     run_case("mirror_bg",   0);
@@ -1363,6 +1431,8 @@ module atvd_tb;
     int          gaps;
     int          missing;
     int          offered;
+    longint      cycles;
+    int          least;
 
     load_case("workload");
     power_up();
@@ -1419,6 +1489,7 @@ module atvd_tb;
     u_audio.checking = 1'b0;
     u_agc.checking   = 1'b0;
     offered = u_adc.next;
+    cycles  = dsp_cycles;
     ppm_adc        = (150.0 / 54.0 - 1.0) * 1.0e6;
     u_adc.drive_ns = 0.3 * domain_period(DOMAIN_ADC);
     wait_ns(20000.0);
@@ -1426,10 +1497,18 @@ module atvd_tb;
     wait_ns(100.0);
     u_adc.drive_ns = 0.3 * ADC_PERIOD_NS;
     offered = u_adc.next - offered;
+    cycles  = dsp_cycles - cycles;
     wait_ns(2000.0);
     read_register(REG_ADC_DROP, value);
     if (value == 0) fail("ADC_DROP did not count the refused samples");
     if (int'(value) >= offered) fail($sformatf("ADC_DROP %0d of %0d samples offered", value, offered));
+    // The read side takes one sample in every second cycle and the FIFO
+    // holds 256, so the refused count follows from the offered samples and
+    // the cycles.  A few words of slack cover the pointer synchronizers.
+    least = offered - int'(cycles / 2) - 256;
+    if (int'(value) < least - 4 || int'(value) > least + 16)
+      fail($sformatf("ADC_DROP %0d, expected %0d to %0d for %0d samples in %0d cycles",
+                     value, least - 4, least + 16, offered, cycles));
     note($sformatf("ADC overflow: ADC_DROP %0d of %0d samples offered at 150 MHz", value, offered));
     u_registers.write(REG_ADC_DROP, 16'h0000);
     expect_register(REG_ADC_DROP, 16'h0000, "ADC_DROP after a write");
