@@ -85,10 +85,11 @@ from   = ["u_regs.soft_reset_adc", "u_regs.soft_reset_vid", "u_regs.soft_reset_a
 reason = "soft reset levels and valid synchronizer outputs assert a domain reset asynchronously; release is synchronized"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "chip reset asserts asynchronously everywhere; every release passes a two-stage synchronizer"
+scheme   = "reset"
+from     = ["rst_n"]
+modes    = ["func"]
+gated_by = ["u_reset.soft_hold"]
+reason   = "chip reset asserts asynchronously everywhere; every release passes a two-stage synchronizer, and the dsp soft reset holds the regional copies through soft_hold"
 
 [[crossing]]
 scheme = "other"
