@@ -19,20 +19,22 @@ left at SRAM inputs; the full sign-off run is the open work.
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Run names refer to `runs/README.rst`; r02 and b01 are at commit
-f6d7e4d, r03 is a trial of the back-end stages (commit 3d0c775) on an
+figures. Run names refer to `runs/README.rst`. r04 is the current RTL from
+a clean checkout (commit f184f06); r02 and b01 are at commit f6d7e4d, which
+differs from it only in the soft-reset sequencer's reset and the bench's
+checks; r03 is a trial of the back-end stages (commit 3d0c775) on an
 earlier 32-tap placement, so its figures are not the final block's.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | size | about 32,000 cells, NYQ_TAPS 24 to 48 | 86,192 cells at NYQ_TAPS 24 (nearest value); planned size corrected | r02 |
-| outline | 1.6:1, 52% utilization outside the keep-out | 2,564.16 x 1,602.72 um, 51.87% | r02 |
-| clk_dsp setup, slow corner | slack >= 0 | +0.392 ns placed, ideal clocks (estimate) | r02 |
-| clk_adc, clk_vid, clk_aud setup | slack >= 0 | +8.845, +20.527, +37.818 ns placed (estimate) | r02 |
+| outline | 1.6:1, 52% utilization outside the keep-out | 2,564.16 x 1,602.72 um, 51.87% (52.9% with estimated scan growth) | r04 |
+| clk_dsp setup, slow corner | slack >= 0 | -0.027 ns placed, ideal clocks, before repair (estimate; +0.392 in r02) | r04 |
+| clk_adc, clk_vid, clk_aud setup | slack >= 0 | +8.888, +20.531, +37.792 ns placed (estimate) | r04 |
 | hold, slow and fast corners | slack >= 0 | not met: -0.228 ns slow, -0.061 ns fast, at SRAM inputs (trial) | r03 |
 | skew within each domain | <= 0.6 ns | clk_dsp 0.56, clk_adc 0.14, clk_vid 0.17, clk_aud 0.11 ns, slow corner, macro pins included (trial) | r03 |
 | insertion delay | <= 2.7 ns | clk_dsp 2.46 ns at most, slow corner (trial) | r03 |
-| recovery and removal, per domain | >= 0 at both corners | +3.407 / +1.111 ns at the slow corner, all domains together, ideal clocks (estimate) | r02 |
+| recovery and removal, per domain | >= 0 at both corners | +3.917 / +0.821 ns at the slow corner, all domains together, ideal clocks (estimate) | r04 |
 | ADC throughput | 54.0 Msps | 54.0015 Msps | b01 |
 | CVBS throughput | 27.0 Msps | 27.0000 Msps | b01 |
 | stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | b01 |
@@ -59,6 +61,16 @@ Open:
   simulation, clock and reset reports, current density), coverage in CI and
   RTL freeze.
 - The cell count is 2.7 times the plan's estimate at every allowed tap count.
+- Mutants: 21 of 30 caught in the last sign-off run (85% needed); the
+  bench's later checks catch four more when applied by hand. The rest need
+  cases the generator does not make yet (a carrier starting off frequency,
+  a start inside a sync pulse, clk_aud off nominal long enough for the trim).
+- The audio rate trim read 0 for 1 ms at +8,000 ppm and -347 at -50,000 ppm
+  after the FIFO limit steps in a trial check; the cause is not resolved.
+- The end of the carrier training window passes the flat sync tip in the
+  model (design review R8).
+- clk_dsp misses by 0.027 ns at placement on the audio trim's block sum,
+  left for repair after the clock tree.
 
 ## Use
 
