@@ -1956,15 +1956,22 @@ chip_reset_adc_stopped   rst_n while clk_adc is stopped, then restart
 valid_glitch             clock restart before valid returns, and a valid glitch with
                          the clock running
 regs                     register port: every register, reset values, access types,
-                         RC clear against increment, soft-reset write during a transfer
-standards                every standard, the reserved code, full-deviation FM with a
-                         15 kHz tone, the B/G mirror case, the vertical interval and the
-                         loops disabled
+                         RC clear against increment, soft-reset write during a transfer,
+                         DSP_RESET read back across eight dsp soft resets (1 up to access
+                         cycle 10, 0 from cycle 13), and the overrange case compared word
+                         for word
+standards                every standard (L for all of its 32 lines), the reserved code,
+                         full-deviation FM with a 15 kHz tone, the B/G mirror case, the
+                         vertical interval and the loops disabled; each full case ends
+                         by comparing IQ_WEIGHT_RE, IQ_WEIGHT_IM and CARRIER_FREQ with the
+                         model's loaded values
 ppm                      clk_aud 200 ppm off nominal in each direction, clk_vid first
                          3,000 ppm fast and then 6,000 ppm slow for a quarter of the run
                          each, so that the CVBS fill leaves its band in a run this short,
                          then 200 ppm each way, with a slip required in both directions
-fifo_limits              overflow and underflow of each FIFO
+fifo_limits              overflow and underflow of each FIFO; ADC_DROP during a 150 MHz
+                         clk_adc stretch is held to what the paced reads allow (samples
+                         offered less half the clk_dsp cycles less 256)
 =======================  ==================================================================
 
 No run starts the carrier loop from an offset of one or more line frequencies
