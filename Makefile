@@ -14,7 +14,7 @@ export TMPDIR ?= /tmp
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: ci signoff model cases bench-local synth floorplan place unit"
+	@echo "targets: ci check-function model cases bench-local synth floorplan place check-floorplan scan clock route final gds views"
 
 include $(sort $(wildcard mk/*.mk))
 
