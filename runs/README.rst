@@ -23,6 +23,8 @@ The testbench runs are recorded the same way.
 run    commit     result
 =====  =========  ==================================================================
 b01    f6d7e4d    ``make bench-local``: 9 passed, 0 failed, 24 s in total
+b02    606059c    ``make check-function`` (12 cores): lock, design and bench pass with the same
+                  figures as b01; mutants 23 of 30 caught (76.7%), control draw passed
 =====  =========  ==================================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,

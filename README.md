@@ -35,8 +35,8 @@ earlier 32-tap placement, so its figures are not the final block's.
 | skew within each domain | <= 0.6 ns | clk_dsp 0.56, clk_adc 0.14, clk_vid 0.17, clk_aud 0.11 ns, slow corner, macro pins included (trial) | r03 |
 | insertion delay | <= 2.7 ns | clk_dsp 2.46 ns at most, slow corner (trial) | r03 |
 | recovery and removal, per domain | >= 0 at both corners | +3.917 / +0.821 ns at the slow corner, all domains together, ideal clocks (estimate) | r04 |
-| ADC throughput | 54.0 Msps | 54.0015 Msps | b01 |
-| CVBS throughput | 27.0 Msps | 27.0000 Msps | b01 |
+| ADC throughput | 54.0 Msps | 54.0015 Msps | b01, b02 |
+| CVBS throughput | 27.0 Msps | 27.0000 Msps | b01, b02 |
 | stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | b01 |
 | first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | b01 |
 | samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | b01 |
