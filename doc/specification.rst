@@ -1241,8 +1241,8 @@ sync-tip buffers are read in clk_dsp, so their read registers are placed at
 the macro pins and keep about 0.8 ns of the 8.695 ns period after uncertainty
 and derates. This margin is an estimate until placed timing.
 
-7 Floorplan and clocking
-========================
+7 Physical design
+=================
 
 7.1 Outline
 -----------
@@ -1393,18 +1393,23 @@ crossing, and the grid check finds both nets connected.
 7.6 Clock trees
 ---------------
 
-The clk_dsp tree is rooted at its north pin and driven to the die centre,
+The clk_dsp tree is rooted at its north pin and carried to the die centre,
 about 810 um south at the outline of section 7.1, before it branches, so every
-branch from the centre has a similar length. The farthest sinks lie about
-2.1 mm (Manhattan) from the centre at the corners. The tree serves nearly all
-of the 11,121 flops of the first synthesis and seven macro clock pins (both
-sync-tip buffers, both sound delay lines, ADC FIFO port B, CVBS FIFO port A
-and audio FIFO port A). With IHP's fanout limit of 8 this takes five buffer
-levels below the trunk, which serve up to 32,768 sinks, and one of them is the
-clock gate of the 13.5 Msps sample and delay-line registers. At about 0.3 ns
-per level and 0.6 ns for the trunk the insertion delay is about 2.4 ns
-against the specification's 2.7 ns. This is an estimate until the clock-tree
-run, and the margin is thin enough that the trunk must be driven hard.
+branch from the centre has a similar length. The trunk is a placed chain of
+sg13g2_buf_16. The first buffer stands at the pin, so that the port's driver
+sees one short wire, and the others stand every 450 um along the path, which
+is about 1,325 um (Manhattan) at that outline, so the trunk has four buffers.
+The last one drives the tap net, which carries every clk_dsp sink.
+
+The farthest sinks lie about 2.1 mm (Manhattan) from the centre at the
+corners. The tree serves nearly all of the 11,121 flops of the first synthesis
+and seven macro clock pins (both sync-tip buffers, both sound delay lines, ADC
+FIFO port B, CVBS FIFO port A and audio FIFO port A). With IHP's fanout limit
+of 8 this takes five buffer levels below the trunk, which serve up to 32,768
+sinks, and one of them is the clock gate of the 13.5 Msps sample and
+delay-line registers. At about 0.3 ns per level and 0.6 ns for the trunk the
+insertion delay is estimated at about 2.4 ns against the specification's
+2.7 ns. The margin is thin enough that the trunk must be driven hard.
 
 The clk_adc, clk_vid and clk_aud trees are small and start at their pins
 beside their data. Each two-port FIFO macro takes its clocks from two trees
@@ -1416,6 +1421,54 @@ Clock gates sit only on the sample and delay-line registers of the 13.5 Msps
 units, which load once per slot (the Nyquist delay line and its flag delay,
 for example, are gated by bb_valid). The time-shared multiply lanes and the
 carrier loop run on the free clock.
+
+The trees are built by clock_tree_synthesis from the tap net, the output of
+every clock gate and the clk_adc, clk_vid and clk_aud port nets, so the trunk
+is not buffered again. Its settings are listed below.
+
+========================  =====================  ============================================
+setting                   value                  reason
+========================  =====================  ============================================
+sink cluster size         8                      the Liberty's fanout limit of 8 binds clocks
+sink cluster diameter     50 um
+distance between buffers  200 um                 fewer levels from the tap to a flop
+buffers                   sg13g2_buf_4, 8, 16    root sg13g2_buf_16
+non-default rule          none                   stops later timing repair (ODB-0445)
+dummy loads               off                    no master found for them (CTS-0118)
+========================  =====================  ============================================
+
+The builder puts the macro clock pins on a tree of their own and does not
+balance a gated branch against the free one. In run r03 it left the clk_dsp
+macro pins 1.16 to 1.45 ns and the gated Nyquist branch 0.49 ns ahead of the
+mean of the free flops. After the trees, each macro clock pin and each clock
+gate input therefore gets a chain of sg13g2_buf_4, estimated at 0.17 ns a
+buffer at the slow corner. Up to four passes add or take off buffers until
+each lies within 0.085 ns of the mean late arrival of its domain's free flops.
+In r03 this left 54 buffers on the seven clk_dsp macro pins (7 to 9 each) and
+3 ahead of the gate.
+
+The clock figures of run r03 are given below. They are the tool's latency
+report with the 5% derates, after the clock stage on placement parasitics and
+after the final stage on extracted parasitics. The run was a trial on an
+earlier placement (section 7.14).
+
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+clock    clock stage  clock stage  final slow   final slow   final slow   final fast
+         latest (ns)  skew (ns)    earliest     latest (ns)  skew (ns)    latest (ns)
+                                   (ns)
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+clk_dsp  2.74         0.55         1.90         2.46         0.56         1.13
+clk_adc  1.18         0.22         0.94         1.08         0.14         0.49
+clk_vid  1.27         0.24         0.86         1.03         0.17         0.45
+clk_aud  1.05         0.14         0.77         0.88         0.11         0.41
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+
+Every skew met the 0.6 ns limit. The builder chose sg13g2_buf_16 at every
+level and put twelve levels below the tap, about 1.5 to 1.8 ns from the tap to
+a leaf, against the five levels derived above. After the clock stage the
+latest clk_dsp sink was therefore 0.04 ns over the 2.7 ns limit. On extracted
+parasitics it came to 2.46 ns, of which the trunk took 0.54 to 0.60 ns. The
+sg13g2_buf_16 levels cost about 0.09 mm2 (2.4 points of utilization).
 
 7.7 Reset distribution
 ----------------------
@@ -1559,6 +1612,245 @@ orientation, pin edge, channel and region items failed there.
 After scan insertion the scan ports must be looked at again in the functional
 SDC, and the scan SDC's crossing and functional-port bounds may cover no path
 once scan_en blocks the functional D inputs.
+
+7.10 Flow after placement
+-------------------------
+
+The stages after placement carry the placed database to a routed GDS and the
+hand-off views. They restart and are stamped like the stages up to placement,
+write into BACKEND_DIR (the flow's own folder unless it is set), start from
+BACKEND_START (by default the flow's 3_place.odb) and take FLOW_THREADS
+threads. The stages are listed below. The extraction has no target of its
+own and is made as an input of eco.
+
+=========  ===============  =============================================================
+make       output           content
+=========  ===============  =============================================================
+scan       3_scan.odb       scan flops, chains by location, tie split, legal cells
+clock      4_clock.odb      clk_dsp trunk, trees, balance, setup and hold repair
+route      5_route.odb      global route, repair, antenna diodes, detailed route
+(eco)      5_route.spef     extraction of the routed database
+eco        5_eco.odb        hold repair on extracted parasitics, route of the changed nets
+final      6_final.odb      fill, checks, DEF, reports on extracted parasitics
+gds        6_final.gds      KLayout stream with the kit's cell layouts
+views      build/views      GDS, LEF, netlist, Liberty and SPEF per corner, SDC
+=========  ===============  =============================================================
+
+Port budgets count from the mean clock arrival, so from the clock stage on
+the SDC is read again with clock_tree_built set. From the same stage scan_en
+is released from its case analysis, in the flow only, so that shift paths are
+repaired for hold together with the functional ones. Setup is repaired with
+both corners loaded, which makes the slow corner bind, and hold against both
+corners. The repair of each stage is listed below.
+
+=====  ====================  =============================  ================
+stage  parasitics            repair                         hold margin (ns)
+=====  ====================  =============================  ================
+clock  placement             setup, hold                    0.03
+route  global route          electrical rules, setup, hold  0.03
+eco    extracted (routed)    hold                           0.05
+=====  ====================  =============================  ================
+
+The SRAM inputs have a hold time of 0.98 ns in the slow views and 1.29 ns in
+the fast ones (-55 C), so most hold buffers sit on them. In run r03, which had
+no eco stage, they met hold on global-route parasitics and then missed it by
+up to 0.228 ns on extracted ones, because extraction put the balanced macro
+clock pins about 0.3 ns later than global routing had estimated. The eco
+stage therefore reads the SPEF of the routed database for both corners and
+repairs hold once more. Every placed cell is locked while the new buffers are
+legalized, and every net that touches a new cell loses its wires and is
+routed again from incremental guides, with one antenna round after it. The
+eco stage has not yet been run.
+
+Extraction runs in a session of its own that writes only the SPEF, because
+it drops the router's patches from the database it works on. Nets named like
+an instance (the outputs of the hand-placed trunk and balance buffers) are
+renamed before every extraction and before a SPEF is read, because the SPEF
+reader takes a node of such a net for a pin of the instance (STA-1652) and
+drops its parasitics. The platform's extraction rules hold one nominal model,
+so both corners read the same SPEF.
+
+7.11 Scan insertion
+-------------------
+
+Scan is inserted after placement and before the clock tree by the flow's own
+odb script. OpenROAD's scan_replace crashes on this kit once the power grid
+exists, and execute_dft_plan neither adds lockup latches nor orders by clock
+edge. The outline of section 7.1 already counts the growth of every flop into
+its scan twin, so the swap needs no new floorplan.
+
+The clock domain of every flop is found by walking each clock net from its
+port through buffers and the clock gate, and the stage stops if a flop is
+reached by no clock. Every flop is rebuilt as its scan twin (sg13g2_dfrbpq_1
+as sg13g2_sdfrbpq_1) under its own name, centred on its old place and with
+its nets kept, because dbInst::swapMaster needs equal pin lists. The swapped
+cells are then legalized.
+
+The flops listed below drive reset trees and are kept off the chains, since a
+zero shifted through one would clear the chains behind it. The stage stops
+unless it finds exactly these 27.
+
+=========================================  =====  ===============================================
+flops                                      count  role
+=========================================  =====  ===============================================
+u_reset.region_copy[7:0]                   8      regional clk_dsp reset copies (section 7.7)
+u_reset.reg_copy, keep_copy, fifo_copy     3      chip-reset copies for the register port, the
+                                                  surviving state and the FIFO pointers
+u_reset.u_*_sync.stage[1:0]                16     reset synchronizers of every domain
+=========================================  =====  ===============================================
+
+Each chain stays within one clock domain and is ordered by location, in bands
+30 um high with the direction reversed in every band. The clk_dsp flops are
+cut into eight strips of equal count from west to east. Each of their chains
+runs south down the west half of its strip and back north up the east half,
+so that both ends lie near the north pins. The other three domains have one
+chain each, from north to south. A chain that would end on the first stage of
+a synchronizer has that flop moved off its end. Every scan input and output
+gets an sg13g2_buf_2 at the chain's end, and the scan outputs leave the
+tie-low net that the RTL gave them. scan_en drives the scan enable of every
+flop, and the RTL connects it to the clock gate's test enable. The shift order
+of every flop is written to reports/3_scan_order.txt.
+
+Every flop of the kit has a reset pin, so the flops without a reset in the RTL
+have RESET_B tied high, and synthesis leaves one tie cell of each polarity for
+hundreds of pins. The stage gives each load a tie cell of its own, because
+the Liberty's fanout limit of 8 holds for ties too. scan_en and test_mode are
+held by case analysis in the functional SDC, and the resizer leaves a constant
+net unbuffered. The stage releases both for its electrical repair, so that
+they get buffer trees within the fanout limit, and holds them again for its
+reports. In run r03 scan_en had 11,085 loads and took 2,121 buffers.
+
+The chains of run r03 are listed below.
+
+==================  =======  ======
+chain               domain   length
+==================  =======  ======
+scan_out_dsp[0..6]  clk_dsp  1,347
+scan_out_dsp[7]     clk_dsp  1,348
+scan_out_adc        clk_adc  67
+scan_out_vid        clk_vid  117
+scan_out_aud        clk_aud  122
+==================  =======  ======
+
+The growth in area of run r03 is given below, as utilization of the core
+outside the keep-out (3.778 mm2).
+
+==============================  ==========  ===========
+step                            cell area   utilization
+==============================  ==========  ===========
+placed design                   1.297 mm2   48.61%
+scan flops (11,083 swapped)     +0.161 mm2  +4.27
+tie cells (9,666)               +0.070 mm2  +1.86
+scan_en tree, port buffers      +0.015 mm2  +0.40
+after the scan stage            1.544 mm2   55.14%
+==============================  ==========  ===========
+
+7.12 Routing
+------------
+
+Signals are routed on Metal2 to TopMetal1 and clocks on Metal2 to Metal5, and
+the keep-out's obstructions (section 7.2) bar every layer below TopMetal2. The
+global router's capacity adjustments, listed below, keep Metal2 and Metal3
+sparse for pin access.
+
+=========  ==========
+layer      adjustment
+=========  ==========
+Metal2     0.65
+Metal3     0.50
+Metal4     0.15
+Metal5     0.15
+TopMetal1  0.15
+=========  ==========
+
+After global routing the design is repaired on global-route parasitics with
+incremental rerouting (section 7.10). Antennas are repaired with
+sg13g2_antennanp diodes before detailed routing and, for what the detailed
+route still breaks, in up to two rounds after it, each followed by another
+detailed route.
+
+The final stage places plain fill cells only (sg13g2_fill_8 down to
+sg13g2_fill_1), because the kit's decap cells break the Metal1 spacing rule
+(M1.b). It repeats the macro and supply checks of section 7.9, writes the
+database and its DEF, and reports antenna violations, the router's markers
+of its last pass, unrouted nets, and the timing, clock latency and electrical
+rules at both corners on extracted parasitics.
+
+7.13 GDS and hand-off views
+---------------------------
+
+The GDS is streamed by KLayout from the final DEF with the kit's layer map and
+the cell and SRAM layouts of the PDK, read in place. The script stops if a
+placed master has no kit layout or if no signal vias were read. The hand-off
+views are listed below.
+
+==============================  ==================================  ===========
+file                            written by                          corner
+==============================  ==================================  ===========
+atvd.gds                        copy of 6_final.gds                 none
+atvd.lef                        write_abstract_lef                  none
+atvd.v                          write_verilog, fill cells left out  none
+atvd_slow.lib, atvd_slow.spef   write_timing_model, write_spef      slow only
+atvd_fast.lib, atvd_fast.spef   write_timing_model, write_spef      fast only
+atvd_func.sdc, atvd_scan.sdc    copies of the mode constraints      none
+==============================  ==================================  ===========
+
+Each corner's Liberty and SPEF come from a session with only that corner's
+libraries loaded, since with both loaded the fast model took the slow
+clock-to-output. The timing model is written from the functional SDC without
+its set_driving_cell, which would otherwise be counted into every input arc.
+Both SPEF files carry the same RC (section 7.10).
+
+7.14 Trial run r03
+------------------
+
+The scan, clock, route and final stages ran once as run r03 (commit 3d0c775,
+8 threads), before the eco stage existed, on a copy of a 32-tap placement
+taken during the work of run r01. The design has since been placed at 24 taps
+(run r04), so these figures show how the stages behave at full size and are
+not the block's. Setup is at the slow corner and hold at both, on placement
+parasitics up to the clock stage, global-route parasitics in the route stage
+and extracted parasitics in the final stage. The figures of each stage are
+given below.
+
+=======  =======  ===========  ===========  ============  ============  ===========
+stage    runtime  clk_dsp WNS  clk_dsp TNS  hold WNS      hold WNS      utilization
+                  (ns)         (ns)         slow (ns)     fast (ns)
+=======  =======  ===========  ===========  ============  ============  ===========
+placed   n/a      +0.094       0.000        -0.507        n/a           48.61%
+scan     3 min    -0.170       -1.094       -0.385        n/a           55.14%
+clock    6 min    +0.020       0.000        -0.029        -0.000 (1)    57.89%
+route    72 min   -0.076       -0.170       +0.060        n/a           n/a
+final    6 min    +0.563       0.000        -0.228 (16)   -0.061 (7)    57.94%
+=======  =======  ===========  ===========  ============  ============  ===========
+
+The figures in brackets are the numbers of failing endpoints. The other
+clocks kept at least 8.3 ns of setup slack (clk_adc) in every stage. The
+detailed router went from 20,351 markers after its first pass to none after
+its sixth, in 46 minutes. The four nets that then broke antenna rules took 14
+diodes, and the second detailed route took 19 minutes to clear the 189
+markers that the diodes' legalization left. The final database had no router
+marker, no antenna violation and no unrouted net, with 3.758 m of signal wire
+and 701,870 vias. The marker count is the router's own.
+
+The misses of the run are listed below with their causes.
+
+* Hold at SRAM inputs in the final stage, 16 endpoints at the slow corner
+  (worst -0.228 ns, u_aud_fifo A_DIN from u_sound.u_resampler) and 7 at the
+  fast corner (worst -0.061 ns), in clk_dsp and clk_adc. The cause is given
+  in section 7.10, and the eco stage, not yet run, is the repair.
+* Five SRAM read outputs (u_aud_fifo B_DOUT, u_sound.u_delay0 A_DOUT)
+  exceeded their 0.06 pF load limit by up to 0.02 pF, because their read
+  registers stand away from the pins, and one placement buffer (place16553)
+  drove 9 loads. No stage yet repairs these.
+* One setup endpoint missed by 0.076 ns on global-route parasitics
+  (u_carrier_loop.u_cmixer.u_imag.low_sum[21]) and met on extracted ones.
+* clk_dsp insertion delay was over its limit after the clock stage
+  (section 7.6).
+
+Not run on this database were the sign-off command, the scan shift
+simulation, the project's own clock, reset and grid scripts, and DRC and LVS
+of the GDS.
 
 8 Modes and constraints
 =======================
