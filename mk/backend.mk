@@ -14,7 +14,7 @@ SCAN_SDC      ?= constraints/atvd_scan.sdc
 KLAYOUT       ?= klayout
 
 # Stages in order, each restarting from the database before it:
-#   3_scan.odb  4_clock.odb  5_route.odb  6_final.odb  6_final.gds
+#   3_scan.odb  4_clock.odb  5_route.odb  5_eco.odb  6_final.odb  6_final.gds
 
 # ==============================================================================
 # Content stamps
@@ -23,13 +23,17 @@ KLAYOUT       ?= klayout
 STAMP_scan   = $(FLOW_LIB) flow/atvd/scan.tcl $(FLOW_SDC)
 STAMP_clock  = $(FLOW_LIB) flow/atvd/clock.tcl $(FLOW_SDC)
 STAMP_route  = $(FLOW_LIB) flow/atvd/route.tcl $(FLOW_SDC)
-STAMP_final  = $(FLOW_LIB) flow/atvd/final.tcl $(FLOW_SDC)
+STAMP_extract = $(FLOW_LIB) flow/atvd/extract.tcl flow/atvd/net_names.tcl
+STAMP_eco    = $(FLOW_LIB) flow/atvd/eco.tcl flow/atvd/net_names.tcl $(FLOW_SDC)
+STAMP_final  = $(FLOW_LIB) flow/atvd/final.tcl flow/atvd/net_names.tcl $(FLOW_SDC)
 STAMP_gds    = flow/atvd/gds.py
 STAMP_views  = $(FLOW_LIB) flow/atvd/views.tcl $(FLOW_SDC) $(SCAN_SDC)
 
 STAMP_VARS_scan   = $(STAMP_VARS_floorplan)
 STAMP_VARS_clock  = $(STAMP_VARS_floorplan)
 STAMP_VARS_route  = $(STAMP_VARS_floorplan)
+STAMP_VARS_extract = $(STAMP_VARS_floorplan)
+STAMP_VARS_eco    = $(STAMP_VARS_floorplan)
 STAMP_VARS_final  = $(STAMP_VARS_floorplan)
 STAMP_VARS_gds    = $(shell $(KLAYOUT) -v 2>/dev/null)
 STAMP_VARS_views  = $(STAMP_VARS_floorplan)
@@ -49,10 +53,11 @@ endif
 # ==============================================================================
 # Stages
 # ==============================================================================
-# Each stage runs $(1) from database $(2) into $(3), logged under $(4).
+# Each stage runs $(1) from database $(2) into $(3), logged under $(4), with
+# the further settings $(5).
 define backend_stage
 	@mkdir -p $(BACKEND_DIR)/logs
-	FLOW_PREVIOUS=$(2) FLOW_SDC=$(FLOW_SDC) FLOW_DATABASE=$(3) FLOW_REPORTS=$(BACKEND_DIR)/reports \
+	$(5) FLOW_PREVIOUS=$(2) FLOW_SDC=$(FLOW_SDC) FLOW_DATABASE=$(3) FLOW_REPORTS=$(BACKEND_DIR)/reports \
 	FLOW_THREADS=$(FLOW_THREADS) \
 	$(FLOW_OPENROAD) $(1) > $(BACKEND_DIR)/logs/$(4).log 2>&1 \
 	|| { tail -20 $(BACKEND_DIR)/logs/$(4).log; exit 1; }
@@ -67,7 +72,16 @@ $(BACKEND_DIR)/4_clock.odb: $(BACKEND_DIR)/3_scan.odb $(BACKEND_DIR)/stamps/cloc
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/4_clock.odb $(BACKEND_DIR)/stamps/route
 	$(call backend_stage,flow/atvd/route.tcl,$<,$@,5_route)
 
-$(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/stamps/final
+# The routed database is extracted in a session of its own, since extraction
+# drops the router's patches from the database it works on.
+$(BACKEND_DIR)/5_route.spef: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/stamps/extract
+	$(call backend_stage,flow/atvd/extract.tcl,$<,$@,5_extract,FLOW_SPEF=$@.tmp)
+	mv -f $@.tmp $@
+
+$(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/5_route.spef $(BACKEND_DIR)/stamps/eco
+	$(call backend_stage,flow/atvd/eco.tcl,$<,$@,5_eco,FLOW_SPEF=$(BACKEND_DIR)/5_route.spef)
+
+$(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/5_eco.odb $(BACKEND_DIR)/stamps/final
 	$(call backend_stage,flow/atvd/final.tcl,$<,$@,6_final)
 
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/stamps/gds
@@ -111,11 +125,12 @@ $(VIEWS_DIR)/atvd_%.sdc: constraints/atvd_%.sdc
 # ==============================================================================
 # Targets
 # ==============================================================================
-.PHONY: scan clock route final gds views
+.PHONY: scan clock route eco final gds views
 
 scan:  $(BACKEND_DIR)/3_scan.odb
 clock: $(BACKEND_DIR)/4_clock.odb
 route: $(BACKEND_DIR)/5_route.odb
+eco:   $(BACKEND_DIR)/5_eco.odb
 final: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.png
 gds:   $(BACKEND_DIR)/6_final.gds
 views: $(VIEWS_DIR)/atvd.gds $(VIEWS_DIR)/atvd.lef $(VIEWS_DIR)/atvd_slow.lib $(VIEWS_DIR)/atvd_fast.lib \

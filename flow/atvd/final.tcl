@@ -18,15 +18,7 @@ flow::set_rc
 # ==============================================================================
 # Net names
 # ==============================================================================
-# The SPEF reader takes a node of a net that is named like an instance for a
-# pin of that instance, so such nets (the hand-placed clock buffers' outputs)
-# are renamed before extraction.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-    }
-}
+source [file dirname [info script]]/net_names.tcl
 
 # ==============================================================================
 # Fill
@@ -45,7 +37,7 @@ flow::check_supplies
 set antenna_violations [check_antennas -report_file $report_dir/6_final_antennas.txt]
 
 # The router's last DRC report holds one block of lines per marker.
-set handle [open $report_dir/5_route_drc.rpt]
+set handle [open $report_dir/5_eco_drc.rpt]
 set route_markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 

@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------------
+# eco.tcl
+# Hold repair of the routed atvd on extracted parasitics
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/stage.tcl
+
+set report_dir $::env(FLOW_REPORTS)
+set database   $::env(FLOW_DATABASE)
+file mkdir $report_dir
+
+set_thread_count $flow_threads
+flow::load_stage $::env(FLOW_PREVIOUS)
+set ::clock_tree_built 1
+flow::read_constraints $::env(FLOW_SDC)
+flow::set_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# scan_en stays free, as in the clock and route stages, so that shift paths
+# keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# ==============================================================================
+# Extracted parasitics
+# ==============================================================================
+# The kit's rules have one nominal model, so both corners read the same SPEF.
+source [file dirname [info script]]/net_names.tcl
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+}
+flow::report_timing $report_dir 5_eco_before
+
+# ==============================================================================
+# Hold repair
+# ==============================================================================
+# The SRAM inputs missed hold by up to 0.23 ns once the clock wires were
+# extracted, where placement parasitics had shown them met. Only new buffers
+# move: every placed cell is locked while they are legalized.
+set hold_margin 0.05
+set locked {}
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every net that touches a new cell loses its wires, so that the router
+# takes it again from the incremental guides.
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} continue
+    incr added
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $added buffers added, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+
+# ==============================================================================
+# Detailed route of the changed nets
+# ==============================================================================
+# The router's report of the last pass is the stage's, so the route stage's
+# is copied when nothing changed.
+set drc_report $report_dir/5_eco_drc.rpt
+if {$added} {
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+    if {![catch {check_antennas} violations] && $violations} {
+        if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20]} {
+            detailed_route -output_drc $drc_report -verbose 1
+        }
+    }
+} else {
+    file copy -force $report_dir/5_route_drc.rpt $drc_report
+}
+
+global_connect
+check_placement
+flow::save_stage $database
