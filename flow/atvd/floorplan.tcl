@@ -45,7 +45,30 @@ foreach inst [$block getInsts] {
         incr flops
     }
 }
-set planned_area [expr {$cell_area + $scan_area + $macro_area}]
+
+# Scan insertion also gives every tied pin a tie cell of its own (the flops
+# without a reset have their RESET_B tied high), and scan_en a buffer tree of
+# fanout 8 to every flop. Placement repair added 3.3% of the cell area in run
+# r05, which the repair share allows for.
+proc master_area {name} {
+    global dbu
+    set master [[ord::get_db] findMaster $name]
+    return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name ni {sg13g2_tiehi sg13g2_tielo}} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        set scan_area [expr {$scan_area + ($loads - 1) * [master_area $master_name]}]
+    }
+}
+for {set level [expr {int(ceil($flops / 8.0))}]} {$level > 1} {set level [expr {int(ceil($level / 8.0))}]} {
+    set scan_area [expr {$scan_area + $level * [master_area sg13g2_buf_1]}]
+}
+set repair_share 0.033
+set planned_area [expr {$cell_area * (1 + $repair_share) + $scan_area + $macro_area}]
 
 # Utilization counts the core outside the keep-out, which holds nothing. The
 # height is found by bisection, since the keep-out scales with the die.
