@@ -14,7 +14,8 @@ export TMPDIR ?= /tmp
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: ci check-function model cases bench-local synth floorplan place check-floorplan scan clock route final gds views"
+	@echo "targets: ci signoff check-function model cases bench-local synth floorplan place check-floorplan"
+	@echo "         scan clock route eco final gds views $(OWN_CHECKS)"
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -36,4 +37,34 @@ ci:
 	$(MAKE) check-floorplan FLOW_PRE_SCAN=1
 	@echo "ci: 4 passed, 0 failed"
 
-.PHONY: help check-function ci
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Every stage is rebuilt where its inputs changed, the sign-off command runs
+# every check, and then each of the project's own checks runs. A failing own
+# check is open, not failed, while signoff/pending has a row under its name.
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS  := check-floorplan check-clocks check-resets check-utilization \
+               check-current-density check-scan-shift check-xprop
+
+signoff:
+	$(MAKE) final gds views
+	@mkdir -p build/signoff
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/full.log || status=1; \
+	verdict=$$(tail -n 1 build/signoff/full.log); \
+	failed=0; open=0; passed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check FLOORPLAN_DB=$(BACKEND_DIR)/3_scan.odb > build/signoff/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); printf '%-24s pass\n' $$check; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
+	    open=$$((open + 1)); printf '%-24s open (signoff/pending)\n' $$check; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-24s FAIL  build/signoff/%s.log\n' $$check $$check; \
+	  fi; \
+	done; \
+	echo "signoff: $$verdict"; \
+	echo "own checks: $$passed passed, $$open open, $$failed failed"; \
+	[ $$status = 0 ] && [ $$failed = 0 ]
+
+.PHONY: help check-function ci signoff

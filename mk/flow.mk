@@ -94,7 +94,10 @@ synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
 
-check-floorplan: $(FLOW_DIR)/3_place.odb
+# Sign-off checks the scan-inserted database, CI the placed one before scan.
+FLOORPLAN_DB ?= $(FLOW_DIR)/3_place.odb
+
+check-floorplan: $(FLOORPLAN_DB)
 	FLOW_DATABASE=$< CHECK_PRE_SCAN=$(FLOW_PRE_SCAN) $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 \
 	|| { cat $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
 	@cat $(FLOW_DIR)/logs/check_floorplan.log

@@ -103,3 +103,39 @@ from   = ["adc_i", "adc_q", "adc_valid", "adc_ovr", "reg_addr", "reg_wdata", "re
           "valid_clk_adc", "valid_clk_vid", "valid_clk_aud"]
 modes  = ["scan"]
 reason = "in scan mode the functional inputs are held by the tester and bounded by max-delay only; shift does not use them"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in_*", "scan_out_*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, so the RTL's scan outputs are tied low and its scan inputs unread; scan_en, which also drives the clock gates' test enables, is low in every functional run"
+
+# ------------------------------------------------------------------------------
+# Unit benches for coverage and mutants
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top   = "reset_ctrl_tb"
+files = ["tests/unit/reset/reset_ctrl_tb.sv"]
+
+[[extra_bench]]
+top   = "tb_rate_trim"
+files = ["tests/unit/trim/tb_rate_trim.sv"]
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "channel_fir_rom"
+text   = ["default: coefficient <= 16'sd0;"]
+reason = "the folded address of 32 taps is at most 15, so every value has its own item and the default is never selected"
+
+[[coverage.exclude]]
+module = "iq_lms"
+text   = ["default: begin"]
+reason = "every named state has its own item, and no input leads the 5-bit state register to an unused code"
