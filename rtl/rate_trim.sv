@@ -30,6 +30,7 @@ module rate_trim #(
   logic        resync;
   logic [1:0]  tail;
   logic [15:0] latency;
+  logic [8:0]  wr_count_d;
 
   assign pop      = read_event && count != 3'd0;
   assign overflow = write_event && !pop && count == 3'(QUEUE);
@@ -37,8 +38,10 @@ module rate_trim #(
   assign latency  = now - stamp[head];
 
   // After 16 cycles without events the queue is trimmed to wr_count, which
-  // drops frames that the FIFO discarded or skipped on a restart.
-  assign resync = quiet == 4'd15 && !write_event && !read_event && {6'd0, count} > wr_count;
+  // drops frames that the FIFO discarded or skipped on a restart. wr_count
+  // falls with the synchronized read pointer, one cycle ahead of read_event,
+  // so it is compared a cycle late to keep the stamp that is being read.
+  assign resync = quiet == 4'd15 && !write_event && !read_event && {6'd0, count} > wr_count_d;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,8 +49,10 @@ module rate_trim #(
       head  <= '0;
       count <= '0;
       quiet <= '0;
+      wr_count_d <= '0;
     end else begin
       now <= now + 16'd1;
+      wr_count_d <= wr_count;
 
       if (write_event || read_event) begin
         quiet <= '0;
@@ -56,8 +61,8 @@ module rate_trim #(
       end
 
       if (resync) begin
-        head  <= head + (count[1:0] - wr_count[1:0]);
-        count <= wr_count[2:0];
+        head  <= head + (count[1:0] - wr_count_d[1:0]);
+        count <= wr_count_d[2:0];
       end else begin
         if (pop || overflow) begin
           head <= head + 2'd1;

@@ -126,6 +126,10 @@ files = ["tests/unit/reset/reset_ctrl_tb.sv"]
 top   = "tb_rate_trim"
 files = ["tests/unit/trim/tb_rate_trim.sv"]
 
+[[extra_bench]]
+top   = "tb_trim_fifo"
+files = ["tests/unit/trim/tb_trim_fifo.sv"]
+
 # ------------------------------------------------------------------------------
 # Coverage exclusions
 # ------------------------------------------------------------------------------

@@ -270,9 +270,19 @@ module reset_ctrl_tb;
 
     if (errors == 0) begin
       $display("PASS reset_ctrl_tb");
+      $display("BENCH PASS");
     end else begin
       $display("FAIL reset_ctrl_tb errors %0d", errors);
+      $display("BENCH FAIL");
     end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #100us;
+    $display("FAIL reset_ctrl_tb watchdog");
+    $display("BENCH FAIL");
     $finish;
   end
 
