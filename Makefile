@@ -24,18 +24,24 @@ include $(sort $(wildcard mk/*.mk))
 # ------------------------------------------------------------------------------
 
 check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-
+# The function checks and the flow to placement run side by side, the first
+# on seven jobs and the second on eight threads.
 ci:
-	$(MAKE) check-function
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	@echo "ci: 2 passed, 0 failed"
+
+ci-function:
+	$(MAKE) check-function SIGNOFF_JOBS=7
+
+ci-flow:
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb --out build/signoff/early
 	$(MAKE) check-floorplan FLOW_PRE_SCAN=1
-	@echo "ci: 4 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -67,4 +73,4 @@ signoff:
 	echo "own checks: $$passed passed, $$open open, $$failed failed"; \
 	[ $$status = 0 ] && [ $$failed = 0 ]
 
-.PHONY: help check-function ci signoff
+.PHONY: help check-function ci ci-function ci-flow signoff
