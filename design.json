@@ -105,7 +105,9 @@
       "+test=valid_glitch +seed=5",
       "+test=regs +seed=6",
       "+test=standards +seed=7",
+      "+test=signals +seed=10",
       "+test=ppm +seed=8",
+      "+test=trim +seed=11",
       "+test=fifo_limits +seed=9"
     ]
   },

@@ -63,10 +63,13 @@ def build_cases():
     Sound = stimulus.Sound
     Settings = stimulus.Settings
     cases = {
-        # Sustained B/G traffic, locked, for throughput and activity
+        # Sustained B/G traffic, locked, for throughput and activity.  Seed
+        # 1119 leaves the first estimate's imaginary weight 20 accumulator
+        # LSBs from a word boundary, so that an error in the low bits of the
+        # estimator's error products changes the weight that is loaded.
         "workload": Case(
             Settings(standard="bg", samples=line_samples("bg", LOCKED_LINES), video="mixed",
-                     seed=1),
+                     seed=1119),
             control_word("bg")),
         # Short B/G run for the clock stop and restart run
         "restart": Case(
@@ -101,6 +104,12 @@ def build_cases():
         "standard_reserved": Case(
             Settings(standard="bg", samples=RUN_SAMPLES, video="mixed", seed=8),
             control_word("bg") | (RESERVED_STANDARD << STANDARD_SHIFT)),
+        # Carrier one line frequency off, where the phase error summed over
+        # the training windows alone is zero.  The loop locks at line 21.
+        "carrier_line_offset": Case(
+            Settings(standard="bg", samples=line_samples("bg", 26), video="mixed",
+                     carrier_error_hz=15625.0, seed=9),
+            control_word("bg")),
         # LMS, carrier loop, AGC and sound disabled
         "loops_off": Case(
             Settings(standard="bg", samples=RUN_SAMPLES, video="bars", seed=7),

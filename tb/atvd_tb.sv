@@ -552,8 +552,14 @@ module atvd_tb;
   // ==========================================================================
   // Word-for-word audio holds only while the trim is zero.  Once a poll sees
   // a trim step, audio is checked for spacing and level instead.
+  // Every change is kept with the count of strobes seen by then.
+  localparam int TRIM_CHANGES = 64;
+
   bit          trim_watch;
   logic [15:0] trim_value;
+  int          trim_changes;
+  logic [15:0] trim_history [TRIM_CHANGES];
+  int          trim_strobes [TRIM_CHANGES];
 
   task automatic watch_trim();
     logic [15:0] value;
@@ -561,9 +567,14 @@ module atvd_tb;
       wait_ns(2000.0);
       if (!trim_watch) break;
       read_register(REG_AUD_TRIM, value);
-      if (value != 16'h0000 && trim_value == 16'h0000) begin
+      if (value != 16'h0000 && trim_value == 16'h0000 && !u_audio.level_only) begin
         note($sformatf("AUD_TRIM moved to 0x%04h, audio checked for spacing and level from here", value));
         u_audio.level_only = 1'b1;
+      end
+      if (value != trim_value && trim_changes < TRIM_CHANGES) begin
+        trim_history[trim_changes] = value;
+        trim_strobes[trim_changes] = u_audio.strobes;
+        trim_changes++;
       end
       trim_value = value;
     end
@@ -649,6 +660,7 @@ module atvd_tb;
     $display("FIGURE cvbs_msps %0.4f", cvbs_msps);
     if (adc_msps < 54.0)  fail($sformatf("adc_msps %0.4f below 54.0", adc_msps));
     if (cvbs_msps < 27.0) fail($sformatf("cvbs_msps %0.4f below 27.0", cvbs_msps));
+    check_loop_state("workload");
   endtask
 
   // ==========================================================================
@@ -1360,10 +1372,12 @@ module atvd_tb;
 
   // A line is 3456 samples at 54 Msps (M/N 3432).  The standard cases are
   // cut to their first 16 lines to keep the run's time in bounds, and the
-  // comparison covers what is run.  The mirror case runs in full for its
-  // estimator updates, the vertical case for its field sync, which starts
-  // at its line 22, and the L case for its training window, which acts only
-  // once sync has locked.
+  // comparison covers what is run.  The L case runs in full for its
+  // training window, which acts only once sync has locked.  The other
+  // signal cases take a second run: the mirror case for its estimator
+  // updates, the vertical case for its field sync, which starts at its line
+  // 22, and the case one line frequency off for the carrier loop's lock at
+  // line 21.
   localparam int LINE_SAMPLES = 3456;
 
   task automatic run_standards();
@@ -1374,10 +1388,15 @@ module atvd_tb;
     run_case("standard_l",  0);
     run_case("standard_mn", 16 * LINE_SAMPLES);
     run_case("fm_full_dev", 16 * LINE_SAMPLES);
-    run_case("mirror_bg",   0);
-    run_case("vertical",    0);
-    run_case("loops_off",   0);
     run_case("standard_reserved", 0);
+    run_case("loops_off",   0);
+  endtask
+
+  task automatic run_signals();
+    power_up();
+    run_case("mirror_bg", 0);
+    run_case("vertical",  0);
+    run_case("carrier_line_offset", 0);
   endtask
 
   // ==========================================================================
@@ -1420,6 +1439,62 @@ module atvd_tb;
       fail($sformatf("rate slip not exercised: %0d repeats, %0d skips", u_cvbs.repeats, u_cvbs.skips));
     note($sformatf("%0d repeats and %0d skips of CVBS words, %0d audio frames, AUD_TRIM 0x%04h",
                    u_cvbs.repeats, u_cvbs.skips, u_audio.frames, trim_value));
+  endtask
+
+  // ==========================================================================
+  // Run: trim
+  // ==========================================================================
+  // With clk_aud 8000 ppm slow each frame waits about 19 clk_dsp cycles
+  // longer than the one before, so the block mean rises by about 155 cycles
+  // per block and leaves the dead band after a few blocks.  The first trim
+  // is then at most half of one block's rise, and the trim must follow the
+  // mean upwards once per block of eight reads until it reaches its limit.
+  // The audio frames depend on the trim steps from the first one on, so
+  // from there they are checked for level.  The run takes the first 22
+  // lines of the workload case, about 65 frames.
+  localparam int TRIM_LIMIT     = 368;
+  localparam int TRIM_BLOCK     = 8;
+  localparam int TRIM_FIRST_MAX = 80;
+
+  task automatic run_trim();
+    int spacing;
+    int rises;
+
+    load_case("workload", 22 * LINE_SAMPLES);
+    ppm_aud = -8000.0;
+    power_up();
+    apply_case_registers();
+    start_traffic();
+    trim_watch = 1'b1;
+    fork
+      watch_trim();
+    join_none
+    wait_output_started(200.0);
+    drain_outputs(60.0);
+    trim_watch = 1'b0;
+
+    if (u_cvbs.words < u_adc.count / 2 - 2000)
+      fail($sformatf("trim: only %0d CVBS words compared", u_cvbs.words));
+
+    rises = 0;
+    for (int k = 0; k < trim_changes; k++) begin
+      note($sformatf("AUD_TRIM %0d after %0d frames", $signed(trim_history[k]), trim_strobes[k]));
+      if ($signed(trim_history[k]) < 1 || $signed(trim_history[k]) > TRIM_LIMIT)
+        fail($sformatf("AUD_TRIM %0d with clk_aud slow, expected 1 to %0d", $signed(trim_history[k]), TRIM_LIMIT));
+      if (k == 0 && $signed(trim_history[k]) > TRIM_FIRST_MAX)
+        fail($sformatf("first AUD_TRIM %0d, expected at most %0d", $signed(trim_history[k]), TRIM_FIRST_MAX));
+      if (k == 0) continue;
+      rises++;
+      if ($signed(trim_history[k]) <= $signed(trim_history[k-1]))
+        fail($sformatf("AUD_TRIM fell from %0d to %0d while the latency grew", $signed(trim_history[k-1]), $signed(trim_history[k])));
+      // A poll may see a strobe either side of the block's last read
+      spacing = trim_strobes[k] - trim_strobes[k-1];
+      if (spacing < TRIM_BLOCK - 1 || spacing > TRIM_BLOCK + 1)
+        fail($sformatf("AUD_TRIM changed %0d frames after its previous change, expected once per block of %0d", spacing, TRIM_BLOCK));
+    end
+    if (trim_changes == 0) fail("AUD_TRIM stayed 0 with clk_aud 8000 ppm slow");
+    else if (trim_value != 16'(TRIM_LIMIT) && rises < 3)
+      fail($sformatf("AUD_TRIM rose %0d times to %0d, short of its limit", rises, $signed(trim_value)));
   endtask
 
   // ==========================================================================
@@ -1535,6 +1610,7 @@ module atvd_tb;
     valid_clk_aud = 1'b0;
     trim_watch    = 1'b0;
     trim_value    = 16'h0000;
+    trim_changes  = 0;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1551,6 +1627,8 @@ module atvd_tb;
       "valid_glitch":           run_valid_glitch();
       "regs":                   run_regs();
       "standards":              run_standards();
+      "signals":                run_signals();
+      "trim":                   run_trim();
       "ppm":                    run_ppm();
       "fifo_limits":            run_fifo_limits();
       default:                  fail($sformatf("unknown test %s", test));
@@ -1580,8 +1658,10 @@ module atvd_tb;
     case (name)
       "workload":  watchdog_us = 3000.0;
       "restart":   watchdog_us = 600.0;
-      "standards": watchdog_us = 20000.0;
+      "standards": watchdog_us = 12000.0;
+      "signals":   watchdog_us = 12000.0;
       "ppm":       watchdog_us = 3000.0;
+      "trim":      watchdog_us = 3000.0;
       default:     watchdog_us = 2000.0;
     endcase
     #(watchdog_us * 1000.0);
