@@ -35,19 +35,25 @@ R3    high      No rate matching to clk_vid and clk_aud.    A word inside a sync
 R4    high      rst_n pulses while clk_adc is stopped. The  rst_n alone clears both sides of every      fixed      test=chip_reset_adc_stopped
                 read pointer clears, the write pointer      FIFO, pointers and pointer synchronizers               (power-up with clk_adc held
                 keeps its old value, and old words are      included, asynchronously. Valid loss and               still), unit_fifo, Murphi
-                read again. At power-up with clk_adc still  soft resets only hold                                  write-pipeline model. The block
-                the pointers are unknown                                                                           four-state run is not yet
-                                                                                                                   written
+                read again. At power-up with clk_adc still  soft resets only hold                                  write-pipeline model. The
+                the pointers are unknown                                                                           four-state run with clk_adc held
+                                                                                                                   through reset (check-xprop)
+                                                                                                                   passes, but it cannot tell the
+                                                                                                                   fix from a synchronous
+                                                                                                                   write-pointer reset
 R5    high      The clock restarts before valid returns,    Capture is blocked at the D input of the    fixed      test=valid_glitch, unit_fifo,
                 or valid glitches for 2 ns with the clock   adc_valid register by the domain reset                 Murphi write-pipeline model
                 running. A delayed FIFO-path reset still    itself. Enable and pointer stop one
                 reads run, so junk is captured and          registered stage after assertion and run
                 written, and two good samples are dropped   from the domain's own release edge
                 after the release
-R6    high      In scan shift the eight regional clk_dsp    The test_mode mux sits at each copy's       pending    scan shift simulation and
-                reset copies are chain flops, and a 0       output, and the copies stay off the                    scan-mode recovery and removal,
-                shifted through one resets about 750 flops  chains. rst_n is timed to the reset pins               not yet run because scan is not
-                and wipes the chain                         in the scan SDC                                        inserted in the flow
+R6    high      In scan shift the eight regional clk_dsp    The test_mode mux sits at each copy's       pending    scan shift simulation
+                reset copies are chain flops, and a 0       output, and the copies stay off the                    (check-scan-shift, all 11 chains
+                shifted through one resets about 750 flops  chains. rst_n is timed to the reset pins               bit for bit in the first full
+                and wipes the chain                         in the scan SDC                                        run, on the earlier outline,
+                                                                                                                   two-state and shift only) and
+                                                                                                                   scan-mode recovery and removal,
+                                                                                                                   not yet recorded
 R7    medium    The resampler emits frames unevenly.        The first strobe fires a fixed delay        fixed      test=restart (clk_aud latency
                 Taking the strobe phase from the first      (160 + 3 cycles) after the first frame is              367 against 512, no missed or
                 frame underflows on most restarts, and a    visible, covering the longest gap and the              repeated strobe)
@@ -124,21 +130,27 @@ case  severity  failing case                                fix                 
 2     high      The carrier loop locks at a multiple of     A frequency detector measures the phase     fixed      carrier-loop model (starts from
                 the line frequency. At 15.625 kHz error     slope across each window and corrects the              0, 3 kHz, -5 kHz and +-1, +2, +3
                 the phase turns once per line and only      integrator until the residual is well                  and -4 line frequencies lock
-                about 20 degrees inside the window, so the  below half the line frequency                          within 26 lines). The top-level
-                error sums to zero while the carrier                                                               testbench has no case with such
-                rotates                                                                                            an offset yet
+                about 20 degrees inside the window, so the  below half the line frequency                          within 26 lines), test=signals
+                error sums to zero while the carrier                                                               (carrier_line_offset, one line
+                rotates                                                                                            frequency off, compared word for
+                                                                                                                   word with the model)
 3     high      The dsp soft reset clears a FIFO write      The soft reset is wrapped in a synchronous  fixed      unit_fifo (reset control and
                 enable asynchronously near an edge while    quiesce. FIFO enables, pointer steps and               FIFO benches: no FIFO enable or
                 the pointer still steps, so a stale word    updates of surviving registers stop before             pointer step under dsp_quiesce),
                 becomes a sample, or a binary pointer       the reset asserts and stay stopped until               test=resets. The physical margin
                 jumps                                       after its release                                      rests on recovery and removal
                                                                                                                    timing of the routed design
-4     high      The audio trim never acts. With output      The trim is driven by the time from a       fixed      unit_sound trim runs against the
-                starting on one stored frame the fill only  frame's write to its read in clk_dsp                   model, sound model at +-200 ppm
-                alternates between 0 and 1, which the dead  cycles, averaged over the resampler's                  over 1 s without underflow. The
-                band must include. At 200 ppm a read finds  8-frame pattern, with the dead band                    top-level test=ppm is too short
-                the FIFO empty after about 93 ms and        centred on the start delay                             to reach it
-                clicks every 104 ms
+4     high      The audio trim never acts. With output      The trim is driven by the time from a       fixed      unit_trim (rule and audio FIFO
+                starting on one stored frame the fill only  frame's write to its read in clk_dsp                   benches), test=trim (clk_aud
+                alternates between 0 and 1, which the dead  cycles, averaged over the resampler's                  8,000 ppm slow, AUD_TRIM rises
+                band must include. At 200 ppm a read finds  8-frame pattern, with the dead band                    once per block to 368), sound
+                the FIFO empty after about 93 ms and        centred on the start delay                             model at +-200 ppm over 1 s
+                clicks every 104 ms                                                                                without underflow. The
+                                                                                                                   unit_sound trim runs hid a fault
+                                                                                                                   of the RTL resync (block
+                                                                                                                   specification, section 10.4),
+                                                                                                                   and test=ppm checks continuity
+                                                                                                                   only
 5     high      A domain reset zeroes a captured ADC        The data and overrange capture registers    fixed      Murphi write-pipeline model,
                 sample. After a stop the pending write      take no domain reset and hold until the                which must catch the variant
                 stores zero and steps the pointer, so a     pending write is done                                  with cleared data registers,

@@ -128,7 +128,9 @@ scan shift both are held at 1, and a 25 MHz tester clock drives all four clock
 pins. Each chain stays within one clock domain (eight for clk_dsp, one each for
 the others). In scan mode every reset synchronizer is bypassed, so rst_n
 drives the reset trees directly, and every memory enable is held low. The scan
-inputs and outputs are budgeted at 10.0 ns of the 40.0 ns tester period.
+inputs and outputs are budgeted at 10.0 ns of the 40.0 ns tester period. The
+shift through every chain is simulated on the gate netlist, but capture is
+not simulated (block specification, section 10.5).
 
 8 Hand-off views
 ================

@@ -662,8 +662,8 @@ step -2 lines   B/G       1000, then    25.7 after     2.5         0.03
 The same target also runs the two step cases with the lock-loss threshold
 raised out of reach. They then end 15,620 and 31,250 Hz off the carrier while
 the window phase stays within 0.06 degrees, which is the false lock that the
-frequency detector removes. The top-level testbench has no case with such a
-starting offset yet.
+frequency detector removes. The top-level testbench starts the loop one line
+frequency off in its signals run (section 10.3).
 
 3.1.5 Reset and enable
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1142,10 +1142,13 @@ Every frame write stores a 16-bit cycle count in a four-entry queue, and
 every wr_read_seen pulse (the synchronized read pointer advancing) takes the
 oldest entry and gives one latency. After 16 cycles without a write or a
 read, entries beyond the write side's count are dropped, which covers frames
-that the FIFO discarded or dropped at a restart. The latencies are summed over
-blocks of eight reads, one whole pattern of the 45/8 ratio, whose frame
-spacing alternates between 5 and 6 inputs. The block mean m sets the trim once
-per block, two cycles after the read that completes the block.
+that the FIFO discarded or dropped at a restart. The count is compared one
+clk_dsp cycle late, because it falls with the synchronized read pointer a
+cycle before the wr_read_seen pulse and would otherwise drop the entry being
+read. The latencies are summed over blocks of eight reads, one whole pattern
+of the 45/8 ratio, whose frame spacing alternates between 5 and 6 inputs. The
+block mean m sets the trim once per block, two cycles after the read that
+completes the block.
 
 * If m lies within TRIM_BAND of TRIM_CENTRE, the trim is 0.
 * Otherwise the trim is half the distance outside the band, in step LSBs,
@@ -2235,7 +2238,9 @@ listed below.
 run                      content
 =======================  ==================================================================
 workload                 sustained traffic, prints FIGURE cycles, adc_msps and cvbs_msps,
-                         each rate counted over a whole number of its own clock's cycles
+                         each rate counted over a whole number of its own clock's cycles,
+                         and ends by comparing the loop registers (IQ_WEIGHT_RE,
+                         IQ_WEIGHT_IM, CARRIER_FREQ) with the model's loaded values
 restart                  stop and restart of clk_adc, clk_vid and clk_aud (section 9.7),
                          prints FIGURE restart_cycles, restart_adc_stops,
                          restart_vid_stops, restart_aud_stops, restart_adc_latency,
@@ -2253,29 +2258,50 @@ regs                     register port: every register, reset values, access typ
                          cycle 10, 0 from cycle 13), and the overrange case compared word
                          for word
 standards                every standard (L for all of its 32 lines), the reserved code,
-                         full-deviation FM with a 15 kHz tone, the B/G mirror case, the
-                         vertical interval and the loops disabled; each full case ends
-                         by comparing IQ_WEIGHT_RE, IQ_WEIGHT_IM and CARRIER_FREQ with the
+                         full-deviation FM with a 15 kHz tone and the loops disabled.
+                         Each full case ends by comparing the loop registers with the
                          model's loaded values
+signals                  the B/G mirror case, the vertical interval and the carrier one
+                         line frequency off (carrier_line_offset), each in full with the
+                         loop registers compared
 ppm                      clk_aud 200 ppm off nominal in each direction, clk_vid first
                          3,000 ppm fast and then 6,000 ppm slow for a quarter of the run
                          each, so that the CVBS fill leaves its band in a run this short,
                          then 200 ppm each way, with a slip required in both directions
-fifo_limits              overflow and underflow of each FIFO; ADC_DROP during a 150 MHz
-                         clk_adc stretch is held to what the paced reads allow (samples
-                         offered less half the clk_dsp cycles less 256)
+trim                     clk_aud 8,000 ppm slow over the first 22 lines of the workload
+                         case. AUD_TRIM must first step to at most 80 and then rise
+                         once per block of eight frames, at least three times or up to
+                         its limit of 368
+fifo_limits              overflow of the CVBS and ADC FIFOs and underflow of the CVBS
+                         and audio FIFOs. ADC_DROP during a 150 MHz clk_adc stretch is
+                         held to what the paced reads allow (samples offered less half
+                         the clk_dsp cycles less 256)
 =======================  ==================================================================
 
-No run starts the carrier loop from an offset of one or more line frequencies
-yet. The audio trim acts on a time scale of 13 ms, and without it the first
-underflow would come after about 93 ms, which no RTL run reaches. Its
-long-term behaviour is therefore covered by the sound model's FIFO timing
-study (1 s at nominal and 200 ppm each way) and by the sound unit's trim runs
-(6 million cycles against the model), while the ppm run is too short to reach
-it and checks only the continuity of the audio and the trim events that
-occur.
+The carrier_line_offset case starts the carrier loop one line frequency
+(15.625 kHz) off, where the phase error summed over the training windows alone
+is zero. Its output is compared word for word with the model, in which the
+loop locks at line 21.
 
-The workload and restart runs measured the figures below.
+The audio trim acts on a time scale of 13 ms, and within the clock tolerance
+the first underflow without it would come after about 93 ms, which no RTL run
+reaches. The trim run therefore holds clk_aud 8,000 ppm slow, outside the
+tolerance, so that the trim acts within a short run. In run bench-h1 AUD_TRIM
+read 40, 117, 195, 272, 350 and 368 after 16, 24, 32, 40, 48 and 56 frames.
+The behaviour at 200 ppm over a longer time is covered by the sound model's
+FIFO timing study (1 s at nominal and 200 ppm each way) and by the sound
+unit's trim runs (6 million cycles against the model). The ppm run checks only
+the continuity of the audio and the trim events that occur.
+
+No run overflows the audio FIFO yet, because that needs about 5.3 ms of
+stopped clk_aud (256 frames at 48 kHz).
+
+The workload case is generated with seed 1119, which a search with the model
+over 2,000 seeds found as one of two in which an error in the low byte of the
+LMS multiplier changes the loaded weight. Any change to the front end, the
+estimator arithmetic or the stimulus will likely lose this property.
+
+The workload and restart runs measured the figures below in run bench-h1.
 
 ==============================  ==========  =============
 figure                          measured    run
@@ -2323,6 +2349,9 @@ unit_fifo         reset control (quiesce sequence, regional copies), ADC FIFO
                   and audio FIFO read sides at 500 ppm each way with underflow,
                   restart handshake at four clock ratios, and no FIFO enable or
                   pointer step under dsp_quiesce
+unit_trim         audio rate trim against its block-mean rule cycle by cycle (band
+                  edges, truncated mean, limits, queue overflow, quiet resync,
+                  chip reset in mid-block), and the trim fed by the audio FIFO RTL
 unit_regs         register port and register file
 ================  ==================================================================
 
@@ -2331,20 +2360,111 @@ every register and memory at all ones and from seeds 1, 2 and 3, and judge
 outputs only once reset has acted. Every case passed in the recorded runs of
 these targets, the 76 random-start runs of the video benches among them.
 Planted faults check the checks. Each of 22 changed copies of the front-end
-RTL, four ways for old state to reach the audio and 16 listed faults of the
-reset and FIFO logic is caught by these benches.
+RTL, four ways for old state to reach the audio, 16 listed faults of the
+reset and FIFO logic and nine faults of the rate trim is caught by these
+benches.
+
+The trim runs of unit_sound and the model's trim replay lower the write
+side's count in the same cycle as the read pulse, while the FIFO lowers it a
+cycle earlier. This hid a fault in which the trim's quiet resync dropped the
+entry being read, so that no latency was ever taken (979 frame writes, 976
+resyncs and no latency over the nine top-level runs before the fix of
+section 5.2). The unit_trim bench with the audio FIFO RTL failed on that
+fault and passes with the fix.
 
 10.5 Project scripts
 --------------------
 
-The project's own scripts are to cover a scan shift simulation through every
-chain, a short four-state Icarus simulation of the block in which no control
-output is unknown after reset (also with clk_adc held still through reset),
-clock insertion delay and skew per domain with macro clock pins, recovery and
-removal slack per domain at both corners, utilization outside the keep-out and
-the grid's DC current density. Of these only the utilization is checked so
-far, by the floorplan check of section 7.9, and the other scripts are not yet
-written.
+The project's own scripts cover a scan shift simulation through every chain,
+a short four-state simulation of the block after reset, clock insertion delay
+and skew per domain with macro clock pins, recovery and removal slack per
+domain at both corners, utilization outside the keep-out and the grid's DC
+current density. The utilization is also checked by the floorplan check of
+section 7.9. The two simulations are described below.
+
+make check-scan-shift traces every chain in the gate netlist from its scan
+input to its scan output and shifts a random pattern through all eleven in
+Verilator with test_mode and scan_en high. Each chain must return the pattern
+bit for bit after exactly its traced length. The simulation is two-state and
+covers shift only, so capture is not checked. In the first full run, on the
+earlier outline, the eight clk_dsp chains held 1,299 or 1,300 flops and the
+clk_adc, clk_vid and clk_aud chains 67, 118 and 122. The check was seen to
+fail on a broken chain.
+
+make check-xprop runs the RTL in Icarus for 1 ms after the chip reset, once
+with every clock running (normal) and once with clk_adc and valid_clk_adc low
+through reset and clk_adc started 2 us after the release (adc_stopped). Every
+output is sampled at each falling clk_dsp edge. No output may be unknown in
+reset, no control output may be unknown once its domain has left reset, no
+data output while its strobe or valid is high, and every strobe must be seen
+high. Neither run found an unknown output. The check was seen to fail on a
+control register without reset. It has these known weaknesses:
+
+* A synchronous reset of the ADC FIFO write pointer still passes, because the
+  synchronized reset is still asserted when clk_adc restarts.
+* The RTL simulation is X-optimistic, so an unknown condition of an if or a
+  case statement takes a known branch.
+* scan_out is tied low in the RTL, so the scan outputs pass trivially.
+
+10.6 Coverage and mutants
+-------------------------
+
+The sign-off command measures line and branch coverage and draws mutants over
+the testbench runs and the extra benches reset_ctrl_tb, tb_rate_trim and
+tb_trim_fifo, and make ci runs both with the function checks. At a release
+only the testbench's own figures count. Two points are excluded from
+coverage, with their reasons in the sign-off configuration: the default arm of
+channel_fir_rom, which the folded address never selects, and the default
+state of iq_lms, which no input reaches. Two mutants of each draw were proved
+equivalent and are not counted. The results are listed below.
+
+======================================  ========  =================
+figure                                  result    run
+======================================  ========  =================
+lines, testbench only                   97.50%    coverage-h1
+branches, testbench only                96.37%    coverage-h1
+lines, with exclusions and extra        98.31%    coverage-h1-after
+benches
+branches, with exclusions and extra     98.06%    coverage-h1-after
+benches
+lines, with exclusions, testbench only  97.6%     coverage-h1-after
+branches, with exclusions, testbench    96.5%     coverage-h1-after
+only
+mutants, general draw                   26 of 30  mutants-h1c
+mutants, control draw                   16 of 20  mutants-h1c
+======================================  ========  =================
+
+Run coverage-h1 had neither exclusions nor extra benches, and run
+coverage-h1-after had reset_ctrl_tb and tb_rate_trim but not tb_trim_fifo.
+Both were made before the trim fix of section 5.2 and before the trim and
+signals runs were added, so coverage of the current sources is not yet
+recorded. Run mutants-h1c is at the current sources, and the testbench alone
+gives its figures.
+
+The surviving mutants are listed below with the reason each survives.
+
+====  =======  ==========================================  ===============================================
+no.   draw     change                                      reason
+====  =======  ==========================================  ===============================================
+2     general  fill[2] of the Nyquist filter's start-up    reorders the counts within each group of 8, so
+               count inverted                              the filter is still full at the 24th sample.
+                                                           The equivalence proof did not decide
+11    general  positive_d of sync_detect stuck at 0        for L the threshold and the porch bound hold
+                                                           the same value. It shows only when STANDARD
+                                                           changes to L without a dsp soft reset, which
+                                                           this specification leaves undefined
+14    general  phase-detector saturation constant 32767    norm_i feeds only the frequency detector's
+               changed to 32765                            operand, which is limited to 2047
+23    general  read enable of the ADC FIFO RAM stuck on    the extra reads never reach rd_data
+92    control  !pop stuck at 1 in the trim's queue count   acts only when a frame write and a read event
+                                                           fall in one cycle
+106   control  ~request stuck at 1 in the audio FIFO's     skips the restart grant only on a later clk_aud
+               restart request                             restart after the write side has stopped
+110   control  loop bound of the iq_lms sum clear changed  judged without output effect by reading the
+               from 6 to 7                                 RTL, not proved
+111   control  window stuck at 1 in the frequency          judged without output effect by reading the
+               detector's history update                   RTL, not proved
+====  =======  ==========================================  ===============================================
 
 11 Targets
 ==========
