@@ -7,10 +7,14 @@ include = "signoff/atvd.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Another build tree is judged with -D flow=DIR.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
