@@ -101,12 +101,14 @@ from   = ["rst_n"]
 modes  = ["scan"]
 reason = "test_mode bypasses every reset synchronizer, so rst_n drives the reset pins directly; the scan SDC times it to them"
 
-[[crossing]]
-scheme = "other"
-from   = ["adc_i", "adc_q", "adc_valid", "adc_ovr", "reg_addr", "reg_wdata", "reg_write", "reg_req",
-          "valid_clk_adc", "valid_clk_vid", "valid_clk_aud"]
-modes  = ["scan"]
-reason = "in scan mode the functional inputs are held by the tester and bounded by max-delay only; shift does not use them"
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[7]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "CONTROL is the only register that stores write data, and bits 7 and 15 to 12 hold no field there (they read 0), so those write-data bits are never used"
 
 # ------------------------------------------------------------------------------
 # Scan
