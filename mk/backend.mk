@@ -118,7 +118,12 @@ $(VIEWS_DIR)/atvd.gds: $(BACKEND_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/atvd_%.sdc: constraints/atvd_%.sdc
+# The functional view holds the scan ports' functional budgets as well.
+$(VIEWS_DIR)/atvd_func.sdc: constraints/atvd_func.sdc constraints/atvd_func_scan.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cat $^ > $@
+
+$(VIEWS_DIR)/atvd_scan.sdc: constraints/atvd_scan.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

@@ -22,7 +22,7 @@ gds   = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/atvd_func.sdc"]
+sdc  = ["constraints/atvd_func.sdc", "constraints/atvd_func_scan.sdc"]
 
 [[mode]]
 name = "scan"
