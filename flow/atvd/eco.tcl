@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # eco.tcl
-# Hold repair of the routed atvd on extracted parasitics
+# Repair of the routed atvd on extracted parasitics
 # ------------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/stage.tcl
@@ -33,36 +33,39 @@ foreach corner {slow fast} {
 flow::report_timing $report_dir 5_eco_before
 
 # ==============================================================================
-# Hold repair
+# Electrical and hold repair
 # ==============================================================================
 # The SRAM inputs missed hold by up to 0.23 ns once the clock wires were
-# extracted, where placement parasitics had shown them met. Only new buffers
-# move: every placed cell is locked while they are legalized.
-set hold_margin 0.05
-set locked {}
-set existing [dict create]
+# extracted, where placement parasitics had shown them met, and some SRAM
+# read outputs drove more than their 0.06 pF limit. Both are repaired here.
+# The margins cover the touched nets' new routes and the sign-off corners'
+# RC, which is the nominal extraction scaled by 1.12.
+set hold_margin  0.05
+set slew_margin  20
+set cap_margin   20
+
+set before [dict create]
 foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 global_route -start_incremental
+
+# Every data port gets a buffer of its own, so that the block's ports see one
+# known load and driver. The clock ports already drive their root buffers.
+buffer_ports -inputs -outputs
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 
-# Every net that touches a new cell loses its wires, so that the router
-# takes it again from the incremental guides.
+# Every net of a new, resized or moved cell loses its wires, so that the
+# router takes it again from the incremental guides.
 set touched [dict create]
-set added 0
+set changed 0
 foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} continue
-    incr added
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} continue
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -75,7 +78,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $added buffers added, [dict size $touched] nets rerouted"
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
 # ==============================================================================
@@ -84,7 +87,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_eco_congesti
 # The router's report of the last pass is the stage's, so the route stage's
 # is copied when nothing changed.
 set drc_report $report_dir/5_eco_drc.rpt
-if {$added} {
+if {$changed} {
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
     if {![catch {check_antennas} violations] && $violations} {
         if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20]} {
