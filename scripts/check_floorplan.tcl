@@ -446,6 +446,36 @@ proc clock_source {iterm} {
     return ""
 }
 
+# Buffers and delay cells on a chain (port buffers, hold repair) are passed
+# through: the search from a net stops at the first scan data pin or port.
+proc next_on_chain {net} {
+    set pending [list $net]
+    for {set depth 0} {$depth < 64 && [llength $pending]} {incr depth} {
+        set following {}
+        foreach net $pending {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    return [list flop [$iterm getInst]]
+                }
+            }
+            set ends [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? [$bterm getName] : [continue]}}]
+            if {[llength $ends]} {
+                return [list port $ends]
+            }
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
+                set output [[$iterm getInst] findITerm X]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend following [$output getNet]
+                }
+            }
+        }
+        set pending $following
+    }
+    return [list none {}]
+}
+
 proc follow_chain {port} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port] getNet]
@@ -455,15 +485,12 @@ proc follow_chain {port} {
         if {$net eq "NULL"} {
             return [list $length $domains "an open net"]
         }
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set next [$iterm getInst]
-            }
+        lassign [next_on_chain $net] kind next
+        if {$kind eq "port"} {
+            return [list $length $domains [join $next]]
         }
-        if {$next eq ""} {
-            set ends [lmap bterm [$net getBTerms] {$bterm getName}]
-            return [list $length $domains [expr {[llength $ends] ? $ends : "no scan output"}]]
+        if {$kind eq "none"} {
+            return [list $length $domains "no scan output"]
         }
         incr length
         set clock [clock_source [$next findITerm CLK]]
