@@ -1254,17 +1254,40 @@ The die is a rectangle 1.6 times as wide as it is tall. Utilization is the
 area of cells and macros over the core area outside the keep-out, because the
 keep-out can hold nothing, and it starts at 52%. The outline is fixed at RTL
 freeze from the area of the scan-inserted netlist. Until then the cell area is
-that of the synthesized netlist without the synthesis buffers, plus the growth
-of every flop into its scan twin of the same drive (sg13g2_dfrbpq_1 to
-sg13g2_sdfrbpq_1 adds 14.5 um2). The floorplan solves for the die height H,
+that of the synthesized netlist without the synthesis buffers, plus what
+scan insertion and placement repair add. Scan grows every flop into its scan
+twin of the same drive (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1 adds 14.5 um2),
+gives every tied pin a tie cell of its own (the flops without a reset have
+RESET_B tied high), and gives scan_en a buffer tree of fanout 8. Placement
+repair adds 3.3% of the cell area, the share measured in run r05. The
+floorplan solves for the die height H,
 with the width W = 1.6 H and core margins mx of 10.08 um (21 sites) and my of
 11.34 um (3 rows), from::
 
     U ((W - 2 mx)(H - 2 my) - (W/4 - mx)(H/3 - my)) = A
 
-where U is 0.52 and A is the sum of cell area, scan growth and macro area. The
-core is then rounded up to whole rows (3.78 um) and sites (0.48 um), so the
-utilization lands just below 52%.
+where U is 0.52 and A is the sum of cell area with the repair share, scan
+growth and macro area. The core is then rounded up to whole rows (3.78 um)
+and sites (0.48 um), so the utilization lands just below 52%.
+
+The outline fixed at RTL freeze (NYQ_TAPS = 24, commit 9f258b1) is given
+below with the scan-inserted netlist of run r06.
+
+====================================  ========================
+quantity                              run r06
+====================================  ========================
+cells in the synthesized netlist      86,105
+flops                                 10,739
+cell area after scan insertion        1.497 mm2
+macro area                            0.539 mm2
+core area outside the keep-out        3.921 mm2
+utilization after scan insertion      51.92%
+die                                   2,642.88 x 1,651.86 um
+keep-out                              660.96 x 551.88 um
+====================================  ========================
+
+Run r05, whose floorplan counted only the flop growth, reached 55.19% after
+scan on a 2,564.16 x 1,602.72 um die.
 
 The first estimate and the figures of the first placement run of the full
 block (NYQ_TAPS = 32, netlist 7d93bb94) are compared below. The macro area is
@@ -1287,9 +1310,7 @@ keep-out                              0.515 x 0.429 mm    648.96 x 540.54 um
 
 The synthesized block has 2.8 times the estimated cell count, so the outline
 is 1.26 times as wide and as tall as the first estimate. The figures of
-sections 7.2 to 7.7 are given at that outline. The outline at NYQ_TAPS = 24
-follows from the same equation and is kept in the run records, and it is
-fixed again at RTL freeze from the scan-inserted netlist.
+sections 7.2 to 7.7 are given at that outline unless they name a run.
 
 7.2 Keep-out
 ------------
