@@ -29,6 +29,23 @@ name = "scan"
 sdc  = ["constraints/atvd_scan.sdc"]
 
 # ------------------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------------------
+# The specification budgets the scan ports in scan mode only. In functional
+# mode they carry nothing, and the second functional SDC gives them a quarter
+# of their domain's period, the share that scan mode gives.
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func"]
+input_pct  = [0, 25]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0, 25]
+
+# ------------------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------------------
 
