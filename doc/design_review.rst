@@ -47,13 +47,13 @@ R5    high      The clock restarts before valid returns,    Capture is blocked a
                 reads run, so junk is captured and          registered stage after assertion and run
                 written, and two good samples are dropped   from the domain's own release edge
                 after the release
-R6    high      In scan shift the eight regional clk_dsp    The test_mode mux sits at each copy's       pending    scan shift simulation
+R6    high      In scan shift the eight regional clk_dsp    The test_mode mux sits at each copy's       fixed      scan shift simulation
                 reset copies are chain flops, and a 0       output, and the copies stay off the                    (check-scan-shift, all 11 chains
-                shifted through one resets about 750 flops  chains. rst_n is timed to the reset pins               bit for bit in the first full
-                and wipes the chain                         in the scan SDC                                        run, on the earlier outline,
-                                                                                                                   two-state and shift only) and
-                                                                                                                   scan-mode recovery and removal,
-                                                                                                                   not yet recorded
+                shifted through one resets about 750 flops  chains. rst_n is timed to the reset pins               bit for bit on the final netlist
+                and wipes the chain                         in the scan SDC                                        of r06, two-state and shift
+                                                                                                                   only) and the sign-off slack
+                                                                                                                   check of r06, recovery and
+                                                                                                                   removal met in scan mode
 R7    medium    The resampler emits frames unevenly.        The first strobe fires a fixed delay        fixed      test=restart (clk_aud latency
                 Taking the strobe phase from the first      (160 + 3 cycles) after the first frame is              367 against 512, no missed or
                 frame underflows on most restarts, and a    visible, covering the longest gap and the              repeated strobe)

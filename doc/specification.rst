@@ -2407,10 +2407,11 @@ make check-scan-shift traces every chain in the gate netlist from its scan
 input to its scan output and shifts a random pattern through all eleven in
 Verilator with test_mode and scan_en high. Each chain must return the pattern
 bit for bit after exactly its traced length. The simulation is two-state and
-covers shift only, so capture is not checked. In the first full run, on the
-earlier outline, the eight clk_dsp chains held 1,299 or 1,300 flops and the
-clk_adc, clk_vid and clk_aud chains 67, 118 and 122. The check was seen to
-fail on a broken chain.
+covers shift only, so capture is not checked. On the final netlist of run
+r06 the eight clk_dsp chains hold 1,300 or 1,301 flops and the clk_adc,
+clk_vid and clk_aud chains 67, 118 and 122, and all eleven pass (10,711 scan
+flops, 27 plain flops off the chains). The check was seen to fail on a
+broken chain.
 
 make check-xprop runs the RTL in Icarus for 1 ms after the chip reset, once
 with every clock running (normal) and once with clk_adc and valid_clk_adc low

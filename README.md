@@ -9,68 +9,71 @@ stop and restart. Reset distribution and the clock stop and restart without a
 lost or repeated sample are the block's main job. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Placed atvd, run r02](runs/atvd_place.png)
+![Routed atvd, run r06](runs/atvd_final.png)
 
-The block is **not signed off**. The design is placed at its final tap
-count. A trial of the back-end stages on an earlier 32-tap placement (r03)
-reached a routed database, a GDS and the hand-off views, with hold misses
-left at SRAM inputs; the full sign-off run is the open work.
+The block is **not signed off** yet. Run r06 took the frozen RTL from
+synthesis to a GDS and the hand-off views with `make` (commit 916b50d);
+its sign-off run and the project's own checks are recorded in
+`runs/r06_release_candidate.rst`, and the items still open are listed
+below and in `signoff/pending`.
+
+The RTL is frozen at commit 9f258b1. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Run names refer to `runs/README.rst`. r04 is the current RTL from
-a clean checkout (commit f184f06); r02 and b01 are at commit f6d7e4d, which
-differs from it only in the soft-reset sequencer's reset and the bench's
-checks; r03 is a trial of the back-end stages (commit 3d0c775) on an
-earlier 32-tap placement, so its figures are not the final block's.
+figures. Run names refer to `runs/README.rst`. r06 is the frozen RTL from
+synthesis to GDS (commit 916b50d), judged on extracted parasitics; b02 and
+cov-r06 are the bench, coverage and mutant runs at the same RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | about 32,000 cells, NYQ_TAPS 24 to 48 | 86,192 cells at NYQ_TAPS 24 (nearest value); planned size corrected | r02 |
-| outline | 1.6:1, 52% utilization outside the keep-out | 2,564.16 x 1,602.72 um, 51.87% (52.9% with estimated scan growth) | r04 |
-| clk_dsp setup, slow corner | slack >= 0 | -0.027 ns placed, ideal clocks, before repair (estimate; +0.392 in r02) | r04 |
-| clk_adc, clk_vid, clk_aud setup | slack >= 0 | +8.888, +20.531, +37.792 ns placed (estimate) | r04 |
-| hold, slow and fast corners | slack >= 0 | not met: -0.228 ns slow, -0.061 ns fast, at SRAM inputs (trial) | r03 |
-| skew within each domain | <= 0.6 ns | clk_dsp 0.56, clk_adc 0.14, clk_vid 0.17, clk_aud 0.11 ns, slow corner, macro pins included (trial) | r03 |
-| insertion delay | <= 2.7 ns | clk_dsp 2.46 ns at most, slow corner (trial) | r03 |
-| recovery and removal, per domain | >= 0 at both corners | +3.917 / +0.821 ns at the slow corner, all domains together, ideal clocks (estimate) | r04 |
-| ADC throughput | 54.0 Msps | 54.0015 Msps | b01, b02 |
-| CVBS throughput | 27.0 Msps | 27.0000 Msps | b01, b02 |
-| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | b01 |
-| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | b01 |
-| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | b01 |
+| size | about 32,000 cells, NYQ_TAPS 24 to 48 | 86,105 cells at NYQ_TAPS 24 (nearest value); planned size corrected | r06 |
+| outline | 1.6:1, 52% utilization of the scan-inserted netlist outside the keep-out | 2,642.88 x 1,651.86 um, 51.92% after scan, 54.58% routed | r06 |
+| setup, slow corner, all clocks | slack >= 0 | clk_dsp +0.529 ns, clk_adc +8.439, clk_vid +20.433, clk_aud +37.456 (flow's extracted report) | r06 |
+| hold, slow and fast corners | slack >= 0 | met at both corners after the ECO stage (worst +0.021 ns, clk_adc) | r06 |
+| skew within each domain | <= 0.6 ns | clk_dsp 0.358, clk_adc 0.026, clk_vid 0.153, clk_aud 0.112 ns, slow corner, macro pins included | r06, `make check-clocks` |
+| insertion delay | <= 2.7 ns | clk_dsp 2.469, clk_adc 1.012, clk_vid 1.297, clk_aud 1.255 ns, slow corner | r06, `make check-clocks` |
+| recovery and removal, per domain | >= 0 at both corners | see the run record | r06, `make check-resets` |
+| ADC throughput | 54.0 Msps | 54.0015 Msps | cov-r06 |
+| CVBS throughput | 27.0 Msps | 27.0000 Msps | cov-r06 |
+| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | cov-r06 |
+| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | cov-r06 |
+| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | cov-r06 |
 | carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` |
-| static IR drop | <= 3% per rail | not run | |
-| grid current density | within the LEF's DC limits | not run | |
+| static IR drop | <= 3% per rail | see the run record | r06 |
+| grid current density | within the LEF's DC limits | see the run record | r06, `make check-current-density` |
+| coverage | 90% of lines and branches | 98.32% lines, 98.06% branches | cov-r06 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | mutants-h1c |
 
 ## Status
 
 Closed:
 - Trial netlist: specification, Murphi models, bit-exact model and cases,
-  full RTL, testbench (9 runs pass), constraints for func and scan, and the
-  flow through global placement on the designed floorplan.
+  full RTL, testbench, constraints for func and scan, and the flow through
+  global placement on the designed floorplan.
 - Cases of the second review of the plan, entered in
   `doc/design_review.rst`. The I/Q estimator converges with a sound carrier
   exactly on the picture carrier's mirror, but still not when that carrier
   is a few kHz off the mirror or FM-modulated; both stay listed as misses.
+- First full pass: scan, clock trees, routing, an ECO stage for hold, slew,
+  load and port buffers on extracted parasitics, GDS, hand-off views,
+  `make signoff`, the project's own checks, coverage in CI and the RTL
+  freeze. The audio rate trim, which never measured a frame in the block,
+  was fixed before the freeze.
 
 Open:
-- First full pass: scan insertion, clock trees, routing, GDS, hand-off views,
-  `make signoff`, the project's own sign-off scripts (scan shift, four-state
-  simulation, clock and reset reports, current density), coverage in CI and
-  RTL freeze.
+- Sign-off: the verdict of r06 and each miss are in the run record and in
+  `signoff/pending`.
 - The cell count is 2.7 times the plan's estimate at every allowed tap count.
-- Mutants: 21 of 30 caught in the last sign-off run (85% needed); the
-  bench's later checks catch four more when applied by hand. The rest need
-  cases the generator does not make yet (a carrier starting off frequency,
-  a start inside a sync pulse, clk_aud off nominal long enough for the trim).
-- The audio rate trim read 0 for 1 ms at +8,000 ppm and -347 at -50,000 ppm
-  after the FIFO limit steps in a trial check; the cause is not resolved.
+- Four general mutants survive (two judged equivalent by reasoning, not by
+  proof); the workload seed that catches the LMS multiplier mutant is
+  fragile. There is no audio FIFO overflow test.
 - The end of the carrier training window passes the flat sync tip in the
   model (design review R8).
-- clk_dsp misses by 0.027 ns at placement on the audio trim's block sum,
-  left for repair after the clock tree.
+- CI time: the function checks and the flow to placement now run side by
+  side; a clean-checkout timing has not been taken yet.
 
 ## Use
 
@@ -82,12 +85,14 @@ for `make model` the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement, the early constraint check and the floorplan check |
-| `make bench-local` | builds the top-level testbench with Verilator and runs its nine runs |
-| `make unit_frontend unit_video unit_sound unit_fifo unit_regs` | unit testbenches against the model |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through placement, the early constraint check and the floorplan check |
+| `make signoff` | rebuilds every stage whose inputs changed, to GDS and the views, runs every sign-off check and then the project's own checks (outside CI, hours) |
+| `make bench-local` | builds the top-level testbench with Verilator and runs its runs |
+| `make unit_frontend unit_video unit_sound unit_fifo unit_regs unit_trim` | unit testbenches against the model or the rule |
 | `make model` | the Murphi models of the FIFO restart protocol (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the Python model |
-| `make synth floorplan place check-floorplan` | the flow stages, one database each under `build/flow/` |
+| `make synth floorplan place scan clock route eco final gds views` | the flow stages, one database each under `build/flow/`, and the hand-off views under `build/views/` |
+| `make check-floorplan check-clocks check-resets check-utilization check-current-density check-scan-shift check-xprop` | the project's own checks |
 
 ## Layout of the repository
 
@@ -96,9 +101,10 @@ for `make model` the Debian package rumur.
 | `rtl/` | SystemVerilog, one module per file; top `atvd` |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact Python model, case generator, Murphi models |
-| `tests/` | unit testbenches and generated cases |
-| `constraints/` | SDC of the func and scan modes |
+| `tests/` | unit testbenches, generated cases, scan shift and four-state testbenches |
+| `constraints/` | SDC of the func and scan modes, and the scan ports' functional budgets |
 | `flow/` | Tcl flow for Yosys and OpenROAD |
+| `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
