@@ -32,20 +32,21 @@ cov-r06 are the bench, coverage and mutant runs at the same RTL.
 | size | about 32,000 cells, NYQ_TAPS 24 to 48 | 86,105 cells at NYQ_TAPS 24 (nearest value); planned size corrected | r06 |
 | outline | 1.6:1, 52% utilization of the scan-inserted netlist outside the keep-out | 2,642.88 x 1,651.86 um, 51.92% after scan, 54.58% routed | r06 |
 | setup, slow corner, all clocks | slack >= 0 | clk_dsp +0.529 ns, clk_adc +8.439, clk_vid +20.433, clk_aud +37.456 (flow's extracted report) | r06 |
-| hold, slow and fast corners | slack >= 0 | met at both corners after the ECO stage (worst +0.021 ns, clk_adc) | r06 |
+| hold, slow and fast corners | slack >= 0 | met at both corners after the ECO stage (flow's worst +0.021 ns, clk_adc); sign-off slack check passes in both modes | r06 |
 | skew within each domain | <= 0.6 ns | clk_dsp 0.358, clk_adc 0.026, clk_vid 0.153, clk_aud 0.112 ns, slow corner, macro pins included | r06, `make check-clocks` |
 | insertion delay | <= 2.7 ns | clk_dsp 2.469, clk_adc 1.012, clk_vid 1.297, clk_aud 1.255 ns, slow corner | r06, `make check-clocks` |
-| recovery and removal, per domain | >= 0 at both corners | see the run record | r06, `make check-resets` |
+| recovery and removal, per domain | >= 0 at both corners | worst removal +0.819 / +1.210 / +1.167 / +1.226 ns slow and +0.322 / +0.459 / +0.427 / +0.456 ns fast (dsp, adc, vid, aud); recovery at least +4.1 ns | r06, `make check-resets` |
 | ADC throughput | 54.0 Msps | 54.0015 Msps | cov-r06 |
 | CVBS throughput | 27.0 Msps | 27.0000 Msps | cov-r06 |
 | stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | cov-r06 |
 | first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | cov-r06 |
 | samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | cov-r06 |
 | carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` |
-| static IR drop | <= 3% per rail | see the run record | r06 |
-| grid current density | within the LEF's DC limits | see the run record | r06, `make check-current-density` |
+| static IR drop | <= 3% per rail | 0.33% on VDD and on VSS, fed only at the TopMetal2 strap ends | r06 |
+| grid current density | within the LEF's DC limits | at most 0.18 of the limit on the grid | r06, `make check-current-density` |
 | coverage | 90% of lines and branches | 98.32% lines, 98.06% branches | cov-r06 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | mutants-h1c |
+| slew, load and fanout | Liberty's limits | one SRAM read output at 66.51 fF against 64, slow corner; the rest met | r06 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | mutants-h1c, r06 |
 
 ## Status
 
