@@ -52,16 +52,30 @@ Sign-off
                        (at most 64), slow corner, both modes
     FAIL  sdc          23 of 25: functional scan-port delays without a port
                        entry
+    FAIL  rtl          4 of 6: 1,924 of 10,897 registers' next states and 108
+                       of 1,420 macro inputs differ from the RTL; 1,773 RTL
+                       registers unmatched, 418 undecided
 
 IR drop was 0.33% on each rail, fed only over the 32 TopMetal2 pin shapes at
 the east and west ends of the straps. Mutants caught 26 of 30 and 16 of 20.
 Coverage reached 98.3% of lines and 98.1% of branches.
 
 The sdc miss was answered by port entries for the scan ports in functional
-mode (commit after 916b50d). The electrical miss is a 210 um net from an SRAM
+mode (commit 7fec1cc); the sdc check alone then passed 25 of 25 on this
+database (run folder sdc-r06). The electrical miss is a 210 um net from an SRAM
 read output to its capture flop, which the ECO stage's repair estimated
 below its extracted load. It stands in signoff/pending, and the ECO stage's
 load margin rises from 20% to 35% for the next run.
+
+The rtl check compares the final netlist with the RTL as the sign-off
+command reads it. Its first differing registers are the CVBS FIFO's write
+Gray pointer, discard, skip and skip-arm flags, and then the first half-band
+filter's centre taps. Equivalence of the synthesized and the final netlist
+passed, and the bench passed on both netlists (gatesim), so the difference
+lies between that reading of the RTL and synthesis. Whether registers that
+synthesis merged or renamed (which would belong under [[retimed]]) explain
+it, or a real mismatch, was not found in this run. Both rows stand in
+signoff/pending.
 
 Own checks
 ----------

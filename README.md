@@ -65,8 +65,15 @@ Closed:
   was fixed before the freeze.
 
 Open:
-- Sign-off: the verdict of r06 and each miss are in the run record and in
-  `signoff/pending`.
+- Sign-off of r06 (`runs/r06_release_candidate.rst`, `signoff/pending`):
+  electrical misses by one SRAM read output (66.51 fF against 64); the rtl
+  check finds 1,924 registers and 108 macro inputs of the final netlist
+  differing from the RTL as it reads it, while equivalence of synthesis and
+  final netlist and the bench on both netlists pass, and the cause is not
+  found yet; the sdc miss was answered by port entries and then passed alone.
+  DRC had not finished when the record was written.
+- `make signoff` has not yet run end to end from a clean checkout: r06 was
+  built stage by stage in one build tree and judged with `-D flow=`.
 - The cell count is 2.7 times the plan's estimate at every allowed tap count.
 - Four general mutants survive (two judged equivalent by reasoning, not by
   proof); the workload seed that catches the LMS multiplier mutant is
