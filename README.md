@@ -24,8 +24,9 @@ reason from a report, a review or a failing test.
 
 The table compares the specification's targets with the latest measured
 figures. Run names refer to `runs/README.rst`. r06 is the frozen RTL from
-synthesis to GDS (commit 916b50d), judged on extracted parasitics; b02 and
-cov-r06 are the bench, coverage and mutant runs at the same RTL.
+synthesis to GDS (commit 916b50d), judged on extracted parasitics;
+cov-r06 and mutants-h1c are the bench, coverage and mutant runs at the same
+RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
