@@ -30,6 +30,11 @@ foreach parameter [split [string trim $::env(FLOW_PARAMS)]] {
 read_slang --top $design --ignore-assertions {*}$parameter_args {*}$rtl_files
 hierarchy -check -top $design
 
+# Register arrays become flops word by word before synthesis can merge their
+# words into one wide register, so every flop keeps its element's RTL name.
+proc
+memory_map
+
 # ==============================================================================
 # Generic synthesis
 # ==============================================================================
