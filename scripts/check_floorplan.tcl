@@ -13,6 +13,7 @@ set target_utilization   0.52
 set utilization_margin   0.03
 set target_aspect        1.6
 set aspect_margin        0.01
+set target_die           {2642.88 1651.86}
 set target_keepout_x     0.25
 set target_keepout_y     [expr {1.0 / 3.0}]
 set target_channel       40.0
@@ -88,7 +89,9 @@ lassign $keepout - - keepout_x2 keepout_y2
 set aspect [expr {$die_width / $die_height}]
 result aspect [expr {abs($aspect - $target_aspect) <= $aspect_margin}] \
     [format "%.1f x %.1f um, %.3f:1" $die_width $die_height $aspect]
-result aspect-setting [expr {$aspect_ratio == $target_aspect}] "flow aspect_ratio $aspect_ratio"
+lassign $target_die target_width target_height
+result outline [expr {abs($die_width - $target_width) < 0.005 && abs($die_height - $target_height) < 0.005}] \
+    [format "die %.2f x %.2f um (fixed at RTL freeze: %.2f x %.2f)" $die_width $die_height $target_width $target_height]
 
 # ==============================================================================
 # Keep-out
@@ -184,7 +187,6 @@ set utilization_now [expr {$counted / $free_area}]
 result utilization [expr {abs($utilization_now - $target_utilization) <= $utilization_margin}] \
     [format "%.1f%% outside the keep-out (target %.0f%% +- %.0f), %s" [expr {100 * $utilization_now}] \
          [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}] $basis]
-result utilization-setting [expr {$utilization == $target_utilization}] "flow utilization $utilization"
 
 # ==============================================================================
 # Macros

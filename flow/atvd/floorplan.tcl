@@ -70,35 +70,8 @@ for {set level [expr {int(ceil($flops / 8.0))}]} {$level > 1} {set level [expr {
 set repair_share 0.033
 set planned_area [expr {$cell_area * (1 + $repair_share) + $scan_area + $macro_area}]
 
-# Utilization counts the core outside the keep-out, which holds nothing. The
-# height is found by bisection, since the keep-out scales with the die.
-proc free_core_area {height} {
-    global aspect_ratio core_margin_x core_margin_y keepout_width_share keepout_height_share
-    set width [expr {$aspect_ratio * $height}]
-    set core [expr {($width - 2 * $core_margin_x) * ($height - 2 * $core_margin_y)}]
-    set keepout [expr {($keepout_width_share * $width - $core_margin_x)
-                       * ($keepout_height_share * $height - $core_margin_y)}]
-    return [expr {$core - $keepout}]
-}
-set low 100.0
-set high 10000.0
-while {$high - $low > 0.01} {
-    set middle [expr {($low + $high) / 2}]
-    if {[free_core_area $middle] * $utilization < $planned_area} {
-        set low $middle
-    } else {
-        set high $middle
-    }
-}
-
-# The core margins are whole sites across and whole rows up, so the core
-# keeps its corner where initialize_floorplan would snap it.
-set site_width  0.48
-set row_height  3.78
-set core_height [expr {ceil(($high - 2 * $core_margin_y) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
-set core_width  [expr {round(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set core_width  [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -119,10 +92,6 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # ==============================================================================
 # Keep-out
 # ==============================================================================
-# The sampling PLL's corner is rounded outwards to whole sites and rows.
-set keepout_right [expr {$core_margin_x + ceil(($keepout_width_share * $die_width - $core_margin_x) / $site_width) * $site_width}]
-set keepout_top   [expr {$core_margin_y + ceil(($keepout_height_share * $die_height - $core_margin_y) / $row_height) * $row_height}]
-
 set keepout_x [expr {round($keepout_right * $dbu)}]
 set keepout_y [expr {round($keepout_top * $dbu)}]
 

@@ -49,12 +49,15 @@ set synth_tie_low         {sg13g2_tielo L_LO}
 # Floorplan
 # ==============================================================================
 set site                  CoreSite
-set utilization           0.52
-set aspect_ratio          1.6
 set core_margin_x         10.08
 set core_margin_y         11.34
-set keepout_width_share   0.25
-set keepout_height_share  [expr {1.0 / 3.0}]
+
+# Outline and keep-out, fixed at RTL freeze. The specification derives them
+# from 52% utilization of the scan-inserted netlist at an aspect of 1.6.
+set die_width             2642.88
+set die_height            1651.86
+set keepout_right         660.96
+set keepout_top           551.88
 
 # Macros stand this far from the die edge and from the keep-out, and keep a
 # channel in front of their pin edge.
@@ -93,6 +96,7 @@ set supply_pin_length     10.0
 # Placement and routing
 # ==============================================================================
 set place_density         0.60
+set macro_output_buffer   sg13g2_buf_4
 set signal_layers         Metal2-TopMetal1
 set clock_layers          Metal2-Metal5
 set obstruction_layers    {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
