@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # checks.mk
-# Own checks of clocks, resets, utilization and grid current
+# Own checks of clocks, resets, loads, utilization and current
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
@@ -36,7 +36,7 @@ endef
 # ==============================================================================
 # Targets
 # ==============================================================================
-.PHONY: check-clocks check-resets check-utilization check-current-density
+.PHONY: check-clocks check-resets check-utilization check-current-density check-macro-outputs
 
 # The clock limits bind at the slow corner, and the fast corner is printed.
 check-clocks:
@@ -50,6 +50,13 @@ check-resets:
 	$(call checks_timing,scripts/reset_timing_report.tcl,slow,reset_timing)
 	$(call checks_timing,scripts/reset_timing_report.tcl,fast,reset_timing)
 	@test ! -e $(CHECKS_DIR)/logs/reset_timing.failed
+
+# SRAM outputs against their pins' load and slew limits, at both corners
+check-macro-outputs:
+	@rm -f $(CHECKS_DIR)/logs/macro_outputs.failed
+	$(call checks_timing,scripts/macro_output_report.tcl,slow,macro_outputs)
+	$(call checks_timing,scripts/macro_output_report.tcl,fast,macro_outputs)
+	@test ! -e $(CHECKS_DIR)/logs/macro_outputs.failed
 
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)/logs

@@ -36,14 +36,12 @@ flow::report_timing $report_dir 5_eco_before
 # Electrical and hold repair
 # ==============================================================================
 # The SRAM inputs missed hold by up to 0.23 ns once the clock wires were
-# extracted, where placement parasitics had shown them met, and some SRAM
-# read outputs drove more than their 0.06 pF limit. Both are repaired here.
-# The margins cover the sign-off corners' RC, which is the nominal extraction
-# scaled by 1.12, and the repair's own wire estimate, which read one 210 um
-# SRAM read-output net in r06 about 15% below its extracted load.
+# extracted, where placement parasitics had shown them met, so hold is
+# repaired here. The margins cover the sign-off corners' RC, which is the
+# nominal extraction scaled by 1.12.
 set hold_margin  0.05
 set slew_margin  20
-set cap_margin   35
+set cap_margin   20
 
 set before [dict create]
 foreach inst [$block getInsts] {

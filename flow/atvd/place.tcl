@@ -27,6 +27,27 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -density $place_density -timing_driven -routability_driven
 
 # ==============================================================================
+# SRAM read outputs
+# ==============================================================================
+# Every SRAM output drives one buffer at its pin, so the macro sees a short
+# net. In r06 a 210 um read net loaded its pin past the 64 fF limit.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] - x y
+        insert_buffer -buffer_cell $macro_output_buffer -net [get_nets [[$iterm getNet] getName]] \
+            -buffer_name sram_out_$count -net_name sram_out_${count}_net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr count
+    }
+}
+puts "SRAM output buffers: $count"
+
+# ==============================================================================
 # Repair and legalization
 # ==============================================================================
 estimate_parasitics -placement
