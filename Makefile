@@ -50,14 +50,15 @@ ci-flow:
 # every check, and then each of the project's own checks runs. A failing own
 # check is open, not failed, while signoff/pending has a row under its name.
 SIGNOFF_OUT ?= build/signoff/full
-OWN_CHECKS  := check-floorplan check-clocks check-resets check-utilization \
-               check-current-density check-scan-shift check-xprop
+OWN_CHECKS  := check-floorplan check-clocks check-resets check-macro-outputs \
+               check-utilization check-current-density check-scan-shift check-xprop
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) final gds views
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/full.log || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/full.log || status=1; \
 	verdict=$$(tail -n 1 build/signoff/full.log); \
 	failed=0; open=0; passed=0; \
 	for check in $(OWN_CHECKS); do \
