@@ -32,7 +32,7 @@ hierarchy -check -top $design
 
 # Register arrays become flops word by word before synthesis can merge their
 # words into one wide register, so every flop keeps its element's RTL name.
-proc
+yosys proc
 memory_map
 
 # ==============================================================================
