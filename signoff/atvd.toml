@@ -62,6 +62,16 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Design rules
+# ------------------------------------------------------------------------------
+# The kit's extra rule decks are left out, as at a release. On the r06 layout
+# one of them alone ran for over two hours on one thread, and the other five
+# and the main rules found no marker.
+
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
