@@ -8,6 +8,14 @@ import sys
 
 import pya
 
+
+# KLayout exits with status 0 on sys.exit with a message, so a failure prints
+# its reason and exits with 1.
+def fail(message):
+    print(f"gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 layer_map = os.path.join(pdk, "libs.tech", "klayout", "tech", "sg13g2.map")
 cell_layouts = [os.path.join(pdk, "libs.ref", "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
@@ -20,7 +28,7 @@ for lef in lef_list:
         cell_layouts.append(os.path.join(pdk, "libs.ref", "sg13g2_sram", "gds", name + ".gds"))
 for path in cell_layouts:
     if not os.path.isfile(path):
-        sys.exit(f"gds: missing layout {path}")
+        fail(f"missing layout {path}")
 
 # ==============================================================================
 # Read
@@ -54,12 +62,12 @@ missing = sorted({layout.cell(index).name for index in top.each_child_cell()
                   if layout.cell(index).name.startswith(("sg13g2_", "RM_IHPSG13_"))
                   and layout.cell(index).name not in known})
 if missing:
-    sys.exit(f"gds: masters without a kit layout: {missing[:10]}")
+    fail(f"masters without a kit layout: {missing[:10]}")
 
 for name, number in (("Via1", 19), ("Via2", 29), ("Via3", 49)):
     index = layout.find_layer(number, 0)
     if index is None or top.begin_shapes_rec(index).at_end():
-        sys.exit(f"gds: no {name} shapes; the DEF's vias were not read")
+        fail(f"no {name} shapes; the DEF's vias were not read")
 
 # ==============================================================================
 # Write
