@@ -51,7 +51,8 @@ ci-flow:
 # check is open, not failed, while signoff/pending has a row under its name.
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS  := check-floorplan check-clocks check-resets check-macro-outputs \
-               check-utilization check-current-density check-scan-shift check-xprop
+               check-utilization check-current-density check-scan-shift check-xprop \
+               check-views
 SIGNOFF_ARGS ?=
 
 signoff:

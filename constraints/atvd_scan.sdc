@@ -81,13 +81,21 @@ set_false_path -hold -to $functional_outputs
 # ==============================================================================
 # Register port
 # ==============================================================================
-# The register port keeps its functional bounds: bundled data to capture in
-# two clk_dsp periods, the request and the answer in one, without hold.
+# The register port keeps its functional bounds in scan mode, because the
+# tester gives it no budget of its own. Address, write data and direction are
+# bundled with reg_req and captured at least two clk_dsp periods after it
+# rises, without hold.
 set register_bundle [get_ports {reg_addr[*] reg_wdata[*] reg_write}]
 set_max_delay 17.39 -ignore_clock_latency -from $register_bundle
 set_false_path -hold -from $register_bundle
+
+# The request enters a two-stage synchronizer, and one clk_dsp period bounds
+# the wire to its first stage, without hold.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports reg_req]
 set_false_path -hold -from [get_ports reg_req]
+
+# Read data is stable one clk_dsp cycle before reg_ack rises, so both are
+# bounded to one clk_dsp period from their registers, without hold.
 set register_answer [get_ports {reg_rdata[*] reg_ack}]
 set_max_delay 8.695 -ignore_clock_latency -to $register_answer
 set_false_path -hold -to $register_answer

@@ -5,151 +5,298 @@ ATVD analog TV demodulator: chip integration notes
 1 Block
 =======
 
-The ``atvd`` block is one flat hard macro in IHP SG13G2 with four mutually
-asynchronous clocks (clk_dsp, clk_adc, clk_vid, clk_aud), one asynchronous
-chip reset and a valid flag for each stoppable clock. Its ports and registers
-are specified in the interface document, and its function in the block
-specification. This note gives what the chip must provide and respect.
+The ``atvd`` block is one flat hard macro in IHP SG13G2. Its outline is a
+rectangle of 2,642.88 um by 1,651.86 um with a keep-out for the chip's
+sampling-clock PLL in its south-west corner. It runs four mutually
+asynchronous clocks (clk_dsp, clk_adc, clk_vid, clk_aud) and takes one
+asynchronous chip reset and a valid flag for each stoppable clock. Its ports
+and registers are specified in the interface document and its function in
+the block specification.
 
-The outline is a rectangle 1.6 times as wide as it is tall. The first
-placement run of the full block (89,207 cells at NYQ_TAPS = 32) gave a die of
-2,594.40 um by 1,621.62 um with a keep-out of 648.96 um by 540.54 um, against
-the first estimate of 2.06 mm by 1.29 mm. NYQ_TAPS is now 24, which shrinks
-the outline slightly. The outline is fixed at RTL freeze from the
-scan-inserted netlist at 52% utilization outside the keep-out, and the
-abstract LEF of the hand-off carries the final figure.
+Run r06 is the release candidate (commit 916b50d), and run v01 read its
+hand-off views back. The block is not signed off yet, so the views come from
+the best routed database and the open items are listed in the README.
 
-2 Clocks
-========
+2 Pins
+======
 
-The block's port budgets count from the mean clock arrival at its port
-registers. The chip tree must therefore be balanced against the block's mean
-insertion delay for each clock, taken from the timing model, so that the port
-registers see the chip's reference edge. The block keeps insertion delay
-within 2.7 ns and skew within 0.6 ns per domain, macro clock pins included.
+The signal pins stand in four groups, each on one side and next to the
+logic that serves it, on Metal3 on the west and east edges and on Metal2 on
+the north edge. Nothing has a pin on the south edge. The groups are listed
+below from south to north and from west to east, with x or y from the
+south-west corner of the block as placed in run r06.
 
-The four clocks are asynchronous to one another, and no path between two of
-them may be timed as synchronous at the chip level. clk_dsp must run whenever
-the block is out of reset. The other three may stop at any time, but a clock
-source must never give a pulse shorter than the block's minimum pulse width
-while it stops or starts, because the FIFO pointers and the synchronizers are
-clocked through a domain reset.
+=====  ==========================================  =====================  ========
+side   ports, in order                             span (um)              layer
+=====  ==========================================  =====================  ========
+west   adc_i, adc_q and adc_ovr (interleaved),     y 748.86 to 1,399.02   Metal3
+       clk_adc, adc_valid, agc_gain and
+       agc_strobe, scan_out_adc, scan_in_adc
+north  reg_addr and reg_ack (interleaved),         x 914.40 to 1,879.20   Metal2
+       reg_rdata, reg_req, reg_wdata[11:8] and
+       [6:0], reg_write, valid_clk_adc,
+       valid_clk_aud, valid_clk_vid, reg_addr[5],
+       scan_en, test_mode, scan_out_dsp,
+       scan_in_dsp, rst_n, reg_wdata[7] and
+       [15:12], clk_dsp
+east   cvbs_data, cvbs_sync and cvbs_valid         y 281.82 to 293.58     Metal3
+       (interleaved), scan_out_vid, scan_in_vid,
+       clk_vid
+east   scan_in_aud, scan_out_aud, clk_aud,         y 826.14 to 1,452.78   Metal3
+       aud_ch1[0], aud_strobe, aud_ch2,
+       aud_ch1[15:1]
+=====  ==========================================  =====================  ========
 
-3 Floorplan
-===========
+The west group lies north of the keep-out, the CVBS group in the lower half
+of the east edge and the audio group in the upper half. The order of the bits
+within a group is set by the pin placer beside their registers, and the
+abstract LEF of each hand-off gives it exactly. A new placement moves the
+pins within their windows, so the chip must take their positions from the
+LEF.
 
-The south-west corner of the block, a quarter of its width by a third of its
-height, is a keep-out for the chip's sampling-clock PLL. The block has no cells
-there and no routing below TopMetal2, and only its TopMetal2 power straps cross
-it. The PLL is placed in that corner, and its wiring may use the layers below
-TopMetal2 inside the keep-out.
-
-The block routes its signals on Metal1 to TopMetal1 and uses TopMetal2 for
-power only. The chip must not route over the block on any layer except to
-connect its supply pins.
-
-The pins are placed by side, in windows that keep clear of the macros. The
-windows at the outline of the first placement run are listed below, with x
-and y from the block's south-west corner. Signal pins are on Metal2 on the north edge and on Metal3
-on the west and east edges.
-
-=============================================  ======  =========================
-ports                                          side    window (um)
-=============================================  ======  =========================
-adc_*, clk_adc, agc_*, scan_in_adc,            west    y 737.51 to 1,368.94
-scan_out_adc
-reg_*, rst_n, valid_*, clk_dsp, test_mode,     north   x 914.02 to 1,831.60
-scan_en, scan_in_dsp, scan_out_dsp
-cvbs_*, clk_vid, scan_in_vid, scan_out_vid     east    y 281.11 to 810.81
-aud_*, clk_aud, scan_in_aud, scan_out_aud      east    y 810.81 to 1,423.31
-=============================================  ======  =========================
-
-4 Power
+3 Power
 =======
 
-The supply pins are the ends of the TopMetal2 straps on the east and west
-edges of the block, 10 um wide, with VDD and VSS straps alternating at a pitch
-of 100 um (16 straps per net, 64 supply pins, at the outline of the first
-placement run). Every strap end on both
-edges must be connected, because the block's IR drop is judged with those ends
-as the only sources. At the LEF's DC limit a strap end carries 160 mA. The block
-holds its static drop within 3% per rail from the strap ends inward. The chip's
-own drop to the strap ends adds to it, so the chip must share the IR limit
-between its grid and the block. The grid stays within the DC current-density
-limits of the technology LEF.
+3.1 Supply pins
+---------------
 
-5 Resets and valid flags
-========================
+The supply pins are the ends of the TopMetal2 straps on the west and east
+edges of the block. The straps run east to west over the whole block, and
+VDD and VSS alternate every 50 um. The pins are listed below.
 
-The following rules apply to the system around the block.
+====  =====  ==================  ============  =============================
+net   pins   size (um)           edges         strap centres, y (um)
+====  =====  ==================  ============  =============================
+VSS   32     10 x 10, TopMetal2  west, east    41.34, then every 100 to
+                                               1,541.34
+VDD   32     10 x 10, TopMetal2  west, east    91.34, then every 100 to
+                                               1,591.34
+====  =====  ==================  ============  =============================
 
-* rst_n is asynchronous and active low. It may be asserted with any clock
-  stopped, and it clears every domain and both sides of every FIFO at once.
-  It must be free of glitches and held low for at least two clk_dsp periods.
-* Each domain releases its reset on its own clock, two edges after its last
-  reset source is removed. A stoppable domain whose clock is not running stays
-  in reset until its clock runs.
-* A valid flag must be high only while its clock runs at its frequency. It may
-  fall at any time, before or after the clock stops, and the clock may restart
-  before the flag rises again. A short glitch on a flag resets that domain
-  without losing a sample.
-* After a valid flag returns, the domain gives its first output within 512 of
-  its own cycles, provided clk_adc is delivering samples.
-* The carrier loop, imbalance weights, AGC gain and DC estimates survive every
-  clock stop and the dsp soft reset. After a retune to another channel the
-  system may write SOFT_RESET_DSP to restart the datapath.
-* No strobe marks the reset value of agc_gain (512), so the tuner must take
-  that value after rst_n.
+Every pin on both edges must be connected, because the static IR drop of the
+block is judged with these pins as its only sources. At the LEF's DC limit of
+16 mA/um a pin carries 160 mA. In run r06 the grid's current density reached
+at most 0.18 of the LEF's limit.
 
-6 Register port
+3.2 IR-drop share
+-----------------
+
+The specification allows a static drop of 3% per rail, 36 mV at 1.20 V. The
+drop of the chip grid to the strap ends adds to that of the block, so the two
+together must stay within it. The drop of the block and what it leaves to the
+chip grid are given below, from the sign-off ir check of run r06 with the
+activity of the workload run (108 mW in the block, at 1.20 V with the typical
+libraries).
+
+====  ===================  =======================================
+rail  worst drop in block  left to the chip grid at each strap end
+====  ===================  =======================================
+VDD   3.93 mV (0.33%)      32.07 mV (2.67%)
+VSS   3.96 mV (0.33%)      32.04 mV (2.67%)
+====  ===================  =======================================
+
+4 Keep-out
+==========
+
+The keep-out is the rectangle from (0, 0) to (660.96, 551.88) um, a quarter of
+the block's width by a third of its height rounded outwards to whole sites
+and rows. It is reserved for the chip's sampling-clock PLL. The block places
+no cell there and routes nothing below TopMetal2. Only the VDD and VSS
+straps of the block cross it, on TopMetal2.
+
+The abstract LEF obstructs Metal1 to TopMetal2 over the whole outline, the
+keep-out included, so chip routing neither enters the corner below TopMetal2
+nor crosses the block on any layer. The PLL therefore overlaps the outline of
+the block there, and the chip floorplan must allow that overlap. The GDS has
+no cell and no shape below TopMetal2 inside the keep-out (run v01).
+
+5 Clocks
+========
+
+The port budgets count from the mean clock arrival at the registers of the
+block. The chip tree must therefore deliver each clock to its pin early by
+the mean insertion delay of the block, so that the registers see the chip's
+reference edge. The mean arrivals of run r06 with the 5% OCV derates,
+as read in run v01, are listed below. The hand-off SDC names one register
+clock pin per clock that lies within 0.003 ns of the mean at both corners.
+
+=======  =========  ==========  ==========
+clock    pin side   slow (ns)   fast (ns)
+=======  =========  ==========  ==========
+clk_dsp  north      2.206       1.032
+clk_adc  west       0.604       0.294
+clk_vid  east       0.736       0.366
+clk_aud  east       0.666       0.338
+=======  =========  ==========  ==========
+
+Within each domain the insertion delay is at most 2.7 ns and the skew at most
+0.6 ns, macro clock pins included. The four clocks are asynchronous to one
+another, and no path between two of them may be timed as synchronous at the
+chip level. A clock source must never give a pulse shorter than the minimum
+pulse width of the flops and SRAMs it drives, also while it stops or starts,
+because the FIFO pointers and the synchronizers are clocked through a domain
+reset.
+
+6 Clock stop and valid flags
+============================
+
+clk_dsp must run whenever rst_n is high. clk_adc, clk_vid and clk_aud may stop
+at any time. A valid flag must be high only while its clock runs at its
+frequency. The flag may fall before or after its clock stops, and the clock
+may restart before the flag rises again. While the flag is low the domain and
+its side of the FIFO are held in reset, and a domain leaves reset at the
+second edge of its own clock after the flag rises. The behaviour of each
+stoppable clock is given below.
+
+=======  ==================================  ==================================  ==========
+clock    at a stop                           after the flag returns              first
+                                                                                 output
+=======  ==================================  ==================================  ==========
+clk_adc  capture stops at once, and a        the first sample can be taken at    3 edges
+         sample taken at the last edge is    the third edge, and clk_dsp
+         written once at the first edge      drains every entry written before
+         after the restart                   the stop
+clk_vid  cvbs_data, cvbs_valid and           the restart handshake runs and      80 edges
+         cvbs_sync fall at once, and words   output starts at 64 words
+         written meanwhile are discarded
+         and counted
+clk_aud  aud_ch1, aud_ch2 and aud_strobe     the restart handshake runs and the  367 edges
+         fall at once, and frames written    first strobe follows the start
+         meanwhile are discarded and         delay of 160 cycles
+         counted
+=======  ==================================  ==================================  ==========
+
+The first-output column is the worst latency of the testbench's restart run
+(cov-r06), against the limit of 512 cycles of the domain's clock. It presumes
+that clk_adc delivers samples. A short glitch on a flag with the clock running
+resets that domain without losing a sample on the clk_dsp side. The carrier
+loop, imbalance weights, AGC gain and DC estimates survive every clock stop.
+clk_vid and clk_aud may each be up to 200 ppm off nominal, which the CVBS
+slip and the audio rate trim follow.
+
+7 Resets
+========
+
+rst_n is asynchronous and active low, and it may be asserted with any clock
+stopped. It clears every domain, both sides of every FIFO and the register
+file at once. It must be free of glitches, because any low pulse resets the
+whole block. Each domain releases on its clock through a two-stage
+synchronizer, and the fourth clk_dsp edge after rst_n rises is the first that
+can sample reg_req. No strobe marks the reset value of agc_gain
+(512), so the tuner must take that value after rst_n.
+
+Each domain also has a soft reset bit in CONTROL. The effects are listed
+below.
+
+==============  ================================================================
+bit             effect
+==============  ================================================================
+SOFT_RESET_DSP  write 1: the datapath stops, resets for six cycles and restarts
+                11 clk_dsp cycles after the write, and the bit clears itself.
+                Loop state, register file, register port and FIFO pointers are
+                kept. The system may write it after a retune to another
+                channel.
+SOFT_RESET_ADC  level: holds the clk_adc domain in reset like a low valid flag
+SOFT_RESET_VID  level: holds the clk_vid domain in reset like a low valid flag
+SOFT_RESET_AUD  level: holds the clk_aud domain in reset like a low valid flag
+==============  ================================================================
+
+8 Register port
 ===============
 
 The register port is a four-phase handshake with bundled data. The host must
-present reg_addr, reg_write and reg_wdata at the block's pins no later than
-reg_req rises there, and hold them until it sees reg_ack high. The chip wiring
-must keep the bundled inputs from arriving at the pins later than reg_req. From
-the pins the block allows two clk_dsp periods (17.39 ns) to its capture flops.
+present reg_addr, reg_write and reg_wdata at the pins no later than reg_req
+rises there, and hold them until it sees reg_ack high. The chip wiring
+must therefore not let a bundled input reach the pins later than reg_req.
+From the pins the block allows two clk_dsp periods (17.39 ns) to its capture
+flops.
 
 reg_rdata is settled at the pins one clk_dsp cycle before reg_ack rises, and
 both reach the pins within 8.695 ns of their registers. The host must
-synchronize reg_ack into its own clock, and may then sample reg_rdata. A
-request still high when rst_n is released is served as a new transfer, and
-reg_ack rises at the eighth clk_dsp edge after the release (the ninth if the
-reset synchronizer resolves late), so the host should lower reg_req while the
-block is in reset.
+synchronize reg_ack into its own clock and may then sample reg_rdata. A
+request still high when rst_n is released is served as a new transfer, so the
+host should lower reg_req while the block is in reset.
 
-7 Test
-======
+These paths are bounded by max-delays in the SDC, not by clocked budgets. The
+timing model still relates the bundled inputs and reg_req to clk_dsp, with
+setup values of -1.78 to -0.90 ns at the slow corner (run v01). Those arcs
+carry no budget of the block, and the chip bounds the bundle by a max-delay
+from the host.
 
-Scan uses the ports test_mode, scan_en, scan_in_dsp[7:0], scan_out_dsp[7:0],
+9 Port budgets
+==============
+
+Every port is driven by sg13g2_buf_2 and loaded with 15 fF, and every minimum
+delay is 0.0 ns. The budgets below count from the mean clock arrival of
+section 5. Run r06 met all of them at both corners in the sign-off timing
+checks.
+
+=============  =======  ===================  ==============
+interface      clock    budget (ns)          side
+=============  =======  ===================  ==============
+ADC inputs     clk_adc  input 8.3            west
+AGC outputs    clk_dsp  output 4.3           west
+CVBS outputs   clk_vid  output 14.8          east
+audio outputs  clk_aud  output 40.7          east
+scan ports     by       10.0 in scan mode,   by domain
+               domain   a quarter period in
+                        functional mode
+=============  =======  ===================  ==============
+
+The timing models carry the nominal timing of the block without its 5% OCV
+derates, because the chip derates the arcs of the model like those of its
+cells. With the derates the routed block needs up to 0.22 ns more setup,
+0.14 ns more hold and 0.18 ns more output delay at the slow corner than the
+model states (run v01). Each output arc has a single delay table, which a
+chip tool uses for setup and hold alike.
+
+10 Test
+=======
+
+Scan uses test_mode, scan_en, scan_in_dsp[7:0], scan_out_dsp[7:0],
 scan_in_adc, scan_out_adc, scan_in_vid, scan_out_vid, scan_in_aud and
 scan_out_aud. In functional mode test_mode and scan_en are held at 0. For
-scan shift both are held at 1, and a 25 MHz tester clock drives all four clock
-pins. Each chain stays within one clock domain (eight for clk_dsp, one each for
-the others). In scan mode every reset synchronizer is bypassed, so rst_n
-drives the reset trees directly, and every memory enable is held low. The scan
-inputs and outputs are budgeted at 10.0 ns of the 40.0 ns tester period. The
-shift through every chain is simulated on the gate netlist, but capture is
-not simulated (block specification, section 10.5).
+scan shift both are held at 1 and a 25 MHz tester clock drives all four clock
+pins. In scan mode every reset synchronizer is bypassed, so rst_n drives the
+reset trees directly, and every memory enable is held low.
 
-8 Hand-off views
-================
+Each chain stays within one clock domain. The chains of run r06 are listed
+below, with their lengths as traced by the scan shift simulation.
 
-The block is handed off with the views below, all built by the project's make
-targets from its own checkout.
+=====================  =======  ================
+chain                  clock    flops
+=====================  =======  ================
+scan_out_dsp[7:0]      clk_dsp  1,300 or 1,301
+scan_out_adc           clk_adc  67
+scan_out_vid           clk_vid  118
+scan_out_aud           clk_aud  122
+=====================  =======  ================
 
-====================  =====================================================
-view                  content
-====================  =====================================================
-GDS                   routed layout, streamed by KLayout
-abstract LEF          outline, pins, blockages and TopMetal2 supply pins
-Liberty               timing model, one per corner (slow_1p08V_125C,
-                      fast_1p32V_m40C)
-netlist               scan-inserted gate-level Verilog
-SPEF                  extracted parasitics, one per corner
-SDC                   constraints of the func and scan modes
-====================  =====================================================
+The scan inputs and outputs are budgeted at 10.0 ns of the 40.0 ns tester
+period. Shift through every chain is simulated on the gate netlist, but
+capture is not.
 
-The hand-off states whether the block has signed off at both corners. Until
-it has, the views come from the best routed database, and the open items are
-listed with their figures.
+11 Hand-off views
+=================
+
+``make views`` builds the views below from the routed database into
+``build/views``, and ``make check-views`` reads them back.
+
+================================  ===================================================
+file                              content
+================================  ===================================================
+atvd.gds                          routed layout
+atvd.lef                          outline, pins, supply pins and obstructions
+atvd_slow.lib, atvd_fast.lib      timing model at slow_1p08V_125C and fast_1p32V_m40C
+atvd.v                            scan-inserted gate-level netlist, without fill
+atvd_slow.spef, atvd_fast.spef    extracted parasitics, the same RC at both corners
+atvd_func.sdc, atvd_scan.sdc      constraints of each mode
+================================  ===================================================
+
+Each SDC reads alone in any STA tool. It sources no file, names the
+reference pins of section 5 for its port budgets and carries the reason for
+every exception beside it. The reference pins belong to the layout they were
+written from, so the SDC is used with the netlist and SPEF of the same
+hand-off. The fast model rests on the SRAMs' fast views, which are
+characterised at -55 C against the cells' -40 C. No port path of run r06
+passes through an SRAM, so no model figure is an estimate.

@@ -27,7 +27,7 @@ STAMP_extract = $(FLOW_LIB) flow/atvd/extract.tcl flow/atvd/net_names.tcl
 STAMP_eco    = $(FLOW_LIB) flow/atvd/eco.tcl flow/atvd/net_names.tcl $(FLOW_SDC)
 STAMP_final  = $(FLOW_LIB) flow/atvd/final.tcl flow/atvd/net_names.tcl $(FLOW_SDC)
 STAMP_gds    = flow/atvd/gds.py
-STAMP_views  = $(FLOW_LIB) flow/atvd/views.tcl $(FLOW_SDC) $(SCAN_SDC)
+STAMP_views  = $(FLOW_LIB) flow/atvd/views.tcl $(FLOW_SDC) constraints/atvd_func_scan.sdc $(SCAN_SDC)
 
 STAMP_VARS_scan   = $(STAMP_VARS_floorplan)
 STAMP_VARS_clock  = $(STAMP_VARS_floorplan)
@@ -95,6 +95,12 @@ $(BACKEND_DIR)/6_final.png: $(BACKEND_DIR)/6_final.odb
 	    -rd png_file=$@ -rd width=$(FLOW_IMAGE_PX) \
 	    -rd lefs="$(FLOW_CELL_LEF) $(FLOW_SRAM_LEF)" > $(BACKEND_DIR)/logs/6_final_image.log 2>&1
 
+$(BACKEND_DIR)/6_final_units.png: $(BACKEND_DIR)/6_final.odb flow/unit_image.py
+	$(KLAYOUT) -b -r flow/unit_image.py -rd def_file=$(BACKEND_DIR)/6_final.def \
+	    -rd png_file=$@ -rd width=$(FLOW_IMAGE_PX) \
+	    -rd lefs="$(FLOW_CELL_LEF) $(FLOW_SRAM_LEF)" > $(BACKEND_DIR)/logs/6_final_units.log 2>&1 \
+	|| { tail -20 $(BACKEND_DIR)/logs/6_final_units.log; exit 1; }
+
 # ==============================================================================
 # Hand-off views
 # ==============================================================================
@@ -102,14 +108,14 @@ $(BACKEND_DIR)/6_final.png: $(BACKEND_DIR)/6_final.odb
 # clock-to-output leaks into the other's model.
 $(VIEWS_DIR)/atvd_%.lib: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/stamps/views
 	@mkdir -p $(VIEWS_DIR) $(BACKEND_DIR)/logs
-	FLOW_PREVIOUS=$< FLOW_SDC=$(FLOW_SDC) FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW_CORNER=$* \
+	FLOW_PREVIOUS=$< FLOW_SDC=$(FLOW_SDC) FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW=$* \
 	FLOW_REPORTS=$(BACKEND_DIR)/reports \
 	$(FLOW_OPENROAD) flow/atvd/views.tcl > $(BACKEND_DIR)/logs/7_views_$*.log 2>&1 \
 	|| { tail -20 $(BACKEND_DIR)/logs/7_views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/atvd.lef: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/stamps/views
 	@mkdir -p $(VIEWS_DIR) $(BACKEND_DIR)/logs
-	FLOW_PREVIOUS=$< FLOW_SDC=$(FLOW_SDC) FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW_CORNER= \
+	FLOW_PREVIOUS=$< FLOW_SDC=$(FLOW_SDC) FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW=abstract \
 	FLOW_REPORTS=$(BACKEND_DIR)/reports \
 	$(FLOW_OPENROAD) flow/atvd/views.tcl > $(BACKEND_DIR)/logs/7_views_abstract.log 2>&1 \
 	|| { tail -20 $(BACKEND_DIR)/logs/7_views_abstract.log; exit 1; }
@@ -118,14 +124,19 @@ $(VIEWS_DIR)/atvd.gds: $(BACKEND_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# A mode's SDC is written from its sources with the mean clock arrival
+# resolved on the routed block at both corners, so it reads both SPEF views.
 # The functional view holds the scan ports' functional budgets as well.
-$(VIEWS_DIR)/atvd_func.sdc: constraints/atvd_func.sdc constraints/atvd_func_scan.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cat $^ > $@
+VIEWS_SDC_func = $(FLOW_SDC) constraints/atvd_func_scan.sdc
+VIEWS_SDC_scan = $(SCAN_SDC)
 
-$(VIEWS_DIR)/atvd_scan.sdc: constraints/atvd_scan.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/atvd_%.sdc: $(BACKEND_DIR)/6_final.odb $(VIEWS_DIR)/atvd_slow.lib $(VIEWS_DIR)/atvd_fast.lib \
+                         $(BACKEND_DIR)/stamps/views
+	@mkdir -p $(VIEWS_DIR) $(BACKEND_DIR)/logs
+	FLOW_PREVIOUS=$< FLOW_VIEW_SDC="$(VIEWS_SDC_$*)" FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW=$* \
+	FLOW_REPORTS=$(BACKEND_DIR)/reports \
+	$(FLOW_OPENROAD) flow/atvd/views.tcl > $(BACKEND_DIR)/logs/7_views_sdc_$*.log 2>&1 \
+	|| { tail -20 $(BACKEND_DIR)/logs/7_views_sdc_$*.log; exit 1; }
 
 # ==============================================================================
 # Targets

@@ -11,6 +11,9 @@ CHECKS_DATABASE    ?= $(BACKEND_DIR)/6_final.odb
 CHECKS_SPEF        ?= $(BACKEND_DIR)/6_final.spef
 CHECKS_DEF         ?= $(BACKEND_DIR)/6_final.def
 CHECKS_SDC         ?= constraints/atvd_func.sdc
+CHECKS_FUNC_SDC    ?= constraints/atvd_func.sdc constraints/atvd_func_scan.sdc
+CHECKS_SPEF_slow   ?= $(CHECKS_SPEF)
+CHECKS_SPEF_fast   ?= $(CHECKS_SPEF)
 SIGNOFF_OUT        ?= build/signoff/full
 
 # The specification's limits. The scripts accept tighter values only.
@@ -33,10 +36,22 @@ define checks_timing
 	|| { tail -40 $(CHECKS_DIR)/logs/$(3)_$(2).log; touch $(CHECKS_DIR)/logs/$(3).failed; }
 endef
 
+# The path report at corner $(1) reads that corner's SPEF and every
+# functional SDC.
+define checks_paths
+	@mkdir -p $(CHECKS_DIR)/logs
+	CHECK_DATABASE=$(CHECKS_DATABASE) CHECK_SPEF=$(CHECKS_SPEF_$(1)) CHECK_SDC="$(CHECKS_FUNC_SDC)" \
+	CHECK_CORNER=$(1) CHECK_REPORT=$(CHECKS_DIR)/worst_paths_$(1).txt \
+	$(FLOW_OPENROAD) scripts/worst_paths.tcl > $(CHECKS_DIR)/logs/worst_paths_$(1).log 2>&1 \
+	&& cat $(CHECKS_DIR)/worst_paths_$(1).txt \
+	|| { tail -40 $(CHECKS_DIR)/logs/worst_paths_$(1).log; touch $(CHECKS_DIR)/logs/worst_paths.failed; }
+endef
+
 # ==============================================================================
 # Targets
 # ==============================================================================
-.PHONY: check-clocks check-resets check-utilization check-current-density check-macro-outputs
+.PHONY: check-clocks check-resets check-utilization check-current-density check-macro-outputs \
+        worst-paths
 
 # The clock limits bind at the slow corner, and the fast corner is printed.
 check-clocks:
@@ -58,6 +73,13 @@ check-macro-outputs:
 	$(call checks_timing,scripts/macro_output_report.tcl,fast,macro_outputs)
 	@test ! -e $(CHECKS_DIR)/logs/macro_outputs.failed
 
+# Setup is reported at the slow corner, hold at both.
+worst-paths:
+	@rm -f $(CHECKS_DIR)/logs/worst_paths.failed
+	$(call checks_paths,slow)
+	$(call checks_paths,fast)
+	@test ! -e $(CHECKS_DIR)/logs/worst_paths.failed
+
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)/logs
 	CHECK_DATABASE=$(CHECKS_DATABASE) CHECK_REPORT=$(CHECKS_DIR)/utilization.txt \
@@ -72,3 +94,45 @@ check-current-density:
 	    --def $(CHECKS_DEF) --current VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv \
 	    --current VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv --limit-scale $(CHECKS_LIMIT_SCALE) \
 	    --report $(CHECKS_DIR)/current_density.txt
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+# Each view is read back by the tool that consumes it, and the timing models
+# are compared with the routed block, one corner a session, on the views' own
+# SPEF. The tolerance covers the linear interpolation of the models' load
+# tables and the output wires that they lump into the load, a few ps each.
+VIEWS_DIR                 ?= build/views
+CHECKS_VIEWS_TOLERANCE_NS ?= 0.010
+CHECKS_LAYER_MAP           = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+# Each step runs $(1) into $(CHECKS_DIR)/views_$(2), logged, and marks a failure.
+define checks_views
+	$(1) > $(CHECKS_DIR)/logs/views_$(2).log 2>&1 \
+	|| { tail -20 $(CHECKS_DIR)/logs/views_$(2).log; touch $(CHECKS_DIR)/logs/views.failed; }
+endef
+
+.PHONY: check-views
+
+check-views:
+	@mkdir -p $(CHECKS_DIR)/logs
+	@rm -f $(CHECKS_DIR)/views_* $(CHECKS_DIR)/logs/views.failed
+	$(call checks_views,CHECK_VIEWS=$(VIEWS_DIR) CHECK_PART=abstract CHECK_REPORT=$(CHECKS_DIR)/views_abstract.txt \
+	    CHECK_PINS=$(CHECKS_DIR)/views_pins.tsv $(FLOW_OPENROAD) scripts/views_readback.tcl,abstract)
+	$(call checks_views,CHECK_VIEWS=$(VIEWS_DIR) CHECK_PART=netlist CHECK_REPORT=$(CHECKS_DIR)/views_netlist.txt \
+	    CHECK_PINS=$(CHECKS_DIR)/views_pins.tsv $(FLOW_OPENROAD) scripts/views_readback.tcl,netlist)
+	$(call checks_views,$(KLAYOUT) -b -r scripts/views_gds.py -rd gds=$(VIEWS_DIR)/atvd.gds \
+	    -rd pins=$(CHECKS_DIR)/views_pins.tsv -rd layer_map=$(CHECKS_LAYER_MAP) -rd design=atvd \
+	    -rd report=$(CHECKS_DIR)/views_gds.txt,gds)
+	$(call checks_views,CHECK_DATABASE=$(CHECKS_DATABASE) CHECK_CORNER=slow CHECK_SDC=$(VIEWS_DIR)/atvd_func.sdc \
+	    CHECK_SPEF=$(VIEWS_DIR)/atvd_slow.spef CHECK_REPORT=$(CHECKS_DIR)/views_timing_slow.tsv \
+	    $(FLOW_OPENROAD) scripts/views_timing.tcl,timing_slow)
+	$(call checks_views,CHECK_DATABASE=$(CHECKS_DATABASE) CHECK_CORNER=fast CHECK_SDC=$(VIEWS_DIR)/atvd_func.sdc \
+	    CHECK_SPEF=$(VIEWS_DIR)/atvd_fast.spef CHECK_REPORT=$(CHECKS_DIR)/views_timing_fast.tsv \
+	    $(FLOW_OPENROAD) scripts/views_timing.tcl,timing_fast)
+	$(call checks_views,$(PYTHON) scripts/views_compare.py --views $(VIEWS_DIR) --timing $(CHECKS_DIR) \
+	    --tolerance-ns $(CHECKS_VIEWS_TOLERANCE_NS) --report $(CHECKS_DIR)/views_liberty.txt,liberty)
+	@for report in abstract netlist gds liberty; do \
+	  if [ -e $(CHECKS_DIR)/views_$$report.txt ]; then cat $(CHECKS_DIR)/views_$$report.txt; fi; \
+	done
+	@test ! -e $(CHECKS_DIR)/logs/views.failed
