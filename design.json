@@ -108,7 +108,8 @@
       "+test=signals +seed=10",
       "+test=ppm +seed=8",
       "+test=trim +seed=11",
-      "+test=fifo_limits +seed=9"
+      "+test=fifo_limits +seed=9",
+      "+test=fifo_rates +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -164,6 +164,17 @@ the units continuously. A change of STANDARD is best written together with
 SOFT_RESET_DSP, so that the datapath restarts under the new standard, while
 the surviving loop state is kept.
 
+A change of STANDARD written without SOFT_RESET_DSP keeps the sync detector's
+lock and line position. From its next sample the detector uses the training
+window and level rule of the new standard, but the sync threshold and porch
+bound that it set at the last line start from the old standard's rule stay in
+force until the next line start. When L replaces a negative-modulation
+standard in the first 80 samples (13.5 Msps) of a locked line, the L training
+window of that line (positions 90 to 137) therefore takes every sample above
+the old porch bound (a quarter of the line's peak envelope), which a back
+porch at 0.75 of the sync-tip amplitude exceeds, and the AGC steps toward the
+L target before that line ends.
+
 2.3 STATUS
 ----------
 
@@ -278,12 +289,13 @@ Output starts when the CVBS FIFO holds 64 words and the first three words have
 been fetched, and from then on one word leaves in every cycle. To follow
 clk_vid, a word with cvbs_sync high may be skipped when the fill exceeds 80
 words or repeated when it falls below 48, at most once per line. A word with
-cvbs_sync low appears exactly once and in order. If the FIFO runs empty,
-cvbs_valid falls, and output starts again at 64 words with the words already
-fetched sent first, so no word is lost at an underflow. While cvbs_valid is
-low, cvbs_data and cvbs_sync hold the last word sent. They are 0 only during
-and after a clk_vid reset or rst_n, until the first word. A dsp soft reset
-stops the words, and the outputs then hold the last word sent.
+cvbs_sync low appears exactly once and in order, unless it meets a full FIFO
+(section 10). If the FIFO runs empty, cvbs_valid falls, and output starts
+again at 64 words with the words already fetched sent first, so no word is
+lost at an underflow. While cvbs_valid is low, cvbs_data and cvbs_sync hold
+the last word sent. They are 0 only during and after a clk_vid reset or rst_n,
+until the first word. A dsp soft reset stops the words, and the outputs then
+hold the last word sent.
 
 While the clk_vid domain is in reset, cvbs_valid, cvbs_data and cvbs_sync are
 0. After valid_clk_vid returns, the first word follows the restart handshake
@@ -318,15 +330,16 @@ output starts again by the same rule.
 
 agc_gain is the 10-bit unsigned IF gain word for the tuner, and a larger word
 asks for more gain. It resets to 512 and moves by at most 8 codes once per
-line, and each change comes with exactly one one-cycle agc_strobe in the
-clk_dsp cycle in which the new value appears. agc_strobe never pulses without
-a change. Both are valid at the pins within 8.695 - 4.3 = 4.395 ns of the
-clk_dsp edge, counted from the mean clock arrival. AGC_ENABLE low holds the
-gain and gives no strobe. The gain is reset by rst_n only. It holds through a
-dsp soft reset and takes no new step while dsp_quiesce is high, but a step
-taken in the cycle before dsp_quiesce rises still appears, with its strobe,
-one cycle later. No strobe marks the reset value, which the tuner must take
-after rst_n.
+line (twice in the line of a change of STANDARD to L without SOFT_RESET_DSP,
+section 2.2), and each change comes with exactly one one-cycle agc_strobe in
+the clk_dsp cycle in which the new value appears. agc_strobe never pulses
+without a change. Both are valid at the pins within 8.695 - 4.3 = 4.395 ns of
+the clk_dsp edge, counted from the mean clock arrival. AGC_ENABLE low holds
+the gain and gives no strobe. The gain is reset by rst_n only. It holds
+through a dsp soft reset and takes no new step while dsp_quiesce is high, but
+a step taken in the cycle before dsp_quiesce rises still appears, with its
+strobe, one cycle later. No strobe marks the reset value, which the tuner must
+take after rst_n.
 
 8 Reset and clock stop at the ports
 ===================================
@@ -413,3 +426,46 @@ rst_n during anything            every domain enters reset at once, every FIFO i
                                  reg_req still high after the release is served as a
                                  new transfer.
 ===============================  ===================================================
+
+10 FIFO limits
+==============
+
+The CVBS slips follow clk_vid within about 580 ppm (one word per line of 1,728
+words), and the audio rate trim follows clk_aud within 499 ppm (its limit of
+368). A clock further off nominal, or a clock that stops while its valid flag
+stays high, drives the FIFO behind it to a limit. The outcomes are listed in
+the following table, and that of a full ADC FIFO in section 4. In every case
+the output returns to normal operation without a reset, and every word or
+frame that never reaches the output is counted.
+
+=================  ==================================================================
+limit              outcome
+=================  ==================================================================
+CVBS FIFO full     A word that arrives while the FIFO holds 512 words is discarded
+(clk_vid slow)     and counted in CVBS_DROP. cvbs_valid stays high in every cycle,
+                   and every other word leaves once and in order, apart from the
+                   slips of section 5, so the output misses exactly the words
+                   counted in CVBS_DROP. Once clk_vid is back within 580 ppm, the
+                   skips lower the fill by about one word per line, so the fill
+                   returns to its band about 430 lines (28 ms) after the FIFO was
+                   full, with no gap in the output.
+CVBS FIFO empty    cvbs_valid falls and output starts again at 64 words with the
+(clk_vid fast)     words already fetched sent first, as in section 5. No word is
+                   lost or repeated and CVBS_DROP does not count. The underflow
+                   recurs while clk_vid stays fast, and from the first start after
+                   clk_vid is back within 580 ppm the output runs without a gap.
+audio FIFO full    A frame that arrives while the FIFO holds 256 frames is discarded
+(clk_aud slow)     and counted in AUD_DROP. aud_strobe keeps its spacing of 256
+                   cycles, and the 256 frames held leave first, in order and each
+                   once, followed by the frames written once space is free. The
+                   trim measures at reads, so it takes no step while clk_aud is
+                   stopped. At nominal clk_aud it reaches its limit of 368 after
+                   the first block of eight reads, which drains about 24 frames a
+                   second, so the output lags by up to 5.3 ms for about 10 s. A
+                   faster clk_aud drains the FIFO sooner.
+audio FIFO empty   No strobe is given when the FIFO is empty at a strobe time, and
+(clk_aud fast)     output starts again by the start rule of section 6. No frame is
+                   lost or repeated and AUD_DROP does not count. The underflow
+                   recurs while clk_aud stays fast, and from the first strobe after
+                   clk_aud is back within 499 ppm a strobe comes every 256 cycles.
+=================  ==================================================================

@@ -186,6 +186,10 @@ module atvd_tb;
   longint ack_edge;
   always @(posedge reg_ack) ack_edge = dsp_cycles;
 
+  real agc_strobe_time;
+  initial agc_strobe_time = 0.0;
+  always @(posedge agc_strobe) agc_strobe_time = $realtime;
+
   // ==========================================================================
   // Common steps
   // ==========================================================================
@@ -1038,6 +1042,47 @@ module atvd_tb;
     end
     expect_register(REG_STATUS, 16'h0007, "STATUS after rst_n");
     if (agc_gain != AGC_RESET_GAIN) fail($sformatf("agc_gain 0x%03h after rst_n", agc_gain));
+
+    // dsp soft reset before the first sample after rst_n, once for each
+    // clk_dsp parity of its release against the paced ADC FIFO reads
+    for (int parity = 0; parity < 2; parity++) soft_reset_before_samples(parity);
+  endtask
+
+  // With no sample since rst_n the surviving state holds its reset values,
+  // so after the dsp soft reset the case must match the model word for
+  // word, although the delay lines still hold the samples from before.  The
+  // paced reads restart with the release of rst_n, so the write is raised
+  // just after the 8th or 9th clk_dsp edge from there, which sets the
+  // parity of the soft reset's release against them.
+  localparam int SOFT_CASE_SAMPLES = 8000;
+
+  task automatic soft_reset_before_samples(input int parity);
+    logic [15:0] value;
+
+    rst_n = 1'b0;
+    wait_ns(random_real(random_state, 50.0, 200.0));
+    u_cvbs.shown.delete();
+    u_audio.shown.delete();
+    u_agc.shown.delete();
+    load_case("restart", SOFT_CASE_SAMPLES);
+    restart_checkers();
+    u_cvbs.words   = 0;
+    u_audio.frames = 0;
+    random_phase(DOMAIN_VID);
+    rst_n = 1'b1;
+    wait_dsp(8 + parity);
+    write_control(CONTROL_RESET | (16'h1 << SOFT_RESET_DSP));
+    read_register(REG_CONTROL, value);
+    for (int k = 0; k < 20 && value[SOFT_RESET_DSP]; k++) read_register(REG_CONTROL, value);
+    if (value[SOFT_RESET_DSP]) fail("SOFT_RESET_DSP did not clear itself");
+    apply_case_registers();
+    start_traffic();
+    drain_outputs(40.0);
+    if (u_cvbs.words < SOFT_CASE_SAMPLES / 2 - 2000)
+      fail($sformatf("dsp soft reset at parity %0d: only %0d CVBS words compared", parity, u_cvbs.words));
+    note($sformatf("dsp soft reset before the samples, parity %0d: %0d CVBS words and %0d audio frames compared",
+                   parity, u_cvbs.words, u_audio.frames));
+    u_adc.enabled = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1390,6 +1435,85 @@ module atvd_tb;
     run_case("fm_full_dev", 16 * LINE_SAMPLES);
     run_case("standard_reserved", 0);
     run_case("loops_off",   0);
+    standard_change();
+  endtask
+
+  // STANDARD goes from B/G to L about 80 samples into a locked line, without
+  // a dsp soft reset.  The sync detector keeps the B/G porch bound until the
+  // next line start, and the B/G back porch lies above it, so the L training
+  // window of that same line is marked and the AGC steps toward the L target
+  // before the line ends.  The case is strong enough that this step moves
+  // agc_gain down by several codes.  The B/G step of the line comes before
+  // the change, so any step after it and inside the line is the L one.  From
+  // the change on the outputs are not compared.
+  localparam real LINE_NS       = 64000.0;
+  localparam real CHANGE_NS     = 6000.0;
+  localparam real STEP_LIMIT_NS = 20000.0;
+
+  task automatic standard_change();
+    logic [15:0] lines;
+    logic [15:0] value;
+    logic [9:0]  gain;
+    int          strobes;
+    real         line_start;
+    real         step_before;
+    real         start;
+
+    u_cvbs.shown.delete();
+    u_audio.shown.delete();
+    u_agc.shown.delete();
+    load_case("strong_bg", 0);
+    rst_n = 1'b0;
+    wait_ns(random_real(random_state, 50.0, 200.0));
+    restart_checkers();
+    random_phase(DOMAIN_VID);
+    rst_n = 1'b1;
+    wait_dsp(4);
+    apply_case_registers();
+    start_traffic();
+
+    // Two lines after carrier lock, a line start is found by reading
+    // LINE_COUNT back to back
+    value = 16'h0000;
+    start = $realtime;
+    while (!(value[SYNC_LOCK] && value[CARRIER_LOCK]) && $realtime - start < 22.0 * LINE_NS) begin
+      wait_ns(5000.0);
+      read_register(REG_STATUS, value);
+    end
+    if (!(value[SYNC_LOCK] && value[CARRIER_LOCK])) fail("standard change: sync and carrier not locked after 22 lines");
+    wait_ns(2.0 * LINE_NS);
+    read_register(REG_LINE_COUNT, lines);
+    value = lines;
+    start = $realtime;
+    while (value == lines && $realtime - start < 2.0 * LINE_NS) read_register(REG_LINE_COUNT, value);
+    line_start = $realtime;
+
+    u_cvbs.checking      = 1'b0;
+    u_audio.checking     = 1'b0;
+    u_agc.checking       = 1'b0;
+    u_cvbs.gaps_allowed  = 1'b1;
+    u_audio.gaps_allowed = 1'b1;
+    u_agc.second_step    = 1'b1;
+    wait_ns(line_start + CHANGE_NS - $realtime);
+    gain    = agc_gain;
+    strobes = u_agc.strobes;
+    step_before = agc_strobe_time;
+    if (step_before < line_start) fail("standard change: no B/G step between the line start and the change");
+    write_control((control & ~(16'h7 << STANDARD_LSB)) | (16'h3 << STANDARD_LSB));
+    while (u_agc.strobes == strobes && $realtime - line_start < 2.0 * LINE_NS) wait_ns(20.0);
+    if (u_agc.strobes == strobes)
+      fail("standard change: no AGC step within two lines of the change to L");
+    else if ($realtime - line_start > STEP_LIMIT_NS)
+      fail($sformatf("standard change: first AGC step %0.1f us after the line start, expected within %0.1f us",
+                     ($realtime - line_start) / 1000.0, STEP_LIMIT_NS / 1000.0));
+    else if (agc_gain >= gain)
+      fail($sformatf("standard change: agc_gain went from %0d to %0d, expected a step down", gain, agc_gain));
+    note($sformatf("standard change: L written %0.1f us after a line start, AGC step from %0d to %0d %0.1f us after it, B/G step %0.1f us after it",
+                   CHANGE_NS / 1000.0, gain, agc_gain, ($realtime - line_start) / 1000.0,
+                   (step_before - line_start) / 1000.0));
+    u_adc.enabled = 1'b0;
+    wait_ns(20000.0);
+    u_agc.second_step = 1'b0;
   endtask
 
   task automatic run_signals();
@@ -1591,6 +1715,187 @@ module atvd_tb;
   endtask
 
   // ==========================================================================
+  // Run: fifo_rates
+  // ==========================================================================
+  // clk_vid and clk_aud run so far off nominal that the slips and the trim
+  // cannot follow, so the CVBS and audio FIFOs overflow and run empty.  The
+  // two output domains are driven side by side, the video while clk_aud is
+  // held.
+  localparam real VID_FAST_PPM   = 30000.0;
+  localparam real VID_SLOW_PPM   = -10000.0;
+  localparam real AUD_FAST_PPM   = 7.0e6;
+  localparam real AUD_HOLD_NS    = 5.7e6;
+  localparam real AUD_NOMINAL_NS = 250000.0;
+  localparam real RECOVERY_NS    = 300000.0;
+
+  task automatic wait_cvbs_valid(input string what);
+    real start;
+    start = $realtime;
+    while (!cvbs_valid && $realtime - start < 20000.0) wait_ns(50.0);
+    if (!cvbs_valid) fail($sformatf("CVBS output did not start again %s", what));
+  endtask
+
+  task automatic cvbs_rates();
+    logic [15:0] drops;
+    logic [15:0] slips;
+    int          underflows;
+    int          events;
+    real         start;
+
+    // Underflow: 3% fast, one repeat per line cannot hold the fill, so the
+    // FIFO runs empty again and again.  No word may be lost.  After the
+    // third underflow clk_vid returns to nominal, and the output must start
+    // again at 64 words and then run without a gap.
+    underflows = u_cvbs.underflows;
+    ppm_vid    = VID_FAST_PPM;
+    start      = $realtime;
+    while (u_cvbs.underflows < underflows + 3 && $realtime - start < 1.0e6) wait_ns(50.0);
+    ppm_vid = 0.0;
+    if (u_cvbs.underflows < underflows + 3)
+      fail($sformatf("%0d CVBS underflows in 1 ms with clk_vid %0.0f ppm fast", u_cvbs.underflows - underflows, VID_FAST_PPM));
+    wait_cvbs_valid("at nominal clk_vid after the underflows");
+    u_cvbs.gaps_allowed = 1'b0;
+    wait_ns(RECOVERY_NS);
+    expect_register(REG_CVBS_DROP, 16'h0000, "CVBS_DROP after the underflows");
+    note($sformatf("CVBS underflow: %0d underflows with clk_vid %0.0f ppm fast, no word lost",
+                   u_cvbs.underflows - underflows, VID_FAST_PPM));
+
+    // Overflow: 1% slow fills the FIFO, and from then on a word that meets
+    // the full FIFO is discarded while the output runs on without a gap.
+    // The fill is inside the band here, so no slip is in flight when the
+    // counters are cleared.
+    u_registers.write(REG_CVBS_SLIP, 16'h0000);
+    events = u_cvbs.dropped + u_cvbs.skips + u_cvbs.repeats;
+    u_cvbs.drops_allowed = 1'b1;
+    ppm_vid = VID_SLOW_PPM;
+    drops   = 16'h0000;
+    start   = $realtime;
+    while (drops == 16'h0000 && $realtime - start < 3.0e6) begin
+      wait_ns(20000.0);
+      read_register(REG_CVBS_DROP, drops);
+    end
+    if (drops == 16'h0000) fail($sformatf("CVBS FIFO not full after 3 ms with clk_vid %0.0f ppm slow", VID_SLOW_PPM));
+    wait_ns(400000.0);
+    ppm_vid = 0.0;
+    wait_ns(400000.0);
+
+    // The samples pause, so the FIFO drains and every discarded, skipped or
+    // repeated word has reached the output.  Each must be counted in
+    // CVBS_DROP or CVBS_SLIP, which cannot tell a discarded sync-tip word
+    // from a skipped one, so the sums are compared.
+    u_cvbs.gaps_allowed = 1'b1;
+    u_adc.enabled       = 1'b0;
+    wait_ns(40000.0);
+    if (cvbs_valid) fail("CVBS output still running 40 us after the samples paused");
+    read_register(REG_CVBS_DROP, drops);
+    read_register(REG_CVBS_SLIP, slips);
+    events = u_cvbs.dropped + u_cvbs.skips + u_cvbs.repeats - events;
+    if (int'(drops) + int'(slips) != events)
+      fail($sformatf("CVBS_DROP %0d and CVBS_SLIP %0d, but the output shows %0d words missing or repeated",
+                     drops, slips, events));
+    note($sformatf("CVBS overflow: CVBS_DROP %0d, CVBS_SLIP %0d, %0d words missing or repeated at the output",
+                   drops, slips, events));
+    u_cvbs.drops_allowed = 1'b0;
+    u_adc.enabled        = 1'b1;
+
+    // Recovery: the output starts again at 64 words and runs without a gap
+    wait_cvbs_valid("after the overflow");
+    u_cvbs.gaps_allowed = 1'b0;
+    wait_ns(RECOVERY_NS);
+  endtask
+
+  task automatic audio_rates();
+    logic [15:0] drops;
+    int          position;
+    int          underflows;
+    int          strobes;
+    real         start;
+
+    // Overflow: clk_aud stops with valid_clk_aud high just after a strobe,
+    // so that no read is in flight, and the frames fill the FIFO in 5.3 ms.
+    // The trim takes no step without a read.
+    @(posedge aud_strobe);
+    wait_edges(DOMAIN_AUD, 2);
+    halt_clock(DOMAIN_AUD);
+    position = u_audio.position[0];
+    wait_ns(AUD_HOLD_NS);
+    read_register(REG_AUD_DROP, drops);
+    if (drops == 16'h0000) fail("AUD_DROP did not count the frames that met the full audio FIFO");
+    expect_register(REG_AUD_TRIM, 16'h0000, "AUD_TRIM with no frame read");
+
+    // clk_aud restarts at nominal.  The strobe keeps its spacing, the frames
+    // held in the FIFO leave first, in order and each once, and after a
+    // block of eight reads the trim stands at its limit.
+    u_audio.jump_expected = 1'b1;
+    u_audio.gaps_allowed  = 1'b0;
+    set_run(DOMAIN_AUD, 1'b1);
+    wait_ns(AUD_NOMINAL_NS);
+    expect_register(REG_AUD_TRIM, 16'(TRIM_LIMIT), "AUD_TRIM with the audio FIFO full");
+
+    // Drain: eight times nominal empties the FIFO, the frames written once
+    // space was free following the held ones, and then it runs empty at
+    // every frame
+    u_audio.gaps_allowed = 1'b1;
+    underflows = u_audio.underflows;
+    ppm_aud    = AUD_FAST_PPM;
+    start = $realtime;
+    while (u_audio.underflows < underflows + 3 && $realtime - start < 2.0e6) wait_ns(200.0);
+    ppm_aud = 0.0;
+    if (u_audio.underflows < underflows + 3)
+      fail($sformatf("%0d audio underflows in 2 ms with clk_aud eight times nominal", u_audio.underflows - underflows));
+    if (u_audio.jump_expected)
+      fail("the audio output showed no discarded frames after the overflow");
+    else if (u_audio.jump_position - position != AUDIO_FIFO_FRAMES)
+      fail($sformatf("%0d frames in order after the overflow, expected the %0d of a full FIFO",
+                     u_audio.jump_position - position, AUDIO_FIFO_FRAMES));
+    note($sformatf("audio overflow: AUD_DROP %0d after the hold, %0d frames in order after it, %0d underflows at eight times nominal",
+                   drops, u_audio.jump_position - position, u_audio.underflows - underflows));
+
+    // Recovery: at nominal clk_aud the output starts again by its start
+    // rule and then strobes every 256 cycles
+    strobes = u_audio.strobes;
+    start   = $realtime;
+    while (u_audio.strobes == strobes && $realtime - start < 100000.0) wait_ns(500.0);
+    if (u_audio.strobes == strobes) fail("audio output did not start again at nominal clk_aud");
+    u_audio.gaps_allowed = 1'b0;
+    wait_ns(RECOVERY_NS);
+  endtask
+
+  task automatic run_fifo_rates();
+    logic [15:0] drops;
+    int          frames;
+
+    load_case("fifo_rates");
+    power_up();
+    apply_case_registers();
+    start_traffic(1'b0);
+    wait_output_started(200.0);
+    wait_audio_started(300.0);
+    wait_ns(50000.0);
+
+    fork
+      cvbs_rates();
+      audio_rates();
+    join
+
+    // Every frame of the case is either delivered or counted in AUD_DROP.
+    // The trim moves the resampler phase by less than a frame over the run,
+    // so the model's count may be one higher.
+    drain_outputs(60.0);
+    if (!u_cvbs.reached_end())
+      fail($sformatf("fifo_rates: CVBS reached word %0d of %0d", u_cvbs.position[0], u_cvbs.count));
+    if (u_agc.position != u_agc.count)
+      fail($sformatf("fifo_rates: agc reached update %0d of %0d", u_agc.position, u_agc.count));
+    read_register(REG_AUD_DROP, drops);
+    frames = u_audio.strobes + int'(drops);
+    if (frames < u_audio.count - 1 || frames > u_audio.count)
+      fail($sformatf("%0d audio frames delivered and AUD_DROP %0d, the model gives %0d",
+                     u_audio.strobes, drops, u_audio.count));
+    note($sformatf("%0d audio frames delivered, AUD_DROP %0d, %0d in the model", u_audio.strobes, drops, u_audio.count));
+    check_loop_state("fifo_rates");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   real watchdog_us;
@@ -1631,6 +1936,7 @@ module atvd_tb;
       "trim":                   run_trim();
       "ppm":                    run_ppm();
       "fifo_limits":            run_fifo_limits();
+      "fifo_rates":             run_fifo_rates();
       default:                  fail($sformatf("unknown test %s", test));
     endcase
 
@@ -1656,13 +1962,14 @@ module atvd_tb;
     string name;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     case (name)
-      "workload":  watchdog_us = 3000.0;
-      "restart":   watchdog_us = 600.0;
-      "standards": watchdog_us = 12000.0;
-      "signals":   watchdog_us = 12000.0;
-      "ppm":       watchdog_us = 3000.0;
-      "trim":      watchdog_us = 3000.0;
-      default:     watchdog_us = 2000.0;
+      "workload":   watchdog_us = 3000.0;
+      "restart":    watchdog_us = 600.0;
+      "standards":  watchdog_us = 14000.0;
+      "signals":    watchdog_us = 12000.0;
+      "ppm":        watchdog_us = 3000.0;
+      "trim":       watchdog_us = 3000.0;
+      "fifo_rates": watchdog_us = 12000.0;
+      default:      watchdog_us = 2000.0;
     endcase
     #(watchdog_us * 1000.0);
     $display("BENCH FAIL watchdog: run not finished after %0.0f us", watchdog_us);

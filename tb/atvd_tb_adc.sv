@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module atvd_tb_adc #(
-  parameter int SAMPLES = 262144
+  parameter int SAMPLES = 524288
 ) (
   input  logic              clk_adc,
   input  logic              rst_n,

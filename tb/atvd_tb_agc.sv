@@ -19,6 +19,7 @@ module atvd_tb_agc #(
   // Controls, set by the test
   bit         checking;
   bit         held;
+  bit         second_step;
 
   // Results
   int         errors;
@@ -42,6 +43,7 @@ module atvd_tb_agc #(
     count    = 0;
     checking = 1'b0;
     held     = 1'b0;
+    second_step = 1'b0;
     errors   = 0;
     position = 0;
     lost     = 0;
@@ -86,7 +88,7 @@ module atvd_tb_agc #(
         if (held) fail("agc_strobe while dsp_quiesce is high");
         if (agc_gain > gain_last + STEP_MAX || gain_last > agc_gain + STEP_MAX)
           fail($sformatf("agc_gain stepped from 0x%03h to 0x%03h", gain_last, agc_gain));
-        if (cycle - strobe_cycle < LINE_CYCLES_MIN)
+        if (cycle - strobe_cycle < LINE_CYCLES_MIN && !second_step)
           fail($sformatf("agc_strobe %0d clk_dsp cycles after the previous one", cycle - strobe_cycle));
         strobe_cycle = cycle;
         if (checking) begin

@@ -31,6 +31,7 @@ module atvd_tb_audio #(
   bit          gaps_allowed;
   bit          soft_reset;
   bit          level_only;
+  bit          jump_expected;
   bit          unsure;
   int          resync_range;
 
@@ -46,6 +47,7 @@ module atvd_tb_audio #(
   int          restarts;
   int          strobes;
   int          level_frames;
+  int          jump_position;
   real         level_output;
   real         level_expected;
 
@@ -64,14 +66,16 @@ module atvd_tb_audio #(
   int          edges_since_return;
 
   initial begin
-    count        = 0;
-    checking     = 1'b0;
-    gaps_allowed = 1'b1;
-    soft_reset   = 1'b0;
-    level_only   = 1'b0;
-    unsure       = 1'b0;
-    strobe_last  = 1'b0;
-    resync_range = 64;
+    count         = 0;
+    checking      = 1'b0;
+    gaps_allowed  = 1'b1;
+    soft_reset    = 1'b0;
+    level_only    = 1'b0;
+    jump_expected = 1'b0;
+    jump_position = -1;
+    unsure        = 1'b0;
+    strobe_last   = 1'b0;
+    resync_range  = 64;
     clear_results();
     restart_sequence();
   end
@@ -351,6 +355,17 @@ module atvd_tb_audio #(
         position[survivors] = position[c] + 1;
         survivors++;
       end
+    end
+    // After an overflow the frames written once space is free follow the
+    // discarded ones, and by then the trim has moved, so from the first
+    // frame that breaks the sequence they are checked for level
+    if (survivors == 0 && jump_expected) begin
+      jump_expected = 1'b0;
+      jump_position = position[0];
+      level_only    = 1'b1;
+      frames--;
+      level(frame);
+      return;
     end
     if (survivors == 0) begin
       mismatch(frame);

@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module atvd_tb_cvbs #(
-  parameter int WORDS = 131072
+  parameter int WORDS = 262144
 ) (
   input logic       clk_vid,
   input logic       rst_n,
@@ -31,6 +31,7 @@ module atvd_tb_cvbs #(
   bit          gaps_allowed;
   bit          soft_reset;
   bit          jump_expected;
+  bit          drops_allowed;
   bit          unsure;
   int          resync_range;
 
@@ -51,6 +52,7 @@ module atvd_tb_cvbs #(
   // Comparison state
   int          position [CANDIDATES];
   bit          repeat_last [CANDIDATES];
+  int          resync_skips [CANDIDATES];
   int          candidates;
   bit          resync;
   int          resync_base;
@@ -69,6 +71,7 @@ module atvd_tb_cvbs #(
     gaps_allowed  = 1'b1;
     soft_reset    = 1'b0;
     jump_expected = 1'b0;
+    drops_allowed = 1'b0;
     unsure        = 1'b0;
     word_last     = '0;
     resync_range  = 4096;
@@ -294,35 +297,72 @@ module atvd_tb_cvbs #(
     buffered    = 0;
   endfunction
 
-  function automatic void resynchronize(input logic [10:0] word);
+  // Every position within reach that matches the first word after a jump
+  function automatic void find_candidates(input logic [10:0] word);
     int last;
+    last = resync_base + resync_range;
+    if (last > count - 1) last = count - 1;
+    candidates = 0;
+    for (int j = resync_base; j <= last && candidates < CANDIDATES; j++) begin
+      if (expected[j] == word) begin
+        position[candidates]     = j + 1;
+        repeat_last[candidates]  = 1'b0;
+        resync_skips[candidates] = 0;
+        candidates++;
+      end
+    end
+  endfunction
+
+  // The jump is placed at the lowest candidate, less the sync-tip words
+  // that the write side skipped meanwhile
+  function automatic int lowest_candidate();
+    int lowest;
+    lowest = 0;
+    for (int c = 1; c < candidates; c++) if (position[c] < position[lowest]) lowest = c;
+    return lowest;
+  endfunction
+
+  function automatic void resynchronize(input logic [10:0] word);
     int survivors;
     int lowest;
+    int p;
 
     if (buffered < BUFFER) buffer[buffered] = word;
     buffered++;
 
     if (buffered == 1) begin
-      last = resync_base + resync_range;
-      if (last > count - 1) last = count - 1;
-      candidates = 0;
-      for (int j = resync_base; j <= last && candidates < CANDIDATES; j++) begin
-        if (expected[j] == word) begin
-          position[candidates]    = j + 1;
-          repeat_last[candidates] = 1'b0;
-          candidates++;
-        end
-      end
+      find_candidates(word);
     end else begin
       survivors = 0;
       for (int c = 0; c < candidates; c++) begin
-        if (position[c] < count && expected[position[c]] == word) begin
-          position[survivors]    = position[c] + 1;
-          repeat_last[survivors] = 1'b0;
+        p = position[c];
+        if (p < count && expected[p] == word) begin
+          position[survivors]     = p + 1;
+          repeat_last[survivors]  = 1'b0;
+          resync_skips[survivors] = resync_skips[c];
+          survivors++;
+        end else if (p + 1 < count && expected[p][10] && expected[p+1] == word) begin
+          position[survivors]     = p + 2;
+          repeat_last[survivors]  = 1'b0;
+          resync_skips[survivors] = resync_skips[c] + 1;
           survivors++;
         end
       end
-      candidates = survivors;
+
+      // A second word discarded before the first jump was placed: the first
+      // is placed at the lowest candidate so far, and this word starts the
+      // search again from there
+      if (survivors == 0 && drops_allowed) begin
+        lowest       = lowest_candidate();
+        dropped     += position[lowest] - (buffered - 1) - resync_base - resync_skips[lowest];
+        skips       += resync_skips[lowest];
+        resync_base  = position[lowest];
+        buffered     = 1;
+        buffer[0]    = word;
+        find_candidates(word);
+      end else begin
+        candidates = survivors;
+      end
     end
 
     if (candidates == 0) begin
@@ -330,9 +370,9 @@ module atvd_tb_cvbs #(
       return;
     end
     if (candidates <= FEW && buffered >= 8) begin
-      lowest = position[0];
-      for (int c = 1; c < candidates; c++) if (position[c] < lowest) lowest = position[c];
-      dropped += lowest - buffered - resync_base;
+      lowest   = lowest_candidate();
+      dropped += position[lowest] - buffered - resync_base - resync_skips[lowest];
+      skips   += resync_skips[lowest];
       resync   = 1'b0;
       buffered = 0;
     end
@@ -360,8 +400,9 @@ module atvd_tb_cvbs #(
         survivors++;
       end
     end
-    // An overflow test expects one block of discarded words
-    if (survivors == 0 && jump_expected) begin
+    // An overflow test expects one block of discarded words, or a word
+    // discarded here and there while a slow clk_vid keeps the FIFO full
+    if (survivors == 0 && (jump_expected || drops_allowed)) begin
       jump_expected = 1'b0;
       begin_resync();
       resynchronize(word);

@@ -50,10 +50,12 @@ package atvd_tb_pkg;
   localparam int SOUND_ENABLE   = 11;
 
   // STATUS fields
-  localparam int ADC_RUN   = 0;
-  localparam int VID_RUN   = 1;
-  localparam int AUD_RUN   = 2;
-  localparam int DSP_RESET = 3;
+  localparam int ADC_RUN      = 0;
+  localparam int VID_RUN      = 1;
+  localparam int AUD_RUN      = 2;
+  localparam int DSP_RESET    = 3;
+  localparam int SYNC_LOCK    = 4;
+  localparam int CARRIER_LOCK = 5;
 
   // --------------------------------------------------------------------------
   // Domain timing
@@ -62,6 +64,7 @@ package atvd_tb_pkg;
   localparam int RESTART_BUDGET     = 512;
   localparam int CVBS_START_LEVEL   = 64;
   localparam int AUDIO_FRAME_CYCLES = 256;
+  localparam int AUDIO_FIFO_FRAMES  = 256;
 
   // --------------------------------------------------------------------------
   // Random numbers
