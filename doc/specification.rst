@@ -2273,7 +2273,9 @@ restart                  stop and restart of clk_adc, clk_vid and clk_aud (secti
                          restart_lost_samples and restart_repeated_samples
 resets                   each domain's reset alone in mid-traffic (rst_n, the four soft
                          resets, each valid flag), with a register access in the first
-                         cycle after each reset ends
+                         cycle after each reset ends, then twice rst_n followed by a dsp
+                         soft reset before any sample and the restart case compared word
+                         for word
 chip_reset_adc_stopped   rst_n while clk_adc is stopped, then restart
 valid_glitch             clock restart before valid returns, and a valid glitch with
                          the clock running
@@ -2285,7 +2287,9 @@ regs                     register port: every register, reset values, access typ
 standards                every standard (L for all of its 32 lines), the reserved code,
                          full-deviation FM with a 15 kHz tone and the loops disabled.
                          Each full case ends by comparing the loop registers with the
-                         model's loaded values
+                         model's loaded values. A last step changes B/G to L without a
+                         soft reset on a strong signal, and the AGC must step within two
+                         lines
 signals                  the B/G mirror case, the vertical interval and the carrier one
                          line frequency off (carrier_line_offset), each in full with the
                          loop registers compared
@@ -2301,6 +2305,12 @@ fifo_limits              overflow of the CVBS and ADC FIFOs and underflow of the
                          and audio FIFOs. ADC_DROP during a 150 MHz clk_adc stretch is
                          held to what the paced reads allow (samples offered less half
                          the clk_dsp cycles less 256)
+fifo_rates               clk_vid 3% fast and then 1% slow, past what the slip follows,
+                         and clk_aud held with aud_valid high for 5.7 ms and then run at
+                         eight times nominal. CVBS_DROP plus CVBS_SLIP must equal the
+                         words missing or repeated at the output, the audio frames
+                         delivered plus AUD_DROP must equal the model's, and both
+                         outputs must return to normal at nominal rates
 =======================  ==================================================================
 
 The carrier_line_offset case starts the carrier loop one line frequency
@@ -2318,13 +2328,19 @@ FIFO timing study (1 s at nominal and 200 ppm each way) and by the sound
 unit's trim runs (6 million cycles against the model). The ppm run checks only
 the continuity of the audio and the trim events that occur.
 
-No run overflows the audio FIFO yet, because that needs about 5.3 ms of
-stopped clk_aud (256 frames at 48 kHz).
+The fifo_rates run overflows the audio FIFO with 5.7 ms of held clk_aud
+(256 frames at 48 kHz take 5.3 ms). Its checker cannot tell a discarded
+sync-tip word from a skipped one, so it compares the sum of CVBS_DROP and
+CVBS_SLIP with the output.
 
 The workload case is generated with seed 1119, which a search with the model
 over 2,000 seeds found as one of two in which an error in the low byte of the
-LMS multiplier changes the loaded weight. Any change to the front end, the
-estimator arithmetic or the stimulus will likely lose this property.
+LMS multiplier changes the loaded weight. The ports show only the top 16 bits
+of the weight accumulator, so the error shows only when a weight lies near a
+word boundary. The case generator therefore replays each estimator update with
+that error and refuses a workload case in which no loaded weight changes. The
+catch holds for every bench seed tried (workload with seeds 1 to 3, trim with
+seeds 11 to 13).
 
 The workload and restart runs measured the figures below in run bench-h1.
 
@@ -2456,32 +2472,40 @@ benches
 lines, with exclusions, testbench only  97.6%     coverage-h1-after
 branches, with exclusions, testbench    96.5%     coverage-h1-after
 only
-mutants, general draw                   26 of 30  mutants-h1c
-mutants, control draw                   16 of 20  mutants-h1c
+mutants, general draw                   28 of 30  tests-h2
+mutants, control draw                   16 of 20  tests-h2
 ======================================  ========  =================
 
 Run coverage-h1 had neither exclusions nor extra benches, and run
 coverage-h1-after had reset_ctrl_tb and tb_rate_trim but not tb_trim_fifo.
 Both were made before the trim fix of section 5.2 and before the trim and
 signals runs were added, so coverage of the current sources is not yet
-recorded. Run mutants-h1c is at the current sources, and the testbench alone
-gives its figures.
+recorded. Run tests-h2 (the sign-off bench and mutant checks with the fifo_rates
+run and the new resets and standards steps) is at the current sources, and the
+testbench alone gives its figures. It catches mutants 2 and 11, which survived
+run mutants-h1c. Mutant 2 (fill[2] of the Nyquist filter inverted) was not
+equivalent: after a dsp soft reset before any sample it starts the filter
+four samples early from old delay-line data. Mutant 11 (positive_d of
+sync_detect stuck at 0) shows when STANDARD changes to L without a soft reset.
 
 The surviving mutants are listed below with the reason each survives.
 
 ====  =======  ==========================================  ===============================================
 no.   draw     change                                      reason
 ====  =======  ==========================================  ===============================================
-2     general  fill[2] of the Nyquist filter's start-up    reorders the counts within each group of 8, so
-               count inverted                              the filter is still full at the 24th sample.
-                                                           The equivalence proof did not decide
-11    general  positive_d of sync_detect stuck at 0        for L the threshold and the porch bound hold
-                                                           the same value. It shows only when STANDARD
-                                                           changes to L without a dsp soft reset, which
-                                                           this specification leaves undefined
-14    general  phase-detector saturation constant 32767    norm_i feeds only the frequency detector's
-               changed to 32765                            operand, which is limited to 2047
-23    general  read enable of the ADC FIFO RAM stuck on    the extra reads never reach rd_data
+14    general  phase-detector saturation constant 32767    not equivalent: the mutant returns -1, so the
+               changed to 32765                            frequency detector's operand reads -1 for 2047
+                                                           (a bounded model check on the unit shows it).
+                                                           It reaches the outputs only when an acquisition
+                                                           window's level is at least four times the last
+                                                           one's before lock, which no case contains
+23    general  read enable of the ADC FIFO RAM stuck on    the extra reads never reach rd_data while
+                                                           test_mode is low. An SBY proof of the FIFO with
+                                                           the RAM's read data as a shared free input
+                                                           passed with test_mode held low and found a
+                                                           difference only when test_mode toggles in
+                                                           traffic. The proof ran outside the repository
+                                                           and its files are not committed
 92    control  !pop stuck at 1 in the trim's queue count   acts only when a frame write and a read event
                                                            fall in one cycle
 106   control  ~request stuck at 1 in the audio FIFO's     skips the restart grant only on a later clk_aud
