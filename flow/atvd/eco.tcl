@@ -54,6 +54,35 @@ global_route -start_incremental
 # known load and driver. The clock ports already drive their root buffers.
 buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+
+# In run r07 four SRAM data inputs extracted at 0.70 to 0.79 ns against the
+# macros' 0.60 ns limit. Each was driven by a new repair buffer of size 1
+# whose own output slew read 0.48 ns, and the 400 um net added about 0.3 ns.
+# A buffer that drives an SRAM input is therefore upsized until its own
+# output slew reads below 0.20 ns on the parasitics at hand.
+set upsize {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set driver_inst [$driver getInst]
+            set master_name [[$driver_inst getMaster] getName]
+            if {![dict exists $upsize $master_name]} continue
+            set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+            if {[get_property $driver_pin slew_max] <= 0.20} continue
+            dict set drivers [$driver_inst getName] [dict get $upsize $master_name]
+        }
+    }
+    dict for {name master} $drivers {
+        replace_cell [get_cells $name] $master
+    }
+    puts "SRAM input drivers upsized: [dict size $drivers]"
+    if {![dict size $drivers]} break
+}
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 detailed_placement
 
