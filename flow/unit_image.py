@@ -82,7 +82,7 @@ fill_masters = ["sg13g2_fill_*", "sg13g2_decap_*"]
 tie_masters  = ["sg13g2_tiehi", "sg13g2_tielo"]
 other_cells = [
     ("clock tree",  r"clkbuf_[\w.]+|clk_dsp_trunk_\d+|clk_dsp_tap|clock_balance_\d+|delaybuf_\d+_\d*"),
-    ("repair",      r"(place|fanout|rebuffer|hold|wire|load_slew)\d+|sram_out_\d+|ANTENNA_\d+"),
+    ("repair",      r"(place|fanout|rebuffer|hold|wire|load_slew|max_cap)\d+|sram_out_\d+|ANTENNA_\d+"),
     ("port buffer", r"(input|output)\d+"),
     ("scan",        r"scan_(in|out)_(dsp_\d+|adc|vid|aud)_buffer"),
 ]
