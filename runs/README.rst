@@ -17,6 +17,7 @@ r03    3d0c775    final       32     trial     +0.563       0.000       -0.228  
 r04    f184f06    placement   24     86,192    -0.027       -0.093      -0.491     n/a       n/a    1.258      48.73
 r05    9cd55c2    final       24     86,105    +0.644       0.000       +0.058     0         0      1.602      58.06
 r06    916b50d    final       24     86,105    +0.529       0.000       +0.021     0         0      1.601      54.58
+r07    472b659    final       24     85,957    +0.575       0.000       +0.107     0         0      1.600      54.57
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -31,11 +32,31 @@ b02          606059c    ``make check-function`` (12 cores): lock, design and ben
 mutants-h1c  4b61417    mutants 26 of 30 general and 16 of 20 control caught, pass (4 jobs)
 cov-r06      4b61417    lock, design, bench (11 runs) and coverage pass: lines 98.32%,
                         branches 98.06%; the figures of b01 unchanged
+tests-h2     d1d9afb    ``signoff run --only bench,mutants`` with the fifo_rates run and the
+                        new resets and standards steps: bench 18 of 18, mutants 28 of 30
+                        and 16 of 20 (work tree before the commit)
+ci-r07       0776e40    ``.ci/run`` in a clean clone: pass in 23 min 30 s at nice 19 beside
+                        an 8-thread flow run; coverage 98.4% lines and 97.7% branches by
+                        the testbench alone, mutants 28 of 30 and 16 of 20
 ===========  =========  ==================================================================
+
+Single checks of the sign-off command were run on their own where a record
+cites them.
+
+=============  =========  ===============================================================
+run            commit     result
+=============  =========  ===============================================================
+drc-r06        916b50d    drc alone on the r06 GDS with the kit's extra rules: pass, 0
+                          markers, 2 h 20 min (one extra deck alone over two hours)
+rtl-floorplan  472b659    rtl alone on the placed netlist of r07 (synthesis with the
+                          arrays mapped early): registers and macros pass, 29 min
+=============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r03_trial_backend.rst``, ``r04_clean_checkout.rst``, ``r05_first_full_pass.rst``,
-``r06_release_candidate.rst``, ``b01_bench.rst``. The DRC column is the
+``r06_release_candidate.rst``, ``r07_clean_signoff.rst``, ``b01_bench.rst``,
+``v01_views_readback.rst``. The DRC column is the
 router's own marker count; the kit's deck is judged by the sign-off run of
 each record. Hold is the worst at either corner on extracted parasitics. The
-layout picture ``atvd_place.png`` is from r02, ``atvd_final.png`` from r06.
+layout picture ``atvd_place.png`` is from r02, ``atvd_final.png`` from r06,
+and ``atvd_units.png`` (cells coloured by unit) from r07.

@@ -7,47 +7,50 @@ macros and four asynchronous clocks: clk_dsp (115 MHz, never stopped), clk_adc
 (54 MHz), clk_vid (27 MHz) and clk_aud (12.288 MHz), the last three of which
 stop and restart. Reset distribution and the clock stop and restart without a
 lost or repeated sample are the block's main job. The specification is
-`doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
+`doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
+and chip integration is in `doc/integration.rst`.
 
-![Routed atvd, run r06](runs/atvd_final.png)
+![Placement of run r07, cells coloured by unit](runs/atvd_units.png)
 
-The block is **not signed off** yet. Run r06 took the frozen RTL from
-synthesis to a GDS and the hand-off views with `make` (commit 916b50d);
-its sign-off run and the project's own checks are recorded in
-`runs/r06_release_candidate.rst`, and the items still open are listed
-below and in `signoff/pending`.
+The block is **not signed off**. One `make signoff` from a clean checkout
+(run r07, commits 472b659 to ea3460c) rebuilt every stage and passed 28
+sign-off checks, but failed electrical on six SRAM data inputs whose slew
+is over the macros' limit. The cause is fixed in the ECO stage (commit
+6bdb01f) and judged in run r08. The own checks and the figures below are
+those of r07 unless a row names another run. Run records are in `runs/`.
 
 The RTL is frozen at commit 9f258b1. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures. Run names refer to `runs/README.rst`. r06 is the frozen RTL from
-synthesis to GDS (commit 916b50d), judged on extracted parasitics;
-cov-r06 and mutants-h1c are the bench, coverage and mutant runs at the same
-RTL.
+The table compares the specification's targets with the measured figures.
+Run names refer to `runs/README.rst`. r07 is the frozen RTL from synthesis
+to GDS in a clean clone, judged by the sign-off command on extracted
+parasitics. ci-r07 is the CI command on commit 0776e40.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | about 32,000 cells, NYQ_TAPS 24 to 48 | 86,105 cells at NYQ_TAPS 24 (nearest value); planned size corrected | r06 |
-| outline | 1.6:1, 52% utilization of the scan-inserted netlist outside the keep-out | 2,642.88 x 1,651.86 um, 51.92% after scan, 54.58% routed | r06 |
-| setup, slow corner, all clocks | slack >= 0 | clk_dsp +0.529 ns, clk_adc +8.439, clk_vid +20.433, clk_aud +37.456 (flow's extracted report) | r06 |
-| hold, slow and fast corners | slack >= 0 | met at both corners after the ECO stage (flow's worst +0.021 ns, clk_adc); sign-off slack check passes in both modes | r06 |
-| skew within each domain | <= 0.6 ns | clk_dsp 0.358, clk_adc 0.026, clk_vid 0.153, clk_aud 0.112 ns, slow corner, macro pins included | r06, `make check-clocks` |
-| insertion delay | <= 2.7 ns | clk_dsp 2.469, clk_adc 1.012, clk_vid 1.297, clk_aud 1.255 ns, slow corner | r06, `make check-clocks` |
-| recovery and removal, per domain | >= 0 at both corners | worst removal +0.819 / +1.210 / +1.167 / +1.226 ns slow and +0.322 / +0.459 / +0.427 / +0.456 ns fast (dsp, adc, vid, aud); recovery at least +4.1 ns | r06, `make check-resets` |
-| ADC throughput | 54.0 Msps | 54.0015 Msps | cov-r06 |
-| CVBS throughput | 27.0 Msps | 27.0000 Msps | cov-r06 |
-| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | cov-r06 |
-| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | cov-r06 |
-| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | cov-r06 |
+| size | planned 86,000 cells, ceiling 172,000 | 85,950 cells at NYQ_TAPS 24 | r07 |
+| outline | 2,642.88 x 1,651.86 um, fixed at RTL freeze | as specified; 51.94% after scan, 54.57% routed outside the keep-out | r07 |
+| setup, all corners and modes | slack >= 0 | +0.070 ns (scan mode, slow); functional slow +0.292 ns (sign-off, with derates); flow's clk_dsp +0.575 ns | r07 |
+| hold, all corners and modes | slack >= 0 | +0.002 ns (fast, a scan input into its flop); +0.045 typical, +0.106 slow | r07 |
+| skew within each domain | <= 0.6 ns | clk_dsp 0.401, clk_adc 0.032, clk_vid 0.268, clk_aud 0.121 ns, slow corner, macro pins included | r07, `make check-clocks` |
+| insertion delay | <= 2.7 ns | clk_dsp 2.436, clk_adc 1.010, clk_vid 1.517, clk_aud 1.121 ns, slow corner | r07, `make check-clocks` |
+| recovery and removal, per domain | >= 0 at both corners | worst removal +0.916 / +1.360 / +1.812 / +1.431 ns slow and +0.352 / +0.519 / +0.728 / +0.544 ns fast (dsp, adc, vid, aud); recovery at least +3.885 ns | r07, `make check-resets` |
+| slew, load and fanout | Liberty's limits | 6 SRAM data inputs over the slew limit (worst 0.875 ns against 0.595, slow); loads met | r07 |
+| SRAM output loads | <= 64 fF | MACRO_OUTPUTS_R07 | r07, `make check-macro-outputs` |
+| ADC throughput | 54.0 Msps | 54.0015 Msps | r07 |
+| CVBS throughput | 27.0 Msps | 27.0000 Msps | r07 |
+| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | r07 |
+| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | r07 |
+| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | r07 |
 | carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` |
-| static IR drop | <= 3% per rail | 0.33% on VDD and on VSS, fed only at the TopMetal2 strap ends | r06 |
-| grid current density | within the LEF's DC limits | at most 0.18 of the limit on the grid | r06, `make check-current-density` |
-| coverage | 90% of lines and branches | 98.32% lines, 98.06% branches | cov-r06 |
-| slew, load and fanout | Liberty's limits | one SRAM read output at 66.51 fF against 64, slow corner; the rest met | r06 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | mutants-h1c, r06 |
+| static IR drop | <= 3% per rail | 0.34% (4.06 mV), fed only at the TopMetal2 strap ends | r07 |
+| grid current density | within the LEF's DC limits | CURRENT_R07 | r07, `make check-current-density` |
+| DRC | no marker | 0 markers on the kit's main rules; the extra rules were left out, as at a release (0 markers on r06) | r07, drc-r06 |
+| coverage | 90% of lines and branches | 98.4% lines, 97.7% branches, testbench alone | ci-r07 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | ci-r07 |
 
 ## Status
 
@@ -56,33 +59,45 @@ Closed:
   full RTL, testbench, constraints for func and scan, and the flow through
   global placement on the designed floorplan.
 - Cases of the second review of the plan, entered in
-  `doc/design_review.rst`. The I/Q estimator converges with a sound carrier
-  exactly on the picture carrier's mirror, but still not when that carrier
-  is a few kHz off the mirror or FM-modulated; both stay listed as misses.
-- First full pass: scan, clock trees, routing, an ECO stage for hold, slew,
-  load and port buffers on extracted parasitics, GDS, hand-off views,
-  `make signoff`, the project's own checks, coverage in CI and the RTL
-  freeze. The audio rate trim, which never measured a frame in the block,
-  was fixed before the freeze.
+  `doc/design_review.rst`.
+- First full pass (r06): scan, clock trees, routing, an ECO stage on
+  extracted parasitics, GDS, hand-off views, `make signoff` and the
+  project's own checks.
+- Closure work so far: the rtl check passes (flops keep the RTL's element
+  names), every SRAM output is buffered at its pin, the outline is fixed in
+  the flow's settings, the hand-off SDCs stand alone and `make check-views`
+  reads every view back, a unit-coloured picture and a worst-path report
+  exist, the FIFO limits are specified and tested at the top level, and
+  mutants 2 and 11 are caught.
 
 Open:
-- Sign-off of r06 (`runs/r06_release_candidate.rst`, `signoff/pending`):
-  electrical misses by one SRAM read output (66.51 fF against 64); the rtl
-  check finds 1,924 registers and 108 macro inputs of the final netlist
-  differing from the RTL as it reads it, while equivalence of synthesis and
-  final netlist and the bench on both netlists pass, and the cause is not
-  found yet; the sdc miss was answered by port entries and then passed alone.
-  DRC had not finished when the record was written.
-- `make signoff` has not yet run end to end from a clean checkout: r06 was
-  built stage by stage in one build tree and judged with `-D flow=`.
-- The cell count is 2.7 times the plan's estimate at every allowed tap count.
-- Four general mutants survive (two judged equivalent by reasoning, not by
-  proof); the workload seed that catches the LMS multiplier mutant is
-  fragile. There is no audio FIFO overflow test.
-- The end of the carrier training window passes the flat sync tip in the
-  model (design review R8).
-- CI time: the function checks and the flow to placement now run side by
-  side; a clean-checkout timing has not been taken yet.
+- Electrical: six SRAM data inputs over the slew limit in r07 (fixed in
+  commit 6bdb01f, judged in r08). `make signoff` has not yet passed from a
+  clean checkout.
+- Hold at the fast corner is +0.002 ns on a scan input port into its flop.
+  The ECO stage reads only the functional SDC, not the scan ports'
+  functional budgets, so those paths get no hold repair.
+- Release 1.0 is not made.
+
+Listed misses that a release carries:
+- The I/Q estimator converges with a sound carrier exactly on the picture
+  carrier's mirror (-44.6 to -45.0 dB image), but not with a carrier 3 kHz
+  off the mirror (-33.5 dB) or an FM carrier with a tuner offset (-18.9 dB),
+  in the estimator model.
+- The carrier training window can run past the flat sync tip: in the front
+  end model the tip ends near slot position 54 and the level gate lets the
+  window run to 63 (design review R8).
+- Mutants 14 (phase detector's saturation constant, not equivalent, reaches
+  the outputs only on a 12 dB level step before lock) and 23 (ADC FIFO RAM
+  read enable stuck on, without output effect while test_mode is low) of the
+  general draw survive, as do 92, 106, 110 and 111 of the control draw
+  (`doc/specification.rst`, section 10.6).
+- The hand-off timing models leave out the 5% OCV derates (run v01).
+
+CI: `.ci/run` passed from a clean clone in 23 min 30 s (run ci-r07, at
+nice 19 beside an 8-thread flow run, so an upper bound). The bench runs
+now take 49 s, up from 35 s with the new fifo_rates run, and the flow to
+placement is the longer of the two halves.
 
 ## Use
 
@@ -101,7 +116,9 @@ for `make model` the Debian package rumur.
 | `make model` | the Murphi models of the FIFO restart protocol (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the Python model |
 | `make synth floorplan place scan clock route eco final gds views` | the flow stages, one database each under `build/flow/`, and the hand-off views under `build/views/` |
-| `make check-floorplan check-clocks check-resets check-utilization check-current-density check-scan-shift check-xprop` | the project's own checks |
+| `make check-floorplan check-clocks check-resets check-macro-outputs check-utilization check-current-density check-scan-shift check-xprop check-views` | the project's own checks |
+| `make worst-paths` | the five worst clk_dsp setup paths and the worst hold paths, one corner a session |
+| `make build/flow/6_final_units.png` | the unit-coloured placement picture |
 
 ## Layout of the repository
 
