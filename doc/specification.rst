@@ -1687,8 +1687,20 @@ clock pins about 0.3 ns later than global routing had estimated. The eco
 stage therefore reads the SPEF of the routed database for both corners and
 repairs hold once more. Every placed cell is locked while the new buffers are
 legalized, and every net that touches a new cell loses its wires and is
-routed again from incremental guides, with one antenna round after it. The
-eco stage has not yet been run.
+routed again from incremental guides, with one antenna round after it.
+
+The eco stage also buffers every data port and repairs slew and load with
+margins of 20% before hold. Its repair estimates the nets of its own new
+buffers from global routing, which in run r07 gave a size-1 buffer into
+SRAM data inputs 0.48 ns of output slew where the routed pins extracted at
+up to 0.87 ns against the macros' 0.595 ns limit. A buffer that drives an
+SRAM input is therefore upsized after the repair until its own output slew
+reads below 0.20 ns.
+
+Every SRAM output drives one buffer that placement puts at its pin, so the
+macro drives a short net and the buffer drives the wire to the capture
+flops. In run r06 an unbuffered 210 um read net loaded its pin with 66.5 fF
+against 64.
 
 Extraction runs in a session of its own that writes only the SPEF, because
 it drops the router's patches from the database it works on. Nets named like
