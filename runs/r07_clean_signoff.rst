@@ -9,8 +9,8 @@ command with every check and the project's own checks. During the route
 stage the clone was moved forward to commit ea3460c, which changes only
 signoff/pending (the rtl and electrical rows dropped) and signoff/atvd.toml
 (the kit's extra DRC decks left out, as at a release). Neither file is an
-input of a flow stage. The flow took 3 h 5 min to the views, and the
-sign-off run 48 min.
+input of a flow stage. The flow took 3 h to the views (16:49 to 19:49), the
+sign-off run 48 min and the own checks 17 min, 4 h 5 min in all.
 
 Changes since r06
 -----------------
@@ -94,7 +94,25 @@ judged in run r08.
 Own checks
 ----------
 
-OWN_CHECKS_R07
+The make target then ran the project's own checks on the same database and
+printed::
+
+    check-floorplan          pass
+    check-clocks             pass
+    check-resets             pass
+    check-macro-outputs      pass
+    check-utilization        pass
+    check-current-density    pass
+    check-scan-shift         pass
+    check-xprop              pass
+    own checks: 8 passed, 0 open, 0 failed
+
+Skew was at most 0.401 ns (clk_dsp) and insertion at most 2.436 ns at the
+slow corner, macro pins included. Removal was at least +0.352 ns (clk_dsp,
+fast) and recovery at least +3.885 ns. The worst SRAM output load was
+12.3 fF against 64 with the wire scaled by 1.12 (66.5 fF in r06). The grid
+current reached at most 0.20 of the LEF's limit, and the utilization of the
+routed block was 54.55%.
 
 Not checked in this run
 -----------------------

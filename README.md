@@ -39,7 +39,7 @@ parasitics. ci-r07 is the CI command on commit 0776e40.
 | insertion delay | <= 2.7 ns | clk_dsp 2.436, clk_adc 1.010, clk_vid 1.517, clk_aud 1.121 ns, slow corner | r07, `make check-clocks` |
 | recovery and removal, per domain | >= 0 at both corners | worst removal +0.916 / +1.360 / +1.812 / +1.431 ns slow and +0.352 / +0.519 / +0.728 / +0.544 ns fast (dsp, adc, vid, aud); recovery at least +3.885 ns | r07, `make check-resets` |
 | slew, load and fanout | Liberty's limits | 6 SRAM data inputs over the slew limit (worst 0.875 ns against 0.595, slow); loads met | r07 |
-| SRAM output loads | <= 64 fF | MACRO_OUTPUTS_R07 | r07, `make check-macro-outputs` |
+| SRAM output loads | <= 64 fF | worst 12.3 fF (19.3% of the limit) with the wire scaled by 1.12, fast corner; slew at most 8.1% of its limit | r07, `make check-macro-outputs` |
 | ADC throughput | 54.0 Msps | 54.0015 Msps | r07 |
 | CVBS throughput | 27.0 Msps | 27.0000 Msps | r07 |
 | stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | r07 |
@@ -47,7 +47,7 @@ parasitics. ci-r07 is the CI command on commit 0776e40.
 | samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | r07 |
 | carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` |
 | static IR drop | <= 3% per rail | 0.34% (4.06 mV), fed only at the TopMetal2 strap ends | r07 |
-| grid current density | within the LEF's DC limits | CURRENT_R07 | r07, `make check-current-density` |
+| grid current density | within the LEF's DC limits | at most 0.20 of the limit on the grid (Metal1 rail) | r07, `make check-current-density` |
 | DRC | no marker | 0 markers on the kit's main rules; the extra rules were left out, as at a release (0 markers on r06) | r07, drc-r06 |
 | coverage | 90% of lines and branches | 98.4% lines, 97.7% branches, testbench alone | ci-r07 |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | ci-r07 |
