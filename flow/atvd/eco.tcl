@@ -43,10 +43,40 @@ set hold_margin  0.05
 set slew_margin  20
 set cap_margin   20
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Every net of a new, resized or moved cell loses its wires, so that the
+# router takes it again from the incremental guides.
+proc unroute_changed {before} {
+    set touched [dict create]
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
+    return $changed
 }
+
+proc placement_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+
+set before [placement_state]
 
 global_route -start_incremental
 
@@ -54,16 +84,25 @@ global_route -start_incremental
 # known load and driver. The clock ports already drive their root buffers.
 buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+detailed_placement
 
-# In run r07 four SRAM data inputs extracted at 0.70 to 0.79 ns against the
-# macros' 0.60 ns limit. Each was driven by a new repair buffer of size 1
-# whose own output slew read 0.48 ns, and the 400 um net added about 0.3 ns.
-# A buffer that drives an SRAM input is therefore upsized until its own
-# output slew reads below 0.20 ns on the parasitics at hand.
+set changed [unroute_changed $before]
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+
+# ==============================================================================
+# SRAM input drivers
+# ==============================================================================
+# In run r07 four SRAM data inputs extracted at up to 0.87 ns against the
+# macros' 0.595 ns limit. Each was driven by a size-1 buffer that the repair
+# above had added, and whose 400 um net it saw without wire until the
+# incremental route ended. Once every net has a global route, a buffer that
+# drives an SRAM input is upsized until its own output slew reads below
+# 0.20 ns, and its nets are routed again.
 set upsize {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
-for {set round 0} {$round < 3} {incr round} {
+proc slow_sram_drivers {upsize} {
     set drivers [dict create]
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -77,37 +116,25 @@ for {set round 0} {$round < 3} {incr round} {
             dict set drivers [$driver_inst getName] [dict get $upsize $master_name]
         }
     }
-    dict for {name master} $drivers {
-        replace_cell [get_cells $name] $master
-    }
-    puts "SRAM input drivers upsized: [dict size $drivers]"
-    if {![dict size $drivers]} break
+    return $drivers
 }
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
-detailed_placement
 
-# Every net of a new, resized or moved cell loses its wires, so that the
-# router takes it again from the incremental guides.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+estimate_parasitics -global_routing
+set drivers [slow_sram_drivers $upsize]
+puts "SRAM input drivers to upsize: [dict size $drivers]"
+if {[dict size $drivers]} {
+    set before [placement_state]
+    global_route -start_incremental
+    for {set round 0} {$round < 3 && [dict size $drivers]} {incr round} {
+        dict for {name master} $drivers {
+            replace_cell [get_cells $name] $master
+        }
+        set drivers [slow_sram_drivers $upsize]
     }
+    detailed_placement
+    incr changed [unroute_changed $before]
+    global_route -end_incremental
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
 # ==============================================================================
 # Detailed route of the changed nets
