@@ -114,6 +114,34 @@ fast) and recovery at least +3.885 ns. The worst SRAM output load was
 current reached at most 0.20 of the LEF's limit, and the utilization of the
 routed block was 54.55%.
 
+Worst paths
+-----------
+
+``make worst-paths`` on the r07 database (extracted SPEF, one corner a
+session, both functional SDCs) gave the five worst clk_dsp setup paths at
+the slow corner and the worst hold path at each corner, shortened below.
+What would be tried next is given for each, from reading the path.
+
+=====  ===========================================  ========  ==============================================
+path   start and end                                slack     next
+=====  ===========================================  ========  ==============================================
+1, 2   u_synctip_store.sample[16] to the carrier    +0.575,   place17998 (buf_1, 70 fF) takes 0.504 ns and
+       mixer's u_imag.high_sum[21], [20]            +0.605    place17999 (buf_1, 46 fF) 0.365 ns; upsize both,
+                                                              which the ECO's repair leaves alone on a
+                                                              positive-slack path without a setup margin
+3, 4   u_carrier_loop.u_nco.sine[1] to the mixer's  +0.640,   place16086 (buf_1, 65 fF, a 241 um hop) takes
+       u_real.low_sum[22], [21]                     +0.701    0.418 ns; upsize it or split its far branch
+5      u_nco.cosine[3] to u_imag.low_sum[21]        +0.717    46 cells with 5 repair buffers, mostly the
+                                                              multiplier's XOR tree; a setup margin in the
+                                                              ECO's repair, as the RTL is frozen
+hold   scan_in_dsp[6] to u_halfband2.centre_d       +0.104    the ECO reads only the functional SDC, so the
+slow   [0][20]/SCD                                            scan ports' functional budgets get no hold
+                                                              repair; read atvd_func_scan.sdc in the ECO, or
+                                                              add a delay cell after each scan-input buffer
+hold   the same path                                +0.003    as above
+fast
+=====  ===========================================  ========  ==============================================
+
 Not checked in this run
 -----------------------
 
