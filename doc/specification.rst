@@ -1832,7 +1832,7 @@ atvd.lef                        write_abstract_lef                  none
 atvd.v                          write_verilog, fill cells left out  none
 atvd_slow.lib, atvd_slow.spef   write_timing_model, write_spef      slow only
 atvd_fast.lib, atvd_fast.spef   write_timing_model, write_spef      fast only
-atvd_func.sdc, atvd_scan.sdc    copies of the mode constraints      none
+atvd_func.sdc, atvd_scan.sdc    mode constraints, stand-alone       both
 ==============================  ==================================  ===========
 
 Each corner's Liberty and SPEF come from a session with only that corner's
@@ -1840,6 +1840,16 @@ libraries loaded, since with both loaded the fast model took the slow
 clock-to-output. The timing model is written from the functional SDC without
 its set_driving_cell, which would otherwise be counted into every input arc.
 Both SPEF files carry the same RC (section 7.10).
+
+Each mode's SDC is written in a session with both corners and both SPEF views
+loaded. The sourced helper file and the flow's clock_tree_built test are
+dropped, the clocks are propagated, and each port budget that counts from
+the mean clock arrival names the register clock pin nearest that mean at both
+corners, so that any STA tool reads the file alone. Every exception keeps its
+reason beside it. make check-views reads each view back (OpenROAD reads the
+LEF, both models and the netlist, KLayout the GDS) and compares the models'
+port arcs with the routed block at each corner within 0.010 ns. The models
+are nominal and leave out the 5% OCV derates.
 
 7.14 Trial run r03
 ------------------
