@@ -50,6 +50,10 @@ drc-r06        916b50d    drc alone on the r06 GDS with the kit's extra rules: p
                           markers, 2 h 20 min (one extra deck alone over two hours)
 rtl-floorplan  472b659    rtl alone on the placed netlist of r07 (synthesis with the
                           arrays mapped early): registers and macros pass, 29 min
+views-r07      3e32c92    ``make views`` (stand-alone SDCs) and ``make check-views`` on the
+                          r07 database: abstract and models 19, netlist and scan SDC 4,
+                          GDS 12 and models against the routed block 16 passed, 0 failed;
+                          365 arcs a corner within 0.0007 ns, 11 min
 =============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,

@@ -106,3 +106,13 @@ Not checked
   Metal1, half their width, and the check allows that margin.
 * The abstract obstructs the whole outline on every layer, the keep-out
   included, so a PLL in the corner overlaps the block's abstract.
+
+Run r07
+-------
+
+The same views stage and check ran on the database of run r07 (run
+views-r07): every part passed (19, 4, 12 and 16 items), and the models
+matched the routed block within 0.0007 ns over 365 arcs a corner. With the
+derates, the routed block needs up to 0.216 ns more setup, 0.119 ns more
+hold and 0.200 ns more output delay at the slow corner than the models
+give.
