@@ -18,6 +18,8 @@ r04    f184f06    placement   24     86,192    -0.027       -0.093      -0.491  
 r05    9cd55c2    final       24     86,105    +0.644       0.000       +0.058     0         0      1.602      58.06
 r06    916b50d    final       24     86,105    +0.529       0.000       +0.021     0         0      1.601      54.58
 r07    472b659    final       24     85,957    +0.575       0.000       +0.107     0         0      1.600      54.57
+r08a   6bdb01f    eco, final  24     85,957    +0.576       0.000       +0.087     0         0      1.601      54.58
+r08b   a8c0857    eco, final  24     85,957    +0.575       0.000       +0.107     0         0      1.600      54.57
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -58,7 +60,8 @@ views-r07      3e32c92    ``make views`` (stand-alone SDCs) and ``make check-vie
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r03_trial_backend.rst``, ``r04_clean_checkout.rst``, ``r05_first_full_pass.rst``,
-``r06_release_candidate.rst``, ``r07_clean_signoff.rst``, ``b01_bench.rst``,
+``r06_release_candidate.rst``, ``r07_clean_signoff.rst``,
+``r08_sram_input_slew.rst``, ``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the
 router's own marker count; the kit's deck is judged by the sign-off run of
 each record. Hold is the worst at either corner on extracted parasitics. The

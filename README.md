@@ -14,10 +14,12 @@ and chip integration is in `doc/integration.rst`.
 
 The block is **not signed off**. One `make signoff` from a clean checkout
 (run r07, commits 472b659 to ea3460c) rebuilt every stage and passed 28
-sign-off checks, but failed electrical on six SRAM data inputs whose slew
-is over the macros' limit. The cause is fixed in the ECO stage (commit
-6bdb01f) and judged in run r08. The own checks and the figures below are
-those of r07 unless a row names another run. Run records are in `runs/`.
+sign-off checks and all 8 own checks, but failed electrical on six SRAM
+data inputs whose slew is over the macros' limit. Two ECO attempts followed
+on r07's routed database (run r08): the second (commit a8c0857) clears
+those pins, but two audio FIFO control pins then read 0.6064 ns against
+0.5952, so electrical still fails. The figures below are those of r07
+unless a row names another run. Run records are in `runs/`.
 
 The RTL is frozen at commit 9f258b1. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
@@ -38,7 +40,7 @@ parasitics. ci-r07 is the CI command on commit 0776e40.
 | skew within each domain | <= 0.6 ns | clk_dsp 0.401, clk_adc 0.032, clk_vid 0.268, clk_aud 0.121 ns, slow corner, macro pins included | r07, `make check-clocks` |
 | insertion delay | <= 2.7 ns | clk_dsp 2.436, clk_adc 1.010, clk_vid 1.517, clk_aud 1.121 ns, slow corner | r07, `make check-clocks` |
 | recovery and removal, per domain | >= 0 at both corners | worst removal +0.916 / +1.360 / +1.812 / +1.431 ns slow and +0.352 / +0.519 / +0.728 / +0.544 ns fast (dsp, adc, vid, aud); recovery at least +3.885 ns | r07, `make check-resets` |
-| slew, load and fanout | Liberty's limits | 6 SRAM data inputs over the slew limit (worst 0.875 ns against 0.595, slow); loads met | r07 |
+| slew, load and fanout | Liberty's limits | 6 SRAM data inputs over the slew limit (worst 0.875 ns against 0.595, slow); loads met. After the ECO fix, 2 audio FIFO control pins at 0.6064 ns against 0.5952 | r07, r08b |
 | SRAM output loads | <= 64 fF | worst 12.3 fF (19.3% of the limit) with the wire scaled by 1.12, fast corner; slew at most 8.1% of its limit | r07, `make check-macro-outputs` |
 | ADC throughput | 54.0 Msps | 54.0015 Msps | r07 |
 | CVBS throughput | 27.0 Msps | 27.0000 Msps | r07 |
@@ -71,9 +73,12 @@ Closed:
   mutants 2 and 11 are caught.
 
 Open:
-- Electrical: six SRAM data inputs over the slew limit in r07 (fixed in
-  commit 6bdb01f, judged in r08). `make signoff` has not yet passed from a
-  clean checkout.
+- Electrical: six SRAM data inputs over the slew limit in r07. Attempt
+  r08a (commit 6bdb01f) missed them, attempt r08b (commit a8c0857) clears
+  them and leaves u_aud_fifo A_MEN and A_WEN at 0.6064 ns against 0.5952,
+  driven by a size-1 NOR gate that the rule does not upsize
+  (`runs/r08_sram_input_slew.rst`). `make signoff` has not yet passed from
+  a clean checkout.
 - Hold at the fast corner is +0.002 ns on a scan input port into its flop.
   The ECO stage reads only the functional SDC, not the scan ports'
   functional budgets, so those paths get no hold repair.
