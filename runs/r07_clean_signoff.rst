@@ -148,4 +148,4 @@ Not checked in this run
 - The kit's extra DRC decks (left out, as at a release).
 - The hand-off views of this commit are the earlier ones (copies of the
   mode SDCs). The stand-alone SDCs and check-views came later, at commit
-  bafc2b8 and after.
+  9b65bfb and after.
