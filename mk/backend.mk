@@ -11,6 +11,7 @@ BACKEND_DIR   ?= $(FLOW_DIR)
 BACKEND_START ?= $(FLOW_DIR)/3_place.odb
 VIEWS_DIR     ?= build/views
 SCAN_SDC      ?= constraints/atvd_scan.sdc
+SCAN_PORT_SDC ?= constraints/atvd_func_scan.sdc
 KLAYOUT       ?= klayout
 
 # Stages in order, each restarting from the database before it:
@@ -24,10 +25,10 @@ STAMP_scan   = $(FLOW_LIB) flow/atvd/scan.tcl $(FLOW_SDC)
 STAMP_clock  = $(FLOW_LIB) flow/atvd/clock.tcl $(FLOW_SDC)
 STAMP_route  = $(FLOW_LIB) flow/atvd/route.tcl $(FLOW_SDC)
 STAMP_extract = $(FLOW_LIB) flow/atvd/extract.tcl flow/atvd/net_names.tcl
-STAMP_eco    = $(FLOW_LIB) flow/atvd/eco.tcl flow/atvd/net_names.tcl $(FLOW_SDC)
+STAMP_eco    = $(FLOW_LIB) flow/atvd/eco.tcl flow/atvd/net_names.tcl $(FLOW_SDC) $(SCAN_PORT_SDC)
 STAMP_final  = $(FLOW_LIB) flow/atvd/final.tcl flow/atvd/net_names.tcl $(FLOW_SDC)
 STAMP_gds    = flow/atvd/gds.py
-STAMP_views  = $(FLOW_LIB) flow/atvd/views.tcl $(FLOW_SDC) constraints/atvd_func_scan.sdc $(SCAN_SDC)
+STAMP_views  = $(FLOW_LIB) flow/atvd/views.tcl $(FLOW_SDC) $(SCAN_PORT_SDC) $(SCAN_SDC)
 
 STAMP_VARS_scan   = $(STAMP_VARS_floorplan)
 STAMP_VARS_clock  = $(STAMP_VARS_floorplan)
@@ -79,7 +80,7 @@ $(BACKEND_DIR)/5_route.spef: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/stamps/ex
 	mv -f $@.tmp $@
 
 $(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/5_route.spef $(BACKEND_DIR)/stamps/eco
-	$(call backend_stage,flow/atvd/eco.tcl,$<,$@,5_eco,FLOW_SPEF=$(BACKEND_DIR)/5_route.spef)
+	$(call backend_stage,flow/atvd/eco.tcl,$<,$@,5_eco,FLOW_SPEF=$(BACKEND_DIR)/5_route.spef FLOW_SCAN_PORT_SDC=$(SCAN_PORT_SDC))
 
 $(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/5_eco.odb $(BACKEND_DIR)/stamps/final
 	$(call backend_stage,flow/atvd/final.tcl,$<,$@,6_final)
@@ -127,7 +128,7 @@ $(VIEWS_DIR)/atvd.gds: $(BACKEND_DIR)/6_final.gds
 # A mode's SDC is written from its sources with the mean clock arrival
 # resolved on the routed block at both corners, so it reads both SPEF views.
 # The functional view holds the scan ports' functional budgets as well.
-VIEWS_SDC_func = $(FLOW_SDC) constraints/atvd_func_scan.sdc
+VIEWS_SDC_func = $(FLOW_SDC) $(SCAN_PORT_SDC)
 VIEWS_SDC_scan = $(SCAN_SDC)
 
 $(VIEWS_DIR)/atvd_%.sdc: $(BACKEND_DIR)/6_final.odb $(VIEWS_DIR)/atvd_slow.lib $(VIEWS_DIR)/atvd_fast.lib \

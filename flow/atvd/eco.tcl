@@ -17,6 +17,12 @@ flow::set_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The scan ports' functional budgets come next, so that the paths from
+# scan_in ports to their first flops get hold repair too. In run r07 one
+# such path, which no earlier stage times, ended at +0.002 ns at the fast
+# corner.
+flow::read_constraints $::env(FLOW_SCAN_PORT_SDC)
+
 # scan_en stays free, as in the clock and route stages, so that shift paths
 # keep their hold repair.
 unset_case_analysis [get_ports scan_en]
@@ -93,14 +99,40 @@ global_route -end_incremental -congestion_report_file $report_dir/5_eco_congesti
 # ==============================================================================
 # SRAM input drivers
 # ==============================================================================
-# In run r07 four SRAM data inputs extracted at up to 0.87 ns against the
-# macros' 0.595 ns limit. Each was driven by a size-1 buffer that the repair
-# above had added, and whose 400 um net it saw without wire until the
-# incremental route ended. Once every net has a global route, a buffer that
-# drives an SRAM input is upsized until its own output slew reads below
-# 0.20 ns, and its nets are routed again.
-set upsize {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
-proc slow_sram_drivers {upsize} {
+# In run r07 six SRAM data inputs extracted at up to 0.87 ns against the
+# macros' 0.595 ns limit, each driven by a size-1 buffer that the repair above
+# had added and whose 400 um net it saw without wire until the incremental
+# route ended. With buffers alone upsized (run r08b), the audio FIFO's A_MEN
+# and A_WEN still read 0.606 ns, driven by a size-1 NOR gate. So once every
+# net has a global route, any cell that drives an SRAM input and whose output
+# slew reads over 0.20 ns takes the next drive strength of its own function,
+# up to three times, and hold is repaired again before the nets are routed.
+set driver_slew_limit 0.20
+
+# The next larger cell of the same function, or "" where there is none.
+proc next_drive {master_name} {
+    global dont_use_cells
+    if {![regexp {^(.+)_([0-9]+)$} $master_name -> function size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {$name in $dont_use_cells} continue
+            if {![regexp {^(.+)_([0-9]+)$} $name -> other other_size]} continue
+            if {$other ne $function || $other_size <= $size} continue
+            if {$best eq "" || $other_size < $best_size} {
+                set best $name
+                set best_size $other_size
+            }
+        }
+    }
+    return $best
+}
+
+proc slow_sram_drivers {slew_limit} {
     set drivers [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -109,28 +141,34 @@ proc slow_sram_drivers {upsize} {
             set driver [[$iterm getNet] getFirstOutput]
             if {$driver eq "NULL"} continue
             set driver_inst [$driver getInst]
-            set master_name [[$driver_inst getMaster] getName]
-            if {![dict exists $upsize $master_name]} continue
+            if {[[$driver_inst getMaster] isBlock]} continue
             set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
-            if {[get_property $driver_pin slew_max] <= 0.20} continue
-            dict set drivers [$driver_inst getName] [dict get $upsize $master_name]
+            if {[get_property $driver_pin slew_max] <= $slew_limit} continue
+            set bigger [next_drive [[$driver_inst getMaster] getName]]
+            if {$bigger eq ""} {
+                puts "eco: [$driver_inst getName] drives [$inst getName]/[[$iterm getMTerm] getName] and has no larger size"
+                continue
+            }
+            dict set drivers [$driver_inst getName] $bigger
         }
     }
     return $drivers
 }
 
 estimate_parasitics -global_routing
-set drivers [slow_sram_drivers $upsize]
+set drivers [slow_sram_drivers $driver_slew_limit]
 puts "SRAM input drivers to upsize: [dict size $drivers]"
 if {[dict size $drivers]} {
     set before [placement_state]
     global_route -start_incremental
     for {set round 0} {$round < 3 && [dict size $drivers]} {incr round} {
         dict for {name master} $drivers {
+            puts "eco: $name from [get_property [get_cells $name] ref_name] to $master"
             replace_cell [get_cells $name] $master
         }
-        set drivers [slow_sram_drivers $upsize]
+        set drivers [slow_sram_drivers $driver_slew_limit]
     }
+    repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
     detailed_placement
     incr changed [unroute_changed $before]
     global_route -end_incremental
