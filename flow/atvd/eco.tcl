@@ -39,7 +39,7 @@ foreach corner {slow fast} {
 flow::report_timing $report_dir 5_eco_before
 
 # ==============================================================================
-# Electrical and hold repair
+# Repair margins
 # ==============================================================================
 # The SRAM inputs missed hold by up to 0.23 ns once the clock wires were
 # extracted, where placement parasitics had shown them met, so hold is
@@ -82,32 +82,22 @@ proc placement_state {} {
     return $state
 }
 
-set before [placement_state]
-
-global_route -start_incremental
-
-# Every data port gets a buffer of its own, so that the block's ports see one
-# known load and driver. The clock ports already drive their root buffers.
-buffer_ports -inputs -outputs
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
-detailed_placement
-
-set changed [unroute_changed $before]
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
-
 # ==============================================================================
 # SRAM input drivers
 # ==============================================================================
-# In run r07 six SRAM data inputs extracted at up to 0.87 ns against the
-# macros' 0.595 ns limit, each driven by a size-1 buffer that the repair above
-# had added and whose 400 um net it saw without wire until the incremental
-# route ended. With buffers alone upsized (run r08b), the audio FIFO's A_MEN
-# and A_WEN still read 0.606 ns, driven by a size-1 NOR gate. So once every
-# net has a global route, any cell that drives an SRAM input and whose output
-# slew reads over 0.20 ns takes the next drive strength of its own function,
-# up to three times, and hold is repaired again before the nets are routed.
-set driver_slew_limit 0.20
+# The SRAMs' input slew limit at the slow corner (0.595 ns) is tighter than
+# the one the repair below sees. In run r07 six data inputs of the sync-tip
+# store extracted at up to 0.87 ns, each behind a size-1 buffer that the
+# repair had added on a 400 um net it saw without wire. In run r08b the audio
+# FIFO's A_MEN and A_WEN read 0.606 ns behind a size-1 NOR gate, on a net
+# that the ECO never touched. So a driver takes the next drive strength of
+# its own function twice over: first where the extracted slew at an SRAM pin
+# reads over 0.40 ns, ahead of the repair, and again once the repaired nets
+# have a global route, where a new or changed driver's own output slew reads
+# over 0.20 ns. With both corners loaded the slews read low (A_MEN 0.50 ns
+# here against 0.58 ns at the slow corner alone), hence the margins.
+set sram_pin_slew_limit 0.40
+set driver_slew_limit   0.20
 
 # The next larger cell of the same function, or "" where there is none.
 proc next_drive {master_name} {
@@ -132,7 +122,9 @@ proc next_drive {master_name} {
     return $best
 }
 
-proc slow_sram_drivers {slew_limit} {
+# Drivers of SRAM inputs whose slew at the SRAM pin (side pin) or at their
+# own output (side driver) is over the limit, each with its next size.
+proc slow_sram_drivers {slew_limit side} {
     set drivers [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -142,11 +134,16 @@ proc slow_sram_drivers {slew_limit} {
             if {$driver eq "NULL"} continue
             set driver_inst [$driver getInst]
             if {[[$driver_inst getMaster] isBlock]} continue
-            set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
-            if {[get_property $driver_pin slew_max] <= $slew_limit} continue
+            set sram_pin [$inst getName]/[[$iterm getMTerm] getName]
+            if {$side eq "pin"} {
+                set pin [get_pins $sram_pin]
+            } else {
+                set pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+            }
+            if {[get_property $pin slew_max] <= $slew_limit} continue
             set bigger [next_drive [[$driver_inst getMaster] getName]]
             if {$bigger eq ""} {
-                puts "eco: [$driver_inst getName] drives [$inst getName]/[[$iterm getMTerm] getName] and has no larger size"
+                puts "eco: [$driver_inst getName] drives $sram_pin and has no larger size"
                 continue
             }
             dict set drivers [$driver_inst getName] $bigger
@@ -155,20 +152,46 @@ proc slow_sram_drivers {slew_limit} {
     return $drivers
 }
 
-estimate_parasitics -global_routing
-set drivers [slow_sram_drivers $driver_slew_limit]
-puts "SRAM input drivers to upsize: [dict size $drivers]"
-if {[dict size $drivers]} {
-    set before [placement_state]
-    global_route -start_incremental
+proc upsize_sram_drivers {slew_limit side} {
+    set drivers [slow_sram_drivers $slew_limit $side]
+    puts "eco: SRAM input drivers over $slew_limit ns at the $side: [dict size $drivers]"
     for {set round 0} {$round < 3 && [dict size $drivers]} {incr round} {
         dict for {name master} $drivers {
             puts "eco: $name from [get_property [get_cells $name] ref_name] to $master"
             replace_cell [get_cells $name] $master
         }
-        set drivers [slow_sram_drivers $driver_slew_limit]
+        set drivers [slow_sram_drivers $slew_limit $side]
     }
-    repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+}
+
+# ==============================================================================
+# Electrical and hold repair
+# ==============================================================================
+set before [placement_state]
+
+global_route -start_incremental
+upsize_sram_drivers $sram_pin_slew_limit pin
+
+# Every data port gets a buffer of its own, so that the block's ports see one
+# known load and driver. The clock ports already drive their root buffers.
+buffer_ports -inputs -outputs
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+detailed_placement
+
+set changed [unroute_changed $before]
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+
+# ==============================================================================
+# Drivers of the repaired nets
+# ==============================================================================
+# The few cells resized here are not repaired for hold again, since hold
+# repair on a resized net stops the session (EST-0104). Sign-off times them.
+estimate_parasitics -global_routing
+if {[dict size [slow_sram_drivers $driver_slew_limit driver]]} {
+    set before [placement_state]
+    global_route -start_incremental
+    upsize_sram_drivers $driver_slew_limit driver
     detailed_placement
     incr changed [unroute_changed $before]
     global_route -end_incremental
