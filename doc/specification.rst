@@ -2510,6 +2510,17 @@ equivalent: after a dsp soft reset before any sample it starts the filter
 four samples early from old delay-line data. Mutant 11 (positive_d of
 sync_detect stuck at 0) shows when STANDARD changes to L without a soft reset.
 
+The unit testbench tb_phase_detect (make unit_video) drives the phase
+detector at every level from 0 to 16, on both sides of each saturation limit
+and at full scale, and compares every output in every cycle with its own
+reference. It fails on a copy of phase_detect whose positive limit is 32765
+and on one whose normalized in-phase sample reads -1 above the positive limit,
+which is mutant 14's effect. It is not an extra bench of the sign-off command,
+because that command places its mutants only in its netlist of the whole
+block. Run tests-h3 repeated the bench, coverage and mutant checks with it
+added as one: mutant 14 still survived, the run of mutant 14 on
+tb_phase_detect passed, and both draws gave the same scores as run tests-h2.
+
 The surviving mutants are listed below with the reason each survives.
 
 ====  =======  ==========================================  ===============================================
@@ -2520,7 +2531,11 @@ no.   draw     change                                      reason
                                                            (a bounded model check on the unit shows it).
                                                            It reaches the outputs only when an acquisition
                                                            window's level is at least four times the last
-                                                           one's before lock, which no case contains
+                                                           one's before lock, which no case contains. The
+                                                           unit testbench tb_phase_detect fails on a copy
+                                                           of phase_detect with the same effect, but the
+                                                           sign-off command's mutants reach only benches
+                                                           of the whole block
 23    general  read enable of the ADC FIFO RAM stuck on    the extra reads never reach rd_data while
                                                            test_mode is low. An SBY proof of the FIFO with
                                                            the RAM's read data as a shared free input

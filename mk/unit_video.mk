@@ -29,10 +29,10 @@ UNIT_VIDEO_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg1
                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: unit_video unit_video_lint unit_video_model unit_video_carrier unit_video_nyquist \
-        unit_video_back unit_video_checks unit_video_start unit_video_cells
+        unit_video_back unit_video_phase unit_video_checks unit_video_start unit_video_cells
 
 unit_video: unit_video_lint unit_video_model unit_video_carrier unit_video_nyquist unit_video_back \
-            unit_video_checks unit_video_start
+            unit_video_phase unit_video_checks unit_video_start
 	@echo "unit_video: passed"
 
 # ------------------------------------------------------------------------------
@@ -109,6 +109,15 @@ unit_video_back: $(UNIT_VIDEO_DIR)/back/tb $(UNIT_VIDEO_CASES)/info
 	  grep RESULT $(UNIT_VIDEO_DIR)/back_$$standard.log; \
 	  grep -v '^- ' $(UNIT_VIDEO_DIR)/back_$$standard.log | tail -n 1 | grep -qx PASS || exit 1; \
 	done
+
+# Phase detector alone, at every level and both saturation limits
+unit_video_phase: rtl/phase_detect.sv tests/unit/video/tb_phase_detect.sv
+	mkdir -p $(UNIT_VIDEO_DIR)
+	$(VERILATOR) $(UNIT_VIDEO_FLAGS) --top-module tb_phase_detect -Mdir $(UNIT_VIDEO_DIR)/phase -o tb \
+	  rtl/phase_detect.sv tests/unit/video/tb_phase_detect.sv
+	$(UNIT_VIDEO_DIR)/phase/tb > $(UNIT_VIDEO_DIR)/phase.log || true
+	grep '^INFO\|^ERROR\|^tb_phase_detect' $(UNIT_VIDEO_DIR)/phase.log
+	grep -v '^- ' $(UNIT_VIDEO_DIR)/phase.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 # The round-trip and quiesce checks must fail on a bad input: a 7-cycle limit
 # and a quiesce dropped while samples are in flight
