@@ -20,6 +20,7 @@ r06    916b50d    final       24     86,105    +0.529       0.000       +0.021  
 r07    472b659    final       24     85,957    +0.575       0.000       +0.107     0         0      1.600      54.57
 r08a   6bdb01f    eco, final  24     85,957    +0.576       0.000       +0.087     0         0      1.601      54.58
 r08b   a8c0857    eco, final  24     85,957    +0.575       0.000       +0.107     0         0      1.600      54.57
+r08c   a968c5f    eco, final  24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.57
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.

@@ -45,6 +45,10 @@ r08b     a8c0857  the same, judged after the incremental       the sync-tip pins
                   global route has routed every new net, and   report empty, sign-off typical
                   a second incremental round for the resized   corner passes); two audio FIFO
                   cells                                        pins over by 1.9% at sign-off
+r08c     a968c5f  any cell whose SRAM pin reads over 0.40 ns   electrical passes at sign-off, 19
+                  on extracted parasitics takes its next       of 19 (third attempt, below)
+                  size ahead of the repair; new drivers as
+                  in r08b
 =======  =======  ===========================================  =================================
 
 In r08b the ECO found five buffers into SRAM inputs above 0.20 ns once its
@@ -72,10 +76,47 @@ The sign-off command judged the r08b database with a subset of its checks
     PASS  routing      6 of 6
     SIGNOFF FAIL atvd (not signed off): 8 passed; failed: electrical
 
-The two audio FIFO pins passed in r07 and are driven by a NOR gate of size 1
-(the write-enable decode), which the rule does not upsize because it takes
-only buffers. The next attempt extends it to any gate that drives an SRAM input,
-by the next drive strength of the same function, with hold repaired after
-it. DRC, LVS, rtl, gatesim, the function checks and the own checks other than
-check-macro-outputs were not run on r08b, and no clean make signoff has run
-at commit a8c0857.
+The two audio FIFO pins had already failed in r07, at the same 0.6064 ns:
+r07's sign-off slew report lists six pins, the four sync-tip inputs and
+these two, and its summary named only the worst. They are driven by a NOR
+gate of size 1 (the write-enable decode), which the rule does not upsize
+because it takes only buffers. DRC, LVS, rtl, gatesim, the function checks
+and the own checks other than check-macro-outputs were not run on r08b, and
+no clean make signoff has run at commit a8c0857.
+
+Third attempt
+-------------
+
+The NOR gate's net is one the ECO never touches. In r08b's session its
+driver read an output slew of 0.11 ns after the incremental global route,
+against 0.37 ns on the extracted parasitics, so a rule judged there cannot
+see it. Attempt r08c (commit a968c5f) therefore upsizes in two places. Ahead
+of the repair, any cell whose SRAM pin reads over 0.40 ns on the extracted
+parasitics takes the next drive strength of its own function, so the hold
+repair that follows covers it. After the incremental global route, a new or
+changed driver over 0.20 ns at its output is upsized as in r08b, without a
+second hold repair (a hold repair on a resized net there stopped the session
+with EST-0104, in a trial of commit f3ee056). The ECO also reads the scan
+ports' functional budgets, so the scan_in paths get hold repair.
+
+On r07's routed database the ECO upsized three NOR gates and ten buffers
+ahead of the repair (13 drivers) and two buffers after the global route,
+inserted 20 hold buffers for 21 endpoints and rerouted 617 and 30 nets. The
+flow's final report gave clk_dsp setup +0.580 ns and hold at least
++0.107 ns. The sign-off subset (run folder r09t, with -D flow) printed::
+
+    PASS  structure    7 of 7
+    PASS  antenna      1 of 1
+    PASS  equiv        6 of 6
+    PASS  electrical   19 of 19
+    PASS  slack        39 of 39
+    PASS  corners      12 of 12
+    PASS  clocks       28 of 28
+    PASS  sdc          25 of 25
+    PASS  routing      6 of 6
+    figures: wire_length_um=3.6268e+06 period_ns=8.695 setup_slack_ns=0.045782 hold_slack_ns=0.036585
+
+Worst setup is now +0.046 ns in scan mode at the slow corner (rst_n to the
+audio FIFO's restart arming synchronizer, which test_mode bypasses), against
++0.070 ns in r07, and worst hold +0.037 ns against +0.002 ns. The clean make
+signoff at this commit is run r09.
