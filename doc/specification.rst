@@ -1658,7 +1658,7 @@ scan       3_scan.odb       scan flops, chains by location, tie split, legal cel
 clock      4_clock.odb      clk_dsp trunk, trees, balance, setup and hold repair
 route      5_route.odb      global route, repair, antenna diodes, detailed route
 (eco)      5_route.spef     extraction of the routed database
-eco        5_eco.odb        hold repair on extracted parasitics, route of the changed nets
+eco        5_eco.odb        SRAM drivers and hold on extracted parasitics, route of changes
 final      6_final.odb      fill, checks, DEF, reports on extracted parasitics
 gds        6_final.gds      KLayout stream with the kit's cell layouts
 views      build/views      GDS, LEF, netlist, Liberty and SPEF per corner, SDC
@@ -1690,12 +1690,20 @@ legalized, and every net that touches a new cell loses its wires and is
 routed again from incremental guides, with one antenna round after it.
 
 The eco stage also buffers every data port and repairs slew and load with
-margins of 20% before hold. Its repair estimates the nets of its own new
-buffers from global routing, which in run r07 gave a size-1 buffer into
-SRAM data inputs 0.48 ns of output slew where the routed pins extracted at
-up to 0.87 ns against the macros' 0.595 ns limit. A buffer that drives an
-SRAM input is therefore upsized after the repair until its own output slew
-reads below 0.20 ns.
+margins of 20% before hold. The SRAM inputs' slew limit at the slow corner
+(0.595 ns) is tighter than the one the repair works to, and in run r07 six
+SRAM pins extracted over it (up to 0.87 ns). Drivers into SRAM inputs are
+therefore upsized by their own rule, twice. Ahead of the repair, a cell
+whose SRAM pin reads over 0.40 ns on the extracted parasitics takes the next
+drive strength of its function, so the hold repair that follows covers it.
+The repair's own new buffers get their wire only once the incremental global
+route ends, so after it a new or changed driver whose output slew reads over
+0.20 ns is upsized in a second incremental round. Run r08 gives the attempts.
+
+The eco stage reads the scan ports' functional budgets as well as the
+functional SDC, so that the scan_in paths into their first flops are
+repaired for hold. In run r07, which read only the functional SDC, one of
+them ended at +0.002 ns at the fast corner.
 
 Every SRAM output drives one buffer that placement puts at its pin, so the
 macro drives a short net and the buffer drives the wire to the capture
