@@ -21,6 +21,7 @@ r07    472b659    final       24     85,957    +0.575       0.000       +0.107  
 r08a   6bdb01f    eco, final  24     85,957    +0.576       0.000       +0.087     0         0      1.601      54.58
 r08b   a8c0857    eco, final  24     85,957    +0.575       0.000       +0.107     0         0      1.600      54.57
 r08c   a968c5f    eco, final  24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.57
+r09    a968c5f    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -41,6 +42,10 @@ tests-h2     d1d9afb    ``signoff run --only bench,mutants`` with the fifo_rates
 ci-r07       0776e40    ``.ci/run`` in a clean clone: pass in 23 min 30 s at nice 19 beside
                         an 8-thread flow run; coverage 98.4% lines and 97.7% branches by
                         the testbench alone, mutants 28 of 30 and 16 of 20
+tests-h3     e649588    ``signoff run --only bench,coverage,mutants`` with tb_phase_detect
+                        added as an extra bench (work tree): pass; mutant 14 still survives,
+                        since mutants reach only benches of the whole block; scores as
+                        tests-h2
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record
@@ -57,14 +62,17 @@ views-r07      3e32c92    ``make views`` (stand-alone SDCs) and ``make check-vie
                           r07 database: abstract and models 19, netlist and scan SDC 4,
                           GDS 12 and models against the routed block 16 passed, 0 failed;
                           365 arcs a corner within 0.0007 ns, 11 min
+r09t2          a968c5f    the layout, rtl and power checks (13) on r07's build with the
+                          r08c ECO, whose final database equals r09's byte for byte: pass,
+                          rtl 7 of 7 in 63 min
 =============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r03_trial_backend.rst``, ``r04_clean_checkout.rst``, ``r05_first_full_pass.rst``,
 ``r06_release_candidate.rst``, ``r07_clean_signoff.rst``,
-``r08_sram_input_slew.rst``, ``b01_bench.rst``,
+``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``, ``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the
 router's own marker count; the kit's deck is judged by the sign-off run of
 each record. Hold is the worst at either corner on extracted parasitics. The
 layout picture ``atvd_place.png`` is from r02, ``atvd_final.png`` from r06,
-and ``atvd_units.png`` (cells coloured by unit) from r07.
+and ``atvd_units.png`` (cells coloured by unit) from r09.
