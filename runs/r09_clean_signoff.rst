@@ -96,7 +96,8 @@ partner (the sync detector's three bit-0 squares), and in this run it read
 11,194, found no partner for audio_address[7] and the four netlist flops
 _149825_ to _149828_, and called everything they feed different. Its SAT
 step also ran with a conflict limit of 5,000 here against 3,000 in r09t2
-and r07. No input of the check differed between the two runs.
+and r07. No input of the check differed between the two runs, and the release run
+below passed it on this database.
 
 Own checks
 ----------
@@ -148,6 +149,29 @@ fast
 
 The scan input that held the worst hold in r07 (+0.003 ns) now has its hold
 repaired in the ECO.
+
+Release run
+-----------
+
+``signoff run signoff/atvd.toml --release -j 12`` then ran in the same
+clone, moved forward to commit 45e7de3, on r09's database (run rel-r09,
+52 min, nothing else running on the machine). Commit 45e7de3 adds to
+a968c5f only runs/signoff.csv from r09, the unit-coloured picture, a unit
+testbench outside the sign-off bench, and documents, so the flow's inputs
+are r09's. It printed::
+
+    PASS  lock, design, size, placement, structure, bench, antenna, grid,
+          coverage, equiv, crossings, parasitics, electrical, slack,
+          corners, clocks, constrained, exceptions, sdc, macros, routing,
+          gatesim, power, lvs, ir, drc, mutants, goals
+    PASS  rtl          7 of 7 items passed, 3083 s
+    PASS  record       27 of 27 items passed, 0 s
+    N/A   frozen, rebuilt, levels, faults
+    SIGNOFF PASS atvd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The rtl check gave the figures of r07 and r09t2 (11,208 RTL registers,
+666 of 35,089 compare points resting on random cycles). The record check
+compared the run's figures with r09's in runs/signoff.csv.
 
 Not checked in this run
 -----------------------
