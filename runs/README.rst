@@ -42,6 +42,8 @@ tests-h2     d1d9afb    ``signoff run --only bench,mutants`` with the fifo_rates
 ci-r07       0776e40    ``.ci/run`` in a clean clone: pass in 23 min 30 s at nice 19 beside
                         an 8-thread flow run; coverage 98.4% lines and 97.7% branches by
                         the testbench alone, mutants 28 of 30 and 16 of 20
+ci-r09       8eb3d7b    ``.ci/run`` in a clean clone with an empty HOME, machine otherwise
+                        idle: pass (2 passed, 0 failed) in 20 min 15 s
 tests-h3     e649588    ``signoff run --only bench,coverage,mutants`` with tb_phase_detect
                         added as an extra bench (work tree): pass; mutant 14 still survives,
                         since mutants reach only benches of the whole block; scores as

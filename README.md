@@ -114,8 +114,8 @@ Listed misses that release 1.0 carries:
 - The kit's extra DRC decks were left out, as at a release; they found no
   marker on the r06 layout (drc-r06).
 
-CI: `.ci/run` passed from a clean clone in 23 min 30 s (run ci-r07, at
-nice 19 beside an 8-thread flow run, so an upper bound). The bench runs
+CI: `.ci/run` passed from a clean clone with an empty HOME in 20 min 15 s
+on an otherwise idle machine (run ci-r09, commit 8eb3d7b). The bench runs
 take 49 s against the sign-off command's guideline of 40 s, and the flow
 to placement is the longer of the two halves.
 
