@@ -13,9 +13,10 @@ asynchronous chip reset and a valid flag for each stoppable clock. Its ports
 and registers are specified in the interface document and its function in
 the block specification.
 
-Run r06 is the release candidate (commit 916b50d), and run v01 read its
-hand-off views back. The block is not signed off yet, so the views come from
-the best routed database and the open items are listed in the README.
+Release 1.0 (commit 45e7de3) has the layout of run r10, a clean make
+signoff that gave SIGNOFF PASS, and of run r09, whose databases r10 repeats
+byte for byte. make check-views read the hand-off views of r10 back. The
+figures below are r10's unless another run is named.
 
 2 Pins
 ======
@@ -24,7 +25,7 @@ The signal pins stand in four groups, each on one side and next to the
 logic that serves it, on Metal3 on the west and east edges and on Metal2 on
 the north edge. Nothing has a pin on the south edge. The groups are listed
 below from south to north and from west to east, with x or y from the
-south-west corner of the block as placed in run r06.
+south-west corner of the block as placed in run r10.
 
 =====  ==========================================  =====================  ========
 side   ports, in order                             span (um)              layer
@@ -75,8 +76,8 @@ VDD   32     10 x 10, TopMetal2  west, east    91.34, then every 100 to
 
 Every pin on both edges must be connected, because the static IR drop of the
 block is judged with these pins as its only sources. At the LEF's DC limit of
-16 mA/um a pin carries 160 mA. In run r06 the grid's current density reached
-at most 0.18 of the LEF's limit.
+16 mA/um a pin carries 160 mA. In run r10 the grid's current density reached
+at most 0.20 of the LEF's limit.
 
 3.2 IR-drop share
 -----------------
@@ -84,15 +85,15 @@ at most 0.18 of the LEF's limit.
 The specification allows a static drop of 3% per rail, 36 mV at 1.20 V. The
 drop of the chip grid to the strap ends adds to that of the block, so the two
 together must stay within it. The drop of the block and what it leaves to the
-chip grid are given below, from the sign-off ir check of run r06 with the
+chip grid are given below, from the sign-off ir check of run r10 with the
 activity of the workload run (108 mW in the block, at 1.20 V with the typical
 libraries).
 
 ====  ===================  =======================================
 rail  worst drop in block  left to the chip grid at each strap end
 ====  ===================  =======================================
-VDD   3.93 mV (0.33%)      32.07 mV (2.67%)
-VSS   3.96 mV (0.33%)      32.04 mV (2.67%)
+VDD   4.04 mV (0.34%)      31.96 mV (2.66%)
+VSS   4.06 mV (0.34%)      31.94 mV (2.66%)
 ====  ===================  =======================================
 
 4 Keep-out
@@ -108,7 +109,7 @@ The abstract LEF obstructs Metal1 to TopMetal2 over the whole outline, the
 keep-out included, so chip routing neither enters the corner below TopMetal2
 nor crosses the block on any layer. The PLL therefore overlaps the outline of
 the block there, and the chip floorplan must allow that overlap. The GDS has
-no cell and no shape below TopMetal2 inside the keep-out (run v01).
+no cell and no shape below TopMetal2 inside the keep-out (runs v01 and r10).
 
 5 Clocks
 ========
@@ -116,17 +117,17 @@ no cell and no shape below TopMetal2 inside the keep-out (run v01).
 The port budgets count from the mean clock arrival at the registers of the
 block. The chip tree must therefore deliver each clock to its pin early by
 the mean insertion delay of the block, so that the registers see the chip's
-reference edge. The mean arrivals of run r06 with the 5% OCV derates,
-as read in run v01, are listed below. The hand-off SDC names one register
+reference edge. The mean arrivals of run r10 with the 5% OCV derates,
+as read by make check-views, are listed below. The hand-off SDC names one register
 clock pin per clock that lies within 0.003 ns of the mean at both corners.
 
 =======  =========  ==========  ==========
 clock    pin side   slow (ns)   fast (ns)
 =======  =========  ==========  ==========
-clk_dsp  north      2.206       1.032
-clk_adc  west       0.604       0.294
-clk_vid  east       0.736       0.366
-clk_aud  east       0.666       0.338
+clk_dsp  north      2.171       1.014
+clk_adc  west       0.597       0.290
+clk_vid  east       0.755       0.379
+clk_aud  east       0.640       0.323
 =======  =========  ==========  ==========
 
 Within each domain the insertion delay is at most 2.7 ns and the skew at most
@@ -167,8 +168,8 @@ clk_aud  aud_ch1, aud_ch2 and aud_strobe     the restart handshake runs and the 
 =======  ==================================  ==================================  ==========
 
 The first-output column is the worst latency of the testbench's restart run
-(cov-r06), against the limit of 512 cycles of the domain's clock. It presumes
-that clk_adc delivers samples. A short glitch on a flag with the clock running
+(cov-r06 and r10), against the limit of 512 cycles of the domain's clock. It
+presumes that clk_adc delivers samples. A short glitch on a flag with the clock running
 resets that domain without losing a sample on the clk_dsp side. The carrier
 loop, imbalance weights, AGC gain and DC estimates survive every clock stop.
 clk_vid and clk_aud may each be up to 200 ppm off nominal, which the CVBS
@@ -219,7 +220,7 @@ host should lower reg_req while the block is in reset.
 
 These paths are bounded by max-delays in the SDC, not by clocked budgets. The
 timing model still relates the bundled inputs and reg_req to clk_dsp, with
-setup values of -1.78 to -0.90 ns at the slow corner (run v01). Those arcs
+setup values of -1.76 to -0.92 ns at the slow corner (run r10). Those arcs
 carry no budget of the block, and the chip bounds the bundle by a max-delay
 from the host.
 
@@ -228,7 +229,7 @@ from the host.
 
 Every port is driven by sg13g2_buf_2 and loaded with 15 fF, and every minimum
 delay is 0.0 ns. The budgets below count from the mean clock arrival of
-section 5. Run r06 met all of them at both corners in the sign-off timing
+section 5. Run r10 met all of them at both corners in the sign-off timing
 checks.
 
 =============  =======  ===================  ==============
@@ -246,8 +247,8 @@ scan ports     by       10.0 in scan mode,   by domain
 The timing models carry the nominal timing of the block without its 5% OCV
 derates, because the chip derates the arcs of the model like those of its
 cells. With the derates the routed block needs up to 0.22 ns more setup,
-0.14 ns more hold and 0.18 ns more output delay at the slow corner than the
-model states (run v01). Each output arc has a single delay table, which a
+0.15 ns more hold and 0.20 ns more output delay at the slow corner than the
+model states (run r10). Each output arc has a single delay table, which a
 chip tool uses for setup and hold alike.
 
 10 Test
@@ -260,7 +261,7 @@ scan shift both are held at 1 and a 25 MHz tester clock drives all four clock
 pins. In scan mode every reset synchronizer is bypassed, so rst_n drives the
 reset trees directly, and every memory enable is held low.
 
-Each chain stays within one clock domain. The chains of run r06 are listed
+Each chain stays within one clock domain. The chains of run r10 are listed
 below, with their lengths as traced by the scan shift simulation.
 
 =====================  =======  ================
@@ -298,5 +299,5 @@ reference pins of section 5 for its port budgets and carries the reason for
 every exception beside it. The reference pins belong to the layout they were
 written from, so the SDC is used with the netlist and SPEF of the same
 hand-off. The fast model rests on the SRAMs' fast views, which are
-characterised at -55 C against the cells' -40 C. No port path of run r06
+characterised at -55 C against the cells' -40 C. No port path of run r10
 passes through an SRAM, so no model figure is an estimate.

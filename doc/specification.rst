@@ -2502,18 +2502,23 @@ benches
 lines, with exclusions, testbench only  97.6%     coverage-h1-after
 branches, with exclusions, testbench    96.5%     coverage-h1-after
 only
-lines, testbench only, current sources  98.4%     r09
-branches, testbench only, current       97.7%     r09
+lines, testbench only, current sources  98.4%     rel-r09
+branches, testbench only, current       97.7%     rel-r09
 sources
-mutants, general draw                   28 of 30  tests-h2, r09
-mutants, control draw                   16 of 20  tests-h2, r09
+lines, with extra benches, current      98.4%     r10
+sources
+branches, with extra benches, current   98.1%     r10
+sources
+mutants, general draw                   28 of 30  tests-h2, r09, r10
+mutants, control draw                   16 of 20  tests-h2, r09, r10
 ======================================  ========  =================
 
 Run coverage-h1 had neither exclusions nor extra benches, and run
 coverage-h1-after had reset_ctrl_tb and tb_rate_trim but not tb_trim_fifo.
 Both were made before the trim fix of section 5.2 and before the trim and
-signals runs were added. Run r09 measured the current sources, and its
-figures by the testbench alone are the ones a release is held to. Run tests-h2 (the sign-off bench and mutant checks with the fifo_rates
+signals runs were added. Runs r10 (with the extra benches) and rel-r09 (the
+testbench alone, the figures a release is held to) measured the current
+sources. Run tests-h2 (the sign-off bench and mutant checks with the fifo_rates
 run and the new resets and standards steps) is at the current sources, and the
 testbench alone gives its figures. It catches mutants 2 and 11, which survived
 run mutants-h1c. Mutant 2 (fill[2] of the Nyquist filter inverted) was not

@@ -22,6 +22,7 @@ r08a   6bdb01f    eco, final  24     85,957    +0.576       0.000       +0.087  
 r08b   a8c0857    eco, final  24     85,957    +0.575       0.000       +0.107     0         0      1.600      54.57
 r08c   a968c5f    eco, final  24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.57
 r09    a968c5f    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
+r10    8b41c19    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -74,9 +75,11 @@ r09t2          a968c5f    the layout, rtl and power checks (13) on r07's build w
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r03_trial_backend.rst``, ``r04_clean_checkout.rst``, ``r05_first_full_pass.rst``,
 ``r06_release_candidate.rst``, ``r07_clean_signoff.rst``,
-``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``, ``b01_bench.rst``,
+``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``,
+``r10_clean_signoff.rst``, ``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the
 router's own marker count; the kit's deck is judged by the sign-off run of
 each record. Hold is the worst at either corner on extracted parasitics. The
 layout picture ``atvd_place.png`` is from r02, ``atvd_final.png`` from r06,
-and ``atvd_units.png`` (cells coloured by unit) from r09.
+and ``atvd_units.png`` (cells coloured by unit) from r09, whose
+placement r10 repeats byte for byte.

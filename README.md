@@ -12,16 +12,13 @@ and chip integration is in `doc/integration.rst`.
 
 ![Placement of run r09, cells coloured by unit](runs/atvd_units.png)
 
-The block is **signed off at release 1.0** (commit 45e7de3, tag v1.0). The
-release run rel-r09, `signoff run signoff/atvd.toml --release` on the
-database of run r09, gave SIGNOFF PASS with 30 checks passed. Run r09 was
-`make signoff` from a clean clone (commit a968c5f, the same flow inputs):
-it rebuilt every stage and passed 28 sign-off checks and all 9 own checks,
-but its rtl check failed. That failure is not understood. The same check
-passed on a byte-identical database in run r09t2 and again in rel-r09, and
-a `make signoff` that passes end to end is still owed
-(`runs/r09_clean_signoff.rst`). The figures below are r09's unless a row
-names another run. Run records are in `runs/`.
+The block is **signed off**. Run r10, `make signoff` from a clean clone of
+commit 8b41c19, rebuilt every stage from synthesis to GDS and the hand-off
+views and ended in SIGNOFF PASS with 29 checks passed and all 9 own checks
+passing (`runs/r10_clean_signoff.rst`). Its databases are byte for byte
+those of run r09, so release 1.0 (commit 45e7de3, tag v1.0), whose release
+run rel-r09 passed on r09's database, has the same layout. The figures below
+are r10's unless a row names another run. Run records are in `runs/`.
 
 The RTL is frozen at commit 9f258b1. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
@@ -29,34 +26,33 @@ reason from a report, a review or a failing test.
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
-Run names refer to `runs/README.rst`. r09 is `make signoff` on the frozen
-RTL from synthesis to GDS and views in a clean clone (commit a968c5f),
+Run names refer to `runs/README.rst`. r10 is `make signoff` on the frozen
+RTL from synthesis to GDS and views in a clean clone (commit 8b41c19),
 judged by the sign-off command on extracted parasitics, and rel-r09 is the
-release run on r09's database (commit 45e7de3). ci-r07 is the CI command on
-commit 0776e40.
+release run on the same layout (commit 45e7de3).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | planned 86,000 cells, ceiling 172,000 | 85,950 cells at NYQ_TAPS 24 | r09 |
-| outline | 2,642.88 x 1,651.86 um, fixed at RTL freeze | as specified; 51.94% after scan, 54.56% routed outside the keep-out | r09 |
-| setup, all corners and modes | slack >= 0 | +0.046 ns (recovery of rst_n in scan mode, slow); functional slow +0.297 ns (sign-off, with derates); flow's clk_dsp +0.580 ns | r09 |
-| hold, all corners and modes | slack >= 0 | +0.037 ns (fast, sound path into the audio FIFO's A_DIN[31]); +0.094 typical, +0.150 slow | r09 |
-| skew within each domain | <= 0.6 ns | clk_dsp 0.397, clk_adc 0.032, clk_vid 0.270, clk_aud 0.121 ns, slow corner, macro pins included | r09, `make check-clocks` |
-| insertion delay | <= 2.7 ns | clk_dsp 2.434, clk_adc 1.010, clk_vid 1.518, clk_aud 1.121 ns, slow corner | r09, `make check-clocks` |
-| recovery and removal, per domain | >= 0 at both corners | worst removal +0.916 / +1.360 / +1.812 / +1.431 ns slow and +0.352 / +0.519 / +0.728 / +0.544 ns fast (dsp, adc, vid, aud); recovery at least +3.885 ns | r09, `make check-resets` |
-| slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.4355 ns against 0.5952 (slow), after 6 pins over in r07 | r09 |
-| SRAM output loads | <= 64 fF | worst 18.7% of the limit with the wire scaled by 1.12; slew at most 8.1% of its limit | r09, `make check-macro-outputs` |
-| ADC throughput | 54.0 Msps | 54.0015 Msps | r09 |
-| CVBS throughput | 27.0 Msps | 27.0000 Msps | r09 |
-| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | r09 |
-| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | r09 |
-| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | r09 |
+| size | planned 86,000 cells, ceiling 172,000 | 85,950 cells at NYQ_TAPS 24 | r10 |
+| outline | 2,642.88 x 1,651.86 um, fixed at RTL freeze | as specified; 51.94% after scan, 54.56% routed outside the keep-out | r10 |
+| setup, all corners and modes | slack >= 0 | +0.046 ns (recovery of rst_n in scan mode, slow); functional slow +0.297 ns (sign-off, with derates); flow's clk_dsp +0.580 ns | r10 |
+| hold, all corners and modes | slack >= 0 | +0.037 ns (fast, sound path into the audio FIFO's A_DIN[31]); +0.094 typical, +0.150 slow | r10 |
+| skew within each domain | <= 0.6 ns | clk_dsp 0.397, clk_adc 0.032, clk_vid 0.270, clk_aud 0.121 ns, slow corner, macro pins included | r10, `make check-clocks` |
+| insertion delay | <= 2.7 ns | clk_dsp 2.434, clk_adc 1.010, clk_vid 1.518, clk_aud 1.121 ns, slow corner | r10, `make check-clocks` |
+| recovery and removal, per domain | >= 0 at both corners | worst removal +0.916 / +1.360 / +1.812 / +1.431 ns slow and +0.352 / +0.519 / +0.728 / +0.544 ns fast (dsp, adc, vid, aud); recovery at least +3.885 ns | r10, `make check-resets` |
+| slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.4355 ns against 0.5952 (slow), after 6 pins over in r07 | r10 |
+| SRAM output loads | <= 64 fF | worst 18.7% of the limit with the wire scaled by 1.12; slew at most 8.1% of its limit | r10, `make check-macro-outputs` |
+| ADC throughput | 54.0 Msps | 54.0015 Msps | r10 |
+| CVBS throughput | 27.0 Msps | 27.0000 Msps | r10 |
+| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | r10 |
+| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | r10 |
+| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | r10 |
 | carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` |
-| static IR drop | <= 3% per rail | 0.34% (4.06 mV), fed only at the TopMetal2 strap ends | r09 |
-| grid current density | within the LEF's DC limits | at most 0.20 of the limit on the grid (Metal1 rail) | r09, `make check-current-density` |
-| DRC | no marker | 0 markers on the kit's main rules; the extra rules were left out, as at a release (0 markers on r06) | r09, drc-r06 |
-| coverage | 90% of lines and branches | 98.4% lines, 97.7% branches, testbench alone | r09 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 16 of 20 (80.0%) | r09 |
+| static IR drop | <= 3% per rail | 0.34% (4.06 mV), fed only at the TopMetal2 strap ends | r10 |
+| grid current density | within the LEF's DC limits | at most 0.20 of the limit on the grid (Metal1 rail) | r10, `make check-current-density` |
+| DRC | no marker | 0 markers on the kit's main rules; the extra rules were left out, as at a release (0 markers on r06) | r10, drc-r06 |
+| coverage | 90% of lines and branches | 98.4% lines, 98.1% branches with the unit benches; 97.7% branches by the testbench alone | r10, rel-r09 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 16 of 20 (80.0%) | r10 |
 
 ## Release 1.0
 
@@ -83,17 +79,19 @@ Closed:
 - Closure: flops keep the RTL's element names, every SRAM output is buffered
   at its pin, the outline is fixed in the flow's settings, and the ECO stage
   upsizes slow SRAM input drivers (third attempt, r08c) and repairs hold on
-  the scan inputs. Electrical passes in r09 (worst SRAM input slew 0.436 ns
-  against 0.595).
+  the scan inputs. Electrical passes in r09 and r10 (worst SRAM input slew
+  0.436 ns against 0.595).
 - Tests, views and release: the FIFO limits are specified and tested at the
   top level, mutants 2 and 11 are caught, a phase detector unit testbench
   checks every saturation limit, the hand-off SDCs stand alone, `make
   check-views` reads every view back, and release 1.0 passed the release
   run.
+- Clean sign-off: `make signoff` from a clean clone passed end to end in
+  r10 (SIGNOFF PASS, own checks 9 of 9).
 
-Open:
-- One `make signoff` that ends in SIGNOFF PASS. r09's failed only rtl,
-  which passed on the same database twice.
+Open: no item. The rtl failure of r09 (11,194 RTL registers read instead
+of 11,208) is not understood, and it did not recur in r10 or in any other
+run of that check on the same files.
 
 Listed misses that release 1.0 carries:
 - The I/Q estimator converges with a sound carrier exactly on the picture
