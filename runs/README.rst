@@ -67,6 +67,8 @@ views-r07      3e32c92    ``make views`` (stand-alone SDCs) and ``make check-vie
                           365 arcs a corner within 0.0007 ns, 11 min
 rel-r09        45e7de3    ``signoff run --release`` on the r09 database: SIGNOFF PASS, 30
                           passed, rtl 7 of 7, record 27 of 27, 52 min
+rel-r10        8b41c19    ``signoff run --release`` on the r10 database: SIGNOFF PASS, 30
+                          passed, rtl 7 of 7, record 27 of 27, 49 min
 r09t2          a968c5f    the layout, rtl and power checks (13) on r07's build with the
                           r08c ECO, whose final database equals r09's byte for byte: pass,
                           rtl 7 of 7 in 63 min

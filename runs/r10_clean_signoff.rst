@@ -35,8 +35,8 @@ states, 73 of 73 outputs and 1,418 of 1,420 macro inputs, with 666 of
 35,089 compare points resting on random cycles and no difference in 64
 random runs of 20,000 cycles. These are the figures of r07, r09t2 and
 rel-r09. The failure of r09 (11,194 registers read, 37 differing) did not
-recur. Its cause is still unknown, and the only difference seen between
-the runs is the load on the machine.
+recur here or in rel-r10. Its cause is still unknown, and the only
+difference seen between the runs is the load on the machine.
 
 The checks' figures are r09's, given in that record: worst setup +0.046 ns
 (scan-mode recovery of rst_n, slow), functional setup +0.297 ns, worst hold
@@ -81,10 +81,21 @@ flow time              3 h 10 min      3 h 3 min
 sign-off time          57 min          61 min
 =====================  ==============  ===============
 
+Release run
+-----------
+
+``signoff run signoff/atvd.toml --release -j 12`` then ran in the same clone
+on r10's database (run rel-r10, 49 min, nothing else running). It compared
+the figures with runs/signoff.csv and printed::
+
+    PASS  rtl          7 of 7 items passed, 2879 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS atvd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not checked in this run
 -----------------------
 
 - The kit's extra DRC decks (left out, as at a release).
 - The record check, which wrote the figures under --record instead of
-  comparing them. The release run rel-r09 compared the same figures.
+  comparing them. The release runs rel-r09 and rel-r10 compared them.
 - The unit testbenches, which are not part of make signoff.

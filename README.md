@@ -17,7 +17,8 @@ commit 8b41c19, rebuilt every stage from synthesis to GDS and the hand-off
 views and ended in SIGNOFF PASS with 29 checks passed and all 9 own checks
 passing (`runs/r10_clean_signoff.rst`). Its databases are byte for byte
 those of run r09, so release 1.0 (commit 45e7de3, tag v1.0), whose release
-run rel-r09 passed on r09's database, has the same layout. The figures below
+run rel-r09 passed on r09's database, has the same layout. The release run
+rel-r10 on r10's database also gave SIGNOFF PASS. The figures below
 are r10's unless a row names another run. Run records are in `runs/`.
 
 The RTL is frozen at commit 9f258b1. After the freeze an RTL change needs a
@@ -39,7 +40,7 @@ release run on the same layout (commit 45e7de3).
 | hold, all corners and modes | slack >= 0 | +0.037 ns (fast, sound path into the audio FIFO's A_DIN[31]); +0.094 typical, +0.150 slow | r10 |
 | skew within each domain | <= 0.6 ns | clk_dsp 0.397, clk_adc 0.032, clk_vid 0.270, clk_aud 0.121 ns, slow corner, macro pins included | r10, `make check-clocks` |
 | insertion delay | <= 2.7 ns | clk_dsp 2.434, clk_adc 1.010, clk_vid 1.518, clk_aud 1.121 ns, slow corner | r10, `make check-clocks` |
-| recovery and removal, per domain | >= 0 at both corners | worst removal +0.916 / +1.360 / +1.812 / +1.431 ns slow and +0.352 / +0.519 / +0.728 / +0.544 ns fast (dsp, adc, vid, aud); recovery at least +3.885 ns | r10, `make check-resets` |
+| recovery and removal, per domain | >= 0 at both corners | worst removal +0.916 / +1.360 / +1.812 / +1.431 ns slow and +0.352 / +0.519 / +0.728 / +0.544 ns fast (dsp, adc, vid, aud); recovery at least +3.885 ns, where the sign-off's slack check reads +3.625 ns on the same pin (audio FIFO restart grant, slow) | r10, `make check-resets` |
 | slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.4355 ns against 0.5952 (slow), after 6 pins over in r07 | r10 |
 | SRAM output loads | <= 64 fF | worst 18.7% of the limit with the wire scaled by 1.12; slew at most 8.1% of its limit | r10, `make check-macro-outputs` |
 | ADC throughput | 54.0 Msps | 54.0015 Msps | r10 |
