@@ -14,17 +14,17 @@ export TMPDIR ?= /tmp
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: ci signoff check-function model cases bench-local synth floorplan place check-floorplan"
-	@echo "         scan clock route eco final gds views $(OWN_CHECKS)"
+	@echo "targets: ci signoff signoff-1.0 check-function model cases bench-local synth floorplan place"
+	@echo "         check-floorplan scan clock route eco final gds views $(OWN_CHECKS)"
+	@echo "         base eco-src eco-place eco-build eco-function eco-unit"
 
 include $(sort $(wildcard mk/*.mk))
 
 # ------------------------------------------------------------------------------
 # Function checks that need only the sources
 # ------------------------------------------------------------------------------
-
-check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+# Release 1.1 is judged on the patched copy of the 1.0 sources (mk/eco.mk).
+check-function: eco-function
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -32,6 +32,7 @@ check-function:
 # The function checks and the flow to placement run side by side, the first
 # on seven jobs and the second on eight threads.
 ci:
+	$(MAKE) eco-src
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 	@echo "ci: 2 passed, 0 failed"
 
@@ -39,40 +40,57 @@ ci-function:
 	$(MAKE) check-function SIGNOFF_JOBS=7
 
 ci-flow:
-	$(MAKE) place
-	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb --out build/signoff/early
-	$(MAKE) check-floorplan FLOW_PRE_SCAN=1
+	$(MAKE) eco-place
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_FLOW)/3_place.odb --out build/signoff/early
+	$(MAKE) check-floorplan FLOW_PRE_SCAN=1 $(ECO_VARS)
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every stage is rebuilt where its inputs changed, the sign-off command runs
-# every check, and then each of the project's own checks runs. A failing own
-# check is open, not failed, while signoff/pending has a row under its name.
-SIGNOFF_OUT ?= build/signoff/full
+# The 1.0 layout and the 1.1 layout are built side by side, every stage where
+# its inputs changed. The sign-off command then runs every check on 1.1, and
+# each of the project's own checks follows. A failing own check is open, not
+# failed, while signoff/pending has a row under its name. signoff-1.0 judges
+# the 1.0 flow of this checkout in build/flow.
 OWN_CHECKS  := check-floorplan check-clocks check-resets check-macro-outputs \
                check-utilization check-current-density check-scan-shift check-xprop \
                check-views
 SIGNOFF_ARGS ?=
 
-signoff:
-	$(MAKE) final gds views
+# Runs configuration $(1) into $(2), logged as $(3), then the own checks with
+# the settings $(4)
+define signoff_run
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/full.log || status=1; \
-	verdict=$$(tail -n 1 build/signoff/full.log); \
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2) 2>&1 | tee build/signoff/$(3).log || status=1; \
+	verdict=$$(tail -n 1 build/signoff/$(3).log); \
 	failed=0; open=0; passed=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check FLOORPLAN_DB=$(BACKEND_DIR)/3_scan.odb > build/signoff/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check $(4) > build/signoff/$(3)-$$check.log 2>&1; then \
 	    passed=$$((passed + 1)); printf '%-24s pass\n' $$check; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
 	    open=$$((open + 1)); printf '%-24s open (signoff/pending)\n' $$check; \
 	  else \
-	    failed=$$((failed + 1)); printf '%-24s FAIL  build/signoff/%s.log\n' $$check $$check; \
+	    failed=$$((failed + 1)); printf '%-24s FAIL  build/signoff/%s-%s.log\n' $$check $(3) $$check; \
 	  fi; \
 	done; \
 	echo "signoff: $$verdict"; \
 	echo "own checks: $$passed passed, $$open open, $$failed failed"; \
 	[ $$status = 0 ] && [ $$failed = 0 ]
+endef
 
-.PHONY: help check-function ci ci-function ci-flow signoff
+signoff:
+	$(MAKE) eco-src
+	$(MAKE) -j 2 base eco-build
+	$(MAKE) signoff-1.1
+
+signoff-1.1: eco-src
+	$(call signoff_run,$(ECO_CONFIG),$(ECO_SIGNOFF),eco,$(ECO_VARS) FLOORPLAN_DB=$(ECO_FLOW)/3_scan.odb)
+
+SIGNOFF_OUT ?= build/signoff/full
+
+signoff-1.0:
+	$(MAKE) final gds views
+	$(call signoff_run,$(CONFIG),$(SIGNOFF_OUT),full,FLOORPLAN_DB=$(BACKEND_DIR)/3_scan.odb)
+
+.PHONY: help check-function ci ci-function ci-flow signoff signoff-1.0 signoff-1.1
