@@ -45,3 +45,12 @@ files = ["$source/tests/unit/trim/tb_rate_trim.sv"]
 [[extra_bench]]
 top   = "tb_trim_fifo"
 files = ["$source/tests/unit/trim/tb_trim_fifo.sv"]
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "iq_lms"
+text   = ["default: begin"]
+reason = "every one of the 40 named states has its own item, and no input leads the 6-bit state register to one of its 24 unused codes"
