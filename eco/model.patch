@@ -367,7 +367,7 @@ index 7f94753..735d284 100644
                  self.pending = (slot + LMS_APPLY_WAIT, weight_word(self.weight_acc))
          self.slot += len(flags)
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index e283fbb..178c3fa 100644
+index e283fbb..1c1c235 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -6,17 +6,16 @@
@@ -459,7 +459,7 @@ index e283fbb..178c3fa 100644
 +        # over the training windows alone is zero, and the level steps up
 +        # 24 dB between two acquisition windows, so that the window after the
 +        # step drives the normalized in-phase samples past the phase
-+        # detector's positive limit.  The loop locks at line 21, and the
++        # detector's positive limit.  The loop locks at line 18, and the
 +        # field sync starts at line 22.
          "vertical": Case(
              Settings(standard="bg", samples=line_samples("bg", LOCKED_LINES + 8),
