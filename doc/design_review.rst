@@ -18,7 +18,7 @@ no.   severity  failing case                                fix                 
 R1    high      FM sound demodulated at 48 ksps. An A2      CIC by 25 to 540 ksps, channel filter by 2  fixed      sound model (THD+N -73.9 to
                 carrier at 50 kHz deviation is about        to 270 ksps with its delay line in the                 -76.2 dB at full deviation with
                 130 kHz wide, and a 50 kHz step is 6.5 rad  carrier's SRAM, discriminator at 270 ksps,             a 15 kHz tone), unit_sound,
-                per sample at 48 ksps, so the               then the 8/45 resampler to 48 kHz                      test=standards (fm_full_dev)
+                per sample at 48 ksps, so the               then the 8/45 resampler to 48 kHz                      test=standards (standard_bg)
                 discriminator wraps and every FM standard
                 fails
 R2    high      The LMS error settles on the sound          The estimator cancels the sound carrier in  see case   estimator model, test=standards
@@ -59,21 +59,24 @@ R7    medium    The resampler emits frames unevenly.        The first strobe fir
                 frame underflows on most restarts, and a    visible, covering the longest gap and the              repeated strobe)
                 fixed 256-cycle wait is really longer       synchronizers. The latency is derived from
                                                             the final sound chain
-R8    high      A 64-sample window (4.74 us) is longer      At most 48 samples inside the flat tip      fixed,     model, unit_frontend,
-                than the 4.7 us sync tip, and equalizing    after the detected edge, gated by level.    end of     test=standards (vertical). The
-                pulses are 2.35 us, so half a window sits   Equalizing and broad-pulse lines are        window     window end passes the flat tip
-                at blanking                                 skipped. The estimator keeps 8 lines of     open       in the model (block
-                                                            30 capture samples per buffer                          specification, section 2.5)
+R8    high      A 64-sample window (4.74 us) is longer      32 samples after the detected edge (18 to   fixed but  unit_frontend (every window
+                than the 4.7 us sync tip, and equalizing    49, L porch 80 to 111), ending inside the   one line   against the flat range of its
+                pulses are 2.35 us, so half a window sits   flat tip of every standard, gated by        per lock   line), unit_frontend_flat,
+                at blanking                                 level. Equalizing and broad-pulse lines     open       test=standards (vertical). The
+                                                            are skipped once a broad pulse has been                first equalizing line after lock
+                                                            seen. The estimator keeps 8 lines of 30                is a listed miss (block
+                                                            capture samples per buffer                             specification, section 2.5)
 R9    medium    Random clk_adc stops overlap an audio       Budgets are handshake plus first-sample     fixed      test=restart schedule (block
                 restart wait about 1.5 times per run, and   wait plus start delay. clk_adc stops last              specification, section 9.7)
                 a stop over about 13 us there pushes the    at most 2 us and lie outside the
                 clk_aud latency past 512                    512-cycle windows after each clk_vid and
                                                             clk_aud valid return
-R10   medium    7,000 scan flops of 63.5 um2 take 0.44 mm2  The outline at RTL freeze comes from the    open       first synthesis (89,207 cells at
+R10   medium    7,000 scan flops of 63.5 um2 take 0.44 mm2  The outline at RTL freeze comes from the    fixed      first synthesis (89,207 cells at
                 alone, so with 25,000 logic cells a 2.0 by  scan-inserted netlist's area. The planned              32 taps), first placement run,
                 1.25 mm die is at 54 to 56%                 size is corrected to the synthesized                   floorplan check script. The
-                                                            figure, and NYQ_TAPS is set to 24, the                 ceiling of 64,000 cells is
-                                                            value nearest 32,000 cells                             missed at every tap count
+                                                            figure, and NYQ_TAPS is set to 24, the                 ceiling of 172,000 cells is met
+                                                            value nearest 32,000 cells                             (85,957 cells in r10, 88,842 in
+                                                                                                                   r11)
 R11   medium    Goals of 26.9 and 53.9 Msps allowed empty   Goals at 27.0 and 54.0, counted over whole  fixed      test=workload (54.0015 and
                 clk_vid cycles and refused samples, and     own-clock cycles. Uncertainties 1.112 and              27.0000 Msps), SDC check at
                 1.111 and 2.441 ns are below 3% of 37.037   2.442 ns                                               sign-off
@@ -131,7 +134,7 @@ case  severity  failing case                                fix                 
                 the line frequency. At 15.625 kHz error     slope across each window and corrects the              0, 3 kHz, -5 kHz and +-1, +2, +3
                 the phase turns once per line and only      integrator until the residual is well                  and -4 line frequencies lock
                 about 20 degrees inside the window, so the  below half the line frequency                          within 26 lines), test=signals
-                error sums to zero while the carrier                                                               (carrier_line_offset, one line
+                error sums to zero while the carrier                                                               (vertical, one line
                 rotates                                                                                            frequency off, compared word for
                                                                                                                    word with the model)
 3     high      The dsp soft reset clears a FIFO write      The soft reset is wrapped in a synchronous  fixed      unit_fifo (reset control and

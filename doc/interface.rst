@@ -169,8 +169,8 @@ lock and line position. From its next sample the detector uses the training
 window and level rule of the new standard, but the sync threshold and porch
 bound that it set at the last line start from the old standard's rule stay in
 force until the next line start. When L replaces a negative-modulation
-standard in the first 80 samples (13.5 Msps) of a locked line, the L training
-window of that line (positions 90 to 137) therefore takes every sample above
+standard in the first 70 samples (13.5 Msps) of a locked line, the L training
+window of that line (positions 80 to 111) therefore takes every sample above
 the old porch bound (a quarter of the line's peak envelope), which a back
 porch at 0.75 of the sync-tip amplitude exceeds, and the AGC steps toward the
 L target before that line ends.

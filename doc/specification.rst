@@ -174,7 +174,7 @@ decimator            halfband_dec (2x)            5 each, from the     4,500    
                                                   odd input
 skid buffer          slot_buffer                  2 at least           -        256
 sync detector        sync_detect                  flags 3 after slot   900      3,437
-sync-tip store, LMS  synctip_store, iq_lms        section 3.2          2,600    6,466
+sync-tip store, LMS  synctip_store, iq_lms        section 3.2          2,600    9,893
 carrier loop         carrier_loop (nco, cmixer,   bb 4 after slot,     4,000    10,081
                      phase_detect, pi_filter,     round trip 8
                      freq_detect)
@@ -190,7 +190,7 @@ audio output         aud_out                      -                    250
 register port, file  reg_port, reg_file           4 cycles to ack      1,800
 resets, gates        reset_ctrl, sync_reset,      -                    150
                      sync_bit, clock_gate
-total                                                                  35,350   73,206 for
+total                                                                  35,350   76,633 for
                                                                                 the units
                                                                                 above
 ===================  ===========================  ===================  =======  ==========
@@ -211,9 +211,11 @@ multipliers takes about 2,400 of those cells. Every tap count therefore lies
 far above the plan, and 24 comes nearest. The planned size is corrected to the
 synthesized figure, and the design is neither padded nor cut to meet it. The
 synthesized count at 24 taps is kept in the run records, and the outline of
-section 7.1 is derived from it. The planned size is 86,000 cells, the
-first synthesis at 24 taps, and the ceiling of 172,000 cells (twice the
-planned size) is met. Of the other large units, the carrier
+section 7.1 is derived from it. The planned size was 86,000 cells, the
+first synthesis at 24 taps, for release 1.0 (85,957 cells in run r10). The
+estimator of release 1.1 (section 3.2) adds 2,885 cells, so the planned size
+is corrected to 88,800 cells (88,842 in run r11). The ceiling of 172,000
+cells is met by both. Of the other large units, the carrier
 loop spends about 5,000 cells on the mixer's four multipliers and about 2,900
 on the frequency detector.
 
@@ -322,24 +324,111 @@ quantity                       negative modulation                L (positive)
 sync threshold                 peak x 49/64 (0.875 amplitude)     floor + (peak -
                                                                   floor) / 16
 porch bound                    peak / 4                           as sync threshold
-carrier training window        positions 22 to 69, sync tip       90 to 137, porch
+carrier training window        positions 18 to 49, sync tip       80 to 111, porch
 estimator capture, level 1     42 to 56, sync tip                 42 to 56, sync
 estimator capture, level 2     123 to 137, back porch             123 to 137, porch
 =============================  =================================  ====================
 
-The training window holds at most 48 samples (3.6 us) and must lie inside the
-flat part of the 4.7 us sync tip, and it is gated by level. For L, whose
-modulation is positive, it lies on the back porch, because the sync tip
-carries almost no carrier. The L floor term is needed because the L sound
-carrier alone fills the sync tip.
+The training window holds 32 samples (2.4 us), exactly the samples that the
+AGC and the clamp average, and it must lie inside the flat part of the sync
+tip. It is gated by level. For L, whose modulation is positive, it lies on the
+back porch, because the sync tip carries almost no carrier. The L floor term
+is needed because the L sound carrier alone fills the sync tip.
 
-The end of the window is still open. A check of the front-end model on a B/G
-signal without sound shows the flat tip, in slot samples, ending near position
-54, while the level gate, which looks at the lagging 8-sample envelope, lets
-the window run to position 63. Its last samples then lie on the trailing edge
-down to blanking (0.75 of the tip amplitude). The level-1 capture range ends
-at position 56, where the carrier has fallen by 3%. The AGC and clamp use only
-the first 32 window samples (positions 22 to 53) and are not affected.
+The window is placed by the flat range of the training level in the slot
+stream, which includes the delay of the half-band filters and the placement of
+position 0 by the envelope. A sample counts as flat when its carrier lies
+within 2% in level and 2 degrees in phase of the sync tip (for L, of the
+blanking level). The flat range is the first run of at least 8 such samples
+from position -12 (for L from 20, which passes over the front porch ahead of
+the sync), so that a short flat stretch in the ringing of an edge does not
+count. The ranges below come from make unit_frontend_flat
+(tests/unit/frontend/flat_tip.py), which runs the model front end on the model
+stimulus across both vertical intervals of a frame, with the line edge at four
+phases of the slot grid. The video is flat grey for negative modulation and
+colour bars for L, whose white step at the start of the active line is the
+worst case for the porch. Each line is measured on a copy of its signal
+without sound, noise, imbalance or DC, at the positions that the detector
+found on the signal with them. The range given is flat on every line of that
+type.
+
+========  ==========  =====  ==============  ===========  ===============
+standard  line        lines  flat range      windows      window
+                             (every line)
+========  ==========  =====  ==============  ===========  ===============
+B/G       normal      388    -1 to 53        380          18 to 49
+B/G       equalizing  40     -1 to 22        4            18 to 28
+B/G       broad       20     -1 to 359       0            skipped
+D/K       normal      384    -1 to 54        376          18 to 49
+D/K       equalizing  40     -1 to 23        4            18 to 29
+D/K       broad       20     -1 to 360       0            skipped
+I         normal      388    -2 to 54        380          18 to 49
+I         equalizing  40     -3 to 23        4            18 to 28
+I         broad       20     -3 to 360       0            skipped
+L         normal      324    72 to 118       276          79 to 112
+L         equalizing  40     34 to 418       15           80 to 111
+L         broad       20     372 to 418      0            skipped
+M/N       normal      376    0 to 53         368          18 to 49
+M/N       equalizing  48     -1 to 21        4            18 to 28
+M/N       broad       24     -1 to 356       0            skipped
+========  ==========  =====  ==============  ===========  ===============
+
+The 50% points of a line sync lie at positions -7 to -4 and 57 to 59, 63.5
+samples (4.7 us) apart, and the tip leaves the flat band about 3 to 5 samples
+ahead of its trailing 50% point. The last flat position of a line sync is
+therefore 53 in B/G and M/N and 54 in D/K and I. The window must end short of
+53 by the edge's movement that the flywheel does not follow (it moves position
+0 only for an error of 2 or more) and by a sync pulse shorter than 4.7 us (0.2
+us, 2.7 samples, in the 625-line standards). It therefore ends at the fixed
+position 49, 4 samples inside the flat tip, and its 32 samples start it at 18,
+where the 8-sample envelope of the level gate already lies on the tip. With
+the window of release 1.0 (22 to 69) the level gate, which looks at the
+lagging envelope, let it run to 63 or 64, so the last 10 or 11 samples lay on
+the trailing edge, down to 0.75 of the tip amplitude.
+
+The margin is checked by the same target on short sync pulses in the model
+stimulus and on line timing that drifts against the slot grid in the unit-test
+signal, where the flywheel follows the edge in steps of one sample. The
+results are given below, with the least distance from the last window sample
+to the flat end of its line. A window 22 to 53 fails the first three cases (by
+2, 1 and 1 samples).
+
+=========================  =====  ===========  ============
+case                       lines  flat end     least margin
+=========================  =====  ===========  ============
+B/G, sync 4.5 us           50     51 to 52     2
+M/N, sync 4.6 us           50     52 to 53     3
+B/G, line timing +300 ppm  170    52 to 55     3
+B/G, line timing -300 ppm  170    54 to 56     5
+=========================  =====  ===========  ============
+
+The L porch is flat from 72, after the end of the sync at 57 to 60, to 118,
+ahead of the white step at 136 to 139 (50% points), which rings about 19
+samples (1.4 us) ahead of its 50% point. The L window is centred on the flat
+porch at 80 to 111, 8 and 7 samples from its ends, because the L line start
+moves by one sample between lines (windows seen from 79 to 112) and both edges
+of the porch move with the sync width and the picture. The earlier L window
+(90 to 137) ended at the 50% point of the white step. In the L signals of make
+unit_frontend_rtl a grey picture leaves the porch flat to 130, and a ramp that
+starts at black leaves it flat well past the window.
+
+Equalizing pulses are flat only to position 21 to 23 and cannot hold a window,
+and broad pulses cover the L window at sync level. Both are skipped as
+described below, with two exceptions. For L the detector does not skip every
+equalizing line (15 of 40 in the runs above), but there the window lies on the
+blanking level after the pulse, which is flat from 34, so such a line trains
+like a normal one. For negative modulation, in the first vertical interval
+after lock, before the detector has seen a broad pulse, a line that starts
+with an equalizing pulse and follows a line without one is not skipped. Its
+window opens at 18 and the level gate closes it at 27 to 29, so 4 to 7 of its
+10 to 12 samples lie on the trailing edge of the pulse (the equalizing rows
+above). This happens at most once per lock, in the field whose equalizing
+pulses begin at a line start rather than at mid-line, when that field's
+interval is the first after lock. Such a window holds at most five
+frequency-detector products and fewer than 32 samples, so the AGC and the
+clamp take no reference from it. Its effects are one acquisition window whose
+fd rests on a few products, and, when the loop already tracks, proportional
+and integral terms from 10 to 12 samples.
 
 Pulses are measured between threshold crossings. A width of 48 to 80 samples
 is a line sync, 16 to 47 an equalizing pulse and 160 or more a broad pulse,
@@ -349,9 +438,9 @@ sample. Eight lines with a hit lock the detector (SYNC_LOCK), and 16 lines
 without one unlock it. While unlocked, a line sync moves position 0 onto its
 edge. A line is skipped (skip_line) when the detector is unlocked, when the
 previous line carried a pulse other than a line sync, or from 306 lines (625)
-or 255 lines (525) after the last broad pulse until the next one. Equalizing
-and broad-pulse lines are therefore never used, because their pulses
-(2.35 us and shorter) cannot hold the window.
+or 255 lines (525) after the last broad pulse until the next one. Once a
+broad pulse has been seen, equalizing and broad-pulse lines are therefore
+never used.
 
 Every flag refers to the state left by the samples before it. The detector
 works through each sample in the 8 cycles of its slot, and the next sample
@@ -457,32 +546,72 @@ start (the line-start sample counts as 0) and its code is below 136, midway
 between sync tip and blanking. The position limit keeps colour undershoots in
 the picture out of the flag.
 
-The windows open when the sync detector locks, 7 to 11 lines before the
-carrier loop locks, so the first references are means of an unlocked carrier
-and lie far from the tip. After the carrier locks, each line removes a quarter
-of the remaining error, and an error of about 9,000 vid units at lock takes
-about 25 lines to fall within one code (8.5 vid units). The lines from carrier
-lock until every later sync tip lies within code 16 plus or minus 2 are given
-below, from model runs of the standard cases extended to 96 lines.
+The windows open when the sync detector locks, 4 to 6 lines before the
+carrier loop locks in the standard cases (7 to 11 lines with release 1.0), so
+the first references are means of an unlocked carrier and lie far from the
+tip. After the carrier locks, each line removes a quarter of the remaining
+error, and an error of about 9,000 vid units at lock takes about 25 lines to
+fall within one code (8.5 vid units).
 
-=========  ==========  ============  ===============  ===============
-standard   LMS_ENABLE  carrier lock  lines to settle  tip codes after
-                                                      line 60
-=========  ==========  ============  ===============  ===============
-D/K        1           line 17       26               15 to 17
-M/N        1           line 19       25               14 to 17
-B/G        0           line 21       23               15 to 17
-B/G        1           line 21       not settled      5 to 33
-=========  ==========  ============  ===============  ===============
+The settling is measured by make unit_video_tip
+(tests/unit/video/tip_settling.py), which runs the standard cases extended to
+96 lines. The tip code of a line is the median of its CVBS codes marked sync,
+rounded. A case has settled from the line after the last tip outside code 16
+plus or minus 2, and it counts as not settled when a tip after line 60 lies
+outside that band. Lines are counted from the start of the case, and the
+carrier lock line is the line of the first sample in the tracking mode. The
+B/G case of release 1.0 (default level and sound, standard_case("bg") in
+model/gen_cases.py) runs on both models. The standard_bg case of release 1.1
+is the strong signal with both FM carriers at full deviation (section 10.3).
+The results are given below, from run tip-r10 on the release 1.0 model
+(commit 45e7de3) and run tip-e1 on the release 1.1 model, both at NYQ_TAPS 24.
 
-A test case shorter than about 45 lines ends inside this settling. In B/G with
-LMS_ENABLE high the tip code wanders, because the estimator is biased when the
-sound carrier lies off the exact mirror or is FM-modulated (section 3.2), and
-the image it then injects moves the line level by about 1% from line to line.
-This stays open with the estimator's bias. For I the tip codes spread from 11
-to 20 with the estimator on or off, and the cause has not been found. This
-also stays open. For L the tip code depends on the input level until the AGC
-has settled, because the clamp holds the back porch.
+========  ===================  ==========  =========  ===========  ===========  ==========  ==========
+standard  case                 LMS_ENABLE  lock line  lines to     lines to     tips after  tips after
+                                           1.0, 1.1   settle, 1.0  settle, 1.1  60, 1.0     60, 1.1
+========  ===================  ==========  =========  ===========  ===========  ==========  ==========
+D/K       standard_dk          1           17, 14     23           22           14 to 17    15 to 16
+M/N       standard_mn          1           19, 14     not settled  not settled  13 to 18    15 to 19
+I         standard_i           1           20, 14     not settled  not settled  10 to 20    13 to 17
+I         standard_i           0           20, 14     not settled  23           11 to 20    14 to 17
+B/G       standard_case("bg")  0           21, 14     23           22           15 to 17    15 to 17
+B/G       standard_case("bg")  1           21, 14     not settled  not settled  5 to 33     10 to 20
+B/G       standard_bg          0           not run    not run      not settled  not run     12 to 18
+B/G       standard_bg          1           not run    not run      not settled  not run     11 to 20
+========  ===================  ==========  =========  ===========  ===========  ==========  ==========
+
+With release 1.1 every case except B/G with LMS_ENABLE high is within the
+band from about line 40 on, apart from single lines one or two codes outside
+it (M/N at line 61, I with LMS_ENABLE high at line 92, and standard_bg with
+LMS_ENABLE low at lines 82 and 87). A test case shorter than about 40 lines
+ends inside this settling.
+
+B/G with LMS_ENABLE high still does not settle, although its tip codes now
+wander over 10 to 20 instead of 5 to 33. In 96 lines the estimator makes ten
+updates, all at the first step size (section 3.2.2). The stimulus has no
+imbalance, yet the weights reach about 600 LSBs (-35 dB) in standard_bg and
+750 LSBs (-33 dB) in the release 1.0 case. Whether the wander follows these
+weight loads has not been checked.
+
+With release 1.0 the tip codes of I spread from 10 to 20 with LMS_ENABLE high
+and from 11 to 20 with it low. The cause is the 48-sample window of release
+1.0, which the level gate let run onto the trailing edge of the sync (section
+2.5). The release 1.0 model with only the window length changed gives 14 to 17
+for I with LMS_ENABLE low with 32 samples from 18 or from 22, and 11 to 21
+with 48 samples from 18. The clamp averages only the first 32 window samples,
+but the carrier loop trains on all of them. With the long window the carrier
+phase at the tip of I varied by 0.78 degrees rms from line to line, against
+0.30 degrees with 32 samples, and the mean tip level at the Nyquist output
+followed it with about 21 vid units (2.5 codes) per degree. These checks,
+and the weights above, come from model runs outside the committed scripts and
+are not part of the target.
+
+The release 1.0 specification gave 26 lines to settle for D/K, 25 for M/N
+and 23 for B/G with LMS_ENABLE low. Those figures were taken with a 32-tap
+Nyquist filter, before NYQ_TAPS was set to 24, and run tip-r10-t32 (the
+release 1.0 model with --taps 32) reproduces every figure of that table. For
+L the tip code depends on the input level until the AGC has settled, because
+the clamp holds the back porch, so L is not part of the run.
 
 2.6.3 Interpolator
 ^^^^^^^^^^^^^^^^^^
@@ -568,12 +697,12 @@ window after a chip reset only measures the level.
 The phase error is the normalized quadrature sample, e = Q, on window samples
 in the tracking mode and zero otherwise. On a sync tip it equals A sin(phi).
 
-A loop that acts only in a 48-sample window of every 64 us line cannot see
+A loop that acts only in a 32-sample window of every 64 us line cannot see
 whole turns made between windows. With the NCO off by k times 15.625 kHz the
 phase turns k times per line, every window starts at the same phase, the
 phase error sums to zero and the integrator holds the wrong frequency while
 the carrier rotates once per line. The phase inside the window still moves by
-41 x 2 pi k f_line / 13.5 MHz (0.3 rad for k = 1). At the equilibrium of the
+25 x 2 pi k f_line / 13.5 MHz (0.18 rad for k = 1). At the equilibrium of the
 integral path the proportional corrections inside the window also sum to
 zero, so the frequency detector reads the true frequency error of such a
 false lock.
@@ -582,15 +711,15 @@ The frequency detector works on the normalized samples shifted right by 3 and
 limited to plus or minus 2047. Each window sample passes a 7-tap binomial
 filter (1, 6, 15, 20, 15, 6, 1)/64 that runs only inside the window, and each
 filtered sample from the seventh on forms the cross product
-I[n-1] Q[n] - Q[n-1] I[n] with its predecessor. The products (41 in a 48-sample
+I[n-1] Q[n] - Q[n-1] I[n] with its predecessor. The products (25 in a 32-sample
 window) are added into a 24-bit accumulator fd that saturates at plus or minus
 (2^23 - 1). The sum of
 cross products telescopes to the phase change between the first and last
 samples, so a sound carrier of relative amplitude s adds up to 2s rad of
 phase noise at the two ends (0.4 rad for the B/G main carrier, a false reading
-of up to 21 kHz). The filter's response ((1 + cos w) / 2)^3 is -65 dB at
+of up to 34 kHz). The filter's response ((1 + cos w) / 2)^3 is -65 dB at
 5.5 MHz, -36 dB at 4.5 MHz and below -90 dB at 6.0 and 6.5 MHz, which leaves
-under 330 Hz of error in the worst standard (M/N).
+under 550 Hz of error in the worst standard (M/N).
 
 3.1.4 Gains, modes and lock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -606,30 +735,34 @@ term                       definition                  value
 proportional, per sample   32 A 2 pi / 2^24            0.049 to 0.098 rad/rad
 integral, per sample       A 2 pi / 2^30               2.4e-5 to 4.8e-5
 integral, per line         Ki 864 / Kp                 0.42
-frequency step, per        41 x 4 A_f^2 2 pi / 2^30    0.25 to 1.0
+frequency step, per        25 x 4 A_f^2 2 pi / 2^30    0.15 to 0.61
 window (acquisition)
 =========================  ==========================  ========================
 
 The proportional term settles the phase inside a window with a time constant
-of 10 to 20 samples. The integral gain per line does not depend on the level,
-because both terms scale with A. The acquisition step is a first-order
-frequency loop with a gain between 0.25 and 1 per window, so it converges
-without overshoot. The two modes are decided at every window end, on the
-thresholds below.
+of 10 to 20 samples, so a window spans 1.6 to 3.2 of them. The integral gain
+per line does not depend on the level, because both terms scale with A. The
+acquisition step is a first-order frequency loop with a gain between 0.15 and
+0.61 per window, so it converges without overshoot. The two modes are decided
+at every window end, on the thresholds below.
 
 ===========  ==============================================  =====================
 mode         action                                          leave when
 ===========  ==============================================  =====================
 acquire      integ += 4 fd (saturating) at the window end,   abs(fd) < 8192 for 4
              no P or I term                                  windows in a row
-                                                             (410 to 1640 Hz)
+                                                             (670 to 2690 Hz)
 track        P and I terms on every window sample            abs(fd) >= 32768 for
                                                              8 windows in a row
-                                                             (1.6 to 6.6 kHz)
+                                                             (2.7 to 10.7 kHz)
 ===========  ==============================================  =====================
 
-Both thresholds lie well below half the line frequency (7.8 kHz), while a
-false lock at one line frequency reads at least 78,000. The frequency step
+The lock threshold lies below half the line frequency (7.8 kHz) at every
+level, and a false lock at one line frequency reads at least 47,600, above the
+lock-loss threshold. At the lowest level the lock-loss threshold corresponds
+to 10.7 kHz, above half the line frequency, so a tracking loop pushed more
+than 7.8 kHz off may first settle into a false lock at one line frequency,
+which then reads above the threshold and is dropped. The frequency step
 enters the integrator only and at the end of the window, a sample-defined
 point, so it does not lengthen the round trip. CARRIER_LOCK reads 1 in the
 tracking mode. The pull-in range is that of the integrator, plus or minus
@@ -637,33 +770,40 @@ tracking mode. The pull-in range is that of the integrator, plus or minus
 
 The acquisition check of make unit_video_model starts the carrier-loop model
 from a carrier offset, or locks it and then steps the carrier after 40 lines.
-Every case must lock within 40 lines, stay locked, end within 100 Hz of the
-carrier and hold the mean window phase within 3 degrees. The results are
-given below.
+Its test signal marks a 32-sample window on eight lines of every nine. Every
+case must lock within 40 lines, stay locked, end within 100 Hz of the carrier
+and hold the mean window phase within 3 degrees. The results are given below,
+with the lines to lock that the 48-sample window of release 1.0 gave in the
+same check.
 
-==============  ========  ============  =============  ==========  ===========
-case            standard  offset (Hz)   lines to lock  error (Hz)  phase (deg)
-==============  ========  ============  =============  ==========  ===========
-zero            B/G       0             4.7            2.3         0.01
-3 kHz           B/G       3000          8.7            2.8         0.04
--5 kHz          D/K       -5000         6.7            -4.0        -0.15
-+1 line         B/G       15625         18.7           2.1         0.02
--1 line         I         -15625        13.7           -0.1        -0.05
-+3 lines        B/G       46875         18.7           2.8         0.04
--4 lines        D/K       -62500        19.7           -3.4        -0.13
-+2 lines        L         31250         18.8           5.5         0.01
-+1 line         M/N       15734         6.7            -6.6        0.06
-step +1 line    B/G       0, then       20.7 after     2.2         0.02
+==============  ========  ============  =============  =========  ==========  ===========
+case            standard  offset (Hz)   lines to lock  release    error (Hz)  phase (deg)
+                                                       1.0
+==============  ========  ============  =============  =========  ==========  ===========
+zero            B/G       0             4.7            4.7        -3.4        -0.15
+3 kHz           B/G       3000          6.7            8.7        -3.2        -0.13
+-5 kHz          D/K       -5000         11.7           6.7        -7.2        -0.18
++1 line         B/G       15625         12.7           18.7       -3.4        -0.13
+-1 line         I         -15625        12.7           13.7       3.7         0.08
++3 lines        B/G       46875         23.7           18.7       -2.9        -0.13
+-4 lines        D/K       -62500        24.7           19.7       -6.8        -0.19
++2 lines        L         31250         24.8           18.8       -3.3        -0.04
++1 line         M/N       15734         9.7            6.7        7.7         0.19
+step +1 line    B/G       0, then       25.7 after     20.7       -3.4        -0.13
                           +15625        the step
-step -2 lines   B/G       1000, then    25.7 after     2.5         0.03
+step -2 lines   B/G       1000, then    31.7 after     25.7       -3.2        -0.13
                           -31250        the step
-==============  ========  ============  =============  ==========  ===========
+==============  ========  ============  =============  =========  ==========  ===========
 
-The same target also runs the two step cases with the lock-loss threshold
-raised out of reach. They then end 15,620 and 31,250 Hz off the carrier while
-the window phase stays within 0.06 degrees, which is the false lock that the
-frequency detector removes. The top-level testbench starts the loop one line
-frequency off in its signals run (section 10.3).
+The shorter window moves the lines to lock by -6 to +6, and every case still
+locks within 40 lines. The cases of two or more line frequencies and the step
+cases lock 5 or 6 lines later, because the frequency step per window falls
+with the number of products. The same target also runs the two
+step cases with the lock-loss threshold raised out of reach. They then end
+15,625 and 31,243 Hz off the carrier while the window phase stays within
+0.23 degrees, which is the false lock that the frequency detector removes.
+The top-level testbench starts the loop one line frequency off in its signals
+run (section 10.3).
 
 3.1.5 Reset and enable
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -681,16 +821,17 @@ mode stay still, while the level and the detector sum keep running.
 
 The estimator trains the corrector weight w on pre-mixer slot samples, where
 the picture carrier is a tone at its offset, so the carrier loop's rotation
-does not enter the error. It uses two sample ranges of 15 samples on every
-good line (section 2.5), at two different picture levels (the sync tip and
-the back porch for negative modulation, the sync and the porch for L). The
-porch range lies after the colour burst, whose cross term with the picture
-would not cancel. Each line gives 30 words, and one sync-tip buffer holds
-8 lines (240 of its 512 words) while the estimator reads the other. A line is
-good when all 30 samples passed the level check, and lines are kept in pairs
-of consecutive good lines, because the second A2 carrier lies 15.5 line
-frequencies from the first and its cross term with the picture changes sign
-from line to line.
+does not enter the error and the estimator takes no signal from the carrier
+loop. It uses two sample ranges of 15 samples on every good line (section
+2.5), at two different picture levels (the sync tip and the back porch for
+negative modulation, the sync and the porch for L). The porch range lies after
+the colour burst, whose cross term with the picture would not cancel. Each line
+gives 30 words, and one sync-tip buffer holds 8 lines (240 of its 512 words)
+while the estimator reads the other. A line is good when all 30 samples passed
+the level check, and lines are kept in pairs of consecutive good lines.
+
+3.2.1 Level difference
+^^^^^^^^^^^^^^^^^^^^^^
 
 A sound carrier on the mirror of the picture carrier is the difficult case.
 For a centred B/G channel the main sound carrier (+2.75 MHz) lies exactly on
@@ -700,8 +841,8 @@ Subtracting the sound carrier taken as the window average of the first sound
 mixer's output does not help, because that average is S + r conj(P) and its
 subtraction also removes the image, so the error no longer depends on r.
 
-The estimator therefore separates the sound carrier from the image by their
-different dependence on picture level. After correction the window signal is
+The estimator separates the sound carrier from the image by their different
+dependence on picture level. After correction the window signal is
 y = A e^(jwn) + B e^(-jwn), with A = a P + r conj(S) and B = a S + r conj(P),
 where P is the picture carrier, S a sound carrier on its mirror, a is close to
 1 and r = v + w conj(u) is the residual image of an imbalance
@@ -717,54 +858,140 @@ and the same S::
 
 so the sound carrier cancels exactly, and the factor in front of r is real
 and positive both for negative modulation (p1 > p2, p1 p2 > abs(S)^2) and for L
-(p1 < p2, p1 p2 < abs(S)^2). The amplitudes are the square roots of the powers
-of g = (1 - cs z^-1)(1 - cc z^-1) y, which has zeros on the nominal main sound
-carrier and on the chroma subcarrier and so carries the picture alone. The
-porch range starts 81 samples (3 x 27) after the tip range. The sum
-frequency of picture and main sound carrier is a multiple of 0.5 MHz in every
-standard with the channel centred, so any term linear in the picture
-amplitude has the same phase in both ranges and cancels in e.
+(p1 < p2, p1 p2 < abs(S)^2).
 
-Per block the sums Q1 and Q2 (complex, 40 bits) over 13 values of q per range,
-and the powers G1 and G2, are formed with every product floor-shifted by 8.
-G1 and G2 are scaled by a common even power of two into [2^28, 2^30), and
-their integer square roots give p1 and p2. The Q components are scaled by a
-common power of two into 16-bit mantissas. The error e is normalised by the
-cube of the larger amplitude (a shift, refined by comparing the amplitude with
-20642 and 26008) and by the step 2^-3, limited to 2^26 per update, and
-subtracted from the Q31 weight accumulator, which is limited to plus or minus
-1/2. The weight word is the accumulator shifted right by 16.
+The cancellation needs the product P S, which q sees at the sum frequency, to
+have the same phase in both ranges, 81 samples (6 us) apart. Release 1.0
+formed e from the sums of all 8 lines and failed two of the nine convergence
+cases for that reason. With the tuner off by f the product turns by
+2 f x 6 us between the ranges, and an FM carrier adds its phase swing over
+6 us. The convergence run of make unit_frontend_lms takes the release 1.0
+error in floating point on the same windows with and without the sound
+carriers, at weight 0, and gives the residual in weight units against the
+useful term, as listed below.
+
+===================  =======  =================  ====================  ==============
+case                 useful   residual per       residual turn per     alias on the
+                              block, mean / max  block, median /       update rate
+                                                 spread
+===================  =======  =================  ====================  ==============
+B/G, mirror, 3 kHz   0.039    0.053 / 0.071      +0.073 / 0.014 turn   +142 Hz
+B/G, A2 FM, 3 kHz    0.072    0.292 / 0.523      +0.034 / 0.313 turn   none
+===================  =======  =================  ====================  ==============
+
+In the offset case the residual is larger than the useful term and turns by
++142 Hz at the block rate (6 kHz folded on the 1,953 Hz rate of 512 us
+blocks predicts +141 Hz). That is slow against the update loop, which follows
+it and leaves the weight about a third of the residual away (-33.9 dB). Where
+2 f is a multiple of the line frequency (f = 7,812.5 Hz) the residual does not
+turn at all. In the FM case the residual is four times the useful term and its
+phase is random from block to block.
+
+3.2.2 Error of one line
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 forms the error line by line and turns the porch sum back by the
+square of the picture's own turn between the ranges. A sound carrier at the
+standard's spacing from the picture keeps its frequency offset from the
+picture's mirror, so after that turn its product with the picture has the same
+phase in both ranges at any tuner offset. Where an FM carrier has moved its
+phase all the same, the line compares only the magnitudes of its two sums,
+which a carrier of constant envelope leaves in the ratio of the picture
+levels.
+
+Each line is worked through in the following steps, all of them bit-exact in
+the model.
+
+1. The notch output g = (1 - cs z^-1)(1 - cc z^-1) y, with zeros on the
+   nominal main sound carrier and on the chroma subcarrier and scaled down by
+   4, carries the picture alone. It is formed in both ranges for j = 2 to 14.
+   The powers of g give the amplitudes a1 (tip) and a2 (porch) as 15-bit roots
+   under a common even exponent, and X = sum g_porch[j] conj(g_tip[j]) is the
+   picture's turn from the tip range to the porch range.
+2. X is scaled to a 12-bit mantissa and t = conj(X)^2 / abs(X)^2 is formed
+   in Q13 by a divider that gives one quotient bit per cycle. Twice the
+   picture offset and the sound spacing both make whole turns in 81 samples
+   in every standard, so t carries only the tuner offset's part.
+3. The samples of each range pass f = (y[n] - z y[n-1]) / 2, where z is a
+   zero on the nominal second sound carrier of the standard, and q of f is
+   summed over the 12 values of each range into q1 (tip) and q2 (porch). The
+   zero keeps the product of the picture with the second A2 carrier, which the
+   pairs of lines cancel only without tuner offset, out of the sums.
+4. q1 and q2 are scaled to a common 14-bit mantissa and q2 is turned by t.
+   The line is coherent when rho = q2 conj(q1) has Re rho > 0 and
+   abs(Im rho) <= Re rho / 4. A flywheel step of the sync detector between
+   the ranges moves the porch range by one sample, which turns the sound
+   carrier's product by the sound spacing against t. A porch range one
+   sample late and one sample early are therefore tried in turn, with q2
+   turned back or forward by the sound spacing per sample.
+5. A coherent line gives the level difference a2 q1 - a1 q2. Any other line
+   gives 2 q1 (a2 abs(q1) - a1 abs(q2)) / max(abs(q1), abs(q2)), with the
+   sizes as roots and their ratio from the divider. Only the projection of
+   this term on q1 acts on the weight, so it counts twice.
+6. The line error is shifted right by 17 + cube - shift + shift_q bits, at
+   least 4, and added to the block sum, where shift and shift_q are the
+   exponents of the powers and of the sums, and cube (0 to 2) compares the
+   larger amplitude with 20642 and 26008. This divides the error by the cube
+   of the picture amplitude and keeps eight lines within 31 bits.
+
+A line whose powers, turn, sums or tip size are zero gives no error. At the
+end of the block the sum is scaled to a 16-bit mantissa, turned by the
+constant T of the standard and shifted by (T shift - mantissa shift) bits, or
+2 bits fewer after the first 12 updates from a chip reset. T is
+conj(F) / abs(F)^2 in Q13 with its shift, where F = H(w) H(-w) is the gain
+that the zero z puts on the useful term at the picture offset w. The
+update is limited to 2^26 and subtracted from the Q31 weight accumulator,
+which is limited to plus or minus 1/2, and the weight word is the accumulator
+shifted right by 16. The constants of the standards are listed below (Q13,
+the notch constants k1 and k2 as in release 1.0).
+
+========  ==============  ==============  =========  ============================
+standard  zero z          turn T          T shift    sound spacing per sample
+========  ==============  ==============  =========  ============================
+B/G       1452 + 8062j    -827 + 4600j    5          -6844 + 4502j
+D/K       -506 + 8176j    364 + 5864j     3          -8137 + 951j
+I         0               8192            2          -7698 + 2802j
+L         0               8192            2          -8137 + 951j
+M/N       1519 + 8050j    -1517 + 8037j   2          -4096 + 7094j
+========  ==============  ==============  =========  ============================
+
+The notch and prefilter constants assume the picture offsets of section 1.2
+and change with them.
+
+3.2.3 Sequence and timing
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An update computed from a buffer filled at slot k becomes due at the first
 line start at or after slot k + 1700, and it applies from the I/Q corrector
 input sample 4 (slot + 120) of that line, which lies after its porch range.
 The 1700 slots (at least 13,600 cycles) bound the sequential computation.
 It works through a buffer with one 17 x 17 multiplier over three register
-stages, because a notch output can reach 17 bits with full-scale samples.
-Every sum register is split into 24 low and 8 high bits, and the high part
-adds the registered carry one cycle after the low part, so no adder in the
-unit is wider than 24 bits. Each q value and notch output takes 19 products.
-The tip ranges of all 8 lines are processed first, then the porch ranges. The
-steps of one estimate are listed below.
+stages. Ten sum registers are split into 24 low and 8 high bits, and the high
+part adds the registered carry one cycle after the low part, so no adder in
+the unit is wider than 24 bits, and the divider makes one 17-bit subtraction
+per cycle. The steps of one line and of the block are listed below with their
+largest cycle counts, as counted from the sequencer.
 
-=======================  ===========================================  ===========
-step                     method                                       cycles
-=======================  ===========================================  ===========
-window sums              16 ranges of 13 values at 24 cycles          5,161
-power exponent           bit length of G1 OR G2                       1
-largest abs(q)           negation through the sum adder, OR, length   44
-mantissas                one-bit shifts of the work register          up to 72
-amplitudes               two-bit shifts, then 15 root digits          up to 64
-error                    4 products through the multiplier            13
-step and limits          one-bit shifts, limit checks, two additions  up to 112
-=======================  ===========================================  ===========
+======================  =================================================  ===========
+step                    method                                             cycles
+======================  =================================================  ===========
+picture pass            tip and porch sample j in turn, 28 products per j  492
+amplitudes              power exponent, two-bit shifts, 15 root digits     up to 67
+picture turn            mantissa, 5 products, two 14-bit divisions         up to 95
+range pass              prefilter (6) and q (7) products per sample        516
+line error              mantissas, turn, up to three phase tests, then     up to 430
+                        level difference or sizes, ratio and radial term,
+                        shift to the block sum
+block end               mantissa, turn T, step shift, limits               up to 160
+======================  =================================================  ===========
 
-The longest estimate measured was 5,367 cycles from the filled pulse to the
-end (make unit_frontend_rtl). The power of one range is at most about 7.5e8,
-below 2^30, which is 8 times the largest power of a 15-sample range found for
-every standard over the full-scale corner values (the power is convex in the
-samples). The exponent shift of the amplitudes is therefore never negative,
-and the RTL shifts only left there, while the model keeps the general case.
+The longest estimate measured was 11,428 cycles from the filled pulse to the
+end (make unit_frontend_rtl, every case and start state), which leaves 2,172
+cycles of the 13,600. A quick synthesis of iq_lms with the settings of section
+2.3 gives 9,485 cells against 6,072 for the release 1.0 estimator. The power
+of one range of one line stays below 2^30, so the exponent shift of the
+amplitudes is never negative, and the RTL shifts only left there, while the
+model keeps the general case.
 
 The store writes each capture sample to the macro in cycle 4 after its
 slot_valid, and the filled pulse also comes in cycle 4, so a read requested
@@ -779,49 +1006,106 @@ previous weight until the next load. The slot counter behind the index counts
 flags_valid from the region reset, as the corrector's input counter counts its
 samples, and both are released in the same cycle.
 
-The carrier loop updates on every training-window sample, so the two loops act
-on time scales more than 100 times apart and do not chase each other.
+3.2.4 Time scales
+^^^^^^^^^^^^^^^^^
 
-The estimator convergence run of the model (make unit_frontend_lms) gives the
-following results over 240 lines (27 updates), with VSB shaping, burst and ADC
-noise. The image left is
-20 log10 of the weight error.
+The estimator takes no signal from the carrier loop, so the two cannot form a
+loop and chase each other. The estimator updates once per filled buffer, at
+least 8 lines (6,911 slots) apart, by at most 2^26 of the Q31 accumulator
+(0.031), while the carrier loop updates on every window sample, 26.6 samples
+a line on average, so at least 213 carrier updates lie between two weight
+updates. The convergence run also passes a B/G signal with A2 FM sound, a
+3 kHz offset and a 0.5 dB, 3 degree imbalance through the front end and the
+carrier loop, with 10,000 ADC samples (185 us) left out at line 107 for a
+clk_adc stop and a carrier step of one line frequency at line 167 for a
+re-acquisition. In run lms-e1 the image was -35.6 dB before the stop and
+-36.5 dB after it, -38.8 dB before the step and -41.2 dB after it, and
+-55.9 dB at the end. The carrier loop locked again 28.7 lines after the step
+both with the estimator running and with the weight held at the true value,
+and while both tracked, their integrators differed by a median of 2.1 Hz and
+at most 97.6 Hz.
 
-======================  ===============  ============  ==========  ========
-case                    imbalance        start weight  image (dB)  result
-======================  ===============  ============  ==========  ========
-B/G, sound on mirror    0.5 dB, 3 deg    0             -44.9       pass
-B/G, sound on mirror    0.5 dB, 3 deg    -0.05+0.04j   -44.6       pass
-B/G, sound on mirror    -0.9 dB, -4 deg  0.06+0.06j    -45.0       pass
-B/G, A2 FM, 3 kHz off   -1.0 dB, -5 deg  0             -18.9       fail
-B/G, mirror, 3 kHz off  0.5 dB, 3 deg    0             -33.5       fail
-D/K, 2 kHz off          0.3 dB, 6 deg    0             -47.9       pass
-I                       0.6 dB, -2 deg   0.02j         -49.7       pass
-L, 1 kHz off            -0.8 dB, 2 deg   0             -65.9       pass
-M/N                     1.0 dB, -3 deg   0             -68.1       pass
-======================  ===============  ============  ==========  ========
+3.2.5 Convergence
+^^^^^^^^^^^^^^^^^
 
-The floor near -45 dB in the mirror case comes from the quadrature component
-that VSB shaping leaves on the back porch, which gives the picture a slightly
-different phase in the two ranges. Without VSB shaping the same case reaches
-about -65 dB. The same run checks two points of the derivation. With a
-window-average sound carrier subtracted, the error changes by 1.1e8 per unit
-weight against 2.9e10 for the q sum, so that error cannot steer the weight.
-On a balanced signal without sound, the plain sum of y^2 over the tip ranges
-is 6.4e-2 of the window power (the picture's own term at twice its
-frequency), while the q sum is 1.4e-3.
+The estimator convergence run (make unit_frontend_lms) runs the front-end
+model over 240 lines with VSB shaping, burst and ADC noise and counts a case
+as passed when the weight error after the last update is below 0.006
+(-44.4 dB) and below a quarter of the start error. The image left is 20 log10
+of the weight error. The release 1.1 column comes from run lms-e1 (make
+eco-unit UNIT=unit_frontend_lms on the patched sources), and the release 1.0
+column from the same run on the release 1.0 model (commit 45e7de3). The
+release 1.0 figures differ by up to 6.9 dB (L) from the table of the release
+1.0 specification, which named the same command, and the difference was not
+traced. The estimator is held to -40 dB in every case, and the run's own
+limit of -44.4 dB is tighter. The first nine cases are those of release 1.0. A
+sound entry gives the carrier levels and the FM deviation or AM depth, and an
+entry without either is unmodulated.
 
-The level difference cancels a sound carrier only while its phase is the same
-in both ranges, 6 us apart. A carrier a few kHz off the exact mirror, or an FM
-carrier with large deviation, leaves a residual that rotates at the offset and
-biases the weight when the offset aliases onto the block rate. The two
-failing cases above fail for that reason. They remain open and are listed as
-misses of the model check. The notch constants assume the picture offsets of
-section 1.2 and change with them.
+======================  =====================  =========  ======  ========  ========  ========
+case                    sound                  tuner      start   release   release   result
+                                               offset     weight  1.0 (dB)  1.1 (dB)
+======================  =====================  =========  ======  ========  ========  ========
+B/G, sound on mirror    -13 dB                 0          0       -45.7     -51.5     pass
+B/G, sound on mirror    -13 dB                 0          a       -45.4     -53.5     pass
+B/G, sound on mirror    -13 dB                 0          b       -45.8     -45.8     pass
+B/G, A2 FM              -13, -20 dB, 25 kHz    3 kHz      0       -20.3     -47.1     pass
+B/G, mirror and A2      -13, -20 dB            3 kHz      0       -33.9     -68.1     pass
+D/K                     -13, -20 dB            -2 kHz     0       -47.5     -66.2     pass
+I                       -10 dB                 0          0.02j   -48.5     -49.5     pass
+L                       -10 dB                 1 kHz      0       -72.8     -70.6     pass
+M/N                     -13 dB                 0          0       -69.7     -62.6     pass
+B/G, A2 FM              -13, -20 dB, 50 kHz    -5 kHz     0       -20.4     -48.2     pass
+B/G, mono FM            -10 dB, 50 kHz         2 kHz      0       -39.8     -57.2     pass
+B/G, sound on mirror    -10 dB                 0          a       -42.1     -48.8     pass
+B/G, sound on mirror    -20 dB                 0          b       -51.6     -46.8     pass
+B/G, mirror and A2      -13, -20 dB            3.9 kHz    0       -20.6     -43.3     fail
+B/G, mirror and A2      -13, -20 dB            7.8 kHz    0       -11.7     -53.8     pass
+B/G, A2 FM              -13, -20 dB, 25 kHz    -20 kHz    0       -20.8     -50.4     pass
+B/G, A2 FM              -13, -20 dB, 50 kHz    50 kHz     0       -19.3     -50.7     pass
+B/G, A2 FM              -13, -20 dB, 50 kHz    -100 kHz   0       -22.4     -36.5     fail
+D/K, A2 FM              -10, -17 dB, 50 kHz    1 kHz      0       -28.5     -59.1     pass
+I, FM                   -10 dB, 50 kHz         4 kHz      0       -19.2     -58.2     pass
+L, AM                   -10 dB, 80%            -6 kHz     0       -68.9     -56.5     pass
+M/N, FM                 -7 dB, 25 kHz          3 kHz      0       -44.4     -62.8     pass
+M/N, FM                 -7 dB, 25 kHz          100 kHz    0       -25.4     -78.7     pass
+======================  =====================  =========  ======  ========  ========  ========
 
-LMS_ENABLE low freezes the weight at its value. The weight accumulator and
-the active weight are reset by rst_n only and survive a dsp soft reset and
-every clock stop.
+The start weights a and b are -0.05 + 0.04j and 0.06 + 0.06j. The imbalance
+is 0.5 dB and 3 degrees, except -0.9 dB and -4 degrees with start weight b,
+-1.0 dB and -5 degrees in the 25 kHz A2 cases and the mono FM case, and
+0.3 dB and 6 degrees (D/K), 0.6 dB and -2 degrees (I), -0.8 dB and 2 degrees
+(L) and 1.0 dB and -3 degrees (M/N) in the cases of those standards. Section 1.2 gives no range for the tuner offset, so the offsets span
+the carrier loop's pull-in range of plus or minus 105 kHz (section 3.1.4),
+with 3,906.25 Hz and 7,812.5 Hz where twice the offset is half and all of the
+line frequency. The L case with AM sound gives 9 updates in 240 lines, because
+its sync tips often fail the level check.
+
+Two cases fail the run's limit. The 3,906.25 Hz case reaches -43.3 dB, which
+meets -40 dB. The -100 kHz case reaches -36.5 dB and is the one case that
+misses -40 dB after three attempts. At -100 kHz the second A2 carrier, frequency
+modulated by plus or minus 50 kHz, lies 50 to 150 kHz from the zero z, where
+the zero weakens it by only 4 to 10 dB against the mirror band, and its
+product with the picture enters the comparison of magnitudes. The best
+figure was -42.5 dB, with the radial term counted once in a trial model that
+was not kept, which left the 25 kHz A2 case at -40.4 dB. Counted one and a half
+times, the two cases gave -38.5 dB and -44.0 dB. At 3,906.25 Hz the
+second carrier's product with the picture keeps its phase from line to line
+and passes the zero 3.9 kHz off its null, which leaves a bias near -43 dB.
+Both limits come from the zero sitting on the nominal frequency. A zero that
+follows the tuner offset, taken from the picture's turn per sample, was
+tried in a floating-point model only and did not help at -100 kHz.
+
+The same run checks two points of the derivation. With a window-average sound
+carrier subtracted, the error changes by 1.1e8 per unit weight against
+2.9e10 for the q sum, so that error cannot steer the weight. On a balanced
+signal without sound, the plain sum of y^2 over the tip ranges is 6.4e-2 of
+the window power (the picture's own term at twice its frequency), while the
+q sum is 1.7e-3.
+
+LMS_ENABLE low freezes the weight at its value. The weight accumulator, the
+active weight and the count of updates are reset by rst_n only and survive a
+dsp soft reset and every clock stop.
 
 3.3 IF AGC
 ----------
@@ -850,7 +1134,7 @@ unit               surviving state
 =================  ===============================================================
 dc_remove          DC accumulator and applied estimate
 iq_correct         active weight
-iq_lms             weight accumulator and weight words
+iq_lms             weight accumulator, weight words and count of updates
 carrier_loop       NCO phase, integrator, mode, window counters, level, frequency
                    accumulator and detector history
 if_agc             gain accumulator, agc_gain and agc_strobe
@@ -2314,15 +2598,16 @@ regs                     register port: every register, reset values, access typ
                          DSP_RESET read back across eight dsp soft resets (1 up to access
                          cycle 10, 0 from cycle 13), and the overrange case compared word
                          for word
-standards                every standard (L for all of its 32 lines), the reserved code,
-                         full-deviation FM with a 15 kHz tone and the loops disabled.
-                         Each full case ends by comparing the loop registers with the
-                         model's loaded values. A last step changes B/G to L without a
-                         soft reset on a strong signal, and the AGC must step within two
-                         lines
-signals                  the B/G mirror case, the vertical interval and the carrier one
-                         line frequency off (carrier_line_offset), each in full with the
-                         loop registers compared
+standards                D/K, I and M/N for 14 lines, L for 26, the reserved code and
+                         the loops disabled, each ending by comparing the loop registers
+                         with the model's loaded values. B/G runs on a strong signal with
+                         both FM carriers at full deviation with a 15 kHz tone, compared
+                         until a last step changes it to L without a soft reset, and the
+                         AGC must step within two lines
+signals                  the B/G mirror case, and the vertical interval after lock from
+                         the carrier one line frequency off with a 24 dB level step
+                         during acquisition, each in full with the loop registers
+                         compared
 ppm                      clk_aud 200 ppm off nominal in each direction, clk_vid first
                          3,000 ppm fast and then 6,000 ppm slow for a quarter of the run
                          each, so that the CVBS fill leaves its band in a run this short,
@@ -2336,17 +2621,38 @@ fifo_limits              overflow of the CVBS and ADC FIFOs and underflow of the
                          held to what the paced reads allow (samples offered less half
                          the clk_dsp cycles less 256)
 fifo_rates               clk_vid 3% fast and then 1% slow, past what the slip follows,
-                         and clk_aud held with aud_valid high for 5.7 ms and then run at
+                         and clk_aud held with aud_valid high for 5.5 ms and then run at
                          eight times nominal. CVBS_DROP plus CVBS_SLIP must equal the
                          words missing or repeated at the output, the audio frames
                          delivered plus AUD_DROP must equal the model's, and both
                          outputs must return to normal at nominal rates
 =======================  ==================================================================
 
-The carrier_line_offset case starts the carrier loop one line frequency
-(15.625 kHz) off, where the phase error summed over the training windows alone
-is zero. Its output is compared word for word with the model, in which the
-loop locks at line 21.
+The vertical case starts the carrier loop one line frequency (15.625 kHz)
+off, where the phase error summed over the training windows alone is zero.
+Its output is compared word for word with the model, in which the loop locks
+at line 18, and the field sync follows from line 22.
+
+The same case starts at -30 dBFS and steps up 24 dB between two acquisition
+windows, because only a window at least four times stronger than the one
+before drives the normalized in-phase samples past the phase detector's
+positive limit (mutant 14 of section 10.6). The limit acts only while the
+carrier lies near the in-phase axis, and a step changes no phase, so the case
+generator places the step on a run without it: halfway before the first full
+acquisition window after the level-measuring one whose carrier lies within
+60 degrees of that axis. It refuses a case in which that window leaves the
+loop's acquisition or no in-phase sample passes the limit. At 24 taps the
+step lands at ADC sample 39,868 (line 11.5), 19 samples of the next window
+pass the limit, and the loop still locks at line 18. With the release 1.0
+training window the step landed at sample 39,896, 32 samples passed the limit
+and the loop locked at line 21.
+
+Each case runs in full, and the drain after it ends 25 us after the last
+expected CVBS word, audio frame and AGC update, which is longer than one audio
+frame period, so that a surplus output still shows. The testbench reads the
+word files with $readmemh, which stops the run on a line that is not hex, and
+takes each file's length from the first entry that the file leaves at its
+fill value.
 
 The audio trim acts on a time scale of 13 ms, and within the clock tolerance
 the first underflow without it would come after about 93 ms, which no RTL run
@@ -2358,28 +2664,31 @@ FIFO timing study (1 s at nominal and 200 ppm each way) and by the sound
 unit's trim runs (6 million cycles against the model). The ppm run checks only
 the continuity of the audio and the trim events that occur.
 
-The fifo_rates run overflows the audio FIFO with 5.7 ms of held clk_aud
+The fifo_rates run overflows the audio FIFO with 5.5 ms of held clk_aud
 (256 frames at 48 kHz take 5.3 ms). Its checker cannot tell a discarded
 sync-tip word from a skipped one, so it compares the sum of CVBS_DROP and
 CVBS_SLIP with the output.
 
-The workload case is generated with seed 1119, which a search with the model
-over 2,000 seeds found as one of two in which an error in the low byte of the
-LMS multiplier changes the loaded weight. The ports show only the top 16 bits
-of the weight accumulator, so the error shows only when a weight lies near a
-word boundary. The case generator therefore replays each estimator update with
-that error and refuses a workload case in which no loaded weight changes. The
-catch holds for every bench seed tried (workload with seeds 1 to 3, trim with
-seeds 11 to 13).
+The workload case is generated with seed 1104, which a search with the model
+over seeds 1100 to 1260 found as one of six in which an error in bit 9 of the
+estimator's line error products changes the loaded weight. The ports show
+only the top 16 bits of the weight accumulator, so the error shows only when a
+weight lies near a word boundary. The case generator therefore replays each
+estimator update with that error and refuses a workload case in which no
+loaded weight changes. With the release 1.0 estimator the catch held for
+every bench seed tried (workload with seeds 1 to 3, trim with seeds 11 to 13),
+and this has not been repeated for the estimator of section 3.2.
 
-The workload and restart runs measured the figures below in run bench-h1.
+The workload and restart runs measured the figures below in run b03. Run
+bench-h1 gave the same figures except bench_cycles (242,540), because the
+drain after the workload case then lasted a fixed 60 us.
 
 ==============================  ==========  =============
 figure                          measured    run
 ==============================  ==========  =============
 bench_adc_msps                  54.0015     test=workload
 bench_cvbs_msps                 27.0000     test=workload
-bench_cycles                    242,540     test=workload
+bench_cycles                    238,918     test=workload
 bench_restart_cycles            33,728      test=restart
 bench_restart_adc_stops         20          test=restart
 bench_restart_vid_stops         20          test=restart
@@ -2400,16 +2709,26 @@ checks that only a unit testbench can make are listed below.
 ================  ==================================================================
 make target       content
 ================  ==================================================================
-unit_frontend     every sync flag, fill slot, estimator sum, amplitude, error,
-                  accumulator and weight load against the model, with slots 8 to
-                  12 cycles apart, on the standards, the vertical interval, a
-                  line-timing jump, short tip bursts and 73 estimator buffers
-                  (bad, short, long and skipped lines, both amplitude thresholds,
-                  both accumulator limits, load points at 1,699 and 1,700 slots).
-                  Also the estimator convergence run of section 3.2.
+unit_frontend     every sync flag, fill slot, estimator picture sum, phase test,
+                  line error, block error, accumulator and weight load against
+                  the model, with slots 8 to 12 cycles apart, on the standards,
+                  the vertical interval, a line-timing jump, short tip bursts,
+                  five signals of the convergence run and 83 estimator buffers
+                  (bad, short, long and skipped lines, porch ranges a sample late
+                  or early, turned sound carriers, a porch brighter than the tip,
+                  both amplitude thresholds, both accumulator limits, load points
+                  at 1,699 and 1,700 slots). The first and last sample of every
+                  training window against the model's flat range of its line,
+                  on normal, equalizing and broad-pulse lines of every standard.
+                  Also the estimator convergence run of section 3.2 and the flat
+                  ranges of section 2.5.
 unit_video        carrier-loop acquisition model (section 3.1.4), round-trip
                   assertion, Nyquist filter at 24, 32, 40 and 48 taps, clamp, AGC
                   and interpolator against the model
+unit_video_tip    sync-tip settling of the standard cases (section 2.6.2), printed
+                  as a table and not judged. It fails only when a case cannot be
+                  measured (no carrier lock, no CVBS or lock stream, or no sync
+                  word after line 60)
 unit_sound        every standard, reserved code, dsp_quiesce, overload, slots
                   exactly 8 cycles apart, resets in mid-run with a sample in the
                   first cycle after, schedule assertions in every cycle, four-state
@@ -2426,14 +2745,25 @@ unit_trim         audio rate trim against its block-mean rule cycle by cycle (ba
 unit_regs         register port and register file
 ================  ==================================================================
 
-The frontend, video and sound benches also run from a random start, with
-every register and memory at all ones and from seeds 1, 2 and 3, and judge
-outputs only once reset has acted. Every case passed in the recorded runs of
-these targets, the 76 random-start runs of the video benches among them.
-Planted faults check the checks. Each of 22 changed copies of the front-end
-RTL, four ways for old state to reach the audio, 16 listed faults of the
-reset and FIFO logic and nine faults of the rate trim is caught by these
-benches.
+The frontend, video and sound benches also run from a random start, with every
+register and memory at all ones and from seeds 1, 2 and 3, and judge outputs
+only once reset has acted. Every case passed in the recorded runs of these
+targets, the 76 random-start runs of the video benches among them, apart from
+the window misses below. Planted faults check the checks. Each of 22 changed
+copies of the front-end RTL, four ways for old state to reach the audio, 16
+listed faults of the reset and FIFO logic and nine faults of the rate trim is
+caught by these benches.
+
+The training-window check of make unit_frontend_rtl fails in four cases
+(sync_i, sync_mn, sync_reserved and sync_mn_field) on the one equalizing line
+that the first vertical interval after lock leaves unskipped (section 2.5),
+and make unit_frontend_flat fails on the same lines of its runs (16 windows).
+Both are listed misses. On every other line of every case the window lies
+inside the flat range. With the window of release 1.0 (22 to 69, L 90 to 137)
+the check fails on every window of a normal line in the negative-modulation
+cases and on 10 of the 25 windows of sync_l_flat, whose grey picture puts a
+step at the start of the active line. The ramp of sync_l starts at black and
+leaves its porch flat, so that case passes with either window.
 
 The trim runs of unit_sound and the model's trim replay lower the write
 side's count in the same cycle as the read pulse, while the FIFO lowers it a
@@ -2490,9 +2820,9 @@ channel_fir_rom, which the folded address never selects, and the default
 state of iq_lms, which no input reaches. Two mutants of each draw were proved
 equivalent and are not counted. The results are listed below.
 
-======================================  ========  =================
+======================================  ========  ===========================
 figure                                  result    run
-======================================  ========  =================
+======================================  ========  ===========================
 lines, testbench only                   97.50%    coverage-h1
 branches, testbench only                96.37%    coverage-h1
 lines, with exclusions and extra        98.31%    coverage-h1-after
@@ -2502,16 +2832,17 @@ benches
 lines, with exclusions, testbench only  97.6%     coverage-h1-after
 branches, with exclusions, testbench    96.5%     coverage-h1-after
 only
-lines, testbench only, current sources  98.4%     rel-r09
-branches, testbench only, current       97.7%     rel-r09
+lines, testbench only, current sources  98.4%     rel-r09, mut-b03
+branches, testbench only, current       97.7%     rel-r09, mut-b03
 sources
-lines, with extra benches, current      98.4%     r10
+lines, with extra benches, current      98.4%     r10, mut-b03
 sources
-branches, with extra benches, current   98.1%     r10
+branches, with extra benches, current   98.1%     r10, mut-b03
 sources
 mutants, general draw                   28 of 30  tests-h2, r09, r10
-mutants, control draw                   16 of 20  tests-h2, r09, r10
-======================================  ========  =================
+mutants, general draw, current sources  29 of 30  mut-b03
+mutants, control draw                   16 of 20  tests-h2, r09, r10, mut-b03
+======================================  ========  ===========================
 
 Run coverage-h1 had neither exclusions nor extra benches, and run
 coverage-h1-after had reset_ctrl_tb and tb_rate_trim but not tb_trim_fifo.
@@ -2537,21 +2868,21 @@ block. Run tests-h3 repeated the bench, coverage and mutant checks with it
 added as one: mutant 14 still survived, the run of mutant 14 on
 tb_phase_detect passed, and both draws gave the same scores as run tests-h2.
 
+Mutant 14 inverts the sign bit of norm_i's positive limit, which Yosys holds
+as two bits, so the limit reads -1 in place of 32767 and the frequency
+detector's in-phase operand reads -1 in place of 2047. The level step of the
+vertical case (section 10.3) catches it at the top level: in run mut-b03 the
+signals run failed with it, and the draw is the one that run mut0 made on
+the release 1.0 sources. A
+positive operand limit of 2046 in place of 2047, which is not in the draw,
+does not change this case's outputs in the model, because the frequency
+detector's sum saturates in the window after the step.
+
 The surviving mutants are listed below with the reason each survives.
 
 ====  =======  ==========================================  ===============================================
 no.   draw     change                                      reason
 ====  =======  ==========================================  ===============================================
-14    general  phase-detector saturation constant 32767    not equivalent: the mutant returns -1, so the
-               changed to 32765                            frequency detector's operand reads -1 for 2047
-                                                           (a bounded model check on the unit shows it).
-                                                           It reaches the outputs only when an acquisition
-                                                           window's level is at least four times the last
-                                                           one's before lock, which no case contains. The
-                                                           unit testbench tb_phase_detect fails on a copy
-                                                           of phase_detect with the same effect, but the
-                                                           sign-off command's mutants reach only benches
-                                                           of the whole block
 23    general  read enable of the ADC FIFO RAM stuck on    the extra reads never reach rd_data while
                                                            test_mode is low. An SBY proof of the FIFO with
                                                            the RAM's read data as a shared free input
