@@ -2817,8 +2817,9 @@ tb_trim_fifo, and make ci runs both with the function checks. At a release
 only the testbench's own figures count. Two points are excluded from
 coverage, with their reasons in the sign-off configuration: the default arm of
 channel_fir_rom, which the folded address never selects, and the default
-state of iq_lms, which no input reaches. Two mutants of each draw were proved
-equivalent and are not counted. The results are listed below.
+state of iq_lms, which no input reaches. Mutants proved equivalent are not
+counted: two of each draw in release 1.0, and two of the general and three of
+the control draw in release 1.1. The results are listed below.
 
 ======================================  ========  ===========================
 figure                                  result    run
@@ -2832,16 +2833,20 @@ benches
 lines, with exclusions, testbench only  97.6%     coverage-h1-after
 branches, with exclusions, testbench    96.5%     coverage-h1-after
 only
-lines, testbench only, current sources  98.4%     rel-r09, mut-b03
-branches, testbench only, current       97.7%     rel-r09, mut-b03
-sources
-lines, with extra benches, current      98.4%     r10, mut-b03
-sources
-branches, with extra benches, current   98.1%     r10, mut-b03
-sources
-mutants, general draw                   28 of 30  tests-h2, r09, r10
-mutants, general draw, current sources  29 of 30  mut-b03
-mutants, control draw                   16 of 20  tests-h2, r09, r10, mut-b03
+lines, testbench only, release 1.0      98.4%     rel-r09
+branches, testbench only, release 1.0   97.7%     rel-r09
+lines, with extra benches, release 1.0  98.4%     r10
+branches, with extra benches, release   98.1%     r10
+1.0
+mutants, general draw, release 1.0      28 of 30  tests-h2, r09, r10
+mutants, control draw, release 1.0      16 of 20  tests-h2, r09, r10
+lines, testbench only, release 1.1      98.3%     func-e1
+branches, testbench only, release 1.1   97.5%     func-e1
+lines, with extra benches, release 1.1  98.3%     func-e1
+branches, with extra benches, release   97.8%     func-e1
+1.1
+mutants, general draw, release 1.1      29 of 30  func-e1
+mutants, control draw, release 1.1      18 of 20  func-e1
 ======================================  ========  ===========================
 
 Run coverage-h1 had neither exclusions nor extra benches, and run
@@ -2871,14 +2876,18 @@ tb_phase_detect passed, and both draws gave the same scores as run tests-h2.
 Mutant 14 inverts the sign bit of norm_i's positive limit, which Yosys holds
 as two bits, so the limit reads -1 in place of 32767 and the frequency
 detector's in-phase operand reads -1 in place of 2047. The level step of the
-vertical case (section 10.3) catches it at the top level: in run mut-b03 the
-signals run failed with it, and the draw is the one that run mut0 made on
-the release 1.0 sources. A
-positive operand limit of 2046 in place of 2047, which is not in the draw,
+vertical case (section 10.3) catches it at the top level. In run func-e1 on
+the release 1.1 sources the signals run failed with it. A positive operand
+limit of 2046 in place of 2047, which is not in the draw,
 does not change this case's outputs in the model, because the frequency
 detector's sum saturates in the window after the step.
 
-The surviving mutants are listed below with the reason each survives.
+The draws of release 1.1 differ from those of release 1.0 in number and, in
+the control draw, in content, because the estimator's new logic takes part of
+the draw. The 1.0 survivors 110 (loop bound of the old estimator's sum clear)
+and 111 (frequency detector's history update) are not drawn in 1.1, and 1.0's
+survivor 106 is 109 in 1.1. The surviving mutants of release 1.1 (run
+func-e1) are listed below with the reason each survives.
 
 ====  =======  ==========================================  ===============================================
 no.   draw     change                                      reason
@@ -2892,12 +2901,8 @@ no.   draw     change                                      reason
                                                            and its files are not committed
 92    control  !pop stuck at 1 in the trim's queue count   acts only when a frame write and a read event
                                                            fall in one cycle
-106   control  ~request stuck at 1 in the audio FIFO's     skips the restart grant only on a later clk_aud
+109   control  ~request stuck at 1 in the audio FIFO's     skips the restart grant only on a later clk_aud
                restart request                             restart after the write side has stopped
-110   control  loop bound of the iq_lms sum clear changed  judged without output effect by reading the
-               from 6 to 7                                 RTL, not proved
-111   control  window stuck at 1 in the frequency          judged without output effect by reading the
-               detector's history update                   RTL, not proved
 ====  =======  ==========================================  ===============================================
 
 11 Targets
