@@ -2812,9 +2812,16 @@ control register without reset. It has these known weaknesses:
 -------------------------
 
 The sign-off command measures line and branch coverage and draws mutants over
-the testbench runs and the extra benches reset_ctrl_tb, tb_rate_trim and
-tb_trim_fifo, and make ci runs both with the function checks. At a release
-only the testbench's own figures count. Two points are excluded from
+the testbench runs and the extra benches reset_ctrl_tb, tb_rate_trim,
+tb_trim_fifo and, in release 1.1, tb_lms_corners, and make ci runs both with
+the function checks. tb_lms_corners plays the estimator's guard cases (zero
+power, zero turn, zero range sums, zero tip size, the wider porch sum, a zero
+block error, a negative step shift and both weight limits) from the
+lms_corners case that model/gen_cases.py writes, and compares every weight
+load with the model. It reaches 12 of the 13 estimator branches that the
+testbench leaves, and the one left is the default arm of the product group
+case, which no named group code selects. At a release only the testbench's
+own figures count. Two points are excluded from
 coverage, with their reasons in the sign-off configuration: the default arm of
 channel_fir_rom, which the folded address never selects, and the default
 state of iq_lms, which no input reaches. Mutants proved equivalent are not

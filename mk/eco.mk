@@ -50,6 +50,8 @@ base:
 # ==============================================================================
 # The checkout's RTL, benches and model are release 1.0's. Every patch must
 # apply in full, and the cases are generated again from the patched model.
+# The benches run from the checkout's root, so each run names the copy's
+# cases with +cases=DIR.
 $(ECO_DIR)/stamps/src: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(ECO_PATCHES) mk/eco.mk; \
@@ -77,6 +79,7 @@ $(ECO_DESIGN): $(ECO_DIR)/stamps/src
 	  design["bench"]["files"] = moved(design["bench"]["files"]); \
 	  design["bench"]["inc"] = moved(design["bench"]["inc"]); \
 	  design["bench"]["data"] = moved(design["bench"]["data"]); \
+	  design["bench"]["plusargs"] = [f"{run} +cases={root}/tests/cases" for run in design["bench"]["plusargs"]]; \
 	  design["model"] = root + "/" + design["model"]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@.tmp
 	mv -f $@.tmp $@

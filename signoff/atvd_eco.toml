@@ -46,6 +46,11 @@ files = ["$source/tests/unit/trim/tb_rate_trim.sv"]
 top   = "tb_trim_fifo"
 files = ["$source/tests/unit/trim/tb_trim_fifo.sv"]
 
+[[extra_bench]]
+top      = "tb_lms_corners"
+files    = ["$source/tests/unit/frontend/tb_lms_corners.sv"]
+plusargs = ["+cases=build/eco/src/tests/cases"]
+
 # ------------------------------------------------------------------------------
 # Coverage
 # ------------------------------------------------------------------------------
