@@ -202,13 +202,17 @@ if {[dict size [slow_sram_drivers $driver_slew_limit driver]]} {
 # ==============================================================================
 # The router's report of the last pass is the stage's, so the route stage's
 # is copied when nothing changed.
+#
+# A rerouted net can break the antenna rules again after its diode, so the
+# repair runs up to three rounds, as long as violations are left.
 set drc_report $report_dir/5_eco_drc.rpt
 if {$changed} {
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-    if {![catch {check_antennas} violations] && $violations} {
-        if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20]} {
-            detailed_route -output_drc $drc_report -verbose 1
+    for {set round 1} {$round <= 3 && ![catch {check_antennas} violations] && $violations} {incr round} {
+        if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20]} {
+            break
         }
+        detailed_route -output_drc $drc_report -verbose 1
     }
 } else {
     file copy -force $report_dir/5_route_drc.rpt $drc_report
