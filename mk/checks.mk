@@ -12,8 +12,8 @@ CHECKS_SPEF        ?= $(BACKEND_DIR)/6_final.spef
 CHECKS_DEF         ?= $(BACKEND_DIR)/6_final.def
 CHECKS_SDC         ?= constraints/atvd_func.sdc
 CHECKS_FUNC_SDC    ?= constraints/atvd_func.sdc constraints/atvd_func_scan.sdc
-CHECKS_SPEF_slow   ?= $(CHECKS_SPEF)
-CHECKS_SPEF_fast   ?= $(CHECKS_SPEF)
+CHECKS_SPEF_slow   ?= $(CHECKS_DIR)/corner_slow.spef
+CHECKS_SPEF_fast   ?= $(CHECKS_DIR)/corner_fast.spef
 SIGNOFF_OUT        ?= build/signoff/full
 
 # The specification's limits. The scripts accept tighter values only.
@@ -25,10 +25,25 @@ CHECKS_LIMIT_SCALE  ?= 1.0
 CHECKS_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECKS_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_SRAM_LEF)
 
+# Corner parasitics
+# The flow extracts nominal RC once, and the sign-off's RC corners scale its
+# capacitance by 1.12 (slow) and 0.88 (fast). The timing reports read a copy
+# of the SPEF with that capacitance unit, because the nominal one reads the
+# slow corner's recovery 0.26 ns too high.
+CHECKS_C_UNIT_slow ?= 1.12
+CHECKS_C_UNIT_fast ?= 0.88
+
+$(CHECKS_DIR)/corner_%.spef: $(CHECKS_SPEF)
+	@mkdir -p $(@D)
+	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(CHECKS_C_UNIT_$*) PF/' $< > $@.tmp
+	@grep -q '^\*C_UNIT $(CHECKS_C_UNIT_$*) PF$$' $@.tmp \
+	|| { echo "$<: no *C_UNIT 1 PF line to scale"; rm -f $@.tmp; exit 1; }
+	mv -f $@.tmp $@
+
 # Each report runs $(1) at corner $(2) into $(CHECKS_DIR)/$(3)_$(2).txt.
 define checks_timing
 	@mkdir -p $(CHECKS_DIR)/logs
-	CHECK_DATABASE=$(CHECKS_DATABASE) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_SDC) CHECK_CORNER=$(2) \
+	CHECK_DATABASE=$(CHECKS_DATABASE) CHECK_SPEF=$(CHECKS_SPEF_$(2)) CHECK_SDC=$(CHECKS_SDC) CHECK_CORNER=$(2) \
 	CHECK_REPORT=$(CHECKS_DIR)/$(3)_$(2).txt CHECK_INSERTION_NS=$(CHECKS_INSERTION_NS) \
 	CHECK_SKEW_NS=$(CHECKS_SKEW_NS) CHECK_SLACK_MIN_NS=$(CHECKS_SLACK_MIN_NS) \
 	$(FLOW_OPENROAD) $(1) > $(CHECKS_DIR)/logs/$(3)_$(2).log 2>&1 \
@@ -54,19 +69,22 @@ endef
         worst-paths
 
 # The clock limits bind at the slow corner, and the fast corner is printed.
-check-clocks:
+check-clocks: $(CHECKS_SPEF_slow) $(CHECKS_SPEF_fast)
 	@rm -f $(CHECKS_DIR)/logs/clock_tree.failed
 	$(call checks_timing,scripts/clock_tree_report.tcl,slow,clock_tree)
 	$(call checks_timing,scripts/clock_tree_report.tcl,fast,clock_tree)
 	@test ! -e $(CHECKS_DIR)/logs/clock_tree.failed
 
-check-resets:
+check-resets: $(CHECKS_SPEF_slow) $(CHECKS_SPEF_fast)
 	@rm -f $(CHECKS_DIR)/logs/reset_timing.failed
 	$(call checks_timing,scripts/reset_timing_report.tcl,slow,reset_timing)
 	$(call checks_timing,scripts/reset_timing_report.tcl,fast,reset_timing)
 	@test ! -e $(CHECKS_DIR)/logs/reset_timing.failed
 
-# SRAM outputs against their pins' load and slew limits, at both corners
+# SRAM outputs against their pins' load and slew limits, at both corners.
+# The report scales the wire part itself, so it reads the nominal SPEF.
+check-macro-outputs: CHECKS_SPEF_slow = $(CHECKS_SPEF)
+check-macro-outputs: CHECKS_SPEF_fast = $(CHECKS_SPEF)
 check-macro-outputs:
 	@rm -f $(CHECKS_DIR)/logs/macro_outputs.failed
 	$(call checks_timing,scripts/macro_output_report.tcl,slow,macro_outputs)
@@ -74,7 +92,7 @@ check-macro-outputs:
 	@test ! -e $(CHECKS_DIR)/logs/macro_outputs.failed
 
 # Setup is reported at the slow corner, hold at both.
-worst-paths:
+worst-paths: $(CHECKS_SPEF_slow) $(CHECKS_SPEF_fast)
 	@rm -f $(CHECKS_DIR)/logs/worst_paths.failed
 	$(call checks_paths,slow)
 	$(call checks_paths,fast)
