@@ -23,12 +23,13 @@ ECO_SOURCES  := rtl tb tests model design.json Makefile mk
 
 # Settings that point the flow, the views and the own checks at 1.1
 ECO_RTL       = $(sort $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
-ECO_VARS      = FLOW_DIR=$(ECO_FLOW) FLOW_RTL="$(ECO_RTL)" VIEWS_DIR=$(ECO_VIEWS) \
+ECO_PINS     := eco/pins_1_0.tcl
+ECO_VARS      = FLOW_DIR=$(ECO_FLOW) FLOW_RTL="$(ECO_RTL)" FLOW_PIN_PLACES=$(ECO_PINS) VIEWS_DIR=$(ECO_VIEWS) \
                 CHECKS_DIR=$(ECO_DIR)/checks SIGNOFF_OUT=$(ECO_SIGNOFF) \
                 SCAN_NETLIST=$(ECO_VIEWS)/atvd.v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim \
                 XPROP_RTL="$(ECO_RTL)" XPROP_DIR=$(ECO_DIR)/xprop
 
-.PHONY: base eco-src eco-place eco-build eco-function eco-unit
+.PHONY: base eco-pins eco-src eco-place eco-build eco-function eco-unit
 
 # ==============================================================================
 # 1.0 database
@@ -44,6 +45,13 @@ base:
 	  echo "base: $(ECO_BASE) is at $$head, not $(ECO_COMMIT)"; exit 1; \
 	fi
 	$(MAKE) -C $(ECO_BASE) final FLOW_THREADS=$(BASE_THREADS)
+
+# The pin placer follows the logic, so 1.1 takes the pin shapes of the 1.0
+# layout from eco/pins_1_0.tcl, which this target writes from the rebuilt 1.0
+# database.
+eco-pins:
+	FLOW_PREVIOUS=$(ECO_BASE)/build/flow/6_final.odb FLOW_PIN_PLACES=$(ECO_PINS) \
+	$(FLOW_OPENROAD) flow/atvd/pin_places.tcl
 
 # ==============================================================================
 # Patched sources

@@ -16,6 +16,9 @@ FLOW_IMAGE_PX ?= 1200
 # Until scan insertion the floorplan check skips the chains only when asked.
 FLOW_PRE_SCAN ?=
 
+# Pin shapes of a frozen layout, for a build again on its outline
+FLOW_PIN_PLACES ?=
+
 # The RTL list is design.json's where it exists.
 ifndef FLOW_RTL
 FLOW_RTL      := $(sort $(if $(wildcard design.json),\
@@ -40,7 +43,7 @@ FLOW_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # The stamp is rewritten only when the hash differs.
 STAMP_synth     := $(FLOW_RTL) flow/synth.tcl flow/atvd/setup.tcl
 STAMP_floorplan := $(FLOW_LIB) flow/atvd/floorplan.tcl flow/atvd/pins.tcl flow/atvd/pdn.tcl $(FLOW_SDC)
-STAMP_place     := $(FLOW_LIB) flow/atvd/place.tcl flow/atvd/pins.tcl $(FLOW_SDC)
+STAMP_place     := $(FLOW_LIB) flow/atvd/place.tcl flow/atvd/pins.tcl $(FLOW_SDC) $(FLOW_PIN_PLACES)
 
 STAMP_VARS_synth     := NYQ_TAPS=$(NYQ_TAPS) $(shell yosys -V 2>/dev/null)
 STAMP_VARS_floorplan := $(shell openroad -version 2>/dev/null)
@@ -76,7 +79,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/stamps/floorplan
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/stamps/place
 	@mkdir -p $(FLOW_DIR)/logs
 	FLOW_PREVIOUS=$< FLOW_SDC=$(FLOW_SDC) FLOW_DATABASE=$@ FLOW_REPORTS=$(FLOW_DIR)/reports \
-	FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_PIN_PLACES=$(FLOW_PIN_PLACES) \
 	$(FLOW_OPENROAD) flow/atvd/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 \
 	|| { tail -20 $(FLOW_DIR)/logs/3_place.log; exit 1; }
 

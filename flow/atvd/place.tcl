@@ -19,10 +19,42 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ==============================================================================
 # Global placement
 # ==============================================================================
-# Pins follow their logic once it has a first place, within their sides.
+# Pins follow their logic once it has a first place, within their sides. A
+# layout built again on a frozen outline takes every pin shape of the frozen
+# layout instead (FLOW_PIN_PLACES), because the pin placer follows the logic.
 global_placement -skip_io -density $place_density
-source [file dirname [info script]]/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {[info exists ::env(FLOW_PIN_PLACES)] && $::env(FLOW_PIN_PLACES) ne ""} {
+    set block  [ord::get_db_block]
+    set placed {}
+    set handle [open $::env(FLOW_PIN_PLACES)]
+    foreach line [split [read $handle] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name layer x_min y_min x_max y_max
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$::env(FLOW_PIN_PLACES) places $name, which is not a port"
+        }
+        if {[lsearch -exact $placed $name] < 0} {
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+            lappend placed $name
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x_min $y_min $x_max $y_max
+        $bpin setPlacementStatus FIRM
+    }
+    close $handle
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $placed [$bterm getName]] < 0} {
+            error "$::env(FLOW_PIN_PLACES) has no shape for port [$bterm getName]"
+        }
+    }
+    puts "pins placed from $::env(FLOW_PIN_PLACES): [llength $placed]"
+} else {
+    source [file dirname [info script]]/pins.tcl
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 global_placement -density $place_density -timing_driven -routability_driven
 
