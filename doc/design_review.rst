@@ -121,15 +121,16 @@ for the plan. Their fixes and status are listed below.
 ====  ========  ==========================================  ==========================================  =========  ================================
 case  severity  failing case                                fix                                         status     covered by
 ====  ========  ==========================================  ==========================================  =========  ================================
-1     high      Subtracting the sound carrier also          The estimator separates the sound carrier   fixed on   estimator model (exact mirror:
-                removes the image. The first sound mixer's  from the image by their different           the exact  -44.6 to -45.0 dB image from
-                window average is S + r conj(P), so         dependence on picture level. It forms the   mirror,    three starting weights and two
-                subtracting it leaves no error term for     moment y[n]^2 - y[n-1] y[n+1] on the sync   open off   imbalances), test=standards
-                any residual r and the weight never moves   tip and on the back porch, and weights      it         (mirror_bg). Listed misses of
-                                                            each by the other range's picture                      the model check: a carrier 3 kHz
-                                                            amplitude, so the sound carrier term                   off the mirror (-33.5 dB) and an
-                                                            cancels and the image term remains                     FM carrier with a tuner offset
-                                                                                                                   (-18.9 dB)
+1     high      Subtracting the sound carrier also          Release 1.0 weighted the level difference   fixed in   lms-e1 (make unit_frontend_lms):
+                removes the image. The first sound mixer's  of the two tip ranges by the other range's  1.1, one   the nine 1.0 cases pass at -45.8
+                window average is S + r conj(P), so         picture amplitude, which holds only on the  case       to -70.6 dB, 12 of 14 new cases
+                subtracting it leaves no error term for     exact mirror. Release 1.1 forms the error   open       pass the run's -44.4 dB limit,
+                any residual r and the weight never moves   line by line, turns the porch sum back by              and the 3.9 kHz case (-43.3 dB)
+                                                            the picture's measured turn, notches the               meets -40 dB. A2 FM at 50 kHz
+                                                            second carrier and keeps only lines that               deviation with a -100 kHz offset
+                                                            pass a phase test (block specification,                reaches -36.5 dB, a listed miss.
+                                                            section 3.2)                                           test=standards, test=signals
+                                                                                                                   (mirror_bg), tb_lms_corners
 2     high      The carrier loop locks at a multiple of     A frequency detector measures the phase     fixed      carrier-loop model (starts from
                 the line frequency. At 15.625 kHz error     slope across each window and corrects the              0, 3 kHz, -5 kHz and +-1, +2, +3
                 the phase turns once per line and only      integrator until the residual is well                  and -4 line frequencies lock
@@ -159,4 +160,33 @@ case  severity  failing case                                fix                 
                 stores zero and steps the pointer, so a     pending write is done                                  with cleared data registers,
                 sample is lost while the count still                                                               unit_fifo (ADC FIFO bench
                 matches                                                                                            compares sample values)
+====  ========  ==========================================  ==========================================  =========  ================================
+
+4 Release 1.1 changes
+=====================
+
+The estimator, the training window and the level-step case of release 1.1
+were worked through the same kinds of cases against the model, the unit
+benches and the sign-off. The cases that failed are listed below.
+
+====  ========  ==========================================  ==========================================  =========  ================================
+case  severity  failing case                                fix                                         status     covered by
+====  ========  ==========================================  ==========================================  =========  ================================
+E1    medium    STANDARD written as L 81 samples into a     The interface gives the rule as the first   fixed      test=standards (L written 5.2 us
+                locked line, without a soft reset, comes    70 samples of the line, and the testbench              into the line, AGC step within
+                after the new L window opens at 80, so      writes L 5.2 us into the line                          the line)
+                that line has no L window and the AGC
+                does not step within two lines
+E2    medium    The first equalizing line after each lock   None. Holding the training until the first  open       unit_frontend_flat (16 windows),
+                is not skipped, because the skip starts     broad pulse would delay carrier lock by               unit_frontend_rtl (5 window-flat
+                with the first broad pulse, and its window  about 20 ms                                            assertions), listed miss
+                runs 4 to 7 samples onto the pulse's
+                trailing edge
+E3    medium    A2 FM at 50 kHz deviation with a -100 kHz   Three attempts (radial term once and 1.5    open       lms-e1, listed miss
+                tuner offset lies 50 to 150 kHz from the    times, a zero that follows the offset)
+                fixed zero, which weakens it by only 4 to   missed -40 dB
+                10 dB, and the image stays at -36.5 dB
+E4    low       The pin placer follows the logic, so the    The 1.1 place stage takes every pin shape   fixed      frozen check of r11 (pins and
+                rebuilt 1.1 layout moved 55 pins and        of the 1.0 layout from eco/pins_1_0.tcl                pin order against the rebuilt
+                changed the order of 42 against 1.0                                                                1.0 database)
 ====  ========  ==========================================  ==========================================  =========  ================================

@@ -1557,7 +1557,8 @@ and sites (0.48 um), so the utilization lands just below 52%.
 The outline fixed at RTL freeze (NYQ_TAPS = 24, commit 9f258b1) is given
 below with the scan-inserted netlist of run r06. Since then the die, the core
 margins and the keep-out are numbers in the flow's floorplan settings and no
-longer follow the netlist, so a later netlist change moves no macro or pin.
+longer follow the netlist, so a later netlist change moves no macro. The pins
+follow the placement (section 7.4).
 The floorplan stage reports the planned utilization of the netlist at hand,
 and check-utilization that of the placed and routed block.
 
@@ -1667,6 +1668,13 @@ aud_*, clk_aud, scan_in_aud, scan_out_aud      east    y 810.81 to 1,423.31
 Signal pins are on Metal2 on the north edge and on Metal3 on the west and east
 edges. The placer puts them within their windows after a first global
 placement, so that each pin stands next to its registers.
+
+Release 1.1 keeps every pin of release 1.0 in place. Its place stage takes
+the pin shapes from eco/pins_1_0.tcl (FLOW_PIN_PLACES), which make eco-pins
+writes from the rebuilt 1.0 database, and stops on a port without a shape or
+a shape without a port. The first 1.1 placement let the placer choose, and 55
+pins moved and 42 changed order against 1.0, because the placer follows the
+changed estimator logic.
 
 7.5 Power grid
 --------------
@@ -2000,7 +2008,13 @@ an instance (the outputs of the hand-placed trunk and balance buffers) are
 renamed before every extraction and before a SPEF is read, because the SPEF
 reader takes a node of such a net for a pin of the instance (STA-1652) and
 drops its parasitics. The platform's extraction rules hold one nominal model,
-so both corners read the same SPEF.
+and the sign-off's RC corners scale its capacitance by 1.12 (slow) and 0.88
+(fast). The flow's ECO reads the nominal SPEF at both corners. The own clock,
+reset and path reports read copies of it whose capacitance unit carries the
+corner's factor, so they give the sign-off's figures. With the nominal SPEF
+at both corners the reset report read +3.885 ns recovery on the audio FIFO's
+restart grant at slow on the 1.0 layout, against +3.6253 ns from the
+sign-off, and with the corner copies it reads +3.625 ns (run trace-r10).
 
 7.11 Scan insertion
 -------------------

@@ -49,6 +49,33 @@ tests-h3     e649588    ``signoff run --only bench,coverage,mutants`` with tb_ph
                         added as an extra bench (work tree): pass; mutant 14 still survives,
                         since mutants reach only benches of the whole block; scores as
                         tests-h2
+lms-e1       84cabe9    ``make eco-unit UNIT=unit_frontend_lms`` (1.1 model): 29 passed,
+                        2 failed (3,906.25 Hz case -43.3 dB, -100 kHz case -36.5 dB); the
+                        nine 1.0 cases pass
+flat-e1      ae09ea9    ``make eco-unit UNIT=unit_frontend_flat``: every normal-line
+                        window inside the flat tip; 16 misses, 4 windows per standard on
+                        the first equalizing line after lock
+unit-e1      ae09ea9    ``make eco-unit UNIT="unit_frontend_lint unit_frontend_rtl"``: 255
+                        passed, 5 failed (window-flat on the first equalizing line)
+tip-e1       a8ffd15    ``make eco-unit UNIT=unit_video_tip``: settling table of section
+                        2.6.2; B/G with LMS_ENABLE high not settled, tips 10 to 20
+func-e0      ae09ea9    ``signoff run --only lock,design,bench,coverage,mutants`` on the
+                        1.1 sources (work tree): standards run fails, no AGC step after
+                        the change to L written at 6.0 us
+func-e1      6f85df8    the same with L written at 5.2 us (work tree): bench 18 of 18,
+                        lines 98.3%, branches 97.8%, mutants 29 of 30 and 18 of 20,
+                        mutant 14 caught by the signals run
+bench-e1     9efab43    ``signoff run signoff/atvd_eco.toml --only lock,design,bench``
+                        from the checkout: 4 runs fail, the bench read the 1.0 cases
+func-e2      1675715    ``make eco-function`` equivalent with ``-j 4``: bench 18 of 18,
+                        lines 98.9%, branches 98.7% (98.3% and 97.5% by the testbench
+                        alone), mutants 29 of 30 and 18 of 20
+bench-r10b   1675715    the 1.0 bench (``signoff/atvd.toml --only lock,design,bench``)
+                        beside bench-e2: rtl_simulation_s 32.9 s, 34.81 ms simulated
+bench-e2     1675715    the 1.1 bench beside bench-r10b: rtl_simulation_s 27.4 s, 28.90 ms
+                        simulated
+ci-e1        1675715    ``.ci/run`` in a clean clone with an empty HOME at nice 10 beside
+                        two 7- and 8-thread flow runs: pass (2 passed, 0 failed) in 39 min
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record
