@@ -165,12 +165,74 @@ proc upsize_sram_drivers {slew_limit side} {
 }
 
 # ==============================================================================
+# Scan-mode reset paths
+# ==============================================================================
+# With test_mode set, rst_n reaches every reset pin through the synchronizers'
+# bypass gates within one clk_dsp period (the scan SDC's max-delay), a mode
+# that no stage repairs. In run r11 that bound missed by 0.14 ns on 38 pins of
+# the sound path, behind size-1 gates and buffers with 100 to 190 fF each. So
+# every gate on a scan-mode rst_n path with less than the margin takes the
+# next drive strength of its function, for up to three rounds, ahead of the
+# hold repair.
+package require json
+set scan_reset_bound  8.695
+set scan_reset_margin 0.30
+
+proc scan_reset_gates {bound margin} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_max_delay $bound -ignore_clock_latency -from [get_ports rst_n]
+    sta::redirect_string_begin
+    report_checks -format json -from [get_ports rst_n] -path_delay max \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin
+    set text [sta::redirect_string_end]
+    unset_path_exceptions -from [get_ports rst_n]
+    set_case_analysis 0 [get_ports test_mode]
+
+    set gates [dict create]
+    set start [string first "\{\"checks\"" $text]
+    if {$start < 0} {
+        return $gates
+    }
+    foreach path [dict get [json::json2dict [string range $text $start end]] checks] {
+        foreach point [dict get $path source_path] {
+            set slash [string last / [dict get $point pin]]
+            if {$slash < 0} continue
+            set name [string range [dict get $point pin] 0 [expr {$slash - 1}]]
+            set inst [[ord::get_db_block] findInst $name]
+
+            # Flop names keep escaped brackets in the database, and flops stay
+            if {$inst eq "NULL"} continue
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            set bigger [next_drive [$master getName]]
+            if {$bigger ne ""} {
+                dict set gates $name $bigger
+            }
+        }
+    }
+    return $gates
+}
+
+proc upsize_scan_reset {bound margin} {
+    for {set round 0} {$round < 3} {incr round} {
+        set gates [scan_reset_gates $bound $margin]
+        puts "eco: scan-mode rst_n gates under $margin ns of slack: [dict size $gates]"
+        if {![dict size $gates]} break
+        dict for {name master} $gates {
+            puts "eco: $name from [get_property [get_cells $name] ref_name] to $master"
+            replace_cell [get_cells $name] $master
+        }
+    }
+}
+
+# ==============================================================================
 # Electrical and hold repair
 # ==============================================================================
 set before [placement_state]
 
 global_route -start_incremental
 upsize_sram_drivers $sram_pin_slew_limit pin
+upsize_scan_reset $scan_reset_bound $scan_reset_margin
 
 # Every data port gets a buffer of its own, so that the block's ports see one
 # known load and driver. The clock ports already drive their root buffers.
