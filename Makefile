@@ -16,7 +16,7 @@ export TMPDIR ?= /tmp
 help:
 	@echo "targets: ci signoff signoff-1.0 check-function model cases bench-local synth floorplan place"
 	@echo "         check-floorplan scan clock route eco final gds views $(OWN_CHECKS)"
-	@echo "         base eco-src eco-place eco-build eco-function eco-unit"
+	@echo "         base eco-pins eco-src eco-place eco-build eco-function eco-unit"
 
 include $(sort $(wildcard mk/*.mk))
 

@@ -16,7 +16,10 @@ the block specification.
 Release 1.0 (commit 45e7de3) has the layout of run r10, a clean make
 signoff that gave SIGNOFF PASS, and of run r09, whose databases r10 repeats
 byte for byte. make check-views read the hand-off views of r10 back. The
-figures below are r10's unless another run is named.
+figures below are r10's unless another run is named. Release 1.1 keeps the
+outline, keep-out, ports, pin shapes and pin order of 1.0, which the frozen
+check of run r11 confirms. Its other figures replace these once 1.1 is
+signed off.
 
 2 Pins
 ======

@@ -23,6 +23,7 @@ r08b   a8c0857    eco, final  24     85,957    +0.575       0.000       +0.107  
 r08c   a968c5f    eco, final  24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.57
 r09    a968c5f    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
 r10    8b41c19    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
+r11    0072b5c    final       24     88,842    +0.648       0.000       +0.092     0         0      1.645      55.71
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -99,16 +100,24 @@ rel-r10        8b41c19    ``signoff run --release`` on the r10 database: SIGNOFF
 r09t2          a968c5f    the layout, rtl and power checks (13) on r07's build with the
                           r08c ECO, whose final database equals r09's byte for byte: pass,
                           rtl 7 of 7 in 63 min
+trace-r10      5f40366    on the 1.0 database rebuilt in r11: sign-off parasitics and slack
+                          (recovery +3.6253 ns, setup +0.045782, hold +0.036585, r10's
+                          figures) and make check-resets on the nominal SPEF (+3.885 ns)
+                          and on the corner copies (+3.625 ns)
+trial11        1445ece    20 layout, logic and timing checks and then drc and lvs on r11's
+                          first 1.1 database: frozen fails on 55 pins and 42 in a changed
+                          order, antenna on one net; the other 20 pass
 =============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r03_trial_backend.rst``, ``r04_clean_checkout.rst``, ``r05_first_full_pass.rst``,
 ``r06_release_candidate.rst``, ``r07_clean_signoff.rst``,
 ``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``,
-``r10_clean_signoff.rst``, ``b01_bench.rst``,
+``r10_clean_signoff.rst``, ``r11_release_1_1.rst``, ``e01_estimator_window.rst``,
+``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the
 router's own marker count; the kit's deck is judged by the sign-off run of
 each record. Hold is the worst at either corner on extracted parasitics. The
 layout picture ``atvd_place.png`` is from r02, ``atvd_final.png`` from r06,
-and ``atvd_units.png`` (cells coloured by unit) from r09, whose
-placement r10 repeats byte for byte.
+and ``atvd_units.png`` (cells coloured by unit) from the third pass of r11
+(release 1.1).

@@ -1,0 +1,194 @@
+=====================================================
+r11: make signoff of release 1.1 from a clean clone
+=====================================================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+f154720 with an empty build folder. It rebuilt release 1.0 from commit
+45e7de3 in ``build/v1.0`` at 8 threads and release 1.1 from the patched copy
+of the sources beside it, then ran the sign-off command on 1.1 with
+signoff/atvd_eco.toml and the project's own checks. The run was stopped twice
+and started again in the same clone after a fast-forward, and each stage was
+redone only where its inputs' content had changed.
+
+=====  ========  =====================================================  ==========================
+pass   commit    what stopped it                                        stages redone after it
+=====  ========  =====================================================  ==========================
+1      f154720   one antenna violation left by the ECO's single diode   ECO, final, GDS, views
+                 round (clknet_1_0_2_clk_dsp_tap, Metal3 300.5 against
+                 200), seen in the final stage's report
+2      1445ece   a sign-off preview of pass 1's database (run           placement and after
+                 trial11) failed frozen: the placer had moved 55 pins
+                 and reordered 42 against 1.0
+3      0072b5c   the sign-off failed slack: scan-mode recovery of rst_n  ECO, final, GDS, views
+                 -0.140 ns on 38 reset pins of the sound path. The run
+                 was stopped with 22 checks passed, frozen among them,
+                 and rtl, drc, lvs, gatesim, mutants, ir and goals
+                 still running
+4      994489f   running when this record was written                   none
+=====  ========  =====================================================  ==========================
+
+Between the passes only the ECO script, the place stage's pin source and the
+own checks' corner parasitics changed, besides documents and the patched
+tests, so synthesis and the floorplan of 1.1 and the whole 1.0 rebuild were
+made once, at 7 threads (1.1 synthesis and floorplan, which use one) and 8
+threads (1.0). Passes 3 and 4 ran the 1.1 stages from placement and from the
+ECO at 8 threads.
+
+Why 1.1 is built again and not patched
+--------------------------------------
+
+The estimator change replaces the whole estimator, about 6,000 cells of the
+1.0 netlist, with about 9,500 new ones, and the frozen check of run trial11
+counts 19,835 cells added and 16,107 removed against 1.0, far above the 5%
+that a local ECO could place in the old region. Release 1.1 is therefore
+placed and routed again from its RTL on the 1.0 floorplan script, whose die,
+keep-out and macro places are fixed numbers, with the pin shapes of 1.0. The
+[frozen] table keeps ports, pins, pin order and outline against the rebuilt
+1.0 database.
+
+1.0 rebuild
+-----------
+
+The 1.0 stages repeated r09 and r10: placement +0.215 ns, clock tree
++0.001 ns, extracted +0.586 ns and final +0.580 ns clk_dsp setup, 85,957
+cells. The sign-off's slack check on the rebuilt database (run trace-r10)
+gave the figures of runs/signoff.csv of release 1.0: setup +0.045782 ns,
+hold +0.036585 ns and recovery +3.6253 ns.
+
+Stage figures
+-------------
+
+The flow's own reports of pass 3 are given below beside those of the 1.0
+rebuild, slow corner for setup and both corners for hold, on the nominal
+SPEF of the flow.
+
+================  ===================  ===================  ===========
+stage             clk_dsp WNS 1.0      clk_dsp WNS 1.1      utilization
+                  and hold             and hold             1.1
+================  ===================  ===================  ===========
+placement         +0.215, -0.767       +0.326, -0.767       46.81%
+scan              -0.094, -0.638       +0.049, -0.673       53.02%
+clock tree        +0.001, +0.050       +0.000, +0.074       55.61%
+global route      -0.917, -0.108       -1.062, +0.033
+global repair     -0.201, +0.047       -0.053, +0.033
+extracted         +0.586, -0.129       +0.654, -0.110
+final (ECO)       +0.580, +0.107       +0.648, +0.092       55.71%
+================  ===================  ===================  ===========
+
+Synthesis gave 88,842 cells and 10,981 flops against 85,957 and 10,739 for
+1.0. The place stage took all 157 pin shapes from eco/pins_1_0.tcl. Global
+routing had no overflow on any layer. The ECO upsized 9 SRAM input drivers
+ahead of its repair, inserted 16 hold buffers, rerouted 414 nets, upsized 3
+more drivers after the global route and rerouted 21 more nets. Its antenna
+rounds found 11, then 1, then 0 violations and inserted 12 diodes. A hold
+buffer (hold33206) on A_DIN[28] of sync-tip buffer 1 and a NOR gate on its
+A_MEN had no larger size. The final stage found 0 router markers, 0 antenna
+violations and 0 unrouted nets.
+
+Sign-off
+--------
+
+Pass 3's sign-off printed, before it was stopped::
+
+    PASS  lock, design, size, structure, bench, equiv, parasitics,
+          electrical, placement, corners, antenna, grid, crossings, frozen,
+          clocks, constrained, sdc, exceptions, coverage, routing, power,
+          macros
+    FAIL  slack        38 of 39 items passed, 230 s
+            fail recovery/scan/slow_1p08V_125C: -0.13968 ns (at least 0),
+            rst_n to u_sound.u_cic0.third[13]$_DFFE_PN0P_/RESET_B; 38 of
+            2592 endpoints miss, by 2.797 ns in all
+
+With test_mode set, rst_n drives every reset tree through the synchronizers'
+bypass gates, bounded by one clk_dsp period (set_max_delay 8.695 in the scan
+SDC). The failing path runs from the north pin, where 1.0 put rst_n, to the
+sound path, which 1.1 places in the south, through a size-1 buffer at 97 fF,
+a size-1 NAND at 134 fF (1.31 ns), two size-1 fan-out buffers at 186 and
+166 fF and a size-1 OAI gate, 5.20 ns before the regional tree even starts::
+
+    2  52.9373  0.3396  0.3419  0.3821 ^ fanout6726/X (sg13g2_buf_1)
+    5  97.3102  0.6181  0.6446  1.0268 ^ place21217/X (sg13g2_buf_1)
+    3 133.5800  1.3180  1.3105  2.3373 v _116853_/Y (sg13g2_nand2_1)
+    8 186.0949  0.9595  1.0541  3.3914 v fanout30936/X (sg13g2_buf_1)
+    8 166.2999  0.8573  0.9984  4.3898 v fanout30935/X (sg13g2_buf_1)
+    2  61.3809  0.9967  0.8116  5.2014 ^ _116854_/Y (sg13g2_o21ai_1)
+
+No stage of the flow times the scan mode, and 1.0 met the same bound by only
++0.046 ns. The ECO now times the rst_n paths with the scan SDC's bound and
+upsizes every gate with less than 0.30 ns of slack, for up to three rounds,
+ahead of its hold repair (commit 994489f). On pass 3's database one round
+upsized 48 gates and left +2.41 ns, in a session without rerouting. Pass 4
+redoes the ECO and the stages after it with that rule.
+
+Frozen
+------
+
+The [frozen] table keeps ports, pins, pin order and outline against the
+rebuilt 1.0 database. All four items passed in pass 3. On pass 1's database,
+with the pins still from the placer, the check (run trial11) counted 19,835
+cells added, 16,107 removed, 64,338 resized, 89,432 moved and 111,280 nets
+rerouted, and failed pins and pin order.
+
+Own checks
+----------
+
+The own checks had not run when pass 3 was stopped.
+
+Worst paths
+-----------
+
+``make worst-paths`` on pass 3's final database (corner parasitics, both
+functional SDCs) gave the paths below, shortened. All five setup paths end
+in the carrier mixer's low and high sums, as in 1.0, and start either at the
+sync detector's q_hold or at the sync-tip store's sample register.
+
+=====  ============================================  ========  ==============================================
+path   start and end                                 slack     note
+=====  ============================================  ========  ==============================================
+1, 3,  u_sync_detect.q_hold[4] to the mixer's        +0.392,   place19627 (buf_1, 80 fF) 0.549 ns, 33 cells,
+4      u_real.low_sum[22], [20], [21]                +0.397,   999 um of wire
+                                                     +0.418
+2, 5   u_synctip_store.sample[4] to the mixer's      +0.395,   41 cells, 990 um of wire, 3 repair buffers
+       u_imag.low_sum[21], [22]                      +0.471
+hold   u_adc_fifo.read_ptr[3] to the ADC FIFO's      +0.112    one hold delay cell (hold33180, 0.676 ns)
+slow   B_ADDR[3]
+hold   the same path                                 +0.045    0.279 ns through the delay cell
+fast
+hold   u_cvbs_fifo.read_ptr[2] to the CVBS FIFO's    +0.041    the worst of the other clocks (clk_vid)
+fast   B_ADDR[2]
+=====  ============================================  ========  ==============================================
+
+The sync-tip store's read paths (design review R12) have +1.020 ns at the
+slow corner.
+
+Before and after
+----------------
+
+The table compares release 1.1 (r11) with release 1.0 (r10).
+
+The table compares what pass 3 gave with r10. Pass 4 will replace it.
+
+=========================  ================  =====================
+figure                     r10 (1.0)         r11 pass 3 (1.1)
+=========================  ================  =====================
+commit                     8b41c19           0072b5c
+synthesized cells          85,957            88,842
+flops                      10,739            10,981
+utilization, routed        54.56%            55.71%
+flow's clk_dsp setup       +0.580 ns         +0.648 ns
+flow's hold                +0.107 ns         +0.092 ns
+sign-off setup, worst      +0.046 ns         -0.140 ns (scan-mode
+                                             recovery of rst_n)
+sign-off verdict           PASS              FAIL (slack), stopped
+=========================  ================  =====================
+
+Not checked in this run
+-----------------------
+
+- The kit's extra DRC decks (left out, as at a release).
+- The record check, which wrote the figures under --record instead of
+  comparing them.
+- The release run (``--release``), which needs a passing database.
+- The unit testbenches, which are not part of make signoff (runs lms-e1,
+  flat-e1, unit-e1 and tip-e1 in the e01 record).
+

@@ -10,61 +10,69 @@ lost or repeated sample are the block's main job. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
 and chip integration is in `doc/integration.rst`.
 
-![Placement of run r09, cells coloured by unit](runs/atvd_units.png)
+![Placement of release 1.1 (run r11), cells coloured by unit](runs/atvd_units.png)
 
-The block is **signed off**. Run r10, `make signoff` from a clean clone of
-commit 8b41c19, rebuilt every stage from synthesis to GDS and the hand-off
-views and ended in SIGNOFF PASS with 29 checks passed and all 9 own checks
-passing (`runs/r10_clean_signoff.rst`). Its databases are byte for byte
-those of run r09, so release 1.0 (commit 45e7de3, tag v1.0), whose release
-run rel-r09 passed on r09's database, has the same layout. The release run
-rel-r10 on r10's database also gave SIGNOFF PASS. The figures below
-are r10's unless a row names another run. Run records are in `runs/`.
+Release 1.1 changes the I/Q estimator and the carrier training window of
+release 1.0. The RTL, benches and model in the checkout are those of release
+1.0 (commit 45e7de3, tag v1.0). The changes are patches in `eco/`, which make
+applies to a copy under `build/eco/src`, and 1.1 is built from that copy
+beside a rebuild of 1.0 from its release commit.
 
-The RTL is frozen at commit 9f258b1. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+The block is not signed off for release 1.1 yet. Run r11 (`make signoff` in
+a clean clone, started at commit f154720 and moved forward between its
+passes) rebuilt 1.0 exactly and built 1.1 with the 1.0 pins. Its third pass
+passed 22 sign-off checks, frozen among them, and failed slack on the
+scan-mode recovery of rst_n (-0.140 ns on 38 reset pins). The ECO now
+upsizes the gates of those paths (commit 994489f), and the fourth pass of
+r11 was still running at this commit. `signoff/pending` lists the miss.
+Release 1.0 stays signed off (r10).
 
 ## Targets and results
 
-The table compares the specification's targets with the measured figures.
-Run names refer to `runs/README.rst`. r10 is `make signoff` on the frozen
-RTL from synthesis to GDS and views in a clean clone (commit 8b41c19),
-judged by the sign-off command on extracted parasitics, and rel-r09 is the
-release run on the same layout (commit 45e7de3).
+The table compares the specification's targets with the measured figures of
+release 1.1 and, where they moved, of release 1.0. Run names refer to
+`runs/README.rst`. r11 is `make signoff` for release 1.1 in a clean clone
+(pass 3 at commit 0072b5c), judged by the sign-off command on extracted
+parasitics, and r10 is the same for release 1.0 (commit 8b41c19).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| size | planned 86,000 cells, ceiling 172,000 | 85,950 cells at NYQ_TAPS 24 | r10 |
-| outline | 2,642.88 x 1,651.86 um, fixed at RTL freeze | as specified; 51.94% after scan, 54.56% routed outside the keep-out | r10 |
-| setup, all corners and modes | slack >= 0 | +0.046 ns (recovery of rst_n in scan mode, slow); functional slow +0.297 ns (sign-off, with derates); flow's clk_dsp +0.580 ns | r10 |
-| hold, all corners and modes | slack >= 0 | +0.037 ns (fast, sound path into the audio FIFO's A_DIN[31]); +0.094 typical, +0.150 slow | r10 |
-| skew within each domain | <= 0.6 ns | clk_dsp 0.397, clk_adc 0.032, clk_vid 0.270, clk_aud 0.121 ns, slow corner, macro pins included | r10, `make check-clocks` |
-| insertion delay | <= 2.7 ns | clk_dsp 2.434, clk_adc 1.010, clk_vid 1.518, clk_aud 1.121 ns, slow corner | r10, `make check-clocks` |
-| recovery and removal, per domain | >= 0 at both corners | worst removal +0.916 / +1.360 / +1.812 / +1.431 ns slow and +0.352 / +0.519 / +0.728 / +0.544 ns fast (dsp, adc, vid, aud); recovery at least +3.885 ns, where the sign-off's slack check reads +3.625 ns on the same pin (audio FIFO restart grant, slow) | r10, `make check-resets` |
-| slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.4355 ns against 0.5952 (slow), after 6 pins over in r07 | r10 |
-| SRAM output loads | <= 64 fF | worst 18.7% of the limit with the wire scaled by 1.12; slew at most 8.1% of its limit | r10, `make check-macro-outputs` |
-| ADC throughput | 54.0 Msps | 54.0015 Msps | r10 |
-| CVBS throughput | 27.0 Msps | 27.0000 Msps | r10 |
-| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | r10 |
-| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | r10 |
-| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | r10 |
-| carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` |
-| static IR drop | <= 3% per rail | 0.34% (4.06 mV), fed only at the TopMetal2 strap ends | r10 |
-| grid current density | within the LEF's DC limits | at most 0.20 of the limit on the grid (Metal1 rail) | r10, `make check-current-density` |
-| DRC | no marker | 0 markers on the kit's main rules; the extra rules were left out, as at a release (0 markers on r06) | r10, drc-r06 |
-| coverage | 90% of lines and branches | 98.4% lines, 98.1% branches with the unit benches; 97.7% branches by the testbench alone | r10, rel-r09 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 16 of 20 (80.0%) | r10 |
+| target | specification | release 1.1 | run | release 1.0 (r10) |
+|---|---|---|---|---|
+| size | ceiling 172,000 cells; planned 88,800 for 1.1 | 88,842 cells (Yosys) at NYQ_TAPS 24 | r11 | 85,957 cells (Yosys), 85,950 (sign-off) |
+| outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, pins frozen against 1.0; 53.02% after scan, 55.71% routed | r11 | 51.94% after scan, 54.56% routed |
+| setup, all corners and modes | slack >= 0 | pass 3: -0.140 ns scan-mode recovery of rst_n (fixed in the ECO, pass 4 pending); flow's clk_dsp +0.648 ns | r11 | +0.046 ns (scan-mode recovery of rst_n); functional +0.297 ns |
+| hold, all corners and modes | slack >= 0 | pass 3: met; flow's worst +0.092 ns | r11 | +0.037 ns fast, +0.150 slow |
+| skew within each domain | <= 0.6 ns | pending (pass 4) | r11, `make check-clocks` | 0.397, 0.032, 0.270, 0.121 ns |
+| insertion delay | <= 2.7 ns | pending (pass 4) | r11, `make check-clocks` | 2.434, 1.010, 1.518, 1.121 ns |
+| recovery and removal, per domain | >= 0 at both corners | pending (pass 4) | r11, `make check-resets` | recovery +3.625 ns, removal +0.942 slow, +0.339 fast on the corner RC (trace-r10); r10's own check read +3.885, +0.916 and +0.352 on the nominal RC |
+| slew, load and fanout | Liberty's limits | met in pass 3 | r11 | met; worst SRAM input slew 0.4355 ns |
+| SRAM output loads | <= 64 fF | pending (pass 4) | r11, `make check-macro-outputs` | worst 18.7% of the limit |
+| ADC throughput | 54.0 Msps | 54.0015 Msps | func-e2, r11 | 54.0015 Msps |
+| CVBS throughput | 27.0 Msps | 27.0000 Msps | func-e2, r11 | 27.0000 Msps |
+| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | func-e2, r11 | the same |
+| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | func-e2, r11 | the same |
+| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | func-e2, r11 | the same |
+| carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` | the same |
+| I/Q image after convergence | -40 dB in the estimator model | nine 1.0 cases -45.8 to -70.6 dB; 13 of 14 new cases -43.3 to -78.7 dB; A2 FM at -100 kHz offset -36.5 dB | lms-e1 | -18.9 dB (FM with offset), -33.5 dB (3 kHz off the mirror) |
+| training window inside the flat sync tip | every standard and line type | every normal line; the first equalizing line after lock runs 4 to 7 samples over | flat-e1 | window to slot 63 against a tip to 54 |
+| static IR drop | <= 3% per rail | 0.35% (4.25 mV) on the first 1.1 database | trial11 | 0.34% (4.06 mV) |
+| grid current density | within the LEF's DC limits | pending (pass 4) | r11, `make check-current-density` | at most 0.20 of the limit |
+| power | recorded | 110.2 mW on the first 1.1 database | trial11 | 107.8 mW |
+| DRC | no marker | 0 markers on the main rules on the first 1.1 database | trial11 | 0 markers on the main rules |
+| coverage | 90% of lines and branches | 98.9% lines, 98.7% branches with the unit benches; 98.3% and 97.5% by the testbench alone | func-e2 | 98.4%, 98.1%; 98.4%, 97.7% alone |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | func-e2 | 28 of 30, 16 of 20 |
+| bench time | under 40 s (command's guideline) | 27.4 s | bench-e2 | 32.9 s beside it (bench-r10b); 49 s in r10 |
 
-## Release 1.0
+## Releases
 
 Release 1.0 is commit 45e7de3, tagged v1.0. Its layout is the database of
-run r09, built by `make signoff` from a clean clone at commit a968c5f.
-Between the two commits only records, documents and a unit testbench outside
-the sign-off bench changed. The release run rel-r09 on that database printed
-`SIGNOFF PASS atvd: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`, with the record check comparing its figures against r09's in
-`runs/signoff.csv`. It named nothing open, and `signoff/pending` is empty.
-The release carries the listed misses below.
+run r09, which r10 repeated byte for byte. The release run rel-r09 on that
+database printed `SIGNOFF PASS atvd: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`. `make signoff` at that commit still rebuilds it,
+and release 1.1 rebuilds its layout from that commit as the start of its
+frozen check.
+
+Release 1.1 is not made yet. It needs a `make signoff` that passes and a
+release run on its database.
 
 ## Status
 
@@ -74,49 +82,50 @@ Closed:
   global placement on the designed floorplan.
 - Cases of the second review of the plan, entered in
   `doc/design_review.rst`.
-- First full pass (r06): scan, clock trees, routing, an ECO stage on
-  extracted parasitics, GDS, hand-off views, `make signoff` and the
-  project's own checks.
-- Closure: flops keep the RTL's element names, every SRAM output is buffered
-  at its pin, the outline is fixed in the flow's settings, and the ECO stage
-  upsizes slow SRAM input drivers (third attempt, r08c) and repairs hold on
-  the scan inputs. Electrical passes in r09 and r10 (worst SRAM input slew
-  0.436 ns against 0.595).
-- Tests, views and release: the FIFO limits are specified and tested at the
-  top level, mutants 2 and 11 are caught, a phase detector unit testbench
-  checks every saturation limit, the hand-off SDCs stand alone, `make
-  check-views` reads every view back, and release 1.0 passed the release
-  run.
-- Clean sign-off: `make signoff` from a clean clone passed end to end in
-  r10 (SIGNOFF PASS, own checks 9 of 9).
+- First full pass (r06), closure (r07 to r09), tests, views and release 1.0,
+  and a clean `make signoff` of release 1.0 (r10).
+- Release 1.1 function: the estimator of section 3.2 of the specification
+  meets -40 dB in the nine 1.0 cases and in 13 of 14 new ones, the training
+  window ends inside the flat tip on every normal line, the vertical case
+  steps the level 24 dB before lock and catches mutant 14, and the bench runs
+  in 27 to 33 s (`runs/e01_estimator_window.rst`).
+- Recovery figures: the own reset, clock and path reports read the sign-off's
+  RC corners, and the reset report's +3.885 ns against the sign-off's
+  +3.625 ns on the same pin is traced to the nominal SPEF (run trace-r10).
+- Release 1.1 layout: 1.0 is rebuilt from commit 45e7de3 with r10's
+  figures, and 1.1 is built again on the 1.0 floorplan with the 1.0 pin
+  shapes (frozen passes on ports, pins, pin order and outline in r11's third
+  pass), with up to three antenna rounds in the ECO.
 
-Open: no item. The rtl failure of r09 (11,194 RTL registers read instead
-of 11,208) is not understood, and it did not recur in r10 or in any other
-run of that check on the same files.
+Open:
+- Issue: release 1.1. Sign-off of the 1.1 layout (r11's fourth pass, with
+  the scan-mode reset fix of the ECO), the release run, the integration
+  notes' figures for 1.1 and the v1.1 tag.
 
-Listed misses that release 1.0 carries:
-- The I/Q estimator converges with a sound carrier exactly on the picture
-  carrier's mirror (-44.6 to -45.0 dB image), but not with a carrier 3 kHz
-  off the mirror (-33.5 dB) or an FM carrier with a tuner offset (-18.9 dB),
-  in the estimator model.
-- The carrier training window can run past the flat sync tip: in the front
-  end model the tip ends near slot position 54 and the level gate lets the
-  window run to 63 (design review R8).
-- Mutants 14 (phase detector's saturation constant, not equivalent, reaches
-  the outputs only on a 12 dB level step before lock) and 23 (ADC FIFO RAM
-  read enable stuck on, without output effect while test_mode is low) of the
-  general draw survive, as do 92, 106, 110 and 111 of the control draw
-  (`doc/specification.rst`, section 10.6). The unit testbench
-  tb_phase_detect fails on mutant 14's effect, but the sign-off command's
-  mutants reach only benches of the whole block.
+Listed misses that release 1.1 carries:
+- The I/Q estimator reaches -36.5 dB, not -40 dB, with A2 FM at 50 kHz
+  deviation and a -100 kHz tuner offset, after three attempts
+  (specification, section 3.2.5). The 3,906.25 Hz case meets -40 dB at
+  -43.3 dB but not the convergence run's own -44.4 dB limit.
+- The first equalizing line after each lock is trained on, and its window
+  runs 4 to 7 samples onto the pulse's trailing edge (16 windows in
+  unit_frontend_flat, 5 window-flat assertions of unit_frontend_rtl fail).
+- B/G with LMS_ENABLE high does not settle its sync-tip code within 96 lines
+  (10 to 20 after line 60, specification section 2.6.2).
+- Mutant 23 of the general draw and 92 and 109 of the control draw survive
+  (specification, section 10.6). Mutant 23's SBY proof is outside the
+  repository.
+- The testbench alone covers 98.3% of lines and 97.5% of branches, against
+  98.4% and 97.7% in 1.0, because the estimator's guards are reached only by
+  the extra bench tb_lms_corners.
 - The hand-off timing models leave out the 5% OCV derates (run v01).
 - The kit's extra DRC decks were left out, as at a release; they found no
   marker on the r06 layout (drc-r06).
 
-CI: `.ci/run` passed from a clean clone with an empty HOME in 20 min 15 s
-on an otherwise idle machine (run ci-r09, commit 8eb3d7b). The bench runs
-take 49 s against the sign-off command's guideline of 40 s, and the flow
-to placement is the longer of the two halves.
+CI: `.ci/run` passed from a clean clone with an empty HOME in 39 min at
+nice 10 beside two flow runs (run ci-e1, commit 1675715), and in 20 min 15 s
+on an idle machine for release 1.0 (ci-r09). CI builds the patched copy and
+runs the 1.1 function checks beside the 1.1 flow through placement.
 
 ## Use
 
@@ -126,30 +135,37 @@ Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 PDK under `$PDK_ROOT`,
 the IHP SG13G2 platform files of OpenROAD-flow-scripts under `$FLOW_HOME`, and
 for `make model` the Debian package rumur.
 
+The commands of release 1.1 are listed below. The others run on the 1.0
+sources of the checkout.
+
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through placement, the early constraint check and the floorplan check |
-| `make signoff` | rebuilds every stage whose inputs changed, to GDS and the views, runs every sign-off check and then the project's own checks (outside CI, hours) |
-| `make bench-local` | builds the top-level testbench with Verilator and runs its runs |
-| `make unit_frontend unit_video unit_sound unit_fifo unit_regs unit_trim` | unit testbenches against the model or the rule (unit_video includes the phase detector's saturation) |
+| `make ci` | the test command: the patched copy, then sign-off's lock, design, bench, coverage and mutant checks on 1.1 beside the 1.1 flow through placement, the early constraint check and the floorplan check |
+| `make signoff` | rebuilds 1.0 from commit 45e7de3 in `build/v1.0` and 1.1 from the copy, every stage whose inputs changed, then runs every sign-off check on 1.1 and the project's own checks (outside CI, hours) |
+| `make eco-src` | copies the 1.0 sources to `build/eco/src`, applies `eco/*.patch` and regenerates the cases there |
+| `make base` | the 1.0 layout in `build/v1.0` |
+| `make eco-pins` | writes `eco/pins_1_0.tcl`, the pin shapes that 1.1 takes, from the rebuilt 1.0 database |
+| `make eco-place`, `make eco-build` | the 1.1 flow to placement, or to GDS and the views, under `build/eco/` |
+| `make eco-function` | sign-off's function checks on 1.1 |
+| `make eco-unit UNIT=unit_frontend` | a unit testbench target run in the copy (unit_frontend_lms, unit_frontend_flat and unit_video_tip among them) |
+| `make signoff-1.0` | the 1.0 flow of this checkout under `build/flow`, signed off with `signoff/atvd.toml` |
+| `make bench-local`, `make unit_video unit_sound unit_fifo unit_regs unit_trim` | the 1.0 testbenches |
 | `make model` | the Murphi models of the FIFO restart protocol (outside CI) |
-| `make cases` | regenerates `tests/cases/` from the Python model |
-| `make synth floorplan place scan clock route eco final gds views` | the flow stages, one database each under `build/flow/`, and the hand-off views under `build/views/` |
-| `make check-floorplan check-clocks check-resets check-macro-outputs check-utilization check-current-density check-scan-shift check-xprop check-views` | the project's own checks |
+| `make check-floorplan check-clocks check-resets check-macro-outputs check-utilization check-current-density check-scan-shift check-xprop check-views` | the project's own checks; `make signoff` runs them on 1.1 |
 | `make worst-paths` | the five worst clk_dsp setup paths and the worst hold paths, one corner a session |
-| `make build/flow/6_final_units.png` | the unit-coloured placement picture |
 
 ## Layout of the repository
 
 | path | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `atvd` |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; top `atvd` |
+| `eco/` | release 1.1 as patches against the 1.0 RTL, model and tests |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact Python model, case generator, Murphi models |
 | `tests/` | unit testbenches, generated cases, scan shift and four-state testbenches |
 | `constraints/` | SDC of the func and scan modes, and the scan ports' functional budgets |
 | `flow/` | Tcl flow for Yosys and OpenROAD |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of 1.0 (`atvd.toml`) and 1.1 (`atvd_eco.toml`), their shared part and the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
