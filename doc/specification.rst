@@ -1979,7 +1979,9 @@ clock pins about 0.3 ns later than global routing had estimated. The eco
 stage therefore reads the SPEF of the routed database for both corners and
 repairs hold once more. Every placed cell is locked while the new buffers are
 legalized, and every net that touches a new cell loses its wires and is
-routed again from incremental guides, with one antenna round after it.
+routed again from incremental guides, with up to three antenna rounds after
+it while violations are left. One round left one violation on the 1.1
+layout in the first pass of run r11.
 
 The eco stage also buffers every data port and repairs slew and load with
 margins of 20% before hold. The SRAM inputs' slew limit at the slow corner
@@ -1996,6 +1998,16 @@ The eco stage reads the scan ports' functional budgets as well as the
 functional SDC, so that the scan_in paths into their first flops are
 repaired for hold. In run r07, which read only the functional SDC, one of
 them ended at +0.002 ns at the fast corner.
+
+With test_mode set, rst_n reaches every reset pin through the synchronizers'
+bypass gates, bounded by one clk_dsp period in the scan SDC, and no other
+stage times that mode. Release 1.0 met the bound by +0.046 ns, and the third
+pass of run r11 missed it by 0.140 ns on the 1.1 layout, where the sound path
+lies far from the rst_n pin. Ahead of the repair the eco stage therefore
+times the rst_n paths with test_mode at 1 and the scan SDC's bound, and gives
+every gate on a path with less than 0.30 ns of slack the next drive strength
+of its function, for up to three rounds. The hold repair that follows sees
+the upsized gates.
 
 Every SRAM output drives one buffer that placement puts at its pin, so the
 macro drives a short net and the buffer drives the wire to the capture
