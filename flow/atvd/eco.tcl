@@ -172,11 +172,14 @@ proc upsize_sram_drivers {slew_limit side} {
 # that no stage repairs. In run r11 that bound missed by 0.14 ns on 38 pins of
 # the sound path, behind size-1 gates and buffers with 100 to 190 fF each. So
 # every gate on a scan-mode rst_n path with less than the margin takes the
-# next drive strength of its function, for up to three rounds, ahead of the
-# hold repair.
+# next drive strength of its function, for up to three rounds. The margin
+# covers the slow corner's RC and the new nets' wire, which this stage reads
+# as nominal and not yet routed. On the routed database of that run the
+# worst of these paths read +1.09 ns here, and the sign-off read -0.14 ns
+# once the repair had added its buffers.
 package require json
 set scan_reset_bound  8.695
-set scan_reset_margin 0.30
+set scan_reset_margin 1.00
 
 proc scan_reset_gates {bound margin} {
     set_case_analysis 1 [get_ports test_mode]
@@ -232,13 +235,17 @@ set before [placement_state]
 
 global_route -start_incremental
 upsize_sram_drivers $sram_pin_slew_limit pin
-upsize_scan_reset $scan_reset_bound $scan_reset_margin
 
 # Every data port gets a buffer of its own, so that the block's ports see one
 # known load and driver. The clock ports already drive their root buffers.
 buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+
+# The repair's fan-out buffers lie on the scan-mode rst_n paths too, and hold
+# buffers can, so those paths are upsized after each.
+upsize_scan_reset $scan_reset_bound $scan_reset_margin
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+upsize_scan_reset $scan_reset_bound $scan_reset_margin
 detailed_placement
 
 set changed [unroute_changed $before]
