@@ -24,14 +24,18 @@ pass   commit    what stopped it                                        stages r
                  was stopped with 22 checks passed, frozen among them,
                  and rtl, drc, lvs, gatesim, mutants, ir and goals
                  still running
-4      994489f   running when this record was written                   none
+4      994489f   the ECO ran the scan-mode rule ahead of its repair and  ECO, final, GDS, views
+                 found no gate under 0.30 ns (worst +1.09 ns on the
+                 nominal SPEF); the failing path comes from the
+                 repair's own fan-out buffers, so the run was stopped
+5      d916d48   running when this record was written                   none
 =====  ========  =====================================================  ==========================
 
 Between the passes only the ECO script, the place stage's pin source and the
 own checks' corner parasitics changed, besides documents and the patched
 tests, so synthesis and the floorplan of 1.1 and the whole 1.0 rebuild were
 made once, at 7 threads (1.1 synthesis and floorplan, which use one) and 8
-threads (1.0). Passes 3 and 4 ran the 1.1 stages from placement and from the
+threads (1.0). Passes 3 to 5 ran the 1.1 stages from placement or from the
 ECO at 8 threads.
 
 Why 1.1 is built again and not patched
@@ -115,10 +119,13 @@ a size-1 NAND at 134 fF (1.31 ns), two size-1 fan-out buffers at 186 and
 
 No stage of the flow times the scan mode, and 1.0 met the same bound by only
 +0.046 ns. The ECO now times the rst_n paths with the scan SDC's bound and
-upsizes every gate with less than 0.30 ns of slack, for up to three rounds,
-ahead of its hold repair (commit 994489f). On pass 3's database one round
-upsized 48 gates and left +2.41 ns, in a session without rerouting. Pass 4
-redoes the ECO and the stages after it with that rule.
+upsizes every gate with less than the margin, for up to three rounds. On
+pass 3's final database one round at 0.30 ns upsized 48 gates and left
++2.41 ns, in a session without rerouting. Pass 4 ran the rule ahead of the
+repair, where the routed database still read +1.09 ns on the nominal SPEF,
+and upsized nothing. The rule now runs after the electrical repair and again
+after the hold repair, with 1.00 ns of margin (commit de592db), and pass 5
+redoes the ECO and the stages after it.
 
 Frozen
 ------
