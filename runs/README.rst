@@ -77,6 +77,9 @@ bench-e2     1675715    the 1.1 bench beside bench-r10b: rtl_simulation_s 27.4 s
                         simulated
 ci-e1        1675715    ``.ci/run`` in a clean clone with an empty HOME at nice 10 beside
                         two 7- and 8-thread flow runs: pass (2 passed, 0 failed) in 39 min
+ci-e2        961349b    ``.ci/run`` in a clean clone with an empty HOME at nice 10 beside
+                        the 8-thread ECO of r11: pass (2 passed, 0 failed) in 12 min 13 s,
+                        157 pins from eco/pins_1_0.tcl, floorplan check 40 passed
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record

@@ -125,9 +125,9 @@ Listed misses that release 1.1 carries:
 - The kit's extra DRC decks were left out, as at a release; they found no
   marker on the r06 layout (drc-r06).
 
-CI: `.ci/run` passed from a clean clone with an empty HOME in 39 min at
-nice 10 beside two flow runs (run ci-e1, commit 1675715), and in 20 min 15 s
-on an idle machine for release 1.0 (ci-r09). CI builds the patched copy and
+CI: `.ci/run` passed from a clean clone with an empty HOME in 12 min 13 s at
+nice 10 beside an 8-thread ECO run (run ci-e2, commit 961349b), and in
+20 min 15 s on an idle machine for release 1.0 (ci-r09). CI builds the patched copy and
 runs the 1.1 function checks beside the 1.1 flow through placement.
 
 ## Use
