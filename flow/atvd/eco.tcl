@@ -172,11 +172,11 @@ proc upsize_sram_drivers {slew_limit side} {
 # that no stage repairs. In run r11 that bound missed by 0.14 ns on 38 pins of
 # the sound path, behind size-1 gates and buffers with 100 to 190 fF each. So
 # every gate on a scan-mode rst_n path with less than the margin takes the
-# next drive strength of its function, for up to three rounds. The margin
-# covers the slow corner's RC and the new nets' wire, which this stage reads
-# as nominal and not yet routed. On the routed database of that run the
-# worst of these paths read +1.09 ns here, and the sign-off read -0.14 ns
-# once the repair had added its buffers.
+# next drive strength of its function, for up to three rounds, once the
+# repaired nets have a global route. The margin covers the slow corner's RC,
+# which this stage reads as nominal. On the routed database of that run the
+# worst of these paths read +1.09 ns ahead of the repair, and the sign-off
+# read -0.14 ns once the repair had added its fan-out buffers.
 package require json
 set scan_reset_bound  8.695
 set scan_reset_margin 1.00
@@ -240,12 +240,7 @@ upsize_sram_drivers $sram_pin_slew_limit pin
 # known load and driver. The clock ports already drive their root buffers.
 buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
-
-# The repair's fan-out buffers lie on the scan-mode rst_n paths too, and hold
-# buffers can, so those paths are upsized after each.
-upsize_scan_reset $scan_reset_bound $scan_reset_margin
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
-upsize_scan_reset $scan_reset_bound $scan_reset_margin
 detailed_placement
 
 set changed [unroute_changed $before]
@@ -261,6 +256,18 @@ if {[dict size [slow_sram_drivers $driver_slew_limit driver]]} {
     set before [placement_state]
     global_route -start_incremental
     upsize_sram_drivers $driver_slew_limit driver
+    detailed_placement
+    incr changed [unroute_changed $before]
+    global_route -end_incremental
+}
+
+# The scan-mode rst_n paths run through the repair's new fan-out buffers,
+# whose nets have no parasitics until they have a global route.
+estimate_parasitics -global_routing
+if {[dict size [scan_reset_gates $scan_reset_bound $scan_reset_margin]]} {
+    set before [placement_state]
+    global_route -start_incremental
+    upsize_scan_reset $scan_reset_bound $scan_reset_margin
     detailed_placement
     incr changed [unroute_changed $before]
     global_route -end_incremental
