@@ -28,14 +28,18 @@ pass   commit    what stopped it                                        stages r
                  found no gate under 0.30 ns (worst +1.09 ns on the
                  nominal SPEF); the failing path comes from the
                  repair's own fan-out buffers, so the run was stopped
-5      d916d48   running when this record was written                   none
+5      d916d48   the rule, moved after the electrical and hold repairs  ECO, final, GDS, views
+                 with 1.00 ns of margin, still found no gate: the
+                 repair's new nets have no parasitics until the
+                 incremental global route, and the run was stopped
+6      f05c897   running when this record was written                   none
 =====  ========  =====================================================  ==========================
 
 Between the passes only the ECO script, the place stage's pin source and the
 own checks' corner parasitics changed, besides documents and the patched
 tests, so synthesis and the floorplan of 1.1 and the whole 1.0 rebuild were
 made once, at 7 threads (1.1 synthesis and floorplan, which use one) and 8
-threads (1.0). Passes 3 to 5 ran the 1.1 stages from placement or from the
+threads (1.0). Passes 3 to 6 ran the 1.1 stages from placement or from the
 ECO at 8 threads.
 
 Why 1.1 is built again and not patched
@@ -124,8 +128,12 @@ pass 3's final database one round at 0.30 ns upsized 48 gates and left
 +2.41 ns, in a session without rerouting. Pass 4 ran the rule ahead of the
 repair, where the routed database still read +1.09 ns on the nominal SPEF,
 and upsized nothing. The rule now runs after the electrical repair and again
-after the hold repair, with 1.00 ns of margin (commit de592db), and pass 5
-redoes the ECO and the stages after it.
+after the hold repair, with 1.00 ns of margin (commit de592db), which pass 5
+showed to see no parasitics on the repair's new nets. It now runs once the
+repaired nets have a global route, in an incremental round of its own
+(commit f05c897). Pass 3's final database reads +0.44 ns on this path with
+the nominal SPEF, against -0.14 ns in the sign-off, so the margin of 1.00 ns
+covers that difference. Pass 6 redoes the ECO and the stages after it.
 
 Frozen
 ------
