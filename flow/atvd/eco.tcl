@@ -172,14 +172,16 @@ proc upsize_sram_drivers {slew_limit side} {
 # that no stage repairs. In run r11 that bound missed by 0.14 ns on 38 pins of
 # the sound path, behind size-1 gates and buffers with 100 to 190 fF each. So
 # every gate on a scan-mode rst_n path with less than the margin takes the
-# next drive strength of its function, for up to three rounds, once the
-# repaired nets have a global route. The margin covers the slow corner's RC,
-# which this stage reads as nominal. On the routed database of that run the
-# worst of these paths read +1.09 ns ahead of the repair, and the sign-off
-# read -0.14 ns once the repair had added its fan-out buffers.
+# next drive strength of its function, for up to three rounds, ahead of the
+# repair, on the extracted parasitics. The margin covers the slow corner's
+# RC, which this stage reads as nominal, and the fan-out buffers that the
+# repair adds on these paths, whose new nets have no parasitics here. On the
+# routed database of that run the worst of these paths read +1.09 ns ahead
+# of the repair, and the sign-off read -0.14 ns once the repair had added
+# its buffers. With 2.00 ns one round upsized 232 gates and left +3.32 ns.
 package require json
 set scan_reset_bound  8.695
-set scan_reset_margin 1.00
+set scan_reset_margin 2.00
 
 proc scan_reset_gates {bound margin} {
     set_case_analysis 1 [get_ports test_mode]
@@ -235,6 +237,7 @@ set before [placement_state]
 
 global_route -start_incremental
 upsize_sram_drivers $sram_pin_slew_limit pin
+upsize_scan_reset $scan_reset_bound $scan_reset_margin
 
 # Every data port gets a buffer of its own, so that the block's ports see one
 # known load and driver. The clock ports already drive their root buffers.
@@ -256,18 +259,6 @@ if {[dict size [slow_sram_drivers $driver_slew_limit driver]]} {
     set before [placement_state]
     global_route -start_incremental
     upsize_sram_drivers $driver_slew_limit driver
-    detailed_placement
-    incr changed [unroute_changed $before]
-    global_route -end_incremental
-}
-
-# The scan-mode rst_n paths run through the repair's new fan-out buffers,
-# whose nets have no parasitics until they have a global route.
-estimate_parasitics -global_routing
-if {[dict size [scan_reset_gates $scan_reset_bound $scan_reset_margin]]} {
-    set before [placement_state]
-    global_route -start_incremental
-    upsize_scan_reset $scan_reset_bound $scan_reset_margin
     detailed_placement
     incr changed [unroute_changed $before]
     global_route -end_incremental
