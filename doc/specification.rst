@@ -2005,9 +2005,13 @@ stage times that mode. Release 1.0 met the bound by +0.046 ns, and the third
 pass of run r11 missed it by 0.140 ns on the 1.1 layout, where the sound path
 lies far from the rst_n pin. Ahead of the repair the eco stage therefore
 times the rst_n paths with test_mode at 1 and the scan SDC's bound, and gives
-every gate on a path with less than 0.30 ns of slack the next drive strength
-of its function, for up to three rounds. The hold repair that follows sees
-the upsized gates.
+every gate on a path with less than 2.00 ns of slack the next drive strength
+of its function, for up to three rounds. The margin is wide because the
+stage reads the nominal RC, and because the repair's own fan-out buffers,
+which it adds afterwards, lie on these paths. In run r11 they turned +1.09 ns
+ahead of the repair into -0.14 ns at sign-off. After the repair the new nets
+carry no parasitics, so the paths cannot be timed again there. The hold
+repair that follows sees the upsized gates.
 
 Every SRAM output drives one buffer that placement puts at its pin, so the
 macro drives a short net and the buffer drives the wire to the capture

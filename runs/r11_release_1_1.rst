@@ -32,14 +32,18 @@ pass   commit    what stopped it                                        stages r
                  with 1.00 ns of margin, still found no gate: the
                  repair's new nets have no parasitics until the
                  incremental global route, and the run was stopped
-6      f05c897   running when this record was written                   none
+6      f05c897   the rule, run after the incremental global route on    ECO, final, GDS, views
+                 global route parasitics, still found no gate: the
+                 unchanged nets carry none there, and the run was
+                 stopped
+7      c66afe5   running when this record was written                   none
 =====  ========  =====================================================  ==========================
 
 Between the passes only the ECO script, the place stage's pin source and the
 own checks' corner parasitics changed, besides documents and the patched
 tests, so synthesis and the floorplan of 1.1 and the whole 1.0 rebuild were
 made once, at 7 threads (1.1 synthesis and floorplan, which use one) and 8
-threads (1.0). Passes 3 to 6 ran the 1.1 stages from placement or from the
+threads (1.0). Passes 3 to 7 ran the 1.1 stages from placement or from the
 ECO at 8 threads.
 
 Why 1.1 is built again and not patched
@@ -131,9 +135,14 @@ and upsized nothing. The rule now runs after the electrical repair and again
 after the hold repair, with 1.00 ns of margin (commit de592db), which pass 5
 showed to see no parasitics on the repair's new nets. It now runs once the
 repaired nets have a global route, in an incremental round of its own
-(commit f05c897). Pass 3's final database reads +0.44 ns on this path with
-the nominal SPEF, against -0.14 ns in the sign-off, so the margin of 1.00 ns
-covers that difference. Pass 6 redoes the ECO and the stages after it.
+(commit f05c897), but pass 6 found that the unchanged nets carry no
+parasitics there. The rule is back ahead of the repair, on the extracted
+parasitics, with 2.00 ns of margin for the slow corner's RC and the repair's
+own fan-out buffers (commit c66afe5). Pass 3's final database reads +0.44 ns
+on the sound path with the nominal SPEF, against -0.14 ns in the sign-off.
+On the routed database one round at 2.00 ns upsizes 232 gates and leaves
++3.32 ns ahead of the repair. Pass 7 redoes the ECO and the stages after
+it.
 
 Frozen
 ------

@@ -23,10 +23,10 @@ a clean clone, started at commit f154720 and moved forward between its
 passes) rebuilt 1.0 exactly and built 1.1 with the 1.0 pins. Its third pass
 passed 22 sign-off checks, frozen among them, and failed slack on the
 scan-mode recovery of rst_n (-0.140 ns on 38 reset pins). The ECO now
-upsizes the gates of those paths once its repaired nets have a global route
-(commit f05c897). The fourth and fifth passes ran that rule earlier in the
-ECO, where the repair's new nets had no parasitics yet, found no gate to
-upsize and were stopped, and the sixth pass was still running at this
+upsizes the gates of those paths ahead of its repair with 2.00 ns of margin
+(commit c66afe5). The fourth to sixth passes timed them where the repair's
+new nets had no parasitics yet or with too little margin, found no gate to
+upsize and were stopped, and the seventh pass was still running at this
 commit. `signoff/pending` is empty for that pass, because a
 row under which nothing fails fails the sign-off, and the row returns if
 slack still fails. Release 1.0 stays signed off (r10).
