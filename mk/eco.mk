@@ -21,13 +21,15 @@ BASE_THREADS ?= 8
 # The 1.0 sources that the patches change or that the 1.1 benches read
 ECO_SOURCES  := rtl tb tests model design.json Makefile mk
 
-# Settings that point the flow, the views and the own checks at 1.1
-ECO_RTL       = $(sort $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
+# Settings that point the flow, the views and the own checks at 1.1. Icarus
+# needs the packages first, in design.json's order.
+ECO_RTL_ORDER = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_RTL       = $(sort $(ECO_RTL_ORDER))
 ECO_PINS     := eco/pins_1_0.tcl
 ECO_VARS      = FLOW_DIR=$(ECO_FLOW) FLOW_RTL="$(ECO_RTL)" FLOW_PIN_PLACES=$(ECO_PINS) VIEWS_DIR=$(ECO_VIEWS) \
                 CHECKS_DIR=$(ECO_DIR)/checks SIGNOFF_OUT=$(ECO_SIGNOFF) \
                 SCAN_NETLIST=$(ECO_VIEWS)/atvd.v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim \
-                XPROP_RTL="$(ECO_RTL)" XPROP_DIR=$(ECO_DIR)/xprop
+                XPROP_RTL="$(ECO_RTL_ORDER)" XPROP_DIR=$(ECO_DIR)/xprop
 
 .PHONY: base eco-pins eco-src eco-place eco-build eco-function eco-unit
 
