@@ -81,9 +81,9 @@ R11   medium    Goals of 26.9 and 53.9 Msps allowed empty   Goals at 27.0 and 54
                 clk_vid cycles and refused samples, and     own-clock cycles. Uncertainties 1.112 and              27.0000 Msps), SDC check at
                 1.111 and 2.441 ns are below 3% of 37.037   2.442 ns                                               sign-off
                 and 81.380 ns
-R12   medium    The 512x32 sync-tip buffers take 6.4 to     Read registers at the macro pins. Both      fixed      r11 (third pass), routed, slow
+R12   medium    The 512x32 sync-tip buffers take 6.4 to     Read registers at the macro pins. Both      fixed      r11, routed, slow corner
                 6.5 ns clock-to-output at the slow corner,  access figures are stated                              with the 1.12 capacitance
-                not 5.3, leaving about 0.8 ns                                                                      corner: read paths +1.020 ns
+                not 5.3, leaving about 0.8 ns                                                                      corner: read paths +1.019 ns
                                                                                                                    (6.73 ns clock-to-output with
                                                                                                                    the derate, one sram_out buffer,
                                                                                                                    the macro clock 0.12 ns later

@@ -23,7 +23,7 @@ r08b   a8c0857    eco, final  24     85,957    +0.575       0.000       +0.107  
 r08c   a968c5f    eco, final  24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.57
 r09    a968c5f    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
 r10    8b41c19    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
-r11    0072b5c    final       24     88,842    +0.648       0.000       +0.092     0         0      1.645      55.71
+r11    c66afe5    final       24     88,842    +0.651       0.000       +0.091     0         0      1.645      55.71
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -107,6 +107,8 @@ trace-r10      5f40366    on the 1.0 database rebuilt in r11: sign-off parasitic
                           (recovery +3.6253 ns, setup +0.045782, hold +0.036585, r10's
                           figures) and make check-resets on the nominal SPEF (+3.885 ns)
                           and on the corner copies (+3.625 ns)
+xprop-r11      561e7a0    ``make check-xprop`` with the 1.1 settings on r11's seventh
+                          database, sources in design.json's order: pass, both runs
 trial11        1445ece    20 layout, logic and timing checks and then drc and lvs on r11's
                           first 1.1 database: frozen fails on 55 pins and 42 in a changed
                           order, antenna on one net; the other 20 pass

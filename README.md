@@ -19,37 +19,37 @@ applies to a copy under `build/eco/src`, and 1.1 is built from that copy
 beside a rebuild of 1.0 from its release commit.
 
 The block is not signed off for release 1.1 yet. Run r11 (`make signoff` in
-a clean clone, started at commit f154720 and moved forward between its
-passes) rebuilt 1.0 exactly and built 1.1 with the 1.0 pins. Its third pass
-passed 22 sign-off checks, frozen among them, and failed slack on the
-scan-mode recovery of rst_n (-0.140 ns on 38 reset pins). The ECO now
-upsizes the gates of those paths ahead of its repair with 2.00 ns of margin
-(commit c66afe5). The fourth to sixth passes timed them where the repair's
-new nets had no parasitics yet or with too little margin, found no gate to
-upsize and were stopped, and the seventh pass was still running at this
-commit. `signoff/pending` is empty for that pass, because a
-row under which nothing fails fails the sign-off, and the row returns if
-slack still fails. Release 1.0 stays signed off (r10).
+a clean clone, started at commit f154720 and moved forward between its seven
+passes, `runs/r11_release_1_1.rst`) rebuilt 1.0 with r10's figures and built
+1.1 on the 1.0 floorplan with the 1.0 pin shapes. Its seventh pass (commit
+c66afe5) passed 29 sign-off checks, frozen, slack, gatesim, drc and lvs
+among them, and failed rtl alone: 37 registers and 2 macro inputs read as
+different from the RTL, the signature of r09's failure, whose cause is still
+not found. Eight own checks passed. check-xprop failed to build, because the
+1.1 sources reached Icarus in sorted order, and it passed alone once they
+kept design.json's order (commit 561e7a0). `signoff/pending` lists the rtl
+rows. A release run on the same database (rel-r11) was running at this
+commit. Release 1.0 stays signed off (r10).
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures of
 release 1.1 and, where they moved, of release 1.0. Run names refer to
 `runs/README.rst`. r11 is `make signoff` for release 1.1 in a clean clone
-(pass 3 at commit 0072b5c), judged by the sign-off command on extracted
+(seventh pass, commit c66afe5), judged by the sign-off command on extracted
 parasitics, and r10 is the same for release 1.0 (commit 8b41c19).
 
 | target | specification | release 1.1 | run | release 1.0 (r10) |
 |---|---|---|---|---|
-| size | ceiling 172,000 cells; planned 88,800 for 1.1 | 88,842 cells (Yosys) at NYQ_TAPS 24 | r11 | 85,957 cells (Yosys), 85,950 (sign-off) |
+| size | ceiling 172,000 cells; planned 88,800 for 1.1 | 88,842 cells (Yosys), 88,835 (sign-off) at NYQ_TAPS 24 | r11 | 85,957 cells (Yosys), 85,950 (sign-off) |
 | outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, pins frozen against 1.0; 53.02% after scan, 55.71% routed | r11 | 51.94% after scan, 54.56% routed |
-| setup, all corners and modes | slack >= 0 | pass 3: -0.140 ns scan-mode recovery of rst_n (fixed in the ECO, pass 4 pending); flow's clk_dsp +0.648 ns | r11 | +0.046 ns (scan-mode recovery of rst_n); functional +0.297 ns |
-| hold, all corners and modes | slack >= 0 | pass 3: met; flow's worst +0.092 ns | r11 | +0.037 ns fast, +0.150 slow |
-| skew within each domain | <= 0.6 ns | pending (pass 4) | r11, `make check-clocks` | 0.397, 0.032, 0.270, 0.121 ns |
-| insertion delay | <= 2.7 ns | pending (pass 4) | r11, `make check-clocks` | 2.434, 1.010, 1.518, 1.121 ns |
-| recovery and removal, per domain | >= 0 at both corners | pending (pass 4) | r11, `make check-resets` | recovery +3.625 ns, removal +0.942 slow, +0.339 fast on the corner RC (trace-r10); r10's own check read +3.885, +0.916 and +0.352 on the nominal RC |
-| slew, load and fanout | Liberty's limits | met in pass 3 | r11 | met; worst SRAM input slew 0.4355 ns |
-| SRAM output loads | <= 64 fF | pending (pass 4) | r11, `make check-macro-outputs` | worst 18.7% of the limit |
+| setup, all corners and modes | slack >= 0 | +0.392 ns (functional, slow: sync-tip sample to the carrier mixer); scan-mode recovery of rst_n +2.332 ns (-0.140 ns in pass 3, before the ECO rule) | r11 | +0.046 ns (scan-mode recovery of rst_n); functional +0.297 ns |
+| hold, all corners and modes | slack >= 0 | +0.039 ns (fast, CVBS FIFO read pointer to B_ADDR[2]); +0.067 typical, +0.111 slow | r11 | +0.037 ns fast, +0.150 slow |
+| skew within each domain | <= 0.6 ns | clk_dsp 0.363, clk_adc 0.062, clk_vid 0.147, clk_aud 0.047 ns, slow corner with its RC, macro pins included | r11, `make check-clocks` | 0.397, 0.032, 0.270, 0.121 ns |
+| insertion delay | <= 2.7 ns | clk_dsp 2.537, clk_adc 1.126, clk_vid 1.371, clk_aud 1.005 ns, slow corner with its RC | r11, `make check-clocks` | 2.434, 1.010, 1.518, 1.121 ns |
+| recovery and removal, per domain | >= 0 at both corners | worst recovery +4.013 / +15.553 / +32.285 / +75.450 ns slow, removal +0.605 / +1.133 / +1.191 / +1.577 ns slow and +0.210 / +0.401 / +0.413 / +0.560 ns fast (dsp, adc, vid, aud), equal to the sign-off's | r11, `make check-resets` | recovery +3.625 ns, removal +0.942 slow, +0.339 fast on the corner RC (trace-r10); r10's own check read +3.885, +0.916 and +0.352 on the nominal RC |
+| slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.4395 ns against 0.5952 (slow) | r11 | met; worst SRAM input slew 0.4355 ns |
+| SRAM output loads | <= 64 fF | worst 18.0% of the limit with the wire scaled by 1.12; slew at most 8.0% of its limit | r11, `make check-macro-outputs` | worst 18.7% of the limit |
 | ADC throughput | 54.0 Msps | 54.0015 Msps | func-e2, r11 | 54.0015 Msps |
 | CVBS throughput | 27.0 Msps | 27.0000 Msps | func-e2, r11 | 27.0000 Msps |
 | stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | func-e2, r11 | the same |
@@ -58,10 +58,10 @@ parasitics, and r10 is the same for release 1.0 (commit 8b41c19).
 | carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` | the same |
 | I/Q image after convergence | -40 dB in the estimator model | nine 1.0 cases -45.8 to -70.6 dB; 13 of 14 new cases -43.3 to -78.7 dB; A2 FM at -100 kHz offset -36.5 dB | lms-e1 | -18.9 dB (FM with offset), -33.5 dB (3 kHz off the mirror) |
 | training window inside the flat sync tip | every standard and line type | every normal line; the first equalizing line after lock runs 4 to 7 samples over | flat-e1 | window to slot 63 against a tip to 54 |
-| static IR drop | <= 3% per rail | 0.35% (4.25 mV) on the first 1.1 database | trial11 | 0.34% (4.06 mV) |
-| grid current density | within the LEF's DC limits | pending (pass 4) | r11, `make check-current-density` | at most 0.20 of the limit |
-| power | recorded | 110.2 mW on the first 1.1 database | trial11 | 107.8 mW |
-| DRC | no marker | 0 markers on the main rules on the first 1.1 database | trial11 | 0 markers on the main rules |
+| static IR drop | <= 3% per rail | 0.33% (4.00 mV), fed only at the TopMetal2 strap ends | r11 | 0.34% (4.06 mV) |
+| grid current density | within the LEF's DC limits | largest ratio 0.23 of the limit (Metal1 rail) | r11, `make check-current-density` | at most 0.20 of the limit |
+| power | recorded | 110.5 mW on the workload run, typical corner | r11 | 107.8 mW |
+| DRC | no marker | 0 markers on the kit's main rules; the extra rules left out, as at a release | r11 | 0 markers on the main rules |
 | coverage | 90% of lines and branches | 98.9% lines, 98.7% branches with the unit benches; 98.3% and 97.5% by the testbench alone | func-e2 | 98.4%, 98.1%; 98.4%, 97.7% alone |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | func-e2 | 28 of 30, 16 of 20 |
 | bench time | under 40 s (command's guideline) | 27.4 s | bench-e2 | 32.9 s beside it (bench-r10b); 49 s in r10 |
@@ -98,13 +98,16 @@ Closed:
   +3.625 ns on the same pin is traced to the nominal SPEF (run trace-r10).
 - Release 1.1 layout: 1.0 is rebuilt from commit 45e7de3 with r10's
   figures, and 1.1 is built again on the 1.0 floorplan with the 1.0 pin
-  shapes (frozen passes on ports, pins, pin order and outline in r11's third
-  pass), with up to three antenna rounds in the ECO.
+  shapes (frozen passes on ports, pins, pin order and outline in r11), with
+  up to three antenna rounds in the ECO and the scan-mode rst_n paths
+  upsized ahead of its repair. In r11's seventh pass every sign-off check but
+  rtl passed and 8 own checks passed, check-xprop after a fix alone.
 
 Open:
-- Issue: release 1.1. Sign-off of the 1.1 layout (r11's fourth pass, with
-  the scan-mode reset fix of the ECO), the release run, the integration
-  notes' figures for 1.1 and the v1.1 tag.
+- Issue: release 1.1. The rtl check fails on the 1.1 layout in r11 (listed
+  in `signoff/pending`), as it did once on 1.0 in r09, and a `make signoff`
+  from a clean clone that passes is still to come. The release run, the
+  integration notes' figures for 1.1 and the v1.1 tag follow it.
 
 Listed misses that release 1.1 carries:
 - The I/Q estimator reaches -36.5 dB, not -40 dB, with A2 FM at 50 kHz
@@ -128,8 +131,9 @@ Listed misses that release 1.1 carries:
 
 CI: `.ci/run` passed from a clean clone with an empty HOME in 12 min 13 s at
 nice 10 beside an 8-thread ECO run (run ci-e2, commit 961349b), and in
-20 min 15 s on an idle machine for release 1.0 (ci-r09). CI builds the patched copy and
-runs the 1.1 function checks beside the 1.1 flow through placement.
+20 min 15 s on an idle machine for release 1.0 (ci-r09). CI builds the
+patched copy and runs the 1.1 function checks beside the 1.1 flow through
+placement.
 
 ## Use
 
