@@ -23,7 +23,7 @@ r08b   a8c0857    eco, final  24     85,957    +0.575       0.000       +0.107  
 r08c   a968c5f    eco, final  24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.57
 r09    a968c5f    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
 r10    8b41c19    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
-r11    c66afe5    final       24     88,842    +0.651       0.000       +0.091     0         0      1.645      55.71
+r11    c66afe5    final       24     88,842    +0.651       0.000       +0.091     0         0      1.646      55.73
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.

@@ -85,7 +85,7 @@ clock tree        +0.001, +0.050       +0.000, +0.074       55.61%
 global route      -0.917, -0.108       -1.062, +0.033
 global repair     -0.201, +0.047       -0.053, +0.033
 extracted         +0.586, -0.129       +0.654, -0.110
-final (ECO)       +0.580, +0.107       +0.651, +0.091       55.71%
+final (ECO)       +0.580, +0.107       +0.651, +0.091       55.73%
 ================  ===================  ===================  ===========
 
 Synthesis gave 88,842 cells and 10,981 flops against 85,957 and 10,739 for
@@ -263,7 +263,7 @@ figure                          r10 (1.0)           r11 (1.1)
 commit                          8b41c19             c66afe5
 synthesized cells (Yosys)       85,957              88,842
 flops                           10,739              10,981
-utilization, routed             54.56%              55.71%
+utilization, routed             54.56%              55.73%
 setup, worst                    +0.046 ns (scan     +0.392 ns (functional)
                                 recovery)
 setup, functional               +0.297 ns           +0.392 ns

@@ -42,7 +42,7 @@ parasitics, and r10 is the same for release 1.0 (commit 8b41c19).
 | target | specification | release 1.1 | run | release 1.0 (r10) |
 |---|---|---|---|---|
 | size | ceiling 172,000 cells; planned 88,800 for 1.1 | 88,842 cells (Yosys), 88,835 (sign-off) at NYQ_TAPS 24 | r11 | 85,957 cells (Yosys), 85,950 (sign-off) |
-| outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, pins frozen against 1.0; 53.02% after scan, 55.71% routed | r11 | 51.94% after scan, 54.56% routed |
+| outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, pins frozen against 1.0; 53.02% after scan, 55.73% routed | r11 | 51.94% after scan, 54.56% routed |
 | setup, all corners and modes | slack >= 0 | +0.392 ns (functional, slow: sync-tip sample to the carrier mixer); scan-mode recovery of rst_n +2.332 ns (-0.140 ns in pass 3, before the ECO rule) | r11 | +0.046 ns (scan-mode recovery of rst_n); functional +0.297 ns |
 | hold, all corners and modes | slack >= 0 | +0.039 ns (fast, CVBS FIFO read pointer to B_ADDR[2]); +0.067 typical, +0.111 slow | r11 | +0.037 ns fast, +0.150 slow |
 | skew within each domain | <= 0.6 ns | clk_dsp 0.363, clk_adc 0.062, clk_vid 0.147, clk_aud 0.047 ns, slow corner with its RC, macro pins included | r11, `make check-clocks` | 0.397, 0.032, 0.270, 0.121 ns |
