@@ -107,6 +107,10 @@ trace-r10      5f40366    on the 1.0 database rebuilt in r11: sign-off parasitic
                           (recovery +3.6253 ns, setup +0.045782, hold +0.036585, r10's
                           figures) and make check-resets on the nominal SPEF (+3.885 ns)
                           and on the corner copies (+3.625 ns)
+rel-r11        561e7a0    ``signoff run signoff/atvd_eco.toml --release -j 12`` on r11's
+                          seventh database, nothing else running: SIGNOFF FAIL, 30 passed,
+                          record 27 of 27, rtl fails as in r11 (37 registers, 2 macro
+                          inputs), 26 min
 xprop-r11      561e7a0    ``make check-xprop`` with the 1.1 settings on r11's seventh
                           database, sources in design.json's order: pass, both runs
 trial11        1445ece    20 layout, logic and timing checks and then drc and lvs on r11's

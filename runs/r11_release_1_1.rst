@@ -130,7 +130,11 @@ synthesis under generic names (_155112_ to _155115_ in 1_synth.v already),
 and the sound delay lines' A_ADDR[7] and the phase detector's error register
 depend on them. Equiv (synthesis against final) and gatesim (the bench on
 both netlists) pass. The cause is not found, and signoff/pending lists the
-two rows. The release run rel-r11 repeats the check on the same database.
+two rows. The release run rel-r11 (``signoff run signoff/atvd_eco.toml
+--release -j 12`` in the same clone at commit 561e7a0, nothing else running)
+repeated the failure exactly, with 30 checks passed and record 27 of 27, so
+it is not the load that r09's record suspected. The four netlist flops with
+no partner are reset by rst_keep_n, while the four RTL registers are not.
 
 The timing figures: functional setup +0.392 ns at slow (sync-tip sample to
 the carrier mixer's imaginary low sum), scan-mode recovery of rst_n
@@ -289,7 +293,7 @@ Not checked in this run
 - The kit's extra DRC decks (left out, as at a release).
 - The record check, which wrote the figures under --record instead of
   comparing them. runs/signoff.csv now holds r11's.
-- The release run (``--release``), which needs a passing database.
+- A passing release run: rel-r11 failed rtl as above.
 - The unit testbenches, which are not part of make signoff (runs lms-e1,
   flat-e1, unit-e1 and tip-e1 in the e01 record).
 

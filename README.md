@@ -28,8 +28,10 @@ different from the RTL, the signature of r09's failure, whose cause is still
 not found. Eight own checks passed. check-xprop failed to build, because the
 1.1 sources reached Icarus in sorted order, and it passed alone once they
 kept design.json's order (commit 561e7a0). `signoff/pending` lists the rtl
-rows. A release run on the same database (rel-r11) was running at this
-commit. Release 1.0 stays signed off (r10).
+rows. The release run rel-r11 on the same database, with nothing else
+running, failed rtl in the same way (30 passed, record 27 of 27), so the
+failure repeats on 1.1 and is not a matter of load. Release 1.0 stays signed
+off (r10).
 
 ## Targets and results
 
@@ -104,10 +106,13 @@ Closed:
   rtl passed and 8 own checks passed, check-xprop after a fix alone.
 
 Open:
-- Issue: release 1.1. The rtl check fails on the 1.1 layout in r11 (listed
-  in `signoff/pending`), as it did once on 1.0 in r09, and a `make signoff`
-  from a clean clone that passes is still to come. The release run, the
-  integration notes' figures for 1.1 and the v1.1 tag follow it.
+- Issue: release 1.1. The rtl check fails on the 1.1 layout in r11 and in
+  rel-r11 (listed in `signoff/pending`), as it did once on 1.0 in r09. Four
+  flops on rst_keep_n come out of synthesis under generic names (_155112_
+  to _155115_), and four RTL registers find no partner. Keeping those names
+  through synthesis, or a [[retimed]] entry with a verified reason, is the
+  next step. A `make signoff` from a clean clone that passes, the release,
+  the integration notes' figures for 1.1 and the v1.1 tag follow it.
 
 Listed misses that release 1.1 carries:
 - The I/Q estimator reaches -36.5 dB, not -40 dB, with A2 FM at 50 kHz
