@@ -111,6 +111,10 @@ rel-r11        561e7a0    ``signoff run signoff/atvd_eco.toml --release -j 12`` 
                           seventh database, nothing else running: SIGNOFF FAIL, 30 passed,
                           record 27 of 27, rtl fails as in r11 (37 registers, 2 macro
                           inputs), 26 min
+rtl-diag       561e7a0    rtl alone on r11's seventh database with the four unpartnered RTL
+                          registers under [[retimed]] in an uncommitted configuration:
+                          fails the same way, the phase detector's error registers are
+                          not fed by them
 xprop-r11      561e7a0    ``make check-xprop`` with the 1.1 settings on r11's seventh
                           database, sources in design.json's order: pass, both runs
 trial11        1445ece    20 layout, logic and timing checks and then drc and lvs on r11's

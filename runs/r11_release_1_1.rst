@@ -136,6 +136,17 @@ repeated the failure exactly, with 30 checks passed and record 27 of 27, so
 it is not the load that r09's record suspected. The four netlist flops with
 no partner are reset by rst_keep_n, while the four RTL registers are not.
 
+A diagnostic run with those four RTL registers under [[retimed]], in a
+configuration that was not committed (run rtl-diag), failed the same way and
+noted that none of them reaches the differing u_phase_detect.error
+registers. The phase detector's 5-bit level_bit register (reset value 12) is
+recoded by synthesis into one-hot flops that keep the name, level_bit[0] to
+level_bit[15] and more, so the RTL's level_bit[0..4] meet netlist flops of
+the same names but another meaning, and the error registers that it steers
+read as different. The 1.0 netlist has the same recoding, and r09 failed on
+it while r10 passed. Keeping synthesis from recoding that register, and
+rebuilding, is the next step.
+
 The timing figures: functional setup +0.392 ns at slow (sync-tip sample to
 the carrier mixer's imaginary low sum), scan-mode recovery of rst_n
 +2.332 ns, hold +0.039 ns at fast, +0.067 ns typical and +0.111 ns slow,

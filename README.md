@@ -107,11 +107,11 @@ Closed:
 
 Open:
 - Issue: release 1.1. The rtl check fails on the 1.1 layout in r11 and in
-  rel-r11 (listed in `signoff/pending`), as it did once on 1.0 in r09. Four
-  flops on rst_keep_n come out of synthesis under generic names (_155112_
-  to _155115_), and four RTL registers find no partner. Keeping those names
-  through synthesis, or a [[retimed]] entry with a verified reason, is the
-  next step. A `make signoff` from a clean clone that passes, the release,
+  rel-r11 (listed in `signoff/pending`), as it did once on 1.0 in r09.
+  Synthesis recodes the phase detector's 5-bit level_bit register into
+  one-hot flops that keep its name, so the check pairs bits of different
+  meaning (`runs/r11_release_1_1.rst`). Keeping that register's encoding
+  through synthesis and rebuilding is the next step. A `make signoff` from a clean clone that passes, the release,
   the integration notes' figures for 1.1 and the v1.1 tag follow it.
 
 Listed misses that release 1.1 carries:
