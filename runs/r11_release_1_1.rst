@@ -143,8 +143,9 @@ registers. The phase detector's 5-bit level_bit register (reset value 12) is
 recoded by synthesis into one-hot flops that keep the name, level_bit[0] to
 level_bit[15] and more, so the RTL's level_bit[0..4] meet netlist flops of
 the same names but another meaning, and the error registers that it steers
-read as different. The 1.0 netlist has the same recoding, and r09 failed on
-it while r10 passed. Keeping synthesis from recoding that register, and
+read as different. The 1.0 netlist has the same recoding. r09 failed with
+the same counts, and r10 passed. Keeping synthesis from recoding that
+register, and
 rebuilding, is the next step.
 
 The timing figures: functional setup +0.392 ns at slow (sync-tip sample to
