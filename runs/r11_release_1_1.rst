@@ -145,8 +145,7 @@ level_bit[15] and more, so the RTL's level_bit[0..4] meet netlist flops of
 the same names but another meaning, and the error registers that it steers
 read as different. The 1.0 netlist has the same recoding. r09 failed with
 the same counts, and r10 passed. Keeping synthesis from recoding that
-register, and
-rebuilding, is the next step.
+register, and rebuilding, is the next step.
 
 The timing figures: functional setup +0.392 ns at slow (sync-tip sample to
 the carrier mixer's imaginary low sum), scan-mode recovery of rst_n
