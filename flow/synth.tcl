@@ -35,6 +35,14 @@ hierarchy -check -top $design
 yosys proc
 memory_map
 
+# The phase detector's level register holds a bit position that its shifter
+# reads as a number. Recoded one-hot, its flops keep the register's name with
+# another meaning, and the rtl check pairs them wrongly, so the register keeps
+# its binary code.
+set level_register w:u_carrier_loop.u_phase_detect.level_bit
+select -assert-count 1 $level_register
+setattr -set fsm_encoding {"none"} $level_register
+
 # ==============================================================================
 # Generic synthesis
 # ==============================================================================
