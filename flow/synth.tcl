@@ -43,6 +43,15 @@ set level_register w:u_carrier_loop.u_phase_detect.level_bit
 select -assert-count 1 $level_register
 setattr -set fsm_encoding {"none"} $level_register
 
+# Bit 7 of the resampler's delay-line address has no reset and is only ever
+# loaded with 1, so synthesis would put a constant in its place. The SRAM
+# reads it only in cycles that load it, but the rtl check compares from
+# arbitrary start states and then finds no partner for it. A power-up value
+# of 0 on that bit, one of the values that the RTL's X allows, keeps the flop.
+set address_register w:u_sound.u_resampler.ram_address
+select -assert-count 1 $address_register
+setattr -set init 8'b0xxxxxxx $address_register
+
 # ==============================================================================
 # Generic synthesis
 # ==============================================================================
