@@ -1862,6 +1862,28 @@ start of the floorplan, and the resizer chooses its own after placement.
 Flops are renamed after the registers they drive, so that the netlist keeps
 every register's name.
 
+From release 1.1 on, two registers are held back from what synthesis would do
+with them, so that the rtl check of the sign-off finds a partner for every
+register:
+
+* The phase detector's level_bit register keeps its binary code
+  (fsm_encoding none). Yosys took it for a state machine and recoded it
+  one-hot into flops that kept the register's name, level_bit[0] to
+  level_bit[16], with another meaning. The check then paired the RTL's
+  level_bit[0..4] with flops of the same names and called the phase error
+  and the frequency detector's inputs different (37 registers in r09 and
+  r11).
+* Bit 7 of the resampler's delay-line address has no reset and is only ever
+  loaded with 1, and Yosys put a constant in its place. The check compares
+  from arbitrary start states, found no partner for the RTL's bit and called
+  both sound delay lines' A_ADDR[7] different. The bit gets a power-up value
+  of 0, one of the values that the RTL's X allows, and keeps its flop.
+
+With both, rtl passed 7 of 7 items on the 1.1 netlist at the floorplan (trial
+fsm2-rtl); with the first alone it still failed on the two macro inputs
+(trial fsm-rtl). Both change the netlist of 1.1 only: release 1.0 is rebuilt
+from its own commit.
+
 The placement stage fails, and leaves no database, on any of these:
 
 * an endpoint that no clock or bound reaches,

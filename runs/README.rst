@@ -120,6 +120,13 @@ xprop-r11      561e7a0    ``make check-xprop`` with the 1.1 settings on r11's se
 trial11        1445ece    20 layout, logic and timing checks and then drc and lvs on r11's
                           first 1.1 database: frozen fails on 55 pins and 42 in a changed
                           order, antenna on one net; the other 20 pass
+fsm-rtl        a876157    rtl alone on the 1.1 floorplan netlist with the level register
+                          kept binary: the phase detector's registers no longer differ,
+                          A_ADDR[7] of both sound delay lines still does (resampler
+                          address bit 7 without a partner), 229 s
+fsm2-rtl       88a2dd2    rtl alone on the 1.1 floorplan netlist with the level register
+                          binary and the resampler's address bit 7 kept as a flop: pass,
+                          7 of 7 items, 539 of 35,578 points on random cycles, 700 s
 =============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
