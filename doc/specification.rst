@@ -590,8 +590,36 @@ B/G with LMS_ENABLE high still does not settle, although its tip codes now
 wander over 10 to 20 instead of 5 to 33. In 96 lines the estimator makes ten
 updates, all at the first step size (section 3.2.2). The stimulus has no
 imbalance, yet the weights reach about 600 LSBs (-35 dB) in standard_bg and
-750 LSBs (-33 dB) in the release 1.0 case. Whether the wander follows these
-weight loads has not been checked.
+750 LSBs (-33 dB) in the release 1.0 case.
+
+A trace in the 1.1 model (run trace-bg, with scripts that are not in the
+repository) found the weight to be the cause of the wander. Any weight folds
+B/G's main FM carrier onto the picture carrier, which adds to the sync tip a
+term of |w| x 0.224 of the tip level with a new phase on every line. The
+tip code then varies by 0.0056 codes rms per LSB of weight in the 1.0 case
+and 0.0073 in standard_bg. A fixed weight of -531-535j with LMS_ENABLE low
+reproduces the wander (tips 8 to 23 and 5 to 25 after line 40), and the same
+weight with the sound off leaves 15 to 17. The weight moves away from zero
+because the FM sound makes each update noisy, not because of a steady bias.
+At zero weight one update adds about 230 to 270 LSBs of noise, and the loop
+takes back only 0.3 to 0.4 of the weight a step. With the same carriers
+unmodulated the weight stays under 70 LSBs. In the 1.0 case the coherence
+test passes lines whose sound term turned by up to 14 degrees between the tip
+and porch ranges, and in standard_bg the magnitude path is off by 15% rms
+with both carriers. D/K and I reach 290 and 684 LSBs without wander, because
+their sound carriers do not fold onto the picture carrier. With every update
+at the later step size the largest weights fall to 248 and 203 LSBs, and the
+tips to 14 to 18 and 10 to 19. A fix must keep the weight noise under about
+150 LSBs with FM sound at the first step size.
+
+The same trace found three more weaknesses, which are listed and not fixed.
+With no sound at all the weight drifts from zero to 300 to 550 LSBs, because
+the estimator's loop gain near zero has the wrong sign (-0.21 at 300 LSBs in
+the 1.0 case). The estimator's tip range (samples 42 to 56) runs past the
+last flat tip sample, 53, and its porch range (123 to 137) ends on the edge
+where active video starts. The 96 lines of the settling test never reach
+the second step size, which starts after 12 updates. standard_bg with
+LMS_ENABLE low does not settle either, and that is not traced.
 
 With release 1.0 the tip codes of I spread from 10 to 20 with LMS_ENABLE high
 and from 11 to 20 with it low. The cause is the 48-sample window of release

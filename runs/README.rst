@@ -124,6 +124,10 @@ fsm-rtl        a876157    rtl alone on the 1.1 floorplan netlist with the level 
                           kept binary: the phase detector's registers no longer differ,
                           A_ADDR[7] of both sound delay lines still does (resampler
                           address bit 7 without a partner), 229 s
+trace-bg       63c746f    the 1.1 model (the sources as eco/ patches them) on the B/G tip
+                          wander with LMS_ENABLE high, scripts outside the repository: the
+                          weight folds the main FM carrier onto the picture carrier, FM
+                          makes the updates noisy, zero weight drifts without sound
 fsm2-rtl       88a2dd2    rtl alone on the 1.1 floorplan netlist with the level register
                           binary and the resampler's address bit 7 kept as a flop: pass,
                           7 of 7 items, 539 of 35,578 points on random cycles, 700 s
