@@ -31,10 +31,29 @@ set_false_path -from [get_ports scan_en]
 # ==============================================================================
 # Extracted parasitics
 # ==============================================================================
-# The kit's rules have one nominal model, so both corners read the same SPEF.
+# The kit's rules have one nominal model, and the sign-off scales its
+# capacitance by 1.12 at the slow corner and by 0.88 at the fast one. Each
+# corner here reads a copy of the SPEF with its C_UNIT scaled alike.
 source [file dirname [info script]]/net_names.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_SPEF)
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set corner_spef [file rootname $::env(FLOW_SPEF)]_$corner.spef
+    set source [open $::env(FLOW_SPEF)]
+    set target [open $corner_spef w]
+    set scaled 0
+    for {set line_number 0} {$line_number < 40 && [gets $source line] >= 0} {incr line_number} {
+        if {$line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $scale PF"
+            set scaled 1
+        }
+        puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$scaled} {
+        error "$::env(FLOW_SPEF) has no *C_UNIT 1 PF line to scale"
+    }
+    read_spef -corner $corner $corner_spef
 }
 flow::report_timing $report_dir 5_eco_before
 
@@ -43,8 +62,10 @@ flow::report_timing $report_dir 5_eco_before
 # ==============================================================================
 # The SRAM inputs missed hold by up to 0.23 ns once the clock wires were
 # extracted, where placement parasitics had shown them met, so hold is
-# repaired here. The margins cover the sign-off corners' RC, which is the
-# nominal extraction scaled by 1.12.
+# repaired here. Setup is repaired here too, because the slow corner's RC
+# cost a path of the estimator 0.62 ns in run r12, which the nominal SPEF
+# had shown met. The margins cover the detailed route of the changed nets.
+set setup_margin 0.10
 set hold_margin  0.05
 set slew_margin  20
 set cap_margin   20
@@ -243,6 +264,7 @@ upsize_scan_reset $scan_reset_bound $scan_reset_margin
 # known load and driver. The clock ports already drive their root buffers.
 buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 detailed_placement
 
