@@ -449,7 +449,9 @@ proc clock_source {iterm} {
 }
 
 # Buffers and delay cells on a chain (port buffers, hold repair) are passed
-# through: the search from a net stops at the first scan data pin or port.
+# through: the search from a net stops at the first scan data pin or scan
+# output. The last flop of a chain can also drive a functional output, which
+# is passed over.
 proc next_on_chain {net} {
     set pending [list $net]
     for {set depth 0} {$depth < 64 && [llength $pending]} {incr depth} {
@@ -460,7 +462,7 @@ proc next_on_chain {net} {
                     return [list flop [$iterm getInst]]
                 }
             }
-            set ends [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? [$bterm getName] : [continue]}}]
+            set ends [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" && [string match scan_out_* [$bterm getName]] ? [$bterm getName] : [continue]}}]
             if {[llength $ends]} {
                 return [list port $ends]
             }
