@@ -76,7 +76,7 @@ R10   medium    7,000 scan flops of 63.5 um2 take 0.44 mm2  The outline at RTL f
                 1.25 mm die is at 54 to 56%                 size is corrected to the synthesized                   floorplan check script. The
                                                             figure, and NYQ_TAPS is set to 24, the                 ceiling of 172,000 cells is met
                                                             value nearest 32,000 cells                             (85,957 cells in r10, 88,842 in
-                                                                                                                   r11)
+                                                                                                                   r11, 89,239 in r12)
 R11   medium    Goals of 26.9 and 53.9 Msps allowed empty   Goals at 27.0 and 54.0, counted over whole  fixed      test=workload (54.0015 and
                 clk_vid cycles and refused samples, and     own-clock cycles. Uncertainties 1.112 and              27.0000 Msps), SDC check at
                 1.111 and 2.441 ns are below 3% of 37.037   2.442 ns                                               sign-off
@@ -168,8 +168,8 @@ case  severity  failing case                                fix                 
 4 Release 1.1 changes
 =====================
 
-The estimator, the training window and the level-step case of release 1.1
-were worked through the same kinds of cases against the model, the unit
+The estimator, the training window, the level-step case and the layout of
+release 1.1 were worked through the same kinds of cases against the model, the unit
 benches and the sign-off. The cases that failed are listed below.
 
 ====  ========  ==========================================  ==========================================  =========  ================================
@@ -192,4 +192,20 @@ E3    medium    A2 FM at 50 kHz deviation with a -100 kHz   Three attempts (radi
 E4    low       The pin placer follows the logic, so the    The 1.1 place stage takes every pin shape   fixed      frozen check of r11 (pins and
                 rebuilt 1.1 layout moved 55 pins and        of the 1.0 layout from eco/pins_1_0.tcl                pin order against the rebuilt
                 changed the order of 42 against 1.0                                                                1.0 database)
+E5    high      Synthesis recodes the phase detector's      The register keeps its binary code and the  fixed      rtl in r12 (three passes) and
+                level register one-hot under its own name   bit a flop with a power-up value of 0                  rel-r12, 7 of 7 items
+                and replaces the resampler's address bit 7  (specification section 7.9)
+                by a constant, so the rtl check pairs
+                flops of another meaning and fails 37
+                registers and 2 macro inputs
+E6    medium    The eco stage read the nominal SPEF and     The eco stage reads corner copies of the    fixed      slack in r12, +0.296 ns
+                repaired no setup, so an estimator path     SPEF and repairs setup with a 0.10 ns
+                read +0.302 ns in the flow and -0.323 ns    margin
+                at sign-off
+E7    medium    In B/G with LMS_ENABLE high, FM sound       None yet. The weight noise must stay under  open       trace-bg, unit_video_tip, listed
+                makes each estimator update noisy, the      about 150 LSBs at the first step size                  miss
+                weight folds the FM carrier onto the
+                picture carrier, and the tip code wanders
+                over 10 to 20. Without sound the weight
+                drifts from zero.
 ====  ========  ==========================================  ==========================================  =========  ================================

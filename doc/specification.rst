@@ -213,9 +213,10 @@ synthesized figure, and the design is neither padded nor cut to meet it. The
 synthesized count at 24 taps is kept in the run records, and the outline of
 section 7.1 is derived from it. The planned size was 86,000 cells, the
 first synthesis at 24 taps, for release 1.0 (85,957 cells in run r10). The
-estimator of release 1.1 (section 3.2) adds 2,885 cells, so the planned size
-is corrected to 88,800 cells (88,842 in run r11). The ceiling of 172,000
-cells is met by both. Of the other large units, the carrier
+estimator of release 1.1 (section 3.2) adds 2,885 cells (88,842 in run
+r11), and the synthesis rules of section 7.9 another 397, so the planned size
+is corrected to 89,200 cells (89,239 in run r12). The ceiling of 172,000
+cells is met by both releases. Of the other large units, the carrier
 loop spends about 5,000 cells on the mixer's four multipliers and about 2,900
 on the frequency detector.
 
@@ -1908,8 +1909,8 @@ register:
   of 0, one of the values that the RTL's X allows, and keeps its flop.
 
 With both, rtl passed 7 of 7 items on the 1.1 netlist at the floorplan (trial
-fsm2-rtl); with the first alone it still failed on the two macro inputs
-(trial fsm-rtl). Both change the netlist of 1.1 only: release 1.0 is rebuilt
+fsm2-rtl) and on the routed 1.1 layout of run r12; with the first alone it
+still failed on the two macro inputs (trial fsm-rtl). Both change the netlist of 1.1 only: release 1.0 is rebuilt
 from its own commit.
 
 The placement stage fails, and leaves no database, on any of these:
@@ -2000,7 +2001,7 @@ scan       3_scan.odb       scan flops, chains by location, tie split, legal cel
 clock      4_clock.odb      clk_dsp trunk, trees, balance, setup and hold repair
 route      5_route.odb      global route, repair, antenna diodes, detailed route
 (eco)      5_route.spef     extraction of the routed database
-eco        5_eco.odb        SRAM drivers and hold on extracted parasitics, route of changes
+eco        5_eco.odb        SRAM drivers, setup and hold on extracted parasitics, route of changes
 final      6_final.odb      fill, checks, DEF, reports on extracted parasitics
 gds        6_final.gds      KLayout stream with the kit's cell layouts
 views      build/views      GDS, LEF, netlist, Liberty and SPEF per corner, SDC
@@ -2018,7 +2019,7 @@ stage  parasitics            repair                         hold margin (ns)
 =====  ====================  =============================  ================
 clock  placement             setup, hold                    0.03
 route  global route          electrical rules, setup, hold  0.03
-eco    extracted (routed)    hold                           0.05
+eco    extracted (routed)    setup (margin 0.10), hold      0.05
 =====  ====================  =============================  ================
 
 The SRAM inputs have a hold time of 0.98 ns in the slow views and 1.29 ns in
@@ -2057,7 +2058,7 @@ lies far from the rst_n pin. Ahead of the repair the eco stage therefore
 times the rst_n paths with test_mode at 1 and the scan SDC's bound, and gives
 every gate on a path with less than 2.00 ns of slack the next drive strength
 of its function, for up to three rounds. The margin is wide because the
-stage reads the nominal RC, and because the repair's own fan-out buffers,
+stage read the nominal RC when it was set, and because the repair's own fan-out buffers,
 which it adds afterwards, lie on these paths. In run r11 they turned +1.09 ns
 ahead of the repair into -0.14 ns at sign-off. After the repair the new nets
 carry no parasitics, so the paths cannot be timed again there. The hold
@@ -2075,9 +2076,13 @@ renamed before every extraction and before a SPEF is read, because the SPEF
 reader takes a node of such a net for a pin of the instance (STA-1652) and
 drops its parasitics. The platform's extraction rules hold one nominal model,
 and the sign-off's RC corners scale its capacitance by 1.12 (slow) and 0.88
-(fast). The flow's ECO reads the nominal SPEF at both corners. The own clock,
-reset and path reports read copies of it whose capacitance unit carries the
-corner's factor, so they give the sign-off's figures. With the nominal SPEF
+(fast). The eco stage and the own clock, reset and path reports read copies
+of the SPEF whose capacitance unit carries the corner's factor, so they give
+the sign-off's figures. In the first pass of run r12 the eco stage still read
+the nominal SPEF at both corners and repaired no setup, and the estimator's
+operand select (size-1 gates at 89 to 120 fF) read +0.302 ns in the flow and
+-0.323 ns in the sign-off. With the corner copies the stage read -0.323 ns,
+repaired setup with a margin of 0.10 ns, and the sign-off read +0.296 ns. With the nominal SPEF
 at both corners the reset report read +3.885 ns recovery on the audio FIFO's
 restart grant at slow on the 1.0 layout, against +3.6253 ns from the
 sign-off, and with the corner copies it reads +3.625 ns (run trace-r10).

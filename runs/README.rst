@@ -24,6 +24,7 @@ r08c   a968c5f    eco, final  24     85,957    +0.580       0.000       +0.107  
 r09    a968c5f    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
 r10    8b41c19    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
 r11    c66afe5    final       24     88,842    +0.651       0.000       +0.091     0         0      1.646      55.73
+r12    b3dfba4    final       24     89,239    +0.590       0.000       +0.065     0         0      1.649      55.79
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -80,6 +81,8 @@ ci-e1        1675715    ``.ci/run`` in a clean clone with an empty HOME at nice 
 ci-e2        961349b    ``.ci/run`` in a clean clone with an empty HOME at nice 10 beside
                         the 8-thread ECO of r11: pass (2 passed, 0 failed) in 12 min 13 s,
                         157 pins from eco/pins_1_0.tcl, floorplan check 40 passed
+ci-e3        7320fef    ``.ci/run`` in a clean clone with an empty HOME at nice 10 beside
+                        the 8-thread ECO of r12: pass (2 passed, 0 failed) in 13 min 11 s
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record
@@ -111,6 +114,9 @@ rel-r11        561e7a0    ``signoff run signoff/atvd_eco.toml --release -j 12`` 
                           seventh database, nothing else running: SIGNOFF FAIL, 30 passed,
                           record 27 of 27, rtl fails as in r11 (37 registers, 2 macro
                           inputs), 26 min
+rel-r12        b3dfba4    ``signoff run signoff/atvd_eco.toml --release -j 12`` on r12's
+                          database, nothing else running: SIGNOFF PASS, 31 passed, rtl 7 of
+                          7, record 27 of 27, 25 min
 rtl-diag       561e7a0    rtl alone on r11's seventh database with the four unpartnered RTL
                           registers under [[retimed]] in an uncommitted configuration:
                           fails the same way, the phase detector's error registers are
@@ -128,6 +134,8 @@ trace-bg       63c746f    the 1.1 model (the sources as eco/ patches them) on th
                           wander with LMS_ENABLE high, scripts outside the repository: the
                           weight folds the main FM carrier onto the picture carrier, FM
                           makes the updates noisy, zero weight drifts without sound
+r12p1-rtl      88a2dd2    rtl alone on a copy of the final database of r12's first pass:
+                          pass, 7 of 7 items, 640 s
 fsm2-rtl       88a2dd2    rtl alone on the 1.1 floorplan netlist with the level register
                           binary and the resampler's address bit 7 kept as a flop: pass,
                           7 of 7 items, 539 of 35,578 points on random cycles, 700 s
@@ -137,11 +145,12 @@ Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r03_trial_backend.rst``, ``r04_clean_checkout.rst``, ``r05_first_full_pass.rst``,
 ``r06_release_candidate.rst``, ``r07_clean_signoff.rst``,
 ``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``,
-``r10_clean_signoff.rst``, ``r11_release_1_1.rst``, ``e01_estimator_window.rst``,
+``r10_clean_signoff.rst``, ``r11_release_1_1.rst``, ``r12_release_1_1.rst``,
+``e01_estimator_window.rst``,
 ``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the
 router's own marker count; the kit's deck is judged by the sign-off run of
 each record. Hold is the worst at either corner on extracted parasitics. The
 layout picture ``atvd_place.png`` is from r02, ``atvd_final.png`` from r06,
-and ``atvd_units.png`` (cells coloured by unit) from the third pass of r11
-(release 1.1).
+and ``atvd_units.png`` (cells coloured by unit) from the second pass of r12,
+whose database the third pass signed off (release 1.1).

@@ -10,75 +10,74 @@ lost or repeated sample are the block's main job. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
 and chip integration is in `doc/integration.rst`.
 
-![Placement of release 1.1 (run r11), cells coloured by unit](runs/atvd_units.png)
+![Placement of release 1.1 (run r12), cells coloured by unit](runs/atvd_units.png)
 
 Release 1.1 changes the I/Q estimator and the carrier training window of
 release 1.0. The RTL, benches and model in the checkout are those of release
-1.0 (commit 45e7de3, tag v1.0). The changes are patches in `eco/`, which make
-applies to a copy under `build/eco/src`, and 1.1 is built from that copy
-beside a rebuild of 1.0 from its release commit.
+1.0 (commit 45e7de3). The changes are patches in `eco/`, which make applies
+to a copy under `build/eco/src`, and 1.1 is built from that copy beside a
+rebuild of 1.0 from its release commit.
 
-The block is not signed off for release 1.1 yet. Run r11 (`make signoff` in
-a clean clone, started at commit f154720 and moved forward between its seven
-passes, `runs/r11_release_1_1.rst`) rebuilt 1.0 with r10's figures and built
-1.1 on the 1.0 floorplan with the 1.0 pin shapes. Its seventh pass (commit
-c66afe5) passed 29 sign-off checks, frozen, slack, gatesim, drc and lvs
-among them, and failed rtl alone: 37 registers and 2 macro inputs read as
-different from the RTL, the signature of r09's failure, whose cause is still
-not found. Eight own checks passed. check-xprop failed to build, because the
-1.1 sources reached Icarus in sorted order, and it passed alone once they
-kept design.json's order (commit 561e7a0). `signoff/pending` lists the rtl
-rows. The release run rel-r11 on the same database, with nothing else
-running, failed rtl in the same way (30 passed, record 27 of 27), so the
-failure repeats on 1.1 and is not a matter of load. Release 1.0 stays signed
-off (r10).
+Release 1.1 is signed off. Run r12 (`make signoff` in a clean clone, started
+at commit 88a2dd2 and moved forward between its three passes,
+`runs/r12_release_1_1.rst`) rebuilt 1.0 byte for byte and built 1.1 on the
+1.0 floorplan with the 1.0 pin shapes. Its third pass (commit b3dfba4)
+printed `SIGNOFF PASS atvd: 30 passed` and passed all 9 own checks, and the
+release run rel-r12 on the same database passed as well. The rtl failure of
+r11 came from two synthesis effects that the flow now holds back
+(specification, section 7.9).
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures of
 release 1.1 and, where they moved, of release 1.0. Run names refer to
-`runs/README.rst`. r11 is `make signoff` for release 1.1 in a clean clone
-(seventh pass, commit c66afe5), judged by the sign-off command on extracted
+`runs/README.rst`. r12 is `make signoff` for release 1.1 in a clean clone
+(third pass, commit b3dfba4), judged by the sign-off command on extracted
 parasitics, and r10 is the same for release 1.0 (commit 8b41c19).
 
 | target | specification | release 1.1 | run | release 1.0 (r10) |
 |---|---|---|---|---|
-| size | ceiling 172,000 cells; planned 88,800 for 1.1 | 88,842 cells (Yosys), 88,835 (sign-off) at NYQ_TAPS 24 | r11 | 85,957 cells (Yosys), 85,950 (sign-off) |
-| outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, pins frozen against 1.0; 53.02% after scan, 55.73% routed | r11 | 51.94% after scan, 54.56% routed |
-| setup, all corners and modes | slack >= 0 | +0.392 ns (functional, slow: sync-tip sample to the carrier mixer); scan-mode recovery of rst_n +2.332 ns (-0.140 ns in pass 3, before the ECO rule) | r11 | +0.046 ns (scan-mode recovery of rst_n); functional +0.297 ns |
-| hold, all corners and modes | slack >= 0 | +0.039 ns (fast, CVBS FIFO read pointer to B_ADDR[2]); +0.067 typical, +0.111 slow | r11 | +0.037 ns fast, +0.150 slow |
-| skew within each domain | <= 0.6 ns | clk_dsp 0.363, clk_adc 0.062, clk_vid 0.147, clk_aud 0.047 ns, slow corner with its RC, macro pins included | r11, `make check-clocks` | 0.397, 0.032, 0.270, 0.121 ns |
-| insertion delay | <= 2.7 ns | clk_dsp 2.537, clk_adc 1.126, clk_vid 1.371, clk_aud 1.005 ns, slow corner with its RC | r11, `make check-clocks` | 2.434, 1.010, 1.518, 1.121 ns |
-| recovery and removal, per domain | >= 0 at both corners | worst recovery +4.013 / +15.553 / +32.285 / +75.450 ns slow, removal +0.605 / +1.133 / +1.191 / +1.577 ns slow and +0.210 / +0.401 / +0.413 / +0.560 ns fast (dsp, adc, vid, aud), equal to the sign-off's | r11, `make check-resets` | recovery +3.625 ns, removal +0.942 slow, +0.339 fast on the corner RC (trace-r10); r10's own check read +3.885, +0.916 and +0.352 on the nominal RC |
-| slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.4395 ns against 0.5952 (slow) | r11 | met; worst SRAM input slew 0.4355 ns |
-| SRAM output loads | <= 64 fF | worst 18.0% of the limit with the wire scaled by 1.12; slew at most 8.0% of its limit | r11, `make check-macro-outputs` | worst 18.7% of the limit |
-| ADC throughput | 54.0 Msps | 54.0015 Msps | func-e2, r11 | 54.0015 Msps |
-| CVBS throughput | 27.0 Msps | 27.0000 Msps | func-e2, r11 | 27.0000 Msps |
-| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | func-e2, r11 | the same |
-| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | func-e2, r11 | the same |
-| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | func-e2, r11 | the same |
+| size | ceiling 172,000 cells; planned 89,200 for 1.1 | 89,239 cells (Yosys), 89,232 (sign-off) at NYQ_TAPS 24 | r12 | 85,957 cells (Yosys), 85,950 (sign-off) |
+| outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, pins frozen against 1.0; 53.10% after scan, 55.79% routed | r12 | 51.94% after scan, 54.56% routed |
+| setup, all corners and modes | slack >= 0 | +0.296 ns (functional, slow: the estimator's operand select); scan-mode recovery of rst_n +2.581 ns | r12 | +0.046 ns (scan-mode recovery of rst_n); functional +0.297 ns |
+| hold, all corners and modes | slack >= 0 | +0.047 ns (fast, CVBS FIFO read pointer to B_ADDR[7]); +0.068 typical, +0.073 slow | r12 | +0.037 ns fast, +0.150 slow |
+| skew within each domain | <= 0.6 ns | clk_dsp 0.372, clk_adc 0.045, clk_vid 0.215, clk_aud 0.200 ns, slow corner with its RC, macro pins included | r12, `make check-clocks` | 0.397, 0.032, 0.270, 0.121 ns |
+| insertion delay | <= 2.7 ns | clk_dsp 2.506, clk_adc 1.083, clk_vid 1.653, clk_aud 1.548 ns, slow corner with its RC | r12, `make check-clocks` | 2.434, 1.010, 1.518, 1.121 ns |
+| recovery and removal, per domain | >= 0 at both corners | worst recovery +3.789 / +14.703 / +32.156 / +75.645 ns slow, removal +0.939 / +1.413 / +1.369 / +1.300 ns slow and +0.324 / +0.491 / +0.466 / +0.439 ns fast (dsp, adc, vid, aud), equal to the sign-off's | r12, `make check-resets` | recovery +3.625 ns, removal +0.942 slow, +0.339 fast on the corner RC (trace-r10); r10's own check read +3.885, +0.916 and +0.352 on the nominal RC |
+| slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.4964 ns against 0.5952 (slow) | r12 | met; worst SRAM input slew 0.4355 ns |
+| SRAM output loads | <= 64 fF | worst 16.0% of the limit with the wire scaled by 1.12; slew at most 7.3% of its limit | r12, `make check-macro-outputs` | worst 18.7% of the limit |
+| ADC throughput | 54.0 Msps | 54.0015 Msps | func-e2, r12 | 54.0015 Msps |
+| CVBS throughput | 27.0 Msps | 27.0000 Msps | func-e2, r12 | 27.0000 Msps |
+| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | func-e2, r12 | the same |
+| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | func-e2, r12 | the same |
+| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | func-e2, r12 | the same |
 | carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` | the same |
 | I/Q image after convergence | -40 dB in the estimator model | nine 1.0 cases -45.8 to -70.6 dB; 13 of 14 new cases -43.3 to -78.7 dB; A2 FM at -100 kHz offset -36.5 dB | lms-e1 | -18.9 dB (FM with offset), -33.5 dB (3 kHz off the mirror) |
 | training window inside the flat sync tip | every standard and line type | every normal line; the first equalizing line after lock runs 4 to 7 samples over | flat-e1 | window to slot 63 against a tip to 54 |
-| static IR drop | <= 3% per rail | 0.33% (4.00 mV), fed only at the TopMetal2 strap ends | r11 | 0.34% (4.06 mV) |
-| grid current density | within the LEF's DC limits | largest ratio 0.23 of the limit (Metal1 rail) | r11, `make check-current-density` | at most 0.20 of the limit |
-| power | recorded | 110.5 mW on the workload run, typical corner | r11 | 107.8 mW |
-| DRC | no marker | 0 markers on the kit's main rules; the extra rules left out, as at a release | r11 | 0 markers on the main rules |
-| coverage | 90% of lines and branches | 98.9% lines, 98.7% branches with the unit benches; 98.3% and 97.5% by the testbench alone | func-e2 | 98.4%, 98.1%; 98.4%, 97.7% alone |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | func-e2 | 28 of 30, 16 of 20 |
-| bench time | under 40 s (command's guideline) | 27.4 s | bench-e2 | 32.9 s beside it (bench-r10b); 49 s in r10 |
+| static IR drop | <= 3% per rail | 0.34% (4.08 mV), fed only at the TopMetal2 strap ends | r12 | 0.34% (4.06 mV) |
+| grid current density | within the LEF's DC limits | largest ratio 0.32 of the limit (Metal1 rail) | r12, `make check-current-density` | at most 0.20 of the limit |
+| power | recorded | 110.7 mW on the workload run, typical corner | r12 | 107.8 mW |
+| DRC | no marker | 0 markers on the kit's main rules; the extra rules left out, as at a release | r12 | 0 markers on the main rules |
+| coverage | 90% of lines and branches | 98.9% lines, 98.7% branches with the unit benches; 98.3% and 97.5% by the testbench alone | func-e2, r12 | 98.4%, 98.1%; 98.4%, 97.7% alone |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | func-e2, r12 | 28 of 30, 16 of 20 |
+| bench time | under 40 s (command's guideline) | 27.4 s, run beside the 1.0 bench; 22.3 s in r12's sign-off | bench-e2, r12 | 32.9 s beside it (bench-r10b); 49 s in r10 |
 
 ## Releases
 
-Release 1.0 is commit 45e7de3, tagged v1.0. Its layout is the database of
-run r09, which r10 repeated byte for byte. The release run rel-r09 on that
-database printed `SIGNOFF PASS atvd: 30 passed; not applicable: frozen,
-rebuilt, levels, faults`. `make signoff` at that commit still rebuilds it,
-and release 1.1 rebuilds its layout from that commit as the start of its
-frozen check.
+Release 1.0 is commit 45e7de3. Its layout is the database of run r09, which
+r10 repeated byte for byte. The release run rel-r09 on that database printed
+`SIGNOFF PASS atvd: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`. `make signoff` at that commit still rebuilds it, and release 1.1
+rebuilds its layout from that commit as the start of its frozen check (r12's
+rebuild equals r11's byte for byte).
 
-Release 1.1 is not made yet. It needs a `make signoff` that passes and a
-release run on its database.
+Release 1.1 is the commit that records runs r12 and rel-r12, whose
+runs/signoff.csv holds their figures. Its layout is the database of r12's
+second pass (flow of commit e73642d), which the third pass (commit b3dfba4)
+signed off. The release run rel-r12 (`signoff run signoff/atvd_eco.toml
+--release -j 12` on that database, nothing else running) printed
+`SIGNOFF PASS atvd: 31 passed; not applicable: rebuilt, levels, faults`,
+with record 27 of 27, in 25 min.
 
 ## Status
 
@@ -98,21 +97,16 @@ Closed:
 - Recovery figures: the own reset, clock and path reports read the sign-off's
   RC corners, and the reset report's +3.885 ns against the sign-off's
   +3.625 ns on the same pin is traced to the nominal SPEF (run trace-r10).
-- Release 1.1 layout: 1.0 is rebuilt from commit 45e7de3 with r10's
-  figures, and 1.1 is built again on the 1.0 floorplan with the 1.0 pin
-  shapes (frozen passes on ports, pins, pin order and outline in r11), with
-  up to three antenna rounds in the ECO and the scan-mode rst_n paths
-  upsized ahead of its repair. In r11's seventh pass every sign-off check but
-  rtl passed and 8 own checks passed, check-xprop after a fix alone.
+- Release 1.1 layout and sign-off: 1.0 is rebuilt from commit 45e7de3, and
+  1.1 is built again on the 1.0 floorplan with the 1.0 pin shapes (frozen
+  passes on ports, pins, pin order and outline). Synthesis keeps the phase
+  detector's level register binary and the resampler's address bit 7 as a
+  flop, so rtl passes, and the ECO repairs setup on the sign-off's RC
+  corners. `make signoff` passed with 9 own checks (r12), and the release
+  run passed (rel-r12). The integration notes give 1.1's figures.
 
 Open:
-- Issue: release 1.1. The rtl check fails on the 1.1 layout in r11 and in
-  rel-r11 (listed in `signoff/pending`), as it did once on 1.0 in r09.
-  Synthesis recodes the phase detector's 5-bit level_bit register into
-  one-hot flops that keep its name, so the check pairs bits of different
-  meaning (`runs/r11_release_1_1.rst`). Keeping that register's encoding
-  through synthesis and rebuilding is the next step. A `make signoff` from a clean clone that passes, the release,
-  the integration notes' figures for 1.1 and the v1.1 tag follow it.
+- No issue is open.
 
 Listed misses that release 1.1 carries:
 - The I/Q estimator reaches -36.5 dB, not -40 dB, with A2 FM at 50 kHz
@@ -123,7 +117,14 @@ Listed misses that release 1.1 carries:
   runs 4 to 7 samples onto the pulse's trailing edge (16 windows in
   unit_frontend_flat, 5 window-flat assertions of unit_frontend_rtl fail).
 - B/G with LMS_ENABLE high does not settle its sync-tip code within 96 lines
-  (10 to 20 after line 60, specification section 2.6.2).
+  (10 to 20 after line 60). FM sound makes each estimator update noisy, and
+  the weight folds the main sound carrier onto the picture carrier (run
+  trace-bg, specification section 2.6.2).
+- Found by the same trace and not fixed: without sound the estimator's
+  weight drifts from zero to 300 to 550 LSBs, its tip range runs past the
+  last flat tip sample and its porch range ends on the edge of active video,
+  the 96-line settling test never reaches the second step size, and
+  standard_bg with LMS_ENABLE low does not settle either (untraced).
 - Mutant 23 of the general draw and 92 and 109 of the control draw survive
   (specification, section 10.6). Mutant 23's SBY proof is outside the
   repository.
@@ -133,9 +134,11 @@ Listed misses that release 1.1 carries:
 - The hand-off timing models leave out the 5% OCV derates (run v01).
 - The kit's extra DRC decks were left out, as at a release; they found no
   marker on the r06 layout (drc-r06).
+- `make signoff-1.0` runs this checkout's flow, whose synthesis and eco stage
+  differ from those of commit 45e7de3, so its layout is not release 1.0's.
 
-CI: `.ci/run` passed from a clean clone with an empty HOME in 12 min 13 s at
-nice 10 beside an 8-thread ECO run (run ci-e2, commit 961349b), and in
+CI: `.ci/run` passed from a clean clone with an empty HOME in 13 min 11 s at
+nice 10 beside the 8-thread ECO of r12 (run ci-e3, commit 7320fef), and in
 20 min 15 s on an idle machine for release 1.0 (ci-r09). CI builds the
 patched copy and runs the 1.1 function checks beside the 1.1 flow through
 placement.
