@@ -20,12 +20,16 @@ rebuild of 1.0 from its release commit.
 
 Release 1.1 is signed off. Run r12 (`make signoff` in a clean clone, started
 at commit 88a2dd2 and moved forward between its three passes,
-`runs/r12_release_1_1.rst`) rebuilt 1.0 byte for byte and built 1.1 on the
-1.0 floorplan with the 1.0 pin shapes. Its third pass (commit b3dfba4)
+`runs/r12_release_1_1.rst`) rebuilt 1.0 byte for byte as r11 had and built
+1.1 on the 1.0 floorplan with the 1.0 pin shapes. Its third pass (commit b3dfba4)
 printed `SIGNOFF PASS atvd: 30 passed` and passed all 9 own checks, and the
 release run rel-r12 on the same database passed as well. The rtl failure of
 r11 came from two synthesis effects that the flow now holds back
-(specification, section 7.9).
+(specification, section 7.9). Before the third pass's own checks, a make
+started without the 1.1 settings had resynthesized the 1.0 sources in the
+same build tree, and make redid 1.1's synthesis (byte for byte the same),
+floorplan, placement and scan for check-floorplan; the record gives what each
+check read.
 
 ## Targets and results
 
@@ -71,8 +75,8 @@ faults`. `make signoff` at that commit still rebuilds it, and release 1.1
 rebuilds its layout from that commit as the start of its frozen check (r12's
 rebuild equals r11's byte for byte).
 
-Release 1.1 is the commit that records runs r12 and rel-r12, whose
-runs/signoff.csv holds their figures. Its layout is the database of r12's
+Release 1.1 is commit 7c9792f, tagged v1.1, which records runs r12 and
+rel-r12 and whose runs/signoff.csv holds their figures. Its layout is the database of r12's
 second pass (flow of commit e73642d), which the third pass (commit b3dfba4)
 signed off. The release run rel-r12 (`signoff run signoff/atvd_eco.toml
 --release -j 12` on that database, nothing else running) printed
