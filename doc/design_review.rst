@@ -181,7 +181,7 @@ E1    medium    STANDARD written as L 81 samples into a     The interface gives 
                 that line has no L window and the AGC
                 does not step within two lines
 E2    medium    The first equalizing line after each lock   None. Holding the training until the first  open       unit_frontend_flat (16 windows),
-                is not skipped, because the skip starts     broad pulse would delay carrier lock by               unit_frontend_rtl (5 window-flat
+                is not skipped, because the skip starts     broad pulse would delay carrier lock by                unit_frontend_rtl (5 window-flat
                 with the first broad pulse, and its window  about 20 ms                                            assertions), listed miss
                 runs 4 to 7 samples onto the pulse's
                 trailing edge

@@ -596,7 +596,7 @@ imbalance, yet the weights reach about 600 LSBs (-35 dB) in standard_bg and
 A trace in the 1.1 model (run trace-bg, with scripts that are not in the
 repository) found the weight to be the cause of the wander. Any weight folds
 B/G's main FM carrier onto the picture carrier, which adds to the sync tip a
-term of |w| x 0.224 of the tip level with a new phase on every line. The
+term in proportion to the weight, with a new phase on every line. The
 tip code then varies by 0.0056 codes rms per LSB of weight in the 1.0 case
 and 0.0073 in standard_bg. A fixed weight of -531-535j with LMS_ENABLE low
 reproduces the wander (tips 8 to 23 and 5 to 25 after line 40), and the same
