@@ -83,6 +83,8 @@ ci-e2        961349b    ``.ci/run`` in a clean clone with an empty HOME at nice 
                         157 pins from eco/pins_1_0.tcl, floorplan check 40 passed
 ci-e3        7320fef    ``.ci/run`` in a clean clone with an empty HOME at nice 10 beside
                         the 8-thread ECO of r12: pass (2 passed, 0 failed) in 13 min 11 s
+ci-e4        7c9792f    ``.ci/run`` in a clean clone with an empty HOME at nice 10 beside
+                        an 8-thread flow run: pass (2 passed, 0 failed) in 11 min 10 s
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record

@@ -141,9 +141,9 @@ Listed misses that release 1.1 carries:
 - `make signoff-1.0` runs this checkout's flow, whose synthesis and eco stage
   differ from those of commit 45e7de3, so its layout is not release 1.0's.
 
-CI: `.ci/run` passed from a clean clone with an empty HOME in 13 min 11 s at
-nice 10 beside the 8-thread ECO of r12 (run ci-e3, commit 7320fef), and in
-20 min 15 s on an idle machine for release 1.0 (ci-r09). CI builds the
+CI: `.ci/run` passed from a clean clone with an empty HOME in 11 min 10 s at
+nice 10 beside an 8-thread flow run on release 1.1's commit 7c9792f (run
+ci-e4), and in 20 min 15 s on an idle machine for release 1.0 (ci-r09). CI builds the
 patched copy and runs the 1.1 function checks beside the 1.1 flow through
 placement.
 
