@@ -156,7 +156,9 @@ the IHP SG13G2 platform files of OpenROAD-flow-scripts under `$FLOW_HOME`, and
 for `make model` the Debian package rumur.
 
 The commands of release 1.1 are listed below. The others run on the 1.0
-sources of the checkout.
+sources of the checkout. Files under `build/eco` must be made through these
+targets: a file target named there directly takes the 1.0 settings and
+rebuilds the 1.1 stages from the 1.0 sources.
 
 | command | what it does |
 |---|---|
