@@ -160,6 +160,19 @@ the same database with nothing else running (run rel-r12) and printed::
     PASS  record       27 of 27 items passed, 0 s
     SIGNOFF PASS atvd: 31 passed; not applicable: rebuilt, levels, faults
 
+Fourth pass
+-----------
+
+To show that the layout repeats without the stray make, make signoff was
+started once more in the same clone at commit 326ebf1. It redid the 1.1
+stages from the clock tree on. Its placement, scan and clock-tree reports
+equal pass 1's figure for figure, and its routed, ECO and final databases
+(5_route.odb, 5_eco.odb, 6_final.odb) and final DEF are byte for byte those of
+passes 1 and 2. The SPEF and the GDS differ from pass 2's files only by the
+dates that they carry, as far as was checked (the SPEF's header line); the
+GDS was not compared shape by shape. The fourth pass's sign-off and own checks
+were still running when this record was written.
+
 Frozen
 ------
 
@@ -254,5 +267,5 @@ Not checked in this run
   compared all 27.
 - The unit testbenches, which are not part of make signoff (runs lms-e1,
   flat-e1, unit-e1 and tip-e1 in the e01 record).
-- A clean rerun of pass 3's own checks without the stray make described
-  above.
+- A finished fourth pass: its sign-off and own checks on the repeated
+  database were still running when this record was written.
