@@ -168,9 +168,9 @@ started once more in the same clone at commit 326ebf1. It redid the 1.1
 stages from the clock tree on. Its placement, scan and clock-tree reports
 equal pass 1's figure for figure, and its routed, ECO and final databases
 (5_route.odb, 5_eco.odb, 6_final.odb) and final DEF are byte for byte those of
-passes 1 and 2. The SPEF and the GDS differ from pass 2's files only by the
-dates that they carry, as far as was checked (the SPEF's header line); the
-GDS was not compared shape by shape. The fourth pass's sign-off and own checks
+passes 1 and 2. The route stage's SPEF and the GDS differ from the earlier
+files as whole files. Each carries the date it was written, and their
+contents were not compared further. The fourth pass's sign-off and own checks
 were still running when this record was written.
 
 Frozen
