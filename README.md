@@ -29,7 +29,9 @@ r11 came from two synthesis effects that the flow now holds back
 started without the 1.1 settings had resynthesized the 1.0 sources in the
 same build tree, and make redid 1.1's synthesis (byte for byte the same),
 floorplan, placement and scan for check-floorplan; the record gives what each
-check read.
+check read. A fourth pass, redone from the clock tree on with nothing else in
+the tree, gave routed, ECO and final databases byte for byte equal to the
+signed-off ones.
 
 ## Targets and results
 
