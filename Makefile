@@ -16,15 +16,16 @@ export TMPDIR ?= /tmp
 help:
 	@echo "targets: ci signoff signoff-1.0 check-function model cases bench-local synth floorplan place"
 	@echo "         check-floorplan scan clock route eco final gds views $(OWN_CHECKS)"
-	@echo "         base eco-pins eco-src eco-place eco-build eco-function eco-unit"
+	@echo "         base base-pins"
 
 include $(sort $(wildcard mk/*.mk))
 
 # ------------------------------------------------------------------------------
 # Function checks that need only the sources
 # ------------------------------------------------------------------------------
-# Release 1.1 is judged on the patched copy of the 1.0 sources (mk/eco.mk).
-check-function: eco-function
+check-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -32,7 +33,6 @@ check-function: eco-function
 # The function checks and the flow to placement run side by side, the first
 # on seven jobs and the second on eight threads.
 ci:
-	$(MAKE) eco-src
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 	@echo "ci: 2 passed, 0 failed"
 
@@ -40,18 +40,18 @@ ci-function:
 	$(MAKE) check-function SIGNOFF_JOBS=7
 
 ci-flow:
-	$(MAKE) eco-place
-	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_FLOW)/3_place.odb --out build/signoff/early
-	$(MAKE) check-floorplan FLOW_PRE_SCAN=1 $(ECO_VARS)
+	$(MAKE) place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
+	$(MAKE) check-floorplan FLOW_PRE_SCAN=1
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# The 1.0 layout and the 1.1 layout are built side by side, every stage where
-# its inputs changed. The sign-off command then runs every check on 1.1, and
-# each of the project's own checks follows. A failing own check is open, not
-# failed, while signoff/pending has a row under its name. signoff-1.0 judges
-# the 1.0 flow of this checkout in build/flow.
+# The layout and the 1.0 layout that the frozen check compares it with are
+# built side by side, every stage where its inputs changed. The sign-off
+# command then runs every check, and each of the project's own checks follows.
+# A failing own check is open, not failed, while signoff/pending has a row
+# under its name.
 OWN_CHECKS  := check-floorplan check-clocks check-resets check-macro-outputs \
                check-utilization check-current-density check-scan-shift check-xprop \
                check-views
@@ -79,18 +79,14 @@ define signoff_run
 	[ $$status = 0 ] && [ $$failed = 0 ]
 endef
 
-signoff:
-	$(MAKE) eco-src
-	$(MAKE) -j 2 base eco-build
-	$(MAKE) signoff-1.1
-
-signoff-1.1: eco-src
-	$(call signoff_run,$(ECO_CONFIG),$(ECO_SIGNOFF),eco,$(ECO_VARS) FLOORPLAN_DB=$(ECO_FLOW)/3_scan.odb)
-
 SIGNOFF_OUT ?= build/signoff/full
 
-signoff-1.0:
-	$(MAKE) final gds views
+signoff:
+	$(MAKE) -j 2 base final-views
 	$(call signoff_run,$(CONFIG),$(SIGNOFF_OUT),full,FLOORPLAN_DB=$(BACKEND_DIR)/3_scan.odb)
 
-.PHONY: help check-function ci ci-function ci-flow signoff signoff-1.0 signoff-1.1
+final-views:
+	$(MAKE) final gds views
+
+.PHONY: help check-function ci ci-function ci-flow signoff final-views
+

@@ -16,8 +16,8 @@ FLOW_IMAGE_PX ?= 1200
 # Until scan insertion the floorplan check skips the chains only when asked.
 FLOW_PRE_SCAN ?=
 
-# Pin shapes of a frozen layout, for a build again on its outline
-FLOW_PIN_PLACES ?=
+# Pin shapes of the frozen 1.0 layout
+FLOW_PIN_PLACES ?= flow/atvd/pins_1_0.tcl
 
 # The RTL list is design.json's where it exists.
 ifndef FLOW_RTL

@@ -7,8 +7,9 @@ UNIT_FRONTEND_DIR   := build/unit/frontend
 UNIT_FRONTEND_RTL   := rtl/dc_remove.sv rtl/iq_correct.sv rtl/pipelined_multiplier.sv \
                        rtl/halfband_dec.sv rtl/slot_buffer.sv
 UNIT_FRONTEND_UNITS := dc_remove iq_correct halfband halfband_burst \
-                       sync_bg sync_dk_jump sync_i sync_l sync_mn sync_reserved sync_glitch \
-                       sync_bg_field sync_mn_field store_lms lms_keep
+                       sync_bg sync_dk_jump sync_i sync_l sync_l_flat sync_mn sync_reserved sync_glitch \
+                       sync_bg_field sync_dk_field sync_mn_field lms_bg_a2 lms_bg_line lms_dk_a2 lms_l_am \
+                       lms_mn_fm store_lms lms_keep
 
 # Sync detector, sync-tip store and estimator, with the PDK memory models
 UNIT_FRONTEND_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -23,9 +24,10 @@ UNIT_FRONTEND_MACRO := $(UNIT_FRONTEND_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 UNIT_FRONTEND_STARTS      := ones 1 2 3
 UNIT_FRONTEND_START_UNITS := dc_remove iq_correct halfband halfband_burst sync_bg sync_l store_lms lms_keep
 
-.PHONY: unit_frontend unit_frontend_lint unit_frontend_rtl unit_frontend_start unit_frontend_lms
+.PHONY: unit_frontend unit_frontend_lint unit_frontend_rtl unit_frontend_start unit_frontend_lms \
+        unit_frontend_flat
 
-unit_frontend: unit_frontend_lint unit_frontend_rtl unit_frontend_start unit_frontend_lms
+unit_frontend: unit_frontend_lint unit_frontend_rtl unit_frontend_start unit_frontend_lms unit_frontend_flat
 	@echo "unit_frontend: passed"
 
 unit_frontend_lint:
@@ -60,6 +62,12 @@ unit_frontend_start:
 	    $(UNIT_FRONTEND_START_UNITS) || exit 1; \
 	done
 
-# Estimator convergence in the model (about one minute)
+# Estimator convergence in the model (about two and a half minutes on three
+# processes)
 unit_frontend_lms:
 	$(PYTHON) tests/unit/frontend/lms_convergence.py
+
+# Flat sync tip and porch of every standard and line type in the model,
+# against the training window (about 40 seconds)
+unit_frontend_flat:
+	$(PYTHON) tests/unit/frontend/flat_tip.py --check

@@ -29,7 +29,7 @@ UNIT_VIDEO_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg1
                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: unit_video unit_video_lint unit_video_model unit_video_carrier unit_video_nyquist \
-        unit_video_back unit_video_phase unit_video_checks unit_video_start unit_video_cells
+        unit_video_back unit_video_phase unit_video_checks unit_video_start unit_video_cells unit_video_tip
 
 unit_video: unit_video_lint unit_video_model unit_video_carrier unit_video_nyquist unit_video_back \
             unit_video_phase unit_video_checks unit_video_start
@@ -59,6 +59,12 @@ unit_video_lint:
 unit_video_model:
 	$(PYTHON) tests/unit/video/check_carrier_model.py
 	$(PYTHON) tests/unit/video/check_carrier_model.py --false-lock
+
+# Sync-tip settling after carrier lock, 96 lines of each standard case. It
+# prints a table and fails only when a case cannot be measured (about 35
+# seconds).
+unit_video_tip:
+	$(PYTHON) tests/unit/video/tip_settling.py
 
 $(UNIT_VIDEO_CASES)/info: tests/unit/video/gen_unit_cases.py tests/unit/video/tv_signal.py \
                           model/atvd_model/carrier.py model/atvd_model/video.py model/atvd_model/video_tables.py

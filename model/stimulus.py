@@ -94,6 +94,8 @@ class Settings:
     overrange_start:   int   = -1
     overrange_samples: int   = 0
     overrange_gain:    float = 1.0
+    step_sample:       int   = -1
+    step_db:           float = 0.0
     seed:              int   = 1
 
 
@@ -263,6 +265,8 @@ def synthesize(settings):
     if settings.overrange_samples > 0:
         first = guard + settings.overrange_start
         channel[first:first + settings.overrange_samples] *= settings.overrange_gain
+    if settings.step_sample >= 0:
+        channel[guard + settings.step_sample:] *= 10.0 ** (settings.step_db / 20.0)
 
     # Q path carries the gain and phase error
     gain = 10.0 ** (settings.gain_error_db / 20.0)

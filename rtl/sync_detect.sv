@@ -29,9 +29,9 @@ module sync_detect (
   localparam logic [8:0]  VSYNC_LINES_MAX = 9'd511;
 
   // Positions from the detected leading edge
-  localparam logic [9:0]  TRAIN_START         = 10'd22;
-  localparam logic [9:0]  TRAIN_START_L       = 10'd90;
-  localparam logic [9:0]  TRAIN_LENGTH        = 10'd48;
+  localparam logic [9:0]  TRAIN_START         = 10'd18;
+  localparam logic [9:0]  TRAIN_START_L       = 10'd80;
+  localparam logic [9:0]  TRAIN_LENGTH        = 10'd32;
   localparam logic [9:0]  CAPTURE_TIP_START   = 10'd42;
   localparam logic [9:0]  CAPTURE_PORCH_START = 10'd123;
   localparam logic [9:0]  CAPTURE_LENGTH      = 10'd15;

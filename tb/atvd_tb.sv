@@ -287,10 +287,17 @@ module atvd_tb;
   bit          info_loops;
   logic [15:0] control;
 
+  // A patched copy of the sources keeps its cases apart, named by +cases=DIR
+  function automatic string case_path(input string file);
+    string directory;
+    if (!$value$plusargs("cases=%s", directory)) directory = "tests/cases";
+    return {directory, "/", case_name, "/", file};
+  endfunction
+
   function automatic int open_case_file(input string file);
     int handle;
-    handle = $fopen({"tests/cases/", case_name, "/", file}, "r");
-    if (handle == 0) fail($sformatf("cannot read tests/cases/%s/%s", case_name, file));
+    handle = $fopen(case_path(file), "r");
+    if (handle == 0) fail($sformatf("cannot read %s", case_path(file)));
     return handle;
   endfunction
 
@@ -300,13 +307,36 @@ module atvd_tb;
     return 1'b1;
   endfunction
 
+  // Word files are read with $readmemh, which skips the header comment and
+  // stops the run on a line that is not hex.  Entries past the end of the
+  // file keep the fill, whose bit 32 no word of a case sets, so the first
+  // filled entry gives the length.  The fill reaches one entry past the
+  // length that info.txt gives, so a longer file runs on into older words
+  // and cannot match it.
+  localparam int          CASE_WORDS = 524288;
+  localparam logic [32:0] CASE_FILL  = {1'b1, 32'h0};
+
+  logic [32:0] case_words [CASE_WORDS];
+
+  function automatic int read_words(input string file, input int expected);
+    int handle;
+    int count;
+    handle = open_case_file(file);
+    if (handle == 0) return 0;
+    $fclose(handle);
+    for (int k = 0; k <= expected + 1 && k < CASE_WORDS; k++) case_words[k] = CASE_FILL;
+    $readmemh(case_path(file), case_words);
+    count = 0;
+    while (count < CASE_WORDS && !case_words[count][32]) count++;
+    return count;
+  endfunction
+
   task automatic load_case(input string name, input int limit_samples = 0);
     int    handle;
     int    items;
     string line;
     string key;
     string value;
-    logic [31:0] word;
     logic [15:0] address;
     logic [15:0] data;
 
@@ -344,69 +374,21 @@ module atvd_tb;
     end
 
     // adc.hex
-    u_adc.count = 0;
+    u_adc.count = read_words("adc.hex", info_samples);
     u_adc.next  = 0;
-    handle = open_case_file("adc.hex");
-    if (handle != 0) begin
-      while ($fgets(line, handle)) begin
-        if (!data_line(line)) continue;
-        if ($sscanf(line, "%h", word) != 1) begin
-          fail($sformatf("unreadable line in %s/adc.hex: %s", name, line));
-          break;
-        end
-        if (u_adc.count < $size(u_adc.samples)) u_adc.samples[u_adc.count] = word[24:0];
-        u_adc.count++;
-      end
-      $fclose(handle);
-    end
+    for (int k = 0; k < u_adc.count && k < $size(u_adc.samples); k++) u_adc.samples[k] = case_words[k][24:0];
 
     // cvbs.hex
-    u_cvbs.count = 0;
-    handle = open_case_file("cvbs.hex");
-    if (handle != 0) begin
-      while ($fgets(line, handle)) begin
-        if (!data_line(line)) continue;
-        if ($sscanf(line, "%h", word) != 1) begin
-          fail($sformatf("unreadable line in %s/cvbs.hex: %s", name, line));
-          break;
-        end
-        if (u_cvbs.count < $size(u_cvbs.expected)) u_cvbs.expected[u_cvbs.count] = word[10:0];
-        u_cvbs.count++;
-      end
-      $fclose(handle);
-    end
+    u_cvbs.count = read_words("cvbs.hex", info_cvbs);
+    for (int k = 0; k < u_cvbs.count && k < $size(u_cvbs.expected); k++) u_cvbs.expected[k] = case_words[k][10:0];
 
     // audio.hex
-    u_audio.count = 0;
-    handle = open_case_file("audio.hex");
-    if (handle != 0) begin
-      while ($fgets(line, handle)) begin
-        if (!data_line(line)) continue;
-        if ($sscanf(line, "%h", word) != 1) begin
-          fail($sformatf("unreadable line in %s/audio.hex: %s", name, line));
-          break;
-        end
-        if (u_audio.count < $size(u_audio.expected)) u_audio.expected[u_audio.count] = word;
-        u_audio.count++;
-      end
-      $fclose(handle);
-    end
+    u_audio.count = read_words("audio.hex", info_audio);
+    for (int k = 0; k < u_audio.count && k < $size(u_audio.expected); k++) u_audio.expected[k] = case_words[k][31:0];
 
     // agc.hex
-    u_agc.count = 0;
-    handle = open_case_file("agc.hex");
-    if (handle != 0) begin
-      while ($fgets(line, handle)) begin
-        if (!data_line(line)) continue;
-        if ($sscanf(line, "%h", word) != 1) begin
-          fail($sformatf("unreadable line in %s/agc.hex: %s", name, line));
-          break;
-        end
-        if (u_agc.count < $size(u_agc.expected)) u_agc.expected[u_agc.count] = word[9:0];
-        u_agc.count++;
-      end
-      $fclose(handle);
-    end
+    u_agc.count = read_words("agc.hex", info_agc);
+    for (int k = 0; k < u_agc.count && k < $size(u_agc.expected); k++) u_agc.expected[k] = case_words[k][9:0];
 
     // regs.hex
     case_register_count = 0;
@@ -515,12 +497,24 @@ module atvd_tb;
     if (u_adc.next < u_adc.count) fail($sformatf("only %0d of %0d samples taken", u_adc.next, u_adc.count));
   endtask
 
-  // The stream ends with the case, so the outputs drain and then stop
+  function automatic bit all_delivered();
+    return u_cvbs.reached_end() && u_audio.reached_end() && u_agc.position == u_agc.count;
+  endfunction
+
+  // The stream ends with the case, so the outputs drain and then stop.  Once
+  // every expected word, frame and gain has been seen, the wait ends after
+  // one audio frame period and a little more, in which a surplus frame would
+  // still show.  A case that is cut short waits the whole drain time.
+  localparam real SURPLUS_NS = 25000.0;
+
   task automatic drain_outputs(input real drain_us);
+    real start;
     wait_samples_done(real'(u_adc.count - u_adc.next) * ADC_PERIOD_NS * 1.5e-3 + 200.0);
     u_cvbs.gaps_allowed  = 1'b1;
     u_audio.gaps_allowed = 1'b1;
-    wait_ns(drain_us * 1000.0);
+    start = $realtime;
+    while (!all_delivered() && $realtime - start < drain_us * 1000.0 - SURPLUS_NS) wait_ns(500.0);
+    wait_ns(SURPLUS_NS);
   endtask
 
   // Every expected word must have been seen once the stream has drained
@@ -1386,13 +1380,13 @@ module atvd_tb;
     expect_register(REG_CARRIER_FREQ, 16'(info_carrier_freq), {name, " CARRIER_FREQ"});
   endtask
 
-  task automatic run_case(input string name, input int limit_samples);
+  task automatic run_case(input string name);
     int errors_before;
     errors_before = checker_errors();
     u_cvbs.shown.delete();
     u_audio.shown.delete();
     u_agc.shown.delete();
-    load_case(name, limit_samples);
+    load_case(name);
     rst_n = 1'b0;
     wait_ns(random_real(random_state, 50.0, 200.0));
     restart_checkers();
@@ -1402,12 +1396,8 @@ module atvd_tb;
     apply_case_registers();
     start_traffic();
     drain_outputs(60.0);
-    if (limit_samples == 0) begin
-      check_all_delivered(name);
-      check_loop_state(name);
-    end else if (u_cvbs.words < limit_samples / 2 - 2000) begin
-      fail($sformatf("%s: only %0d CVBS words compared", name, u_cvbs.words));
-    end
+    check_all_delivered(name);
+    check_loop_state(name);
     note($sformatf("%s: %0d samples, %0d CVBS words, %0d audio frames, %0d agc updates, %0d errors",
                    name, u_adc.next, u_cvbs.words, u_audio.frames, u_agc.position, checker_errors() - errors_before));
     u_cvbs.words   = 0;
@@ -1415,30 +1405,28 @@ module atvd_tb;
     u_adc.enabled  = 1'b0;
   endtask
 
-  // A line is 3456 samples at 54 Msps (M/N 3432).  The standard cases are
-  // cut to their first 16 lines to keep the run's time in bounds, and the
-  // comparison covers what is run.  The L case runs in full for its
-  // training window, which acts only once sync has locked.  The other
+  // The D/K, I and M/N cases end in carrier acquisition after 14 lines.  The
+  // L case runs for 26 lines, because its sync locks only at line 17 and its
+  // carrier loop at line 21.  B/G runs in the standard change below,
+  // on a strong signal with both FM carriers at full deviation.  The other
   // signal cases take a second run: the mirror case for its estimator
-  // updates, the vertical case for its field sync, which starts at its line
-  // 22, and the case one line frequency off for the carrier loop's lock at
-  // line 21.
+  // updates, and the vertical case for its field sync, which starts at its
+  // line 22, after the carrier loop has locked at line 21 from one line
+  // frequency off and a level step.
   localparam int LINE_SAMPLES = 3456;
 
   task automatic run_standards();
     power_up();
-    run_case("standard_bg", 16 * LINE_SAMPLES);
-    run_case("standard_dk", 16 * LINE_SAMPLES);
-    run_case("standard_i",  16 * LINE_SAMPLES);
-    run_case("standard_l",  0);
-    run_case("standard_mn", 16 * LINE_SAMPLES);
-    run_case("fm_full_dev", 16 * LINE_SAMPLES);
-    run_case("standard_reserved", 0);
-    run_case("loops_off",   0);
+    run_case("standard_dk");
+    run_case("standard_i");
+    run_case("standard_l");
+    run_case("standard_mn");
+    run_case("standard_reserved");
+    run_case("loops_off");
     standard_change();
   endtask
 
-  // STANDARD goes from B/G to L about 80 samples into a locked line, without
+  // STANDARD goes from B/G to L about 70 samples into a locked line, without
   // a dsp soft reset.  The sync detector keeps the B/G porch bound until the
   // next line start, and the B/G back porch lies above it, so the L training
   // window of that same line is marked and the AGC steps toward the L target
@@ -1447,7 +1435,7 @@ module atvd_tb;
   // the change, so any step after it and inside the line is the L one.  From
   // the change on the outputs are not compared.
   localparam real LINE_NS       = 64000.0;
-  localparam real CHANGE_NS     = 6000.0;
+  localparam real CHANGE_NS     = 5200.0;
   localparam real STEP_LIMIT_NS = 20000.0;
 
   task automatic standard_change();
@@ -1462,7 +1450,7 @@ module atvd_tb;
     u_cvbs.shown.delete();
     u_audio.shown.delete();
     u_agc.shown.delete();
-    load_case("strong_bg", 0);
+    load_case("standard_bg");
     rst_n = 1'b0;
     wait_ns(random_real(random_state, 50.0, 200.0));
     restart_checkers();
@@ -1494,6 +1482,10 @@ module atvd_tb;
     u_cvbs.gaps_allowed  = 1'b1;
     u_audio.gaps_allowed = 1'b1;
     u_agc.second_step    = 1'b1;
+    if (u_cvbs.words == 0 || u_audio.frames == 0 || u_agc.position == 0)
+      fail("standard change: the B/G outputs were not compared before the change");
+    note($sformatf("standard_bg: %0d CVBS words, %0d audio frames and %0d agc updates compared before the change",
+                   u_cvbs.words, u_audio.frames, u_agc.position));
     wait_ns(line_start + CHANGE_NS - $realtime);
     gain    = agc_gain;
     strobes = u_agc.strobes;
@@ -1518,9 +1510,8 @@ module atvd_tb;
 
   task automatic run_signals();
     power_up();
-    run_case("mirror_bg", 0);
-    run_case("vertical",  0);
-    run_case("carrier_line_offset", 0);
+    run_case("mirror_bg");
+    run_case("vertical");
   endtask
 
   // ==========================================================================
@@ -1724,7 +1715,7 @@ module atvd_tb;
   localparam real VID_FAST_PPM   = 30000.0;
   localparam real VID_SLOW_PPM   = -10000.0;
   localparam real AUD_FAST_PPM   = 7.0e6;
-  localparam real AUD_HOLD_NS    = 5.7e6;
+  localparam real AUD_HOLD_NS    = 5.5e6;
   localparam real AUD_NOMINAL_NS = 250000.0;
   localparam real RECOVERY_NS    = 300000.0;
 

@@ -16,6 +16,7 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(HERE))
 
 from atvd_model import frontend as fe   # noqa: E402
+import flat_tip                          # noqa: E402
 import tv_signal as tv                   # noqa: E402
 
 RTL = ROOT / "rtl"
@@ -335,10 +336,26 @@ def model_store_lms(standard, slot_i, slot_q, flags, enable):
     # the accumulator and the intermediate values of every block
     acc = (0, 0)
     blocks = []
-    for _, _, words in filled:
-        acc, info = fe.lms_block(words, standard, acc)
+    for count, (_, _, words) in enumerate(filled):
+        acc, info = fe.lms_block(words, standard, acc, min(count, fe.LMS_STEP_UPDATES))
         blocks.append((acc, info))
     return filled, loads, blocks
+
+
+def expected_records(blocks):
+    """The estimator's records by kind, from the model's intermediate values."""
+    pictures = []
+    rhos = []
+    downs = []
+    sums = []
+    for _, info in blocks:
+        for line in info["lines"]:
+            pictures.append(line["pictures"])
+            rhos += [(hypothesis,) + rho for hypothesis, rho in enumerate(line.get("rho", []))]
+            if "error" in line:
+                downs += [(0, line["error"][0]), (1, line["error"][1])]
+        sums.append(info["error"])
+    return {"PIC": pictures, "RHO": rhos, "DOWN": downs, "ESUM": sums}
 
 
 def check_store_lms(tally, name, records, standard, filled, loads, blocks):
@@ -347,13 +364,16 @@ def check_store_lms(tally, name, records, standard, filled, loads, blocks):
     rtl_fills = [r[0] for r in records.get("FILL", [])]
     tally.check(f"{name}_fill_slots", rtl_fills == [f[0] for f in filled],
                 f"rtl {len(rtl_fills)} model {len(filled)} first {rtl_fills[:3]} {[f[0] for f in filled][:3]}")
-    sums = [b[1]["sums"] for b in blocks]
-    bad = compare(sums, records.get("SUMS", []))
-    tally.check(f"{name}_block_sums", bad < 0, f"blocks {len(sums)} first mismatch {bad}")
-    scale = [b[1]["amp"] + (b[1]["shift"], b[1]["shift_q"]) + b[1]["error"]
-             for b in blocks if "amp" in b[1]]
-    bad = compare(scale, records.get("SCALE", []))
-    tally.check(f"{name}_amplitudes_and_error", bad < 0, f"blocks {len(scale)} first mismatch {bad}")
+    expected = expected_records(blocks)
+    for kind, label in (("PIC", "picture_sums"), ("RHO", "phase_tests"), ("DOWN", "line_errors"),
+                        ("ESUM", "block_errors")):
+        observed = records.get(kind, [])
+        bad = compare(expected[kind], observed)
+        detail = f"values {len(expected[kind])} first mismatch {bad}"
+        if bad >= 0:
+            detail += (f" model {expected[kind][bad] if bad < len(expected[kind]) else None}"
+                       f" rtl {observed[bad] if bad < len(observed) else None}")
+        tally.check(f"{name}_{label}", bad < 0, detail)
     done = records.get("DONE", [])
     bad = compare([b[0] for b in blocks], [d[1:] for d in done])
     tally.check(f"{name}_weight_accumulator", bad < 0, f"first mismatch {bad}")
@@ -394,6 +414,40 @@ def add_bursts(standard, slot_i, slot_q):
     return slot_i, slot_q
 
 
+def flat_lines(standard, segments, flags, work):
+    """Writes the flat range of every line start for the testbench, taken
+    from the same segments without sound, noise, tuner offset, imbalance or
+    DC."""
+    code = fe.standard_code(standard)
+    parts = []
+    for lines, seed, extra in segments:
+        # the tuner offset turns the carrier by up to 4 degrees across a window
+        fields = dict(extra, sound=[], noise_rms=0.0, carrier_error_hz=0.0)
+        sig = tv.Signal(standard=code, seed=seed, **fields)
+        i, q, _ = tv.synthesize(sig, lines * 3456)
+        parts.append(flat_tip.derotated(*flat_tip.front_end(i, q), code))
+    table = flat_tip.line_table(np.concatenate(parts), flags, code)
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "flat.txt").write_text("".join(f"{first} {last}\n" for first, last, _ in table))
+    return table
+
+
+def check_window_flat(tally, name, records, table):
+    """Every window lies inside the flat range of its line, and windows on
+    line syncs were seen."""
+    counts = {kind: [0, 0, 0] for kind in range(len(flat_tip.KIND_NAMES))}
+    for kind in (row[2] for row in table):
+        counts[kind][0] += 1
+    for line, first, last, inside in records.get("WINDOW", []):
+        kind = table[line][2] if 0 <= line < len(table) else flat_tip.KIND_NONE
+        counts[kind][1] += 1
+        counts[kind][2] += 1 - inside
+    off = sum(c[2] for c in counts.values())
+    detail = ", ".join(f"{flat_tip.KIND_NAMES[k]} {c[0]} lines {c[1]} windows {c[2]} off"
+                       for k, c in counts.items() if c[0] or c[1])
+    tally.check(f"{name}_window_flat", off == 0 and counts[flat_tip.KIND_NORMAL][1] > 0, detail)
+
+
 def test_sync_case(tally, work, rng, name, standard, segments, vertical=True, bursts=False):
     """segments: (lines, seed, extra Signal fields) played back to back.
     vertical: the case must skip lines of a vertical interval, otherwise it
@@ -412,8 +466,10 @@ def test_sync_case(tally, work, rng, name, standard, segments, vertical=True, bu
                     f"widths near the limit {near}")
     gaps = slot_gaps(len(slot_i), rng)
     enable = np.ones(len(slot_i), dtype=np.int64)
-    records = run_sync_lms(binary, work / name, standard, slot_i, slot_q, gaps, enable)
     flags, lock = fe.sync_detect(slot_i, slot_q, standard)
+    table = flat_lines(standard, segments, flags, work / name)
+    records = run_sync_lms(binary, work / name, standard, slot_i, slot_q, gaps, enable)
+    check_window_flat(tally, name, records, table)
     expected = [(n,) + tuple(int(v) for v in flags[n]) + (int(lock[n]),) for n in range(len(slot_i))]
     observed = records.get("F", [])
     bad = compare(expected, observed)
@@ -547,12 +603,30 @@ def block_data(rng, kind, pos, phase):
         # strong carrier on the notch zero, weak picture on its mirror
         y = 20000 * np.exp(-1j * (omega * pos + phase)) + 300 * np.exp(1j * omega * pos)
         return np.round(y.real).astype(np.int64), np.round(y.imag).astype(np.int64)
-    # tone with an image of the given sign, tip four times the porch
+    if kind in ("late", "early", "moved", "bright"):
+        # tone with an image and a sound carrier on its mirror.  late and
+        # early take the porch range one sample after or before its place,
+        # moved turns the sound carrier between the ranges as FM would, and
+        # bright has the porch four times the tip with the sound moved.
+        porch = pos >= 100
+        shift = {"late": 1, "early": -1}.get(kind, 0)
+        at = pos + np.where(porch, shift, 0)
+        tip_level, porch_level = (5000.0, 20000.0) if kind == "bright" else (20000.0, 5000.0)
+        tone = np.where(porch, porch_level, tip_level) * np.exp(1j * (omega * at + phase))
+        jump = rng.uniform(0.6, 2.5) * rng.choice([-1, 1]) if kind in ("moved", "bright") else 0.0
+        sound = 6000 * np.exp(-1j * (omega * at - 1.1 - np.where(porch, jump, 0.0)))
+        y = tone + (0.12 - 0.05j) * np.conj(tone) + sound + rng.normal(0, 30, count) * (1 + 1j)
+        return np.round(y.real).astype(np.int64), np.round(y.imag).astype(np.int64)
+    # tone with an image of the given sign, tip four times the porch; the
+    # image_ kinds drive the weight to its limits, faint gives a small error
     sign = -1 if kind.endswith("minus") else 1
     scale = {"small_plus": 0.01, "small_minus": 0.003, "tiny": 0.0004}.get(kind, 1.0)
+    image = {"image_plus": 0.9 + 0.3j, "image_minus": 0.9 + 0.3j, "faint": 0.0001}.get(kind, 0.25 + 0.1j)
+    noise = 3.0 if kind == "faint" else 30 * scale
     level = np.where(pos < 100, 20000.0, 5000.0) * scale
     tone = level * np.exp(1j * (omega * pos + phase))
-    y = tone + sign * (0.25 + 0.1j) * np.conj(tone) + rng.normal(0, 30 * scale, count) * (1 + 1j)
+    y = tone + sign * image * np.conj(tone) + rng.normal(0, noise, count) * (1 + 1j)
+    y = np.clip(y.real, -32768, 32767) + 1j * np.clip(y.imag, -32768, 32767)
     return np.round(y.real).astype(np.int64), np.round(y.imag).astype(np.int64)
 
 
@@ -575,7 +649,7 @@ def amplitude_block(rng, target):
     phases = rng.uniform(0, 2 * np.pi, fe.STORE_LINES)
 
     def amplitude(alpha):
-        return max(fe.lms_block(tone_block(alpha, phases), 0, (0, 0))[1]["amp"])
+        return max(fe.lms_block(tone_block(alpha, phases), 0, (0, 0))[1]["lines"][0]["amp"])
 
     grid = np.linspace(0.5, 1.0, 201)
     values = [amplitude(a) for a in grid]
@@ -633,7 +707,8 @@ def test_store_lms(tally, work, rng):
         kinds += ["idle"] * 6
         line_data += ["zero"] * 6
 
-    for block, pattern in [("image_minus", compact)] * 36:
+    for block, pattern in ([(kind, compact) for kind in ("late", "early", "moved", "bright", "faint")] * 2
+                           + [("image_minus", compact)] * 36):
         kinds += pattern
         line_data += [block] * len(pattern)
 
@@ -663,20 +738,29 @@ def test_store_lms(tally, work, rng):
     tally.check("store_lms_load_boundary", fe.LMS_APPLY_WAIT in waits
                 and any(w > fe.LMS_APPLY_WAIT for w in waits),
                 f"slots from fill to load {sorted(set(waits))[:6]}")
+    lines = [line for _, info in blocks for line in info["lines"]]
     skipped = sum(1 for b in blocks if b[1].get("skipped"))
+    silent = sum(1 for line in lines if "error" not in line)
     limits = {b[0][0] for b in blocks} | {b[0][1] for b in blocks}
     limited = int(fe.LMS_WEIGHT_LIMIT in limits) + int(-fe.LMS_WEIGHT_LIMIT in limits)
-    amps = {max(b[1]["amp"]) for b in blocks if "amp" in b[1]}
+    amps = {max(line["amp"]) for line in lines if "amp" in line}
     levels = all(a in amps for a in (20641, 20642, 26007, 26008))
     saturated = sum(1 for b in blocks if "delta" in b[1] and fe.LMS_DELTA_LIMIT in map(abs, b[1]["delta"]))
-    shifts = sorted({b[1]["shift"] for b in blocks if "shift" in b[1]})
-    q_shifts = sorted({b[1]["shift_q"] for b in blocks if "shift_q" in b[1]})
-    totals = sorted({b[1]["shift"] - b[1]["shift_q"] - 14 - b[1]["cube"] for b in blocks if "cube" in b[1]})
-    tally.check("store_lms_exercised", skipped >= 2 and limited == 2 and levels and saturated >= 1 and len(filled) >= 30
-                and min(q_shifts) < 0 < max(q_shifts) and min(totals) < 0 < max(totals),
-                f"fills {len(filled)} skipped {skipped} weight limits {limited} cube levels {levels} "
-                f"delta limited {saturated} "
-                f"power shifts {shifts} q shifts {q_shifts} step shifts {totals}")
+    steps = sorted({line["step"] for line in lines if line.get("coherent")})
+    orders = sorted({line["sizes"][1] > line["sizes"][0] for line in lines if "sizes" in line})
+    downs = sorted({line["down"] for line in lines if "down" in line})
+    q_shifts = sorted({line["shift_q"] for line in lines if "shift_q" in line})
+    error_shifts = sorted({b[1]["shift_error"] for b in blocks if "shift_error" in b[1]})
+    totals = sorted({b[1]["total"] for b in blocks if "total" in b[1]})
+    late = sum(1 for b in blocks if "delta" in b[1] and b[1]["updates"] >= fe.LMS_STEP_UPDATES)
+    tally.check("store_lms_exercised", skipped >= 2 and silent >= 8 and limited == 2 and levels
+                and saturated >= 1 and len(filled) >= 30 and steps == [-1, 0, 1] and orders == [False, True]
+                and -4 in downs and min(downs) < -4 and min(q_shifts) < 0 < max(q_shifts)
+                and min(error_shifts) < 0 < max(error_shifts) and min(totals) < 0 < max(totals) and late >= 1,
+                f"fills {len(filled)} skipped blocks {skipped} silent lines {silent} weight limits {limited} "
+                f"cube levels {levels} delta limited {saturated} coherent steps {steps} size orders {orders} "
+                f"downs {downs[:3]}..{downs[-3:]} q shifts {q_shifts[0]}..{q_shifts[-1]} "
+                f"error shifts {error_shifts} step shifts {totals} late steps {late}")
 
 
 # ----------------------------------------------------------------------------
@@ -693,6 +777,8 @@ UNITS = {
                                      (34, 23, {"first_line": 90, "start_us": 47.3})], False),
     "sync_i": lambda t, w, r: test_sync_case(t, w, r, "sync_i", 2, [(36, 24, {"first_line": 295})]),
     "sync_l": lambda t, w, r: test_sync_case(t, w, r, "sync_l", 3, [(44, 25, {"first_line": 600})]),
+    "sync_l_flat": lambda t, w, r: test_sync_case(t, w, r, "sync_l_flat", 3,
+                                                  [(44, 33, {"first_line": 600, "video": "flat"})]),
     "sync_mn": lambda t, w, r: test_sync_case(t, w, r, "sync_mn", 4, [(44, 26, {"first_line": 500})]),
     "sync_reserved": lambda t, w, r: test_sync_case(t, w, r, "sync_reserved", 6,
                                                     [(40, 27, {"first_line": 290})]),
@@ -700,8 +786,28 @@ UNITS = {
                                                   [(44, 30, {"first_line": 600})], bursts=True),
     "sync_bg_field": lambda t, w, r: test_sync_case(t, w, r, "sync_bg_field", 0,
                                                     [(345, 28, {"first_line": 600})]),
+    "sync_dk_field": lambda t, w, r: test_sync_case(t, w, r, "sync_dk_field", 1,
+                                                    [(44, 32, {"first_line": 600})]),
     "sync_mn_field": lambda t, w, r: test_sync_case(t, w, r, "sync_mn_field", 4,
                                                     [(300, 29, {"first_line": 500})]),
+    # estimator cases of the convergence run, open loop
+    "lms_bg_a2": lambda t, w, r: test_sync_case(
+        t, w, r, "lms_bg_a2", 0, [(44, 31, {"first_line": 600, "carrier_error_hz": -5000.0,
+                                             "sound": [(5.5e6, -13.0, 50e3, 15000.0),
+                                                       (5.7421875e6, -20.0, 50e3, 1000.0)]})]),
+    "lms_bg_line": lambda t, w, r: test_sync_case(
+        t, w, r, "lms_bg_line", 0, [(44, 32, {"first_line": 600, "carrier_error_hz": 7812.5,
+                                               "sound": [(5.5e6, -13.0), (5.7421875e6, -20.0)]})]),
+    "lms_dk_a2": lambda t, w, r: test_sync_case(
+        t, w, r, "lms_dk_a2", 1, [(90, 33, {"first_line": 600, "carrier_error_hz": 1000.0,
+                                             "sound": [(6.5e6, -10.0, 50e3, 1000.0),
+                                                       (6.2578125e6, -17.0, 50e3, 3000.0)]})]),
+    "lms_l_am": lambda t, w, r: test_sync_case(
+        t, w, r, "lms_l_am", 3, [(90, 34, {"first_line": 600, "carrier_error_hz": -6000.0, "burst": False,
+                                            "sound": [(6.5e6, -10.0, 0.0, 1000.0, 1.3, 0.5)]})]),
+    "lms_mn_fm": lambda t, w, r: test_sync_case(
+        t, w, r, "lms_mn_fm", 4, [(44, 35, {"first_line": 500, "carrier_error_hz": 3000.0,
+                                             "sound": [(4.5e6, -7.0, 25e3, 15000.0)]})]),
     "store_lms": lambda t, w, r: test_store_lms(t, w, r),
     "lms_keep": lambda t, w, r: test_lms_keep(t, w, r),
 }

@@ -141,7 +141,7 @@ module tb_sync_lms;
   // ----------------------------------------------------------------------------
   // Records
   // ----------------------------------------------------------------------------
-  logic [4:0] state_d = '0;
+  logic [5:0] state_d = '0;
 
   // Records are taken only while the region is out of reset, so a random
   // start or the soft reset below adds none.
@@ -172,13 +172,17 @@ module tb_sync_lms;
       end
       // estimator state, by sequencer step
       if (u_lms.state == u_lms.POWER && state_d != u_lms.POWER) begin
-        $fwrite(result, "SUMS %0d %0d %0d %0d %0d %0d\n",
-                $signed(u_lms.sum_word[0]), $signed(u_lms.sum_word[1]), $signed(u_lms.sum_word[2]),
-                $signed(u_lms.sum_word[3]), u_lms.sum_word[4], u_lms.sum_word[5]);
+        $fwrite(result, "PIC %0d %0d %0d %0d\n", u_lms.sum_word[0], u_lms.sum_word[1],
+                $signed(u_lms.sum_word[2]), $signed(u_lms.sum_word[3]));
       end
-      if (u_lms.state == u_lms.SCALE) begin
-        $fwrite(result, "SCALE %0d %0d %0d %0d %0d %0d\n", u_lms.amp_tip, u_lms.amp_porch,
-                u_lms.shift, u_lms.shift_q, $signed(u_lms.sum_word[6]), $signed(u_lms.sum_word[7]));
+      if (u_lms.state == u_lms.TEST) begin
+        $fwrite(result, "RHO %0d %0d %0d\n", u_lms.hypothesis, u_lms.rho_re, u_lms.rho_im);
+      end
+      if (u_lms.state == u_lms.DOWN_ISSUE) begin
+        $fwrite(result, "DOWN %0d %0d\n", u_lms.index[0], $signed(u_lms.work));
+      end
+      if (u_lms.state == u_lms.ABS_LOAD && u_lms.work_task == u_lms.TASK_BLOCK && u_lms.index == 0) begin
+        $fwrite(result, "ESUM %0d %0d\n", $signed(u_lms.sum_word[8]), $signed(u_lms.sum_word[9]));
       end
       if (u_lms.state == u_lms.IDLE && state_d != u_lms.IDLE) begin
         $fwrite(result, "DONE %0d %0d %0d\n", cycle - fill_cycle, u_lms.weight_acc[0], u_lms.weight_acc[1]);
@@ -186,6 +190,53 @@ module tb_sync_lms;
       if (u_lms.pending && u_lms.wait_slots == 0 && u_lms.state != u_lms.IDLE) begin
         late_loads++;
       end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Training window inside the flat tip
+  // ----------------------------------------------------------------------------
+  // flat.txt gives the model's flat range of every line in positions from
+  // its line start. The first and last sample of every window must lie in it.
+  int   flat_file;
+  int   flat_first = 1;
+  int   flat_last = 0;
+  int   flat_line = -1;
+  int   flat_position = 0;
+  int   window_first = 0;
+  int   window_last = 0;
+  logic window_open = 1'b0;
+  logic window_inside;
+
+  initial flat_file = $fopen("flat.txt", "r");
+
+  always @(posedge clk) begin
+    if (rst_n && detect_valid && flat_file != 0) begin
+      if (window_open && !flag_window) begin
+        window_inside = (window_first >= flat_first) && (window_last <= flat_last);
+        $fwrite(result, "WINDOW %0d %0d %0d %0d\n", flat_line, window_first, window_last, window_inside);
+        if (!window_inside) begin
+          $display("window %0d to %0d of line %0d leaves the flat range %0d to %0d",
+                   window_first, window_last, flat_line, flat_first, flat_last);
+        end
+      end
+      if (flag_line_start) begin
+        if ($fscanf(flat_file, "%d %d\n", flat_first, flat_last) != 2) begin
+          flat_first = 1;
+          flat_last  = 0;
+        end
+        flat_line++;
+        flat_position = 0;
+      end else begin
+        flat_position++;
+      end
+      if (flag_window && !window_open) begin
+        window_first = flat_position;
+      end
+      if (flag_window) begin
+        window_last = flat_position;
+      end
+      window_open = flag_window;
     end
   end
 

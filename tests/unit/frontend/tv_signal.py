@@ -47,7 +47,8 @@ class Signal:
     dc: tuple = (0.0, 0.0)
     noise_rms: float = 0.5            # ADC codes
     carrier_error_hz: float = 0.0
-    sound: list = None                # (spacing Hz, level dB, deviation Hz, tone Hz)
+    sound: list = None                # (spacing Hz, level dB, deviation Hz, tone Hz,
+                                      #  phase rad, AM depth)
     burst: bool = True
     video: str = "ramp"
     seed: int = 1
@@ -136,10 +137,13 @@ def synthesize(sig, count, rate=ADC_RATE_HZ):
         deviation = entry[2] if len(entry) > 2 else 0.0
         tone = entry[3] if len(entry) > 3 else 1000.0
         phase0 = entry[4] if len(entry) > 4 else 1.3
+        depth = entry[5] if len(entry) > 5 else 0.0
         amplitude = 10 ** (level_db / 20)
         arg = 2 * np.pi * (picture_hz + spacing) * t + phase0
         if deviation:
             arg = arg + deviation / tone * np.sin(2 * np.pi * tone * t)
+        if depth:
+            amplitude = amplitude * (1 + depth * np.sin(2 * np.pi * tone * t))
         channel = channel + amplitude * np.exp(1j * arg)
     peak = 2047 * 10 ** (sig.level_dbfs / 20)
     channel = channel * peak

@@ -12,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from atvd_model import carrier  # noqa: E402
+from atvd_model import carrier, frontend  # noqa: E402
 
 RATE = carrier.SLOT_RATE_HZ
 
@@ -23,7 +23,7 @@ SYNC_SAMPLES     = 63
 ACTIVE_START     = 162
 FRONT_PORCH      = 22
 EDGE_SAMPLES     = 3
-WINDOW_LENGTH    = 48
+WINDOW_LENGTH    = frontend.TRAIN_LENGTH
 WINDOW_TIP_START = 8
 WINDOW_PORCH     = 72
 
