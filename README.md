@@ -157,39 +157,33 @@ Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 PDK under `$PDK_ROOT`,
 the IHP SG13G2 platform files of OpenROAD-flow-scripts under `$FLOW_HOME`, and
 for `make model` the Debian package rumur.
 
-The commands of release 1.1 are listed below. The others run on the 1.0
-sources of the checkout. Files under `build/eco` must be made through these
-targets: a file target named there directly takes the 1.0 settings and
-rebuilds the 1.1 stages from the 1.0 sources.
+The main commands are listed below.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the patched copy, then sign-off's lock, design, bench, coverage and mutant checks on 1.1 beside the 1.1 flow through placement, the early constraint check and the floorplan check |
-| `make signoff` | rebuilds 1.0 from commit 45e7de3 in `build/v1.0` and 1.1 from the copy, every stage whose inputs changed, then runs every sign-off check on 1.1 and the project's own checks (outside CI, hours) |
-| `make eco-src` | copies the 1.0 sources to `build/eco/src`, applies `eco/*.patch` and regenerates the cases there |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through placement, the early constraint check and the floorplan check |
+| `make signoff` | rebuilds release 1.0 from commit 45e7de3 in `build/v1.0` for the frozen check and the layout from the checkout's sources, every stage whose inputs changed, then runs every sign-off check and the project's own checks (outside CI, hours) |
+| `make check-function` | sign-off's function checks |
 | `make base` | the 1.0 layout in `build/v1.0` |
-| `make eco-pins` | writes `eco/pins_1_0.tcl`, the pin shapes that 1.1 takes, from the rebuilt 1.0 database |
-| `make eco-place`, `make eco-build` | the 1.1 flow to placement, or to GDS and the views, under `build/eco/` |
-| `make eco-function` | sign-off's function checks on 1.1 |
-| `make eco-unit UNIT=unit_frontend` | a unit testbench target run in the copy (unit_frontend_lms, unit_frontend_flat and unit_video_tip among them) |
-| `make signoff-1.0` | the 1.0 flow of this checkout under `build/flow`, signed off with `signoff/atvd.toml` |
-| `make bench-local`, `make unit_video unit_sound unit_fifo unit_regs unit_trim` | the 1.0 testbenches |
+| `make base-pins` | writes `flow/atvd/pins_1_0.tcl`, the pin shapes that the layout takes, from the rebuilt 1.0 database |
+| `make synth floorplan place scan clock route eco final gds views` | the flow by stage under `build/flow`, and the hand-off views under `build/views` |
+| `make bench-local`, `make unit_frontend unit_video unit_sound unit_fifo unit_regs unit_trim` | the testbenches |
 | `make model` | the Murphi models of the FIFO restart protocol (outside CI) |
-| `make check-floorplan check-clocks check-resets check-macro-outputs check-utilization check-current-density check-scan-shift check-xprop check-views` | the project's own checks; `make signoff` runs them on 1.1 |
+| `make check-floorplan check-clocks check-resets check-macro-outputs check-utilization check-current-density check-scan-shift check-xprop check-views` | the project's own checks, which `make signoff` runs |
 | `make worst-paths` | the five worst clk_dsp setup paths and the worst hold paths, one corner a session |
 
 ## Layout of the repository
 
 | path | content |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.0, one module per file; top `atvd` |
-| `eco/` | release 1.1 as patches against the 1.0 RTL, model and tests |
+| `rtl/` | SystemVerilog, one module per file; top `atvd` |
+| `eco/` | release 1.1's patches against the 1.0 RTL, model and tests, which `make signoff` applies at commit 7c9792f; the checkout's sources include them |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact Python model, case generator, Murphi models |
 | `tests/` | unit testbenches, generated cases, scan shift and four-state testbenches |
 | `constraints/` | SDC of the func and scan modes, and the scan ports' functional budgets |
 | `flow/` | Tcl flow for Yosys and OpenROAD |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of 1.0 (`atvd.toml`) and 1.1 (`atvd_eco.toml`), their shared part and the specification's locked limits |
+| `signoff/` | sign-off configuration (`atvd.toml`), its shared part and the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
