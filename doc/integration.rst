@@ -85,18 +85,18 @@ at most 0.32 of the LEF's limit, on a Metal1 rail.
 3.2 IR-drop share
 -----------------
 
-The specification allows a static drop of 3% per rail, 36 mV at 1.20 V. The
-drop of the chip grid to the strap ends adds to that of the block, so the two
-together must stay within it. The drop of the block and what it leaves to the
-chip grid are given below, from the sign-off ir check of run r12 with the
-activity of the workload run (111 mW in the block, at 1.20 V with the typical
-libraries).
+The specification allows a static drop of 3% per rail at its slow corner,
+32.4 mV at 1.08 V. The drop of the chip grid to the strap ends adds to that of
+the block, so the two together must stay within it. The drop of the block
+and what it leaves to the chip grid are given below, from the sign-off ir
+check of run r12 with the activity of the workload run (111 mW in the block,
+at 1.20 V with the typical libraries). The shares are of 1.08 V.
 
 ====  ===================  =======================================
 rail  worst drop in block  left to the chip grid at each strap end
 ====  ===================  =======================================
-VDD   4.04 mV (0.34%)      31.96 mV (2.66%)
-VSS   4.08 mV (0.34%)      31.92 mV (2.66%)
+VDD   4.04 mV (0.37%)      28.36 mV (2.63%)
+VSS   4.08 mV (0.38%)      28.32 mV (2.62%)
 ====  ===================  =======================================
 
 4 Keep-out

@@ -106,7 +106,8 @@ addr   name          access  reset        content
 0x0D   DC_Q          RO      0x0000       DC estimate of Q, fe_dc scale, signed
 0x0E   AUD_TRIM      RO      0x0000       resampler trim, signed
 0x0F   LINE_COUNT    RO      0x0000       line starts of the sync detector since the
-                                          chip reset, wrapping
+                                          chip reset, one per line, locked or not and
+                                          whether or not a sync is found, wrapping
 =====  ============  ======  ===========  ==============================================
 
 The RC counters are 16 bits and saturate at 0xFFFF. When a write and an
@@ -157,7 +158,8 @@ bits     field            reset   function
 
 SOFT_RESET_DSP reads 1 from the write until it clears itself. A write of 1
 while a sequence runs, the cycle of the self-clear included, leaves the bit at
-1, so a further sequence follows the running one. STANDARD reads back as
+1, so a further sequence follows, counting its cycle 0 from cycle 11 of the
+running one (block specification, section 9.5). STANDARD reads back as
 written, and the reserved codes run as B/G. A stoppable domain stays in reset
 while its soft reset bit or its valid flag holds it. The standard is read by
 the units continuously. A change of STANDARD is best written together with
@@ -179,7 +181,9 @@ L target before that line ends.
 ----------
 
 STATUS shows the state of the domains and loops. Every bit is synchronized to
-clk_dsp on its own. The fields are listed below.
+clk_dsp on its own. ADC_RUN, VID_RUN and AUD_RUN pass two clk_dsp stages, so a
+read shows the domain reset as it stood 2 to 3 cycles before edge 3 of the
+transfer (section 3.1). The fields are listed below.
 
 =====  ============  =====================================================
 bits   field         meaning
@@ -268,22 +272,28 @@ the first edge after the clock restarts, once, even if the domain is still in
 reset then.
 
 A sample arriving while the ADC FIFO (256 entries) is full is refused and
-counted in ADC_DROP. The clk_dsp side reads a visible sample in every second
-clk_dsp cycle, so the datapath takes at most 57.5 Msps and the FIFO holds
-only a few words at 54 Msps. A faster clk_adc fills the FIFO, and the samples
-it then refuses are counted in ADC_DROP. No sample is lost inside the
-datapath.
+counted in ADC_DROP. The write side judges this by its copy of the read
+pointer, which after a stop still holds its value from before the stop, so a
+sample pending from before the stop can be refused and counted even if the
+clk_dsp side has drained the FIFO meanwhile. The clk_dsp side reads a visible
+sample in every second clk_dsp cycle, so the datapath takes at most 57.5 Msps
+and the FIFO holds only a few words at 54 Msps. A faster clk_adc fills the
+FIFO, and the samples it then refuses are counted in ADC_DROP. No sample is
+lost inside the datapath.
 
 5 CVBS interface
 ================
 
 cvbs_data carries the composite video as a 10-bit unsigned code at one word
 per clk_vid cycle. cvbs_valid is high with every word, and cvbs_sync is 1 when
-the word lies in a sync tip. The sync tip is clamped to code 16, blanking lies
-at code 256 and peak white at code 816. All three change only at rising
-clk_vid edges, except for the asynchronous fall at reset, and they are valid
-at the pins within 37.037 - 14.8 = 22.2 ns of the edge, counted from the mean
-clock arrival.
+the word lies in a sync tip. The sync tip is clamped to code 16, and with the
+AGC settled blanking lies at code 256 and peak white at code 816. With the AGC
+loop open, the codes above the tip (for L, the codes around blanking) scale
+with the input level and with the Nyquist filter's gain at the picture
+carrier, which is within the slope error given in the block specification
+(section 2.6.1). All three outputs change only at rising clk_vid edges, except
+for the asynchronous fall at reset, and they are valid at the pins within
+37.037 - 14.8 = 22.2 ns of the edge, counted from the mean clock arrival.
 
 Output starts when the CVBS FIFO holds 64 words and the first three words have
 been fetched, and from then on one word leaves in every cycle. To follow
@@ -336,10 +346,9 @@ the clk_dsp cycle in which the new value appears. agc_strobe never pulses
 without a change. Both are valid at the pins within 8.695 - 4.3 = 4.395 ns of
 the clk_dsp edge, counted from the mean clock arrival. AGC_ENABLE low holds
 the gain and gives no strobe. The gain is reset by rst_n only. It holds
-through a dsp soft reset and takes no new step while dsp_quiesce is high, but
-a step taken in the cycle before dsp_quiesce rises still appears, with its
-strobe, one cycle later. No strobe marks the reset value, which the tuner must
-take after rst_n.
+through a dsp soft reset, in which agc_strobe can pulse up to cycle 2 of the
+sequence (block specification, section 9.5) and not from cycle 3 to cycle 12.
+No strobe marks the reset value, which the tuner must take after rst_n.
 
 8 Reset and clock stop at the ports
 ===================================
@@ -389,8 +398,10 @@ word is in flight                completes with its pointer step, and the word i
                                  before it rose is complete.
 domain reset while a sample is   the sample is written exactly once with its own
 captured but not yet written     value at the next clk_adc edge, whether or not the
-                                 domain is in reset by then. A full FIFO refuses it
-                                 and counts it in ADC_DROP.
+                                 domain is in reset by then. A FIFO full by the
+                                 write side's read pointer, which holds its value
+                                 from before a stop, refuses it and counts it in
+                                 ADC_DROP.
 FIFO entry read and written      never the same entry. The read side reads only
                                  entries that the synchronized write pointer has
                                  passed, and the write side writes only entries that

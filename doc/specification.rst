@@ -148,9 +148,10 @@ estimator's two sample ranges and the last sample of each, and level_ok a
 sample that passed the level check (section 2.5).
 
 A full-scale ADC code (plus or minus 2047) maps to plus or minus 16376 on fe_dc
-and after it, because the input is shifted left by 3 and every filter has a DC
-gain of 1 to within rounding. Rounding is half up (add half an LSB, then shift
-arithmetically) unless a unit's model states otherwise.
+and the complex streams after it, because the input is shifted left by 3 and
+every filter on them has a DC gain of 1 to within rounding. Rounding is half
+up (add half an LSB, then shift arithmetically) unless a unit's model states
+otherwise.
 
 2.3 Units
 ---------
@@ -542,10 +543,11 @@ line. The first one is taken as it is, each later one moves R by a quarter of
 the difference (rounded), and a new reference applies from the sample after
 the 32nd window sample. The output is 512 + (((R - vid) 15 + 2) >> 2) for
 negative modulation and 8192 + (((vid - R) 25 + 4) >> 3) for L, saturated to
-s16. A clamp sample is marked sync when it lies within 64 samples of the line
-start (the line-start sample counts as 0) and its code is below 136, midway
-between sync tip and blanking. The position limit keeps colour undershoots in
-the picture out of the flag.
+s16. A clamp sample is marked sync when it lies at positions 0 to 63 of the
+line (the line-start sample counts as 0) and its clamp value, before any
+rounding to a code, is below 4352 (code 136, midway between sync tip and
+blanking), so a CVBS word of 136 can carry the flag. The position limit keeps
+colour undershoots in the picture out of the flag.
 
 The windows open when the sync detector locks, 4 to 6 lines before the
 carrier loop locks in the standard cases (7 to 11 lines with release 1.0), so
@@ -646,14 +648,14 @@ the clamp holds the back porch, so L is not part of the run.
 ^^^^^^^^^^^^^^^^^^
 
 The interpolator doubles the rate with a half-band filter. Its even phase is
-the input delayed by 8 samples, and its odd phase is
-sum(((x[k] + x[15-k]) c[k] + 32) >> 6) over 8 coefficient pairs, rounded by
-(acc + 512) >> 10. The coefficients (12 bits, 11 fraction bits) are -5, 15,
--34, 65, -117, 207, -400 and 1292, a least-squares fit up to 5.4 MHz that
-rejects the image by 49.3 dB there. Both words are limited to 0 to 1023. Each
-input from the 16th on gives two cvbs_wr words on consecutive cycles, the even
-one first. The even word carries the sync flag of its input, and the odd word
-the AND of the flags of the two samples around it.
+the input delayed by 8 samples and rounded by (x + 16) >> 5, and its odd
+phase is sum(((x[k] + x[15-k]) c[k] + 32) >> 6) over 8 coefficient pairs,
+rounded by (acc + 512) >> 10. The coefficients (12 bits, 11 fraction bits)
+are -5, 15, -34, 65, -117, 207, -400 and 1292, a least-squares fit up to
+5.4 MHz that rejects the image by 49.3 dB there. Both words are limited to 0
+to 1023. Each input from the 16th on gives two cvbs_wr words on consecutive
+cycles, the even one first. The even word carries the sync flag of its input,
+and the odd word the AND of the flags of the two samples around it.
 
 Every CVBS word carries this sync flag, and the output side may repeat or
 skip a word with the flag set (section 5.1) and never touches any other.
@@ -1147,10 +1149,12 @@ clamp((target - mean) >> 4, -512, 512) once per line and saturates at 0 and
 at most 8 codes, and a rising word asks for more gain. agc_strobe pulses for
 one cycle together with the new agc_gain whenever the word changes, 4 cycles
 after the 32nd window sample. Every change carries exactly one strobe, and the
-strobe never pulses without a change. A step taken in the cycle before
-dsp_quiesce rises still reaches the port, with its strobe, one cycle later. The accumulator and the outputs take rst_keep_n
-only, do not change while dsp_quiesce is high and hold while AGC_ENABLE is
-low. AGC_ENABLE is sampled two cycles after the line's 32nd window sample.
+strobe never pulses without a change. In a dsp soft reset agc_strobe can
+pulse up to cycle 2 of the sequence of section 9.5 and not from cycle 3 to
+cycle 12. The accumulator and the outputs take rst_keep_n only, the
+accumulator takes no step while dsp_quiesce is high, and both hold while
+AGC_ENABLE is low. AGC_ENABLE is sampled two cycles after the line's 32nd
+window sample.
 
 3.4 State that survives
 -----------------------
@@ -2484,7 +2488,9 @@ domain reset, so a sample captured at edge k is written, and the pointer
 steps, at the next clk_adc edge, whether or not the domain has entered reset
 in between. If the clock stops after edge k, the write happens at the first
 edge after the clock restarts, which may come before the domain's release.
-If the FIFO is full at that edge, the sample is refused and counted.
+If the FIFO is full at that edge by the write side's read pointer, which
+after a stop still holds its value from before the stop, the sample is
+refused and counted, even if the clk_dsp side has drained the FIFO meanwhile.
 
 The data and overrange capture registers take no reset at all and load at
 every clk_adc edge. The write of a sample captured at edge k happens at edge
@@ -2530,7 +2536,8 @@ ports. The sequencer holds the
 reset for six cycles whatever the bit does afterwards, so no runt reset pulse
 can occur.
 A write of 1 while a sequence runs, the cycle of the self-clear included,
-leaves the bit set, and a further sequence follows the running one.
+leaves the bit set, and a further sequence follows with its cycle 0 at cycle
+11 of the running one, so dsp_quiesce is low for cycle 11 alone.
 A CVBS word or audio frame that meets dsp_quiesce is dropped and not counted,
 because CVBS_DROP and AUD_DROP count only words discarded while the read side
 is in reset or the FIFO is full. Samples already read from the ADC FIFO into the

@@ -60,7 +60,7 @@ parasitics, and r10 is the same for release 1.0 (commit 8b41c19).
 | carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` | the same |
 | I/Q image after convergence | -40 dB in the estimator model | nine 1.0 cases -45.8 to -70.6 dB; 13 of 14 new cases -43.3 to -78.7 dB; A2 FM at -100 kHz offset -36.5 dB | lms-e1 | -18.9 dB (FM with offset), -33.5 dB (3 kHz off the mirror) |
 | training window inside the flat sync tip | every standard and line type | every normal line; the first equalizing line after lock runs 4 to 7 samples over | flat-e1 | window to slot 63 against a tip to 54 |
-| static IR drop | <= 3% per rail | 0.34% (4.08 mV), fed only at the TopMetal2 strap ends | r12 | 0.34% (4.06 mV) |
+| static IR drop | <= 3% per rail, 32.4 mV at 1.08 V | 4.08 mV (0.38% of 1.08 V), fed only at the TopMetal2 strap ends | r12 | 4.06 mV (0.38%) |
 | grid current density | within the LEF's DC limits | largest ratio 0.32 of the limit (Metal1 rail) | r12, `make check-current-density` | at most 0.20 of the limit |
 | power | recorded | 110.7 mW on the workload run, typical corner | r12 | 107.8 mW |
 | DRC | no marker | 0 markers on the kit's main rules; the extra rules left out, as at a release | r12 | 0 markers on the main rules |
