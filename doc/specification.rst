@@ -1173,9 +1173,11 @@ carrier_loop       NCO phase, integrator, mode, window counters, level, frequenc
 if_agc             gain accumulator, agc_gain and agc_strobe
 =================  ===============================================================
 
-None of it changes while dsp_quiesce is high or while no samples arrive, so a
-clock stop or a dsp soft reset leaves carrier lock, imbalance weights, AGC
-state and DC estimates as they were.
+None of it changes while dsp_quiesce is high or while no samples arrive,
+apart from an AGC step already under way, whose agc_gain and agc_strobe follow
+up to cycle 2 of a dsp soft reset (section 3.3). A clock stop or a dsp soft
+reset therefore leaves carrier lock, imbalance weights, AGC state and DC
+estimates as they were.
 
 4 Sound chain
 =============
