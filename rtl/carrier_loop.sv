@@ -108,17 +108,19 @@ module carrier_loop (
   logic signed [15:0] error;
   logic signed [11:0] fd_i;
   logic signed [11:0] fd_q;
+  logic        [10:0] smooth_level;
+  logic               window_full;
 
   phase_detect u_phase_detect (
     .clk          (clk),
     .rst_keep_n   (rst_keep_n),
     .dsp_quiesce  (dsp_quiesce),
-    .mix_valid    (mix_valid),
     .mix_i        (mix_i),
     .mix_q        (mix_q),
-    .window       (window_now),
     .error_enable (error_enable),
     .window_end   (window_end),
+    .window_full  (window_full),
+    .smooth_level (smooth_level),
     .bb_i         (bb_i),
     .bb_q         (bb_q),
     .error        (error),
@@ -127,25 +129,27 @@ module carrier_loop (
     .level_valid  (level_valid)
   );
 
-  // frequency detector, cycles 3 to 8, decides at the window end
+  // frequency detector, cycles 3 to 8, acts at the end of a full window
   logic               fd_apply;
   logic signed [23:0] fd_step;
 
   freq_detect u_freq_detect (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .rst_keep_n  (rst_keep_n),
-    .dsp_quiesce (dsp_quiesce),
-    .sample      (bb_valid),
-    .window      (window_detect),
-    .continued   (continued),
-    .window_end  (window_end),
-    .active      (active_detect),
-    .fd_i        (fd_i),
-    .fd_q        (fd_q),
-    .track       (track),
-    .fd_apply    (fd_apply),
-    .fd_step     (fd_step)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rst_keep_n   (rst_keep_n),
+    .dsp_quiesce  (dsp_quiesce),
+    .sample       (bb_valid),
+    .window       (window_detect),
+    .continued    (continued),
+    .window_end   (window_end),
+    .active       (active_detect),
+    .fd_i         (fd_i),
+    .fd_q         (fd_q),
+    .track        (track),
+    .fd_apply     (fd_apply),
+    .fd_step      (fd_step),
+    .smooth_level (smooth_level),
+    .window_full  (window_full)
   );
 
   // loop filter, cycles 4 and 5

@@ -17,13 +17,16 @@ module freq_detect (
   input  logic signed [11:0] fd_q,
   output logic               track,
   output logic               fd_apply,
-  output logic signed [23:0] fd_step
+  output logic signed [23:0] fd_step,
+  output logic        [10:0] smooth_level,
+  output logic               window_full
 );
 
   localparam logic signed [23:0] LOCK_THRESHOLD = 24'sd8192;
   localparam logic signed [23:0] DROP_THRESHOLD = 24'sd32768;
   localparam logic [3:0]         LOCK_WINDOWS   = 4'd4;
   localparam logic [3:0]         DROP_WINDOWS   = 4'd8;
+  localparam logic [4:0]         FULL_PRODUCTS  = 5'd25;
 
   // binomial smoothing over the last seven window samples
   logic signed [11:0] history_i [6];
@@ -123,6 +126,25 @@ module freq_detect (
     end
   end
 
+  // level of the smoothed samples, which carry no sound carrier
+  logic [10:0] smooth_magnitude_i;
+  logic [10:0] smooth_magnitude_q;
+
+  assign smooth_magnitude_i = smooth_i[11] ? ~smooth_i[10:0] : smooth_i[10:0];
+  assign smooth_magnitude_q = smooth_q[11] ? ~smooth_q[10:0] : smooth_q[10:0];
+
+  always_ff @(posedge clk or negedge rst_keep_n) begin
+    if (!rst_keep_n) begin
+      smooth_level <= 11'd0;
+    end else if (!dsp_quiesce) begin
+      if (sample && window_end) begin
+        smooth_level <= 11'd0;
+      end else if (smooth_pair) begin
+        smooth_level <= smooth_level | smooth_magnitude_i | smooth_magnitude_q;
+      end
+    end
+  end
+
   // cross product with the previous smoothed sample, one multiplier over
   // two cycles: last_i * smooth_q, then last_q * smooth_i
   logic signed [11:0] last_i;
@@ -195,6 +217,23 @@ module freq_detect (
     end
   end
 
+  // products in the window, since the thresholds hold for a full window only
+  logic [4:0] products;
+
+  assign window_full = (products == FULL_PRODUCTS);
+
+  always_ff @(posedge clk or negedge rst_keep_n) begin
+    if (!rst_keep_n) begin
+      products <= 5'd0;
+    end else if (sample && !dsp_quiesce) begin
+      if (window_end) begin
+        products <= 5'd0;
+      end else if (pair_now && !window_full) begin
+        products <= products + 5'd1;
+      end
+    end
+  end
+
   // window end: acquisition step and lock decision
   logic [3:0] count;
   logic       below_lock;
@@ -202,7 +241,7 @@ module freq_detect (
 
   assign below_lock = (fd < LOCK_THRESHOLD) && (fd > -LOCK_THRESHOLD);
   assign above_drop = (fd >= DROP_THRESHOLD) || (fd <= -DROP_THRESHOLD);
-  assign fd_apply   = window_end && active && !track;
+  assign fd_apply   = window_end && active && window_full && !track;
 
   always_comb begin
     if (fd > 24'sd2097151) begin
@@ -222,7 +261,7 @@ module freq_detect (
     end else if (!dsp_quiesce) begin
       if (sample && window_end) begin
         fd <= 24'sd0;
-        if (active) begin
+        if (active && window_full) begin
           if (!track) begin
             if (!below_lock) begin
               count <= 4'd0;

@@ -7,12 +7,12 @@ module phase_detect (
   input  logic               clk,
   input  logic               rst_keep_n,
   input  logic               dsp_quiesce,
-  input  logic               mix_valid,
   input  logic signed [17:0] mix_i,
   input  logic signed [17:0] mix_q,
-  input  logic               window,
   input  logic               error_enable,
   input  logic               window_end,
+  input  logic               window_full,
+  input  logic        [10:0] smooth_level,
   output logic signed [15:0] bb_i,
   output logic signed [15:0] bb_q,
   output logic signed [15:0] error,
@@ -21,39 +21,39 @@ module phase_detect (
   output logic               level_valid
 );
 
-  // level of the last window, as the leading-one position
-  logic [16:0] level_or;
-  logic [4:0]  level_bit;
-  logic [16:0] magnitude_i;
-  logic [16:0] magnitude_q;
-  logic [4:0]  leading_one;
-
-  assign magnitude_i = mix_i[17] ? ~mix_i[16:0] : mix_i[16:0];
-  assign magnitude_q = mix_q[17] ? ~mix_q[16:0] : mix_q[16:0];
+  // level of the last window, as the leading-one position. The smoothed
+  // detector samples of the frequency detector carry the picture carrier
+  // without its sound, and they hold its leading one on bit 9 at the right
+  // level, so the level moves by their leading one's distance from bit 9.
+  // They are limited at bit 10, so a level more than one bit higher is
+  // reached one bit per window.
+  logic [4:0]        level_bit;
+  logic [3:0]        leading_one;
+  logic signed [6:0] level_next;
 
   always_comb begin
-    leading_one = 5'd0;
-    for (int bit_index = 0; bit_index < 17; bit_index++) begin
-      if (level_or[bit_index]) begin
-        leading_one = 5'(bit_index);
+    leading_one = 4'd0;
+    for (int bit_index = 0; bit_index < 11; bit_index++) begin
+      if (smooth_level[bit_index]) begin
+        leading_one = 4'(bit_index);
       end
     end
   end
 
+  assign level_next = 7'(level_bit) + 7'(leading_one) - 7'sd9;
+
   always_ff @(posedge clk or negedge rst_keep_n) begin
     if (!rst_keep_n) begin
-      level_or    <= 17'd0;
       level_bit   <= 5'd12;
       level_valid <= 1'b0;
-    end else if (!dsp_quiesce) begin
-      if (window_end) begin
-        level_or <= 17'd0;
-        if (level_or != 17'd0) begin
-          level_bit   <= leading_one;
-          level_valid <= 1'b1;
-        end
-      end else if (mix_valid && window) begin
-        level_or <= level_or | magnitude_i | magnitude_q;
+    end else if (!dsp_quiesce && window_end && window_full && smooth_level != 11'd0) begin
+      level_valid <= 1'b1;
+      if (level_next < 7'sd4) begin
+        level_bit <= 5'd4;
+      end else if (level_next > 7'sd16) begin
+        level_bit <= 5'd16;
+      end else begin
+        level_bit <= level_next[4:0];
       end
     end
   end
@@ -65,7 +65,7 @@ module phase_detect (
   logic signed [15:0] norm_i;
   logic signed [15:0] norm_q;
 
-  assign shift     = (level_bit < 5'd4) ? 4'd0 : 4'(level_bit - 5'd4);
+  assign shift     = 4'(level_bit - 5'd4);
   assign shifted_i = $signed({mix_i, 8'd0}) >>> shift;
   assign shifted_q = $signed({mix_q, 8'd0}) >>> shift;
 

@@ -68,9 +68,12 @@ NOMINAL_WORD = {code: nominal_word(code) for code in PICTURE_OFFSET_HZ}
 # ----------------------------------------------------------------------------
 NORM_TARGET_BIT  = 12                  # leading one of the normalized level
 NORM_MIN_BIT     = 4                   # left shift at most 8
+NORM_MAX_BIT     = 16
 FD_SHIFT         = 3                   # frequency-detector operands: normalized >> 3, +-2047
 FD_SMOOTH        = (1, 6, 15, 20, 15, 6, 1)  # binomial, gain 64, suppresses sound carriers
 FD_SMOOTH_SHIFT  = 6
+SMOOTH_TARGET_BIT = NORM_TARGET_BIT - FD_SHIFT  # leading one of the smoothed level
+FULL_PRODUCTS    = 25                  # cross products of a 32-sample window
 P_SHIFT          = 5                   # proportional term: e << 5 phase LSB
 INTEG_FRACTION   = 6                   # integrator LSB = 2**-6 phase LSB (0.0126 Hz)
 INTEG_BITS       = 24
@@ -128,6 +131,7 @@ def initial_state():
         "level_bit": NORM_TARGET_BIT,
         "level_valid": 0,
         "level_or": 0,
+        "products": 0,
         "fd": 0,
         "last_window": 0,
         "history": [(0, 0)] * (len(FD_SMOOTH) - 1),
@@ -179,13 +183,12 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
         fd_q = saturate_symmetric(norm_q >> FD_SHIFT, 12)
         track = in_window and active and s["mode"] == MODE_TRACK
         error = norm_q if track else 0
-        if in_window:
-            s["level_or"] |= magnitude(mix_i) | magnitude(mix_q)
 
         # integrator and window end
         if window_end:
             fd = s["fd"]
-            if active:
+            full = s["products"] == FULL_PRODUCTS
+            if active and full:
                 if s["mode"] == MODE_ACQUIRE:
                     step = saturate(fd << FD_GAIN_SHIFT, INTEG_BITS)
                     s["integ"] = saturate(s["integ"] + step, INTEG_BITS)
@@ -204,10 +207,12 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
                             s["count"] = 0
                     else:
                         s["count"] = 0
-            if s["level_or"]:
-                s["level_bit"] = s["level_or"].bit_length() - 1
+            if full and s["level_or"]:
+                level = s["level_bit"] + s["level_or"].bit_length() - 1 - SMOOTH_TARGET_BIT
+                s["level_bit"] = max(NORM_MIN_BIT, min(NORM_MAX_BIT, level))
                 s["level_valid"] = 1
             s["level_or"] = 0
+            s["products"] = 0
             s["fd"] = 0
             windows.append((n, fd, s["mode"]))
         else:
@@ -222,6 +227,8 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
             if fill == len(FD_SMOOTH):
                 s["fd"] = saturate_symmetric(s["fd"] + s["last_fi"] * smooth_q, FD_BITS)
                 s["fd"] = saturate_symmetric(s["fd"] - s["last_fq"] * smooth_i, FD_BITS)
+                s["level_or"] |= magnitude(smooth_i) | magnitude(smooth_q)
+                s["products"] = min(s["products"] + 1, FULL_PRODUCTS)
             s["history"] = taps[:-1]
             s["fill"] = min(fill + 1, len(FD_SMOOTH))
             s["last_fi"] = smooth_i
