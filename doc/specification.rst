@@ -716,12 +716,18 @@ testbench cannot see it at the ports.
 3.1.3 Detectors
 ^^^^^^^^^^^^^^^
 
-The loop works on normalized samples. During every window the OR of the
-ones'-complement magnitudes of both mixer outputs is collected, and at the
-window end its leading-one position becomes the level of the next line. The
-mixer output is shifted so that this bit lands on bit 12, which holds the
-sync-tip amplitude A between 4096 and 8191 whatever the input level. The first
-window after a chip reset only measures the level.
+The loop works on normalized samples. The mixer output is shifted so that the
+leading one of the level lands on bit 12, which holds the amplitude A of the
+picture carrier in the window (the sync tip, or the porch for L) between 4096
+and 8191 whatever the input level. The level is measured on the smoothed
+samples of the frequency detector (below), which carry the picture carrier
+without the sound carrier. The OR of their ones'-complement magnitudes is
+collected over the window, and at the end of a full window the level moves by
+the distance of its leading one from bit 9, within bits 4 to 16. The smoothed
+samples are limited to plus or minus 2047, so a level more than one bit above
+the current one is reached one bit per window. The level after a chip reset
+is 12, and a full-scale carrier has its leading one on bit 13, so the first
+full window measures every input level. That window only measures the level.
 
 The phase error is the normalized quadrature sample, e = Q, on window samples
 in the tracking mode and zero otherwise. On a sync tip it equals A sin(phi).
@@ -742,7 +748,10 @@ filter (1, 6, 15, 20, 15, 6, 1)/64 that runs only inside the window, and each
 filtered sample from the seventh on forms the cross product
 I[n-1] Q[n] - Q[n-1] I[n] with its predecessor. The products (25 in a 32-sample
 window) are added into a 24-bit accumulator fd that saturates at plus or minus
-(2^23 - 1). The sum of
+(2^23 - 1). A window is full when it holds 25 products. Only a full window
+acts at its end (level, acquisition step and mode), because the gains and
+thresholds of section 3.1.4 hold for 25 products. A shorter window, such as
+one that the level gate cuts short, ends without effect. The sum of
 cross products telescopes to the phase change between the first and last
 samples, so a sound carrier of relative amplitude s adds up to 2s rad of
 phase noise at the two ends (0.4 rad for the B/G main carrier, a false reading
@@ -773,16 +782,16 @@ of 10 to 20 samples, so a window spans 1.6 to 3.2 of them. The integral gain
 per line does not depend on the level, because both terms scale with A. The
 acquisition step is a first-order frequency loop with a gain between 0.15 and
 0.61 per window, so it converges without overshoot. The two modes are decided
-at every window end, on the thresholds below.
+at the end of every full window, on the thresholds below.
 
 ===========  ==============================================  =====================
 mode         action                                          leave when
 ===========  ==============================================  =====================
-acquire      integ += 4 fd (saturating) at the window end,   abs(fd) < 8192 for 4
-             no P or I term                                  windows in a row
+acquire      integ += 4 fd (saturating) at the end of a      abs(fd) < 8192 for 4
+             full window, no P or I term                     full windows in a row
                                                              (670 to 2690 Hz)
 track        P and I terms on every window sample            abs(fd) >= 32768 for
-                                                             8 windows in a row
+                                                             8 full windows in a row
                                                              (2.7 to 10.7 kHz)
 ===========  ==============================================  =====================
 
@@ -809,28 +818,27 @@ same check.
 case            standard  offset (Hz)   lines to lock  release    error (Hz)  phase (deg)
                                                        1.0
 ==============  ========  ============  =============  =========  ==========  ===========
-zero            B/G       0             4.7            4.7        -3.4        -0.15
-3 kHz           B/G       3000          6.7            8.7        -3.2        -0.13
--5 kHz          D/K       -5000         11.7           6.7        -7.2        -0.18
-+1 line         B/G       15625         12.7           18.7       -3.4        -0.13
--1 line         I         -15625        12.7           13.7       3.7         0.08
-+3 lines        B/G       46875         23.7           18.7       -2.9        -0.13
--4 lines        D/K       -62500        24.7           19.7       -6.8        -0.19
-+2 lines        L         31250         24.8           18.8       -3.3        -0.04
-+1 line         M/N       15734         9.7            6.7        7.7         0.19
-step +1 line    B/G       0, then       25.7 after     20.7       -3.4        -0.13
+zero            B/G       0             4.7            4.7        -3.5        -0.15
+3 kHz           B/G       3000          6.7            8.7        -3.5        -0.12
+-5 kHz          D/K       -5000         6.7            6.7        -7.3        -0.18
++1 line         B/G       15625         9.7            18.7       -3.2        -0.13
+-1 line         I         -15625        9.7            13.7       3.7         0.08
++3 lines        B/G       46875         10.7           18.7       -7.5        -0.15
+-4 lines        D/K       -62500        11.7           19.7       -6.6        -0.18
++2 lines        L         31250         15.8           18.8       -3.3        -0.04
++1 line         M/N       15734         10.7           6.7        7.1         0.19
+step +1 line    B/G       0, then       17.7 after     20.7       -3.3        -0.13
                           +15625        the step
-step -2 lines   B/G       1000, then    31.7 after     25.7       -3.2        -0.13
+step -2 lines   B/G       1000, then    17.7 after     25.7       -3.9        -0.14
                           -31250        the step
 ==============  ========  ============  =============  =========  ==========  ===========
 
-The shorter window moves the lines to lock by -6 to +6, and every case still
-locks within 40 lines. The cases of two or more line frequencies and the step
-cases lock 5 or 6 lines later, because the frequency step per window falls
-with the number of products. The same target also runs the two
-step cases with the lock-loss threshold raised out of reach. They then end
-15,625 and 31,243 Hz off the carrier while the window phase stays within
-0.23 degrees, which is the false lock that the frequency detector removes.
+Every case locks within 18 lines of its start or step, and against the
+48-sample window of release 1.0 the lines to lock move by -9 to +4. The same
+target also runs the two step cases with the lock-loss threshold raised out of
+reach. They then end 15,642 and 31,234 Hz off the carrier while the window
+phase stays within 0.23 degrees, which is the false lock that the frequency
+detector removes.
 The top-level testbench starts the loop one line frequency off in its signals
 run (section 10.3).
 
