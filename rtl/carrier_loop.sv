@@ -70,7 +70,7 @@ module carrier_loop (
 
   assign window_now   = flags_valid && flag_window;
   assign active       = carrier_enable && level_valid;
-  assign error_enable = mix_valid && window_now && active && track;
+  assign error_enable = mix_valid && window_now && last_window && active && track;
 
   always_ff @(posedge clk or negedge rst_keep_n) begin
     if (!rst_keep_n) begin
@@ -115,6 +115,7 @@ module carrier_loop (
     .clk          (clk),
     .rst_keep_n   (rst_keep_n),
     .dsp_quiesce  (dsp_quiesce),
+    .mix_valid    (mix_valid),
     .mix_i        (mix_i),
     .mix_q        (mix_q),
     .error_enable (error_enable),

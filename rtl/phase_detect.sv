@@ -7,6 +7,7 @@ module phase_detect (
   input  logic               clk,
   input  logic               rst_keep_n,
   input  logic               dsp_quiesce,
+  input  logic               mix_valid,
   input  logic signed [17:0] mix_i,
   input  logic signed [17:0] mix_q,
   input  logic               error_enable,
@@ -92,11 +93,24 @@ module phase_detect (
   assign norm_i = saturate16(shifted_i);
   assign norm_q = saturate16(shifted_q);
 
+  // phase error as the mean of two samples. Its zero at half the sample rate
+  // keeps the sound carriers, L's 0.25 MHz below it, out of the loop.
+  logic signed [15:0] last_norm_q;
+  logic signed [15:0] pair_error;
+
+  assign pair_error = 16'((17'(norm_q) + 17'(last_norm_q)) >>> 1);
+
+  always_ff @(posedge clk) begin
+    if (mix_valid && !dsp_quiesce) begin
+      last_norm_q <= norm_q;
+    end
+  end
+
   // outputs
   always_ff @(posedge clk) begin
     bb_i  <= saturate16(26'(mix_i));
     bb_q  <= saturate16(26'(mix_q));
-    error <= error_enable ? norm_q : 16'sd0;
+    error <= error_enable ? pair_error : 16'sd0;
     fd_i  <= detector_operand(norm_i);
     fd_q  <= detector_operand(norm_q);
   end

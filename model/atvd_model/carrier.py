@@ -134,6 +134,7 @@ def initial_state():
         "products": 0,
         "fd": 0,
         "last_window": 0,
+        "last_norm_q": 0,
         "history": [(0, 0)] * (len(FD_SMOOTH) - 1),
         "fill": 0,
         "last_fi": 0,
@@ -181,8 +182,9 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
         norm_q = normalize(mix_q, s["level_bit"])
         fd_i = saturate_symmetric(norm_i >> FD_SHIFT, 12)
         fd_q = saturate_symmetric(norm_q >> FD_SHIFT, 12)
-        track = in_window and active and s["mode"] == MODE_TRACK
-        error = norm_q if track else 0
+        track = in_window and s["last_window"] and active and s["mode"] == MODE_TRACK
+        error = (norm_q + s["last_norm_q"]) >> 1 if track else 0
+        s["last_norm_q"] = norm_q
 
         # integrator and window end
         if window_end:
