@@ -696,8 +696,8 @@ cycle   budget                                        register
 0       mixer input register                          mixer input (slot_i, slot_q)
 1-2     complex multiply by the NCO's cosine and      partial products, then mixer output
         sine                                          (18 bits, rounded)
-3       phase detector                                bb output, phase error, detector
-                                                      operands
+3       phase detector, sum of two normalized Q       bb output, phase error, detector
+        samples                                       operands, previous normalized Q
 4       proportional and integral terms               integrator
 5       frequency word                                NCO frequency word
 6       NCO phase accumulate (updated phase)          NCO phase
@@ -729,8 +729,26 @@ the current one is reached one bit per window. The level after a chip reset
 is 12, and a full-scale carrier has its leading one on bit 13, so the first
 full window measures every input level. That window only measures the level.
 
-The phase error is the normalized quadrature sample, e = Q, on window samples
-in the tracking mode and zero otherwise. On a sync tip it equals A sin(phi).
+The phase error is the mean of two consecutive normalized quadrature samples,
+e = floor((Q[n] + Q[n-1]) / 2), on every window sample whose predecessor is
+also in the window, in the tracking mode, and zero otherwise. On a sync tip it
+equals A sin(phi). The two-sample sum has its zero at half the sample rate
+(6.75 MHz) and keeps the sound carriers, which lie above the picture carrier,
+out of the proportional and integral terms. Its attenuation at each sound
+carrier is listed below.
+
+=========  ===================  =============
+carrier    frequency (MHz)      attenuation
+=========  ===================  =============
+M/N        4.5, 4.724           6.0, 6.9 dB
+B/G        5.5, 5.742           10.8, 12.7 dB
+I          6.0                  15.2 dB
+D/K        6.258, 6.5           18.8, 24.7 dB
+L          6.5                  24.7 dB
+=========  ===================  =============
+
+On the L porch the AM sound reaches 1.9 times the picture carrier at its
+peak, and the sum leaves 0.11 of it.
 
 A loop that acts only in a 32-sample window of every 64 us line cannot see
 whole turns made between windows. With the NCO off by k times 15.625 kHz the
@@ -778,8 +796,13 @@ window (acquisition)
 =========================  ==========================  ========================
 
 The proportional term settles the phase inside a window with a time constant
-of 10 to 20 samples, so a window spans 1.6 to 3.2 of them. The integral gain
-per line does not depend on the level, because both terms scale with A. The
+of 10 to 20 samples, so a window spans 1.6 to 3.2 of them. A correction
+acts from the next sample (section 3.1.2), and the two-sample sum adds half a
+sample of delay, so the open-loop phase is -90 degrees less w radians at a
+frequency of w radians per sample. At the crossover of 0.049 to 0.098 rad per
+sample the phase margin is 84 to 87 degrees with the integral term, and the
+gain margin is a factor of 20. The integral gain per line does not depend on
+the level, because both terms scale with A. The
 acquisition step is a first-order frequency loop with a gain between 0.15 and
 0.61 per window, so it converges without overshoot. The two modes are decided
 at the end of every full window, on the thresholds below.
@@ -790,8 +813,8 @@ mode         action                                          leave when
 acquire      integ += 4 fd (saturating) at the end of a      abs(fd) < 8192 for 4
              full window, no P or I term                     full windows in a row
                                                              (670 to 2690 Hz)
-track        P and I terms on every window sample            abs(fd) >= 32768 for
-                                                             8 full windows in a row
+track        P and I terms on every window sample after      abs(fd) >= 32768 for
+             the first                                       8 full windows in a row
                                                              (2.7 to 10.7 kHz)
 ===========  ==============================================  =====================
 
@@ -818,26 +841,26 @@ same check.
 case            standard  offset (Hz)   lines to lock  release    error (Hz)  phase (deg)
                                                        1.0
 ==============  ========  ============  =============  =========  ==========  ===========
-zero            B/G       0             4.7            4.7        -3.5        -0.15
-3 kHz           B/G       3000          6.7            8.7        -3.5        -0.12
--5 kHz          D/K       -5000         6.7            6.7        -7.3        -0.18
-+1 line         B/G       15625         9.7            18.7       -3.2        -0.13
--1 line         I         -15625        9.7            13.7       3.7         0.08
-+3 lines        B/G       46875         10.7           18.7       -7.5        -0.15
--4 lines        D/K       -62500        11.7           19.7       -6.6        -0.18
-+2 lines        L         31250         15.8           18.8       -3.3        -0.04
-+1 line         M/N       15734         10.7           6.7        7.1         0.19
-step +1 line    B/G       0, then       17.7 after     20.7       -3.3        -0.13
+zero            B/G       0             4.7            4.7        -2.0        -0.02
+3 kHz           B/G       3000          6.7            8.7        -2.9        -0.01
+-5 kHz          D/K       -5000         6.7            6.7        -0.2        -0.29
++1 line         B/G       15625         9.7            18.7       -3.1        -0.04
+-1 line         I         -15625        9.7            13.7       0.5         0.03
++3 lines        B/G       46875         10.7           18.7       -3.1        -0.03
+-4 lines        D/K       -62500        11.7           19.7       -0.1        -0.24
++2 lines        L         31250         15.8           18.8       0.7         -0.64
++1 line         M/N       15734         10.7           6.7        5.3         0.24
+step +1 line    B/G       0, then       18.7 after     20.7       -3.8        -0.03
                           +15625        the step
-step -2 lines   B/G       1000, then    17.7 after     25.7       -3.9        -0.14
+step -2 lines   B/G       1000, then    18.7 after     25.7       -3.4        -0.03
                           -31250        the step
 ==============  ========  ============  =============  =========  ==========  ===========
 
-Every case locks within 18 lines of its start or step, and against the
+Every case locks within 19 lines of its start or step, and against the
 48-sample window of release 1.0 the lines to lock move by -9 to +4. The same
 target also runs the two step cases with the lock-loss threshold raised out of
-reach. They then end 15,642 and 31,234 Hz off the carrier while the window
-phase stays within 0.23 degrees, which is the false lock that the frequency
+reach. They then end 15,627 and 31,279 Hz off the carrier while the window
+phase stays within 1.7 degrees, which is the false lock that the frequency
 detector removes.
 The top-level testbench starts the loop one line frequency off in its signals
 run (section 10.3).
