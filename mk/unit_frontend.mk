@@ -63,7 +63,8 @@ unit_frontend_start:
 	done
 
 # Estimator convergence in the model (about two and a half minutes on three
-# processes)
+# processes). The grey and bar pictures of every standard add about 40
+# seconds on two processes, and --pictures runs them alone.
 unit_frontend_lms:
 	$(PYTHON) tests/unit/frontend/lms_convergence.py
 

@@ -3,6 +3,7 @@
 # lms_convergence.py
 # Convergence of the I/Q estimator in the model
 # ----------------------------------------------------------------------------
+import argparse
 import pathlib
 import sys
 from multiprocessing import Pool
@@ -243,9 +244,49 @@ def time_scales(check):
 
 
 # ----------------------------------------------------------------------------
+# Pictures at standard timing: the first case's imbalance, start weight and
+# tuner offset with each standard's own sound carriers (the mirror carrier
+# alone for B/G), and a picture that does not start at black
+# ----------------------------------------------------------------------------
+PICTURE_LIMIT_LSB = 328                # weight error, -40 dB in every case
+PICTURE_LINES     = 240
+PICTURES          = (("grey_50", "flat", 0.5), ("grey_30", "flat", 0.3), ("bars", "bars", 0.5))
+PICTURE_STANDARDS = (("bg", 0, [(5.5e6, -13.0)], True), ("dk", 1, None, True), ("i", 2, None, True),
+                     ("l", 3, None, False), ("mn", 4, None, True))
+PICTURE_CASES     = [(f"{prefix}_{picture}", standard, sound, burst, video, luma)
+                     for prefix, standard, sound, burst in PICTURE_STANDARDS
+                     for picture, video, luma in PICTURES]
+
+
+def run_picture_case(case):
+    name, standard, sound, burst, video, luma = case
+    sig = tv.Signal(standard=standard, gain_error_db=0.5, phase_error_deg=3.0, sound=sound, burst=burst,
+                    video=video, luma=luma, first_line=300, seed=2)
+    i, q, _ = tv.synthesize(sig, PICTURE_LINES * ADC_SAMPLES_PER_LINE)
+    result = fe.FrontEnd(standard).run(i, q)
+    target = tv.true_weight(sig) * 2 ** fe.WEIGHT_FRAC_BITS
+    word = result["updates"][-1][1] if result["updates"] else (0, 0)
+    return name, target, complex(*word), len(result["updates"])
+
+
+def pictures(results, check):
+    print(f"{'picture case':20s} {'true w (LSB)':>16s} {'final':>16s} {'error':>6s} {'image dB':>9s} {'blocks':>6s}")
+    for name, target, final, blocks in results:
+        error = abs(final - target)
+        print(f"{name:20s} {target.real:+7.0f}{target.imag:+7.0f}j {final.real:+7.0f}{final.imag:+7.0f}j "
+              f"{error:6.0f} {image_db(error / 2 ** fe.WEIGHT_FRAC_BITS):9.1f} {blocks:6d}")
+        check(f"picture_{name}", error <= PICTURE_LIMIT_LSB,
+              f"weight error {error:.0f} LSB after {PICTURE_LINES} lines, limit {PICTURE_LIMIT_LSB}")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
+    parser = argparse.ArgumentParser(description="Convergence of the I/Q estimator in the model")
+    parser.add_argument("--processes", type=int, default=PROCESSES)
+    parser.add_argument("--pictures", action="store_true", help="run the picture cases only")
+    arguments = parser.parse_args()
     failures = 0
     passes = 0
 
@@ -254,6 +295,12 @@ def main():
         print(f"{name:40s} {'PASS' if good else 'FAIL'} {detail}")
         passes += good
         failures += not good
+
+    if arguments.pictures:
+        with Pool(arguments.processes) as pool:
+            pictures(pool.map(run_picture_case, PICTURE_CASES), check)
+        print(f"{passes} passed, {failures} failed")
+        return 1 if failures else 0
 
     # release 1.0 residual in the two cases it failed
     _, measured, predicted, _ = residual_figures("bg_mirror_offset", CASES[4][5], CASES[4][7], 0.5, 3.0)
@@ -264,8 +311,9 @@ def main():
 
     print(f"{'case':20s} {'true w':>20s} {'start':>20s} {'final':>20s} {'image dB':>9s} {'worst6':>7s} "
           f"{'blocks':>6s} {'coh':>4s}")
-    with Pool(PROCESSES) as pool:
+    with Pool(arguments.processes) as pool:
         results = pool.map(run_case, CASES)
+        picture_results = pool.map(run_picture_case, PICTURE_CASES)
     for (name, target, track, coherent), case in zip(results, CASES):
         start = case[4]
         final = track[-1]
@@ -281,6 +329,8 @@ def main():
         print(f"{'':20s} image dB every 4th block: {history}")
         passes += good
         failures += not good
+
+    pictures(picture_results, check)
 
     # plan's subtraction: its error hardly moves with the weight, while the
     # q sum that the estimator uses moves in proportion

@@ -34,6 +34,10 @@ BURST_US      = {625: (5.6, 2.25), 525: (5.3, 2.5)}
 ACTIVE_US     = {625: (10.5, 62.5), 525: (9.4, 62.0)}
 EDGE_US       = 0.2
 
+# Colour bars from white: luma and chroma amplitude (75 % colours), hue (deg)
+BARS = ((1.0, 0.0, 0.0), (0.665, 0.336, 167.1), (0.526, 0.474, 283.5), (0.440, 0.443, 240.7),
+        (0.310, 0.443, 60.7), (0.224, 0.474, 103.5), (0.085, 0.336, 347.1), (0.0, 0.0, 0.0))
+
 
 @dataclass
 class Signal:
@@ -48,9 +52,12 @@ class Signal:
     noise_rms: float = 0.5            # ADC codes
     carrier_error_hz: float = 0.0
     sound: list = None                # (spacing Hz, level dB, deviation Hz, tone Hz,
-                                      #  phase rad, AM depth)
+                                      #  phase rad, AM depth, tone phase rad)
     burst: bool = True
-    video: str = "ramp"
+    video: str = "ramp"               # ramp, flat (at luma), bars or alternating ramps
+    luma: float = 0.5
+    field_sync: bool = True           # False: a line sync on every line
+    sync_carrier: float = 0.03        # L carrier at the sync tip
     seed: int = 1
     extra: dict = field(default_factory=dict)
 
@@ -81,7 +88,9 @@ def video_levels(sig, count, rate):
     in_half = t_frame - half * line_us / 2
     kinds = half_line_kinds(lines)[half]
     blank = np.zeros(lines, dtype=bool)
-    if lines == 625:
+    if not sig.field_sync:
+        kinds[:] = 0
+    elif lines == 625:
         blank[:25] = True
         blank[310:335] = True
         blank[622:] = True
@@ -95,7 +104,12 @@ def video_levels(sig, count, rate):
     if sig.video == "ramp":
         luma = pos
     elif sig.video == "flat":
-        luma = np.full(count, 0.5)
+        luma = np.full(count, sig.luma)
+    elif sig.video == "bars":
+        bar = np.array(BARS)[np.clip((pos * len(BARS)).astype(np.int64), 0, len(BARS) - 1)]
+        luma = bar[:, 0]
+        if chroma > 0:
+            luma = luma + bar[:, 1] * np.sin(2 * np.pi * chroma * t * 1e-6 + np.radians(bar[:, 2]))
     else:
         luma = np.where(np.mod(line, 2) == 0, pos, 1 - pos)
     level[active] = 0.3 + 0.7 * luma[active]
@@ -121,7 +135,10 @@ def synthesize(sig, count, rate=ADC_RATE_HZ):
     rng = np.random.default_rng(sig.seed)
     line_rate, lines, picture_hz, positive, _, vestige = STANDARDS[sig.standard]
     level, starts = video_levels(sig, count, rate)
-    envelope = 0.03 + 0.97 * level if positive else 1.0 - 0.875 * level
+    if positive:
+        envelope = sig.sync_carrier + (1.0 - sig.sync_carrier) * level
+    else:
+        envelope = 1.0 - 0.875 * level
     t = np.arange(count) / rate
     picture_hz = picture_hz + sig.carrier_error_hz
     size = 1 << int(np.ceil(np.log2(count)))
@@ -138,12 +155,13 @@ def synthesize(sig, count, rate=ADC_RATE_HZ):
         tone = entry[3] if len(entry) > 3 else 1000.0
         phase0 = entry[4] if len(entry) > 4 else 1.3
         depth = entry[5] if len(entry) > 5 else 0.0
+        tone_phase = entry[6] if len(entry) > 6 else 0.0
         amplitude = 10 ** (level_db / 20)
         arg = 2 * np.pi * (picture_hz + spacing) * t + phase0
         if deviation:
             arg = arg + deviation / tone * np.sin(2 * np.pi * tone * t)
         if depth:
-            amplitude = amplitude * (1 + depth * np.sin(2 * np.pi * tone * t))
+            amplitude = amplitude * (1 + depth * np.sin(2 * np.pi * tone * t + tone_phase))
         channel = channel + amplitude * np.exp(1j * arg)
     peak = 2047 * 10 ** (sig.level_dbfs / 20)
     channel = channel * peak
