@@ -54,11 +54,14 @@ unit_video_lint:
 
 # ------------------------------------------------------------------------------
 # Model: acquisition from line-frequency offsets, lock after a carrier step,
-# and the false lock that remains without the lock-loss detector
+# the false lock that remains without the lock-loss detector, and sync and
+# carrier lock on L with its AM sound through the front end (the last takes
+# about three and a half minutes on two processes)
 # ------------------------------------------------------------------------------
 unit_video_model:
 	$(PYTHON) tests/unit/video/check_carrier_model.py
 	$(PYTHON) tests/unit/video/check_carrier_model.py --false-lock
+	$(PYTHON) tests/unit/video/check_carrier_model.py --l-sound
 
 # Sync-tip settling after carrier lock, 96 lines of each standard case. It
 # prints a table and fails only when a case cannot be measured (about 35

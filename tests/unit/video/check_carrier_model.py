@@ -12,11 +12,20 @@ With --false-lock the lock-loss threshold is raised out of reach, so that
 only the phase and integral terms act after a carrier step.  The run then
 passes only when every step case settles a whole number of line frequencies
 off the carrier with the window phase still near zero, which is the false
-lock that the frequency detector exists to remove."""
+lock that the frequency detector exists to remove.
+
+With --l-sound the front end and the carrier loop run together on a
+continuous L signal at the ADC with its AM sound carrier, from a chip reset
+with CONTROL = 0x0F30.  The sync detector must lock within 12 lines and stay
+locked, and the carrier loop must acquire over full windows, lock within 40
+lines of the sync lock, stay locked, end within 100 Hz and drop a false lock
+after 8 windows, at every phase of the sound tone."""
 
 import argparse
+import importlib.util
 import pathlib
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -25,7 +34,12 @@ sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(HERE.parents[2] / "model"))
 
 import tv_signal  # noqa: E402
-from atvd_model import carrier  # noqa: E402
+from atvd_model import carrier, chain, frontend  # noqa: E402
+
+# ADC-rate signal of the front-end tests, under its own name
+_spec = importlib.util.spec_from_file_location("adc_signal", HERE.parent / "frontend" / "tv_signal.py")
+adc_signal = importlib.util.module_from_spec(_spec)
+_spec.loader.exec_module(adc_signal)
 
 # ----------------------------------------------------------------------------
 # Cases: name, standard, offset (Hz), step (line, Hz) or None
@@ -95,11 +109,198 @@ def false_lock():
     return 1 if failures else 0
 
 
+# ----------------------------------------------------------------------------
+# L with AM sound through the front end
+# ----------------------------------------------------------------------------
+L_CONTROL         = 0x0F30             # L, every enable on
+L_LINES           = 110
+L_STEP_LINES      = 120
+L_STEP_AT         = 60                 # line of the carrier step
+L_TONE_PHASES     = 8                  # tone phases at the start, every case
+L_SYNC_OFFSET     = 1000.0             # tuner offset of the sync cases (Hz)
+L_SYNC_LIMIT      = 12                 # first line's thresholds, one edge move, 8 hits
+L_FULL_WINDOWS    = carrier.LOCK_WINDOWS
+L_WINDOW_LENGTH   = frontend.TRAIN_LENGTH
+L_FALSE_LOCK_HZ   = 10700.0            # above the lock-loss threshold at every level
+L_FALSE_WINDOWS   = carrier.DROP_WINDOWS
+
+# name, tone (Hz), AM depth
+L_SYNC_CASES = (
+    ("400 Hz",         400.0,   0.8),
+    ("1 kHz",          1000.0,  0.8),
+    ("1.5 kHz",        1500.0,  0.8),
+    ("2 kHz",          2000.0,  0.8),
+    ("3 kHz",          3000.0,  0.8),
+    ("3 kHz, 50 %",    3000.0,  0.5),
+    ("15 kHz, 30 %",   15000.0, 0.3),
+)
+
+# name, offset (Hz), AM depth of a 1 kHz tone (None without sound), step (Hz)
+L_CARRIER_CASES = (
+    ("+1 line",            LINE_HZ,     0.8,  None),
+    ("-1 line",            -LINE_HZ,    0.8,  None),
+    ("+10 kHz",            10000.0,     0.8,  None),
+    ("+2 lines",           2 * LINE_HZ, 0.8,  None),
+    ("+2 lines, no sound", 2 * LINE_HZ, None, None),
+    ("+2 lines, 30 %",     2 * LINE_HZ, 0.3,  None),
+    ("step +1 line",       1000.0,      0.8,  LINE_HZ),
+)
+
+
+def l_signal(offset, tone, depth, tone_phase, lines):
+    """L at 54 Msps: a line sync on every line, sync at zero carrier, flat
+    grey, peak carrier 1024 codes, sound 6.5 MHz up at -10 dB."""
+    sound = [] if depth is None else [(6.5e6, -10.0, 0.0, tone, 1.3, depth, tone_phase)]
+    signal = adc_signal.Signal(standard=carrier.STANDARD_L, sound=sound, video="flat", field_sync=False,
+                               sync_carrier=0.0, carrier_error_hz=offset, burst=False, first_line=300,
+                               level_dbfs=-6.0, seed=5)
+    return adc_signal.synthesize(signal, lines * 4 * carrier.LINE_SAMPLES[carrier.STANDARD_L])
+
+
+def l_run(job):
+    """Front end and carrier loop from a chip reset, with a carrier step
+    spliced in at L_STEP_AT lines when step is given."""
+    offset, tone, depth, tone_phase, step, with_loop = job
+    control = chain.control_from_writes([(chain.ADDR_CONTROL, L_CONTROL)])
+    lines = L_LINES if step is None else L_STEP_LINES
+    adc_i, adc_q, _ = l_signal(offset, tone, depth, tone_phase, lines)
+    if step is not None:
+        after_i, after_q, _ = l_signal(offset + step, tone, depth, tone_phase, lines)
+        cut = L_STEP_AT * 4 * carrier.LINE_SAMPLES[control.standard]
+        adc_i = np.concatenate((adc_i[:cut], after_i[cut:]))
+        adc_q = np.concatenate((adc_q[:cut], after_q[cut:]))
+    front = frontend.FrontEnd(control.standard, lms_enable=control.lms_enable).run(adc_i, adc_q)
+    result = {"sync_lock": front["lock"]}
+    if with_loop:
+        flags = front["flags"]
+        loop = carrier.carrier_loop(front["slot_i"], front["slot_q"], flags[:, frontend.FLAG_WINDOW],
+                                    flags[:, frontend.FLAG_LINE_START], control.standard,
+                                    enable=control.carrier_enable)
+        result.update(window=flags[:, frontend.FLAG_WINDOW], lock=loop["lock"], integ=loop["integ"],
+                      windows=loop["windows"])
+    return result
+
+
+def tone_phases():
+    return [2 * np.pi * k / L_TONE_PHASES for k in range(L_TONE_PHASES)]
+
+
+def l_sync(pool):
+    """Lines to SYNC_LOCK and lock held to the end, every tone phase."""
+    samples = carrier.LINE_SAMPLES[carrier.STANDARD_L]
+    jobs = [(L_SYNC_OFFSET, tone, depth, phase, None, False)
+            for _, tone, depth in L_SYNC_CASES for phase in tone_phases()]
+    results = pool.map(l_run, jobs)
+    failures = 0
+    print("%-15s %5s %6s %16s %8s %9s" % ("sync case", "depth", "phases", "lines to lock", "locked", "held"))
+    for number, (name, tone, depth) in enumerate(L_SYNC_CASES):
+        worst = 0.0
+        locked = held = 0
+        for result in results[number * L_TONE_PHASES:(number + 1) * L_TONE_PHASES]:
+            lock = result["sync_lock"]
+            rise = np.flatnonzero(lock)
+            if len(rise) == 0:
+                worst = float("inf")
+                continue
+            locked += 1
+            worst = max(worst, rise[0] / samples)
+            held += bool(np.all(lock[rise[0]:]))
+        passed = worst <= L_SYNC_LIMIT and held == L_TONE_PHASES
+        failures += not passed
+        print("%-15s %4.0f%% %6d %16s %5d/%-2d %6d/%-2d  %s" % (
+            name, 100 * depth, L_TONE_PHASES, "never" if worst == float("inf") else "%.1f worst" % worst,
+            locked, L_TONE_PHASES, held, L_TONE_PHASES, "pass" if passed else "FAIL"))
+    return failures
+
+
+def l_carrier_figures(result, offset, step):
+    """Figures of one carrier run: full windows ended before the lock (-1
+    when the lock came at the end of a short one), the short ones, lines
+    from SYNC_LOCK (or the step) to lock, lock held, final error and
+    the longest run of windows tracking a false lock."""
+    samples = carrier.LINE_SAMPLES[carrier.STANDARD_L]
+    lock = result["lock"]
+    window = result["window"]
+    error = carrier.integ_to_hz(result["integ"].astype(float)) - offset
+    sync = np.flatnonzero(result["sync_lock"])
+    if step is not None:
+        start = L_STEP_AT * samples
+        error[start:] -= step
+        lost = np.flatnonzero(lock[start:] == carrier.MODE_ACQUIRE)
+        rises = np.flatnonzero(lock[start:] == carrier.MODE_TRACK)
+        rises = rises[rises > lost[0]] + start if len(lost) else rises[:0]
+    else:
+        start = sync[0] if len(sync) else len(lock)
+        rises = np.flatnonzero(lock == carrier.MODE_TRACK)
+    rise = rises[0] if len(rises) else None
+
+    # full windows between the level window (or the step) and the lock
+    edges = np.diff(np.concatenate(([0], window, [0])))
+    begins = np.flatnonzero(edges == 1)
+    ends = np.flatnonzero(edges == -1)
+    if step is None:
+        begins, ends = begins[1:], ends[1:]
+    before = (begins >= start) & (ends <= (len(lock) if rise is None else rise))
+    full = int(np.sum(before & (ends - begins == L_WINDOW_LENGTH)))
+    short = int(np.sum(before & (ends - begins < L_WINDOW_LENGTH)))
+    if rise is not None and not np.any((ends == rise) & (ends - begins == L_WINDOW_LENGTH)):
+        full = -1
+
+    # windows that end tracking a carrier more than L_FALSE_LOCK_HZ off
+    run = longest = 0
+    for end, _, _ in result["windows"]:
+        if lock[end - 1] == carrier.MODE_TRACK and abs(error[end]) > L_FALSE_LOCK_HZ:
+            run += 1
+            longest = max(longest, run)
+        else:
+            run = 0
+
+    lines = None if rise is None else (rise - start) / samples
+    held = rise is not None and bool(np.all(lock[rise:] == carrier.MODE_TRACK))
+    return full, short, lines, held, error[-1], longest
+
+
+def l_carrier(pool):
+    jobs = [(offset, 1000.0, depth, phase, step, True)
+            for _, offset, depth, step in L_CARRIER_CASES for phase in tone_phases()]
+    results = pool.map(l_run, jobs)
+    failures = 0
+    print("%-19s %10s %6s %6s %8s %7s %10s %6s" % ("carrier case", "offset Hz", "full", "short", "lock at",
+                                                  "held", "error Hz", "false"))
+    for number, (name, offset, depth, step) in enumerate(L_CARRIER_CASES):
+        figures = [l_carrier_figures(result, offset, step)
+                   for result in results[number * L_TONE_PHASES:(number + 1) * L_TONE_PHASES]]
+        fewest = min(f[0] for f in figures)
+        short = max(f[1] for f in figures)
+        slowest = max(float("inf") if f[2] is None else f[2] for f in figures)
+        held = sum(f[3] for f in figures)
+        error = max((f[4] for f in figures), key=abs)
+        longest = max(f[5] for f in figures)
+        passed = (fewest >= L_FULL_WINDOWS and slowest <= LOCK_LIMIT_LINES and held == L_TONE_PHASES
+                  and abs(error) <= FREQ_TOLERANCE and longest <= L_FALSE_WINDOWS)
+        failures += not passed
+        print("%-19s %10.0f %6d %6d %8s %4d/%-2d %10.1f %6d  %s" % (
+            name, offset, fewest, short, "never" if slowest == float("inf") else "%.1f" % slowest,
+            held, L_TONE_PHASES, error, longest, "pass" if passed else "FAIL"))
+    return failures
+
+
+def l_sound():
+    with Pool(2) as pool:
+        failures = l_sync(pool) + l_carrier(pool)
+    print("check_carrier_model --l-sound: %s" % ("passed" if failures == 0 else "%d cases failed" % failures))
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--false-lock", action="store_true", help="run the step cases without lock loss")
-    if parser.parse_args().false_lock:
+    parser.add_argument("--l-sound", action="store_true", help="run L with AM sound through the front end")
+    arguments = parser.parse_args()
+    if arguments.false_lock:
         return false_lock()
+    if arguments.l_sound:
+        return l_sound()
     failures = 0
     print("%-15s %-5s %10s %8s %7s %10s %8s" % ("case", "std", "offset Hz", "lock at", "stable", "error Hz",
                                                 "phase"))
