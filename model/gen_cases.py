@@ -40,6 +40,16 @@ L_LINES        = 26
 # 7.1 ms of samples for the output FIFO limits run, whose checks end 7.0 ms in
 FIFO_RATES_LINES = 111
 
+# L sync lock within 12 lines, held to the end
+L_SYNC_LINES = 14
+
+# L acquisition from one line frequency off: sync lock within 12 lines,
+# carrier lock within 40 lines of it and 16 more to settle
+L_ACQUIRE_LINES = 68
+
+# Three weight loads, the last at line 36
+MIRROR_GREY_LINES = 38
+
 # Level step during carrier acquisition, from -30 to -6 dBFS
 STEP_DB            = 24.0
 STEP_PHASE_MAX_DEG = 60.0
@@ -135,6 +145,27 @@ def build_cases():
                      sound=[Sound(tone_hz=15000.0, deviation_hz=50.0e3),
                             Sound(tone_hz=15000.0, deviation_hz=50.0e3)],
                      seed=13),
+            control_word("bg")),
+        # L with its sound carrier at -10 dB, 80 % AM by a 3 kHz tone, which
+        # moves the sound level by 0.3 of the peak carrier from one line to
+        # the next, on a flat picture
+        "l_sound_3k": Case(
+            Settings(standard="l", samples=line_samples("l", L_SYNC_LINES), video="flat",
+                     sound=[Sound(tone_hz=3000.0, depth=0.8)], seed=15),
+            control_word("l")),
+        # L one line frequency off with a 1 kHz tone at 80 %.  Colour bars
+        # give the largest spread between the line's floor and peak.
+        "l_line_offset": Case(
+            Settings(standard="l", samples=line_samples("l", L_ACQUIRE_LINES), video="bars",
+                     carrier_error_hz=15625.0, sound=[Sound(tone_hz=1000.0, depth=0.8)],
+                     seed=16),
+            control_word("l")),
+        # Main sound carrier alone on the picture's mirror, no tuner offset,
+        # a known imbalance and a flat 50 % grey picture
+        "mirror_grey": Case(
+            Settings(standard="bg", samples=line_samples("bg", MIRROR_GREY_LINES), video="flat",
+                     carrier_error_hz=0.0, sound=[Sound(deviation_hz=0.0)],
+                     gain_error_db=0.5, phase_error_deg=3.0, seed=17),
             control_word("bg")),
         # Long B/G run for the output FIFO limits.  An audio FIFO overflow
         # needs 256 frames (5.3 ms) written while clk_aud reads none.
@@ -344,6 +375,7 @@ def write_case(name, case, directory, taps):
         ("loaded_weight_re", loaded[0]),
         ("loaded_weight_im", loaded[1]),
         ("last_carrier_freq", carrier_freq_word(result.streams["carrier_integ"])),
+        ("carrier_error_hz", f"{settings.carrier_error_hz:.0f}"),
     ]
     if case.level_step:
         info += [("step_sample", settings.step_sample), ("step_db", settings.step_db)]

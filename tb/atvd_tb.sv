@@ -284,6 +284,9 @@ module atvd_tb;
   int          info_weight_re;
   int          info_weight_im;
   int          info_carrier_freq;
+  int          info_ideal_re;
+  int          info_ideal_im;
+  int          info_carrier_error_hz;
   bit          info_loops;
   logic [15:0] control;
 
@@ -349,6 +352,9 @@ module atvd_tb;
     info_agc     = -1;
     info_ovr     = -1;
     info_loops   = 1'b0;
+    info_ideal_re         = 0;
+    info_ideal_im         = 0;
+    info_carrier_error_hz = 0;
     handle = open_case_file("info.txt");
     if (handle != 0) begin
       while ($fgets(line, handle)) begin
@@ -363,6 +369,9 @@ module atvd_tb;
           "ovr_samples":  items = $sscanf(value, "%d", info_ovr);
           "loaded_weight_re":  items = $sscanf(value, "%d", info_weight_re);
           "loaded_weight_im":  items = $sscanf(value, "%d", info_weight_im);
+          "ideal_weight_re":   items = $sscanf(value, "%d", info_ideal_re);
+          "ideal_weight_im":   items = $sscanf(value, "%d", info_ideal_im);
+          "carrier_error_hz":  items = $sscanf(value, "%d", info_carrier_error_hz);
           "last_carrier_freq": begin
             items = $sscanf(value, "%d", info_carrier_freq);
             info_loops = (items == 1);
@@ -1380,9 +1389,8 @@ module atvd_tb;
     expect_register(REG_CARRIER_FREQ, 16'(info_carrier_freq), {name, " CARRIER_FREQ"});
   endtask
 
-  task automatic run_case(input string name);
-    int errors_before;
-    errors_before = checker_errors();
+  // Chip reset, then the case from its first sample
+  task automatic start_case(input string name);
     u_cvbs.shown.delete();
     u_audio.shown.delete();
     u_agc.shown.delete();
@@ -1395,6 +1403,9 @@ module atvd_tb;
     wait_dsp(4);
     apply_case_registers();
     start_traffic();
+  endtask
+
+  task automatic finish_case(input string name, input int errors_before);
     drain_outputs(60.0);
     check_all_delivered(name);
     check_loop_state(name);
@@ -1405,14 +1416,24 @@ module atvd_tb;
     u_adc.enabled  = 1'b0;
   endtask
 
+  task automatic run_case(input string name);
+    int errors_before;
+    errors_before = checker_errors();
+    start_case(name);
+    finish_case(name, errors_before);
+  endtask
+
   // The D/K, I and M/N cases end in carrier acquisition after 14 lines.  The
   // L case runs for 26 lines, because its sync locks only at line 17 and its
-  // carrier loop at line 21.  B/G runs in the standard change below,
-  // on a strong signal with both FM carriers at full deviation.  The other
-  // signal cases take a second run: the mirror case for its estimator
-  // updates, and the vertical case for its field sync, which starts at its
-  // line 22, after the carrier loop has locked at line 21 from one line
-  // frequency off and a level step.
+  // carrier loop at line 21.  Two L cases with the sound carrier at 80 %
+  // depth follow, checked at the registers: the sync lock with a 3 kHz tone,
+  // and the carrier acquisition from one line frequency off with a 1 kHz
+  // tone.  B/G runs in the standard change below, on a strong signal with
+  // both FM carriers at full deviation.  The other signal cases take a
+  // second run: the mirror cases for their estimator updates, one of them
+  // checked at the weight registers, and the vertical case for its field
+  // sync, which starts at its line 22, after the carrier loop has locked at
+  // line 21 from one line frequency off and a level step.
   localparam int LINE_SAMPLES = 3456;
 
   task automatic run_standards();
@@ -1420,6 +1441,8 @@ module atvd_tb;
     run_case("standard_dk");
     run_case("standard_i");
     run_case("standard_l");
+    l_sync_lock("l_sound_3k");
+    l_acquisition("l_line_offset");
     run_case("standard_mn");
     run_case("standard_reserved");
     run_case("loops_off");
@@ -1508,9 +1531,282 @@ module atvd_tb;
     u_agc.second_step = 1'b0;
   endtask
 
+  // ==========================================================================
+  // L sync lock and carrier acquisition
+  // ==========================================================================
+  // Every L line carries its sync, so the detector must lock after the first
+  // line's thresholds and eight hits, whatever the sound does, and then hold.
+  // The limit leaves two lines over that.  Lines are counted in samples taken
+  // from the first, which lies on the leading edge of a line sync.
+  localparam real POLL_NS         = 2000.0;
+  localparam int  SYNC_LOCK_LINES = 12;
+
+  task automatic l_sync_lock(input string name);
+    logic [15:0] status;
+    int          errors_before;
+    real         lines;
+    real         locked_at;
+    bit          locked;
+    bit          late;
+    bit          lost;
+
+    errors_before = checker_errors();
+    start_case(name);
+    locked    = 1'b0;
+    late      = 1'b0;
+    lost      = 1'b0;
+    lines     = 0.0;
+    locked_at = 0.0;
+    while (u_adc.next < u_adc.count) begin
+      wait_ns(POLL_NS);
+      read_register(REG_STATUS, status);
+      lines = real'(u_adc.next) / real'(LINE_SAMPLES);
+      if (status[SYNC_LOCK] && !locked) begin
+        locked    = 1'b1;
+        locked_at = lines;
+        if (lines > real'(SYNC_LOCK_LINES))
+          fail($sformatf("%s: SYNC_LOCK set %0.1f lines in, limit %0d", name, lines, SYNC_LOCK_LINES));
+      end
+      if (!locked && !late && lines > real'(SYNC_LOCK_LINES)) begin
+        late = 1'b1;
+        fail($sformatf("%s: SYNC_LOCK not set after %0d lines", name, SYNC_LOCK_LINES));
+      end
+      if (locked && !status[SYNC_LOCK] && !lost) begin
+        lost = 1'b1;
+        fail($sformatf("%s: SYNC_LOCK fell %0.1f lines in, after it was set at %0.1f lines", name, lines, locked_at));
+      end
+    end
+    if (locked) note($sformatf("%s: SYNC_LOCK set %0.1f lines in", name, locked_at));
+    else        note($sformatf("%s: SYNC_LOCK never set in %0.1f lines", name, lines));
+    finish_case(name, errors_before);
+  endtask
+
+  // Acquisition starts at the sync lock, whose first window measures only
+  // the level.  Four more windows with abs(fd) < 8192 end it, so lock comes
+  // at the fourth line start or later, less than 2,690 Hz off the carrier at
+  // the lowest level, and within 40 lines.  A lock more than half a line
+  // frequency off is false and must drop after 8 windows in tracking.  The
+  // 16 lines allowed to settle within 100 Hz are the testbench's own bound.
+  // The case stops once CARRIER_FREQ has settled and SYNC_LOCK has held for
+  // 24 line starts, 8 more than an unlock takes, so its outputs are compared
+  // only that far.
+  localparam real CARRIER_LSB_HZ     = 13.5e6 / 4194304.0;
+  localparam int  ACQUIRE_WINDOWS    = 4;
+  localparam int  CARRIER_LOCK_LINES = 40;
+  localparam real LOCK_ERROR_HZ      = 2690.0;
+  localparam real FALSE_LOCK_HZ      = 7812.5;
+  localparam int  FALSE_LOCK_LINES   = 9;
+  localparam real SETTLED_HZ         = 100.0;
+  localparam int  SETTLE_LINES       = 16;
+  localparam int  SYNC_HOLD_LINES    = 24;
+
+  function automatic real carrier_error(input logic [15:0] word);
+    return real'($signed(word)) * CARRIER_LSB_HZ - real'(info_carrier_error_hz);
+  endfunction
+
+  task automatic l_acquisition(input string name);
+    logic [15:0] status;
+    logic [15:0] count;
+    logic [15:0] word;
+    int          errors_before;
+    int          lines;
+    int          sync_line;
+    int          acquire_line;
+    int          lock_line;
+    int          false_line;
+    real         error;
+    real         lock_error;
+    bit          synced;
+    bit          sync_lost;
+    bit          early;
+    bit          locked;
+    bit          false_lock;
+    bit          held;
+    bit          true_lock;
+    bit          settled;
+    bit          stopped;
+
+    errors_before = checker_errors();
+    start_case(name);
+    {synced, sync_lost, early, locked, false_lock, held, true_lock, settled, stopped} = '0;
+    sync_line    = 0;
+    acquire_line = 0;
+    lock_line    = 0;
+    false_line   = 0;
+    lines        = 0;
+    error        = 0.0;
+    lock_error   = 0.0;
+    while (!(settled && lines - sync_line >= SYNC_HOLD_LINES) && !stopped && u_adc.next < u_adc.count) begin
+      wait_ns(POLL_NS);
+      read_register(REG_STATUS, status);
+      read_register(REG_LINE_COUNT, count);
+      lines = int'(count);
+
+      // Sync lock, held once set
+      if (status[SYNC_LOCK] && !synced) begin
+        synced       = 1'b1;
+        sync_line    = lines;
+        acquire_line = lines;
+      end
+      if (synced && !status[SYNC_LOCK] && !sync_lost) begin
+        sync_lost = 1'b1;
+        fail($sformatf("%s: SYNC_LOCK fell %0d line starts after it was set", name, lines - sync_line));
+      end
+      if (!synced) begin
+        if (status[CARRIER_LOCK] && !early) begin
+          early = 1'b1;
+          fail($sformatf("%s: CARRIER_LOCK set before SYNC_LOCK", name));
+        end
+        continue;
+      end
+
+      // Carrier lock and its frequency
+      if (status[CARRIER_LOCK]) begin
+        read_register(REG_CARRIER_FREQ, word);
+        error = carrier_error(word);
+        if (!locked) begin
+          locked     = 1'b1;
+          lock_line  = lines;
+          lock_error = error;
+          if (lines - acquire_line < ACQUIRE_WINDOWS)
+            fail($sformatf("%s: CARRIER_LOCK set %0d line starts after acquisition began, expected %0d windows at least",
+                           name, lines - acquire_line, ACQUIRE_WINDOWS));
+          if (error > LOCK_ERROR_HZ || error < -LOCK_ERROR_HZ)
+            fail($sformatf("%s: CARRIER_FREQ %0.0f Hz off the carrier when CARRIER_LOCK was set, limit %0.0f Hz",
+                           name, error, LOCK_ERROR_HZ));
+        end
+        if (error > FALSE_LOCK_HZ || error < -FALSE_LOCK_HZ) begin
+          if (!false_lock) false_line = lines;
+          false_lock = 1'b1;
+          if (lines - false_line > FALSE_LOCK_LINES && !held) begin
+            held = 1'b1;
+            fail($sformatf("%s: CARRIER_LOCK held for %0d line starts %0.0f Hz off the carrier, a false lock must drop after 8 windows",
+                           name, lines - false_line, error));
+          end
+        end else begin
+          false_lock = 1'b0;
+          true_lock  = 1'b1;
+        end
+        if (error <= SETTLED_HZ && error >= -SETTLED_HZ) begin
+          settled = 1'b1;
+        end else if (!settled && lines - lock_line > SETTLE_LINES) begin
+          stopped = 1'b1;
+          fail($sformatf("%s: CARRIER_FREQ %0.0f Hz off the carrier %0d line starts after CARRIER_LOCK was set, limit %0.0f Hz",
+                         name, error, lines - lock_line, SETTLED_HZ));
+        end
+      end else if (locked) begin
+        if (!false_lock)
+          fail($sformatf("%s: CARRIER_LOCK fell %0.0f Hz off the carrier", name, error));
+        locked       = 1'b0;
+        false_lock   = 1'b0;
+        acquire_line = lines;
+      end
+      if (!true_lock && !stopped && lines - sync_line > CARRIER_LOCK_LINES) begin
+        stopped = 1'b1;
+        fail($sformatf("%s: no CARRIER_LOCK within %0.0f Hz of the carrier %0d lines after SYNC_LOCK",
+                       name, FALSE_LOCK_HZ, CARRIER_LOCK_LINES));
+      end
+    end
+    if (!synced)
+      fail($sformatf("%s: SYNC_LOCK never set", name));
+    else if (!settled && !stopped)
+      fail($sformatf("%s: the case ended %0d line starts after SYNC_LOCK with CARRIER_FREQ %0.0f Hz off the carrier",
+                     name, lines - sync_line, error));
+    else if (settled && lines - sync_line < SYNC_HOLD_LINES)
+      fail($sformatf("%s: the case ended %0d line starts after SYNC_LOCK, short of %0d", name, lines - sync_line, SYNC_HOLD_LINES));
+    note($sformatf("%s: SYNC_LOCK at line start %0d, CARRIER_LOCK %0d later %0.0f Hz off, %0.0f Hz off at line start %0d",
+                   name, sync_line, lock_line - sync_line, lock_error, error, lines));
+
+    u_cvbs.checking      = 1'b0;
+    u_audio.checking     = 1'b0;
+    u_agc.checking       = 1'b0;
+    u_cvbs.gaps_allowed  = 1'b1;
+    u_audio.gaps_allowed = 1'b1;
+    u_adc.enabled        = 1'b0;
+    note($sformatf("%s: stopped after %0d samples, %0d CVBS words, %0d audio frames, %0d agc updates compared, %0d errors",
+                   name, u_adc.next, u_cvbs.words, u_audio.frames, u_agc.position, checker_errors() - errors_before));
+    u_cvbs.words   = 0;
+    u_audio.frames = 0;
+  endtask
+
+  // ==========================================================================
+  // I/Q estimator on a picture
+  // ==========================================================================
+  // The capture ranges lie on the sync tip and the back porch, so the picture
+  // cannot move the weight.  Each load must come closer to the correcting
+  // weight of the stimulus's imbalance than the one before, starting from 0,
+  // until it lies within 328 LSBs (-40 dB), and it must stay there.
+  localparam real WEIGHT_POLL_NS = 8000.0;
+  localparam real WEIGHT_LIMIT   = 328.0;
+  localparam int  WEIGHT_LOADS   = 3;
+
+  task automatic read_weight(output logic [15:0] real_part, output logic [15:0] imaginary);
+    logic [15:0] again;
+    read_register(REG_IQ_WEIGHT_RE, real_part);
+    read_register(REG_IQ_WEIGHT_IM, imaginary);
+    read_register(REG_IQ_WEIGHT_RE, again);
+    if (again != real_part) begin
+      real_part = again;
+      read_register(REG_IQ_WEIGHT_IM, imaginary);
+    end
+  endtask
+
+  function automatic real weight_error(input logic [15:0] real_part, input logic [15:0] imaginary);
+    real dx;
+    real dy;
+    dx = real'($signed(real_part)) - real'(info_ideal_re);
+    dy = real'($signed(imaginary)) - real'(info_ideal_im);
+    return $sqrt(dx * dx + dy * dy);
+  endfunction
+
+  function automatic string complex_text(input int real_part, input int imaginary);
+    return $sformatf("%0d %s %0dj", real_part, (imaginary < 0) ? "-" : "+", (imaginary < 0) ? -imaginary : imaginary);
+  endfunction
+
+  task automatic weight_approach(input string name);
+    logic [15:0] real_part;
+    logic [15:0] imaginary;
+    logic [15:0] last_real;
+    logic [15:0] last_imaginary;
+    int          errors_before;
+    int          loads;
+    real         error;
+    real         last_error;
+
+    errors_before  = checker_errors();
+    start_case(name);
+    loads          = 0;
+    last_real      = 16'h0000;
+    last_imaginary = 16'h0000;
+    last_error     = weight_error(last_real, last_imaginary);
+    while (u_adc.next < u_adc.count) begin
+      wait_ns(WEIGHT_POLL_NS);
+      read_weight(real_part, imaginary);
+      if (real_part == last_real && imaginary == last_imaginary) continue;
+      loads++;
+      error = weight_error(real_part, imaginary);
+      note($sformatf("%s: IQ_WEIGHT %s at line %0.1f, %0.0f LSBs from %s", name,
+                     complex_text($signed(real_part), $signed(imaginary)), real'(u_adc.next) / real'(LINE_SAMPLES),
+                     error, complex_text(info_ideal_re, info_ideal_im)));
+      if (last_error > WEIGHT_LIMIT && error >= last_error)
+        fail($sformatf("%s: IQ_WEIGHT load %0d moved from %0.0f to %0.0f LSBs off the correcting weight",
+                       name, loads, last_error, error));
+      else if (last_error <= WEIGHT_LIMIT && error > WEIGHT_LIMIT)
+        fail($sformatf("%s: IQ_WEIGHT load %0d left the %0.0f LSB limit at %0.0f LSBs off the correcting weight",
+                       name, loads, WEIGHT_LIMIT, error));
+      last_real      = real_part;
+      last_imaginary = imaginary;
+      last_error     = error;
+    end
+    if (loads < WEIGHT_LOADS)
+      fail($sformatf("%s: %0d IQ_WEIGHT loads, expected %0d at least", name, loads, WEIGHT_LOADS));
+    finish_case(name, errors_before);
+  endtask
+
   task automatic run_signals();
     power_up();
     run_case("mirror_bg");
+    weight_approach("mirror_grey");
     run_case("vertical");
   endtask
 
@@ -1955,7 +2251,7 @@ module atvd_tb;
     case (name)
       "workload":   watchdog_us = 3000.0;
       "restart":    watchdog_us = 600.0;
-      "standards":  watchdog_us = 14000.0;
+      "standards":  watchdog_us = 16000.0;
       "signals":    watchdog_us = 12000.0;
       "ppm":        watchdog_us = 3000.0;
       "trim":       watchdog_us = 3000.0;
