@@ -312,8 +312,11 @@ entries full.
 ---------------------------------------
 
 The sync detector works on an envelope, the sum of the last 8 powers
-((i >> 4)^2 + (q >> 4)^2) >> 3 of the slot stream. Its thresholds come from
-the envelope peak and floor of the previous line. Positions on a line count
+((i >> 4)^2 + (q >> 4)^2) >> 3 of the slot stream. For L the powers are
+those of f = (16 x[n] + (3 - 16j) x[n-1]) / 32 (floor), where
+x = (i >> 4) + j (q >> 4), taken one sample late. This is a zero on the L
+sound carrier at +3.75 MHz. The thresholds come from the envelope peak and
+floor of the previous line. Positions on a line count
 in slot samples from the detected leading edge (position 0, the line_start
 flag), which lies 13 samples (0.96 us) after the 50% point of the sync edge at
 the ADC because of the half-band delay and the envelope average. The
@@ -333,8 +336,25 @@ estimator capture, level 2     123 to 137, back porch             123 to 137, po
 The training window holds 32 samples (2.4 us), exactly the samples that the
 AGC and the clamp average, and it must lie inside the flat part of the sync
 tip. It is gated by level. For L, whose modulation is positive, it lies on the
-back porch, because the sync tip carries almost no carrier. The L floor term
-is needed because the L sound carrier alone fills the sync tip.
+back porch, because the sync tip carries almost no carrier.
+
+Without the zero the L sound carrier alone would fill the L sync tip. It is
+amplitude modulated, and at 0.316 of the peak carrier and 80% its amplitude
+changes by up to 0.316 x 0.8 x 2 pi f x 64 us from one line to the next (0.30
+of the peak carrier at 3 kHz). At 15 kHz its power changes by up to 0.09 of
+the peak carrier power within one 4.7 us sync pulse, against about 0.1 for the
+blanking level. A threshold taken from the levels of the previous line, or of
+the same line, therefore cannot separate the tip from the porch while the
+sound is in the envelope. The zero passes the picture carrier with a gain of
+1.0, so the L envelope keeps the scale of the others, and it leaves 0.010 of
+the sound carrier's amplitude against the picture's (0.031 at a tuner offset
+of 105 kHz). The L floor is then the picture's own sync level, and the
+threshold lies between the tip and the blanking level for every picture, at
+most 1/16 of the peak power above the floor for a white line and about 1/16 of
+the blanking power for a black one. The zero's output is 13 bits wide and
+enters the envelope one sample late, so that its adders do not lie ahead of
+the squaring multiplier. This places the L position 0 about one sample later
+than it would be otherwise.
 
 The window is placed by the flat range of the training level in the slot
 stream, which includes the delay of the half-band filters and the placement of
@@ -366,9 +386,9 @@ D/K       broad       20     -1 to 360       0            skipped
 I         normal      388    -2 to 54        380          18 to 49
 I         equalizing  40     -3 to 23        4            18 to 28
 I         broad       20     -3 to 360       0            skipped
-L         normal      324    72 to 118       276          79 to 112
-L         equalizing  40     34 to 418       15           80 to 111
-L         broad       20     372 to 418      0            skipped
+L         normal      326    72 to 115       318          79 to 112
+L         equalizing  40     36 to 420       4            80 to 111
+L         broad       20     373 to 420      0            skipped
 M/N       normal      376    0 to 53         368          18 to 49
 M/N       equalizing  48     -1 to 21        4            18 to 28
 M/N       broad       24     -1 to 356       0            skipped
@@ -403,20 +423,19 @@ B/G, line timing +300 ppm  170    52 to 55     3
 B/G, line timing -300 ppm  170    54 to 56     5
 =========================  =====  ===========  ============
 
-The L porch is flat from 72, after the end of the sync at 57 to 60, to 118,
-ahead of the white step at 136 to 139 (50% points), which rings about 19
-samples (1.4 us) ahead of its 50% point. The L window is centred on the flat
-porch at 80 to 111, 8 and 7 samples from its ends, because the L line start
-moves by one sample between lines (windows seen from 79 to 112) and both edges
-of the porch move with the sync width and the picture. The earlier L window
-(90 to 137) ended at the 50% point of the white step. In the L signals of make
-unit_frontend_rtl a grey picture leaves the porch flat to 130, and a ramp that
-starts at black leaves it flat well past the window.
+The L porch is flat from 72, after the end of the sync at 54 to 60, to 115,
+ahead of the white step at 133 to 138 (50% points), which rings about 18
+samples (1.3 us) ahead of its 50% point. The L window lies on the flat porch
+at 80 to 111, 8 and 4 samples from its ends. The L line start moves by one
+sample between lines (windows seen from 79 to 112), and both edges of the
+porch move with the sync width and the picture. In the L signals of make
+unit_frontend_rtl a grey picture and a ramp that starts at black leave the
+porch flat well past the window.
 
 Equalizing pulses are flat only to position 21 to 23 and cannot hold a window,
 and broad pulses cover the L window at sync level. Both are skipped as
 described below, with two exceptions. For L the detector does not skip every
-equalizing line (15 of 40 in the runs above), but there the window lies on the
+equalizing line (4 of 40 in the runs above), but there the window lies on the
 blanking level after the pulse, which is flat from 34, so such a line trains
 like a normal one. For negative modulation, in the first vertical interval
 after lock, before the detector has seen a broad pulse, a line that starts

@@ -68,10 +68,15 @@ module sync_detect (
   // ----------------------------------------------------------------------------
   // Envelope
   // ----------------------------------------------------------------------------
+  logic signed [11:0] i_hold;
   logic signed [11:0] q_hold;
-  logic signed [11:0] square_in;
+  logic signed [11:0] i_last;
+  logic signed [11:0] q_last;
+  logic signed [12:0] notch_i;
+  logic signed [12:0] notch_q;
+  logic signed [12:0] square_in;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [27:0] square;
+  logic signed [28:0] square;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        [22:0] square_i;
   logic        [20:0] power;
@@ -79,10 +84,46 @@ module sync_detect (
   logic signed [21:0] env_step;
   logic        [23:0] env;
 
-  assign square_in = stage[1] ? q_hold : slot_i[15:4];
+  // L sound notch
+  // The AM sound carrier of L is kept out of the L envelope by a zero at
+  // +3.75 MHz, (x[n] - z x[n-1]) / 2 with z = (-3 + 16j) / 16. Its output
+  // enters the envelope one sample late, which keeps the adders off the
+  // multiplier input.
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
+      i_hold <= slot_i[15:4];
+      q_hold <= slot_q[15:4];
+    end
+  end
+
+  // The notch state takes the reset because the envelope sum keeps what
+  // enters it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      i_last  <= '0;
+      q_last  <= '0;
+      notch_i <= '0;
+      notch_q <= '0;
+    end else if (stage[1]) begin
+      i_last  <= i_hold;
+      q_last  <= q_hold;
+      notch_i <= 13'(((18'(i_hold) <<< 4) + (18'(i_last) <<< 1) + 18'(i_last)
+                      + (18'(q_last) <<< 4)) >>> 5);
+      notch_q <= 13'(((18'(q_hold) <<< 4) + (18'(q_last) <<< 1) + 18'(q_last)
+                      - (18'(i_last) <<< 4)) >>> 5);
+    end
+  end
+
+  always_comb begin
+    if (stage[1]) begin
+      square_in = positive ? notch_q : 13'(q_hold);
+    end else begin
+      square_in = positive ? notch_i : 13'($signed(slot_i[15:4]));
+    end
+  end
 
   pipelined_multiplier #(
-    .WIDTH_A (12)
+    .WIDTH_A (13)
   ) u_square (
     .clk     (clk),
     .a       (square_in),
@@ -91,9 +132,6 @@ module sync_detect (
   );
 
   always_ff @(posedge clk) begin
-    if (slot_valid) begin
-      q_hold <= slot_q[15:4];
-    end
     if (stage[2]) begin
       square_i <= square[22:0];
     end

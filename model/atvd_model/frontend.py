@@ -280,16 +280,32 @@ TRAIN_LENGTH        = 32       # AGC and clamp average exactly these samples
 CAPTURE_TIP_START   = 42       # estimator capture, sync level
 CAPTURE_PORCH_START = 123      # estimator capture, back porch after the burst
 CAPTURE_LENGTH      = 15       # porch start - tip start = 81 = 3 x 27
+# L envelope: zero on the sound carrier at +3.75 MHz, (x[n] - z x[n-1]) / 2
+# with z = (-3 + 16j) / 16, entering the envelope one sample late
+NOTCH_L_RE          = -3
+NOTCH_L_IM          = 16
+NOTCH_L_FRAC        = 4
+NOTCH_L_SHIFT       = 1
 
 
 def thresholds(peak, floor, positive):
     """(sync threshold, porch bound) from the previous line's envelope peak
-    and floor.  L takes the floor into account because its sound carrier
-    alone fills the sync tip."""
+    and floor.  The L sync tip carries almost no carrier, so the L floor is
+    the picture's own tip once the sound is notched out."""
     if positive:
         threshold = floor + ((peak - floor) >> 4)
         return threshold, threshold
     return (peak >> 1) + (peak >> 2) + (peak >> 6), peak >> 2
+
+
+def sound_notch(a, b, last):
+    """(x[n] - z x[n-1]) / 2 on the 12-bit samples, floor."""
+    last_a, last_b = last
+    f = NOTCH_L_FRAC
+    term_re = -NOTCH_L_RE * last_a + NOTCH_L_IM * last_b
+    term_im = -NOTCH_L_RE * last_b - NOTCH_L_IM * last_a
+    shift = f + NOTCH_L_SHIFT
+    return ((a << f) + term_re) >> shift, ((b << f) + term_im) >> shift
 
 
 class SyncDetect:
@@ -302,6 +318,8 @@ class SyncDetect:
         self.skip_from = VSYNC_SKIP_FROM[FIELD_LINES[code]]
         self.history = [0] * ENV_TAPS
         self.env = 0
+        self.notch = (0, 0)
+        self.last = (0, 0)
         self.line_max = 0
         self.line_min = ENV_MAX
         self.threshold, self.porch = thresholds(0, 0, self.positive)
@@ -345,7 +363,10 @@ class SyncDetect:
         # envelope
         a = i >> ENV_INPUT_SHIFT
         b = q >> ENV_INPUT_SHIFT
-        power = (a * a + b * b) >> ENV_POWER_SHIFT
+        square_a, square_b = self.notch if self.positive else (a, b)
+        self.notch = sound_notch(a, b, self.last)
+        self.last = (a, b)
+        power = (square_a * square_a + square_b * square_b) >> ENV_POWER_SHIFT
         self.env += power - self.history[-1]
         self.history = [power] + self.history[:-1]
         env = self.env
