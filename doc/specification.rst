@@ -327,10 +327,11 @@ quantity                       negative modulation                L (positive)
 =============================  =================================  ====================
 sync threshold                 peak x 49/64 (0.875 amplitude)     floor + (peak -
                                                                   floor) / 16
-porch bound                    peak / 4                           as sync threshold
+porch bound                    peak x 3/8 (0.61 amplitude)        as sync threshold
 carrier training window        positions 18 to 49, sync tip       80 to 111, porch
-estimator capture, level 1     42 to 56, sync tip                 42 to 56, sync
-estimator capture, level 2     123 to 137, back porch             123 to 137, porch
+estimator capture, level 1     28 to 42 (M/N 20 to 34), sync tip  14 to 28, sync
+estimator capture, level 2     109 to 123 (M/N 101 to 115),       95 to 109, porch
+                               back porch
 =============================  =================================  ====================
 
 The training window holds 32 samples (2.4 us), exactly the samples that the
@@ -431,6 +432,30 @@ sample between lines (windows seen from 79 to 112), and both edges of the
 porch move with the sync width and the picture. In the L signals of make
 unit_frontend_rtl a grey picture and a ramp that starts at black leave the
 porch flat well past the window.
+
+The estimator's capture ranges (section 3.2) hold 15 samples each, and the
+porch range starts 81 samples after the tip range. The leading 50% point of
+the sync lies at position -7 to -4 (table above), so a slot sample at
+position p shows the signal about p + 5.5 samples after that point. At
+standard timing the 625-line burst ends 7.85 us after it (position 100) and
+the active line starts at 10.5 us (position 136), and the 525-line burst
+ends at 7.8 us (position 100) and the active line starts at 9.4 us (position
+121). The 625-line porch range, 109 to 123, therefore starts 9 samples after
+the burst and ends 13 samples ahead of the active line. The 525-line porch
+is short, and its range, 101 to 115, fills it with 1 sample to spare after
+the burst and 6 ahead of the active line. L has no burst on its porch, and its
+range, 95 to 109, ends 6 samples before the flat porch does ahead of a white
+step. The tip ranges end 11 (28 to 42) and 19 (20 to 34) samples inside the
+flat tip. The level check of a capture sample reads the envelope, which holds
+the 8 samples before it, so it cannot see a picture that starts within the
+last samples of a range, and the ranges keep that distance from the active
+line. For negative modulation a porch sample passes when its envelope lies
+between the porch bound and the sync threshold. The bound of 3/8 of the peak
+(0.61 of the tip amplitude) lies below the blanking level (about 0.75 of the
+tip amplitude) and above a picture brighter than about 20% of white. For L a
+porch sample passes when its envelope lies at or above the sync threshold,
+because an L picture is never darker than the porch and the line extremes give
+no upper level that holds for every picture.
 
 Equalizing pulses are flat only to position 21 to 23 and cannot hold a window,
 and broad pulses cover the L window at sync level. Both are skipped as
@@ -873,7 +898,8 @@ does not enter the error and the estimator takes no signal from the carrier
 loop. It uses two sample ranges of 15 samples on every good line (section
 2.5), at two different picture levels (the sync tip and the back porch for
 negative modulation, the sync and the porch for L). The porch range lies after
-the colour burst, whose cross term with the picture would not cancel. Each line
+the colour burst, whose cross term with the picture would not cancel, and
+ahead of the active line, whose level would bias the level difference. Each line
 gives 30 words, and one sync-tip buffer holds 8 lines (240 of its 512 words)
 while the estimator reads the other. A line is good when all 30 samples passed
 the level check, and lines are kept in pairs of consecutive good lines.
@@ -1066,12 +1092,12 @@ updates. The convergence run also passes a B/G signal with A2 FM sound, a
 3 kHz offset and a 0.5 dB, 3 degree imbalance through the front end and the
 carrier loop, with 10,000 ADC samples (185 us) left out at line 107 for a
 clk_adc stop and a carrier step of one line frequency at line 167 for a
-re-acquisition. In run lms-e1 the image was -35.6 dB before the stop and
--36.5 dB after it, -38.8 dB before the step and -41.2 dB after it, and
--55.9 dB at the end. The carrier loop locked again 28.7 lines after the step
-both with the estimator running and with the weight held at the true value,
-and while both tracked, their integrators differed by a median of 2.1 Hz and
-at most 97.6 Hz.
+re-acquisition. In make unit_frontend_lms on the sources of this
+specification the image was -37.2 dB before the stop and -45.8 dB after it,
+-44.4 dB before the step and -46.7 dB after it, and -48.4 dB at the end. The
+carrier loop locked again 28.7 lines after the step both with the estimator
+running and with the weight held at the true value, and while both tracked,
+their integrators differed by a median of 2.2 Hz and at most 98.2 Hz.
 
 3.2.5 Convergence
 ^^^^^^^^^^^^^^^^^
@@ -1080,8 +1106,8 @@ The estimator convergence run (make unit_frontend_lms) runs the front-end
 model over 240 lines with VSB shaping, burst and ADC noise and counts a case
 as passed when the weight error after the last update is below 0.006
 (-44.4 dB) and below a quarter of the start error. The image left is 20 log10
-of the weight error. The release 1.1 column comes from run lms-e1 (make
-eco-unit UNIT=unit_frontend_lms on the patched sources), and the release 1.0
+of the weight error. The release 1.2 column comes from make
+unit_frontend_lms on the sources of this specification, and the release 1.0
 column from the same run on the release 1.0 model (commit 45e7de3). The
 release 1.0 figures differ by up to 6.9 dB (L) from the table of the release
 1.0 specification, which named the same command, and the difference was not
@@ -1092,31 +1118,31 @@ entry without either is unmodulated.
 
 ======================  =====================  =========  ======  ========  ========  ========
 case                    sound                  tuner      start   release   release   result
-                                               offset     weight  1.0 (dB)  1.1 (dB)
+                                               offset     weight  1.0 (dB)  1.2 (dB)
 ======================  =====================  =========  ======  ========  ========  ========
-B/G, sound on mirror    -13 dB                 0          0       -45.7     -51.5     pass
-B/G, sound on mirror    -13 dB                 0          a       -45.4     -53.5     pass
-B/G, sound on mirror    -13 dB                 0          b       -45.8     -45.8     pass
-B/G, A2 FM              -13, -20 dB, 25 kHz    3 kHz      0       -20.3     -47.1     pass
-B/G, mirror and A2      -13, -20 dB            3 kHz      0       -33.9     -68.1     pass
-D/K                     -13, -20 dB            -2 kHz     0       -47.5     -66.2     pass
-I                       -10 dB                 0          0.02j   -48.5     -49.5     pass
-L                       -10 dB                 1 kHz      0       -72.8     -70.6     pass
-M/N                     -13 dB                 0          0       -69.7     -62.6     pass
-B/G, A2 FM              -13, -20 dB, 50 kHz    -5 kHz     0       -20.4     -48.2     pass
-B/G, mono FM            -10 dB, 50 kHz         2 kHz      0       -39.8     -57.2     pass
-B/G, sound on mirror    -10 dB                 0          a       -42.1     -48.8     pass
-B/G, sound on mirror    -20 dB                 0          b       -51.6     -46.8     pass
-B/G, mirror and A2      -13, -20 dB            3.9 kHz    0       -20.6     -43.3     fail
-B/G, mirror and A2      -13, -20 dB            7.8 kHz    0       -11.7     -53.8     pass
-B/G, A2 FM              -13, -20 dB, 25 kHz    -20 kHz    0       -20.8     -50.4     pass
-B/G, A2 FM              -13, -20 dB, 50 kHz    50 kHz     0       -19.3     -50.7     pass
-B/G, A2 FM              -13, -20 dB, 50 kHz    -100 kHz   0       -22.4     -36.5     fail
-D/K, A2 FM              -10, -17 dB, 50 kHz    1 kHz      0       -28.5     -59.1     pass
-I, FM                   -10 dB, 50 kHz         4 kHz      0       -19.2     -58.2     pass
-L, AM                   -10 dB, 80%            -6 kHz     0       -68.9     -56.5     pass
-M/N, FM                 -7 dB, 25 kHz          3 kHz      0       -44.4     -62.8     pass
-M/N, FM                 -7 dB, 25 kHz          100 kHz    0       -25.4     -78.7     pass
+B/G, sound on mirror    -13 dB                 0          0       -45.7     -54.9     pass
+B/G, sound on mirror    -13 dB                 0          a       -45.4     -52.7     pass
+B/G, sound on mirror    -13 dB                 0          b       -45.8     -48.1     pass
+B/G, A2 FM              -13, -20 dB, 25 kHz    3 kHz      0       -20.3     -53.1     pass
+B/G, mirror and A2      -13, -20 dB            3 kHz      0       -33.9     -61.5     pass
+D/K                     -13, -20 dB            -2 kHz     0       -47.5     -63.9     pass
+I                       -10 dB                 0          0.02j   -48.5     -60.1     pass
+L                       -10 dB                 1 kHz      0       -72.8     -55.6     pass
+M/N                     -13 dB                 0          0       -69.7     -57.4     pass
+B/G, A2 FM              -13, -20 dB, 50 kHz    -5 kHz     0       -20.4     -40.3     fail
+B/G, mono FM            -10 dB, 50 kHz         2 kHz      0       -39.8     -60.3     pass
+B/G, sound on mirror    -10 dB                 0          a       -42.1     -56.0     pass
+B/G, sound on mirror    -20 dB                 0          b       -51.6     -45.6     pass
+B/G, mirror and A2      -13, -20 dB            3.9 kHz    0       -20.6     -41.4     fail
+B/G, mirror and A2      -13, -20 dB            7.8 kHz    0       -11.7     -52.8     pass
+B/G, A2 FM              -13, -20 dB, 25 kHz    -20 kHz    0       -20.8     -53.6     pass
+B/G, A2 FM              -13, -20 dB, 50 kHz    50 kHz     0       -19.3     -62.2     pass
+B/G, A2 FM              -13, -20 dB, 50 kHz    -100 kHz   0       -22.4     -34.7     fail
+D/K, A2 FM              -10, -17 dB, 50 kHz    1 kHz      0       -28.5     -70.0     pass
+I, FM                   -10 dB, 50 kHz         4 kHz      0       -19.2     -67.6     pass
+L, AM                   -10 dB, 80%            -6 kHz     0       -68.9     -81.2     pass
+M/N, FM                 -7 dB, 25 kHz          3 kHz      0       -44.4     -65.7     pass
+M/N, FM                 -7 dB, 25 kHz          100 kHz    0       -25.4     -84.6     pass
 ======================  =====================  =========  ======  ========  ========  ========
 
 The start weights a and b are -0.05 + 0.04j and 0.06 + 0.06j. The imbalance
@@ -1126,20 +1152,22 @@ is 0.5 dB and 3 degrees, except -0.9 dB and -4 degrees with start weight b,
 (L) and 1.0 dB and -3 degrees (M/N) in the cases of those standards. Section 1.2 gives no range for the tuner offset, so the offsets span
 the carrier loop's pull-in range of plus or minus 105 kHz (section 3.1.4),
 with 3,906.25 Hz and 7,812.5 Hz where twice the offset is half and all of the
-line frequency. The L case with AM sound gives 9 updates in 240 lines, because
-its sync tips often fail the level check.
+line frequency. The L cases give 25 updates in 240 lines.
 
-Two cases fail the run's limit. The 3,906.25 Hz case reaches -43.3 dB, which
-meets -40 dB. The -100 kHz case reaches -36.5 dB and is the one case that
-misses -40 dB after three attempts. At -100 kHz the second A2 carrier, frequency
+Three cases fail the run's limit. The 3,906.25 Hz case reaches -41.4 dB and
+the 50 kHz A2 case at -5 kHz -40.3 dB, both of which meet -40 dB. The latter
+lay between -44 and -49 dB at every fourth block of its second half. The
+-100 kHz case reaches -34.7 dB and is the one case that misses -40 dB. At
+-100 kHz the second A2 carrier, frequency
 modulated by plus or minus 50 kHz, lies 50 to 150 kHz from the zero z, where
 the zero weakens it by only 4 to 10 dB against the mirror band, and its
-product with the picture enters the comparison of magnitudes. The best
-figure was -42.5 dB, with the radial term counted once in a trial model that
-was not kept, which left the 25 kHz A2 case at -40.4 dB. Counted one and a half
-times, the two cases gave -38.5 dB and -44.0 dB. At 3,906.25 Hz the
-second carrier's product with the picture keeps its phase from line to line
-and passes the zero 3.9 kHz off its null, which leaves a bias near -43 dB.
+product with the picture enters the comparison of magnitudes. With the
+capture ranges of release 1.1 the best figure was -42.5 dB, with the radial
+term counted once in a trial model that was not kept, which left the 25 kHz A2
+case at -40.4 dB. Counted one and a half times, the two cases gave -38.5 dB
+and -44.0 dB. At 3,906.25 Hz the second carrier's product with the picture
+keeps its phase from line to line and passes the zero 3.9 kHz off its null,
+which leaves a bias near -42 dB.
 Both limits come from the zero sitting on the nominal frequency. A zero that
 follows the tuner offset, taken from the picture's turn per sample, was
 tried in a floating-point model only and did not help at -100 kHz.
@@ -1149,7 +1177,7 @@ carrier subtracted, the error changes by 1.1e8 per unit weight against
 2.9e10 for the q sum, so that error cannot steer the weight. On a balanced
 signal without sound, the plain sum of y^2 over the tip ranges is 6.4e-2 of
 the window power (the picture's own term at twice its frequency), while the
-q sum is 1.7e-3.
+q sum is 2.1e-4.
 
 LMS_ENABLE low freezes the weight at its value. The weight accumulator, the
 active weight and the count of updates are reset by rst_n only and survive a

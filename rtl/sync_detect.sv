@@ -32,8 +32,12 @@ module sync_detect (
   localparam logic [9:0]  TRAIN_START         = 10'd18;
   localparam logic [9:0]  TRAIN_START_L       = 10'd80;
   localparam logic [9:0]  TRAIN_LENGTH        = 10'd32;
-  localparam logic [9:0]  CAPTURE_TIP_START   = 10'd42;
-  localparam logic [9:0]  CAPTURE_PORCH_START = 10'd123;
+  localparam logic [9:0]  CAPTURE_TIP_625     = 10'd28;
+  localparam logic [9:0]  CAPTURE_PORCH_625   = 10'd109;
+  localparam logic [9:0]  CAPTURE_TIP_525     = 10'd20;
+  localparam logic [9:0]  CAPTURE_PORCH_525   = 10'd101;
+  localparam logic [9:0]  CAPTURE_TIP_L       = 10'd14;
+  localparam logic [9:0]  CAPTURE_PORCH_L     = 10'd95;
   localparam logic [9:0]  CAPTURE_LENGTH      = 10'd15;
 
   // ----------------------------------------------------------------------------
@@ -43,11 +47,27 @@ module sync_detect (
   logic [9:0]  line_samples;
   logic [9:0]  half_line;
   logic [8:0]  skip_from;
+  logic [9:0]  tip_start;
+  logic [9:0]  porch_start;
 
   assign positive     = (standard == atvd_pkg::STD_L);
   assign line_samples = (standard == atvd_pkg::STD_MN) ? 10'd858 : 10'd864;
   assign half_line    = (standard == atvd_pkg::STD_MN) ? 10'd429 : 10'd432;
   assign skip_from    = (standard == atvd_pkg::STD_MN) ? 9'd255 : 9'd306;
+
+  // Capture ranges between the burst and the active line
+  always_comb begin
+    if (positive) begin
+      tip_start   = CAPTURE_TIP_L;
+      porch_start = CAPTURE_PORCH_L;
+    end else if (standard == atvd_pkg::STD_MN) begin
+      tip_start   = CAPTURE_TIP_525;
+      porch_start = CAPTURE_PORCH_525;
+    end else begin
+      tip_start   = CAPTURE_TIP_625;
+      porch_start = CAPTURE_PORCH_625;
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Step sequence
@@ -363,7 +383,7 @@ module sync_detect (
           porch     <= line_min + {4'b0000, spread};
         end else begin
           threshold <= partial + {6'b000000, line_max[23:6]};
-          porch     <= {2'b00, line_max[23:2]};
+          porch     <= {2'b00, line_max[23:2]} + {3'b000, line_max[23:3]};
         end
         line_max    <= '0;
         line_min    <= ENV_MAX;
@@ -401,11 +421,11 @@ module sync_detect (
       start_d          <= (pos == 10'd0);
       skip_d           <= skip;
       lock_d           <= locked;
-      tip_d            <= (pos >= CAPTURE_TIP_START) && (pos < CAPTURE_TIP_START + CAPTURE_LENGTH);
-      porch_range_d    <= (pos >= CAPTURE_PORCH_START) && (pos < CAPTURE_PORCH_START + CAPTURE_LENGTH);
+      tip_d            <= (pos >= tip_start) && (pos < tip_start + CAPTURE_LENGTH);
+      porch_range_d    <= (pos >= porch_start) && (pos < porch_start + CAPTURE_LENGTH);
       train_d          <= positive ? (pos >= TRAIN_START_L) && (pos < TRAIN_START_L + TRAIN_LENGTH)
                                    : (pos >= TRAIN_START) && (pos < TRAIN_START + TRAIN_LENGTH);
-      last_d           <= (pos == CAPTURE_PORCH_START + CAPTURE_LENGTH - 10'd1);
+      last_d           <= (pos == porch_start + CAPTURE_LENGTH - 10'd1);
       over_threshold_d <= (env >= threshold);
       over_porch_d     <= (env >= porch);
       positive_d       <= positive;

@@ -277,15 +277,25 @@ VSYNC_SKIP_FROM     = {625: 306, 525: 255}     # lines after the last broad puls
 TRAIN_START         = 18       # training window, negative modulation (tip)
 TRAIN_START_L       = 80       # training window, L (back porch)
 TRAIN_LENGTH        = 32       # AGC and clamp average exactly these samples
-CAPTURE_TIP_START   = 42       # estimator capture, sync level
-CAPTURE_PORCH_START = 123      # estimator capture, back porch after the burst
 CAPTURE_LENGTH      = 15       # porch start - tip start = 81 = 3 x 27
+# Estimator capture (tip start, porch start), the porch range between the
+# burst and the active line at standard timing
+CAPTURE_625         = (28, 109)
+CAPTURE_525         = (20, 101)
+CAPTURE_L           = (14, 95)
 # L envelope: zero on the sound carrier at +3.75 MHz, (x[n] - z x[n-1]) / 2
 # with z = (-3 + 16j) / 16, entering the envelope one sample late
 NOTCH_L_RE          = -3
 NOTCH_L_IM          = 16
 NOTCH_L_FRAC        = 4
 NOTCH_L_SHIFT       = 1
+
+
+def capture_ranges(standard):
+    code = standard_code(standard)
+    if code == STANDARD_L:
+        return CAPTURE_L
+    return CAPTURE_525 if FIELD_LINES[code] == 525 else CAPTURE_625
 
 
 def thresholds(peak, floor, positive):
@@ -295,7 +305,7 @@ def thresholds(peak, floor, positive):
     if positive:
         threshold = floor + ((peak - floor) >> 4)
         return threshold, threshold
-    return (peak >> 1) + (peak >> 2) + (peak >> 6), peak >> 2
+    return (peak >> 1) + (peak >> 2) + (peak >> 6), (peak >> 2) + (peak >> 3)
 
 
 def sound_notch(a, b, last):
@@ -315,6 +325,7 @@ class SyncDetect:
         code = standard_code(standard)
         self.positive = positive_modulation(code)
         self.line_samples = LINE_SAMPLES[code]
+        self.tip_start, self.porch_start = capture_ranges(code)
         self.skip_from = VSYNC_SKIP_FROM[FIELD_LINES[code]]
         self.history = [0] * ENV_TAPS
         self.env = 0
@@ -341,8 +352,8 @@ class SyncDetect:
         pos = self.pos
         env = self.env
         active = self.locked and not self.skip
-        in_tip = CAPTURE_TIP_START <= pos < CAPTURE_TIP_START + CAPTURE_LENGTH
-        in_porch = CAPTURE_PORCH_START <= pos < CAPTURE_PORCH_START + CAPTURE_LENGTH
+        in_tip = self.tip_start <= pos < self.tip_start + CAPTURE_LENGTH
+        in_porch = self.porch_start <= pos < self.porch_start + CAPTURE_LENGTH
         if self.positive:
             train = TRAIN_START_L <= pos < TRAIN_START_L + TRAIN_LENGTH
             window = active and train and env >= self.porch
@@ -354,7 +365,7 @@ class SyncDetect:
             tip_ok = env >= self.threshold
             porch_ok = self.porch <= env < self.threshold
         capture = active and (in_tip or in_porch)
-        last = capture and pos == CAPTURE_PORCH_START + CAPTURE_LENGTH - 1
+        last = capture and pos == self.porch_start + CAPTURE_LENGTH - 1
         level_ok = (tip_ok if in_tip else porch_ok) if capture else 0
         return (int(window), int(pos == 0), int(self.skip), int(capture), int(last),
                 int(level_ok))
