@@ -277,19 +277,45 @@ VSYNC_SKIP_FROM     = {625: 306, 525: 255}     # lines after the last broad puls
 TRAIN_START         = 18       # training window, negative modulation (tip)
 TRAIN_START_L       = 80       # training window, L (back porch)
 TRAIN_LENGTH        = 32       # AGC and clamp average exactly these samples
-CAPTURE_TIP_START   = 42       # estimator capture, sync level
-CAPTURE_PORCH_START = 123      # estimator capture, back porch after the burst
 CAPTURE_LENGTH      = 15       # porch start - tip start = 81 = 3 x 27
+# Estimator capture (tip start, porch start), the porch range between the
+# burst and the active line at standard timing
+CAPTURE_625         = (28, 109)
+CAPTURE_525         = (20, 101)
+CAPTURE_L           = (14, 95)
+# L envelope: zero on the sound carrier at +3.75 MHz, (x[n] - z x[n-1]) / 2
+# with z = (-3 + 16j) / 16, entering the envelope one sample late
+NOTCH_L_RE          = -3
+NOTCH_L_IM          = 16
+NOTCH_L_FRAC        = 4
+NOTCH_L_SHIFT       = 1
+
+
+def capture_ranges(standard):
+    code = standard_code(standard)
+    if code == STANDARD_L:
+        return CAPTURE_L
+    return CAPTURE_525 if FIELD_LINES[code] == 525 else CAPTURE_625
 
 
 def thresholds(peak, floor, positive):
     """(sync threshold, porch bound) from the previous line's envelope peak
-    and floor.  L takes the floor into account because its sound carrier
-    alone fills the sync tip."""
+    and floor.  The L sync tip carries almost no carrier, so the L floor is
+    the picture's own tip once the sound is notched out."""
     if positive:
         threshold = floor + ((peak - floor) >> 4)
         return threshold, threshold
-    return (peak >> 1) + (peak >> 2) + (peak >> 6), peak >> 2
+    return (peak >> 1) + (peak >> 2) + (peak >> 6), (peak >> 2) + (peak >> 3)
+
+
+def sound_notch(a, b, last):
+    """(x[n] - z x[n-1]) / 2 on the 12-bit samples, floor."""
+    last_a, last_b = last
+    f = NOTCH_L_FRAC
+    term_re = -NOTCH_L_RE * last_a + NOTCH_L_IM * last_b
+    term_im = -NOTCH_L_RE * last_b - NOTCH_L_IM * last_a
+    shift = f + NOTCH_L_SHIFT
+    return ((a << f) + term_re) >> shift, ((b << f) + term_im) >> shift
 
 
 class SyncDetect:
@@ -299,9 +325,12 @@ class SyncDetect:
         code = standard_code(standard)
         self.positive = positive_modulation(code)
         self.line_samples = LINE_SAMPLES[code]
+        self.tip_start, self.porch_start = capture_ranges(code)
         self.skip_from = VSYNC_SKIP_FROM[FIELD_LINES[code]]
         self.history = [0] * ENV_TAPS
         self.env = 0
+        self.notch = (0, 0)
+        self.last = (0, 0)
         self.line_max = 0
         self.line_min = ENV_MAX
         self.threshold, self.porch = thresholds(0, 0, self.positive)
@@ -323,8 +352,8 @@ class SyncDetect:
         pos = self.pos
         env = self.env
         active = self.locked and not self.skip
-        in_tip = CAPTURE_TIP_START <= pos < CAPTURE_TIP_START + CAPTURE_LENGTH
-        in_porch = CAPTURE_PORCH_START <= pos < CAPTURE_PORCH_START + CAPTURE_LENGTH
+        in_tip = self.tip_start <= pos < self.tip_start + CAPTURE_LENGTH
+        in_porch = self.porch_start <= pos < self.porch_start + CAPTURE_LENGTH
         if self.positive:
             train = TRAIN_START_L <= pos < TRAIN_START_L + TRAIN_LENGTH
             window = active and train and env >= self.porch
@@ -336,7 +365,7 @@ class SyncDetect:
             tip_ok = env >= self.threshold
             porch_ok = self.porch <= env < self.threshold
         capture = active and (in_tip or in_porch)
-        last = capture and pos == CAPTURE_PORCH_START + CAPTURE_LENGTH - 1
+        last = capture and pos == self.porch_start + CAPTURE_LENGTH - 1
         level_ok = (tip_ok if in_tip else porch_ok) if capture else 0
         return (int(window), int(pos == 0), int(self.skip), int(capture), int(last),
                 int(level_ok))
@@ -345,7 +374,10 @@ class SyncDetect:
         # envelope
         a = i >> ENV_INPUT_SHIFT
         b = q >> ENV_INPUT_SHIFT
-        power = (a * a + b * b) >> ENV_POWER_SHIFT
+        square_a, square_b = self.notch if self.positive else (a, b)
+        self.notch = sound_notch(a, b, self.last)
+        self.last = (a, b)
+        power = (square_a * square_a + square_b * square_b) >> ENV_POWER_SHIFT
         self.env += power - self.history[-1]
         self.history = [power] + self.history[:-1]
         env = self.env
