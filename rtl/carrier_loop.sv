@@ -70,7 +70,7 @@ module carrier_loop (
 
   assign window_now   = flags_valid && flag_window;
   assign active       = carrier_enable && level_valid;
-  assign error_enable = mix_valid && window_now && active && track;
+  assign error_enable = mix_valid && window_now && last_window && active && track;
 
   always_ff @(posedge clk or negedge rst_keep_n) begin
     if (!rst_keep_n) begin
@@ -108,6 +108,8 @@ module carrier_loop (
   logic signed [15:0] error;
   logic signed [11:0] fd_i;
   logic signed [11:0] fd_q;
+  logic        [10:0] smooth_level;
+  logic               window_full;
 
   phase_detect u_phase_detect (
     .clk          (clk),
@@ -116,9 +118,10 @@ module carrier_loop (
     .mix_valid    (mix_valid),
     .mix_i        (mix_i),
     .mix_q        (mix_q),
-    .window       (window_now),
     .error_enable (error_enable),
     .window_end   (window_end),
+    .window_full  (window_full),
+    .smooth_level (smooth_level),
     .bb_i         (bb_i),
     .bb_q         (bb_q),
     .error        (error),
@@ -127,25 +130,27 @@ module carrier_loop (
     .level_valid  (level_valid)
   );
 
-  // frequency detector, cycles 3 to 8, decides at the window end
+  // frequency detector, cycles 3 to 8, acts at the end of a full window
   logic               fd_apply;
   logic signed [23:0] fd_step;
 
   freq_detect u_freq_detect (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .rst_keep_n  (rst_keep_n),
-    .dsp_quiesce (dsp_quiesce),
-    .sample      (bb_valid),
-    .window      (window_detect),
-    .continued   (continued),
-    .window_end  (window_end),
-    .active      (active_detect),
-    .fd_i        (fd_i),
-    .fd_q        (fd_q),
-    .track       (track),
-    .fd_apply    (fd_apply),
-    .fd_step     (fd_step)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rst_keep_n   (rst_keep_n),
+    .dsp_quiesce  (dsp_quiesce),
+    .sample       (bb_valid),
+    .window       (window_detect),
+    .continued    (continued),
+    .window_end   (window_end),
+    .active       (active_detect),
+    .fd_i         (fd_i),
+    .fd_q         (fd_q),
+    .track        (track),
+    .fd_apply     (fd_apply),
+    .fd_step      (fd_step),
+    .smooth_level (smooth_level),
+    .window_full  (window_full)
   );
 
   // loop filter, cycles 4 and 5
