@@ -2986,11 +2986,14 @@ four samples early from old delay-line data. Mutant 11 (positive_d of
 sync_detect stuck at 0) shows when STANDARD changes to L without a soft reset.
 
 The unit testbench tb_phase_detect (make unit_video) drives the phase
-detector at every level from 0 to 16, on both sides of each saturation limit
+detector at every level from 4 to 16, on both sides of each saturation limit
 and at full scale, and compares every output in every cycle with its own
-reference. It fails on a copy of phase_detect whose positive limit is 32765
-and on one whose normalized in-phase sample reads -1 above the positive limit,
-which is mutant 14's effect. It is not an extra bench of the sign-off command,
+reference of section 3.1.3. The reference covers the level step at the end of
+a full window, the limits at bits 4 and 16, the short, empty and quiesced
+window ends that leave the level, and the two-sample phase error after valid
+and invalid samples. It fails on a copy of phase_detect whose positive limit
+is 32765 and on one whose normalized in-phase sample reads -1 above the
+positive limit, which is mutant 14's effect. It is not an extra bench of the sign-off command,
 because that command places its mutants only in its netlist of the whole
 block. Run tests-h3 repeated the bench, coverage and mutant checks with it
 added as one: mutant 14 still survived, the run of mutant 14 on

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // tb_phase_detect.sv
-// Phase detector normalization and saturation at every level
+// Phase detector level, normalization and phase error
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -15,9 +15,10 @@ module tb_phase_detect;
   logic               mix_valid = 1'b0;
   logic signed [17:0] mix_i = '0;
   logic signed [17:0] mix_q = '0;
-  logic               window = 1'b0;
   logic               error_enable = 1'b0;
   logic               window_end = 1'b0;
+  logic               window_full = 1'b0;
+  logic        [10:0] smooth_level = '0;
   logic signed [15:0] bb_i;
   logic signed [15:0] bb_q;
   logic signed [15:0] error;
@@ -32,13 +33,19 @@ module tb_phase_detect;
   // --------------------------------------------------------------------------
   // Reference
   // --------------------------------------------------------------------------
-  // The level is the leading one of the OR of the ones'-complement magnitudes
-  // over the last window. Samples are shifted so that it lands on bit 12, with
-  // a left shift of at most 8, and saturate to s16. Detector operands are the
+  // At the end of a full window a non-zero smoothed level moves the level by
+  // the distance of its leading one from bit 9, held within bits 4 to 16.
+  // Samples are shifted so that the level lands on bit 12 and saturate to
+  // s16. The error is floor((Q[n] + Q[n-1]) / 2) of the normalized Q, with
+  // Q[n-1] that of the last valid sample. Detector operands are the
   // normalized samples shifted right by 3 and limited to plus or minus 2047.
   localparam longint NORM_MAX    = 32767;
   localparam longint NORM_MIN    = -32768;
   localparam longint OPERAND_MAX = 2047;
+  localparam int     LEVEL_RESET = 12;
+  localparam int     LEVEL_LOW   = 4;
+  localparam int     LEVEL_HIGH  = 16;
+  localparam int     SMOOTH_BIT  = 9;
 
   function automatic longint limit(input longint value, input longint low, input longint high);
     if (value > high) return high;
@@ -47,32 +54,32 @@ module tb_phase_detect;
   endfunction
 
   function automatic longint stretch(input longint value, input int level);
-    int target;
-    target = (level < 4) ? 4 : level;
-    if (target >= 12) return value >>> (target - 12);
-    return value <<< (12 - target);
+    if (level >= 12) return value >>> (level - 12);
+    return value <<< (12 - level);
   endfunction
 
   function automatic longint normalize(input longint value, input int level);
     return limit(stretch(value, level), NORM_MIN, NORM_MAX);
   endfunction
 
-  function automatic longint magnitude(input longint value);
-    return (value < 0) ? -value - 1 : value;
+  function automatic longint floor_half(input longint sum);
+    if (sum >= 0) return sum / 2;
+    return -((1 - sum) / 2);
   endfunction
 
   function automatic int leading_one(input longint value);
     int position;
-    position = 0;
-    for (int bit_index = 0; bit_index < 18; bit_index++) begin
+    position = -1;
+    for (int bit_index = 0; bit_index < 11; bit_index++) begin
       if (value[bit_index]) position = bit_index;
     end
     return position;
   endfunction
 
-  int     model_level = 12;
+  int     model_level = LEVEL_RESET;
   logic   model_valid = 1'b0;
-  longint model_or = 0;
+  longint model_last_q = 0;
+  logic   last_known = 1'b0;
 
   longint expect_bb_i;
   longint expect_bb_q;
@@ -81,6 +88,7 @@ module tb_phase_detect;
   longint expect_fd_q;
   logic   expect_level_valid = 1'b0;
   logic   primed = 1'b0;
+  int     stimulus_errors = 0;
 
   // Boundary counts, judged at the end
   int norm_high [2];
@@ -93,7 +101,18 @@ module tb_phase_detect;
   int bb_low [2];
   int error_high;
   int error_low;
+  int error_odd_positive;
+  int error_odd_negative;
+  int error_after_gap;
   int levels_seen [17];
+  int level_rises;
+  int level_falls;
+  int level_clamped_low;
+  int level_clamped_high;
+  int ends_short;
+  int ends_zero;
+  int ends_quiesced;
+  int full_not_ended;
 
   // The unlimited value tells a saturated sample from one on the boundary
   task automatic count_sample(input int lane, input longint mix, input longint norm, input longint raw);
@@ -107,39 +126,87 @@ module tb_phase_detect;
     if (mix < NORM_MIN) bb_low[lane]++;
   endtask
 
+  // Level update at a window end, with a count of each rule that applies
+  task automatic end_window();
+    int distance;
+    int level;
+    if (!window_full) begin
+      ends_short++;
+      return;
+    end
+    if (smooth_level == 0) begin
+      ends_zero++;
+      return;
+    end
+    distance = leading_one(longint'(smooth_level)) - SMOOTH_BIT;
+    level    = model_level + distance;
+    if (level < LEVEL_LOW) begin
+      level = LEVEL_LOW;
+      level_clamped_low++;
+    end
+    if (level > LEVEL_HIGH) begin
+      level = LEVEL_HIGH;
+      level_clamped_high++;
+    end
+    if (level > model_level) level_rises++;
+    if (level < model_level) level_falls++;
+    model_level = level;
+    model_valid = 1'b1;
+    levels_seen[model_level]++;
+  endtask
+
+  int last_valid_cycle = 0;
+  int cycle = 0;
+
   always @(posedge clk or negedge rst_keep_n) begin
     longint norm_i;
     longint norm_q;
+    longint sum;
     if (!rst_keep_n) begin
-      model_level = 12;
+      model_level = LEVEL_RESET;
       model_valid = 1'b0;
-      model_or    = 0;
     end
     if (clk) begin
-      norm_i       = normalize(mix_i, model_level);
-      norm_q       = normalize(mix_q, model_level);
-      expect_bb_i  = limit(mix_i, NORM_MIN, NORM_MAX);
-      expect_bb_q  = limit(mix_q, NORM_MIN, NORM_MAX);
-      expect_error = error_enable ? norm_q : 0;
-      expect_fd_i  = limit(norm_i >>> 3, -OPERAND_MAX, OPERAND_MAX);
-      expect_fd_q  = limit(norm_q >>> 3, -OPERAND_MAX, OPERAND_MAX);
-      primed       = 1'b1;
+      cycle++;
+      norm_i      = normalize(mix_i, model_level);
+      norm_q      = normalize(mix_q, model_level);
+      expect_bb_i = limit(mix_i, NORM_MIN, NORM_MAX);
+      expect_bb_q = limit(mix_q, NORM_MIN, NORM_MAX);
+      expect_fd_i = limit(norm_i >>> 3, -OPERAND_MAX, OPERAND_MAX);
+      expect_fd_q = limit(norm_q >>> 3, -OPERAND_MAX, OPERAND_MAX);
+      primed      = 1'b1;
+
+      expect_error = 0;
+      if (error_enable) begin
+        if (!last_known) begin
+          stimulus_errors++;
+          $display("ERROR %0t: error enabled before any valid sample", $time);
+        end
+        sum          = norm_q + model_last_q;
+        expect_error = floor_half(sum);
+        if (sum % 2 != 0 && sum > 0) error_odd_positive++;
+        if (sum % 2 != 0 && sum < 0) error_odd_negative++;
+        if (expect_error == NORM_MAX && stretch(mix_q, model_level) > NORM_MAX) error_high++;
+        if (expect_error == NORM_MIN && stretch(mix_q, model_level) < NORM_MIN) error_low++;
+        if (cycle - last_valid_cycle > 1) error_after_gap++;
+      end
 
       count_sample(0, mix_i, norm_i, stretch(mix_i, model_level));
       count_sample(1, mix_q, norm_q, stretch(mix_q, model_level));
-      if (error_enable && norm_q == NORM_MAX && stretch(mix_q, model_level) > NORM_MAX) error_high++;
-      if (error_enable && norm_q == NORM_MIN && stretch(mix_q, model_level) < NORM_MIN) error_low++;
 
-      if (rst_keep_n && !dsp_quiesce) begin
-        if (window_end) begin
-          if (model_or != 0) begin
-            model_level = leading_one(model_or);
-            model_valid = 1'b1;
-            levels_seen[model_level]++;
-          end
-          model_or = 0;
-        end else if (mix_valid && window) begin
-          model_or = model_or | magnitude(mix_i) | magnitude(mix_q);
+      // The previous sample has no reset and holds under quiesce
+      if (mix_valid && !dsp_quiesce) begin
+        model_last_q     = norm_q;
+        last_known       = 1'b1;
+        last_valid_cycle = cycle;
+      end
+
+      if (window_full && !window_end) full_not_ended++;
+      if (rst_keep_n && window_end) begin
+        if (dsp_quiesce) begin
+          ends_quiesced++;
+        end else begin
+          end_window();
         end
       end
     end
@@ -180,74 +247,104 @@ module tb_phase_detect;
   // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
-  // Inputs change 1 ns after the falling edge, after the comparison.
+  // Inputs change 1 ns after the falling edge, after the comparison. The
+  // error is enabled only on valid samples, as in the carrier loop.
   int driven = 0;
 
-  task automatic drive(input logic valid, input logic in_window, input longint i, input longint q,
-                       input logic enable);
+  task automatic drive(input logic valid, input longint i, input longint q, input logic enable);
     @(negedge clk);
     #1;
     mix_valid    = valid;
-    window       = in_window;
     window_end   = 1'b0;
     mix_i        = 18'(i);
     mix_q        = 18'(q);
-    error_enable = enable;
+    error_enable = valid && enable;
     driven++;
   endtask
 
-  task automatic close_window();
+  function automatic longint random_sample(input longint amplitude);
+    longint value;
+    value = longint'($urandom_range(0, 32'(2 * amplitude))) - amplitude;
+    return limit(value, -131072, 131071);
+  endfunction
+
+  // Smoothed level with its leading one on the given bit, none below 0
+  function automatic logic [10:0] smooth_word(input int lead);
+    logic [10:0] below;
+    if (lead < 0) return 11'd0;
+    below = 11'($urandom) & ((11'd1 << lead) - 11'd1);
+    return (11'd1 << lead) | below;
+  endfunction
+
+  // One window of random samples, with full set on its last few samples as
+  // the product count completes, then the end with the given smoothed level.
+  // The smoothed level is random until the end, which alone may read it.
+  task automatic window(input int lead, input logic full, input longint amplitude);
+    int samples;
+    samples = $urandom_range(20, 32);
+    for (int k = 0; k < samples; k++) begin
+      window_full  = full && (k >= samples - 4);
+      smooth_level = 11'($urandom);
+      drive($urandom_range(0, 7) != 0, random_sample(amplitude), random_sample(amplitude),
+            k > 0 && !dsp_quiesce && $urandom_range(0, 3) != 0);
+    end
     @(negedge clk);
     #1;
-    mix_valid  = 1'b0;
-    window     = 1'b0;
-    window_end = 1'b1;
-    mix_i      = 18'($urandom);
-    mix_q      = 18'($urandom);
+    mix_valid    = 1'($urandom);
+    mix_i        = 18'($urandom);
+    mix_q        = 18'($urandom);
+    error_enable = 1'b0;
+    window_end   = 1'b1;
+    window_full  = full;
+    smooth_level = smooth_word(lead);
     driven++;
-    drive(1'b0, 1'b0, 0, 0, 1'b0);
+    @(negedge clk);
+    #1;
+    window_end   = 1'b0;
+    window_full  = 1'b0;
+    smooth_level = 11'($urandom);
+    mix_valid    = 1'b0;
+    error_enable = 1'b0;
+    driven++;
   endtask
 
-  // One window whose largest magnitude has its leading one at the given bit:
-  // small samples, then -(2 << level) on Q, whose ones'-complement magnitude is
-  // 2^(level+1) - 1. A sample without valid is never collected.
-  task automatic set_level(input int level);
-    longint top;
-    top = longint'(1) << level;
-    for (int k = 0; k < 6; k++) begin
-      drive(1'b1, 1'b1, longint'($urandom_range(0, 32'(top - 1))) >>> 1, -(top >>> 2), k[0]);
+  // Full windows that reach the level, at most one bit up and nine down each
+  task automatic set_level(input int target);
+    int lead;
+    while (model_level != target) begin
+      lead = target - model_level + SMOOTH_BIT;
+      if (lead > 10) lead = 10;
+      if (lead < 0) lead = 0;
+      window(lead, 1'b1, longint'(1) << (model_level + 1));
     end
-    drive(1'b0, 1'b1, 131071, -131072, 1'b1);
-    drive(1'b1, 1'b1, top - 1, -(top <<< 1), 1'b1);
-    close_window();
   endtask
 
   // Samples on both sides of every normalization and operand boundary, and at
-  // full scale, on I and on Q with the error enabled and not
+  // full scale, on I and on Q, with the error on pairs of either sign and
+  // after an invalid sample
   longint targets [$] = '{32767, 32768, 32766, -32768, -32769, -32767, 16383, 16384,
                           16391, 16392, -16376, -16377, -16384, -16385, 8, -8, 1, 0, -1};
 
   task automatic sweep(input int level);
-    int     target;
     longint base;
     longint sample;
-    target = (level < 4) ? 4 : level;
     foreach (targets[index]) begin
-      base = (target >= 12) ? (targets[index] <<< (target - 12)) : targets[index] / (longint'(1) << (12 - target));
+      base = (level >= 12) ? (targets[index] <<< (level - 12)) : targets[index] / (longint'(1) << (12 - level));
       for (longint offset = -1; offset <= 1; offset++) begin
         sample = limit(base + offset, -131072, 131071);
-        drive(1'(offset), 1'b0, sample, -sample, 1'b1);
-        drive(1'b1, 1'b0, -sample - 1, sample, 1'(index));
+        drive(1'(offset), sample, -sample, 1'b1);
+        drive(1'b1, -sample - 1, sample, 1'(index));
+        drive(1'b1, sample, limit(sample + offset, -131072, 131071), 1'b1);
       end
     end
-    drive(1'b1, 1'b0, 131071, -131072, 1'b1);
-    drive(1'b1, 1'b0, -131072, 131071, 1'b0);
-    drive(1'b1, 1'b0, 32768, -32769, 1'b1);
-    drive(1'b1, 1'b0, -32769, 32768, 1'b1);
+    drive(1'b1, 131071, -131072, 1'b1);
+    drive(1'b1, -131072, 131071, 1'b0);
+    drive(1'b1, 32768, -32769, 1'b1);
+    drive(1'b1, -32769, 32768, 1'b1);
   endtask
 
-  // Levels in an order that steps both up and down by several bits
-  int order [17] = '{10, 4, 16, 12, 0, 8, 13, 2, 14, 6, 15, 1, 11, 3, 9, 5, 7};
+  // Levels in an order that rises by up to twelve bits and falls by up to nine
+  int order [14] = '{10, 4, 16, 12, 5, 8, 13, 4, 14, 6, 15, 7, 11, 9};
 
   initial begin
     void'($urandom(14));
@@ -255,7 +352,14 @@ module tb_phase_detect;
     #1;
     rst_keep_n = 1'b1;
 
-    // Level after reset
+    // Level after reset, which a short, an empty or a quiesced window leaves
+    drive(1'b1, 100, -100, 1'b0);
+    sweep(12);
+    window(0, 1'b0, 8192);
+    window(-1, 1'b1, 8192);
+    dsp_quiesce = 1'b1;
+    window(0, 1'b1, 8192);
+    dsp_quiesce = 1'b0;
     sweep(12);
 
     // Every level, each entered from the one before
@@ -264,33 +368,40 @@ module tb_phase_detect;
       sweep(order[index]);
     end
 
-    // A window of zeros leaves the level
-    drive(1'b1, 1'b1, 0, 0, 1'b0);
-    drive(1'b1, 1'b1, 0, -1, 1'b0);
-    close_window();
-    sweep(7);
-
-    // A window that rises 4 bits saturates inside itself
-    set_level(8);
-    for (int k = 0; k < 8; k++) begin
-      drive(1'b1, 1'b1, (k[0] ? -1 : 1) * ((longint'(1) << 12) + k * 512), (k[1] ? 1 : -1) * (longint'(1) << 13), 1'b1);
-    end
-    close_window();
-    sweep(13);
-
-    // Quiesce holds the level
-    dsp_quiesce = 1'b1;
+    // Limits of the level
+    set_level(16);
+    window(10, 1'b1, 131071);
+    sweep(16);
+    window(0, 1'b1, 131071);
     set_level(5);
-    dsp_quiesce = 1'b0;
-    sweep(13);
+    window(0, 1'b1, 64);
+    window(0, 1'b1, 64);
+    sweep(4);
 
-    // Reset of the surviving state returns to level 12
+    // A carrier 16 times stronger saturates while the level rises bit by bit
+    set_level(8);
+    for (int k = 0; k < 4; k++) begin
+      window(10, 1'b1, longint'(1) << 13);
+    end
+    sweep(12);
+
+    // Quiesce holds the level and the previous sample
+    dsp_quiesce = 1'b1;
+    window(2, 1'b1, 4096);
+    drive(1'b1, 20000, 30000, 1'b0);
+    dsp_quiesce = 1'b0;
+    drive(1'b1, 20000, -30000, 1'b1);
+    sweep(12);
+
+    // Reset of the surviving state returns to level 12 and no level
     @(negedge clk);
     #1;
+    set_level(7);
     rst_keep_n = 1'b0;
-    repeat (2) drive(1'b1, 1'b1, 50000, -50000, 1'b1);
+    repeat (2) drive(1'b1, 50000, -50000, 1'b1);
     rst_keep_n = 1'b1;
     sweep(12);
+    window(3, 1'b0, 4096);
     set_level(9);
     sweep(9);
     @(negedge clk);
@@ -311,17 +422,28 @@ module tb_phase_detect;
         $display("ERROR lane %0d: a boundary was reached too seldom", lane);
       end
     end
-    $display("INFO error: %0d saturated high, %0d low", error_high, error_low);
-    if (error_high < 50 || error_low < 50) begin
+    $display("INFO error: %0d saturated high, %0d low, %0d odd sums above and %0d below zero, %0d after a gap",
+             error_high, error_low, error_odd_positive, error_odd_negative, error_after_gap);
+    if (error_high < 20 || error_low < 20 || error_odd_positive < 20 || error_odd_negative < 20
+        || error_after_gap < 20) begin
       errors++;
-      $display("ERROR saturated error samples: %0d high, %0d low", error_high, error_low);
+      $display("ERROR an error case was reached too seldom");
     end
-    foreach (levels_seen[level]) begin
+    $display("INFO level: %0d rises, %0d falls, %0d and %0d held at 4 and 16, %0d short, %0d empty and %0d quiesced ends, %0d full samples before an end",
+             level_rises, level_falls, level_clamped_low, level_clamped_high, ends_short, ends_zero,
+             ends_quiesced, full_not_ended);
+    if (level_rises < 20 || level_falls < 10 || level_clamped_low < 2 || level_clamped_high < 1
+        || ends_short < 2 || ends_zero < 1 || ends_quiesced < 2 || full_not_ended < 100) begin
+      errors++;
+      $display("ERROR a level rule was reached too seldom");
+    end
+    for (int level = LEVEL_LOW; level <= LEVEL_HIGH; level++) begin
       if (levels_seen[level] == 0) begin
         errors++;
         $display("ERROR level %0d never reached", level);
       end
     end
+    errors += stimulus_errors;
 
     $display("tb_phase_detect: %0d cycles compared of %0d driven, %0d and %0d I samples saturated high and low, %0d and %0d Q, %0d errors",
              compared, driven, norm_high[0], norm_low[0], norm_high[1], norm_low[1], errors);
