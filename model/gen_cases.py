@@ -51,8 +51,7 @@ L_ACQUIRE_LINES = 68
 MIRROR_GREY_LINES = 38
 
 # Level step during carrier acquisition, from -30 to -6 dBFS
-STEP_DB            = 24.0
-STEP_PHASE_MAX_DEG = 60.0
+STEP_DB = 24.0
 
 
 # ----------------------------------------------------------------------------
@@ -252,17 +251,18 @@ def product_error_shows(updates, standard):
 # Level step before carrier lock
 # ----------------------------------------------------------------------------
 # The normalizer's positive limit acts only on a window whose level is at
-# least four times that of the window before, which only a level step during
-# acquisition gives, and only while the picture carrier lies near the
+# least four times that of the last full window, which only a level step
+# during acquisition gives, and only while the picture carrier lies near the
 # in-phase axis.  The samples before the step are the same with and without
-# it, so the window is picked on a run without the step: the first full
-# acquisition window after the level-measuring one whose carrier lies within
-# STEP_PHASE_MAX_DEG of that axis, at least half a line after the window
+# it, and so is the level of the window after it, so the window is picked on
+# a run without the step: the first full acquisition window after the
+# level-measuring one in which the step's gain would take a normalized
+# in-phase sample past the limit, at least half a line after the window
 # before.  The step lands halfway between the two, four ADC samples to a
-# slot.  The level gate can leave single-sample windows, which also set the
-# level.
+# slot.
 STEP_WINDOW_MIN = 32
 STEP_GAP_MIN    = 432
+NORM_LIMIT      = (1 << 15) - 1
 
 
 def training_windows(result):
@@ -275,47 +275,45 @@ def acquiring(result, first, last):
     return bool(np.all(result.streams["carrier_lock"][first:last] == carrier.MODE_ACQUIRE))
 
 
-def step_sample(result):
-    streams = result.streams
+# Normalized in-phase samples of a window above the positive limit, at the
+# level that the carrier loop holds in it
+def in_phase_overloads(result, window, gain=1.0):
+    first, last = window
+    level = int(result.streams["carrier_level"][first])
+    count = 0
+    for value in result.streams["bb_i"][first:last]:
+        value = int(round(int(value) * gain))
+        if level >= carrier.NORM_TARGET_BIT:
+            scaled = value >> (level - carrier.NORM_TARGET_BIT)
+        else:
+            scaled = value << (carrier.NORM_TARGET_BIT - level)
+        if scaled > NORM_LIMIT:
+            count += 1
+    return count
+
+
+def step_sample(result, step_db):
+    gain = 10.0 ** (step_db / 20.0)
     windows = training_windows(result)
-    for index in range(1, len(windows)):
-        first, last = windows[index]
-        gap = first - windows[index - 1][1]
-        if last - first < STEP_WINDOW_MIN or gap < STEP_GAP_MIN or not acquiring(result, first, last):
+    measured = False
+    for index, (first, last) in enumerate(windows):
+        if last - first < STEP_WINDOW_MIN:
             continue
-        carrier_sum = np.sum(streams["bb_i"][first:last] + 1j * streams["bb_q"][first:last])
-        if abs(np.degrees(np.angle(carrier_sum))) <= STEP_PHASE_MAX_DEG:
+        if not measured:
+            measured = True
+            continue
+        gap = first - windows[index - 1][1]
+        if gap < STEP_GAP_MIN or not acquiring(result, first, last):
+            continue
+        if in_phase_overloads(result, (first, last), gain) > 0:
             return 2 * (windows[index - 1][1] + first)
     return None
 
 
-# The window after the step and the one before it, which sets its level
-def step_windows(result, sample):
-    windows = training_windows(result)
-    after = [index for index, (first, _) in enumerate(windows) if 4 * first > sample]
-    if not after or after[0] == 0:
-        return None, None
-    return windows[after[0] - 1], windows[after[0]]
-
-
-# Normalized in-phase samples above the positive limit, as the carrier loop
-# forms them from the level of the window before
-def in_phase_overloads(result, before, window):
-    streams = result.streams
-    level = 0
-    for value in np.concatenate((streams["bb_i"][slice(*before)], streams["bb_q"][slice(*before)])):
-        level |= carrier.magnitude(int(value))
-    shift = max(level.bit_length() - 1, carrier.NORM_MIN_BIT)
-    count = 0
-    for value in streams["bb_i"][slice(*window)]:
-        value = int(value)
-        if shift >= carrier.NORM_TARGET_BIT:
-            scaled = value >> (shift - carrier.NORM_TARGET_BIT)
-        else:
-            scaled = value << (carrier.NORM_TARGET_BIT - shift)
-        if scaled > (1 << 15) - 1:
-            count += 1
-    return count
+# The window after the step
+def step_window(result, sample):
+    after = [window for window in training_windows(result) if 4 * window[0] > sample]
+    return after[0] if after else None
 
 
 def write_case(name, case, directory, taps):
@@ -324,10 +322,11 @@ def write_case(name, case, directory, taps):
     settings = case.settings
     if case.level_step:
         stim = stimulus.synthesize(replace(settings, step_db=0.0))
-        sample = step_sample(chain.run(stim.i, stim.q, stim.ovr, registers, taps=taps))
+        sample = step_sample(chain.run(stim.i, stim.q, stim.ovr, registers, taps=taps),
+                             settings.step_db)
         if sample is None:
-            raise SystemExit(f"{name}: no acquisition window has its carrier within "
-                             f"{STEP_PHASE_MAX_DEG:.0f} degrees of the in-phase axis")
+            raise SystemExit(f"{name}: no acquisition window would pass the positive "
+                             "limit after the level step")
         settings = replace(settings, step_sample=sample)
 
     stim = stimulus.synthesize(settings)
@@ -337,10 +336,10 @@ def write_case(name, case, directory, taps):
         raise SystemExit(f"{name}: no loaded weight shows an error in bit {PRODUCT_ERROR_BIT} "
                          "of the estimator's error products")
     if case.level_step:
-        before, window = step_windows(result, settings.step_sample)
+        window = step_window(result, settings.step_sample)
         if window is None or not acquiring(result, *window):
             raise SystemExit(f"{name}: no acquisition window follows the level step")
-        if in_phase_overloads(result, before, window) == 0:
+        if in_phase_overloads(result, window) == 0:
             raise SystemExit(f"{name}: the window after the level step leaves every "
                              "normalized in-phase sample inside the limit")
 

@@ -146,7 +146,7 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
     """Runs the loop over one sample sequence from the given state.
 
     Returns a dict of per-sample arrays (bb_i, bb_q, bb_window,
-    bb_line_start, lock, integ), a list of per-window records
+    bb_line_start, lock, integ, level), a list of per-window records
     (sample index, fd, mode after) and the final state."""
     count = len(slot_i)
     slot_i = [int(v) for v in slot_i]
@@ -160,6 +160,7 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
     bb_q = np.zeros(count, dtype=np.int64)
     lock = np.zeros(count, dtype=np.int64)
     integ_out = np.zeros(count, dtype=np.int64)
+    level_out = np.zeros(count, dtype=np.int64)
     windows = []
     mask = (1 << PHASE_BITS) - 1
     mix_top = (1 << 15) - 1
@@ -175,6 +176,7 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
         bb_q[n] = max(-mix_top - 1, min(mix_top, mix_q))
 
         # detectors
+        level_out[n] = s["level_bit"]
         in_window = window[n]
         active = enable[n] and s["level_valid"]
         window_end = (not in_window) and s["last_window"]
@@ -252,6 +254,7 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
         "bb_line_start": np.asarray(line_start, dtype=np.int64),
         "lock": lock,
         "integ": integ_out,
+        "level": level_out,
         "windows": windows,
         "state": s,
     }

@@ -116,6 +116,7 @@ def run(adc_i, adc_q, adc_ovr, registers, taps=NYQ_TAPS_DEFAULT):
         "bb_q": loop["bb_q"],
         "carrier_lock": loop["lock"],
         "carrier_integ": loop["integ"],
+        "carrier_level": loop["level"],
         "vid": vid,
         "clamp": clamp,
         "frames": frames,
