@@ -2716,14 +2716,20 @@ regs                     register port: every register, reset values, access typ
                          for word
 standards                D/K, I and M/N for 14 lines, L for 26, the reserved code and
                          the loops disabled, each ending by comparing the loop registers
-                         with the model's loaded values. B/G runs on a strong signal with
-                         both FM carriers at full deviation with a 15 kHz tone, compared
-                         until a last step changes it to L without a soft reset, and the
-                         AGC must step within two lines
-signals                  the B/G mirror case, and the vertical interval after lock from
-                         the carrier one line frequency off with a 24 dB level step
-                         during acquisition, each in full with the loop registers
-                         compared
+                         with the model's loaded values. Two L cases with 80 % AM sound
+                         are judged at the registers: l_sound_3k (3 kHz tone) must set
+                         SYNC_LOCK within 12 lines and hold it, and l_line_offset (one
+                         line frequency off, 1 kHz tone) must acquire, lock and drop a
+                         false lock by the rules of section 3.1.4. B/G runs on a strong
+                         signal with both FM carriers at full deviation with a 15 kHz
+                         tone, compared until a last step changes it to L without a soft
+                         reset, and the AGC must step within two lines
+signals                  the B/G mirror case, mirror_grey (main sound carrier alone on
+                         the mirror of a flat grey picture, in which every IQ_WEIGHT load
+                         must come closer to the correcting weight until it lies within
+                         -40 dB, and stay there), and the vertical interval from the
+                         carrier one line frequency off with a 24 dB level step during
+                         acquisition, each in full with the loop registers compared
 ppm                      clk_aud 200 ppm off nominal in each direction, clk_vid first
                          3,000 ppm fast and then 6,000 ppm slow for a quarter of the run
                          each, so that the CVBS fill leaves its band in a run this short,
@@ -2746,22 +2752,22 @@ fifo_rates               clk_vid 3% fast and then 1% slow, past what the slip fo
 
 The vertical case starts the carrier loop one line frequency (15.625 kHz)
 off, where the phase error summed over the training windows alone is zero.
-Its output is compared word for word with the model, in which the loop locks
-at line 18, and the field sync follows from line 22.
+Its output is compared word for word with the model, and the field sync
+follows from line 22.
 
 The same case starts at -30 dBFS and steps up 24 dB between two acquisition
-windows, because only a window at least four times stronger than the one
-before drives the normalized in-phase samples past the phase detector's
-positive limit (mutant 14 of section 10.6). The limit acts only while the
-carrier lies near the in-phase axis, and a step changes no phase, so the case
-generator places the step on a run without it: halfway before the first full
-acquisition window after the level-measuring one whose carrier lies within
-60 degrees of that axis. It refuses a case in which that window leaves the
-loop's acquisition or no in-phase sample passes the limit. At 24 taps the
-step lands at ADC sample 39,868 (line 11.5), 19 samples of the next window
-pass the limit, and the loop still locks at line 18. With the release 1.0
-training window the step landed at sample 39,896, 32 samples passed the limit
-and the loop locked at line 21.
+windows, because only a window at least four times stronger than the last
+full window drives the normalized in-phase samples past the phase detector's
+positive limit (mutant 14 of section 10.6). A step changes no phase, and the
+level of the window after it is set before it, so the case generator places
+the step on a run without it: halfway before the first full acquisition
+window after the level-measuring one in which the step's gain would take a
+normalized in-phase sample past the limit. It refuses a case in which that
+window leaves the loop's acquisition or, with the step, no in-phase sample
+passes the limit. With make cases at 24 taps on the current sources the step
+lands at ADC sample 43,324 (line 12.5), 3 samples of the next window pass the
+limit, and the model's loop locks at line 33, after the field sync, because
+the level then rises one bit per window.
 
 Each case runs in full, and the drain after it ends 25 us after the last
 expected CVBS word, audio frame and AGC update, which is longer than one audio

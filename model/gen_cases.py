@@ -32,8 +32,8 @@ RUN_SAMPLES = 23478
 # Sync locks after about 10 lines and the carrier loop after about 18
 LOCKED_LINES = 32
 
-# Standard cases end in carrier acquisition.  The L case locks sync at line
-# 17 and the carrier loop at 21, and ends five lines later.
+# Standard cases end in carrier acquisition.  The L case leaves room for
+# sync lock within 12 lines, the level window and four acquisition windows.
 STANDARD_LINES = 14
 L_LINES        = 26
 
@@ -107,8 +107,7 @@ def build_cases():
         # over the training windows alone is zero, and the level steps up
         # 24 dB between two acquisition windows, so that the window after the
         # step drives the normalized in-phase samples past the phase
-        # detector's positive limit.  The loop locks at line 18, and the
-        # field sync starts at line 22.
+        # detector's positive limit.  The field sync starts at line 22.
         "vertical": Case(
             Settings(standard="bg", samples=line_samples("bg", LOCKED_LINES + 8),
                      start_line=600, video="bars", carrier_error_hz=15625.0,

@@ -1424,16 +1424,17 @@ module atvd_tb;
   endtask
 
   // The D/K, I and M/N cases end in carrier acquisition after 14 lines.  The
-  // L case runs for 26 lines, because its sync locks only at line 17 and its
-  // carrier loop at line 21.  Two L cases with the sound carrier at 80 %
+  // L case runs for 26 lines, long enough for its sync to lock within 12
+  // lines and its carrier loop to take the level window and four acquisition
+  // windows after that.  Two L cases with the sound carrier at 80 %
   // depth follow, checked at the registers: the sync lock with a 3 kHz tone,
   // and the carrier acquisition from one line frequency off with a 1 kHz
   // tone.  B/G runs in the standard change below, on a strong signal with
   // both FM carriers at full deviation.  The other signal cases take a
   // second run: the mirror cases for their estimator updates, one of them
   // checked at the weight registers, and the vertical case for its field
-  // sync, which starts at its line 22, after the carrier loop has locked at
-  // line 21 from one line frequency off and a level step.
+  // sync, which starts at its line 22, with the carrier loop started one
+  // line frequency off and a level step during acquisition.
   localparam int LINE_SAMPLES = 3456;
 
   task automatic run_standards();
