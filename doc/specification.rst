@@ -472,9 +472,9 @@ above). This happens at most once per lock, in the field whose equalizing
 pulses begin at a line start rather than at mid-line, when that field's
 interval is the first after lock. Such a window holds at most five
 frequency-detector products and fewer than 32 samples, so the AGC and the
-clamp take no reference from it. Its effects are one acquisition window whose
-fd rests on a few products, and, when the loop already tracks, proportional
-and integral terms from 10 to 12 samples.
+clamp take no reference from it, and the carrier loop takes no level, step or
+mode decision from it (section 3.1.4). Its only effect is, when the loop
+already tracks, proportional and integral terms from 10 to 12 samples.
 
 Pulses are measured between threshold crossings. A width of 48 to 80 samples
 is a line sync, 16 to 47 an equalizing pulse and 160 or more a broad pulse,

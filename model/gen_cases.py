@@ -91,12 +91,12 @@ def build_cases():
     Settings = stimulus.Settings
     cases = {
         # Sustained B/G traffic, locked, for throughput and activity.  Seed
-        # 1104 leaves a weight accumulator close enough to a word boundary
+        # 1179 leaves a weight accumulator close enough to a word boundary
         # that an error in the low bits of the estimator's line error
         # products changes the weight that is loaded.
         "workload": Case(
             Settings(standard="bg", samples=line_samples("bg", LOCKED_LINES), video="mixed",
-                     seed=1104),
+                     seed=1179),
             control_word("bg"), product_error=True),
         # Short B/G run for the clock stop and restart run
         "restart": Case(
@@ -107,10 +107,10 @@ def build_cases():
         # over the training windows alone is zero, and the level steps up
         # 24 dB between two acquisition windows, so that the window after the
         # step drives the normalized in-phase samples past the phase
-        # detector's positive limit.  The field sync starts at line 22.
+        # detector's positive limit.  The field sync starts at line 28.
         "vertical": Case(
             Settings(standard="bg", samples=line_samples("bg", LOCKED_LINES + 8),
-                     start_line=600, video="bars", carrier_error_hz=15625.0,
+                     start_line=594, video="bars", carrier_error_hz=15625.0,
                      level_dbfs=-6.0 - STEP_DB, step_db=STEP_DB, seed=3),
             control_word("bg"), level_step=True),
         # Unmodulated sound on the picture mirror with a known imbalance
