@@ -310,10 +310,12 @@ result supply_alternation [expr {[llength $strap_ends] > 1 && ![llength $wrong]}
     [expr {[llength $wrong] ? "[lrange $wrong 0 2]" : [format "VDD and VSS alternate every %.1f um" [expr {$tm2_pitch / 2.0}]]}]
 
 # ==============================================================================
-# Keep-out obstructions
+# Obstructions around the keep-out
 # ==============================================================================
-# The keep-out must be covered on every routing layer below TopMetal2, by one
-# obstruction or several. Each rectangle is cut out of what is left open.
+# Below TopMetal2 the keep-out must be open on every routing layer and every
+# cut between two of them, for the chip's routing to the PLL, and the rest of
+# the outline obstructed on each routing layer. TopMetal2 carries the straps
+# across the keep-out and stays obstructed over the whole outline.
 proc uncovered {box cover} {
     set open [list $box]
     foreach rect $cover {
@@ -337,27 +339,57 @@ proc uncovered {box cover} {
     return $open
 }
 
-set top_level [[$tech findLayer TopMetal2] getRoutingLevel]
-set keepout_box [list 0 0 [expr {round($keepout_right * $dbu)}] $keepout_top_dbu]
-set layers_below 0
+# Area in square microns, summed in database units
+proc area_of {pieces} {
+    global dbu
+    set area 0
+    foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2
+        set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+    }
+    return [expr {$area / double($dbu * $dbu)}]
+}
+
+set top_level     [[$tech findLayer TopMetal2] getRoutingLevel]
+set outline_box   [list 0 0 [$master getWidth] [$master getHeight]]
+set keepout_box   [list 0 0 [expr {round($keepout_right * $dbu)}] $keepout_top_dbu]
+set rest_boxes    [uncovered $outline_box [list $keepout_box]]
+set layers_below  0
 foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $top_level} continue
-    incr layers_below
+    set type [$layer getType]
+    if {$type eq "ROUTING"} {
+        set below [expr {[$layer getRoutingLevel] < $top_level}]
+    } elseif {$type eq "CUT" && [$layer getUpperLayer] ne "NULL"} {
+        set below [expr {[[$layer getUpperLayer] getRoutingLevel] < $top_level}]
+    } else {
+        continue
+    }
     set cover {}
     foreach obstruction [$master getObstructions] {
         if {[$obstruction getTechLayer] eq $layer} {
             lappend cover [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
         }
     }
-    set open [uncovered $keepout_box $cover]
-    set area 0.0
-    foreach piece $open {
-        lassign $piece x1 y1 x2 y2
-        set area [expr {$area + [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+    set name [$layer getName]
+
+    if {$below} {
+        set free [uncovered $keepout_box $cover]
+        set blocked [expr {[area_of [list $keepout_box]] - [area_of $free]}]
+        result keepout_open_$name [expr {$free eq [list $keepout_box]}] \
+            [format "%.1f um2 of the keep-out (%.2f x %.2f um) obstructed" $blocked $keepout_right $keepout_top]
+        if {$type ne "ROUTING"} continue
+        incr layers_below
+        set open {}
+        foreach box $rest_boxes {
+            lappend open {*}[uncovered $box $cover]
+        }
+        result obstructed_$name [expr {![llength $open]}] \
+            [format "%d obstructions, %.1f um2 open outside the keep-out" [llength $cover] [area_of $open]]
+    } elseif {$type eq "ROUTING"} {
+        set open [uncovered $outline_box $cover]
+        result obstructed_$name [expr {![llength $open]}] \
+            [format "%d obstructions, %.1f um2 of the outline open" [llength $cover] [area_of $open]]
     }
-    result keepout_[$layer getName] [expr {![llength $open]}] \
-        [format "%d obstructions, %.1f um2 of the keep-out (%.2f x %.2f um) open" \
-             [llength $cover] $area $keepout_right $keepout_top]
 }
 if {!$layers_below} {
     result keepout_layers 0 "no routing layer below TopMetal2 in the technology LEF"

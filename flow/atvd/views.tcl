@@ -19,7 +19,110 @@ read_db $::env(FLOW_PREVIOUS)
 # Abstract and netlist
 # ==============================================================================
 if {$view eq "abstract"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set die   [$block getDieArea]
+
+    # Keep-out as the floorplan left it
+    set hard {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend hard [$blockage getBBox]
+        }
+    }
+    if {[llength $hard] != 1} {
+        error "[llength $hard] hard placement blockages, not the keep-out alone"
+    }
+    set box [lindex $hard 0]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+    if {$keepout_x1 != [$die xMin] || $keepout_y1 != [$die yMin]} {
+        error "the keep-out does not start at the south-west corner of the die"
+    }
+
+    # A layer below TopMetal2 is opened in the corner only where the block's
+    # own routing obstruction covered the keep-out, and only with no cell in it.
+    set top_level [[$tech findLayer TopMetal2] getRoutingLevel]
+    set open_layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $top_level} continue
+        set kept_out 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $layer && [$box xMin] <= $keepout_x1 && [$box yMin] <= $keepout_y1
+                && [$box xMax] >= $keepout_x2 && [$box yMax] >= $keepout_y2} {
+                set kept_out 1
+            }
+        }
+        if {!$kept_out} {
+            error "no routing obstruction covers the keep-out on [$layer getName]"
+        }
+        lappend open_layers [$layer getName]
+    }
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $keepout_x2 && [$box yMin] < $keepout_y2} {
+            error "[$inst getName] lies in the keep-out"
+        }
+    }
+
+    # The tool obstructs each occupied layer over the whole outline. Below
+    # TopMetal2 each obstruction is cut around the keep-out, so that the chip
+    # can route to the PLL there.
+    write_abstract_lef -bloat_occupied_layers $views_dir/.$design.lef
+    set handle [open $views_dir/.$design.lef]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+
+    set dbu [$tech getDbUnitsPerMicron]
+    proc lef_number {value} {
+        global dbu
+        return [regsub {\.?0+$} [format %.3f [expr {$value / double($dbu)}]] {}]
+    }
+
+    set kept {}
+    set section ""
+    set sections 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set section obstructions
+            set layer_open 0
+            incr sections
+        } elseif {$section eq "obstructions" && [regexp {^\s*END\s*$} $line]} {
+            set section ""
+        } elseif {$section eq "obstructions" && [regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer_name]} {
+            set layer_open [expr {$layer_name in $open_layers}]
+        } elseif {$section eq "obstructions" && $layer_open} {
+            if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+                error "unexpected obstruction on $layer_name: $line"
+            }
+            lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+            set pieces [list [list $x1 $y1 $x2 $y2]]
+            if {$x1 < $keepout_x2 && $y1 < $keepout_y2 && $x2 > $keepout_x1 && $y2 > $keepout_y1} {
+                set pieces {}
+                if {$x2 > $keepout_x2} {
+                    lappend pieces [list $keepout_x2 $y1 $x2 $y2]
+                }
+                if {$y2 > $keepout_y2} {
+                    lappend pieces [list $x1 $keepout_y2 [expr {min($x2, $keepout_x2)}] $y2]
+                }
+            }
+            foreach piece $pieces {
+                lappend kept "${indent}RECT  [join [lmap value $piece {lef_number $value}]] ;"
+            }
+            continue
+        }
+        lappend kept $line
+    }
+    if {$sections != 1} {
+        error "the abstract holds $sections obstruction sections, not one"
+    }
+    set handle [open $views_dir/$design.lef.tmp w]
+    puts $handle [join $kept \n]
+    close $handle
+    file rename -force $views_dir/$design.lef.tmp $views_dir/$design.lef
+    file delete $views_dir/.$design.lef
+
     set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
     write_verilog -remove_cells $fill_cells $views_dir/$design.v
     exit
