@@ -25,10 +25,12 @@ STAMP_scan   = $(FLOW_LIB) flow/atvd/scan.tcl $(FLOW_SDC)
 STAMP_clock  = $(FLOW_LIB) flow/atvd/clock.tcl $(FLOW_SDC)
 STAMP_route  = $(FLOW_LIB) flow/atvd/route.tcl $(FLOW_SDC)
 STAMP_extract = $(FLOW_LIB) flow/atvd/extract.tcl flow/atvd/net_names.tcl
-STAMP_eco    = $(FLOW_LIB) flow/atvd/eco.tcl flow/atvd/net_names.tcl $(FLOW_SDC) $(SCAN_PORT_SDC)
+STAMP_eco    = $(FLOW_LIB) flow/lib/parasitics.tcl flow/atvd/eco.tcl flow/atvd/net_names.tcl $(FLOW_SDC) \
+               $(SCAN_PORT_SDC)
 STAMP_final  = $(FLOW_LIB) flow/atvd/final.tcl flow/atvd/net_names.tcl $(FLOW_SDC)
 STAMP_gds    = flow/atvd/gds.py
-STAMP_views  = $(FLOW_LIB) flow/atvd/views.tcl $(FLOW_SDC) $(SCAN_PORT_SDC) $(SCAN_SDC)
+STAMP_views  = $(FLOW_LIB) flow/lib/parasitics.tcl flow/atvd/views.tcl $(FLOW_SDC) $(SCAN_PORT_SDC) \
+               $(SCAN_SDC)
 
 STAMP_VARS_scan   = $(STAMP_VARS_floorplan)
 STAMP_VARS_clock  = $(STAMP_VARS_floorplan)
@@ -106,7 +108,8 @@ $(BACKEND_DIR)/6_final_units.png: $(BACKEND_DIR)/6_final.odb flow/unit_image.py
 # Hand-off views
 # ==============================================================================
 # Liberty and SPEF come from one session per corner, so that no corner's
-# clock-to-output leaks into the other's model.
+# clock-to-output leaks into the other's model. Each SPEF carries the
+# sign-off's RC of its corner, and the model is written from it.
 $(VIEWS_DIR)/atvd_%.lib: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/stamps/views
 	@mkdir -p $(VIEWS_DIR) $(BACKEND_DIR)/logs
 	FLOW_PREVIOUS=$< FLOW_SDC=$(FLOW_SDC) FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW=$* \

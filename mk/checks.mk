@@ -26,19 +26,14 @@ CHECKS_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECKS_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_SRAM_LEF)
 
 # Corner parasitics
-# The flow extracts nominal RC once, and the sign-off's RC corners scale its
-# capacitance by 1.12 (slow) and 0.88 (fast). The timing reports read a copy
-# of the SPEF with that capacitance unit, because the nominal one reads the
+# The flow extracts nominal RC once. The timing reports read a copy of the
+# SPEF with the sign-off's RC of the corner, because the nominal one reads the
 # slow corner's recovery 0.26 ns too high.
-CHECKS_C_UNIT_slow ?= 1.12
-CHECKS_C_UNIT_fast ?= 0.88
+CHECKS_TCLSH ?= tclsh
 
-$(CHECKS_DIR)/corner_%.spef: $(CHECKS_SPEF)
+$(CHECKS_DIR)/corner_%.spef: $(CHECKS_SPEF) flow/lib/parasitics.tcl
 	@mkdir -p $(@D)
-	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(CHECKS_C_UNIT_$*) PF/' $< > $@.tmp
-	@grep -q '^\*C_UNIT $(CHECKS_C_UNIT_$*) PF$$' $@.tmp \
-	|| { echo "$<: no *C_UNIT 1 PF line to scale"; rm -f $@.tmp; exit 1; }
-	mv -f $@.tmp $@
+	$(CHECKS_TCLSH) flow/lib/parasitics.tcl $< $* $@
 
 # Each report runs $(1) at corner $(2) into $(CHECKS_DIR)/$(3)_$(2).txt.
 define checks_timing
@@ -117,9 +112,10 @@ check-current-density:
 # Hand-off views
 # ==============================================================================
 # Each view is read back by the tool that consumes it, and the timing models
-# are compared with the routed block, one corner a session, on the views' own
-# SPEF. The tolerance covers the linear interpolation of the models' load
-# tables and the output wires that they lump into the load, a few ps each.
+# are compared with the routed block, one corner a session, on that corner's
+# SPEF of the views. The tolerance covers the linear interpolation of the
+# models' load tables and the output wires that they lump into the load, a few
+# ps each.
 VIEWS_DIR                 ?= build/views
 CHECKS_VIEWS_TOLERANCE_NS ?= 0.010
 CHECKS_LAYER_MAP           = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -139,6 +135,8 @@ check-views:
 	    CHECK_PINS=$(CHECKS_DIR)/views_pins.tsv $(FLOW_OPENROAD) scripts/views_readback.tcl,abstract)
 	$(call checks_views,CHECK_VIEWS=$(VIEWS_DIR) CHECK_PART=netlist CHECK_REPORT=$(CHECKS_DIR)/views_netlist.txt \
 	    CHECK_PINS=$(CHECKS_DIR)/views_pins.tsv $(FLOW_OPENROAD) scripts/views_readback.tcl,netlist)
+	$(call checks_views,CHECK_VIEWS=$(VIEWS_DIR) CHECK_PART=parasitics CHECK_REPORT=$(CHECKS_DIR)/views_parasitics.txt \
+	    CHECK_PINS=$(CHECKS_DIR)/views_pins.tsv $(FLOW_OPENROAD) scripts/views_readback.tcl,parasitics)
 	$(call checks_views,$(KLAYOUT) -b -r scripts/views_gds.py -rd gds=$(VIEWS_DIR)/atvd.gds \
 	    -rd pins=$(CHECKS_DIR)/views_pins.tsv -rd layer_map=$(CHECKS_LAYER_MAP) -rd design=atvd \
 	    -rd report=$(CHECKS_DIR)/views_gds.txt,gds)
@@ -150,7 +148,7 @@ check-views:
 	    $(FLOW_OPENROAD) scripts/views_timing.tcl,timing_fast)
 	$(call checks_views,$(PYTHON) scripts/views_compare.py --views $(VIEWS_DIR) --timing $(CHECKS_DIR) \
 	    --tolerance-ns $(CHECKS_VIEWS_TOLERANCE_NS) --report $(CHECKS_DIR)/views_liberty.txt,liberty)
-	@for report in abstract netlist gds liberty; do \
+	@for report in abstract netlist parasitics gds liberty; do \
 	  if [ -e $(CHECKS_DIR)/views_$$report.txt ]; then cat $(CHECKS_DIR)/views_$$report.txt; fi; \
 	done
 	@test ! -e $(CHECKS_DIR)/logs/views.failed

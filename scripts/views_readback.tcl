@@ -1,10 +1,11 @@
 # ------------------------------------------------------------------------------
 # views_readback.tcl
-# Hand-off abstract, timing model and netlist read back
+# Hand-off abstract, models, netlist and parasitics read back
 # ------------------------------------------------------------------------------
 set script_dir [file dirname [info script]]
 source $script_dir/../flow/atvd/setup.tcl
 source $script_dir/../flow/lib/stage.tcl
+source $script_dir/../flow/lib/parasitics.tcl
 
 foreach name {CHECK_VIEWS CHECK_PART CHECK_REPORT CHECK_PINS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -15,8 +16,8 @@ set views_dir $::env(CHECK_VIEWS)
 set part      $::env(CHECK_PART)
 set report    $::env(CHECK_REPORT)
 set pin_table $::env(CHECK_PINS)
-if {$part ni {abstract netlist}} {
-    error "CHECK_PART must be abstract or netlist, not $part"
+if {$part ni {abstract netlist parasitics}} {
+    error "CHECK_PART must be abstract, netlist or parasitics, not $part"
 }
 
 # Port groups and the side each must stand on, from the floorplan.
@@ -70,6 +71,42 @@ proc port_bits {names} {
         }
     }
     return [lsort $bits]
+}
+
+# ==============================================================================
+# Corner parasitics
+# ==============================================================================
+# Each SPEF must carry the sign-off's RC of its corner in its unit lines. The
+# timing sessions read the rest, with every loaded net required.
+if {$part eq "parasitics"} {
+    foreach corner {slow fast} {
+        set spef [readable $views_dir/${design}_$corner.spef]
+        set spef_handle [open $spef]
+        set header {}
+        for {set line_number 0} {$line_number < 40 && [gets $spef_handle line] >= 0} {incr line_number} {
+            if {[regexp {^\*(SPEF|DESIGN|C_UNIT|R_UNIT)\s+(.*)$} $line -> key value]} {
+                dict lappend header $key [string trim $value]
+            }
+        }
+        close $spef_handle
+
+        set expected [dict create \
+            SPEF   {{"ieee 1481-1999"}} \
+            DESIGN [list "\"$design\""] \
+            C_UNIT [list "$flow::capacitance_scale($corner) PF"] \
+            R_UNIT {{1 OHM}}]
+        set wrong {}
+        dict for {key value} $expected {
+            set found [expr {[dict exists $header $key] ? [dict get $header $key] : {}}]
+            if {$found ne $value} {
+                lappend wrong "*$key [expr {[llength $found] ? [join $found {, }] : {missing}}], not [join $value]"
+            }
+        }
+        result spef_rc_$corner [expr {![llength $wrong]}] \
+            [expr {[llength $wrong] ? [join $wrong {; }] \
+                   : "*C_UNIT $flow::capacitance_scale($corner) PF, *R_UNIT 1 OHM, design $design"}]
+    }
+    finish
 }
 
 # ==============================================================================

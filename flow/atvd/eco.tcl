@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/stage.tcl
+source [file dirname [info script]]/../lib/parasitics.tcl
 
 set report_dir $::env(FLOW_REPORTS)
 set database   $::env(FLOW_DATABASE)
@@ -31,28 +32,11 @@ set_false_path -from [get_ports scan_en]
 # ==============================================================================
 # Extracted parasitics
 # ==============================================================================
-# The kit's rules have one nominal model, and the sign-off scales its
-# capacitance by 1.12 at the slow corner and by 0.88 at the fast one. Each
-# corner here reads a copy of the SPEF with its C_UNIT scaled alike.
+# Each corner reads a copy of the nominal SPEF with the sign-off's RC.
 source [file dirname [info script]]/net_names.tcl
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach corner {slow fast} {
     set corner_spef [file rootname $::env(FLOW_SPEF)]_$corner.spef
-    set source [open $::env(FLOW_SPEF)]
-    set target [open $corner_spef w]
-    set scaled 0
-    for {set line_number 0} {$line_number < 40 && [gets $source line] >= 0} {incr line_number} {
-        if {$line eq "*C_UNIT 1 PF"} {
-            set line "*C_UNIT $scale PF"
-            set scaled 1
-        }
-        puts $target $line
-    }
-    fcopy $source $target
-    close $source
-    close $target
-    if {!$scaled} {
-        error "$::env(FLOW_SPEF) has no *C_UNIT 1 PF line to scale"
-    }
+    flow::corner_spef $::env(FLOW_SPEF) $corner $corner_spef
     read_spef -corner $corner $corner_spef
 }
 flow::report_timing $report_dir 5_eco_before

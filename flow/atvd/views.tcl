@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/stage.tcl
+source [file dirname [info script]]/../lib/parasitics.tcl
 
 set views_dir $::env(FLOW_VIEWS)
 set view      $::env(FLOW_VIEW)
@@ -266,10 +267,14 @@ file delete $model_sdc
 # ==============================================================================
 # Parasitics and timing model
 # ==============================================================================
-# The kit's rules hold one nominal model, which serves both corners.
+# The kit's rules hold one nominal model, and the corner's SPEF carries the
+# sign-off's RC of this corner.
+set nominal_spef $views_dir/.${design}_${corner}_nominal.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $views_dir/${design}_$corner.spef
+write_spef $nominal_spef
+flow::corner_spef $nominal_spef $corner $views_dir/${design}_$corner.spef
+file delete $nominal_spef
 read_spef $views_dir/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
