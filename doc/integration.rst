@@ -108,12 +108,13 @@ and rows. It is reserved for the chip's sampling-clock PLL. The block places
 no cell there and routes nothing below TopMetal2. Only the VDD and VSS
 straps of the block cross it, on TopMetal2.
 
-The abstract LEF obstructs Metal1 to TopMetal2 over the whole outline, the
-keep-out included, so chip routing neither enters the corner below TopMetal2
-nor crosses the block on any layer. The PLL therefore overlaps the outline of
-the block there, and the chip floorplan must allow that overlap. The GDS has
-no cell and no shape below TopMetal2 inside the keep-out (runs v01, r10 and
-r12).
+The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline except
+the keep-out, and TopMetal2 over the whole outline. The chip can therefore
+place the PLL in the corner and route to it on every layer below TopMetal2,
+while its routing crosses the rest of the block on no layer. The PLL overlaps
+the outline of the block there, and the chip floorplan must allow that
+overlap. The GDS has no cell and no shape below TopMetal2 inside the keep-out
+(runs v01, r10 and r12).
 
 5 Clocks
 ========
@@ -294,9 +295,27 @@ atvd.gds                          routed layout
 atvd.lef                          outline, pins, supply pins and obstructions
 atvd_slow.lib, atvd_fast.lib      timing model at slow_1p08V_125C and fast_1p32V_m40C
 atvd.v                            scan-inserted gate-level netlist, without fill
-atvd_slow.spef, atvd_fast.spef    extracted parasitics, the same RC at both corners
+atvd_slow.spef, atvd_fast.spef    extracted parasitics at the RC of each corner
 atvd_func.sdc, atvd_scan.sdc      constraints of each mode
 ================================  ===================================================
+
+The parasitics are extracted with the kit's nominal rules. Each
+corner's SPEF carries the RC with which the sign-off times that corner, and
+the timing model of the corner is derived from that SPEF. The RC of each
+corner is given below.
+
+======  ===============  ===  ===================  ==========
+corner  cell libraries   RC   capacitance          resistance
+======  ===============  ===  ===================  ==========
+slow    slow_1p08V_125C  max  nominal times 1.12   nominal
+fast    fast_1p32V_m40C  min  nominal times 0.88   nominal
+======  ===============  ===  ===================  ==========
+
+The factor stands in the capacitance unit of each file (``*C_UNIT 1.12 PF``
+and ``*C_UNIT 0.88 PF``), and the values are those of the nominal
+extraction, so the chip's timing tool must apply that unit. Chip timing on
+the views then follows the sign-off of the block at both corners, apart
+from the derates of section 9.
 
 Each SDC reads alone in any STA tool. It sources no file, names the
 reference pins of section 5 for its port budgets and carries the reason for
