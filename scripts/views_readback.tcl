@@ -396,7 +396,8 @@ foreach layer [$tech getLayers] {
     set type [$layer getType]
     if {$type eq "ROUTING"} {
         set below [expr {[$layer getRoutingLevel] < $top_level}]
-    } elseif {$type eq "CUT" && [$layer getUpperLayer] ne "NULL"} {
+    } elseif {$type eq "CUT" && [$layer getLowerLayer] ne "NULL" && [[$layer getLowerLayer] getType] eq "ROUTING"
+              && [$layer getUpperLayer] ne "NULL"} {
         set below [expr {[[$layer getUpperLayer] getRoutingLevel] < $top_level}]
     } else {
         continue
