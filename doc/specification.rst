@@ -174,7 +174,7 @@ I/Q corrector        iq_correct                   5                    2,400    
 decimator            halfband_dec (2x)            5 each, from the     4,500    12,044
                                                   odd input
 skid buffer          slot_buffer                  2 at least           -        256
-sync detector        sync_detect                  flags 3 after slot   900      3,437
+sync detector        sync_detect                  flags 3 after slot   900      4,133
 sync-tip store, LMS  synctip_store, iq_lms        section 3.2          2,600    9,893
 carrier loop         carrier_loop (nco, cmixer,   bb 4 after slot,     4,000    10,081
                      phase_detect, pi_filter,     round trip 8
@@ -216,8 +216,11 @@ section 7.1 is derived from it. The planned size was 86,000 cells, the
 first synthesis at 24 taps, for release 1.0 (85,957 cells in run r10). The
 estimator of release 1.1 (section 3.2) adds 2,885 cells (88,842 in run
 r11), and the synthesis rules of section 7.9 another 397, so the planned size
-is corrected to 89,200 cells (89,239 in run r12). The ceiling of 172,000
-cells is met by both releases. Of the other large units, the carrier
+was corrected to 89,200 cells (89,239 in run r12). The L sound zero of the
+sync detector and the carrier loop's level and error rules (sections 2.5 and
+3.1) add about 790 cells, and the planned size is now 90,000 cells (90,031
+in the synthesis of commit fdba407). The ceiling of 172,000 cells is met by
+every release. Of the other large units, the carrier
 loop spends about 5,000 cells on the mixer's four multipliers and about 2,900
 on the frequency detector.
 
