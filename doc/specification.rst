@@ -610,31 +610,28 @@ rounded. A case has settled from the line after the last tip outside code 16
 plus or minus 2, and it counts as not settled when a tip after line 60 lies
 outside that band. Lines are counted from the start of the case, and the
 carrier lock line is the line of the first sample in the tracking mode. The
-B/G case of release 1.0 (default level and sound, standard_case("bg") in
-model/gen_cases.py) runs on both models. The standard_bg case of release 1.1
-is the strong signal with both FM carriers at full deviation (section 10.3).
-The results are given below, from run tip-r10 on the release 1.0 model
-(commit 45e7de3) and run tip-e1 on the release 1.1 model, both at NYQ_TAPS 24.
+B/G case with the default level and sound is standard_case("bg") in
+model/gen_cases.py, and standard_bg is the strong signal with both FM carriers
+at full deviation (section 10.3). The results are given below, from run
+tip-e3 on the model of commit fdba407 at NYQ_TAPS 24.
 
-========  ===================  ==========  =========  ===========  ===========  ==========  ==========
-standard  case                 LMS_ENABLE  lock line  lines to     lines to     tips after  tips after
-                                           1.0, 1.1   settle, 1.0  settle, 1.1  60, 1.0     60, 1.1
-========  ===================  ==========  =========  ===========  ===========  ==========  ==========
-D/K       standard_dk          1           17, 14     23           22           14 to 17    15 to 16
-M/N       standard_mn          1           19, 14     not settled  not settled  13 to 18    15 to 19
-I         standard_i           1           20, 14     not settled  not settled  10 to 20    13 to 17
-I         standard_i           0           20, 14     not settled  23           11 to 20    14 to 17
-B/G       standard_case("bg")  0           21, 14     23           22           15 to 17    15 to 17
-B/G       standard_case("bg")  1           21, 14     not settled  not settled  5 to 33     10 to 20
-B/G       standard_bg          0           not run    not run      not settled  not run     12 to 18
-B/G       standard_bg          1           not run    not run      not settled  not run     11 to 20
-========  ===================  ==========  =========  ===========  ===========  ==========  ==========
+========  ===================  ==========  =========  ===========  ==========
+standard  case                 LMS_ENABLE  lock line  lines to     tips after
+                                                      settle       60
+========  ===================  ==========  =========  ===========  ==========
+D/K       standard_dk          1           16         24           16 to 16
+M/N       standard_mn          1           17         not settled  16 to 19
+I         standard_i           1           16         23           14 to 17
+I         standard_i           0           16         22           15 to 17
+B/G       standard_case("bg")  0           16         22           15 to 17
+B/G       standard_case("bg")  1           16         not settled  12 to 20
+B/G       standard_bg          0           16         42           14 to 18
+B/G       standard_bg          1           16         not settled  12 to 19
+========  ===================  ==========  =========  ===========  ==========
 
-With release 1.1 every case except B/G with LMS_ENABLE high is within the
-band from about line 40 on, apart from single lines one or two codes outside
-it (M/N at line 61, I with LMS_ENABLE high at line 92, and standard_bg with
-LMS_ENABLE low at lines 82 and 87). A test case shorter than about 40 lines
-ends inside this settling.
+Every case with LMS_ENABLE low and D/K and I with it high are within the band
+from line 42 on. M/N with LMS_ENABLE high leaves it by one code after line 60.
+A test case shorter than about 40 lines ends inside this settling.
 
 B/G with LMS_ENABLE high still does not settle, although its tip codes now
 wander over 10 to 20 instead of 5 to 33. In 96 lines the estimator makes ten
@@ -662,14 +659,11 @@ at the later step size the largest weights fall to 248 and 203 LSBs, and the
 tips to 14 to 18 and 10 to 19. A fix must keep the weight noise under about
 150 LSBs with FM sound at the first step size.
 
-The same trace found three more weaknesses, which are listed and not fixed.
+The same trace found further weaknesses, which are listed and not fixed.
 With no sound at all the weight drifts from zero to 300 to 550 LSBs, because
 the estimator's loop gain near zero has the wrong sign (-0.21 at 300 LSBs in
-the 1.0 case). The estimator's tip range (samples 42 to 56) runs past the
-last flat tip sample, 53, and its porch range (123 to 137) ends on the edge
-where active video starts. The 96 lines of the settling test never reach
-the second step size, which starts after 12 updates. standard_bg with
-LMS_ENABLE low does not settle either, and that is not traced.
+the 1.0 case). The 96 lines of the settling test never reach
+the second step size, which starts after 12 updates.
 
 With release 1.0 the tip codes of I spread from 10 to 20 with LMS_ENABLE high
 and from 11 to 20 with it low. The cause is the 48-sample window of release
@@ -2292,7 +2286,7 @@ views are listed below.
 file                            written by                          corner
 ==============================  ==================================  ===========
 atvd.gds                        copy of 6_final.gds                 none
-atvd.lef                        write_abstract_lef                  none
+atvd.lef                        write_abstract_lef, keep-out open   none
 atvd.v                          write_verilog, fill cells left out  none
 atvd_slow.lib, atvd_slow.spef   write_timing_model, write_spef      slow only
 atvd_fast.lib, atvd_fast.spef   write_timing_model, write_spef      fast only
@@ -2303,7 +2297,15 @@ Each corner's Liberty and SPEF come from a session with only that corner's
 libraries loaded, since with both loaded the fast model took the slow
 clock-to-output. The timing model is written from the functional SDC without
 its set_driving_cell, which would otherwise be counted into every input arc.
-Both SPEF files carry the same RC (section 7.10).
+Each SPEF carries the sign-off's RC of its corner, the extracted capacitance
+scaled by 1.12 at slow and 0.88 at fast in its C_UNIT line, with the
+resistance nominal (section 7.10), and the corner's model is written from it.
+
+The abstract obstructs Metal1 to TopMetal1 over the outline except the PLL
+keep-out, which stays open on those layers and their vias, and TopMetal2 over
+the whole outline, since the straps cross the keep-out. The views stage stops
+if a cell lies in the keep-out or if the block's routing obstruction does not
+cover it on every layer below TopMetal2.
 
 Each mode's SDC is written in a session with both corners and both SPEF views
 loaded. The sourced helper file and the flow's clock_tree_built test are
@@ -2312,8 +2314,10 @@ the mean clock arrival names the register clock pin nearest that mean at both
 corners, so that any STA tool reads the file alone. Every exception keeps its
 reason beside it. make check-views reads each view back (OpenROAD reads the
 LEF, both models and the netlist, KLayout the GDS) and compares the models'
-port arcs with the routed block at each corner within 0.010 ns. The models
-are nominal and leave out the 5% OCV derates.
+port arcs with the routed block at each corner's SPEF within 0.010 ns. It
+also requires the keep-out open below TopMetal2 in the abstract and the rest
+of the outline obstructed, and the corner's C_UNIT in each SPEF. The models
+leave out the 5% OCV derates.
 
 7.14 Trial run r03
 ------------------
