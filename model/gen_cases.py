@@ -220,7 +220,7 @@ PRODUCT_ERROR_BIT = 9
 def flipped_line_error(line, flip):
     amp_tip, amp_porch = line["amp"]
     (tip_re, tip_im), (porch_re, porch_im) = line["tip"], line["porch"]
-    if line["coherent"]:
+    if line["coherent"] or line["quiet"]:
         error = (((amp_porch * tip_re) ^ flip) - ((amp_tip * porch_re) ^ flip),
                  ((amp_porch * tip_im) ^ flip) - ((amp_tip * porch_im) ^ flip))
     else:

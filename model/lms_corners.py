@@ -227,7 +227,7 @@ def reached(summary):
                                and max(map(abs, line["pictures"][2:])) == 0),
         "zero_range_sums": sum(1 for line in lines if "sums" in line and "shift_q" not in line),
         "zero_tip_size":   sum(1 for line in lines if "shift_q" in line and not line.get("coherent")
-                               and "sizes" not in line),
+                               and not line.get("quiet") and "sizes" not in line),
         "porch_wider":     sum(1 for line in lines if porch_wider(line)),
         "zero_block":      sum(1 for info in blocks if info.get("skipped")),
         "negative_total":  sum(1 for info in blocks if info.get("total", 0) < 0),

@@ -31,6 +31,7 @@ module iq_lms (
   localparam logic [14:0] CUBE_LOW     = 15'd20642;
   localparam logic [14:0] CUBE_HIGH    = 15'd26008;
   localparam logic [3:0]  STEP_UPDATES = 4'd12;
+  localparam int          QUIET_BITS   = -2;
 
   // Sum registers
   localparam logic [3:0] S_TIP_POWER   = 4'd0;
@@ -200,7 +201,9 @@ module iq_lms (
   logic        [31:0] work;
   logic        [31:0] magnitude;
   logic signed [6:0]  shift;
+  logic               power_odd;
   logic signed [6:0]  shift_q;
+  logic               quiet;
   logic signed [7:0]  total;
   logic        [16:0] remainder;
   logic        [14:0] root;
@@ -619,6 +622,7 @@ module iq_lms (
   endfunction
 
   logic        [31:0] power_or;
+  logic        [5:0]  power_bits;
   logic               beyond_delta;
   logic signed [31:0] delta_clamped;
   logic signed [31:0] weight_clamped;
@@ -639,12 +643,14 @@ module iq_lms (
   logic signed [23:0] rho_im;
   logic        [23:0] rho_im_size;
   logic               rho_coherent;
+  logic signed [7:0]  quiet_bits;
   logic        [3:0]  abs_source;
   logic        [1:0]  abs_count;
   logic        [3:0]  mant_source;
   logic signed [6:0]  mant_bits;
 
   assign power_or     = sum_word[S_TIP_POWER] | sum_word[S_PORCH_POWER];
+  assign power_bits   = bit_length(power_or);
   assign shift_size   = 6'(shift >>> 1);
   assign q_shift_size = shift_q[6] ? 6'(-shift_q) : 6'(shift_q);
   assign total_size   = total[7] ? 6'(-total) : 6'(total);
@@ -693,6 +699,11 @@ module iq_lms (
   assign rho_im       = $signed(sum_low[S_H_IM]);
   assign rho_im_size  = rho_im[23] ? 24'(-rho_im) : 24'(rho_im);
   assign rho_coherent = !rho_re[23] && (rho_re != 24'sd0) && (rho_im_size <= 24'(rho_re >>> 2));
+
+  // Bit length of the larger range sum less that of the larger picture
+  // power, plus T shift. A line at or below QUIET_BITS that fails every
+  // phase test keeps the level difference at the nominal porch range.
+  assign quiet_bits = 8'(shift) + 8'({7'd0, power_odd}) + 8'({5'd0, turn_shift}) - 8'(shift_q) - 8'sd16;
 
   // ----------------------------------------------------------------------------
   // Sequencer
@@ -1013,6 +1024,10 @@ module iq_lms (
             hypothesis   <= hypothesis + 2'd1;
             group        <= GROUP_SPACING;
             product_last <= 5'd3;
+          end else if (quiet) begin
+            hypothesis   <= '0;
+            group        <= GROUP_LEVEL;
+            product_last <= 5'd3;
           end else begin
             group        <= GROUP_SIZE;
             product_last <= 5'd3;
@@ -1247,7 +1262,8 @@ module iq_lms (
       // A line power stays below 2**30, so the exponent is never negative
       // and the amplitude path only shifts left.
       POWER: begin
-        shift <= 7'(7'sd30 - $signed({1'b0, bit_length(power_or)})) & ~7'sd1;
+        shift     <= 7'(7'sd30 - $signed({1'b0, power_bits})) & ~7'sd1;
+        power_odd <= power_bits[0];
       end
 
       AMP_LOAD: begin
@@ -1356,6 +1372,10 @@ module iq_lms (
             quotient_negative <= sum_word[S_H_IM][31];
           end
         end
+      end
+
+      TEST_FIRST: begin
+        quiet <= (int'(quiet_bits) <= QUIET_BITS);
       end
 
       DOWN_LOAD: begin

@@ -547,6 +547,7 @@ LMS_NOTCH_SHIFT     = 2        # notch output scaled down to s16
 LMS_PREFILTER_SHIFT = 1        # prefilter output scaled down to s16
 LMS_ROTATION_BITS   = 12       # picture rotation mantissa, bits below the sign
 LMS_COHERENT_SHIFT  = 2        # coherent line: |Im rho| <= Re rho / 4
+LMS_QUIET_BITS      = -2       # quiet line: sum bits - power bits + T shift
 LMS_MANTISSA_BITS   = 14       # line sums to 14 bits and sign
 LMS_LINE_OFFSET     = 17       # line error to the block sum, at least 4 down
 LMS_LINE_MIN_DOWN   = 4        # keeps the block sum within 31 bits
@@ -685,9 +686,10 @@ def line_error(tip, porch, notch, prefilter):
     turned back by the square of the picture's own turn between the ranges.
     If it then agrees in phase with the tip sum q1 to within 1/4 rad, the
     sound carrier kept its phase between the ranges and the level difference
-    a2 q1 - a1 q2 applies.  Otherwise only the magnitudes are compared,
-    which a constant-envelope carrier leaves equal.  Returns a dict, without
-    "error" for a line that gives none."""
+    a2 q1 - a1 q2 applies.  So does it on a quiet line, whose sums are
+    small against its picture power.  Otherwise only the magnitudes are
+    compared, which a constant-envelope carrier leaves equal.  Returns a
+    dict, without "error" for a line that gives none."""
     f = LMS_NOTCH_FRAC
     s = LMS_PRODUCT_SHIFT
     tip_power, porch_power, rotation_re, rotation_im = picture_sums(tip, porch, notch)
@@ -747,11 +749,18 @@ def line_error(tip, porch, notch, prefilter):
             break
     if coherent:
         u2r, u2i = v2r, v2i
-    out.update(shift_q=shift_q, rho=tried, coherent=int(coherent), step=step)
+
+    # A quiet line keeps the level difference at the nominal porch range
+    # even when no phase test passed.
+    quiet = (not coherent
+             and largest_q.bit_length() - largest.bit_length() + prefilter[4] <= LMS_QUIET_BITS)
+    if quiet:
+        step = 0
+    out.update(shift_q=shift_q, rho=tried, coherent=int(coherent), quiet=int(quiet), step=step)
 
     # level difference, or magnitudes only
     out.update(tip=(u1r, u1i), porch=(u2r, u2i))
-    if coherent:
+    if coherent or quiet:
         error_re = amp_porch * u1r - amp_tip * u2r
         error_im = amp_porch * u1i - amp_tip * u2i
     else:
