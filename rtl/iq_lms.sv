@@ -31,7 +31,7 @@ module iq_lms (
   localparam logic [14:0] CUBE_LOW     = 15'd20642;
   localparam logic [14:0] CUBE_HIGH    = 15'd26008;
   localparam logic [3:0]  STEP_UPDATES = 4'd12;
-  localparam int          QUIET_BITS   = -2;
+  localparam int          QUIET_BITS   = -3;
 
   // Sum registers
   localparam logic [3:0] S_TIP_POWER   = 4'd0;

@@ -547,7 +547,7 @@ LMS_NOTCH_SHIFT     = 2        # notch output scaled down to s16
 LMS_PREFILTER_SHIFT = 1        # prefilter output scaled down to s16
 LMS_ROTATION_BITS   = 12       # picture rotation mantissa, bits below the sign
 LMS_COHERENT_SHIFT  = 2        # coherent line: |Im rho| <= Re rho / 4
-LMS_QUIET_BITS      = -2       # quiet line: sum bits - power bits + T shift
+LMS_QUIET_BITS      = -3       # quiet line: sum bits - power bits + T shift
 LMS_MANTISSA_BITS   = 14       # line sums to 14 bits and sign
 LMS_LINE_OFFSET     = 17       # line error to the block sum, at least 4 down
 LMS_LINE_MIN_DOWN   = 4        # keeps the block sum within 31 bits
