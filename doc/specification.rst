@@ -1006,6 +1006,35 @@ phase all the same, the line compares only the magnitudes of its two sums,
 which a carrier of constant envelope leaves in the ratio of the picture
 levels.
 
+A line can also fail the phase test while its sound carrier keeps its phase.
+A range sum is about 4 sin(w)^2 a p (a S + r p), so the sound term grows with
+the picture amplitude p and the imbalance term with p^2. Where the two are of
+similar size, q1 and q2 differ in phase. The comparison of magnitudes then
+reads zero wherever abs(a S + r p1) = abs(a S + r p2), which is a circle
+through the target weight with diameter 2 abs(S) / (p1 + p2), and the loop can
+settle anywhere on it. D/K at zero tuner offset is the case in point. Its main
+sound carrier lies at 416 times the line frequency from the picture, so its
+product with the picture (+1 MHz in the slot stream) has the same phase on
+every line, does not cancel over a range and leaves a term of about 0.01 of
+weight in every range sum. The circle's diameter is then about 0.011
+(360 LSBs), against the limit of 328 LSBs (-40 dB).
+
+A quiet line, whose range sums are small against its picture power, therefore
+keeps the level difference at the nominal porch range when no phase test
+passes. A sound term of fixed phase then cancels exactly. An FM carrier that
+moved its phase leaves a term of about the line's own size, with a new phase
+on every line, which the block sum and the step size average out. The quiet
+test compares bit lengths only. A line is quiet when the bit length of the
+largest part of its four range sums, less the bit length of its larger picture
+power, plus T shift, is -3 or less. The range sums stand for a weight of about
+c abs(q) 2^(T shift) / P, where P is the larger picture power and c lies
+between 0.11 and 0.30 (an estimate from single-tone lines of every standard
+at 0.01 of weight through the model's line error). The test is therefore always met below 0.007 of weight, never above
+0.075, and typically at 0.025 (-32 dB). In make unit_frontend_lms the limits
+-4, -3 and -2 pass and fail the same cases, with the D/K pictures within 153
+LSBs of the target, while -1 leaves the I FM case at -23.6 dB. The limit of -3
+therefore has a factor of 2 of margin on either side.
+
 Each line is worked through in the following steps, all of them bit-exact in
 the model.
 
@@ -1031,10 +1060,12 @@ the model.
    carrier's product by the sound spacing against t. A porch range one
    sample late and one sample early are therefore tried in turn, with q2
    turned back or forward by the sound spacing per sample.
-5. A coherent line gives the level difference a2 q1 - a1 q2. Any other line
-   gives 2 q1 (a2 abs(q1) - a1 abs(q2)) / max(abs(q1), abs(q2)), with the
-   sizes as roots and their ratio from the divider. Only the projection of
-   this term on q1 acts on the weight, so it counts twice.
+5. A coherent line gives the level difference a2 q1 - a1 q2, and so does a
+   quiet line that failed every phase test, with q2 at the nominal porch
+   range. Any other line gives
+   2 q1 (a2 abs(q1) - a1 abs(q2)) / max(abs(q1), abs(q2)), with the sizes as
+   roots and their ratio from the divider. Only the projection of this term
+   on q1 acts on the weight, so it counts twice.
 6. The line error is shifted right by 17 + cube - shift + shift_q bits, at
    least 4, and added to the block sum, where shift and shift_q are the
    exponents of the powers and of the sums, and cube (0 to 2) compares the
@@ -1092,9 +1123,9 @@ line error              mantissas, turn, up to three phase tests, then     up to
 block end               mantissa, turn T, step shift, limits               up to 160
 ======================  =================================================  ===========
 
-The longest estimate measured was 11,428 cycles from the filled pulse to the
-end (make unit_frontend_rtl, every case and start state), which leaves 2,172
-cycles of the 13,600. A quick synthesis of iq_lms with the settings of section
+The longest estimate measured was 11,512 cycles from the filled pulse to the
+end (make unit_frontend_rtl and unit_frontend_start, every case and start
+state), which leaves 2,088 cycles of the 13,600. A quick synthesis of iq_lms with the settings of section
 2.3 gives 9,485 cells against 6,072 for the release 1.0 estimator. The power
 of one range of one line stays below 2^30, so the exponent shift of the
 amplitudes is never negative, and the RTL shifts only left there, while the
@@ -1128,9 +1159,9 @@ clk_adc stop and a carrier step of one line frequency at line 167 for a
 re-acquisition. In make unit_frontend_lms on the sources of this
 specification the image was -37.2 dB before the stop and -45.8 dB after it,
 -44.4 dB before the step and -46.7 dB after it, and -48.4 dB at the end. The
-carrier loop locked again 28.7 lines after the step both with the estimator
-running and with the weight held at the true value, and while both tracked,
-their integrators differed by a median of 2.2 Hz and at most 98.2 Hz.
+carrier loop locked again 25.7 lines after the step with the estimator
+running and 24.7 lines with the weight held at the true value, and while both
+tracked, their integrators differed by a median of 1.1 Hz and at most 12.9 Hz.
 
 3.2.5 Convergence
 ^^^^^^^^^^^^^^^^^
@@ -1158,10 +1189,10 @@ B/G, sound on mirror    -13 dB                 0          a       -45.4     -52.
 B/G, sound on mirror    -13 dB                 0          b       -45.8     -48.1     pass
 B/G, A2 FM              -13, -20 dB, 25 kHz    3 kHz      0       -20.3     -53.1     pass
 B/G, mirror and A2      -13, -20 dB            3 kHz      0       -33.9     -61.5     pass
-D/K                     -13, -20 dB            -2 kHz     0       -47.5     -63.9     pass
+D/K                     -13, -20 dB            -2 kHz     0       -47.5     -65.1     pass
 I                       -10 dB                 0          0.02j   -48.5     -60.1     pass
 L                       -10 dB                 1 kHz      0       -72.8     -55.6     pass
-M/N                     -13 dB                 0          0       -69.7     -57.4     pass
+M/N                     -13 dB                 0          0       -69.7     -59.9     pass
 B/G, A2 FM              -13, -20 dB, 50 kHz    -5 kHz     0       -20.4     -40.3     fail
 B/G, mono FM            -10 dB, 50 kHz         2 kHz      0       -39.8     -60.3     pass
 B/G, sound on mirror    -10 dB                 0          a       -42.1     -56.0     pass
@@ -1171,12 +1202,20 @@ B/G, mirror and A2      -13, -20 dB            7.8 kHz    0       -11.7     -52.
 B/G, A2 FM              -13, -20 dB, 25 kHz    -20 kHz    0       -20.8     -53.6     pass
 B/G, A2 FM              -13, -20 dB, 50 kHz    50 kHz     0       -19.3     -62.2     pass
 B/G, A2 FM              -13, -20 dB, 50 kHz    -100 kHz   0       -22.4     -34.7     fail
-D/K, A2 FM              -10, -17 dB, 50 kHz    1 kHz      0       -28.5     -70.0     pass
+D/K, A2 FM              -10, -17 dB, 50 kHz    1 kHz      0       -28.5     -51.2     pass
 I, FM                   -10 dB, 50 kHz         4 kHz      0       -19.2     -67.6     pass
 L, AM                   -10 dB, 80%            -6 kHz     0       -68.9     -81.2     pass
-M/N, FM                 -7 dB, 25 kHz          3 kHz      0       -44.4     -65.7     pass
-M/N, FM                 -7 dB, 25 kHz          100 kHz    0       -25.4     -84.6     pass
+M/N, FM                 -7 dB, 25 kHz          3 kHz      0       -44.4     -47.1     pass
+M/N, FM                 -7 dB, 25 kHz          100 kHz    0       -25.4     -60.4     pass
 ======================  =====================  =========  ======  ========  ========  ========
+
+The same run trains on grey pictures at 50% and 30% luma and on colour bars
+in every standard, each with the standard's own sound carriers (the mirror
+carrier alone for B/G), the imbalance and tuner offset of the first case and
+a start weight of zero, and counts a picture case as passed when the weight
+error after 240 lines is at most 328 LSBs. All 15 pass. The largest errors
+are 291 LSBs (L, grey), 153 LSBs (D/K) and at most 51 LSBs in B/G, I and
+M/N.
 
 The start weights a and b are -0.05 + 0.04j and 0.06 + 0.06j. The imbalance
 is 0.5 dB and 3 degrees, except -0.9 dB and -4 degrees with start weight b,
