@@ -252,9 +252,9 @@ scan ports     by       10.0 in scan mode,   by domain
 The timing models carry the timing of the block at the RC of their corner
 (section 11) without its 5% OCV derates, because the chip derates the arcs
 of the model like those of its cells. With the derates the routed block
-needs up to 0.23 ns more setup, 0.15 ns more hold and 0.21 ns more output
-delay at the slow corner than the model states (run views-r13, on the
-release 1.0 layout). Each output arc has a single delay table, which a chip
+needs up to 0.21 ns more setup, 0.17 ns more hold and 0.19 ns more output
+delay at the slow corner, and 0.09, 0.07 and 0.08 ns at the fast corner,
+than the model states (make check-views in run r13). Each output arc has a single delay table, which a chip
 tool uses for setup and hold alike.
 
 10 Test

@@ -25,6 +25,7 @@ r09    a968c5f    final       24     85,957    +0.580       0.000       +0.107  
 r10    8b41c19    final       24     85,957    +0.580       0.000       +0.107     0         0      1.600      54.56
 r11    c66afe5    final       24     88,842    +0.651       0.000       +0.091     0         0      1.646      55.73
 r12    b3dfba4    final       24     89,239    +0.590       0.000       +0.065     0         0      1.649      55.79
+r13    fdba407    final       24     90,031    +0.221       0.000       +0.039     0         0      1.663      56.16
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -85,6 +86,15 @@ ci-e3        7320fef    ``.ci/run`` in a clean clone with an empty HOME at nice 
                         the 8-thread ECO of r12: pass (2 passed, 0 failed) in 13 min 11 s
 ci-e4        7c9792f    ``.ci/run`` in a clean clone with an empty HOME at nice 10 beside
                         an 8-thread flow run: pass (2 passed, 0 failed) in 11 min 10 s
+bench-e3     2c8fa00    the bench with the L, carrier and grey-mirror cases on the mended
+                        RTL (``--only lock,design,bench -j 4``): 18 of 18
+function-e3  fdba407    ``make check-function SIGNOFF_JOBS=3`` beside r13: pass, bench 18
+                        of 18 (the runs took 53 s), coverage 98.2% / 97.6% by the bench
+                        alone, mutants 28 of 30 and 17 of 20 (85.0%)
+function-e4  788ffa9    the same with the quiet-line rule: pass, mutants 28 of 30 and 18
+                        of 20; survivors 4, 23, 92, 108
+ciflow-e3    fdba407    ``make ci-flow`` on a placement of the same RTL at 4 threads: early
+                        check 4 passed, floorplan check 40 passed
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record
@@ -141,6 +151,20 @@ r12p1-rtl      88a2dd2    rtl alone on a copy of the final database of r12's fir
 fsm2-rtl       88a2dd2    rtl alone on the 1.1 floorplan netlist with the level register
                           binary and the resampler's address bit 7 kept as a flop: pass,
                           7 of 7 items, 539 of 35,578 points on random cycles, 700 s
+views-r13      fdba407    ``make views check-views`` of the corner-RC views and the open
+                          keep-out on a copy of the 1.0 database rebuilt in r13 (GDS
+                          streamed from its DEF): 65 items passed; bad inputs (corner
+                          obstructed, nominal C_UNIT at slow) fail
+lsound-e3      61a8645    ``check_carrier_model.py --l-sound`` on the mended model: sync
+                          lock 10.7 lines in every case, carrier cases pass but the L
+                          step case (false lock held 13 windows), 3.5 min
+lms-e3         61a8645    ``lms_convergence.py``: 40 passed, 6 failed (D/K pictures
+                          369 to 374 LSB, bg_a2_50k and bg_half_line on the run's own
+                          limit, bg_a2_m100k -34.7 dB)
+lms-e4         788ffa9    the same with the quiet-line rule: 43 passed, 3 failed (D/K
+                          pictures 145 to 153 LSB)
+tip-e3         fdba407    ``tip_settling.py``: LMS_ENABLE low settles by line 42 in every
+                          case; B/G and M/N with it high do not
 =============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
@@ -148,11 +172,11 @@ Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r06_release_candidate.rst``, ``r07_clean_signoff.rst``,
 ``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``,
 ``r10_clean_signoff.rst``, ``r11_release_1_1.rst``, ``r12_release_1_1.rst``,
+``r13_release_1_2.rst``,
 ``e01_estimator_window.rst``,
 ``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the
 router's own marker count; the kit's deck is judged by the sign-off run of
 each record. Hold is the worst at either corner on extracted parasitics. The
 layout picture ``atvd_place.png`` is from r02, ``atvd_final.png`` from r06,
-and ``atvd_units.png`` (cells coloured by unit) from the second pass of r12,
-whose database the third pass signed off (release 1.1).
+and ``atvd_units.png`` (cells coloured by unit) from r13.

@@ -12,26 +12,31 @@ and chip integration is in `doc/integration.rst`.
 
 ![Placement of release 1.1 (run r12), cells coloured by unit](runs/atvd_units.png)
 
-Release 1.1 changes the I/Q estimator and the carrier training window of
-release 1.0. The RTL, benches and model in the checkout are those of release
-1.0 (commit 45e7de3). The changes are patches in `eco/`, which make applies
-to a copy under `build/eco/src`, and 1.1 is built from that copy beside a
-rebuild of 1.0 from its release commit.
+The checkout's sources are release 1.1 with the mends of release 1.2, which
+is in progress: the sync detector keeps the L sound carrier out of its
+envelope and places the estimator's capture ranges on the flat tip and the
+back porch, the carrier loop takes its level from the picture carrier alone
+and acts on full windows only, its phase error is a two-sample sum that keeps
+the sound carriers out, and the estimator keeps the level difference on quiet
+lines. The hand-off abstract leaves the PLL keep-out open below TopMetal2,
+and each corner's SPEF and timing model carry the sign-off's RC of that
+corner. The layout is built from the checkout's sources on the 1.0 floorplan
+with the 1.0 pin shapes, beside a rebuild of release 1.0 that the frozen
+check compares it with.
 
-Release 1.1 is signed off. Run r12 (`make signoff` in a clean clone, started
-at commit 88a2dd2 and moved forward between its three passes,
-`runs/r12_release_1_1.rst`) rebuilt 1.0 byte for byte as r11 had and built
-1.1 on the 1.0 floorplan with the 1.0 pin shapes. Its third pass (commit b3dfba4)
-printed `SIGNOFF PASS atvd: 30 passed` and passed all 9 own checks, and the
-release run rel-r12 on the same database passed as well. The rtl failure of
-r11 came from two synthesis effects that the flow now holds back
-(specification, section 7.9). Before the third pass's own checks, a make
-started without the 1.1 settings had resynthesized the 1.0 sources in the
-same build tree, and make redid 1.1's synthesis (byte for byte the same),
-floorplan, placement and scan for check-floorplan; the record gives what each
-check read. A fourth pass, redone from the clock tree on with nothing else in
-the tree, gave routed, ECO and final databases byte for byte equal to the
-signed-off ones.
+Release 1.2 is not signed off. Run r13 (`make signoff` in a clean clone,
+moved forward to commit fdba407 after its 1.0 rebuild,
+`runs/r13_release_1_2.rst`) built the mends of commit fdba407, all but the
+estimator's quiet-line rule, and printed `SIGNOFF FAIL atvd (not signed off):
+29 passed; failed: slack`. One functional setup endpoint misses by 0.009 ns at
+the slow corner, on a path that repair had strung with 21 rebuffer cells, and
+`signoff/pending` lists it. R13OWNLINE The targets table below gives release
+1.1's figures, and r13's main figures follow it.
+
+Release 1.1 is signed off. Run r12 (`make signoff` of commit b3dfba4 in a
+clean clone, `runs/r12_release_1_1.rst`) printed `SIGNOFF PASS atvd: 30
+passed` and passed all 9 own checks, and the release run rel-r12 on the same
+database passed as well.
 
 ## Targets and results
 
@@ -68,6 +73,23 @@ parasitics, and r10 is the same for release 1.0 (commit 8b41c19).
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | func-e2, r12 | 28 of 30, 16 of 20 |
 | bench time | under 40 s (command's guideline) | 27.4 s, run beside the 1.0 bench; 22.3 s in r12's sign-off | bench-e2, r12 | 32.9 s beside it (bench-r10b); 49 s in r10 |
 
+Run r13 (commit fdba407) gave these figures, judged by the sign-off command
+on extracted parasitics at its RC corners.
+
+| figure | r13 | release 1.1 (r12) |
+|---|---|---|
+| cells | 90,031 (Yosys), 89,942 (sign-off, buffers and ties aside) | 89,239, 89,232 |
+| utilization | 56.16% routed, frozen ports, pins, pin order and outline against 1.0: pass | 55.79% |
+| setup, functional, slow | -0.009 ns (u_nco.cosine[3] to u_cmixer.u_imag.low_sum[21]), pending | +0.296 ns |
+| scan-mode recovery of rst_n, slow | +2.977 ns | +2.581 ns |
+| hold | +0.047 fast, +0.053 typical, +0.056 slow (ADC FIFO read pointer to B_ADDR[0]) | +0.047, +0.068, +0.073 |
+| recovery, removal | recovery +4.528 ns slow; removal +0.928 slow, +0.325 fast | +3.789; +0.939, +0.324 |
+| worst SRAM input slew, slow | 0.417 ns against 0.5952 | 0.4964 ns |
+| static IR drop | 4.13 mV (VSS), 4.12 mV (VDD) | 4.08 mV |
+| power, workload run, typical | 111.4 mW | 110.7 mW |
+| bench, coverage, mutants | 18 of 18; 98.2% / 97.6% by the bench alone; 28 of 30, 17 of 20 | 18 of 18; 98.3% / 97.5%; 29 of 30, 18 of 20 |
+| rtl, equiv, gatesim, drc, lvs, frozen | pass | pass |
+
 ## Releases
 
 Release 1.0 is commit 45e7de3. Its layout is the database of run r09, which
@@ -83,7 +105,9 @@ second pass (flow of commit e73642d), which the third pass (commit b3dfba4)
 signed off. The release run rel-r12 (`signoff run signoff/atvd_eco.toml
 --release -j 12` on that database, nothing else running) printed
 `SIGNOFF PASS atvd: 31 passed; not applicable: rebuilt, levels, faults`,
-with record 27 of 27, in 25 min.
+with record 27 of 27, in 25 min. Its sources are the 1.0 sources with the
+patches in `eco/`, which `make signoff` at that commit applies to a copy;
+the checkout's sources have included them since.
 
 ## Status
 
@@ -111,43 +135,64 @@ Closed:
   corners. `make signoff` passed with 9 own checks (r12), and the release
   run passed (rel-r12). The integration notes give 1.1's figures.
 
-Open:
-- No issue is open.
+- Interface and specification: the open-loop CVBS levels, the sync flag's
+  threshold, rounding and span, the timing of a further dsp soft-reset
+  sequence and of agc_strobe in it, the STATUS run bits, LINE_COUNT, the ADC
+  sample refused after a stop, and the IR-drop share of the chip grid at
+  1.08 V are stated.
 
-Listed misses that release 1.1 carries:
-- The I/Q estimator reaches -36.5 dB, not -40 dB, with A2 FM at 50 kHz
-  deviation and a -100 kHz tuner offset, after three attempts
-  (specification, section 3.2.5). The 3,906.25 Hz case meets -40 dB at
-  -43.3 dB but not the convergence run's own -44.4 dB limit.
+Open:
+- Release 1.2: the mends are in the sources, with bench cases and model
+  acquisition and convergence cases that fail on release 1.1. Open are a
+  layout that meets setup (r13 missed by 0.009 ns), a layout that holds the
+  estimator's quiet-line rule of commit 788ffa9, which r13 lacks, and
+  `make signoff` from a clean clone with SIGNOFF PASS and every own check.
+  The integration notes give release 1.1's figures apart from the views'
+  derate margins, which are r13's.
+
+Listed misses of the current sources:
+- The estimator misses -40 dB with A2 FM at 50 kHz deviation and a -100 kHz
+  tuner offset (-34.7 dB), and two B/G cases meet -40 dB but not the
+  convergence run's own -44.4 dB limit: bg_a2_50k at -40.3 dB and
+  bg_half_line at -41.4 dB (specification, section 3.2.5).
+- The carrier loop drops a false lock made by a carrier step of one line
+  frequency 12 to 13 windows after the step, 8 after the loop has settled
+  onto it, because the frequency detector reads the true slope only at the
+  integral path's equilibrium (specification, section 3.1.3). The L step case
+  of `make unit_video_model` fails on this, and M/N steps at some positions
+  in the line give the same count.
+- In model runs of L with 80% AM sound, a true carrier lock is dropped once
+  in four of sixteen cases, when tracking starts with the window phase 100 to
+  180 degrees off and the integrator swings by about 2 kHz during pull-in.
+- After the vertical interval of L with a bar picture SYNC_LOCK falls for 9
+  lines, with or without sound (untraced).
 - The first equalizing line after each lock is trained on, and its window
   runs 4 to 7 samples onto the pulse's trailing edge (16 windows in
   unit_frontend_flat, 5 window-flat assertions of unit_frontend_rtl fail).
-- B/G with LMS_ENABLE high does not settle its sync-tip code within 96 lines
-  (10 to 20 after line 60). FM sound makes each estimator update noisy, and
-  the weight folds the main sound carrier onto the picture carrier (run
-  trace-bg, specification section 2.6.2).
-- Found by the same trace and not fixed: without sound the estimator's
-  weight drifts from zero to 300 to 550 LSBs, its tip range runs past the
-  last flat tip sample and its porch range ends on the edge of active video,
-  the 96-line settling test never reaches the second step size, and
-  standard_bg with LMS_ENABLE low does not settle either (untraced).
-- Mutant 23 of the general draw and 92 and 109 of the control draw survive
-  (specification, section 10.6). Mutant 23's SBY proof is outside the
-  repository.
-- The testbench alone covers 98.3% of lines and 97.5% of branches, against
-  98.4% and 97.7% in 1.0, because the estimator's guards are reached only by
-  the extra bench tb_lms_corners.
-- The hand-off timing models leave out the 5% OCV derates (run v01).
+- B/G and M/N with LMS_ENABLE high do not settle their sync-tip code within
+  96 lines (12 to 20 and 16 to 19 after line 60). FM sound makes each
+  estimator update noisy, and the weight folds the main sound carrier onto
+  the picture carrier (run trace-bg, specification section 2.6.2). Without
+  sound the weight drifts from zero, and the 96-line test never reaches the
+  second step size.
+- The quiet-line rule costs the estimator up to 25 dB on strong FM cases
+  (mn_fm -47.1 dB, 2.7 dB above the run's own limit).
+- The 525-line porch range leaves 1 sample after the nominal end of the
+  burst, and the L porch check has no upper level.
+- Mutants 4 and 23 of the general draw and 92, 99 and 108 of the control
+  draw survive (run function-e4).
+- The bench takes 53 s on a loaded machine, over the command's 40 s
+  guideline.
+- The hand-off timing models leave out the 5% OCV derates.
 - The kit's extra DRC decks were left out, as at a release; they found no
   marker on the r06 layout (drc-r06).
-- `make signoff-1.0` runs this checkout's flow, whose synthesis and eco stage
-  differ from those of commit 45e7de3, so its layout is not release 1.0's.
 
-CI: `.ci/run` passed from a clean clone with an empty HOME in 11 min 10 s at
-nice 10 beside an 8-thread flow run on release 1.1's commit 7c9792f (run
-ci-e4), and in 20 min 15 s on an idle machine for release 1.0 (ci-r09). CI builds the
-patched copy and runs the 1.1 function checks beside the 1.1 flow through
-placement.
+CI: `make ci` runs the function checks beside the flow through placement.
+Its function part passed on commit 788ffa9 (run function-e4: bench 18 of 18,
+coverage 98.2% of lines and 97.6% of branches by the testbench alone,
+mutants 28 of 30 and 18 of 20) and its flow part on the placement of the
+same RTL less the quiet-line rule (run ciflow-e3: early check 4 passed,
+floorplan check 40 passed).
 
 ## Use
 
