@@ -114,7 +114,14 @@ ECO's route. signoff/pending lists the row.
 Own checks
 ----------
 
-R13OWN
+To land the record in time, the 9 own checks were run once by hand in the
+same tree while the sign-off ran (the recipe of ``make signoff``, one check
+after another). Eight passed; check-current-density failed because the
+sign-off's current files did not exist yet, and passed (20 items) when run
+again after the ir check. check-views passed 65 items, with the corner C_UNIT
+lines, the open keep-out and the models within 0.0007 ns of the block at
+each corner's SPEF. ``make signoff``'s own pass of the checks ran after the
+sign-off and was still running at landing; it is not recorded here.
 
 What went unchecked
 -------------------
