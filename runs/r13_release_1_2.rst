@@ -120,8 +120,11 @@ after another). Eight passed; check-current-density failed because the
 sign-off's current files did not exist yet, and passed (20 items) when run
 again after the ir check. check-views passed 65 items, with the corner C_UNIT
 lines, the open keep-out and the models within 0.0007 ns of the block at
-each corner's SPEF. ``make signoff``'s own pass of the checks ran after the
-sign-off and was still running at landing; it is not recorded here.
+each corner's SPEF. ``make signoff``'s own pass of the checks then ran after the
+sign-off and printed::
+
+    signoff: SIGNOFF FAIL atvd (not signed off): 29 passed; failed: slack; ...
+    own checks: 9 passed, 0 open, 0 failed
 
 What went unchecked
 -------------------

@@ -30,8 +30,8 @@ moved forward to commit fdba407 after its 1.0 rebuild,
 estimator's quiet-line rule, and printed `SIGNOFF FAIL atvd (not signed off):
 29 passed; failed: slack`. One functional setup endpoint misses by 0.009 ns at
 the slow corner, on a path that repair had strung with 21 rebuffer cells, and
-`signoff/pending` lists it. The 9 own checks passed on r13's database,
-run beside the sign-off as the record says. The targets table below gives release
+`signoff/pending` lists it. The 9 own checks passed on r13's database
+(`own checks: 9 passed, 0 open, 0 failed`). The targets table below gives release
 1.1's figures, and r13's main figures follow it.
 
 Release 1.1 is signed off. Run r12 (`make signoff` of commit b3dfba4 in a
