@@ -2111,8 +2111,8 @@ The stages after placement carry the placed database to a routed GDS and the
 hand-off views. They restart and are stamped like the stages up to placement,
 write into BACKEND_DIR (the flow's own folder unless it is set), start from
 BACKEND_START (by default the flow's 3_place.odb) and take FLOW_THREADS
-threads. The stages are listed below. The extraction has no target of its
-own and is made as an input of eco.
+threads. The stages are listed below. The extractions and the first ECO
+round have no target of their own and are made as inputs of eco.
 
 =========  ===============  =============================================================
 make       output           content
@@ -2121,7 +2121,10 @@ scan       3_scan.odb       scan flops, chains by location, tie split, legal cel
 clock      4_clock.odb      clk_dsp trunk, trees, balance, setup and hold repair
 route      5_route.odb      global route, repair, antenna diodes, detailed route
 (eco)      5_route.spef     extraction of the routed database
-eco        5_eco.odb        SRAM drivers, setup and hold on extracted parasitics, route of changes
+(eco)      5_eco1.odb       rebuffer chains out, SRAM drivers, setup and hold on extracted
+                            parasitics, route of changes
+(eco)      5_eco1.spef      extraction of the first ECO round
+eco        5_eco.odb        the same repair on that extraction; route of changes
 final      6_final.odb      fill, checks, DEF, reports on extracted parasitics
 gds        6_final.gds      KLayout stream with the kit's cell layouts
 views      build/views      GDS, LEF, netlist, Liberty and SPEF per corner, SDC
@@ -2139,7 +2142,7 @@ stage  parasitics            repair                         hold margin (ns)
 =====  ====================  =============================  ================
 clock  placement             setup, hold                    0.03
 route  global route          electrical rules, setup, hold  0.03
-eco    extracted (routed)    setup (margin 0.10), hold      0.05
+eco    extracted, 2 rounds   setup (margin 0.10), hold      0.05
 =====  ====================  =============================  ================
 
 The SRAM inputs have a hold time of 0.98 ns in the slow views and 1.29 ns in
@@ -2206,6 +2209,24 @@ repaired setup with a margin of 0.10 ns, and the sign-off read +0.296 ns. With t
 at both corners the reset report read +3.885 ns recovery on the audio FIFO's
 restart grant at slow on the 1.0 layout, against +3.6253 ns from the
 sign-off, and with the corner copies it reads +3.625 ns (run trace-r10).
+
+The eco stage runs in two rounds. The repair sees no parasitics on the nets
+that it changes (EST-0027), so a changed net is timed without wire until the
+round's own detailed route gives it one. In run r13 the repair ended at
++0.103 ns on the worst setup endpoint and the sign-off read -0.009 ns. The
+second round therefore starts from the first round's database and an
+extraction of it, repairs with the same margins, and routes only what it
+changes. Ahead of the repair the first round also takes out rebuffer chains:
+rebuffer cells in series, each driving only the next, which setup repair at
+global route strings on a net. In run r13 such a chain of 21 size-1 buffers
+stood between the NCO's cosine[3] and the mixer and took 2.2 ns of the
+failing path. A chain is pure delay, so its loads move to its input net and
+the repair buffers the net again where it needs to. Single rebuffer cells,
+which split a net's loads, stay. The chains come out by hand, with the
+incremental global route open: remove_buffers stops the session there
+(GRT-0703), and run before the incremental route, the removal left the
+input net's old guides in place. After each incremental route every
+rerouted net must have a guide, or the stage stops.
 
 7.11 Scan insertion
 -------------------

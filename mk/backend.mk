@@ -15,7 +15,8 @@ SCAN_PORT_SDC ?= constraints/atvd_func_scan.sdc
 KLAYOUT       ?= klayout
 
 # Stages in order, each restarting from the database before it:
-#   3_scan.odb  4_clock.odb  5_route.odb  5_eco.odb  6_final.odb  6_final.gds
+#   3_scan.odb  4_clock.odb  5_route.odb  5_eco1.odb  5_eco.odb  6_final.odb
+#   6_final.gds
 
 # ==============================================================================
 # Content stamps
@@ -81,8 +82,21 @@ $(BACKEND_DIR)/5_route.spef: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/stamps/ex
 	$(call backend_stage,flow/atvd/extract.tcl,$<,$@,5_extract,FLOW_SPEF=$@.tmp)
 	mv -f $@.tmp $@
 
-$(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/5_route.spef $(BACKEND_DIR)/stamps/eco
-	$(call backend_stage,flow/atvd/eco.tcl,$<,$@,5_eco,FLOW_SPEF=$(BACKEND_DIR)/5_route.spef FLOW_SCAN_PORT_SDC=$(SCAN_PORT_SDC))
+# The ECO runs twice: the second round repairs on an extraction of the
+# first round's routes.
+$(BACKEND_DIR)/5_eco1.odb: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/5_route.spef $(BACKEND_DIR)/stamps/eco
+	$(call backend_stage,flow/atvd/eco.tcl,$<,$@,5_eco1,FLOW_SPEF=$(BACKEND_DIR)/5_route.spef \
+	  FLOW_SCAN_PORT_SDC=$(SCAN_PORT_SDC) FLOW_ECO_ROUND=1 FLOW_STAGE=5_eco1 \
+	  FLOW_PREVIOUS_DRC=$(BACKEND_DIR)/reports/5_route_drc.rpt)
+
+$(BACKEND_DIR)/5_eco1.spef: $(BACKEND_DIR)/5_eco1.odb $(BACKEND_DIR)/stamps/extract
+	$(call backend_stage,flow/atvd/extract.tcl,$<,$@,5_eco1_extract,FLOW_SPEF=$@.tmp)
+	mv -f $@.tmp $@
+
+$(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_eco1.odb $(BACKEND_DIR)/5_eco1.spef $(BACKEND_DIR)/stamps/eco
+	$(call backend_stage,flow/atvd/eco.tcl,$<,$@,5_eco,FLOW_SPEF=$(BACKEND_DIR)/5_eco1.spef \
+	  FLOW_SCAN_PORT_SDC=$(SCAN_PORT_SDC) FLOW_ECO_ROUND=2 FLOW_STAGE=5_eco \
+	  FLOW_PREVIOUS_DRC=$(BACKEND_DIR)/reports/5_eco1_drc.rpt)
 
 $(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/5_eco.odb $(BACKEND_DIR)/stamps/final
 	$(call backend_stage,flow/atvd/final.tcl,$<,$@,6_final)

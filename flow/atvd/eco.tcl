@@ -10,6 +10,20 @@ set report_dir $::env(FLOW_REPORTS)
 set database   $::env(FLOW_DATABASE)
 file mkdir $report_dir
 
+# The ECO runs in two rounds. The first starts from the routed database and
+# its extraction; the second from the first round's database and a fresh
+# extraction of it. The repair sees no parasitics on the nets it changes
+# (EST-0027): in run r13 the repair ended at +0.103 ns and sign-off read
+# -0.009 ns once the changed nets had their routes. The second round repairs
+# whatever the first round's routes lost, and changes nothing where timing
+# holds its margins on the extracted round.
+set round        $::env(FLOW_ECO_ROUND)
+set stage        $::env(FLOW_STAGE)
+set previous_drc $::env(FLOW_PREVIOUS_DRC)
+if {$round ni {1 2}} {
+    error "eco: FLOW_ECO_ROUND is $round, not 1 or 2"
+}
+
 set_thread_count $flow_threads
 flow::load_stage $::env(FLOW_PREVIOUS)
 set ::clock_tree_built 1
@@ -39,7 +53,7 @@ foreach corner {slow fast} {
     flow::corner_spef $::env(FLOW_SPEF) $corner $corner_spef
     read_spef -corner $corner $corner_spef
 }
-flow::report_timing $report_dir 5_eco_before
+flow::report_timing $report_dir ${stage}_before
 
 # ==============================================================================
 # Repair margins
@@ -55,13 +69,26 @@ set slew_margin  20
 set cap_margin   20
 
 # Every net of a new, resized or moved cell loses its wires, so that the
-# router takes it again from the incremental guides.
+# router takes it again from the incremental guides. So does every net whose
+# pins changed without a cell of its own changing: a removed buffer leaves
+# its loads on its input net.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 proc unroute_changed {before} {
     set touched [dict create]
     set changed 0
     foreach inst [[ord::get_db_block] getInsts] {
         set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} continue
+        if {[dict exists $before cell [$inst getName]] && [dict get $before cell [$inst getName]] eq $state} continue
         incr changed
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -69,22 +96,160 @@ proc unroute_changed {before} {
             dict set touched [$net getName] $net
         }
     }
+    set rewired 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $before net $name] && [dict get $before net $name] eq [net_pins $net]} continue
+        if {![dict exists $touched $name]} {
+            incr rewired
+        }
+        dict set touched $name $net
+    }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
-    return $changed
+    set ::rerouted [dict values $touched]
+    puts "eco: $changed cells new, resized or moved, $rewired further nets with changed pins,\
+          [dict size $touched] nets rerouted"
+    return [expr {$changed + $rewired}]
 }
 
 proc placement_state {} {
-    set state [dict create]
+    set state [dict create cell {} net {}]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set state cell [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set state net [$net getName] [net_pins $net]
     }
     return $state
+}
+
+# ==============================================================================
+# Rebuffer chains
+# ==============================================================================
+# Setup repair in the earlier stages can string size-1 rebuffer cells in
+# series, each driving only the next. In run r13 21 of them stood between the
+# NCO's cosine[3] and the mixer (2.2 ns of the path) and the path missed
+# setup by 0.009 ns at sign-off. A chain is pure delay, so its cells are
+# removed ahead of the repair, which buffers the nets again where they need
+# it. Single rebuffer cells, which split a net's loads, stay.
+proc is_rebuffer {inst} {
+    expr {[string match rebuffer* [$inst getName]]
+          && [[$inst getMaster] getType] eq "CORE"
+          && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+
+# The one cell that a buffer drives, or NULL
+proc single_load {inst} {
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1 && ![llength [$net getBTerms]]} {
+        return [[lindex $loads 0] getInst]
+    }
+    return NULL
+}
+
+proc rebuffer_chain_cells {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_rebuffer $inst]} continue
+        set load   [single_load $inst]
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        set after  [expr {$load ne "NULL" && [is_rebuffer $load]}]
+        set behind [expr {$driver ne "NULL" && [is_rebuffer [$driver getInst]]
+                          && [single_load [$driver getInst]] eq $inst}]
+        if {$after || $behind} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# The chains are taken out by hand with the incremental global route open.
+# remove_buffers stops the session there (GRT-0703: the input net's route
+# misses the loads it takes over). Run ahead of the incremental route, the
+# removal left the input net's old guides in place, which missed a load that
+# it took over (seen on run r13's database). Each cell's loads move to its
+# input net, and the cell and its output net go; a cell that drives a port
+# stays.
+proc unbuffer {inst} {
+    set in_net     [[$inst findITerm A] getNet]
+    set out_iterm  [$inst findITerm X]
+    set out_net    [$out_iterm getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+        puts "eco: [$inst getName] stays, as it drives a port or lacks a net"
+        return
+    }
+    foreach iterm [$out_net getITerms] {
+        if {$iterm eq $out_iterm} continue
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+}
+
+proc remove_rebuffer_chains {} {
+    set names [rebuffer_chain_cells]
+    puts "eco: rebuffer cells in chains: [llength $names]"
+    foreach name $names {
+        unbuffer [[ord::get_db_block] findInst $name]
+    }
+}
+
+proc guide_boxes {net} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $boxes]
+}
+
+# Every net that lost its wires needs guides from the incremental route, or
+# the detailed route leaves it open. Pins just outside their guides are
+# counted only: the router covers them, as in run r13's ECO (LVS passed).
+proc check_guides {nets} {
+    set failed 0
+    set outside 0
+    foreach net $nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set boxes [guide_boxes $net]
+        if {![llength $boxes]} {
+            puts "eco: [$net getName] has no global route guide"
+            incr failed
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            set reached 0
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+                    set reached 1
+                    break
+                }
+            }
+            if {!$reached} {
+                incr outside
+            }
+        }
+    }
+    puts "eco: [llength $nets] rerouted nets, $outside pins outside their guides"
+    if {$failed} {
+        error "eco: $failed rerouted nets have no guide"
+    }
 }
 
 # ==============================================================================
@@ -241,19 +406,24 @@ proc upsize_scan_reset {bound margin} {
 set before [placement_state]
 
 global_route -start_incremental
+remove_rebuffer_chains
 upsize_sram_drivers $sram_pin_slew_limit pin
 upsize_scan_reset $scan_reset_bound $scan_reset_margin
 
 # Every data port gets a buffer of its own, so that the block's ports see one
 # known load and driver. The clock ports already drive their root buffers.
-buffer_ports -inputs -outputs
+# The second round finds them buffered.
+if {$round == 1} {
+    buffer_ports -inputs -outputs
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 detailed_placement
 
 set changed [unroute_changed $before]
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+check_guides $::rerouted
 
 # ==============================================================================
 # Drivers of the repaired nets
@@ -268,17 +438,18 @@ if {[dict size [slow_sram_drivers $driver_slew_limit driver]]} {
     detailed_placement
     incr changed [unroute_changed $before]
     global_route -end_incremental
+    check_guides $::rerouted
 }
 
 # ==============================================================================
 # Detailed route of the changed nets
 # ==============================================================================
-# The router's report of the last pass is the stage's, so the route stage's
-# is copied when nothing changed.
+# The router's report of the last pass is the stage's, so the report of the
+# stage before is copied when nothing changed.
 #
 # A rerouted net can break the antenna rules again after its diode, so the
 # repair runs up to three rounds, as long as violations are left.
-set drc_report $report_dir/5_eco_drc.rpt
+set drc_report $report_dir/${stage}_drc.rpt
 if {$changed} {
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
     for {set round 1} {$round <= 3 && ![catch {check_antennas} violations] && $violations} {incr round} {
@@ -288,7 +459,7 @@ if {$changed} {
         detailed_route -output_drc $drc_report -verbose 1
     }
 } else {
-    file copy -force $report_dir/5_route_drc.rpt $drc_report
+    file copy -force $previous_drc $drc_report
 }
 
 global_connect
