@@ -15,8 +15,8 @@ SCAN_PORT_SDC ?= constraints/atvd_func_scan.sdc
 KLAYOUT       ?= klayout
 
 # Stages in order, each restarting from the database before it:
-#   3_scan.odb  4_clock.odb  5_route.odb  5_eco1.odb  5_eco.odb  6_final.odb
-#   6_final.gds
+#   3_scan.odb  4_clock.odb  5_route.odb  5_eco1.odb  5_eco.odb  5_fanout.odb
+#   6_final.odb  6_final.gds
 
 # ==============================================================================
 # Content stamps
@@ -28,6 +28,7 @@ STAMP_route  = $(FLOW_LIB) flow/atvd/route.tcl $(FLOW_SDC)
 STAMP_extract = $(FLOW_LIB) flow/atvd/extract.tcl flow/atvd/net_names.tcl
 STAMP_eco    = $(FLOW_LIB) flow/lib/parasitics.tcl flow/atvd/eco.tcl flow/atvd/net_names.tcl $(FLOW_SDC) \
                $(SCAN_PORT_SDC)
+STAMP_fanout = $(FLOW_LIB) flow/atvd/fanout.tcl
 STAMP_final  = $(FLOW_LIB) flow/atvd/final.tcl flow/atvd/net_names.tcl $(FLOW_SDC)
 STAMP_gds    = flow/atvd/gds.py
 STAMP_views  = $(FLOW_LIB) flow/lib/parasitics.tcl flow/atvd/views.tcl $(FLOW_SDC) $(SCAN_PORT_SDC) \
@@ -38,6 +39,7 @@ STAMP_VARS_clock  = $(STAMP_VARS_floorplan)
 STAMP_VARS_route  = $(STAMP_VARS_floorplan)
 STAMP_VARS_extract = $(STAMP_VARS_floorplan)
 STAMP_VARS_eco    = $(STAMP_VARS_floorplan)
+STAMP_VARS_fanout = $(STAMP_VARS_floorplan)
 STAMP_VARS_final  = $(STAMP_VARS_floorplan)
 STAMP_VARS_gds    = $(shell $(KLAYOUT) -v 2>/dev/null)
 STAMP_VARS_views  = $(STAMP_VARS_floorplan)
@@ -98,7 +100,11 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/5_eco1.odb $(BACKEND_DIR)/5_eco1.spef $
 	  FLOW_SCAN_PORT_SDC=$(SCAN_PORT_SDC) FLOW_ECO_ROUND=2 FLOW_STAGE=5_eco \
 	  FLOW_PREVIOUS_DRC=$(BACKEND_DIR)/reports/5_eco1_drc.rpt)
 
-$(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/5_eco.odb $(BACKEND_DIR)/stamps/final
+$(BACKEND_DIR)/5_fanout.odb: $(BACKEND_DIR)/5_eco.odb $(BACKEND_DIR)/stamps/fanout
+	$(call backend_stage,flow/atvd/fanout.tcl,$<,$@,5_fanout,FLOW_STAGE=5_fanout \
+	  FLOW_PREVIOUS_DRC=$(BACKEND_DIR)/reports/5_eco_drc.rpt)
+
+$(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/5_fanout.odb $(BACKEND_DIR)/stamps/final
 	$(call backend_stage,flow/atvd/final.tcl,$<,$@,6_final)
 
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/stamps/gds
@@ -159,12 +165,13 @@ $(VIEWS_DIR)/atvd_%.sdc: $(BACKEND_DIR)/6_final.odb $(VIEWS_DIR)/atvd_slow.lib $
 # ==============================================================================
 # Targets
 # ==============================================================================
-.PHONY: scan clock route eco final gds views
+.PHONY: scan clock route eco fanout final gds views
 
 scan:  $(BACKEND_DIR)/3_scan.odb
 clock: $(BACKEND_DIR)/4_clock.odb
 route: $(BACKEND_DIR)/5_route.odb
 eco:   $(BACKEND_DIR)/5_eco.odb
+fanout: $(BACKEND_DIR)/5_fanout.odb
 final: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.png
 gds:   $(BACKEND_DIR)/6_final.gds
 views: $(VIEWS_DIR)/atvd.gds $(VIEWS_DIR)/atvd.lef $(VIEWS_DIR)/atvd_slow.lib $(VIEWS_DIR)/atvd_fast.lib \

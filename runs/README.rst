@@ -165,6 +165,13 @@ lms-e4         788ffa9    the same with the quiet-line rule: 43 passed, 3 failed
                           pictures 145 to 153 LSB)
 tip-e3         fdba407    ``tip_settling.py``: LMS_ENABLE low settles by line 42 in every
                           case; B/G and M/N with it high do not
+eco-t13        b08a01f    the two ECO rounds on r13's routed database (7 threads): round 1
+                          took out 24 rebuffer cells in chains (21 and 3) and added 17
+                          hold buffers, and left clk_dsp setup +0.359 ns and hold +0.056 ns
+                          on the corner RC (+0.003 and -0.061 before it); round 2, on its
+                          extraction, upsized 3 SRAM drivers, added 1 hold buffer and left
+                          +0.359 and +0.097 ns. Both corners loaded in one session, as in
+                          the flow; the sign-off did not run on it
 =============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
