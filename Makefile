@@ -15,7 +15,7 @@ export TMPDIR ?= /tmp
 
 help:
 	@echo "targets: ci signoff signoff-1.0 check-function model cases bench-local synth floorplan place"
-	@echo "         check-floorplan scan clock route eco final gds views $(OWN_CHECKS)"
+	@echo "         check-floorplan scan clock route eco fanout final gds views $(OWN_CHECKS)"
 	@echo "         base base-pins"
 
 include $(sort $(wildcard mk/*.mk))

@@ -219,7 +219,8 @@ r11), and the synthesis rules of section 7.9 another 397, so the planned size
 was corrected to 89,200 cells (89,239 in run r12). The L sound zero of the
 sync detector and the carrier loop's level and error rules (sections 2.5 and
 3.1) add about 790 cells, and the planned size is now 90,000 cells (90,031
-in the synthesis of commit fdba407). The ceiling of 172,000 cells is met by
+in the synthesis of commit fdba407, and 90,217 with the estimator's
+quiet-line rule in run r15). The ceiling of 172,000 cells is met by
 every release. Of the other large units, the carrier
 loop spends about 5,000 cells on the mixer's four multipliers and about 2,900
 on the frequency detector.
@@ -2125,6 +2126,7 @@ route      5_route.odb      global route, repair, antenna diodes, detailed route
                             parasitics, route of changes
 (eco)      5_eco1.spef      extraction of the first ECO round
 eco        5_eco.odb        the same repair on that extraction; route of changes
+fanout     5_fanout.odb     clock buffers over the fanout limit split, route of changes
 final      6_final.odb      fill, checks, DEF, reports on extracted parasitics
 gds        6_final.gds      KLayout stream with the kit's cell layouts
 views      build/views      GDS, LEF, netlist, Liberty and SPEF per corner, SDC
@@ -2227,6 +2229,19 @@ incremental global route open: remove_buffers stops the session there
 (GRT-0703), and run before the incremental route, the removal left the
 input net's old guides in place. After each incremental route every
 rerouted net must have a guide, or the stage stops.
+
+The Liberty's fanout limit of 8 binds the clock nets too, and the tree
+builder keeps it only where a level of its tree has buffers. Where the
+levels are short it leaves some out: in run r15 the clk_aud register sinks
+lay in a flat strip, and each of the two level-1 buffers drove the 16
+level-5 buffers of its half over 380 um. The fanout stage therefore splits
+every clock buffer over the limit on the routed database. Its loads are
+sorted along the longer side of their box and cut into groups of at most 8;
+the group nearest the buffer stays with it, and each further group gets a
+copy of the buffer at the group's centre, driven from the buffer's input
+net. Only the copies move in legalization, the split nets are routed again
+from incremental guides, and the stage stops if a clock net is still over
+the limit.
 
 7.11 Scan insertion
 -------------------
