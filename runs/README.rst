@@ -26,6 +26,7 @@ r10    8b41c19    final       24     85,957    +0.580       0.000       +0.107  
 r11    c66afe5    final       24     88,842    +0.651       0.000       +0.091     0         0      1.646      55.73
 r12    b3dfba4    final       24     89,239    +0.590       0.000       +0.065     0         0      1.649      55.79
 r13    fdba407    final       24     90,031    +0.221       0.000       +0.039     0         0      1.663      56.16
+r15    a733f8a    final       24     90,217    +0.568       0.000       +0.063     0         0      1.662      56.15
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -165,6 +166,9 @@ lms-e4         788ffa9    the same with the quiet-line rule: 43 passed, 3 failed
                           pictures 145 to 153 LSB)
 tip-e3         fdba407    ``tip_settling.py``: LMS_ENABLE low settles by line 42 in every
                           case; B/G and M/N with it high do not
+rel-r15        a733f8a    ``signoff run signoff/atvd.toml --release -j 10`` on r15's second
+                          pass, beside its own checks: SIGNOFF PASS, 31 passed, record
+                          27 of 27, 40 min
 eco-t13        b08a01f    the two ECO rounds on r13's routed database (7 threads): round 1
                           took out 24 rebuffer cells in chains (21 and 3) and added 17
                           hold buffers, and left clk_dsp setup +0.359 ns and hold +0.056 ns
@@ -179,11 +183,11 @@ Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r06_release_candidate.rst``, ``r07_clean_signoff.rst``,
 ``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``,
 ``r10_clean_signoff.rst``, ``r11_release_1_1.rst``, ``r12_release_1_1.rst``,
-``r13_release_1_2.rst``,
+``r13_release_1_2.rst``, ``r15_release_1_2.rst``,
 ``e01_estimator_window.rst``,
 ``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the
 router's own marker count; the kit's deck is judged by the sign-off run of
 each record. Hold is the worst at either corner on extracted parasitics. The
 layout picture ``atvd_place.png`` is from r02, ``atvd_final.png`` from r06,
-and ``atvd_units.png`` (cells coloured by unit) from r13.
+and ``atvd_units.png`` (cells coloured by unit) from r15.

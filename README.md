@@ -10,86 +10,61 @@ lost or repeated sample are the block's main job. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
 and chip integration is in `doc/integration.rst`.
 
-![Placement of release 1.1 (run r12), cells coloured by unit](runs/atvd_units.png)
+![Placement of release 1.2 (run r15), cells coloured by unit](runs/atvd_units.png)
 
-The checkout's sources are release 1.1 with the mends of release 1.2, which
-is in progress: the sync detector keeps the L sound carrier out of its
-envelope and places the estimator's capture ranges on the flat tip and the
-back porch, the carrier loop takes its level from the picture carrier alone
-and acts on full windows only, its phase error is a two-sample sum that keeps
-the sound carriers out, and the estimator keeps the level difference on quiet
-lines. The hand-off abstract leaves the PLL keep-out open below TopMetal2,
-and each corner's SPEF and timing model carry the sign-off's RC of that
-corner. The layout is built from the checkout's sources on the 1.0 floorplan
-with the 1.0 pin shapes, beside a rebuild of release 1.0 that the frozen
-check compares it with.
+Release 1.2 is in the checkout's sources: the sync detector keeps the L
+sound carrier out of its envelope and places the estimator's capture ranges
+on the flat tip and the back porch, the carrier loop takes its level from the
+picture carrier alone and acts on full windows only, its phase error is a
+two-sample sum that keeps the sound carriers out, and the estimator keeps the
+level difference on quiet lines. The hand-off abstract leaves the PLL
+keep-out open below TopMetal2, and each corner's SPEF and timing model carry
+the sign-off's RC of that corner. The layout is built from the checkout's
+sources on the 1.0 floorplan with the 1.0 pin shapes, beside a rebuild of
+release 1.0 that the frozen check compares it with.
 
-Release 1.2 is not signed off. Run r13 (`make signoff` in a clean clone,
-moved forward to commit fdba407 after its 1.0 rebuild,
-`runs/r13_release_1_2.rst`) built the mends of commit fdba407, all but the
-estimator's quiet-line rule, and printed `SIGNOFF FAIL atvd (not signed off):
-29 passed; failed: slack`. One functional setup endpoint misses by 0.009 ns at
-the slow corner, on a path that repair had strung with 21 rebuffer cells, and
-`signoff/pending` lists it. The 9 own checks passed on r13's database
-(`own checks: 9 passed, 0 open, 0 failed`). The targets table below gives release
-1.1's figures, and r13's main figures follow it.
-
-Release 1.1 is signed off. Run r12 (`make signoff` of commit b3dfba4 in a
-clean clone, `runs/r12_release_1_1.rst`) printed `SIGNOFF PASS atvd: 30
-passed` and passed all 9 own checks, and the release run rel-r12 on the same
-database passed as well.
+Release 1.2 is signed off. Run r15 (`make signoff` in a clean clone, moved
+forward in two steps to commit a733f8a, `runs/r15_release_1_2.rst`) printed
+`SIGNOFF PASS atvd: 30 passed` and `own checks: 9 passed, 0 open, 0
+failed`. Its first pass, at commit b08a01f, met setup with +0.3195 ns and
+failed on two clk_aud clock buffers over the fanout limit, which the fanout
+stage now splits, and on the pending slack row, which the met setup had
+made stale.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures of
-release 1.1 and, where they moved, of release 1.0. Run names refer to
-`runs/README.rst`. r12 is `make signoff` for release 1.1 in a clean clone
-(third pass, commit b3dfba4), judged by the sign-off command on extracted
-parasitics, and r10 is the same for release 1.0 (commit 8b41c19).
+release 1.2 and release 1.1. Run names refer to `runs/README.rst`. r15 is
+`make signoff` for release 1.2 in a clean clone (second pass, commit
+a733f8a), judged by the sign-off command on extracted parasitics at its RC
+corners, and r12 is the same for release 1.1 (commit b3dfba4).
 
-| target | specification | release 1.1 | run | release 1.0 (r10) |
+| target | specification | release 1.2 | run | release 1.1 (r12) |
 |---|---|---|---|---|
-| size | ceiling 172,000 cells; planned 89,200 for 1.1 | 89,239 cells (Yosys), 89,232 (sign-off) at NYQ_TAPS 24 | r12 | 85,957 cells (Yosys), 85,950 (sign-off) |
-| outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, pins frozen against 1.0; 53.10% after scan, 55.79% routed | r12 | 51.94% after scan, 54.56% routed |
-| setup, all corners and modes | slack >= 0 | +0.296 ns (functional, slow: the estimator's operand select); scan-mode recovery of rst_n +2.581 ns | r12 | +0.046 ns (scan-mode recovery of rst_n); functional +0.297 ns |
-| hold, all corners and modes | slack >= 0 | +0.047 ns (fast, CVBS FIFO read pointer to B_ADDR[7]); +0.068 typical, +0.073 slow | r12 | +0.037 ns fast, +0.150 slow |
-| skew within each domain | <= 0.6 ns | clk_dsp 0.372, clk_adc 0.045, clk_vid 0.215, clk_aud 0.200 ns, slow corner with its RC, macro pins included | r12, `make check-clocks` | 0.397, 0.032, 0.270, 0.121 ns |
-| insertion delay | <= 2.7 ns | clk_dsp 2.506, clk_adc 1.083, clk_vid 1.653, clk_aud 1.548 ns, slow corner with its RC | r12, `make check-clocks` | 2.434, 1.010, 1.518, 1.121 ns |
-| recovery and removal, per domain | >= 0 at both corners | worst recovery +3.789 / +14.703 / +32.156 / +75.645 ns slow, removal +0.939 / +1.413 / +1.369 / +1.300 ns slow and +0.324 / +0.491 / +0.466 / +0.439 ns fast (dsp, adc, vid, aud), equal to the sign-off's | r12, `make check-resets` | recovery +3.625 ns, removal +0.942 slow, +0.339 fast on the corner RC (trace-r10); r10's own check read +3.885, +0.916 and +0.352 on the nominal RC |
-| slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.4964 ns against 0.5952 (slow) | r12 | met; worst SRAM input slew 0.4355 ns |
-| SRAM output loads | <= 64 fF | worst 16.0% of the limit with the wire scaled by 1.12; slew at most 7.3% of its limit | r12, `make check-macro-outputs` | worst 18.7% of the limit |
-| ADC throughput | 54.0 Msps | 54.0015 Msps | func-e2, r12 | 54.0015 Msps |
-| CVBS throughput | 27.0 Msps | 27.0000 Msps | func-e2, r12 | 27.0000 Msps |
-| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | func-e2, r12 | the same |
-| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | func-e2, r12 | the same |
-| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | func-e2, r12 | the same |
+| size | ceiling 172,000 cells; planned 90,000 for 1.2 | 90,217 cells (Yosys), 90,128 (sign-off, buffers and ties aside) at NYQ_TAPS 24 | r15 | 89,239 cells (Yosys), 89,232 (sign-off) |
+| outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, ports, pins, pin order and outline frozen against 1.0; 56.14% routed | r15 | 55.79% routed |
+| setup, all corners and modes | slack >= 0 | +0.3195 ns (functional, slow: the NCO's cosine[1] to the mixer); scan-mode recovery of rst_n +3.345 ns | r15 | +0.296 ns; scan-mode recovery +2.581 ns |
+| hold, all corners and modes | slack >= 0 | +0.0174 ns (fast, audio FIFO read pointer to B_ADDR[1]); +0.047 typical, +0.086 slow | r15 | +0.047 ns fast, +0.068 typical, +0.073 slow |
+| skew within each domain | <= 0.6 ns | clk_dsp 0.273, clk_adc 0.047, clk_vid 0.148, clk_aud 0.213 ns, slow corner with its RC, macro pins included | r15, `make check-clocks` | 0.372, 0.045, 0.215, 0.200 ns |
+| insertion delay | <= 2.7 ns | clk_dsp 2.558, clk_adc 1.061, clk_vid 1.392, clk_aud 1.232 ns, slow corner with its RC | r15, `make check-clocks` | 2.506, 1.083, 1.653, 1.548 ns |
+| recovery and removal, per domain | >= 0 at both corners | worst recovery +4.195 / +14.677 / +31.672 / +75.307 ns slow, removal +0.610 / +1.549 / +1.341 / +1.179 ns slow and +0.218 / +0.522 / +0.478 / +0.429 ns fast (dsp, adc, vid, aud), equal to the sign-off's | r15, `make check-resets` | recovery +3.789 ns, removal +0.939 slow, +0.324 fast (dsp) |
+| slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.5155 ns against 0.5952 (slow); clock fanout at most 8 | r15 | met; worst SRAM input slew 0.4964 ns |
+| SRAM output loads | <= 64 fF | worst 16.1% of the limit with the wire scaled by 1.12; slew at most 2.9% of its limit | r15, `make check-macro-outputs` | worst 16.0% of the limit |
+| ADC throughput | 54.0 Msps | 54.0015 Msps | r15 | 54.0015 Msps |
+| CVBS throughput | 27.0 Msps | 27.0000 Msps | r15 | 27.0000 Msps |
+| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | r15 | the same |
+| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | r15 | the same |
+| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | r15 | the same |
 | carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` | the same |
-| I/Q image after convergence | -40 dB in the estimator model | nine 1.0 cases -45.8 to -70.6 dB; 13 of 14 new cases -43.3 to -78.7 dB; A2 FM at -100 kHz offset -36.5 dB | lms-e1 | -18.9 dB (FM with offset), -33.5 dB (3 kHz off the mirror) |
-| training window inside the flat sync tip | every standard and line type | every normal line; the first equalizing line after lock runs 4 to 7 samples over | flat-e1 | window to slot 63 against a tip to 54 |
-| static IR drop | <= 3% per rail, 32.4 mV at 1.08 V | 4.08 mV (0.38% of 1.08 V), fed only at the TopMetal2 strap ends | r12 | 4.06 mV (0.38%) |
-| grid current density | within the LEF's DC limits | largest ratio 0.32 of the limit (Metal1 rail) | r12, `make check-current-density` | at most 0.20 of the limit |
-| power | recorded | 110.7 mW on the workload run, typical corner | r12 | 107.8 mW |
-| DRC | no marker | 0 markers on the kit's main rules; the extra rules left out, as at a release | r12 | 0 markers on the main rules |
-| coverage | 90% of lines and branches | 98.9% lines, 98.7% branches with the unit benches; 98.3% and 97.5% by the testbench alone | func-e2, r12 | 98.4%, 98.1%; 98.4%, 97.7% alone |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | func-e2, r12 | 28 of 30, 16 of 20 |
-| bench time | under 40 s (command's guideline) | 27.4 s, run beside the 1.0 bench; 22.3 s in r12's sign-off | bench-e2, r12 | 32.9 s beside it (bench-r10b); 49 s in r10 |
-
-Run r13 (commit fdba407) gave these figures, judged by the sign-off command
-on extracted parasitics at its RC corners.
-
-| figure | r13 | release 1.1 (r12) |
-|---|---|---|
-| cells | 90,031 (Yosys), 89,942 (sign-off, buffers and ties aside) | 89,239, 89,232 |
-| utilization | 56.16% routed, frozen ports, pins, pin order and outline against 1.0: pass | 55.79% |
-| setup, functional, slow | -0.009 ns (u_nco.cosine[3] to u_cmixer.u_imag.low_sum[21]), pending | +0.296 ns |
-| scan-mode recovery of rst_n, slow | +2.977 ns | +2.581 ns |
-| hold | +0.047 fast, +0.053 typical, +0.056 slow (ADC FIFO read pointer to B_ADDR[0]) | +0.047, +0.068, +0.073 |
-| recovery, removal | recovery +4.528 ns slow; removal +0.928 slow, +0.325 fast | +3.789; +0.939, +0.324 |
-| worst SRAM input slew, slow | 0.417 ns against 0.5952 | 0.4964 ns |
-| static IR drop | 4.13 mV (VSS), 4.12 mV (VDD) | 4.08 mV |
-| power, workload run, typical | 111.4 mW | 110.7 mW |
-| bench, coverage, mutants | 18 of 18; 98.2% / 97.6% by the bench alone; 28 of 30, 17 of 20 | 18 of 18; 98.3% / 97.5%; 29 of 30, 18 of 20 |
-| rtl, equiv, gatesim, drc, lvs, frozen | pass | pass |
+| I/Q image after convergence | -40 dB in the estimator model | 43 of 46 cases pass; bg_a2_50k -40.3 dB and bg_half_line -41.4 dB meet -40 dB but not the run's own -44.4 dB; A2 FM at -100 kHz offset -34.7 dB | lms-e4 | nine 1.0 cases -45.8 to -70.6 dB; A2 FM at -100 kHz offset -36.5 dB (lms-e1) |
+| training window inside the flat sync tip | every standard and line type | every normal line; the first equalizing line after lock runs 4 to 7 samples over | flat-e1 | the same |
+| static IR drop | <= 3% per rail, 32.4 mV at 1.08 V | 4.00 mV VDD, 3.95 mV VSS (0.37% of 1.08 V), fed only at the TopMetal2 strap ends | r15 | 4.08 mV (0.38%) |
+| grid current density | within the LEF's DC limits | largest ratio 0.24 of the limit (Metal1 rail) | r15, `make check-current-density` | 0.32 of the limit |
+| power | recorded | 111.3 mW on the workload run, typical corner | r15 | 110.7 mW |
+| DRC | no marker | 0 markers on the kit's main rules; the extra rules left out, as at a release | r15 | 0 markers on the main rules |
+| coverage | 90% of lines and branches | 98.7% lines, 98.5% branches with the unit benches; 98.2% and 97.6% by the testbench alone | r15 | 98.9%, 98.7%; 98.3%, 97.5% alone |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90.0%) | r15 | 29 of 30, 18 of 20 |
+| bench time | under 40 s (command's guideline) | 37.3 s in r15's sign-off; 42 s in the release run beside the own checks | r15, rel-r15 | 22.3 s in r12's sign-off |
 
 ## Releases
 
@@ -99,6 +74,15 @@ r10 repeated byte for byte. The release run rel-r09 on that database printed
 faults`. `make signoff` at that commit still rebuilds it, and release 1.1
 rebuilds its layout from that commit as the start of its frozen check (r12's
 rebuild equals r11's byte for byte).
+
+Release 1.2 is the commit tagged v1.2, which records runs r15 and rel-r15
+and whose runs/signoff.csv holds their figures. Its layout is the database
+of r15's second pass (commit a733f8a). The release run rel-r15 (`signoff run
+signoff/atvd.toml --release -j 10` on that database, beside the own checks
+of r15) printed `SIGNOFF PASS atvd: 31 passed; not applicable: rebuilt,
+levels, faults`, with record 27 of 27, in 40 min. It builds from the
+checkout's sources, beside the 1.0 rebuild that its frozen check compares
+with.
 
 Release 1.1 is commit 7c9792f, tagged v1.1, which records runs r12 and
 rel-r12 and whose runs/signoff.csv holds their figures. Its layout is the database of r12's
@@ -142,14 +126,21 @@ Closed:
   sample refused after a stop, and the IR-drop share of the chip grid at
   1.08 V are stated.
 
+- Release 1.2: the sync detector's L sound zero and capture ranges, the
+  carrier loop's level, full-window and two-sample error rules, the
+  estimator's quiet-line rule, the open keep-out of the abstract and the
+  corner-RC views, each with bench cases or model cases that fail on release
+  1.1. The ECO runs in two rounds and takes out rebuffer chains, and the
+  fanout stage splits clock buffers over the fanout limit. `make signoff`
+  passed with 9 own checks (r15), and the release run passed (rel-r15). The
+  integration notes give 1.2's figures.
+
 Open:
-- Release 1.2: the mends are in the sources, with bench cases and model
-  acquisition and convergence cases that fail on release 1.1. Open are a
-  layout that meets setup (r13 missed by 0.009 ns), a layout that holds the
-  estimator's quiet-line rule of commit 788ffa9, which r13 lacks, and
-  `make signoff` from a clean clone with SIGNOFF PASS and every own check.
-  The integration notes give release 1.1's figures apart from the views'
-  derate margins, which are r13's.
+- No issue is open. Noticed and left: the fanout stage runs after the ECO's
+  last hold repair, and its split of the clk_aud tree cut the audio FIFO's
+  hold margin at the fast corner from 0.061 to 0.017 ns (r15); the next
+  layout should split the tree ahead of the ECO's second round. The worst
+  SRAM input slew rose to 0.5155 ns against 0.5952 (0.4964 in r12).
 
 Listed misses of the current sources:
 - The estimator misses -40 dB with A2 FM at 50 kHz deviation and a -100 kHz
@@ -180,10 +171,11 @@ Listed misses of the current sources:
   (mn_fm -47.1 dB, 2.7 dB above the run's own limit).
 - The 525-line porch range leaves 1 sample after the nominal end of the
   burst, and the L porch check has no upper level.
-- Mutants 4 and 23 of the general draw and 92, 99 and 108 of the control
-  draw survive (run function-e4).
-- The bench takes 53 s on a loaded machine, over the command's 40 s
-  guideline.
+- Mutants 4 and 23 of the general draw and 92 and 108 of the control draw
+  survive (run r15; 99 survived in function-e4 as well).
+- The bench took 37.3 s in r15's sign-off, but 42 s in rel-r15 beside the
+  own checks and 53 s on a loaded machine (function-e3), over the command's
+  40 s guideline.
 - The hand-off timing models leave out the 5% OCV derates.
 - The kit's extra DRC decks were left out, as at a release; they found no
   marker on the r06 layout (drc-r06).
@@ -212,7 +204,7 @@ The main commands are listed below.
 | `make check-function` | sign-off's function checks |
 | `make base` | the 1.0 layout in `build/v1.0` |
 | `make base-pins` | writes `flow/atvd/pins_1_0.tcl`, the pin shapes that the layout takes, from the rebuilt 1.0 database |
-| `make synth floorplan place scan clock route eco final gds views` | the flow by stage under `build/flow`, and the hand-off views under `build/views` |
+| `make synth floorplan place scan clock route eco fanout final gds views` | the flow by stage under `build/flow`, and the hand-off views under `build/views` |
 | `make bench-local`, `make unit_frontend unit_video unit_sound unit_fifo unit_regs unit_trim` | the testbenches |
 | `make model` | the Murphi models of the FIFO restart protocol (outside CI) |
 | `make check-floorplan check-clocks check-resets check-macro-outputs check-utilization check-current-density check-scan-shift check-xprop check-views` | the project's own checks, which `make signoff` runs |
