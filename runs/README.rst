@@ -96,6 +96,9 @@ function-e4  788ffa9    the same with the quiet-line rule: pass, mutants 28 of 3
                         of 20; survivors 4, 23, 92, 108
 ciflow-e3    fdba407    ``make ci-flow`` on a placement of the same RTL at 4 threads: early
                         check 4 passed, floorplan check 40 passed
+ci-e5        dfb877f    ``.ci/run`` in a fresh clone, HOME unset: check-function 5 passed
+                        (bench 18 of 18), early check 4 and floorplan check 40 passed,
+                        ``ci: 2 passed, 0 failed``, 20 min
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record

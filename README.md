@@ -181,11 +181,9 @@ Listed misses of the current sources:
   marker on the r06 layout (drc-r06).
 
 CI: `make ci` runs the function checks beside the flow through placement.
-Its function part passed on commit 788ffa9 (run function-e4: bench 18 of 18,
-coverage 98.2% of lines and 97.6% of branches by the testbench alone,
-mutants 28 of 30 and 18 of 20) and its flow part on the placement of the
-same RTL less the quiet-line rule (run ciflow-e3: early check 4 passed,
-floorplan check 40 passed).
+`.ci/run` passed in a fresh clone of commit dfb877f with an unset HOME, in
+20 min (run ci-e5: lock, design, bench 18 of 18, coverage and mutants pass;
+early check 4 passed, floorplan check 40 of 40).
 
 ## Use
 
