@@ -54,14 +54,20 @@ unit_video_lint:
 
 # ------------------------------------------------------------------------------
 # Model: acquisition from line-frequency offsets, lock after a carrier step,
-# the false lock that remains without the lock-loss detector, and sync and
-# carrier lock on L with its AM sound through the front end (the last takes
-# about three and a half minutes on two processes)
+# the false lock that remains without the lock-loss detector, sync and carrier
+# lock on L with its AM sound through the front end (about three and a half
+# minutes on two processes) and acquisition with an uncorrected I/Q image in
+# every standard (about 70 seconds on four processes)
 # ------------------------------------------------------------------------------
+# Every run goes ahead after a failed one, so that a listed miss in one run does
+# not hide the result of the next.
 unit_video_model:
-	$(PYTHON) tests/unit/video/check_carrier_model.py
-	$(PYTHON) tests/unit/video/check_carrier_model.py --false-lock
-	$(PYTHON) tests/unit/video/check_carrier_model.py --l-sound
+	status=0; \
+	$(PYTHON) tests/unit/video/check_carrier_model.py || status=1; \
+	$(PYTHON) tests/unit/video/check_carrier_model.py --false-lock || status=1; \
+	$(PYTHON) tests/unit/video/check_carrier_model.py --l-sound || status=1; \
+	$(PYTHON) tests/unit/video/check_carrier_model.py --image || status=1; \
+	exit $$status
 
 # Sync-tip settling after carrier lock, 96 lines of each standard case. It
 # prints a table and fails only when a case cannot be measured (about 35

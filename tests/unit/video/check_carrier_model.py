@@ -19,7 +19,19 @@ continuous L signal at the ADC with its AM sound carrier, from a chip reset
 with CONTROL = 0x0F30.  The sync detector must lock within 12 lines and stay
 locked, and the carrier loop must acquire over full windows, lock within 40
 lines of the sync lock, stay locked, end within 100 Hz and drop a false lock
-after 8 windows, at every phase of the sound tone."""
+after 8 windows, at every phase of the sound tone.
+
+With --image the front end and the carrier loop run from a chip reset on a
+continuous signal of every standard with its own sound carriers, tuner
+offsets up to 3 kHz and an uncorrected I/Q imbalance of -1.0 dB and -5
+degrees, once with LMS_ENABLE low (CONTROL = 0x0E00 plus the standard code)
+and once with it high (0x0F00 plus the code).  SYNC_LOCK must come and stay
+set, and the carrier loop must lock within 40 lines of SYNC_LOCK, stay
+locked and end within 100 Hz.  Lines to lock and to a lost lock count from
+SYNC_LOCK.  Each row also gives fd over the full windows of those 40 lines,
+less the level window, read by a second run of the loop with CARRIER_ENABLE
+low and the integrator preset to the carrier.  These readings are printed
+and not judged, but a case without any fails."""
 
 import argparse
 import importlib.util
@@ -292,15 +304,140 @@ def l_sound():
     return 1 if failures else 0
 
 
+# ----------------------------------------------------------------------------
+# Uncorrected I/Q image through the front end
+# ----------------------------------------------------------------------------
+WORKERS          = 4
+IMAGE_LINES      = 110
+IMAGE_OFFSETS    = (-3000.0, -1500.0, 0.0, 1500.0, 3000.0)
+IMAGE_CONTROLS   = (0x0E00, 0x0F00)    # LMS_ENABLE low, then high, before the standard code
+IMAGE_GAIN_DB    = -1.0                # Q against I, image at -22.8 dB
+IMAGE_PHASE_DEG  = -5.0
+IMAGE_FD_LIMIT   = carrier.LOCK_THRESHOLD
+
+# spacing (Hz), level (dB), FM deviation (Hz), tone (Hz), carrier phase (rad), AM depth
+STANDARD_SOUND = {
+    carrier.STANDARD_BG: [(5.5e6, -13.0, 25.0e3, 1000.0, 1.3), (5.7421875e6, -20.0, 25.0e3, 1000.0, 0.4)],
+    carrier.STANDARD_DK: [(6.5e6, -13.0, 25.0e3, 1000.0, 1.3), (6.2578125e6, -20.0, 25.0e3, 1000.0, 0.4)],
+    carrier.STANDARD_I:  [(6.0e6, -13.0, 25.0e3, 1000.0, 1.3)],
+    carrier.STANDARD_L:  [(6.5e6, -10.0, 0.0, 1000.0, 1.3, 0.8)],
+    carrier.STANDARD_MN: [(4.5e6, -13.0, 12.5e3, 1000.0, 1.3), (4.724212e6, -20.0, 12.5e3, 1000.0, 0.4)],
+}
+STANDARD_NAMES = {carrier.STANDARD_BG: "B/G", carrier.STANDARD_DK: "D/K", carrier.STANDARD_I: "I",
+                  carrier.STANDARD_L: "L", carrier.STANDARD_MN: "M/N"}
+
+
+def control_word(base, standard):
+    return base | (standard << chain.STANDARD_SHIFT)
+
+
+def window_edges(window):
+    """First sample and end (first sample after it) of every window."""
+    edges = np.diff(np.concatenate(([0], window, [0])))
+    return np.flatnonzero(edges == 1), np.flatnonzero(edges == -1)
+
+
+def lines_between(first, last, samples):
+    return None if first is None or last is None else (last - first) / samples
+
+
+def image_run(job):
+    """Front end and carrier loop from a chip reset.  The loop runs a second
+    time with CARRIER_ENABLE low and the integrator preset to the carrier,
+    so that its windows read fd with the NCO on the right frequency."""
+    standard, offset, base = job
+    word = control_word(base, standard)
+    control = chain.control_from_writes([(chain.ADDR_CONTROL, word)])
+    samples = carrier.LINE_SAMPLES[control.standard]
+    signal = adc_signal.Signal(standard=control.standard, sound=STANDARD_SOUND[control.standard], video="flat",
+                               field_sync=False, sync_carrier=0.0, carrier_error_hz=offset, first_line=300,
+                               level_dbfs=-6.0, gain_error_db=IMAGE_GAIN_DB, phase_error_deg=IMAGE_PHASE_DEG,
+                               seed=5)
+    adc_i, adc_q, _ = adc_signal.synthesize(signal, IMAGE_LINES * 4 * samples)
+    front = frontend.FrontEnd(control.standard, lms_enable=control.lms_enable).run(adc_i, adc_q)
+    window = front["flags"][:, frontend.FLAG_WINDOW]
+    line_start = front["flags"][:, frontend.FLAG_LINE_START]
+    loop = carrier.carrier_loop(front["slot_i"], front["slot_q"], window, line_start, control.standard,
+                                enable=control.carrier_enable)
+    preset = dict(carrier.initial_state(), integ=int(round(offset / carrier.integ_to_hz(1.0))))
+    still = carrier.carrier_loop(front["slot_i"], front["slot_q"], window, line_start, control.standard,
+                                 enable=0, state=preset)
+
+    # SYNC_LOCK, CARRIER_LOCK and its first loss
+    sync = front["lock"]
+    lock = loop["lock"]
+    rises = np.flatnonzero(sync)
+    sync_at = rises[0] if len(rises) else None
+    tracking = np.flatnonzero(lock == carrier.MODE_TRACK)
+    lock_at = tracking[0] if len(tracking) else None
+    losses = [] if lock_at is None else np.flatnonzero(lock[lock_at:] == carrier.MODE_ACQUIRE) + lock_at
+    lost_at = losses[0] if len(losses) else None
+
+    # fd at the right frequency over the lock budget, the level window left out
+    begins, ends = window_edges(window)
+    stop = len(window) if sync_at is None else sync_at + LOCK_LIMIT_LINES * samples
+    inside = ends <= stop
+    lengths = ends - begins
+    counted = set(ends[inside & (lengths == L_WINDOW_LENGTH)][1:].tolist())
+    readings = np.array([fd for end, fd, _ in still["windows"] if end in counted], dtype=np.int64)
+
+    return {
+        "control": word,
+        "sync_lines": lines_between(0, sync_at, samples),
+        "sync_held": sync_at is not None and bool(np.all(sync[sync_at:])),
+        "lock_lines": lines_between(sync_at, lock_at, samples),
+        "lock_held": lock_at is not None and lost_at is None,
+        "lost_lines": lines_between(sync_at, lost_at, samples),
+        "error": carrier.integ_to_hz(int(loop["integ"][-1])) - offset,
+        "readings": readings,
+        "short": int(np.sum(inside & (lengths < L_WINDOW_LENGTH))),
+    }
+
+
+def image():
+    jobs = [(standard, offset, base) for base in IMAGE_CONTROLS for standard in sorted(STANDARD_SOUND)
+            for offset in IMAGE_OFFSETS]
+    with Pool(WORKERS) as pool:
+        results = pool.map(image_run, jobs)
+    failures = 0
+    print("%-4s %7s %9s %6s %10s %8s %9s %8s %8s %9s %6s" % (
+        "std", "CONTROL", "offset Hz", "sync", "lock after", "lost at", "error Hz", "fd min", "fd max",
+        ">= %d" % IMAGE_FD_LIMIT, "short"))
+    for (standard, offset, _), result in zip(jobs, results):
+        readings = result["readings"]
+        lock_lines = result["lock_lines"]
+        measured = len(readings) > 0 and result["sync_lines"] is not None
+        passed = (measured and result["sync_held"] and lock_lines is not None and lock_lines <= LOCK_LIMIT_LINES
+                  and result["lock_held"] and abs(result["error"]) <= FREQ_TOLERANCE)
+        failures += not passed
+        if result["lost_lines"] is not None:
+            lost = "%.1f" % result["lost_lines"]
+        else:
+            lost = "held" if result["lock_held"] else "-"
+        print("%-4s %#7x %9.0f %6s %10s %8s %9.1f %8s %8s %9s %6d  %s" % (
+            STANDARD_NAMES[standard], result["control"], offset,
+            "never" if result["sync_lines"] is None else "%.1f" % result["sync_lines"],
+            "never" if lock_lines is None else "%.1f" % lock_lines, lost, result["error"],
+            "%d" % readings.min() if measured else "-", "%d" % readings.max() if measured else "-",
+            "%d/%d" % (np.sum(np.abs(readings) >= IMAGE_FD_LIMIT), len(readings)), result["short"],
+            "pass" if passed else "FAIL"))
+    print("check_carrier_model --image: %s" % (
+        "passed" if failures == 0 else "%d of %d cases failed" % (failures, len(jobs))))
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--false-lock", action="store_true", help="run the step cases without lock loss")
     parser.add_argument("--l-sound", action="store_true", help="run L with AM sound through the front end")
+    parser.add_argument("--image", action="store_true", help="acquire with an uncorrected I/Q image")
     arguments = parser.parse_args()
     if arguments.false_lock:
         return false_lock()
     if arguments.l_sound:
         return l_sound()
+    if arguments.image:
+        return image()
     failures = 0
     print("%-15s %-5s %10s %8s %7s %10s %8s" % ("case", "std", "offset Hz", "lock at", "stable", "error Hz",
                                                 "phase"))
