@@ -31,7 +31,15 @@ locked and end within 100 Hz.  Lines to lock and to a lost lock count from
 SYNC_LOCK.  Each row also gives fd over the full windows of those 40 lines,
 less the level window, read by a second run of the loop with CARRIER_ENABLE
 low and the integrator preset to the carrier.  These readings are printed
-and not judged, but a case without any fails."""
+and not judged, but a case without any fails.
+
+With --l-bars the front end runs from a chip reset with every enable on
+over both vertical intervals of a frame, from 22 lines ahead of the first
+to 30 lines after the second field's picture returns.  L carries colour
+bars from white, a ramp from black or flat grey, and B/G and M/N carry the
+bars.  SYNC_LOCK must come within 12 lines and stay set to the end.  Each
+row gives the lines where it fell and returned and every move of the line
+start by 2 samples or more after the first lock."""
 
 import argparse
 import importlib.util
@@ -426,11 +434,102 @@ def image():
     return 1 if failures else 0
 
 
+# ----------------------------------------------------------------------------
+# Pictures across both vertical intervals through the front end
+# ----------------------------------------------------------------------------
+# First line (0-based) of the run, 22 lines ahead of the first vertical
+# interval, and the first picture line of the second field in the signal
+FIELD_FIRST      = {625: 600, 525: 503}
+FIELD_RETURN     = {625: 335, 525: 283}
+FIELD_AFTER      = 30                  # lines after the second field's picture returns
+FIELD_START_US   = 20.0
+
+# name, standard, video, sound
+FIELD_CASES = (
+    ("L, bars",            carrier.STANDARD_L,  "bars", True),
+    ("L, bars, no sound",  carrier.STANDARD_L,  "bars", False),
+    ("L, ramp from black", carrier.STANDARD_L,  "ramp", True),
+    ("L, grey",            carrier.STANDARD_L,  "flat", True),
+    ("B/G, bars",          carrier.STANDARD_BG, "bars", True),
+    ("M/N, bars",          carrier.STANDARD_MN, "bars", True),
+)
+
+
+def field_run(job):
+    """SYNC_LOCK and line starts from a chip reset with every enable on."""
+    standard, video, sound = job
+    word = control_word(0x0F00, standard)
+    control = chain.control_from_writes([(chain.ADDR_CONTROL, word)])
+    samples = carrier.LINE_SAMPLES[control.standard]
+    lines = frontend.FIELD_LINES[control.standard]
+    count = lines - FIELD_FIRST[lines] + FIELD_RETURN[lines] + FIELD_AFTER
+    signal = adc_signal.Signal(standard=control.standard, sound=STANDARD_SOUND[control.standard] if sound else [],
+                               video=video, field_sync=True, sync_carrier=0.0, carrier_error_hz=L_SYNC_OFFSET,
+                               first_line=FIELD_FIRST[lines], start_us=FIELD_START_US, level_dbfs=-6.0, seed=5)
+    adc_i, adc_q, _ = adc_signal.synthesize(signal, count * 4 * samples)
+    front = frontend.FrontEnd(control.standard, lms_enable=control.lms_enable).run(adc_i, adc_q)
+    return {"control": word, "lines": count, "lock": front["lock"],
+            "line_start": np.flatnonzero(front["flags"][:, frontend.FLAG_LINE_START])}
+
+
+def frame_line(standard, sample):
+    """Line number (from 1) of the line that starts nearest a slot sample."""
+    samples = carrier.LINE_SAMPLES[standard]
+    lines = frontend.FIELD_LINES[standard]
+    start = FIELD_START_US * 1e-6 * carrier.SLOT_RATE_HZ
+    return (FIELD_FIRST[lines] + int(round((sample + start) / samples))) % lines + 1
+
+
+def l_bars():
+    jobs = [(standard, video, sound) for _, standard, video, sound in FIELD_CASES]
+    with Pool(WORKERS) as pool:
+        results = pool.map(field_run, jobs)
+    failures = 0
+    print("%-19s %7s %10s %8s %8s  %-28s %s" % ("case", "CONTROL", "lines", "lock at", "unlocked",
+                                              "falls (line-return)", "moves of 2 or more (line:samples)"))
+    for (name, standard, _, _), result in zip(FIELD_CASES, results):
+        samples = carrier.LINE_SAMPLES[standard]
+        lines = frontend.FIELD_LINES[standard]
+        lock = result["lock"]
+        rises = np.flatnonzero(lock)
+        sync_at = rises[0] if len(rises) else len(lock)
+
+        # falls and returns of SYNC_LOCK after the first lock
+        falls = []
+        for change in np.flatnonzero(np.diff(lock[sync_at:])) + sync_at + 1:
+            if lock[change]:
+                falls[-1][1] = "%d" % frame_line(standard, change)
+            else:
+                falls.append(["%d" % frame_line(standard, change), "-"])
+        unlocked = np.sum(lock[sync_at:] == 0) / samples
+
+        # line-start moves after the first lock
+        starts = result["line_start"]
+        moves = np.diff(starts) - samples
+        large = np.flatnonzero((starts[1:] > sync_at) & (np.abs(moves) >= 2))
+        jumps = ["%d:%+d" % (frame_line(standard, starts[k + 1]), moves[k]) for k in large]
+
+        # first lock in time, ahead of the first vertical interval
+        locked = sync_at < len(lock) and sync_at / samples <= L_SYNC_LIMIT
+        passed = locked and bool(np.all(lock[sync_at:]))
+        failures += not passed
+        first = FIELD_FIRST[lines] + 1
+        last = (FIELD_FIRST[lines] + result["lines"] - 1) % lines + 1
+        print("%-19s %#7x %10s %8s %8.1f  %-28s %s  %s" % (
+            name, result["control"], "%d-%d" % (first, last),
+            "%.1f" % (sync_at / samples) if sync_at < len(lock) else "never", unlocked,
+            " ".join("-".join(fall) for fall in falls) or "none", " ".join(jumps) or "none",
+            "pass" if passed else "FAIL"))
+    print("check_carrier_model --l-bars: %s" % (
+        "passed" if failures == 0 else "%d of %d cases failed" % (failures, len(FIELD_CASES))))
+    return 1 if failures else 0
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--false-lock", action="store_true", help="run the step cases without lock loss")
     parser.add_argument("--l-sound", action="store_true", help="run L with AM sound through the front end")
     parser.add_argument("--image", action="store_true", help="acquire with an uncorrected I/Q image")
+    parser.add_argument("--l-bars", action="store_true", help="keep SYNC_LOCK across the fields of L pictures")
     arguments = parser.parse_args()
     if arguments.false_lock:
         return false_lock()
@@ -438,6 +537,8 @@ def main():
         return l_sound()
     if arguments.image:
         return image()
+    if arguments.l_bars:
+        return l_bars()
     failures = 0
     print("%-15s %-5s %10s %8s %7s %10s %8s" % ("case", "std", "offset Hz", "lock at", "stable", "error Hz",
                                                 "phase"))
