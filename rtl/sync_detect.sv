@@ -27,6 +27,7 @@ module sync_detect (
   localparam logic [23:0] ENV_MAX         = 24'h7fffff;
   localparam logic [8:0]  WIDTH_MAX       = 9'd511;
   localparam logic [8:0]  VSYNC_LINES_MAX = 9'd511;
+  localparam logic [4:0]  BLANK_DELAY     = 5'd24;
 
   // Positions from the detected leading edge
   localparam logic [9:0]  TRAIN_START         = 10'd18;
@@ -193,6 +194,11 @@ module sync_detect (
   logic        [23:0] porch;
   logic        [23:0] partial;
   logic        [19:0] spread;
+  logic        [23:0] blank;
+  logic        [23:0] blank_next;
+  logic        [23:0] blank_half;
+  logic               blank_valid;
+  logic        [4:0]  blank_count;
   logic               above;
   logic               in_pulse;
   logic        [8:0]  width;
@@ -216,6 +222,7 @@ module sync_detect (
   logic               end_broad;
   logic               end_hit;
   logic               end_relock;
+  logic               end_normal;
   logic signed [10:0] end_correction;
 
   // cycle 6
@@ -240,6 +247,7 @@ module sync_detect (
       end_broad    <= !is_glitch && !is_normal && (width >= 9'd160);
       end_hit      <= !is_glitch && is_normal && (error_size <= 11'd4);
       end_relock   <= !is_glitch && is_normal && (error_size > 11'd4) && !locked;
+      end_normal   <= !is_glitch && is_normal;
     end
   end
 
@@ -278,10 +286,13 @@ module sync_detect (
   end
 
   // threshold parts from the line extremes, one adder in each cycle
+  assign blank_next = (blank_count == BLANK_DELAY) ? env : blank;
+
   always_ff @(posedge clk) begin
     if (stage[7]) begin
-      partial <= {1'b0, line_max[23:1]} + {2'b00, line_max[23:2]};
-      spread  <= 20'((line_max - line_min) >> 4);
+      partial    <= {1'b0, line_max[23:1]} + {2'b00, line_max[23:2]};
+      spread     <= 20'((line_max - line_min) >> 4);
+      blank_half <= (blank_next > line_min) ? (blank_next - line_min) >> 1 : 24'd0;
     end
   end
 
@@ -334,6 +345,9 @@ module sync_detect (
       since_vsync <= VSYNC_LINES_MAX;
       skip        <= 1'b1;
       line_end    <= 1'b0;
+      blank       <= '0;
+      blank_valid <= 1'b0;
+      blank_count <= '0;
     end else begin
       // extremes and level, cycle 6
       if (stage[6]) begin
@@ -349,6 +363,13 @@ module sync_detect (
       // pulse and flywheel, cycle 7
       line_end <= 1'b0;
       if (stage[7]) begin
+        if (blank_count == BLANK_DELAY) begin
+          blank       <= env;
+          blank_valid <= 1'b1;
+          blank_count <= '0;
+        end else if (blank_count != 5'd0) begin
+          blank_count <= blank_count + 5'd1;
+        end
         if (above) begin
           if (!in_pulse) begin
             in_pulse <= 1'b1;
@@ -371,6 +392,9 @@ module sync_detect (
           if (end_relock) begin
             lock_count <= '0;
           end
+          if (end_normal) begin
+            blank_count <= 5'd1;
+          end
         end
         pos      <= pos_next;
         line_end <= (pos_next == 10'd0);
@@ -378,7 +402,10 @@ module sync_detect (
 
       // new line, cycle 8
       if (stage[8] && line_end) begin
-        if (positive) begin
+        if (positive && blank_valid) begin
+          threshold <= line_min + blank_half;
+          porch     <= line_min + blank_half;
+        end else if (positive) begin
           threshold <= line_min + {4'b0000, spread};
           porch     <= line_min + {4'b0000, spread};
         end else begin
@@ -393,6 +420,9 @@ module sync_detect (
         miss_count  <= miss_next;
         locked      <= locked_next;
         line_hit    <= 1'b0;
+        if (miss_next >= 5'd16 && !line_hit) begin
+          blank_valid <= 1'b0;
+        end
         skip        <= !locked_next || vert_seen
                        || ((since_next >= skip_from) && (since_next < VSYNC_LINES_MAX));
       end

@@ -268,6 +268,7 @@ PULSE_NORMAL_MIN    = 48       # line sync 4.7 us = 63 samples
 PULSE_NORMAL_MAX    = 80
 PULSE_BROAD_MIN     = 160      # broad pulse 27.3 us = 369 samples
 EDGE_GATE           = 4        # locked: edges further off are ignored
+BLANK_DELAY         = 24       # L blanking sample after the end of a line sync
 LOCK_LINES          = 8        # good lines to lock
 UNLOCK_LINES        = 16       # lines without a good edge to unlock
 VSYNC_LINES_MAX     = 511
@@ -298,12 +299,17 @@ def capture_ranges(standard):
     return CAPTURE_525 if FIELD_LINES[code] == 525 else CAPTURE_625
 
 
-def thresholds(peak, floor, positive):
+def thresholds(peak, floor, positive, blank=None):
     """(sync threshold, porch bound) from the previous line's envelope peak
     and floor.  The L sync tip carries almost no carrier, so the L floor is
-    the picture's own tip once the sound is notched out."""
+    the picture's own tip once the sound is notched out.  Once a line sync
+    has given the L blanking level, the L threshold lies halfway between the
+    floor and that level, whatever the picture."""
     if positive:
-        threshold = floor + ((peak - floor) >> 4)
+        if blank is None:
+            threshold = floor + ((peak - floor) >> 4)
+        else:
+            threshold = floor + (max(blank - floor, 0) >> 1)
         return threshold, threshold
     return (peak >> 1) + (peak >> 2) + (peak >> 6), (peak >> 2) + (peak >> 3)
 
@@ -337,6 +343,8 @@ class SyncDetect:
         self.in_pulse = 0
         self.width = 0
         self.edge_pos = 0
+        self.blank = None
+        self.blank_count = 0
         self.pos = 0
         self.locked = 0
         self.lock_count = 0
@@ -386,6 +394,14 @@ class SyncDetect:
         if env < self.line_min:
             self.line_min = env
 
+        # blanking level, BLANK_DELAY samples after a line sync ends
+        if self.blank_count:
+            if self.blank_count == BLANK_DELAY:
+                self.blank = env
+                self.blank_count = 0
+            else:
+                self.blank_count += 1
+
         # pulse measurement
         above = env < self.threshold if self.positive else env >= self.threshold
         correction = 0
@@ -419,6 +435,7 @@ class SyncDetect:
             if width >= PULSE_BROAD_MIN:
                 self.since_vsync = 0
             return 0
+        self.blank_count = 1
         error = self.edge_pos
         if error >= self.line_samples // 2:
             error -= self.line_samples
@@ -433,7 +450,7 @@ class SyncDetect:
         return error
 
     def new_line(self):
-        self.threshold, self.porch = thresholds(self.line_max, self.line_min, self.positive)
+        self.threshold, self.porch = thresholds(self.line_max, self.line_min, self.positive, self.blank)
         self.line_max = 0
         self.line_min = ENV_MAX
         if self.since_vsync < VSYNC_LINES_MAX:
@@ -452,6 +469,7 @@ class SyncDetect:
             if self.miss_count >= UNLOCK_LINES:
                 self.locked = 0
                 self.lock_count = 0
+                self.blank = None
         self.line_hit = 0
         predicted = self.skip_from <= self.since_vsync < VSYNC_LINES_MAX
         self.skip = int((not self.locked) or self.vert_prev or predicted)
