@@ -106,8 +106,8 @@ module carrier_loop (
 
   // phase detector, cycle 3
   logic signed [15:0] error;
-  logic signed [11:0] fd_i;
-  logic signed [11:0] fd_q;
+  logic signed [12:0] fd_i;
+  logic signed [12:0] fd_q;
   logic        [10:0] smooth_level;
   logic               window_full;
 
@@ -130,7 +130,7 @@ module carrier_loop (
     .level_valid  (level_valid)
   );
 
-  // frequency detector, cycles 3 to 8, acts at the end of a full window
+  // frequency detector, cycles 3 to 10, acts at the end of a full window
   logic               fd_apply;
   logic signed [23:0] fd_step;
 
@@ -144,6 +144,7 @@ module carrier_loop (
     .continued    (continued),
     .window_end   (window_end),
     .active       (active_detect),
+    .standard     (standard),
     .fd_i         (fd_i),
     .fd_q         (fd_q),
     .track        (track),

@@ -13,8 +13,9 @@ module freq_detect (
   input  logic               continued,
   input  logic               window_end,
   input  logic               active,
-  input  logic signed [11:0] fd_i,
-  input  logic signed [11:0] fd_q,
+  input  logic        [2:0]  standard,
+  input  logic signed [12:0] fd_i,
+  input  logic signed [12:0] fd_q,
   output logic               track,
   output logic               fd_apply,
   output logic signed [23:0] fd_step,
@@ -26,23 +27,28 @@ module freq_detect (
   localparam logic signed [23:0] DROP_THRESHOLD = 24'sd32768;
   localparam logic [3:0]         LOCK_WINDOWS   = 4'd4;
   localparam logic [3:0]         DROP_WINDOWS   = 4'd8;
-  localparam logic [4:0]         FULL_PRODUCTS  = 5'd25;
+  localparam logic [4:0]         FULL_PRODUCTS  = 5'd22;
+  localparam logic [3:0]         SMOOTH_FILL    = 4'd7;
+  localparam logic [3:0]         PAIR_FILL      = 4'd10;
 
-  // binomial smoothing over the last seven window samples
-  logic signed [11:0] history_i [6];
-  logic signed [11:0] history_q [6];
-  logic [2:0]         fill;
-  logic [2:0]         fill_now;
+  // binomial smoothing over the last seven window samples, then three image
+  // zeros, so a product needs ten earlier window samples
+  logic signed [12:0] history_i [6];
+  logic signed [12:0] history_q [6];
+  logic [3:0]         fill;
+  logic [3:0]         fill_now;
   logic               pair_now;
+  logic               level_now;
 
-  assign fill_now = continued ? fill : 3'd0;
-  assign pair_now = window && continued && (fill == 3'd7);
+  assign fill_now  = continued ? fill : 4'd0;
+  assign pair_now  = window && continued && (fill == PAIR_FILL);
+  assign level_now = window && continued && (fill >= SMOOTH_FILL);
 
   always_ff @(posedge clk or negedge rst_keep_n) begin
     if (!rst_keep_n) begin
-      fill <= 3'd0;
+      fill <= 4'd0;
     end else if (sample && window && !dsp_quiesce) begin
-      fill <= (fill_now == 3'd7) ? 3'd7 : fill_now + 3'd1;
+      fill <= (fill_now == PAIR_FILL) ? PAIR_FILL : fill_now + 4'd1;
     end
   end
 
@@ -57,29 +63,30 @@ module freq_detect (
     end
   end
 
-  function automatic logic signed [18:0] binomial(
-    input logic signed [11:0] x0,
-    input logic signed [11:0] x1,
-    input logic signed [11:0] x2,
-    input logic signed [11:0] x3,
-    input logic signed [11:0] x4,
-    input logic signed [11:0] x5,
-    input logic signed [11:0] x6
+  function automatic logic signed [19:0] binomial(
+    input logic signed [12:0] x0,
+    input logic signed [12:0] x1,
+    input logic signed [12:0] x2,
+    input logic signed [12:0] x3,
+    input logic signed [12:0] x4,
+    input logic signed [12:0] x5,
+    input logic signed [12:0] x6
   );
-    logic signed [18:0] outer;
-    logic signed [18:0] second;
-    logic signed [18:0] third;
-    logic signed [18:0] middle;
-    outer  = 19'(x0) + 19'(x6);
-    second = 19'(x1) + 19'(x5);
-    third  = 19'(x2) + 19'(x4);
-    middle = 19'(x3);
+    logic signed [19:0] outer;
+    logic signed [19:0] second;
+    logic signed [19:0] third;
+    logic signed [19:0] middle;
+    outer  = 20'(x0) + 20'(x6);
+    second = 20'(x1) + 20'(x5);
+    third  = 20'(x2) + 20'(x4);
+    middle = 20'(x3);
     return outer + (second <<< 2) + (second <<< 1) + (third <<< 4) - third + (middle <<< 4) + (middle <<< 2);
   endfunction
 
-  logic signed [18:0] sum_i;
-  logic signed [18:0] sum_q;
+  logic signed [19:0] sum_i;
+  logic signed [19:0] sum_q;
   logic               sum_pair;
+  logic               sum_level;
   logic               sum_window;
 
   always_ff @(posedge clk) begin
@@ -90,39 +97,46 @@ module freq_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_pair   <= 1'b0;
+      sum_level  <= 1'b0;
       sum_window <= 1'b0;
     end else begin
       sum_pair   <= sample && pair_now;
+      sum_level  <= sample && level_now;
       sum_window <= sample && window;
     end
   end
 
-  // rounded smoothing output, held for the two products
+  // rounded smoothing output for the level, limited to +-2047
+  logic signed [13:0] rounded_i;
+  logic signed [13:0] rounded_q;
   logic signed [11:0] smooth_i;
   logic signed [11:0] smooth_q;
-  logic               smooth_pair;
-  logic               smooth_window;
-  logic signed [11:0] rounded_i;
-  logic signed [11:0] rounded_q;
+  logic               smooth_level_now;
 
-  // gain 64 over operands of +-2047, so the rounded sum fits 12 bits
-  assign rounded_i = 12'((sum_i + 19'sd32) >>> 6);
-  assign rounded_q = 12'((sum_q + 19'sd32) >>> 6);
+  function automatic logic signed [11:0] limit12(input logic signed [13:0] value);
+    if (value > 14'sd2047) begin
+      return 12'sd2047;
+    end else if (value < -14'sd2047) begin
+      return -12'sd2047;
+    end
+    return value[11:0];
+  endfunction
+
+  assign rounded_i = 14'((sum_i + 20'sd32) >>> 6);
+  assign rounded_q = 14'((sum_q + 20'sd32) >>> 6);
 
   always_ff @(posedge clk) begin
     if (sum_window) begin
-      smooth_i <= rounded_i;
-      smooth_q <= rounded_q;
+      smooth_i <= limit12(rounded_i);
+      smooth_q <= limit12(rounded_q);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      smooth_pair   <= 1'b0;
-      smooth_window <= 1'b0;
+      smooth_level_now <= 1'b0;
     end else begin
-      smooth_pair   <= sum_pair;
-      smooth_window <= sum_window;
+      smooth_level_now <= sum_level;
     end
   end
 
@@ -139,32 +153,151 @@ module freq_detect (
     end else if (!dsp_quiesce) begin
       if (sample && window_end) begin
         smooth_level <= 11'd0;
-      end else if (smooth_pair) begin
+      end else if (smooth_level_now) begin
         smooth_level <= smooth_level | smooth_magnitude_i | smooth_magnitude_q;
       end
     end
   end
 
-  // cross product with the previous smoothed sample, one multiplier over
-  // two cycles: last_i * smooth_q, then last_q * smooth_i
-  logic signed [11:0] last_i;
-  logic signed [11:0] last_q;
-  logic               second_window;
-  logic               second_pair;
-  logic               first_ready;
-  logic               second_ready;
+  // ----------------------------------------------------------------------------
+  // Image zeros
+  // ----------------------------------------------------------------------------
+  // Three complex zeros per standard, (re + j im) / 128, on the sound images
+  // that an I/Q imbalance puts below the picture carrier and on the sound
+  // carriers and picture image above it. The gain, over 4096, brings the
+  // cascade to unity at DC with 3 fraction bits. One complex multiplier
+  // serves the gain in cycle 1 and the zeros in cycles 2 to 4.
+  logic signed [11:0] gain;
+  logic signed [11:0] zero_re [3];
+  logic signed [11:0] zero_im [3];
+
+  always_comb begin
+    case (standard)
+      atvd_pkg::STD_DK: begin
+        gain       = 12'sd1668;
+        zero_re[0] = 12'sd114;   zero_im[0] = -12'sd57;
+        zero_re[1] = 12'sd120;   zero_im[1] = -12'sd44;
+        zero_re[2] = -12'sd107;  zero_im[2] = 12'sd70;
+      end
+      atvd_pkg::STD_I: begin
+        gain       = 12'sd577;
+        zero_re[0] = 12'sd125;   zero_im[0] = -12'sd30;
+        zero_re[1] = -12'sd120;  zero_im[1] = 12'sd44;
+        zero_re[2] = -12'sd107;  zero_im[2] = 12'sd70;
+      end
+      atvd_pkg::STD_L: begin
+        gain       = 12'sd292;
+        zero_re[0] = 12'sd114;   zero_im[0] = -12'sd57;
+        zero_re[1] = -12'sd127;  zero_im[1] = 12'sd15;
+        zero_re[2] = -12'sd107;  zero_im[2] = 12'sd70;
+      end
+      atvd_pkg::STD_MN: begin
+        gain       = 12'sd417;
+        zero_re[0] = 12'sd113;   zero_im[0] = -12'sd60;
+        zero_re[1] = -12'sd7;    zero_im[1] = 12'sd127;
+        zero_re[2] = -12'sd69;   zero_im[2] = 12'sd108;
+      end
+      default: begin
+        gain       = 12'sd1219;
+        zero_re[0] = 12'sd127;   zero_im[0] = -12'sd14;
+        zero_re[1] = -12'sd107;  zero_im[1] = 12'sd70;
+        zero_re[2] = -12'sd128;  zero_im[2] = 12'sd0;
+      end
+    endcase
+  end
+
+  // zero_stage[k] is high k + 1 cycles after a window sample
+  logic [4:1]         zero_stage;
+  logic signed [20:0] zero_i;
+  logic signed [20:0] zero_q;
+  logic signed [20:0] zero_last_i [3];
+  logic signed [20:0] zero_last_q [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      second_window <= 1'b0;
-      second_pair   <= 1'b0;
-      first_ready   <= 1'b0;
-      second_ready  <= 1'b0;
+      zero_stage <= '0;
     end else begin
-      second_window <= smooth_window;
-      second_pair   <= smooth_pair;
-      first_ready   <= second_pair;
-      second_ready  <= first_ready;
+      zero_stage <= {zero_stage[3:1], sum_window};
+    end
+  end
+
+  // shared complex multiplier
+  logic signed [20:0] operand_i;
+  logic signed [20:0] operand_q;
+  logic signed [11:0] coefficient_re;
+  logic signed [11:0] coefficient_im;
+  logic signed [33:0] product_re;
+  logic signed [33:0] product_im;
+
+  always_comb begin
+    operand_i      = 21'(sum_i);
+    operand_q      = 21'(sum_q);
+    coefficient_re = gain;
+    coefficient_im = 12'sd0;
+    for (int index = 0; index < 3; index++) begin
+      if (zero_stage[index+1]) begin
+        operand_i      = zero_last_i[index];
+        operand_q      = zero_last_q[index];
+        coefficient_re = zero_re[index];
+        coefficient_im = zero_im[index];
+      end
+    end
+  end
+
+  assign product_re = 34'(operand_i * coefficient_re) - 34'(operand_q * coefficient_im);
+  assign product_im = 34'(operand_q * coefficient_re) + 34'(operand_i * coefficient_im);
+
+  always_ff @(posedge clk) begin
+    if (sum_window) begin
+      zero_i <= 21'((product_re + 34'sd2048) >>> 12);
+      zero_q <= 21'((product_im + 34'sd2048) >>> 12);
+    end else if (zero_stage[1] || zero_stage[2] || zero_stage[3]) begin
+      zero_i <= zero_i - 21'((product_re + 34'sd64) >>> 7);
+      zero_q <= zero_q - 21'((product_im + 34'sd64) >>> 7);
+    end
+  end
+
+  // each zero keeps its input of the last window sample
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 3; index++) begin
+      if (zero_stage[index+1] && !dsp_quiesce) begin
+        zero_last_i[index] <= zero_i;
+        zero_last_q[index] <= zero_q;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Cross product
+  // ----------------------------------------------------------------------------
+  // I[n-1] Q[n] - Q[n-1] I[n] of the filtered samples, cycles 5 to 7
+  logic signed [11:0] filtered_i;
+  logic signed [11:0] filtered_q;
+  logic signed [11:0] last_i;
+  logic signed [11:0] last_q;
+  logic [7:2]         pair_stage;
+  logic               product_ready;
+
+  function automatic logic signed [11:0] limit_filtered(input logic signed [20:0] value);
+    logic signed [17:0] reduced;
+    reduced = 18'((value + 21'sd4) >>> 3);
+    if (reduced > 18'sd2047) begin
+      return 12'sd2047;
+    end else if (reduced < -18'sd2047) begin
+      return -12'sd2047;
+    end
+    return reduced[11:0];
+  endfunction
+
+  assign filtered_i    = limit_filtered(zero_i);
+  assign filtered_q    = limit_filtered(zero_q);
+  assign product_ready = pair_stage[7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_stage <= '0;
+    end else begin
+      pair_stage <= {pair_stage[6:2], sum_pair};
     end
   end
 
@@ -172,31 +305,26 @@ module freq_detect (
     if (!rst_keep_n) begin
       last_i <= 12'sd0;
       last_q <= 12'sd0;
-    end else if (second_window && !dsp_quiesce) begin
-      last_i <= smooth_i;
-      last_q <= smooth_q;
+    end else if (zero_stage[4] && !dsp_quiesce) begin
+      last_i <= filtered_i;
+      last_q <= filtered_q;
     end
   end
 
-  logic signed [11:0] multiplicand;
-  logic signed [11:0] multiplier;
   logic signed [24:0] cross_product;
-
-  assign multiplicand = second_pair ? last_q : last_i;
-  assign multiplier   = second_pair ? smooth_i : smooth_q;
 
   product_pair #(
     .AW       (12),
     .BW       (12),
     .SPLIT    (6),
-    .SUBTRACT (1'b0),
+    .SUBTRACT (1'b1),
     .ROUND    (0)
   ) u_cross (
     .clk     (clk),
-    .a0      (multiplicand),
-    .b0      (multiplier),
-    .a1      (12'sd0),
-    .b1      (12'sd0),
+    .a0      (last_i),
+    .b0      (filtered_q),
+    .a1      (last_q),
+    .b1      (filtered_i),
     .product (cross_product)
   );
 
@@ -205,7 +333,7 @@ module freq_detect (
   logic signed [24:0] fd_sum;
   logic signed [23:0] fd_next;
 
-  assign fd_sum = first_ready ? 25'(fd) + cross_product : 25'(fd) - cross_product;
+  assign fd_sum = 25'(fd) + cross_product;
 
   always_comb begin
     if (fd_sum > 25'sd8388607) begin
@@ -282,7 +410,7 @@ module freq_detect (
             end
           end
         end
-      end else if (first_ready || second_ready) begin
+      end else if (product_ready) begin
         fd <= fd_next;
       end
     end

@@ -17,8 +17,8 @@ module phase_detect (
   output logic signed [15:0] bb_i,
   output logic signed [15:0] bb_q,
   output logic signed [15:0] error,
-  output logic signed [11:0] fd_i,
-  output logic signed [11:0] fd_q,
+  output logic signed [12:0] fd_i,
+  output logic signed [12:0] fd_q,
   output logic               level_valid
 );
 
@@ -79,15 +79,15 @@ module phase_detect (
     return value[15:0];
   endfunction
 
-  function automatic logic signed [11:0] detector_operand(input logic signed [15:0] value);
+  // The operands keep the whole normalized range, so the L sound on the
+  // porch reaches the detector's filter unclipped.
+  function automatic logic signed [12:0] detector_operand(input logic signed [15:0] value);
     logic signed [12:0] reduced;
     reduced = 13'(value >>> 3);
-    if (reduced > 13'sd2047) begin
-      return 12'sd2047;
-    end else if (reduced < -13'sd2047) begin
-      return -12'sd2047;
+    if (reduced < -13'sd4095) begin
+      return -13'sd4095;
     end
-    return reduced[11:0];
+    return reduced;
   endfunction
 
   assign norm_i = saturate16(shifted_i);

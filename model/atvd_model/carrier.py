@@ -69,11 +69,12 @@ NOMINAL_WORD = {code: nominal_word(code) for code in PICTURE_OFFSET_HZ}
 NORM_TARGET_BIT  = 12                  # leading one of the normalized level
 NORM_MIN_BIT     = 4                   # left shift at most 8
 NORM_MAX_BIT     = 16
-FD_SHIFT         = 3                   # frequency-detector operands: normalized >> 3, +-2047
+FD_SHIFT         = 3                   # frequency-detector operands: normalized >> 3, +-4095
+FD_BITS_IN       = 13
 FD_SMOOTH        = (1, 6, 15, 20, 15, 6, 1)  # binomial, gain 64, suppresses sound carriers
 FD_SMOOTH_SHIFT  = 6
 SMOOTH_TARGET_BIT = NORM_TARGET_BIT - FD_SHIFT  # leading one of the smoothed level
-FULL_PRODUCTS    = 25                  # cross products of a 32-sample window
+FULL_PRODUCTS    = 22                  # cross products of a 32-sample window
 P_SHIFT          = 5                   # proportional term: e << 5 phase LSB
 INTEG_FRACTION   = 6                   # integrator LSB = 2**-6 phase LSB (0.0126 Hz)
 INTEG_BITS       = 24
@@ -85,6 +86,39 @@ LOCK_WINDOWS     = 4
 DROP_WINDOWS     = 8
 MODE_ACQUIRE     = 0
 MODE_TRACK       = 1
+
+
+# Image zeros: three complex zeros per standard after the binomial, on the
+# images of the sound carriers that an I/Q imbalance places below the picture
+# carrier, and on the sound carriers and the picture's own image above it.
+# Coefficients are (re, im) / 128, and the gain brings the cascade to unity at
+# DC with 3 fraction bits.
+ZERO_SHIFT   = 7
+GAIN_SHIFT   = 12
+ZERO_FILL    = 3
+IMAGE_ZERO_HZ = {
+    STANDARD_BG: (-0.2421875e6, 5.5e6, 6.75e6),
+    STANDARD_DK: (-1.0e6, -0.7578125e6, 5.5e6),
+    STANDARD_I:  (-0.5e6, 6.0e6, 5.5e6),
+    STANDARD_L:  (-1.0e6, 6.5e6, 5.5e6),
+    STANDARD_MN: (-1.05e6, 3.5e6, 4.6e6),
+}
+
+
+def zero_coefficient(frequency):
+    c = np.exp(2j * np.pi * frequency / SLOT_RATE_HZ) * (1 << ZERO_SHIFT)
+    return tuple(max(-128, min(127, int(round(part)))) for part in (c.real, c.imag))
+
+
+def cascade_gain(zeros):
+    gain = 1.0
+    for re, im in zeros:
+        gain *= abs(1 - complex(re, im) / (1 << ZERO_SHIFT))
+    return int(round((1 << GAIN_SHIFT) / (8 * gain)))
+
+
+IMAGE_ZEROS = {code: tuple(zero_coefficient(f) for f in freqs) for code, freqs in IMAGE_ZERO_HZ.items()}
+IMAGE_GAIN  = {code: cascade_gain(zeros) for code, zeros in IMAGE_ZEROS.items()}
 
 
 def saturate(value, bits):
@@ -136,6 +170,7 @@ def initial_state():
         "last_window": 0,
         "last_norm_q": 0,
         "history": [(0, 0)] * (len(FD_SMOOTH) - 1),
+        "zero_last": [(0, 0)] * ZERO_FILL,
         "fill": 0,
         "last_fi": 0,
         "last_fq": 0,
@@ -154,6 +189,8 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
     window = [int(v) for v in window]
     enable = np.broadcast_to(np.asarray(enable, dtype=int), (count,)).tolist()
     nominal = NOMINAL_WORD[standard_code(standard)]
+    zeros = IMAGE_ZEROS[standard_code(standard)]
+    image_gain = IMAGE_GAIN[standard_code(standard)]
     s = dict(initial_state() if state is None else state)
 
     bb_i = np.zeros(count, dtype=np.int64)
@@ -182,8 +219,8 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
         window_end = (not in_window) and s["last_window"]
         norm_i = normalize(mix_i, s["level_bit"])
         norm_q = normalize(mix_q, s["level_bit"])
-        fd_i = saturate_symmetric(norm_i >> FD_SHIFT, 12)
-        fd_q = saturate_symmetric(norm_q >> FD_SHIFT, 12)
+        fd_i = saturate_symmetric(norm_i >> FD_SHIFT, FD_BITS_IN)
+        fd_q = saturate_symmetric(norm_q >> FD_SHIFT, FD_BITS_IN)
         track = in_window and s["last_window"] and active and s["mode"] == MODE_TRACK
         error = (norm_q + s["last_norm_q"]) >> 1 if track else 0
         s["last_norm_q"] = norm_q
@@ -225,16 +262,28 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
         # frequency detector on smoothed window samples
         if in_window:
             taps = [(fd_i, fd_q)] + s["history"]
-            smooth_i = (sum(b * t[0] for b, t in zip(FD_SMOOTH, taps)) + 32) >> FD_SMOOTH_SHIFT
-            smooth_q = (sum(b * t[1] for b, t in zip(FD_SMOOTH, taps)) + 32) >> FD_SMOOTH_SHIFT
+            sum_i = sum(b * t[0] for b, t in zip(FD_SMOOTH, taps))
+            sum_q = sum(b * t[1] for b, t in zip(FD_SMOOTH, taps))
+            level_i = saturate_symmetric((sum_i + 32) >> FD_SMOOTH_SHIFT, 12)
+            level_q = saturate_symmetric((sum_q + 32) >> FD_SMOOTH_SHIFT, 12)
+            zero_i = (sum_i * image_gain + (1 << (GAIN_SHIFT - 1))) >> GAIN_SHIFT
+            zero_q = (sum_q * image_gain + (1 << (GAIN_SHIFT - 1))) >> GAIN_SHIFT
+            round_zero = 1 << (ZERO_SHIFT - 1)
+            for k, (re, im) in enumerate(zeros):
+                last_i, last_q = s["zero_last"][k]
+                s["zero_last"][k] = (zero_i, zero_q)
+                zero_i -= (re * last_i - im * last_q + round_zero) >> ZERO_SHIFT
+                zero_q -= (re * last_q + im * last_i + round_zero) >> ZERO_SHIFT
+            smooth_i = saturate_symmetric((zero_i + 4) >> 3, 12)
+            smooth_q = saturate_symmetric((zero_q + 4) >> 3, 12)
             fill = s["fill"] if s["last_window"] else 0
-            if fill == len(FD_SMOOTH):
-                s["fd"] = saturate_symmetric(s["fd"] + s["last_fi"] * smooth_q, FD_BITS)
-                s["fd"] = saturate_symmetric(s["fd"] - s["last_fq"] * smooth_i, FD_BITS)
-                s["level_or"] |= magnitude(smooth_i) | magnitude(smooth_q)
+            if fill >= len(FD_SMOOTH):
+                s["level_or"] |= magnitude(level_i) | magnitude(level_q)
+            if fill == len(FD_SMOOTH) + ZERO_FILL:
+                s["fd"] = saturate_symmetric(s["fd"] + s["last_fi"] * smooth_q - s["last_fq"] * smooth_i, FD_BITS)
                 s["products"] = min(s["products"] + 1, FULL_PRODUCTS)
             s["history"] = taps[:-1]
-            s["fill"] = min(fill + 1, len(FD_SMOOTH))
+            s["fill"] = min(fill + 1, len(FD_SMOOTH) + ZERO_FILL)
             s["last_fi"] = smooth_i
             s["last_fq"] = smooth_q
         s["last_window"] = in_window

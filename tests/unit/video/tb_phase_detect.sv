@@ -22,8 +22,8 @@ module tb_phase_detect;
   logic signed [15:0] bb_i;
   logic signed [15:0] bb_q;
   logic signed [15:0] error;
-  logic signed [11:0] fd_i;
-  logic signed [11:0] fd_q;
+  logic signed [12:0] fd_i;
+  logic signed [12:0] fd_q;
   logic               level_valid;
 
   phase_detect u_dut (.*);
@@ -38,10 +38,10 @@ module tb_phase_detect;
   // Samples are shifted so that the level lands on bit 12 and saturate to
   // s16. The error is floor((Q[n] + Q[n-1]) / 2) of the normalized Q, with
   // Q[n-1] that of the last valid sample. Detector operands are the
-  // normalized samples shifted right by 3 and limited to plus or minus 2047.
+  // normalized samples shifted right by 3 and limited to plus or minus 4095.
   localparam longint NORM_MAX    = 32767;
   localparam longint NORM_MIN    = -32768;
-  localparam longint OPERAND_MAX = 2047;
+  localparam longint OPERAND_MAX = 4095;
   localparam int     LEVEL_RESET = 12;
   localparam int     LEVEL_LOW   = 4;
   localparam int     LEVEL_HIGH  = 16;
@@ -120,7 +120,7 @@ module tb_phase_detect;
     if (raw < NORM_MIN) norm_low[lane]++;
     if (raw == NORM_MAX) norm_top[lane]++;
     if (raw == NORM_MIN) norm_bottom[lane]++;
-    if ((norm >>> 3) > OPERAND_MAX) operand_high[lane]++;
+    if ((norm >>> 3) == OPERAND_MAX) operand_high[lane]++;
     if ((norm >>> 3) < -OPERAND_MAX) operand_low[lane]++;
     if (mix > NORM_MAX) bb_high[lane]++;
     if (mix < NORM_MIN) bb_low[lane]++;
@@ -413,11 +413,11 @@ module tb_phase_detect;
       $display("ERROR %0d cycles compared, %0d driven", compared, driven);
     end
     for (int lane = 0; lane < 2; lane++) begin
-      $display("INFO lane %0d: %0d above and %0d below s16, %0d at 32767, %0d at -32768, %0d and %0d operands limited, %0d and %0d bb limited",
+      $display("INFO lane %0d: %0d above and %0d below s16, %0d at 32767, %0d at -32768, %0d operands at the top and %0d limited, %0d and %0d bb limited",
                lane, norm_high[lane], norm_low[lane], norm_top[lane], norm_bottom[lane],
                operand_high[lane], operand_low[lane], bb_high[lane], bb_low[lane]);
       if (norm_high[lane] < 100 || norm_low[lane] < 100 || norm_top[lane] < 20 || norm_bottom[lane] < 50
-          || operand_high[lane] < 300 || operand_low[lane] < 300 || bb_high[lane] < 100 || bb_low[lane] < 100) begin
+          || operand_high[lane] < 50 || operand_low[lane] < 50 || bb_high[lane] < 100 || bb_low[lane] < 100) begin
         errors++;
         $display("ERROR lane %0d: a boundary was reached too seldom", lane);
       end
