@@ -145,6 +145,7 @@ module carrier_loop (
     .window_end   (window_end),
     .active       (active_detect),
     .standard     (standard),
+    .error        (error),
     .fd_i         (fd_i),
     .fd_q         (fd_q),
     .track        (track),

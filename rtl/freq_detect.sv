@@ -14,6 +14,7 @@ module freq_detect (
   input  logic               window_end,
   input  logic               active,
   input  logic        [2:0]  standard,
+  input  logic signed [15:0] error,
   input  logic signed [12:0] fd_i,
   input  logic signed [12:0] fd_q,
   output logic               track,
@@ -30,6 +31,8 @@ module freq_detect (
   localparam logic [4:0]         FULL_PRODUCTS  = 5'd22;
   localparam logic [3:0]         SMOOTH_FILL    = 4'd7;
   localparam logic [3:0]         PAIR_FILL      = 4'd10;
+  localparam logic [4:0]         PULL_FIRST     = 5'd4;
+  localparam logic [4:0]         PULL_LAST      = 5'd25;
 
   // binomial smoothing over the last seven window samples, then three image
   // zeros, so a product needs ten earlier window samples
@@ -222,6 +225,10 @@ module freq_detect (
   end
 
   // shared complex multiplier
+  logic signed [11:0] filtered_i;
+  logic signed [11:0] filtered_q;
+  logic signed [11:0] last_i;
+  logic signed [11:0] last_q;
   logic signed [20:0] operand_i;
   logic signed [20:0] operand_q;
   logic signed [11:0] coefficient_re;
@@ -229,6 +236,8 @@ module freq_detect (
   logic signed [33:0] product_re;
   logic signed [33:0] product_im;
 
+  // Cycle 5 forms filtered x conj(last): the real part is the dot product
+  // and the imaginary part the cross product I[n-1] Q[n] - Q[n-1] I[n].
   always_comb begin
     operand_i      = 21'(sum_i);
     operand_q      = 21'(sum_q);
@@ -241,6 +250,12 @@ module freq_detect (
         coefficient_re = zero_re[index];
         coefficient_im = zero_im[index];
       end
+    end
+    if (zero_stage[4]) begin
+      operand_i      = 21'(filtered_i);
+      operand_q      = 21'(filtered_q);
+      coefficient_re = last_i;
+      coefficient_im = -last_q;
     end
   end
 
@@ -270,13 +285,11 @@ module freq_detect (
   // ----------------------------------------------------------------------------
   // Cross product
   // ----------------------------------------------------------------------------
-  // I[n-1] Q[n] - Q[n-1] I[n] of the filtered samples, cycles 5 to 7
-  logic signed [11:0] filtered_i;
-  logic signed [11:0] filtered_q;
-  logic signed [11:0] last_i;
-  logic signed [11:0] last_q;
+  // limited to 12 bits in cycle 5, product registered for cycle 6
   logic [7:2]         pair_stage;
   logic               product_ready;
+  logic signed [24:0] cross_product;
+  logic signed [24:0] dot_product;
 
   function automatic logic signed [11:0] limit_filtered(input logic signed [20:0] value);
     logic signed [17:0] reduced;
@@ -291,7 +304,7 @@ module freq_detect (
 
   assign filtered_i    = limit_filtered(zero_i);
   assign filtered_q    = limit_filtered(zero_q);
-  assign product_ready = pair_stage[7];
+  assign product_ready = pair_stage[6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,22 +324,12 @@ module freq_detect (
     end
   end
 
-  logic signed [24:0] cross_product;
-
-  product_pair #(
-    .AW       (12),
-    .BW       (12),
-    .SPLIT    (6),
-    .SUBTRACT (1'b1),
-    .ROUND    (0)
-  ) u_cross (
-    .clk     (clk),
-    .a0      (last_i),
-    .b0      (filtered_q),
-    .a1      (last_q),
-    .b1      (filtered_i),
-    .product (cross_product)
-  );
+  always_ff @(posedge clk) begin
+    if (zero_stage[4]) begin
+      cross_product <= 25'(product_im);
+      dot_product   <= 25'(product_re);
+    end
+  end
 
   // accumulate over the window, saturating at +-(2**23 - 1)
   logic signed [23:0] fd;
@@ -342,6 +345,67 @@ module freq_detect (
       fd_next = -24'sd8388607;
     end else begin
       fd_next = fd_sum[23:0];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pull-back of the proportional term
+  // ----------------------------------------------------------------------------
+  // In the tracking mode the proportional corrections inside the window also
+  // turn the filtered samples, and after a phase or frequency step they pull
+  // back the whole drift since the last window. The lock-loss test adds them
+  // back: the phase errors of positions 4 to 25, which act on the products'
+  // samples through the filters' delay, times the last product's dot product
+  // and 32 x 2 pi / 2^24 (201 / 4096 after the dot's shift by 12).
+  logic [4:0]         position;
+  logic [4:0]         position_now;
+  logic signed [20:0] pull_sum;
+  logic signed [32:0] pull_product;
+  logic signed [28:0] pull_term;
+  logic signed [40:0] pull_scaled;
+
+  assign position_now = continued ? position : 5'd0;
+
+  always_ff @(posedge clk or negedge rst_keep_n) begin
+    if (!rst_keep_n) begin
+      position <= 5'd0;
+      pull_sum <= 21'sd0;
+    end else if (sample && !dsp_quiesce) begin
+      if (window) begin
+        position <= (position_now == PULL_LAST + 5'd1) ? position_now : position_now + 5'd1;
+      end
+      if (window_end) begin
+        pull_sum <= 21'sd0;
+      end else if (window && position_now >= PULL_FIRST && position_now <= PULL_LAST) begin
+        pull_sum <= pull_sum + 21'(error);
+      end
+    end
+  end
+
+  assign pull_scaled = (41'(pull_product) <<< 7) + (41'(pull_product) <<< 6) + (41'(pull_product) <<< 3)
+                       + 41'(pull_product);
+
+  always_ff @(posedge clk) begin
+    if (pair_stage[6]) begin
+      pull_product <= 33'(pull_sum) * 33'(dot_product >>> 12);
+    end
+    if (pair_stage[7]) begin
+      pull_term <= 29'(pull_scaled >>> 12);
+    end
+  end
+
+  logic signed [29:0] track_sum;
+  logic signed [23:0] fd_track;
+
+  assign track_sum = 30'(fd) + 30'(pull_term);
+
+  always_comb begin
+    if (track_sum > 30'sd8388607) begin
+      fd_track = 24'sd8388607;
+    end else if (track_sum < -30'sd8388607) begin
+      fd_track = -24'sd8388607;
+    end else begin
+      fd_track = track_sum[23:0];
     end
   end
 
@@ -368,7 +432,7 @@ module freq_detect (
   logic       above_drop;
 
   assign below_lock = (fd < LOCK_THRESHOLD) && (fd > -LOCK_THRESHOLD);
-  assign above_drop = (fd >= DROP_THRESHOLD) || (fd <= -DROP_THRESHOLD);
+  assign above_drop = (fd_track >= DROP_THRESHOLD) || (fd_track <= -DROP_THRESHOLD);
   assign fd_apply   = window_end && active && window_full && !track;
 
   always_comb begin

@@ -82,6 +82,11 @@ FD_BITS          = 24
 FD_GAIN_SHIFT    = 2                   # acquisition: integrator += fd << 2
 LOCK_THRESHOLD   = 1 << 13             # |fd| below: frequency acquired
 DROP_THRESHOLD   = 1 << 15             # |fd| at or above: lock lost
+PULL_FIRST       = 4                   # window positions whose phase error the pull-back sum takes
+PULL_LAST        = 25
+PULL_DOT_SHIFT   = 12
+PULL_SCALE       = 201                 # 2 pi / 128 = 201 / 4096
+PULL_SHIFT       = 12
 LOCK_WINDOWS     = 4
 DROP_WINDOWS     = 8
 MODE_ACQUIRE     = 0
@@ -172,6 +177,9 @@ def initial_state():
         "history": [(0, 0)] * (len(FD_SMOOTH) - 1),
         "zero_last": [(0, 0)] * ZERO_FILL,
         "fill": 0,
+        "position": 0,
+        "pull_sum": 0,
+        "pull_dot": 0,
         "last_fi": 0,
         "last_fq": 0,
     }
@@ -229,6 +237,8 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
         if window_end:
             fd = s["fd"]
             full = s["products"] == FULL_PRODUCTS
+            pull = (s["pull_sum"] * (s["pull_dot"] >> PULL_DOT_SHIFT) * PULL_SCALE) >> PULL_SHIFT
+            fd_track = saturate_symmetric(fd + pull, FD_BITS)
             if active and full:
                 if s["mode"] == MODE_ACQUIRE:
                     step = saturate(fd << FD_GAIN_SHIFT, INTEG_BITS)
@@ -241,7 +251,7 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
                     else:
                         s["count"] = 0
                 else:
-                    if abs(fd) >= DROP_THRESHOLD:
+                    if abs(fd_track) >= DROP_THRESHOLD:
                         s["count"] += 1
                         if s["count"] == DROP_WINDOWS:
                             s["mode"] = MODE_ACQUIRE
@@ -255,6 +265,7 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
             s["level_or"] = 0
             s["products"] = 0
             s["fd"] = 0
+            s["pull_sum"] = 0
             windows.append((n, fd, s["mode"]))
         else:
             s["integ"] = saturate(s["integ"] + error, INTEG_BITS)
@@ -277,13 +288,18 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
             smooth_i = saturate_symmetric((zero_i + 4) >> 3, 12)
             smooth_q = saturate_symmetric((zero_q + 4) >> 3, 12)
             fill = s["fill"] if s["last_window"] else 0
+            position = s["position"] if s["last_window"] else 0
+            if PULL_FIRST <= position <= PULL_LAST:
+                s["pull_sum"] += error
             if fill >= len(FD_SMOOTH):
                 s["level_or"] |= magnitude(level_i) | magnitude(level_q)
             if fill == len(FD_SMOOTH) + ZERO_FILL:
                 s["fd"] = saturate_symmetric(s["fd"] + s["last_fi"] * smooth_q - s["last_fq"] * smooth_i, FD_BITS)
+                s["pull_dot"] = s["last_fi"] * smooth_i + s["last_fq"] * smooth_q
                 s["products"] = min(s["products"] + 1, FULL_PRODUCTS)
             s["history"] = taps[:-1]
             s["fill"] = min(fill + 1, len(FD_SMOOTH) + ZERO_FILL)
+            s["position"] = min(position + 1, PULL_LAST + 1)
             s["last_fi"] = smooth_i
             s["last_fq"] = smooth_q
         s["last_window"] = in_window
