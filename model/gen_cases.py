@@ -50,6 +50,12 @@ L_ACQUIRE_LINES = 68
 # Three weight loads, the last at line 36
 MIRROR_GREY_LINES = 38
 
+# Acquisition with the I/Q image left in: sync lock within 16 lines, carrier
+# lock within 40 lines of it, 16 more held, and 2 to spare
+IMAGE_LINES     = 74
+IMAGE_GAIN_DB   = -1.0
+IMAGE_PHASE_DEG = -5.0
+
 # Level step during carrier acquisition, from -30 to -6 dBFS
 STEP_DB = 24.0
 
@@ -165,6 +171,22 @@ def build_cases():
                      carrier_error_hz=0.0, sound=[Sound(deviation_hz=0.0)],
                      gain_error_db=0.5, phase_error_deg=3.0, seed=17),
             control_word("bg")),
+        # B/G carrier acquisition from 2 kHz below nominal on colour bars,
+        # with LMS_ENABLE low, so the corrector weight stays 0 and the -1 dB,
+        # -5 degree imbalance leaves the image of each sound carrier at
+        # -22.8 dB.  Both FM carriers at 25 kHz.
+        "image_bg": Case(
+            Settings(standard="bg", samples=line_samples("bg", IMAGE_LINES), video="bars",
+                     carrier_error_hz=-2000.0, gain_error_db=IMAGE_GAIN_DB,
+                     phase_error_deg=IMAGE_PHASE_DEG, seed=21),
+            control_word("bg", lms=0)),
+        # The same for L at 2 kHz above nominal, with its AM carrier at 80 %
+        # by a 1 kHz tone
+        "image_l": Case(
+            Settings(standard="l", samples=line_samples("l", IMAGE_LINES), video="bars",
+                     sound=[Sound(tone_hz=1000.0, depth=0.8)],
+                     gain_error_db=IMAGE_GAIN_DB, phase_error_deg=IMAGE_PHASE_DEG, seed=22),
+            control_word("l", lms=0)),
         # Long B/G run for the output FIFO limits.  An audio FIFO overflow
         # needs 256 frames (5.3 ms) written while clk_aud reads none.
         "fifo_rates": Case(

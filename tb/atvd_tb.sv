@@ -1432,9 +1432,10 @@ module atvd_tb;
   // tone.  B/G runs in the standard change below, on a strong signal with
   // both FM carriers at full deviation.  The other signal cases take a
   // second run: the mirror cases for their estimator updates, one of them
-  // checked at the weight registers, and the vertical case for its field
-  // sync, which starts at its line 22, with the carrier loop started one
-  // line frequency off and a level step during acquisition.
+  // checked at the weight registers, the vertical case for its field sync,
+  // which starts at its line 22, with the carrier loop started one line
+  // frequency off and a level step during acquisition, and the B/G and L
+  // acquisitions with the I/Q image left in.
   localparam int LINE_SAMPLES = 3456;
 
   task automatic run_standards();
@@ -1731,6 +1732,112 @@ module atvd_tb;
   endtask
 
   // ==========================================================================
+  // Carrier acquisition with the I/Q image
+  // ==========================================================================
+  // LMS_ENABLE is low, so the corrector weight stays 0 and the imbalance of
+  // the stimulus leaves the image of every sound carrier in the signal.  The
+  // loop acquires only on the training windows of a locked sync detector,
+  // so the 40 lines to CARRIER_LOCK count from the line start at which
+  // SYNC_LOCK is first read, by LINE_COUNT.  The carrier lies within 3 kHz
+  // of nominal, where no false lock exists, so CARRIER_LOCK must not fall
+  // once set.  The case stops 16 line starts after CARRIER_LOCK, twice the
+  // 8 windows that a drop takes, and CARRIER_FREQ must then lie within
+  // 100 Hz of the carrier.  The outputs are compared with the model up to
+  // there.
+  localparam int IMAGE_HOLD_LINES = 16;
+
+  task automatic image_acquisition(input string name);
+    logic [15:0] status;
+    logic [15:0] count;
+    logic [15:0] word;
+    int          errors_before;
+    int          lines;
+    int          sync_line;
+    int          lock_line;
+    real         error;
+    real         lock_error;
+    bit          synced;
+    bit          sync_lost;
+    bit          locked;
+    bit          done;
+
+    errors_before = checker_errors();
+    start_case(name);
+    {synced, sync_lost, locked, done} = '0;
+    sync_line  = 0;
+    lock_line  = 0;
+    lines      = 0;
+    error      = 0.0;
+    lock_error = 0.0;
+    while (!done && u_adc.next < u_adc.count) begin
+      wait_ns(POLL_NS);
+      read_register(REG_STATUS, status);
+      read_register(REG_LINE_COUNT, count);
+      lines = int'(count);
+      if (!synced && !status[SYNC_LOCK]) continue;
+
+      // Sync lock, held once set
+      if (!synced) begin
+        synced    = 1'b1;
+        sync_line = lines;
+      end
+      if (!status[SYNC_LOCK] && !sync_lost) begin
+        sync_lost = 1'b1;
+        fail($sformatf("%s: SYNC_LOCK fell %0d line starts after it was set", name, lines - sync_line));
+      end
+
+      // Carrier lock within 40 lines, held
+      if (status[CARRIER_LOCK] && !locked) begin
+        locked    = 1'b1;
+        lock_line = lines;
+        read_register(REG_CARRIER_FREQ, word);
+        lock_error = carrier_error(word);
+      end
+      if (!locked && lines - sync_line > CARRIER_LOCK_LINES) begin
+        done = 1'b1;
+        read_register(REG_CARRIER_FREQ, word);
+        fail($sformatf("%s: no CARRIER_LOCK %0d line starts after SYNC_LOCK, limit %0d, CARRIER_FREQ %0.0f Hz off the carrier",
+                       name, lines - sync_line, CARRIER_LOCK_LINES, carrier_error(word)));
+      end
+      if (locked && !status[CARRIER_LOCK]) begin
+        done = 1'b1;
+        read_register(REG_CARRIER_FREQ, word);
+        fail($sformatf("%s: CARRIER_LOCK fell %0d line starts after it was set, CARRIER_FREQ %0.0f Hz off the carrier",
+                       name, lines - lock_line, carrier_error(word)));
+      end
+
+      // Frequency at the end
+      if (locked && !done && lines - lock_line >= IMAGE_HOLD_LINES) begin
+        done = 1'b1;
+        read_register(REG_CARRIER_FREQ, word);
+        error = carrier_error(word);
+        if (error > SETTLED_HZ || error < -SETTLED_HZ)
+          fail($sformatf("%s: CARRIER_FREQ %0.0f Hz off the carrier %0d line starts after CARRIER_LOCK, limit %0.0f Hz",
+                         name, error, lines - lock_line, SETTLED_HZ));
+      end
+    end
+    if (!synced)
+      fail($sformatf("%s: SYNC_LOCK never set", name));
+    else if (!done)
+      fail($sformatf("%s: the case ended %0d line starts after SYNC_LOCK, before its checks were decided",
+                     name, lines - sync_line));
+    if (locked)
+      note($sformatf("%s: SYNC_LOCK at line start %0d, CARRIER_LOCK %0d later %0.0f Hz off, %0.0f Hz off at line start %0d",
+                     name, sync_line, lock_line - sync_line, lock_error, error, lines));
+
+    u_cvbs.checking      = 1'b0;
+    u_audio.checking     = 1'b0;
+    u_agc.checking       = 1'b0;
+    u_cvbs.gaps_allowed  = 1'b1;
+    u_audio.gaps_allowed = 1'b1;
+    u_adc.enabled        = 1'b0;
+    note($sformatf("%s: stopped after %0d samples, %0d CVBS words, %0d audio frames, %0d agc updates compared, %0d errors",
+                   name, u_adc.next, u_cvbs.words, u_audio.frames, u_agc.position, checker_errors() - errors_before));
+    u_cvbs.words   = 0;
+    u_audio.frames = 0;
+  endtask
+
+  // ==========================================================================
   // I/Q estimator on a picture
   // ==========================================================================
   // The capture ranges lie on the sync tip and the back porch, so the picture
@@ -1809,6 +1916,8 @@ module atvd_tb;
     run_case("mirror_bg");
     weight_approach("mirror_grey");
     run_case("vertical");
+    image_acquisition("image_bg");
+    image_acquisition("image_l");
   endtask
 
   // ==========================================================================
@@ -2253,7 +2362,7 @@ module atvd_tb;
       "workload":   watchdog_us = 3000.0;
       "restart":    watchdog_us = 600.0;
       "standards":  watchdog_us = 16000.0;
-      "signals":    watchdog_us = 12000.0;
+      "signals":    watchdog_us = 22000.0;
       "ppm":        watchdog_us = 3000.0;
       "trim":       watchdog_us = 3000.0;
       "fifo_rates": watchdog_us = 12000.0;
