@@ -56,6 +56,13 @@ IMAGE_LINES     = 74
 IMAGE_GAIN_DB   = -1.0
 IMAGE_PHASE_DEG = -5.0
 
+# L across the second field's vertical interval, which starts at frame line
+# 310 (0 being the first broad-pulse line).  Sync locks within 12 lines,
+# before the interval, and the case ends 21 lines after the picture returns
+# at line 335.
+L_FIELD_START = 296
+L_FIELD_LINES = 60
+
 # Level step during carrier acquisition, from -30 to -6 dBFS
 STEP_DB = 24.0
 
@@ -187,6 +194,13 @@ def build_cases():
                      sound=[Sound(tone_hz=1000.0, depth=0.8)],
                      gain_error_db=IMAGE_GAIN_DB, phase_error_deg=IMAGE_PHASE_DEG, seed=22),
             control_word("l", lms=0)),
+        # L colour bars, which start at white, through the second field's
+        # equalizing and broad pulses and its blank lines
+        "l_vertical": Case(
+            Settings(standard="l", samples=line_samples("l", L_FIELD_LINES),
+                     start_line=L_FIELD_START, video="bars",
+                     sound=[Sound(tone_hz=1000.0, depth=0.8)], seed=23),
+            control_word("l")),
         # Long B/G run for the output FIFO limits.  An audio FIFO overflow
         # needs 256 frames (5.3 ms) written while clk_aud reads none.
         "fifo_rates": Case(

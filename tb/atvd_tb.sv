@@ -287,6 +287,7 @@ module atvd_tb;
   int          info_ideal_re;
   int          info_ideal_im;
   int          info_carrier_error_hz;
+  int          info_start_line;
   bit          info_loops;
   logic [15:0] control;
 
@@ -355,6 +356,7 @@ module atvd_tb;
     info_ideal_re         = 0;
     info_ideal_im         = 0;
     info_carrier_error_hz = 0;
+    info_start_line       = 0;
     handle = open_case_file("info.txt");
     if (handle != 0) begin
       while ($fgets(line, handle)) begin
@@ -372,6 +374,7 @@ module atvd_tb;
           "ideal_weight_re":   items = $sscanf(value, "%d", info_ideal_re);
           "ideal_weight_im":   items = $sscanf(value, "%d", info_ideal_im);
           "carrier_error_hz":  items = $sscanf(value, "%d", info_carrier_error_hz);
+          "start_line":        items = $sscanf(value, "%d", info_start_line);
           "last_carrier_freq": begin
             items = $sscanf(value, "%d", info_carrier_freq);
             info_loops = (items == 1);
@@ -1426,11 +1429,12 @@ module atvd_tb;
   // The D/K, I and M/N cases end in carrier acquisition after 14 lines.  The
   // L case runs for 26 lines, long enough for its sync to lock within 12
   // lines and its carrier loop to take the level window and four acquisition
-  // windows after that.  Two L cases with the sound carrier at 80 %
+  // windows after that.  Three L cases with the sound carrier at 80 %
   // depth follow, checked at the registers: the sync lock with a 3 kHz tone,
-  // and the carrier acquisition from one line frequency off with a 1 kHz
-  // tone.  B/G runs in the standard change below, on a strong signal with
-  // both FM carriers at full deviation.  The other signal cases take a
+  // the sync lock across the second field's vertical interval on colour
+  // bars, and the carrier acquisition from one line frequency off with a
+  // 1 kHz tone.  B/G runs in the standard change below, on a strong signal
+  // with both FM carriers at full deviation.  The other signal cases take a
   // second run: the mirror cases for their estimator updates, one of them
   // checked at the weight registers, the vertical case for its field sync,
   // which starts at its line 22, with the carrier loop started one line
@@ -1444,6 +1448,7 @@ module atvd_tb;
     run_case("standard_i");
     run_case("standard_l");
     l_sync_lock("l_sound_3k");
+    l_sync_lock("l_vertical");
     l_acquisition("l_line_offset");
     run_case("standard_mn");
     run_case("standard_reserved");
@@ -1537,26 +1542,37 @@ module atvd_tb;
   // L sync lock and carrier acquisition
   // ==========================================================================
   // Every L line carries its sync, so the detector must lock after the first
-  // line's thresholds and eight hits, whatever the sound does, and then hold.
-  // The limit leaves two lines over that.  Lines are counted in samples taken
-  // from the first, which lies on the leading edge of a line sync.
+  // line's thresholds and eight hits, whatever the sound or the picture does,
+  // and then hold through every line, the vertical interval included.  The
+  // limit leaves two lines over that.  Lines are counted in samples taken
+  // from the first, which lies on the leading edge of a line sync.  Each fall
+  // fails on its own, so a case shows every drop.
   localparam real POLL_NS         = 2000.0;
   localparam int  SYNC_LOCK_LINES = 12;
+  localparam int  FRAME_LINES     = 625;
+
+  // The stimulus numbers frame lines from 0 at the first broad pulse, and
+  // the standard from 1
+  function automatic int frame_line(input real lines);
+    return (info_start_line + int'($floor(lines))) % FRAME_LINES + 1;
+  endfunction
 
   task automatic l_sync_lock(input string name);
     logic [15:0] status;
     int          errors_before;
+    int          falls;
     real         lines;
     real         locked_at;
     bit          locked;
+    bit          ever;
     bit          late;
-    bit          lost;
 
     errors_before = checker_errors();
     start_case(name);
     locked    = 1'b0;
+    ever      = 1'b0;
     late      = 1'b0;
-    lost      = 1'b0;
+    falls     = 0;
     lines     = 0.0;
     locked_at = 0.0;
     while (u_adc.next < u_adc.count) begin
@@ -1564,22 +1580,30 @@ module atvd_tb;
       read_register(REG_STATUS, status);
       lines = real'(u_adc.next) / real'(LINE_SAMPLES);
       if (status[SYNC_LOCK] && !locked) begin
-        locked    = 1'b1;
-        locked_at = lines;
-        if (lines > real'(SYNC_LOCK_LINES))
-          fail($sformatf("%s: SYNC_LOCK set %0.1f lines in, limit %0d", name, lines, SYNC_LOCK_LINES));
+        locked = 1'b1;
+        if (ever) begin
+          note($sformatf("%s: SYNC_LOCK set again %0.1f lines in (frame line %0d)", name, lines, frame_line(lines)));
+        end else begin
+          ever      = 1'b1;
+          locked_at = lines;
+          if (lines > real'(SYNC_LOCK_LINES))
+            fail($sformatf("%s: SYNC_LOCK set %0.1f lines in, limit %0d", name, lines, SYNC_LOCK_LINES));
+        end
       end
-      if (!locked && !late && lines > real'(SYNC_LOCK_LINES)) begin
+      if (!ever && !late && lines > real'(SYNC_LOCK_LINES)) begin
         late = 1'b1;
         fail($sformatf("%s: SYNC_LOCK not set after %0d lines", name, SYNC_LOCK_LINES));
       end
-      if (locked && !status[SYNC_LOCK] && !lost) begin
-        lost = 1'b1;
-        fail($sformatf("%s: SYNC_LOCK fell %0.1f lines in, after it was set at %0.1f lines", name, lines, locked_at));
+      if (locked && !status[SYNC_LOCK]) begin
+        locked = 1'b0;
+        falls++;
+        fail($sformatf("%s: SYNC_LOCK fell %0.1f lines in (frame line %0d), after it was set at %0.1f lines",
+                       name, lines, frame_line(lines), locked_at));
       end
     end
-    if (locked) note($sformatf("%s: SYNC_LOCK set %0.1f lines in", name, locked_at));
-    else        note($sformatf("%s: SYNC_LOCK never set in %0.1f lines", name, lines));
+    if (ever) note($sformatf("%s: SYNC_LOCK set %0.1f lines in (frame line %0d), %0d falls in %0.1f lines",
+                             name, locked_at, frame_line(locked_at), falls, lines));
+    else      note($sformatf("%s: SYNC_LOCK never set in %0.1f lines", name, lines));
     finish_case(name, errors_before);
   endtask
 
@@ -2361,7 +2385,7 @@ module atvd_tb;
     case (name)
       "workload":   watchdog_us = 3000.0;
       "restart":    watchdog_us = 600.0;
-      "standards":  watchdog_us = 16000.0;
+      "standards":  watchdog_us = 20000.0;
       "signals":    watchdog_us = 22000.0;
       "ppm":        watchdog_us = 3000.0;
       "trim":       watchdog_us = 3000.0;
