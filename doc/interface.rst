@@ -116,7 +116,9 @@ of that cycle is kept, so the counter reads 1. A read returns the value that
 the register holds in the cycle before edge 3 of the transfer (section 3.1),
 and an increment at edge 3 is seen by the next read. ADC_DROP and CVBS_SLIP
 count events of another clock domain, and a read made after that traffic has
-been idle for 16 clk_dsp cycles returns the exact count.
+been idle for 16 clk_dsp cycles returns the exact count. A sample refused at
+the last clk_adc edge before the clock stops is counted at the first edge
+after it restarts.
 
 CARRIER_FREQ is the top 16 bits of the carrier loop's 24-bit integrator, one
 LSB being 3.219 Hz (four LSBs of the 0.8047 Hz NCO word). IQ_WEIGHT_RE and
