@@ -277,6 +277,17 @@ the last sample of the next block, so the time constant is 65,536 samples
 because both terms lie in the shifted s12 range, so no saturation is built.
 The latency is 1 cycle.
 
+Until the estimate has settled, an ADC offset d beats with the picture carrier
+in the sync detector's envelope and can break the sync tip into short pulses.
+The first SYNC_LOCK comes about 10 lines after the remaining offset
+d exp(-t / 1.2 ms) has fallen below a fifth of the peak carrier a, so up to
+19 ln(5d / a) lines (and for an offset near a / 5 about 3 lines) later than
+without it, and the estimator's weight is free in that time. On B/G with its
+A2 sound and no imbalance, offsets of 100 to 300 codes moved the weight to
+2,000 to 3,500 LSBs (about -20 dB), and with a carrier of 1024 codes it stayed
+within 328 LSBs only from line 102 (200 codes) or 162 (300 codes) on
+(tests/unit/frontend/offset_settling.py, the front-end model from reset).
+
 The I/Q corrector forms y = x + w conj(x), where w is the Q15 weight pair
 (IQ_WEIGHT_RE, IQ_WEIGHT_IM, w = value / 2^15). Each of the four products is
 floor-shifted by 8 before the sum, the sum is rounded half up by the remaining
@@ -321,7 +332,8 @@ The sync detector works on an envelope, the sum of the last 8 powers
 those of f = (16 x[n] + (3 - 16j) x[n-1]) / 32 (floor), where
 x = (i >> 4) + j (q >> 4), taken one sample late. This is a zero on the L
 sound carrier at +3.75 MHz. The thresholds come from the envelope peak and
-floor of the previous line. Positions on a line count
+floor of the previous line, and for L from its floor and the blanking level.
+Positions on a line count
 in slot samples from the detected leading edge (position 0, the line_start
 flag), which lies 13 samples (0.96 us) after the 50% point of the sync edge at
 the ADC because of the half-band delay and the envelope average. The
@@ -330,8 +342,8 @@ thresholds and sample ranges are listed below.
 =============================  =================================  ====================
 quantity                       negative modulation                L (positive)
 =============================  =================================  ====================
-sync threshold                 peak x 49/64 (0.875 amplitude)     floor + (peak -
-                                                                  floor) / 16
+sync threshold                 peak x 49/64 (0.875 amplitude)     floor + (blanking -
+                                                                  floor) / 2
 porch bound                    peak x 3/8 (0.61 amplitude)        as sync threshold
 carrier training window        positions 18 to 49, sync tip       80 to 111, porch
 estimator capture, level 1     28 to 42 (M/N 20 to 34), sync tip  14 to 28, sync
@@ -354,10 +366,21 @@ the same line, therefore cannot separate the tip from the porch while the
 sound is in the envelope. The zero passes the picture carrier with a gain of
 1.0, so the L envelope keeps the scale of the others, and it leaves 0.010 of
 the sound carrier's amplitude against the picture's (0.031 at a tuner offset
-of 105 kHz). The L floor is then the picture's own sync level, and the
-threshold lies between the tip and the blanking level for every picture, at
-most 1/16 of the peak power above the floor for a white line and about 1/16 of
-the blanking power for a black one. The zero's output is 13 bits wide and
+of 105 kHz). The L floor is then the picture's own sync level.
+
+The L threshold lies halfway between the floor and the blanking level, which
+is the envelope 24 samples after the end of each line sync (a pulse of 48 to
+80 samples), on the back porch. A threshold taken from the line's peak would
+follow the picture: 1/16 of the peak power lies just below the blanking
+power after a line with white but near the floor after a blank line, and the
+8-sample envelope crosses the two about 6 samples apart on the sync edge.
+Every line after such a change would then fall outside the 4-sample hit range
+of a locked detector, which does not move position 0 by more than one sample,
+and 16 such lines would drop the lock after each vertical interval. Until the
+first line sync has been measured, and again once 16 lines in a row have
+missed, the threshold is the floor plus 1/16 of the line's spread, which lies
+below the blanking level for every picture, so the first line syncs are found
+as before. The zero's output is 13 bits wide and
 enters the envelope one sample late, so that its adders do not lie ahead of
 the squaring multiplier. This places the L position 0 about one sample later
 than it would be otherwise.
@@ -392,7 +415,7 @@ D/K       broad       20     -1 to 360       0            skipped
 I         normal      388    -2 to 54        380          18 to 49
 I         equalizing  40     -3 to 23        4            18 to 28
 I         broad       20     -3 to 360       0            skipped
-L         normal      326    72 to 115       318          79 to 112
+L         normal      380    72 to 119       372          80 to 111
 L         equalizing  40     36 to 420       4            80 to 111
 L         broad       20     373 to 420      0            skipped
 M/N       normal      376    0 to 53         368          18 to 49
@@ -429,12 +452,11 @@ B/G, line timing +300 ppm  170    52 to 55     3
 B/G, line timing -300 ppm  170    54 to 56     5
 =========================  =====  ===========  ============
 
-The L porch is flat from 72, after the end of the sync at 54 to 60, to 115,
-ahead of the white step at 133 to 138 (50% points), which rings about 18
+The L porch is flat from 72, after the end of the sync at 59 to 60, to 119,
+ahead of the white step at 137 to 138 (50% points), which rings about 18
 samples (1.3 us) ahead of its 50% point. The L window lies on the flat porch
-at 80 to 111, 8 and 4 samples from its ends. The L line start moves by one
-sample between lines (windows seen from 79 to 112), and both edges of the
-porch move with the sync width and the picture. In the L signals of make
+at 80 to 111, 8 samples from both ends, and both edges of the porch move with
+the sync width and the picture. In the L signals of make
 unit_frontend_rtl a grey picture and a ramp that starts at black leave the
 porch flat well past the window.
 
@@ -752,7 +774,7 @@ cycle   budget                                        register
 The cosine and sine that carry the correction from sample n are in their
 register in cycle 8, which is the earliest cycle 0 of sample n+1, so the round
 trip is 8 cycles against the limit of 9 and the correction applies from
-sample n+1. The frequency detector runs in cycles 3 to 9 beside the loop and
+sample n+1. The frequency detector runs in cycles 3 to 10 beside the loop and
 acts only at the end of a window. The round trip is asserted on every sample
 in the carrier-loop unit testbench (make unit_video), because the top-level
 testbench cannot see it at the ports.
@@ -799,27 +821,83 @@ whole turns made between windows. With the NCO off by k times 15.625 kHz the
 phase turns k times per line, every window starts at the same phase, the
 phase error sums to zero and the integrator holds the wrong frequency while
 the carrier rotates once per line. The phase inside the window still moves by
-25 x 2 pi k f_line / 13.5 MHz (0.18 rad for k = 1). At the equilibrium of the
-integral path the proportional corrections inside the window also sum to
-zero, so the frequency detector reads the true frequency error of such a
-false lock.
+22 x 2 pi k f_line / 13.5 MHz over the products of the frequency detector
+(0.16 rad for k = 1). At the equilibrium of the integral path the
+proportional corrections inside the window also sum to zero, so the frequency
+detector reads the true frequency error of such a false lock.
 
 The frequency detector works on the normalized samples shifted right by 3 and
-limited to plus or minus 2047. Each window sample passes a 7-tap binomial
-filter (1, 6, 15, 20, 15, 6, 1)/64 that runs only inside the window, and each
-filtered sample from the seventh on forms the cross product
-I[n-1] Q[n] - Q[n-1] I[n] with its predecessor. The products (25 in a 32-sample
-window) are added into a 24-bit accumulator fd that saturates at plus or minus
-(2^23 - 1). A window is full when it holds 25 products. Only a full window
-acts at its end (level, acquisition step and mode), because the gains and
-thresholds of section 3.1.4 hold for 25 products. A shorter window, such as
-one that the level gate cuts short, ends without effect. The sum of
-cross products telescopes to the phase change between the first and last
-samples, so a sound carrier of relative amplitude s adds up to 2s rad of
-phase noise at the two ends (0.4 rad for the B/G main carrier, a false reading
-of up to 34 kHz). The filter's response ((1 + cos w) / 2)^3 is -65 dB at
-5.5 MHz, -36 dB at 4.5 MHz and below -90 dB at 6.0 and 6.5 MHz, which leaves
-under 550 Hz of error in the worst standard (M/N).
+limited to plus or minus 4095, so that the L sound on the porch (up to 2.9
+times the carrier there) reaches its filter without clipping. Each window
+sample passes a 7-tap binomial filter (1, 6, 15, 20, 15, 6, 1)/64 and then
+three complex zeros of its standard, and each filtered sample from the
+eleventh on forms the cross product I[n-1] Q[n] - Q[n-1] I[n] with its
+predecessor. The filters run only inside the window. The products (22 in a
+32-sample window) are added into a 24-bit accumulator fd that saturates at
+plus or minus (2^23 - 1). A window is full when it holds 22 products. Only a
+full window acts at its end (level, acquisition step and mode), because the
+gains and thresholds of section 3.1.4 hold for 22 products. A shorter window,
+such as one that the level gate cuts short, ends without effect.
+
+The sum of cross products telescopes to the phase change between the first
+and last samples, so a carrier of relative amplitude s that the filters pass
+adds up to 2s rad of error at the two ends (0.45 rad for the B/G main sound,
+a false reading of up to 44 kHz). The binomial response ((1 + cos w) / 2)^3 is
+-65 dB at 5.5 MHz, -36 dB at 4.5 MHz and below -90 dB at 6.0 and 6.5 MHz. An
+I/Q imbalance adds images of the sound carriers below the picture carrier,
+where the binomial filter passes them (0.24 MHz below it for the B/G second
+carrier and 0.5 to 1.22 MHz for the others), and the picture carrier's own
+image at +5.5 MHz (+3.5 MHz for M/N). The three zeros of each standard lie on
+the strongest of these, as listed below. Each zero forms z[n] - c z[n-1] with
+c = (re + j im) / 128, and the gain g brings the cascade to unity at DC. The
+binomial sum is multiplied by g / 4096 and carries three fraction bits through
+the zeros, and the result is rounded to 12 bits and limited to plus or minus
+2047 for the product. One complex multiplier serves the gain and the three
+zeros in turn, one per cycle.
+
+========  =========================  ==============================  =====
+standard  zeros (MHz from picture)   coefficients (re, im)           g
+========  =========================  ==============================  =====
+B/G       -0.242, +5.5, +6.75        (127, -14) (-107, 70) (-128, 0)  1219
+D/K       -1.0, -0.758, +5.5         (114, -57) (120, -44) (-107, 70) 1668
+I         -0.5, +6.0, +5.5           (125, -30) (-120, 44) (-107, 70) 577
+L         -1.0, +6.5, +5.5           (114, -57) (-127, 15) (-107, 70) 292
+M/N       -1.05, +3.5, +4.6          (113, -60) (-7, 127) (-69, 108)  417
+========  =========================  ==============================  =====
+
+The error that the carriers of the acquisition cases leave, with the image
+22.8 dB below each carrier (section 3.2.5), is the sum of 2s |H(f)| / |H(0)|
+over the sound carriers, their images and the picture carrier's image, read
+as a frequency over the 22 products. It is given below against that of the
+binomial filter alone (over 25 products), with the L sound at its 80% peak
+against the porch. The image of the B/G main carrier lies on the picture
+carrier, where no zero can reach it. Its FM turns it by at most 0.26 rad in a
+window, which leaves up to 400 Hz more in B/G.
+
+In the tracking mode the proportional corrections inside the window turn the
+detector's samples as well. At the equilibrium of the integral path they sum
+to zero, but when the loop enters tracking off in phase, or while the
+integrator recovers from the kick of a pull-in (about 1 kHz per radian
+pulled in), they pull back the phase drift of the whole line since the last
+window, and fd reads many times the frequency error (up to 800,000 for 6 to
+8 windows after a lock taken 180 degrees off). The lock-loss test therefore
+adds the pull-back to fd. The phase errors of window positions 4 to 25, which
+reach the products through the filters' delay of about 5 samples, are
+summed, and the sum times the last product's dot product
+I[n-1] I[n] + Q[n-1] Q[n], shifted right by 12, times 201 / 4096
+(32 x 2 pi / 2^24 at that shift, floor) is added to fd with saturation. The
+acquisition test and step read fd alone, because no proportional term acts in
+that mode.
+
+========  ===============  =====================
+standard  error (Hz)       binomial filter alone
+========  ===============  =====================
+B/G       45               1,260
+D/K       11               3,510
+I         69               2,690
+L         240              20,100
+M/N       460              5,390
+========  ===============  =====================
 
 3.1.4 Gains, modes and lock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -835,7 +913,7 @@ term                       definition                  value
 proportional, per sample   32 A 2 pi / 2^24            0.049 to 0.098 rad/rad
 integral, per sample       A 2 pi / 2^30               2.4e-5 to 4.8e-5
 integral, per line         Ki 864 / Kp                 0.42
-frequency step, per        25 x 4 A_f^2 2 pi / 2^30    0.15 to 0.61
+frequency step, per        22 x 4 A_f^2 2 pi / 2^30    0.135 to 0.54
 window (acquisition)
 =========================  ==========================  ========================
 
@@ -847,8 +925,8 @@ frequency of w radians per sample. At the crossover of 0.049 to 0.098 rad per
 sample the phase margin is 84 to 87 degrees with the integral term, and the
 gain margin is a factor of 20. The integral gain per line does not depend on
 the level, because both terms scale with A. The
-acquisition step is a first-order frequency loop with a gain between 0.15 and
-0.61 per window, so it converges without overshoot. The two modes are decided
+acquisition step is a first-order frequency loop with a gain between 0.135
+and 0.54 per window, so it converges without overshoot. The two modes are decided
 at the end of every full window, on the thresholds below.
 
 ===========  ==============================================  =====================
@@ -856,16 +934,17 @@ mode         action                                          leave when
 ===========  ==============================================  =====================
 acquire      integ += 4 fd (saturating) at the end of a      abs(fd) < 8192 for 4
              full window, no P or I term                     full windows in a row
-                                                             (670 to 2690 Hz)
-track        P and I terms on every window sample after      abs(fd) >= 32768 for
-             the first                                       8 full windows in a row
-                                                             (2.7 to 10.7 kHz)
+                                                             (760 to 3050 Hz)
+track        P and I terms on every window sample after      abs(fd + pull-back)
+             the first                                       >= 32768 for 8 full
+                                                             windows in a row
+                                                             (3.05 to 12.2 kHz)
 ===========  ==============================================  =====================
 
 The lock threshold lies below half the line frequency (7.8 kHz) at every
-level, and a false lock at one line frequency reads at least 47,600, above the
+level, and a false lock at one line frequency reads at least 41,900, above the
 lock-loss threshold. At the lowest level the lock-loss threshold corresponds
-to 10.7 kHz, above half the line frequency, so a tracking loop pushed more
+to 12.2 kHz, above half the line frequency, so a tracking loop pushed more
 than 7.8 kHz off may first settle into a false lock at one line frequency,
 which then reads above the threshold and is dropped. The frequency step
 enters the integrator only and at the end of the window, a sample-defined
@@ -885,27 +964,53 @@ same check.
 case            standard  offset (Hz)   lines to lock  release    error (Hz)  phase (deg)
                                                        1.0
 ==============  ========  ============  =============  =========  ==========  ===========
-zero            B/G       0             4.7            4.7        -2.0        -0.02
-3 kHz           B/G       3000          6.7            8.7        -2.9        -0.01
--5 kHz          D/K       -5000         6.7            6.7        -0.2        -0.29
-+1 line         B/G       15625         9.7            18.7       -3.1        -0.04
--1 line         I         -15625        9.7            13.7       0.5         0.03
-+3 lines        B/G       46875         10.7           18.7       -3.1        -0.03
--4 lines        D/K       -62500        11.7           19.7       -0.1        -0.24
-+2 lines        L         31250         15.8           18.8       0.7         -0.64
-+1 line         M/N       15734         10.7           6.7        5.3         0.24
-step +1 line    B/G       0, then       18.7 after     20.7       -3.8        -0.03
+zero            B/G       0             4.7            4.7        -2.2        -0.01
+3 kHz           B/G       3000          6.7            8.7        -3.1        -0.01
+-5 kHz          D/K       -5000         8.7            6.7        0.0         -0.30
++1 line         B/G       15625         9.7            18.7       -3.8        -0.03
+-1 line         I         -15625        11.7           13.7       0.5         0.03
++3 lines        B/G       46875         10.7           18.7       -2.8        -0.03
+-4 lines        D/K       -62500        13.7           19.7       -0.1        -0.24
++2 lines        L         31250         14.8           18.8       0.5         -0.64
++1 line         M/N       15734         10.7           6.7        5.2         0.24
+step +1 line    B/G       0, then       17.7 after     20.7       -3.6        -0.03
                           +15625        the step
-step -2 lines   B/G       1000, then    18.7 after     25.7       -3.4        -0.03
+step -2 lines   B/G       1000, then    19.7 after     25.7       -3.4        -0.03
                           -31250        the step
 ==============  ========  ============  =============  =========  ==========  ===========
 
-Every case locks within 19 lines of its start or step, and against the
-48-sample window of release 1.0 the lines to lock move by -9 to +4. The same
-target also runs the two step cases with the lock-loss threshold raised out of
-reach. They then end 15,627 and 31,279 Hz off the carrier while the window
-phase stays within 1.7 degrees, which is the false lock that the frequency
-detector removes.
+Every case locks within 20 lines of its start or step. The same target also
+runs the two step cases with the lock-loss threshold raised out of reach.
+They then end 15,627 and 31,279 Hz off the carrier while the window phase
+stays within 1.7 degrees, which is the false lock that the frequency detector
+removes.
+
+The same target runs the front end and the carrier loop together from a chip
+reset on a continuous signal at the ADC with the standard's own sound
+carriers (main at -13 dB, for B/G, D/K and M/N the second at -20 dB, FM with
+25 kHz deviation, 12.5 kHz for M/N, and for L one AM carrier at -10 dB, 80%)
+and an imbalance of -1.0 dB and -5 degrees (image at -22.8 dB), at tuner
+offsets of 0, plus or minus 1.5 and plus or minus 3 kHz, with LMS_ENABLE low
+and high (--image). Each case must lock within 40 lines of SYNC_LOCK, stay
+locked to the end of 110 lines and end within 100 Hz. All 50 cases pass. The
+results per standard are given below against those of release 1.2 in the
+same run, in lines from SYNC_LOCK to CARRIER_LOCK over the five offsets.
+
+========  ==========  ================  ==========  ==================================
+standard  LMS_ENABLE  lines to lock     error (Hz)  release 1.2
+========  ==========  ================  ==========  ==================================
+B/G       low         5.1 to 11.1       18.2        15.1 to 45.1, one lost at 24.1
+B/G       high        5.1 to 11.1       3.4         15.1 to 23.1, one lost at 24.1
+D/K       low         4.1 to 7.1        4.8         52.1 to 57.1 or never, one lost
+D/K       high        4.1 to 7.1        1.4         16.1 to 29.1, one lost at 31.1
+I         low         4.1 to 7.1        11.8        4.1 to 7.1, one lost at 14.1
+I         high        4.1 to 7.1        1.7         4.1 to 7.1, one lost at 14.1
+L         low         4.1 to 7.1        9.0         never in 3, 4.1 in 2 (one lost)
+L         high        4.1 to 7.1        1.9         4.1 to 36.1
+M/N       low         4.1 to 7.1        13.6        18.1 to 93.1, two lost
+M/N       high        4.1 to 7.1        8.6         16.1 to 34.1
+========  ==========  ================  ==========  ==================================
+
 The top-level testbench starts the loop one line frequency off in its signals
 run (section 10.3).
 
@@ -2861,13 +2966,21 @@ standards                D/K, I and M/N for 14 lines, L for 26, the reserved cod
                          false lock by the rules of section 3.1.4. B/G runs on a strong
                          signal with both FM carriers at full deviation with a 15 kHz
                          tone, compared until a last step changes it to L without a soft
-                         reset, and the AGC must step within two lines
+                         reset, and the AGC must step within two lines. l_vertical
+                         (L colour bars from white across the second field's vertical
+                         interval, 80 % AM sound) must set SYNC_LOCK within 12 lines
+                         and hold it to the end
 signals                  the B/G mirror case, mirror_grey (main sound carrier alone on
                          the mirror of a flat grey picture, in which every IQ_WEIGHT load
                          must come closer to the correcting weight until it lies within
                          -40 dB, and stay there), and the vertical interval from the
                          carrier one line frequency off with a 24 dB level step during
-                         acquisition, each in full with the loop registers compared
+                         acquisition, each in full with the loop registers compared.
+                         image_bg and image_l (colour bars, the standard's sound, an
+                         imbalance of -1.0 dB and -5 degrees, LMS_ENABLE low, carrier
+                         2 kHz off) must set CARRIER_LOCK within 40 lines of SYNC_LOCK,
+                         hold it, and read CARRIER_FREQ within 100 Hz of the carrier 16
+                         lines after the lock
 ppm                      clk_aud 200 ppm off nominal in each direction, clk_vid first
                          3,000 ppm fast and then 6,000 ppm slow for a quarter of the run
                          each, so that the CVBS fill leaves its band in a run this short,
