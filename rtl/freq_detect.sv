@@ -168,8 +168,7 @@ module freq_detect (
   // Three complex zeros per standard, (re + j im) / 128, on the sound images
   // that an I/Q imbalance puts below the picture carrier and on the sound
   // carriers and picture image above it. The gain, over 4096, brings the
-  // cascade to unity at DC with 3 fraction bits. One complex multiplier
-  // serves the gain in cycle 1 and the zeros in cycles 2 to 4.
+  // cascade to unity at DC with 3 fraction bits.
   logic signed [11:0] gain;
   logic signed [11:0] zero_re [3];
   logic signed [11:0] zero_im [3];
@@ -209,8 +208,11 @@ module freq_detect (
     endcase
   end
 
-  // zero_stage[k] is high k + 1 cycles after a window sample
-  logic [4:1]         zero_stage;
+  // A window sample's steps follow each other two cycles apart on one
+  // two-stage complex multiplier: the gain from cycle 1, the zeros from
+  // cycles 3, 5 and 7, each result taken two cycles after its operands. The
+  // last is taken in cycle 9, before the next sample's first in cycle 11.
+  logic [10:1]        step;
   logic signed [20:0] zero_i;
   logic signed [20:0] zero_q;
   logic signed [20:0] zero_last_i [3];
@@ -218,17 +220,12 @@ module freq_detect (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      zero_stage <= '0;
+      step <= '0;
     end else begin
-      zero_stage <= {zero_stage[3:1], sum_window};
+      step <= {step[9:1], sample && window};
     end
   end
 
-  // shared complex multiplier
-  logic signed [11:0] filtered_i;
-  logic signed [11:0] filtered_q;
-  logic signed [11:0] last_i;
-  logic signed [11:0] last_q;
   logic signed [20:0] operand_i;
   logic signed [20:0] operand_q;
   logic signed [11:0] coefficient_re;
@@ -236,46 +233,67 @@ module freq_detect (
   logic signed [33:0] product_re;
   logic signed [33:0] product_im;
 
-  // Cycle 5 forms filtered x conj(last): the real part is the dot product
-  // and the imaginary part the cross product I[n-1] Q[n] - Q[n-1] I[n].
   always_comb begin
     operand_i      = 21'(sum_i);
     operand_q      = 21'(sum_q);
     coefficient_re = gain;
     coefficient_im = 12'sd0;
     for (int index = 0; index < 3; index++) begin
-      if (zero_stage[index+1]) begin
+      if (step[2*index+3]) begin
         operand_i      = zero_last_i[index];
         operand_q      = zero_last_q[index];
         coefficient_re = zero_re[index];
         coefficient_im = zero_im[index];
       end
     end
-    if (zero_stage[4]) begin
-      operand_i      = 21'(filtered_i);
-      operand_q      = 21'(filtered_q);
-      coefficient_re = last_i;
-      coefficient_im = -last_q;
-    end
   end
 
-  assign product_re = 34'(operand_i * coefficient_re) - 34'(operand_q * coefficient_im);
-  assign product_im = 34'(operand_q * coefficient_re) + 34'(operand_i * coefficient_im);
+  product_pair #(
+    .AW       (21),
+    .BW       (12),
+    .SPLIT    (6),
+    .SUBTRACT (1'b1),
+    .ROUND    (0)
+  ) u_zero_re (
+    .clk     (clk),
+    .a0      (operand_i),
+    .b0      (coefficient_re),
+    .a1      (operand_q),
+    .b1      (coefficient_im),
+    .product (product_re)
+  );
 
+  product_pair #(
+    .AW       (21),
+    .BW       (12),
+    .SPLIT    (6),
+    .SUBTRACT (1'b0),
+    .ROUND    (0)
+  ) u_zero_im (
+    .clk     (clk),
+    .a0      (operand_q),
+    .b0      (coefficient_re),
+    .a1      (operand_i),
+    .b1      (coefficient_im),
+    .product (product_im)
+  );
+
+  // gain result in cycle 3, zero results in cycles 5, 7 and 9
   always_ff @(posedge clk) begin
-    if (sum_window) begin
+    if (step[3]) begin
       zero_i <= 21'((product_re + 34'sd2048) >>> 12);
       zero_q <= 21'((product_im + 34'sd2048) >>> 12);
-    end else if (zero_stage[1] || zero_stage[2] || zero_stage[3]) begin
+    end else if (step[5] || step[7] || step[9]) begin
       zero_i <= zero_i - 21'((product_re + 34'sd64) >>> 7);
       zero_q <= zero_q - 21'((product_im + 34'sd64) >>> 7);
     end
   end
 
-  // each zero keeps its input of the last window sample
+  // each zero keeps its input of the last window sample, taken after the
+  // zero's own operands have been read
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
-      if (zero_stage[index+1] && !dsp_quiesce) begin
+      if (step[2*index+5] && !dsp_quiesce) begin
         zero_last_i[index] <= zero_i;
         zero_last_q[index] <= zero_q;
       end
@@ -283,11 +301,15 @@ module freq_detect (
   end
 
   // ----------------------------------------------------------------------------
-  // Cross product
+  // Cross and dot products
   // ----------------------------------------------------------------------------
-  // limited to 12 bits in cycle 5, product registered for cycle 6
-  logic [7:2]         pair_stage;
-  logic               product_ready;
+  // I[n-1] Q[n] - Q[n-1] I[n] and I[n-1] I[n] + Q[n-1] Q[n] of the filtered
+  // samples, operands in cycle 10, products in cycle 12
+  logic signed [11:0] filtered_i;
+  logic signed [11:0] filtered_q;
+  logic signed [11:0] last_i;
+  logic signed [11:0] last_q;
+  logic [14:2]        pair_stage;
   logic signed [24:0] cross_product;
   logic signed [24:0] dot_product;
 
@@ -302,15 +324,14 @@ module freq_detect (
     return reduced[11:0];
   endfunction
 
-  assign filtered_i    = limit_filtered(zero_i);
-  assign filtered_q    = limit_filtered(zero_q);
-  assign product_ready = pair_stage[6];
+  assign filtered_i = limit_filtered(zero_i);
+  assign filtered_q = limit_filtered(zero_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_stage <= '0;
     end else begin
-      pair_stage <= {pair_stage[6:2], sum_pair};
+      pair_stage <= {pair_stage[13:2], sum_pair};
     end
   end
 
@@ -318,20 +339,43 @@ module freq_detect (
     if (!rst_keep_n) begin
       last_i <= 12'sd0;
       last_q <= 12'sd0;
-    end else if (zero_stage[4] && !dsp_quiesce) begin
+    end else if (step[10] && !dsp_quiesce) begin
       last_i <= filtered_i;
       last_q <= filtered_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (zero_stage[4]) begin
-      cross_product <= 25'(product_im);
-      dot_product   <= 25'(product_re);
-    end
-  end
+  product_pair #(
+    .AW       (12),
+    .BW       (12),
+    .SPLIT    (6),
+    .SUBTRACT (1'b1),
+    .ROUND    (0)
+  ) u_cross (
+    .clk     (clk),
+    .a0      (last_i),
+    .b0      (filtered_q),
+    .a1      (last_q),
+    .b1      (filtered_i),
+    .product (cross_product)
+  );
 
-  // accumulate over the window, saturating at +-(2**23 - 1)
+  product_pair #(
+    .AW       (12),
+    .BW       (12),
+    .SPLIT    (6),
+    .SUBTRACT (1'b0),
+    .ROUND    (0)
+  ) u_dot (
+    .clk     (clk),
+    .a0      (last_i),
+    .b0      (filtered_i),
+    .a1      (last_q),
+    .b1      (filtered_q),
+    .product (dot_product)
+  );
+
+  // accumulate over the window in cycle 12, saturating at +-(2**23 - 1)
   logic signed [23:0] fd;
   logic signed [24:0] fd_sum;
   logic signed [23:0] fd_next;
@@ -348,6 +392,14 @@ module freq_detect (
     end
   end
 
+  // window decisions, from the sample after the window end
+  logic       pending;
+  logic       pending_full;
+  logic       pending_active;
+  logic       decide;
+
+  assign decide = sample && pending;
+
   // ----------------------------------------------------------------------------
   // Pull-back of the proportional term
   // ----------------------------------------------------------------------------
@@ -356,13 +408,15 @@ module freq_detect (
   // back the whole drift since the last window. The lock-loss test adds them
   // back: the phase errors of positions 4 to 25, which act on the products'
   // samples through the filters' delay, times the last product's dot product
-  // and 32 x 2 pi / 2^24 (201 / 4096 after the dot's shift by 12).
+  // and 32 x 2 pi / 2^24 (201 / 4096 after the dot's shift by 12). The
+  // product is formed after every product of the window, in cycles 12 to 14.
   logic [4:0]         position;
   logic [4:0]         position_now;
   logic signed [20:0] pull_sum;
-  logic signed [32:0] pull_product;
-  logic signed [28:0] pull_term;
+  logic signed [11:0] pull_dot;
+  logic signed [33:0] pull_product;
   logic signed [40:0] pull_scaled;
+  logic signed [28:0] pull_term;
 
   assign position_now = continued ? position : 5'd0;
 
@@ -374,7 +428,7 @@ module freq_detect (
       if (window) begin
         position <= (position_now == PULL_LAST + 5'd1) ? position_now : position_now + 5'd1;
       end
-      if (window_end) begin
+      if (decide) begin
         pull_sum <= 21'sd0;
       end else if (window && position_now >= PULL_FIRST && position_now <= PULL_LAST) begin
         pull_sum <= pull_sum + 21'(error);
@@ -382,14 +436,28 @@ module freq_detect (
     end
   end
 
+  assign pull_dot = 12'(dot_product >>> 12);
+
+  product_pair #(
+    .AW       (21),
+    .BW       (12),
+    .SPLIT    (6),
+    .SUBTRACT (1'b0),
+    .ROUND    (0)
+  ) u_pull (
+    .clk     (clk),
+    .a0      (pull_sum),
+    .b0      (pull_dot),
+    .a1      (21'sd0),
+    .b1      (12'sd0),
+    .product (pull_product)
+  );
+
   assign pull_scaled = (41'(pull_product) <<< 7) + (41'(pull_product) <<< 6) + (41'(pull_product) <<< 3)
                        + 41'(pull_product);
 
   always_ff @(posedge clk) begin
-    if (pair_stage[6]) begin
-      pull_product <= 33'(pull_sum) * 33'(dot_product >>> 12);
-    end
-    if (pair_stage[7]) begin
+    if (pair_stage[14]) begin
       pull_term <= 29'(pull_scaled >>> 12);
     end
   end
@@ -426,14 +494,30 @@ module freq_detect (
     end
   end
 
-  // window end: acquisition step and lock decision
+  // ----------------------------------------------------------------------------
+  // Acquisition step and lock decision
+  // ----------------------------------------------------------------------------
+  // They act at the sample after the window end, when the window's last
+  // product and pull-back have arrived.
   logic [3:0] count;
   logic       below_lock;
   logic       above_drop;
 
+  always_ff @(posedge clk or negedge rst_keep_n) begin
+    if (!rst_keep_n) begin
+      pending        <= 1'b0;
+      pending_full   <= 1'b0;
+      pending_active <= 1'b0;
+    end else if (sample && !dsp_quiesce) begin
+      pending        <= window_end;
+      pending_full   <= window_full;
+      pending_active <= active;
+    end
+  end
+
   assign below_lock = (fd < LOCK_THRESHOLD) && (fd > -LOCK_THRESHOLD);
   assign above_drop = (fd_track >= DROP_THRESHOLD) || (fd_track <= -DROP_THRESHOLD);
-  assign fd_apply   = window_end && active && window_full && !track;
+  assign fd_apply   = decide && pending_active && pending_full && !track;
 
   always_comb begin
     if (fd > 24'sd2097151) begin
@@ -451,9 +535,9 @@ module freq_detect (
       track <= 1'b0;
       count <= 4'd0;
     end else if (!dsp_quiesce) begin
-      if (sample && window_end) begin
+      if (decide) begin
         fd <= 24'sd0;
-        if (active && window_full) begin
+        if (pending_active && pending_full) begin
           if (!track) begin
             if (!below_lock) begin
               count <= 4'd0;
@@ -474,7 +558,7 @@ module freq_detect (
             end
           end
         end
-      end else if (product_ready) begin
+      end else if (pair_stage[12]) begin
         fd <= fd_next;
       end
     end

@@ -180,6 +180,7 @@ def initial_state():
         "position": 0,
         "pull_sum": 0,
         "pull_dot": 0,
+        "pending": None,
         "last_fi": 0,
         "last_fq": 0,
     }
@@ -234,12 +235,25 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
         s["last_norm_q"] = norm_q
 
         # integrator and window end
+        # The window's acquisition step and mode act at the sample after its
+        # end, once the last products have reached fd.
+        decided = s["pending"]
+        s["pending"] = None
         if window_end:
             fd = s["fd"]
-            full = s["products"] == FULL_PRODUCTS
             pull = (s["pull_sum"] * (s["pull_dot"] >> PULL_DOT_SHIFT) * PULL_SCALE) >> PULL_SHIFT
-            fd_track = saturate_symmetric(fd + pull, FD_BITS)
-            if active and full:
+            s["pending"] = (n, fd, saturate_symmetric(fd + pull, FD_BITS), s["products"] == FULL_PRODUCTS, active)
+            if s["products"] == FULL_PRODUCTS and s["level_or"]:
+                level = s["level_bit"] + s["level_or"].bit_length() - 1 - SMOOTH_TARGET_BIT
+                s["level_bit"] = max(NORM_MIN_BIT, min(NORM_MAX_BIT, level))
+                s["level_valid"] = 1
+            s["level_or"] = 0
+            s["products"] = 0
+            s["fd"] = 0
+            s["pull_sum"] = 0
+        elif decided is not None:
+            end, fd, fd_track, full, was_active = decided
+            if was_active and full:
                 if s["mode"] == MODE_ACQUIRE:
                     step = saturate(fd << FD_GAIN_SHIFT, INTEG_BITS)
                     s["integ"] = saturate(s["integ"] + step, INTEG_BITS)
@@ -258,15 +272,7 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
                             s["count"] = 0
                     else:
                         s["count"] = 0
-            if full and s["level_or"]:
-                level = s["level_bit"] + s["level_or"].bit_length() - 1 - SMOOTH_TARGET_BIT
-                s["level_bit"] = max(NORM_MIN_BIT, min(NORM_MAX_BIT, level))
-                s["level_valid"] = 1
-            s["level_or"] = 0
-            s["products"] = 0
-            s["fd"] = 0
-            s["pull_sum"] = 0
-            windows.append((n, fd, s["mode"]))
+            windows.append((end, fd, s["mode"]))
         else:
             s["integ"] = saturate(s["integ"] + error, INTEG_BITS)
 
