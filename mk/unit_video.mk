@@ -102,11 +102,17 @@ $(UNIT_VIDEO_DIR)/back/tb: $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_BACK) tests/unit/video
 	$(VERILATOR) $(UNIT_VIDEO_FLAGS) --top-module tb_video_back -Mdir $(UNIT_VIDEO_DIR)/back -o tb \
 	  $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_BACK) tests/unit/video/tb_video_back.sv
 
-# Each run passes when its last line is PASS
+# Each run passes when its last line is PASS. The image cases carry a -1 dB,
+# -5 degree imbalance in every standard, and the step case must drop a false
+# lock on windows that carry a pull-back.
+UNIT_VIDEO_CARRIER_CASES := carrier_bg_line carrier_mn_small carrier_l_lines carrier_dk_zero \
+                            carrier_bg_image carrier_dk_image carrier_i_image carrier_l_image \
+                            carrier_mn_image carrier_bg_step
+
 unit_video_carrier: $(UNIT_VIDEO_DIR)/carrier/tb $(UNIT_VIDEO_CASES)/info
-	for name in carrier_bg_line carrier_mn_small carrier_l_lines carrier_dk_zero; do \
+	for name in $(UNIT_VIDEO_CARRIER_CASES); do \
 	  $< +case=$(UNIT_VIDEO_CASES)/$$name > $(UNIT_VIDEO_DIR)/$$name.log; \
-	  grep RESULT $(UNIT_VIDEO_DIR)/$$name.log; \
+	  grep 'RESULT\|^PULL-BACK' $(UNIT_VIDEO_DIR)/$$name.log; \
 	  grep -v '^- ' $(UNIT_VIDEO_DIR)/$$name.log | tail -n 1 | grep -qx PASS || exit 1; \
 	done
 
@@ -136,8 +142,9 @@ unit_video_phase: rtl/phase_detect.sv tests/unit/video/tb_phase_detect.sv
 	grep '^INFO\|^ERROR\|^tb_phase_detect' $(UNIT_VIDEO_DIR)/phase.log
 	grep -v '^- ' $(UNIT_VIDEO_DIR)/phase.log | tail -n 1 | grep -qx 'BENCH PASS'
 
-# The round-trip and quiesce checks must fail on a bad input: a 7-cycle limit
-# and a quiesce dropped while samples are in flight
+# The round-trip, quiesce and drop checks must fail on a bad input: a 7-cycle
+# limit, a quiesce dropped while samples are in flight and a drop asked of a
+# case that keeps its lock
 unit_video_checks: $(UNIT_VIDEO_DIR)/carrier/tb $(UNIT_VIDEO_CASES)/info
 	$< +case=$(UNIT_VIDEO_CASES)/carrier_dk_zero +round_trip_limit=7 > $(UNIT_VIDEO_DIR)/bad_round_trip.log
 	grep -q '^ROUND TRIP: 8 cycles' $(UNIT_VIDEO_DIR)/bad_round_trip.log
@@ -145,7 +152,10 @@ unit_video_checks: $(UNIT_VIDEO_DIR)/carrier/tb $(UNIT_VIDEO_CASES)/info
 	$< +case=$(UNIT_VIDEO_CASES)/carrier_dk_zero +quiesce_fault > $(UNIT_VIDEO_DIR)/bad_quiesce.log
 	grep -q '^QUIESCE: loop state changed' $(UNIT_VIDEO_DIR)/bad_quiesce.log
 	grep -v '^- ' $(UNIT_VIDEO_DIR)/bad_quiesce.log | tail -n 1 | grep -qx FAIL
-	@echo "unit_video_checks: both checks fired on bad input"
+	$< +case=$(UNIT_VIDEO_CASES)/carrier_bg_image +drop_wanted > $(UNIT_VIDEO_DIR)/bad_drop.log
+	grep -q '^DROP: no lock dropped' $(UNIT_VIDEO_DIR)/bad_drop.log
+	grep -v '^- ' $(UNIT_VIDEO_DIR)/bad_drop.log | tail -n 1 | grep -qx FAIL
+	@echo "unit_video_checks: all three checks fired on bad input"
 
 # ------------------------------------------------------------------------------
 # Random start: every bench again from all ones and from three seeds

@@ -7,7 +7,8 @@
 
 module tb_carrier_loop;
 
-  localparam int DEPTH = 1 << 17;
+  localparam int DEPTH   = 1 << 17;
+  localparam int WINDOWS = 1 << 12;
 
   logic clk = 1'b0;
   always #4.3475 clk = ~clk;
@@ -36,13 +37,16 @@ module tb_carrier_loop;
   // ------------------------------------------------------------------------
   // Stimulus and expected data
   // ------------------------------------------------------------------------
-  logic [43:0] stim   [DEPTH];
-  logic [56:0] expected [DEPTH];
-  logic [10:0] sine   [256];
-  string       folder;
-  int          round_trip_limit;
-  int          errors;
-  int          checked;
+  logic [43:0]  stim   [DEPTH];
+  logic [56:0]  expected [DEPTH];
+  logic [100:0] window_expected [WINDOWS];
+  logic [10:0]  sine   [256];
+  string        folder;
+  int           window_count;
+  bit           drop_wanted;
+  int           round_trip_limit;
+  int           errors;
+  int           checked;
 
   // registered producer of the slot stream
   logic        next_valid;
@@ -79,11 +83,75 @@ module tb_carrier_loop;
   // Output comparison
   // ------------------------------------------------------------------------
   // Outputs count only while the region is out of reset, so a random start
-  // adds none.
+  // adds none. The pull-back reaches the ports only through a lock-loss
+  // decision, so the detector's fd, pull-back and lock-loss reading are also
+  // compared with the model at every window end. The pull-back of a short
+  // window is left out, because it holds the last product of an earlier
+  // window there and acts on nothing.
   int   out_index;
   logic comparing;
+  int   window_index;
+  int   tracking_windows;
+  int   pulled_windows;
+  int   drops;
+  int   pulled_drops;
+  int   streak;
+  int   streak_pulled;
 
   always_ff @(posedge clk) begin
+    logic [100:0]       window_want;
+    logic signed [23:0] want_fd;
+    logic signed [31:0] want_pull;
+    logic signed [23:0] want_track;
+    if (rst_n && bb_valid && comparing && u_dut.window_end) begin
+      window_want = window_expected[window_index];
+      want_fd     = window_want[44:21];
+      want_pull   = window_want[76:45];
+      want_track  = window_want[100:77];
+      if (window_index >= window_count || window_want[19:0] != 20'(out_index)) begin
+        errors++;
+        if (errors < 10) begin
+          $display("MISMATCH window end at sample %0d: window %0d expected at sample %0d", out_index,
+                   window_index, window_want[19:0]);
+        end
+      end else begin
+        if (u_dut.u_freq_detect.fd !== want_fd || u_dut.u_freq_detect.window_full !== window_want[20]) begin
+          errors++;
+          if (errors < 10) begin
+            $display("MISMATCH window end at sample %0d: fd %0d full %0d expected %0d %0d", out_index,
+                     u_dut.u_freq_detect.fd, u_dut.u_freq_detect.window_full, want_fd, window_want[20]);
+          end
+        end
+        if (window_want[20] && (32'(u_dut.u_freq_detect.pull_term) !== want_pull
+                                || u_dut.u_freq_detect.fd_track !== want_track)) begin
+          errors++;
+          if (errors < 10) begin
+            $display("MISMATCH window end at sample %0d: pull-back %0d fd_track %0d expected %0d %0d", out_index,
+                     u_dut.u_freq_detect.pull_term, u_dut.u_freq_detect.fd_track, want_pull, want_track);
+          end
+        end
+      end
+
+      // full tracking windows, and the streaks of them that drop the lock
+      if (u_dut.u_freq_detect.window_full && u_dut.active_detect && carrier_lock) begin
+        tracking_windows++;
+        pulled_windows += int'(u_dut.u_freq_detect.pull_term != 0);
+        if (u_dut.u_freq_detect.above_drop) begin
+          streak++;
+          streak_pulled += int'(u_dut.u_freq_detect.pull_term != 0);
+          if (streak == 8) begin
+            drops++;
+            pulled_drops += int'(streak_pulled == 8);
+            streak        = 0;
+            streak_pulled = 0;
+          end
+        end else begin
+          streak        = 0;
+          streak_pulled = 0;
+        end
+      end
+      window_index++;
+    end
     if (rst_n && bb_valid && comparing) begin
       if ({bb_q, bb_i} !== expected[out_index][31:0]) begin
         errors++;
@@ -233,16 +301,18 @@ module tb_carrier_loop;
     end
     $readmemh({folder, "/stim.hex"}, stim);
     $readmemh({folder, "/expect.hex"}, expected);
+    $readmemh({folder, "/windows.hex"}, window_expected);
     $readmemh({folder, "/../nco_sine.hex"}, sine);
     fd = $fopen({folder, "/info"}, "r");
     if (fd == 0) begin
       $fatal(1, "no info file in %s", folder);
     end
-    code = $fscanf(fd, "%d %d", standard, count);
+    code = $fscanf(fd, "%d %d %d %d", standard, count, window_count, drop_wanted);
     $fclose(fd);
-    if (code != 2 || count == 0 || count > DEPTH) begin
+    if (code != 4 || count == 0 || count > DEPTH || window_count == 0 || window_count > WINDOWS) begin
       $fatal(1, "empty stimulus in %s", folder);
     end
+    drop_wanted |= $test$plusargs("drop_wanted");
 
     rst_n           = 1'b0;
     rst_keep_n      = 1'b0;
@@ -253,6 +323,13 @@ module tb_carrier_loop;
     errors          = 0;
     checked         = 0;
     out_index       = 0;
+    window_index    = 0;
+    tracking_windows = 0;
+    pulled_windows  = 0;
+    drops           = 0;
+    pulled_drops    = 0;
+    streak          = 0;
+    streak_pulled   = 0;
     comparing       = 1'b1;
     cycle           = 0;
     waiting         = 1'b0;
@@ -301,6 +378,18 @@ module tb_carrier_loop;
     if (checked != count) begin
       errors++;
       $display("COUNT: %0d outputs for %0d inputs", checked, count);
+    end
+    if (window_index != window_count) begin
+      errors++;
+      $display("COUNT: %0d window ends for %0d expected", window_index, window_count);
+    end
+
+    // a step case must drop its false lock on windows that all carry a pull-back
+    $display("PULL-BACK: %0d full tracking windows, %0d with a pull-back, %0d drops, %0d of them pulled back",
+             tracking_windows, pulled_windows, drops, pulled_drops);
+    if (drop_wanted && pulled_drops == 0) begin
+      errors++;
+      $display("DROP: no lock dropped on windows that all carry a pull-back");
     end
     $display("RESULT %s samples %0d worst_round_trip %0d errors %0d", folder, count, worst_round_trip, errors);
     if (errors == 0) begin
