@@ -103,37 +103,38 @@ module tb_carrier_loop;
     logic signed [23:0] want_fd;
     logic signed [31:0] want_pull;
     logic signed [23:0] want_track;
-    if (rst_n && bb_valid && comparing && u_dut.window_end) begin
+    // The detector decides at the sample after the window end.
+    if (rst_n && bb_valid && comparing && u_dut.u_freq_detect.decide) begin
       window_want = window_expected[window_index];
       want_fd     = window_want[44:21];
       want_pull   = window_want[76:45];
       want_track  = window_want[100:77];
-      if (window_index >= window_count || window_want[19:0] != 20'(out_index)) begin
+      if (window_index >= window_count || window_want[19:0] + 20'd1 != 20'(out_index)) begin
         errors++;
         if (errors < 10) begin
-          $display("MISMATCH window end at sample %0d: window %0d expected at sample %0d", out_index,
+          $display("MISMATCH window decision at sample %0d: window %0d expected after sample %0d", out_index,
                    window_index, window_want[19:0]);
         end
       end else begin
-        if (u_dut.u_freq_detect.fd !== want_fd || u_dut.u_freq_detect.window_full !== window_want[20]) begin
+        if (u_dut.u_freq_detect.fd !== want_fd || u_dut.u_freq_detect.pending_full !== window_want[20]) begin
           errors++;
           if (errors < 10) begin
-            $display("MISMATCH window end at sample %0d: fd %0d full %0d expected %0d %0d", out_index,
-                     u_dut.u_freq_detect.fd, u_dut.u_freq_detect.window_full, want_fd, window_want[20]);
+            $display("MISMATCH window decision at sample %0d: fd %0d full %0d expected %0d %0d", out_index,
+                     u_dut.u_freq_detect.fd, u_dut.u_freq_detect.pending_full, want_fd, window_want[20]);
           end
         end
         if (window_want[20] && (32'(u_dut.u_freq_detect.pull_term) !== want_pull
                                 || u_dut.u_freq_detect.fd_track !== want_track)) begin
           errors++;
           if (errors < 10) begin
-            $display("MISMATCH window end at sample %0d: pull-back %0d fd_track %0d expected %0d %0d", out_index,
+            $display("MISMATCH window decision at sample %0d: pull-back %0d fd_track %0d expected %0d %0d", out_index,
                      u_dut.u_freq_detect.pull_term, u_dut.u_freq_detect.fd_track, want_pull, want_track);
           end
         end
       end
 
       // full tracking windows, and the streaks of them that drop the lock
-      if (u_dut.u_freq_detect.window_full && u_dut.active_detect && carrier_lock) begin
+      if (u_dut.u_freq_detect.pending_full && u_dut.u_freq_detect.pending_active && carrier_lock) begin
         tracking_windows++;
         pulled_windows += int'(u_dut.u_freq_detect.pull_term != 0);
         if (u_dut.u_freq_detect.above_drop) begin
