@@ -218,17 +218,21 @@ estimator of release 1.1 (section 3.2) adds 2,885 cells (88,842 in run
 r11), and the synthesis rules of section 7.9 another 397, so the planned size
 was corrected to 89,200 cells (89,239 in run r12). The L sound zero of the
 sync detector and the carrier loop's level and error rules (sections 2.5 and
-3.1) add about 790 cells, and the planned size is now 90,000 cells (90,031
-in the synthesis of commit fdba407, and 90,217 with the estimator's
-quiet-line rule in run r15). The ceiling of 172,000 cells is met by
-every release. Of the other large units, the carrier
-loop spends about 5,000 cells on the mixer's four multipliers and about 2,900
-on the frequency detector.
+3.1) add about 790 cells, and the estimator's quiet-line rule 186 (90,217
+in run r15). The frequency detector's image zeros and pull-back (section
+3.1.3) add 6,874, and the planned size is now 97,100 cells (97,091 in the
+synthesis of run r16). The ceiling of 172,000 cells is met by every release.
+Of the other large units, the carrier loop spends about 5,000 cells on the
+mixer's four multipliers.
 
 Every multiplier is pipelined over two stages (the coefficient split into a
 signed upper part and an unsigned lower part, so the second stage adds at
 most 24 bits), no adder is wider than 24 bits in one cycle, and every SRAM
-read port feeds a register with no logic between them. Pure delay-line
+read port feeds a register with no logic between them. The frequency
+detector's zeros and pull-back are the exception: their 21 x 12 product
+pairs add 28 bits in the second stage, the zero that takes a result rounds
+and subtracts it in the same cycle, and the pull-back is scaled in a 41-bit
+sum (section 3.1.3). Pure delay-line
 registers carry no reset. Loop, control and status registers do.
 
 After any reset, a chip reset or a dsp soft reset that leaves the delay lines
@@ -774,8 +778,8 @@ cycle   budget                                        register
 The cosine and sine that carry the correction from sample n are in their
 register in cycle 8, which is the earliest cycle 0 of sample n+1, so the round
 trip is 8 cycles against the limit of 9 and the correction applies from
-sample n+1. The frequency detector runs in cycles 3 to 10 beside the loop and
-acts only at the end of a window. The round trip is asserted on every sample
+sample n+1. The frequency detector runs beside the loop and acts only at the
+sample after the end of a window. The round trip is asserted on every sample
 in the carrier-loop unit testbench (make unit_video), because the top-level
 testbench cannot see it at the ports.
 
@@ -835,8 +839,9 @@ eleventh on forms the cross product I[n-1] Q[n] - Q[n-1] I[n] with its
 predecessor. The filters run only inside the window. The products (22 in a
 32-sample window) are added into a 24-bit accumulator fd that saturates at
 plus or minus (2^23 - 1). A window is full when it holds 22 products. Only a
-full window acts at its end (level, acquisition step and mode), because the
-gains and thresholds of section 3.1.4 hold for 22 products. A shorter window,
+full window acts, the level at its end and the acquisition step and mode at
+the next sample, when the last product has arrived, because the gains and
+thresholds of section 3.1.4 hold for 22 products. A shorter window,
 such as one that the level gate cuts short, ends without effect.
 
 The sum of cross products telescopes to the phase change between the first
@@ -852,8 +857,11 @@ the strongest of these, as listed below. Each zero forms z[n] - c z[n-1] with
 c = (re + j im) / 128, and the gain g brings the cascade to unity at DC. The
 binomial sum is multiplied by g / 4096 and carries three fraction bits through
 the zeros, and the result is rounded to 12 bits and limited to plus or minus
-2047 for the product. One complex multiplier serves the gain and the three
-zeros in turn, one per cycle.
+2047 for the product. A two-stage complex multiplier serves the gain and the
+three zeros in turn, from cycles 1, 3, 5 and 7 after the sample, each result
+being taken two cycles after its operands, so the last comes before the next
+sample's first. The cross and dot products and the pull-back below have a
+two-stage product pair each.
 
 ========  =========================  ==============================  =====
 standard  zeros (MHz from picture)   coefficients (re, im)           g
@@ -926,14 +934,14 @@ sample the phase margin is 84 to 87 degrees with the integral term, and the
 gain margin is a factor of 20. The integral gain per line does not depend on
 the level, because both terms scale with A. The
 acquisition step is a first-order frequency loop with a gain between 0.135
-and 0.54 per window, so it converges without overshoot. The two modes are decided
-at the end of every full window, on the thresholds below.
+and 0.54 per window, so it converges without overshoot. The two modes are
+decided at the sample after every full window, on the thresholds below.
 
 ===========  ==============================================  =====================
 mode         action                                          leave when
 ===========  ==============================================  =====================
-acquire      integ += 4 fd (saturating) at the end of a      abs(fd) < 8192 for 4
-             full window, no P or I term                     full windows in a row
+acquire      integ += 4 fd (saturating) at the sample        abs(fd) < 8192 for 4
+             after a full window, no P or I term             full windows in a row
                                                              (760 to 3050 Hz)
 track        P and I terms on every window sample after      abs(fd + pull-back)
              the first                                       >= 32768 for 8 full
@@ -947,8 +955,8 @@ lock-loss threshold. At the lowest level the lock-loss threshold corresponds
 to 12.2 kHz, above half the line frequency, so a tracking loop pushed more
 than 7.8 kHz off may first settle into a false lock at one line frequency,
 which then reads above the threshold and is dropped. The frequency step
-enters the integrator only and at the end of the window, a sample-defined
-point, so it does not lengthen the round trip. CARRIER_LOCK reads 1 in the
+enters the integrator only and at the sample after the window, a
+sample-defined point, so it does not lengthen the round trip. CARRIER_LOCK reads 1 in the
 tracking mode. The pull-in range is that of the integrator, plus or minus
 105 kHz about the nominal carrier.
 
@@ -1273,7 +1281,7 @@ The estimator convergence run (make unit_frontend_lms) runs the front-end
 model over 240 lines with VSB shaping, burst and ADC noise and counts a case
 as passed when the weight error after the last update is below 0.006
 (-44.4 dB) and below a quarter of the start error. The image left is 20 log10
-of the weight error. The release 1.2 column comes from make
+of the weight error. The release 1.3 column comes from make
 unit_frontend_lms on the sources of this specification, and the release 1.0
 column from the same run on the release 1.0 model (commit 45e7de3). The
 release 1.0 figures differ by up to 6.9 dB (L) from the table of the release
@@ -1285,7 +1293,7 @@ entry without either is unmodulated.
 
 ======================  =====================  =========  ======  ========  ========  ========
 case                    sound                  tuner      start   release   release   result
-                                               offset     weight  1.0 (dB)  1.2 (dB)
+                                               offset     weight  1.0 (dB)  1.3 (dB)
 ======================  =====================  =========  ======  ========  ========  ========
 B/G, sound on mirror    -13 dB                 0          0       -45.7     -54.9     pass
 B/G, sound on mirror    -13 dB                 0          a       -45.4     -52.7     pass
@@ -1294,7 +1302,7 @@ B/G, A2 FM              -13, -20 dB, 25 kHz    3 kHz      0       -20.3     -53.
 B/G, mirror and A2      -13, -20 dB            3 kHz      0       -33.9     -61.5     pass
 D/K                     -13, -20 dB            -2 kHz     0       -47.5     -65.1     pass
 I                       -10 dB                 0          0.02j   -48.5     -60.1     pass
-L                       -10 dB                 1 kHz      0       -72.8     -55.6     pass
+L                       -10 dB                 1 kHz      0       -72.8     -57.1     pass
 M/N                     -13 dB                 0          0       -69.7     -59.9     pass
 B/G, A2 FM              -13, -20 dB, 50 kHz    -5 kHz     0       -20.4     -40.3     fail
 B/G, mono FM            -10 dB, 50 kHz         2 kHz      0       -39.8     -60.3     pass
@@ -1307,7 +1315,7 @@ B/G, A2 FM              -13, -20 dB, 50 kHz    50 kHz     0       -19.3     -62.
 B/G, A2 FM              -13, -20 dB, 50 kHz    -100 kHz   0       -22.4     -34.7     fail
 D/K, A2 FM              -10, -17 dB, 50 kHz    1 kHz      0       -28.5     -51.2     pass
 I, FM                   -10 dB, 50 kHz         4 kHz      0       -19.2     -67.6     pass
-L, AM                   -10 dB, 80%            -6 kHz     0       -68.9     -81.2     pass
+L, AM                   -10 dB, 80%            -6 kHz     0       -68.9     -82.8     pass
 M/N, FM                 -7 dB, 25 kHz          3 kHz      0       -44.4     -47.1     pass
 M/N, FM                 -7 dB, 25 kHz          100 kHz    0       -25.4     -60.4     pass
 ======================  =====================  =========  ======  ========  ========  ========
@@ -1317,7 +1325,7 @@ in every standard, each with the standard's own sound carriers (the mirror
 carrier alone for B/G), the imbalance and tuner offset of the first case and
 a start weight of zero, and counts a picture case as passed when the weight
 error after 240 lines is at most 328 LSBs. All 15 pass. The largest errors
-are 291 LSBs (L, grey), 153 LSBs (D/K) and at most 51 LSBs in B/G, I and
+are 287 LSBs (L, bars), 153 LSBs (D/K) and at most 51 LSBs in B/G, I and
 M/N.
 
 The start weights a and b are -0.05 + 0.04j and 0.06 + 0.06j. The imbalance
