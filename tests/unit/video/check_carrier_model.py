@@ -263,7 +263,8 @@ def l_carrier_figures(result, offset, step):
     before = (begins >= start) & (ends <= (len(lock) if rise is None else rise))
     full = int(np.sum(before & (ends - begins == L_WINDOW_LENGTH)))
     short = int(np.sum(before & (ends - begins < L_WINDOW_LENGTH)))
-    if rise is not None and not np.any((ends == rise) & (ends - begins == L_WINDOW_LENGTH)):
+    # the mode changes at the sample after the window end
+    if rise is not None and not np.any((ends + 1 == rise) & (ends - begins == L_WINDOW_LENGTH)):
         full = -1
 
     # windows that end tracking a carrier more than L_FALSE_LOCK_HZ off
