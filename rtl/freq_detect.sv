@@ -233,17 +233,26 @@ module freq_detect (
   logic signed [33:0] product_re;
   logic signed [33:0] product_im;
 
+  // The coefficient is chosen a cycle ahead, which keeps the standard's
+  // table out of the multiplier's first stage.
+  always_ff @(posedge clk) begin
+    coefficient_re <= gain;
+    coefficient_im <= 12'sd0;
+    for (int index = 0; index < 3; index++) begin
+      if (step[2*index+2]) begin
+        coefficient_re <= zero_re[index];
+        coefficient_im <= zero_im[index];
+      end
+    end
+  end
+
   always_comb begin
-    operand_i      = 21'(sum_i);
-    operand_q      = 21'(sum_q);
-    coefficient_re = gain;
-    coefficient_im = 12'sd0;
+    operand_i = 21'(sum_i);
+    operand_q = 21'(sum_q);
     for (int index = 0; index < 3; index++) begin
       if (step[2*index+3]) begin
-        operand_i      = zero_last_i[index];
-        operand_q      = zero_last_q[index];
-        coefficient_re = zero_re[index];
-        coefficient_im = zero_im[index];
+        operand_i = zero_last_i[index];
+        operand_q = zero_last_q[index];
       end
     end
   end
