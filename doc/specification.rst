@@ -219,9 +219,9 @@ r11), and the synthesis rules of section 7.9 another 397, so the planned size
 was corrected to 89,200 cells (89,239 in run r12). The L sound zero of the
 sync detector and the carrier loop's level and error rules (sections 2.5 and
 3.1) add about 790 cells, and the estimator's quiet-line rule 186 (90,217
-in run r15). The frequency detector's image zeros and pull-back (section
-3.1.3) add 6,874, and the planned size is now 97,100 cells (97,091 in the
-synthesis of run r16). The ceiling of 172,000 cells is met by every release.
+in run r15). The frequency detector's image zeros and pull-back with their
+two-stage multipliers (section 3.1.3) add 12,379, and the planned size is now
+102,600 cells (102,596 in the synthesis of run r16). The ceiling of 172,000 cells is met by every release.
 Of the other large units, the carrier loop spends about 5,000 cells on the
 mixer's four multipliers.
 
