@@ -209,10 +209,11 @@ module freq_detect (
   end
 
   // A window sample's steps follow each other two cycles apart on one
-  // two-stage complex multiplier: the gain from cycle 1, the zeros from
-  // cycles 3, 5 and 7, each result taken two cycles after its operands. The
-  // last is taken in cycle 9, before the next sample's first in cycle 11.
-  logic [10:1]        step;
+  // two-stage complex multiplier: the gain from cycle 2, the zeros from
+  // cycles 4, 6 and 8, each result taken two cycles after its operands. The
+  // last is taken in cycle 10, before the next sample's first in cycle 12.
+  // Operands and coefficient are registered in the cycle before their step.
+  logic [12:1]        step;
   logic signed [20:0] zero_i;
   logic signed [20:0] zero_q;
   logic signed [20:0] zero_last_i [3];
@@ -222,7 +223,7 @@ module freq_detect (
     if (!rst_n) begin
       step <= '0;
     end else begin
-      step <= {step[9:1], sample && window};
+      step <= {step[11:1], sample && window};
     end
   end
 
@@ -233,26 +234,17 @@ module freq_detect (
   logic signed [33:0] product_re;
   logic signed [33:0] product_im;
 
-  // The coefficient is chosen a cycle ahead, which keeps the standard's
-  // table out of the multiplier's first stage.
   always_ff @(posedge clk) begin
+    operand_i      <= 21'(sum_i);
+    operand_q      <= 21'(sum_q);
     coefficient_re <= gain;
     coefficient_im <= 12'sd0;
     for (int index = 0; index < 3; index++) begin
-      if (step[2*index+2]) begin
+      if (step[2*index+3]) begin
+        operand_i      <= zero_last_i[index];
+        operand_q      <= zero_last_q[index];
         coefficient_re <= zero_re[index];
         coefficient_im <= zero_im[index];
-      end
-    end
-  end
-
-  always_comb begin
-    operand_i = 21'(sum_i);
-    operand_q = 21'(sum_q);
-    for (int index = 0; index < 3; index++) begin
-      if (step[2*index+3]) begin
-        operand_i = zero_last_i[index];
-        operand_q = zero_last_q[index];
       end
     end
   end
@@ -287,12 +279,12 @@ module freq_detect (
     .product (product_im)
   );
 
-  // gain result in cycle 3, zero results in cycles 5, 7 and 9
+  // gain result in cycle 4, zero results in cycles 6, 8 and 10
   always_ff @(posedge clk) begin
-    if (step[3]) begin
+    if (step[4]) begin
       zero_i <= 21'((product_re + 34'sd2048) >>> 12);
       zero_q <= 21'((product_im + 34'sd2048) >>> 12);
-    end else if (step[5] || step[7] || step[9]) begin
+    end else if (step[6] || step[8] || step[10]) begin
       zero_i <= zero_i - 21'((product_re + 34'sd64) >>> 7);
       zero_q <= zero_q - 21'((product_im + 34'sd64) >>> 7);
     end
@@ -302,7 +294,7 @@ module freq_detect (
   // zero's own operands have been read
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
-      if (step[2*index+5] && !dsp_quiesce) begin
+      if (step[2*index+6] && !dsp_quiesce) begin
         zero_last_i[index] <= zero_i;
         zero_last_q[index] <= zero_q;
       end
@@ -313,12 +305,12 @@ module freq_detect (
   // Cross and dot products
   // ----------------------------------------------------------------------------
   // I[n-1] Q[n] - Q[n-1] I[n] and I[n-1] I[n] + Q[n-1] Q[n] of the filtered
-  // samples, operands in cycle 10, products in cycle 12
+  // samples, registered in cycle 11, operands in cycle 12, products in 14
   logic signed [11:0] filtered_i;
   logic signed [11:0] filtered_q;
   logic signed [11:0] last_i;
   logic signed [11:0] last_q;
-  logic [14:2]        pair_stage;
+  logic [16:2]        pair_stage;
   logic signed [24:0] cross_product;
   logic signed [24:0] dot_product;
 
@@ -333,14 +325,18 @@ module freq_detect (
     return reduced[11:0];
   endfunction
 
-  assign filtered_i = limit_filtered(zero_i);
-  assign filtered_q = limit_filtered(zero_q);
+  always_ff @(posedge clk) begin
+    if (step[11]) begin
+      filtered_i <= limit_filtered(zero_i);
+      filtered_q <= limit_filtered(zero_q);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_stage <= '0;
     end else begin
-      pair_stage <= {pair_stage[13:2], sum_pair};
+      pair_stage <= {pair_stage[15:2], sum_pair};
     end
   end
 
@@ -348,7 +344,7 @@ module freq_detect (
     if (!rst_keep_n) begin
       last_i <= 12'sd0;
       last_q <= 12'sd0;
-    end else if (step[10] && !dsp_quiesce) begin
+    end else if (step[12] && !dsp_quiesce) begin
       last_i <= filtered_i;
       last_q <= filtered_q;
     end
@@ -384,7 +380,7 @@ module freq_detect (
     .product (dot_product)
   );
 
-  // accumulate over the window in cycle 12, saturating at +-(2**23 - 1)
+  // accumulate over the window in cycle 14, saturating at +-(2**23 - 1)
   logic signed [23:0] fd;
   logic signed [24:0] fd_sum;
   logic signed [23:0] fd_next;
@@ -401,13 +397,17 @@ module freq_detect (
     end
   end
 
-  // window decisions, from the sample after the window end
+  // window decisions: the step at the sample after the window end, the mode
+  // two cycles later, once the pull-back of the last product has arrived
   logic       pending;
   logic       pending_full;
   logic       pending_active;
   logic       decide;
+  logic [2:1] decide_stage;
+  logic       decide_mode;
 
-  assign decide = sample && pending;
+  assign decide      = sample && pending;
+  assign decide_mode = decide_stage[2];
 
   // ----------------------------------------------------------------------------
   // Pull-back of the proportional term
@@ -418,7 +418,7 @@ module freq_detect (
   // back: the phase errors of positions 4 to 25, which act on the products'
   // samples through the filters' delay, times the last product's dot product
   // and 32 x 2 pi / 2^24 (201 / 4096 after the dot's shift by 12). The
-  // product is formed after every product of the window, in cycles 12 to 14.
+  // product is formed after every product of the window, in cycles 14 to 16.
   logic [4:0]         position;
   logic [4:0]         position_now;
   logic signed [20:0] pull_sum;
@@ -466,7 +466,7 @@ module freq_detect (
                        + 41'(pull_product);
 
   always_ff @(posedge clk) begin
-    if (pair_stage[14]) begin
+    if (pair_stage[16]) begin
       pull_term <= 29'(pull_scaled >>> 12);
     end
   end
@@ -517,10 +517,16 @@ module freq_detect (
       pending        <= 1'b0;
       pending_full   <= 1'b0;
       pending_active <= 1'b0;
-    end else if (sample && !dsp_quiesce) begin
-      pending        <= window_end;
-      pending_full   <= window_full;
-      pending_active <= active;
+      decide_stage   <= '0;
+    end else begin
+      decide_stage <= {decide_stage[1], decide && !dsp_quiesce};
+      if (sample && !dsp_quiesce) begin
+        pending <= window_end;
+        if (window_end) begin
+          pending_full   <= window_full;
+          pending_active <= active;
+        end
+      end
     end
   end
 
@@ -544,7 +550,7 @@ module freq_detect (
       track <= 1'b0;
       count <= 4'd0;
     end else if (!dsp_quiesce) begin
-      if (decide) begin
+      if (decide_mode) begin
         fd <= 24'sd0;
         if (pending_active && pending_full) begin
           if (!track) begin
@@ -567,7 +573,7 @@ module freq_detect (
             end
           end
         end
-      end else if (pair_stage[12]) begin
+      end else if (pair_stage[14]) begin
         fd <= fd_next;
       end
     end

@@ -103,13 +103,14 @@ module tb_carrier_loop;
     logic signed [23:0] want_fd;
     logic signed [31:0] want_pull;
     logic signed [23:0] want_track;
-    // The detector decides at the sample after the window end.
-    if (rst_n && bb_valid && comparing && u_dut.u_freq_detect.decide) begin
+    // The detector takes its mode decision two cycles after the sample that
+    // follows the window end, by which time that sample has been counted.
+    if (rst_n && comparing && u_dut.u_freq_detect.decide_mode) begin
       window_want = window_expected[window_index];
       want_fd     = window_want[44:21];
       want_pull   = window_want[76:45];
       want_track  = window_want[100:77];
-      if (window_index >= window_count || window_want[19:0] + 20'd1 != 20'(out_index)) begin
+      if (window_index >= window_count || window_want[19:0] + 20'd2 != 20'(out_index)) begin
         errors++;
         if (errors < 10) begin
           $display("MISMATCH window decision at sample %0d: window %0d expected after sample %0d", out_index,
