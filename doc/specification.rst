@@ -1823,7 +1823,11 @@ margins and the keep-out are numbers in the flow's floorplan settings and no
 longer follow the netlist, so a later netlist change moves no macro. The pins
 follow the placement (section 7.4).
 The floorplan stage reports the planned utilization of the netlist at hand,
-and check-utilization that of the placed and routed block.
+and check-utilization that of the placed and routed block. On the frozen
+outline the planned size of release 1.3 (102,600 cells, section 2.3) gives
+56%, which the floorplan check holds within 3 points (56.4% with the scan
+growth estimated in the early CI placement of commit ac3d5d4); 52% was the
+figure at RTL freeze.
 
 ====================================  ========================
 quantity                              run r06
@@ -3320,7 +3324,9 @@ recovery and removal                   at least 0 on every           reset repor
 register-port data                     17.39 ns max-delay            sign-off timing
 static IR drop                         at most 3% per rail           sign-off IR check
 electromigration                       within the LEF's DC limits    grid current script
-utilization at RTL freeze              52% outside the keep-out      floorplan check script
+utilization at RTL freeze              52% outside the keep-out      outline (run r06)
+utilization of release 1.3             56% +- 3 points on the        floorplan check script
+                                       frozen outline
 bench_adc_msps                         at least 54.0                 workload run
 bench_cvbs_msps                        at least 27.0                 workload run
 bench_restart_cycles                   at most 49,999                restart run

@@ -9,7 +9,9 @@ source $script_dir/../flow/lib/stage.tcl
 # ==============================================================================
 # Targets
 # ==============================================================================
-set target_utilization   0.52
+# The outline was sized for 52% at RTL freeze and is frozen since. The
+# planned size of release 1.3 gives 56% on it (specification, section 7.1).
+set target_utilization   0.56
 set utilization_margin   0.03
 set target_aspect        1.6
 set aspect_margin        0.01
