@@ -863,18 +863,18 @@ being taken two cycles after its operands, so the last comes before the next
 sample's first. The cross and dot products and the pull-back below have a
 two-stage product pair each.
 
-========  =========================  ==============================  =====
-standard  zeros (MHz from picture)   coefficients (re, im)           g
-========  =========================  ==============================  =====
-B/G       -0.242, +5.5, +6.75        (127, -14) (-107, 70) (-128, 0)  1219
-D/K       -1.0, -0.758, +5.5         (114, -57) (120, -44) (-107, 70) 1668
-I         -0.5, +6.0, +5.5           (125, -30) (-120, 44) (-107, 70) 577
-L         -1.0, +6.5, +5.5           (114, -57) (-127, 15) (-107, 70) 292
-M/N       -1.05, +3.5, +4.6          (113, -60) (-7, 127) (-69, 108)  417
-========  =========================  ==============================  =====
+========  =========================  ==================================  =====
+standard  zeros (MHz from picture)   coefficients (re, im)               g
+========  =========================  ==================================  =====
+B/G       -0.242, +5.5, +6.75        (127, -14) (-107, 70) (-128, 0)     1219
+D/K       -1.0, -0.758, +5.5         (114, -57) (120, -44) (-107, 70)    1668
+I         -0.5, +6.0, +5.5           (125, -30) (-120, 44) (-107, 70)    577
+L         -1.0, +6.5, +5.5           (114, -57) (-127, 15) (-107, 70)    292
+M/N       -1.05, +3.5, +4.6          (113, -60) (-7, 127) (-69, 108)     417
+========  =========================  ==================================  =====
 
 The error that the carriers of the acquisition cases leave, with the image
-22.8 dB below each carrier (section 3.2.5), is the sum of 2s |H(f)| / |H(0)|
+22.8 dB below each carrier (section 3.2.5), is the sum of 2s abs(H(f)) / abs(H(0))
 over the sound carriers, their images and the picture carrier's image, read
 as a frequency over the 22 products. It is given below against that of the
 binomial filter alone (over 25 products), with the L sound at its 80% peak
