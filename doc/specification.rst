@@ -640,24 +640,28 @@ carrier lock line is the line of the first sample in the tracking mode. The
 B/G case with the default level and sound is standard_case("bg") in
 model/gen_cases.py, and standard_bg is the strong signal with both FM carriers
 at full deviation (section 10.3). The results are given below, from run
-tip-e3 on the model of commit fdba407 at NYQ_TAPS 24.
+tip-e4 on the model of release 1.3 at NYQ_TAPS 24.
 
 ========  ===================  ==========  =========  ===========  ==========
 standard  case                 LMS_ENABLE  lock line  lines to     tips after
                                                       settle       60
 ========  ===================  ==========  =========  ===========  ==========
-D/K       standard_dk          1           16         24           16 to 16
-M/N       standard_mn          1           17         not settled  16 to 19
-I         standard_i           1           16         23           14 to 17
+D/K       standard_dk          1           16         22           15 to 17
+M/N       standard_mn          1           16         not settled  15 to 19
+I         standard_i           1           16         24           14 to 17
 I         standard_i           0           16         22           15 to 17
-B/G       standard_case("bg")  0           16         22           15 to 17
-B/G       standard_case("bg")  1           16         not settled  12 to 20
-B/G       standard_bg          0           16         42           14 to 18
-B/G       standard_bg          1           16         not settled  12 to 19
+B/G       standard_case("bg")  0           14         22           15 to 17
+B/G       standard_case("bg")  1           14         not settled  12 to 20
+B/G       standard_bg          0           14         not settled  14 to 19
+B/G       standard_bg          1           14         not settled  13 to 18
 ========  ===================  ==========  =========  ===========  ==========
 
-Every case with LMS_ENABLE low and D/K and I with it high are within the band
-from line 42 on. M/N with LMS_ENABLE high leaves it by one code after line 60.
+Every case with LMS_ENABLE low but standard_bg, and D/K and I with it high,
+are within the band from line 38 on. M/N with LMS_ENABLE high leaves it by one
+code after line 60, and so does standard_bg with LMS_ENABLE low, once (19).
+This case is marginal rather than changed: over 120 lines the release 1.2
+model and this one give the same tips within one code on every line from 40
+on, and both leave the band at lines 82 (13) and 107 (20).
 A test case shorter than about 40 lines ends inside this settling.
 
 B/G with LMS_ENABLE high still does not settle, although its tip codes now
