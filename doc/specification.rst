@@ -657,7 +657,7 @@ B/G       standard_bg          1           14         not settled  13 to 18
 ========  ===================  ==========  =========  ===========  ==========
 
 Every case with LMS_ENABLE low but standard_bg, and D/K and I with it high,
-are within the band from line 38 on. M/N with LMS_ENABLE high leaves it by one
+are within the band from line 40 on. M/N with LMS_ENABLE high leaves it by one
 code after line 60, and so does standard_bg with LMS_ENABLE low, once (19).
 This case is marginal rather than changed: over 120 lines the release 1.2
 model and this one give the same tips within one code on every line from 40
