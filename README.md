@@ -12,7 +12,14 @@ and chip integration is in `doc/integration.rst`.
 
 ![Placement of release 1.2 (run r15), cells coloured by unit](runs/atvd_units.png)
 
-Release 1.2 is in the checkout's sources: the sync detector keeps the L
+Release 1.3 is in the checkout's sources. The sync detector places the L
+threshold halfway between the floor and the blanking level that it measures
+after each line sync, so the lock holds across the blank lines of every
+field whatever the picture. The carrier loop's frequency detector passes its
+samples through three complex zeros of the standard, on the sound images
+that an uncorrected I/Q imbalance puts near the picture carrier, reads the
+whole normalized range, and adds the proportional term's pull-back to its
+lock-loss test. Release 1.2's mends stand: the sync detector keeps the L
 sound carrier out of its envelope and places the estimator's capture ranges
 on the flat tip and the back porch, the carrier loop takes its level from the
 picture carrier alone and acts on full windows only, its phase error is a
@@ -136,28 +143,31 @@ Closed:
   integration notes give 1.2's figures.
 
 Open:
-- No issue is open. Noticed and left: the fanout stage runs after the ECO's
-  last hold repair, and its split of the clk_aud tree cut the audio FIFO's
-  hold margin at the fast corner from 0.061 to 0.017 ns (r15); the next
-  layout should split the tree ahead of the ECO's second round. The worst
-  SRAM input slew rose to 0.5155 ns against 0.5952 (0.4964 in r12).
+- Issue 27 (release 1.3): the two mends, their bench and model cases and
+  the specification are in; the layout and sign-off of run r16 are under
+  way (below).
+- Noticed and left: the fanout stage runs after the ECO's last hold repair,
+  and its split of the clk_aud tree cut the audio FIFO's hold margin at the
+  fast corner from 0.061 to 0.017 ns (r15); the next layout should split the
+  tree ahead of the ECO's second round. In B/G with the image left in, up to
+  17 of the windows in the 40 lines after SYNC_LOCK are cut short by the
+  level gate (model run image-e2); they end without effect, and every case
+  still locks within 12 lines of SYNC_LOCK.
 
 Listed misses of the current sources:
 - The estimator misses -40 dB with A2 FM at 50 kHz deviation and a -100 kHz
   tuner offset (-34.7 dB), and two B/G cases meet -40 dB but not the
   convergence run's own -44.4 dB limit: bg_a2_50k at -40.3 dB and
   bg_half_line at -41.4 dB (specification, section 3.2.5).
-- The carrier loop drops a false lock made by a carrier step of one line
-  frequency 12 to 13 windows after the step, 8 after the loop has settled
-  onto it, because the frequency detector reads the true slope only at the
-  integral path's equilibrium (specification, section 3.1.3). The L step case
-  of `make unit_video_model` fails on this, and M/N steps at some positions
-  in the line give the same count.
-- In model runs of L with 80% AM sound, a true carrier lock is dropped once
-  in four of sixteen cases, when tracking starts with the window phase 100 to
-  180 degrees off and the integrator swings by about 2 kHz during pull-in.
-- After the vertical interval of L with a bar picture SYNC_LOCK falls for 9
-  lines, with or without sound (untraced).
+- The M/N carrier steps at some positions in the line that release 1.2
+  dropped after 13 windows were not run again since the pull-back (the L step
+  case of `make unit_video_model` now drops its false lock after 8 windows).
+  The sixteen-case L experiment of release 1.2 that lost a true lock in four
+  cases was not repeated either; the committed model runs hold every true
+  lock (image-e2, scan-e1).
+- standard_bg with LMS_ENABLE low leaves the sync-tip band by one code once
+  after line 60 in the 96-line settling test (run tip-e4), as the release 1.2
+  model does at lines 82 and 107 over 120 lines.
 - The first equalizing line after each lock is trained on, and its window
   runs 4 to 7 samples onto the pulse's trailing edge (16 windows in
   unit_frontend_flat, 5 window-flat assertions of unit_frontend_rtl fail).
