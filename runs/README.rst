@@ -99,6 +99,21 @@ ciflow-e3    fdba407    ``make ci-flow`` on a placement of the same RTL at 4 thr
 ci-e5        dfb877f    ``.ci/run`` in a fresh clone, HOME unset: check-function 5 passed
                         (bench 18 of 18), early check 4 and floorplan check 40 passed,
                         ``ci: 2 passed, 0 failed``, 20 min
+bench-e4     f70b408    the bench with image_bg, image_l and l_vertical on release 1.2's
+                        RTL and model: 10 passed, 2 failed (image_bg and image_l: no
+                        CARRIER_LOCK 41 line starts after SYNC_LOCK; l_vertical:
+                        SYNC_LOCK fell at frame lines 327 and 354)
+bench-e5     3c9c71f    ``make bench-local`` with the mends and the cases from the mended
+                        model: 12 passed, 0 failed (standards 15.0 s, signals 15.2 s)
+unit-e2      a68a5c7    ``make unit_video_carrier``: 10 cases (four new with the image,
+                        one with a false lock dropped on a non-zero pull-back) match the
+                        model bit for bit, window figures included; copies with
+                        PULL_LAST 26 or a wrong scale term fail carrier_bg_line
+ci-e6        ac3d5d4    ``.ci/run`` in a fresh clone, HOME unset: check-function passed
+                        (design 14 of 14, bench 18 of 18, lines 98.61%, branches 98.45%,
+                        mutants 27 of 30 and 18 of 20, survivors 4, 14, 23, 92, 108);
+                        ci-flow failed, floorplan check utilization 56.4% against
+                        52% +- 3; 22 min
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record
@@ -179,6 +194,31 @@ eco-t13        b08a01f    the two ECO rounds on r13's routed database (7 threads
                           extraction, upsized 3 SRAM drivers, added 1 hold buffer and left
                           +0.359 and +0.097 ns. Both corners loaded in one session, as in
                           the flow; the sign-off did not run on it
+image-e1       4209921    ``check_carrier_model.py --image`` and ``--l-bars`` on the release
+                          1.2 model: 19 of 50 image cases fail (B/G 15 to 45 lines, D/K 52
+                          to 57 or never, L never in three, M/N 18 to 93, I and B/G losing
+                          true locks); 3 of 6 bar cases fail (L falls at lines 15, 44,
+                          327 and 354)
+image-e2       ed06673    the same runs on the mended model: --image 50 of 50 (lock 4.1 to
+                          11.1 lines after SYNC_LOCK, within 18.2 Hz), --l-bars 6 of 6,
+                          --l-sound passed (the L step's false lock dropped after 8
+                          windows), default run 11 of 11, --false-lock shown
+scan-e1        ed06673    ``image_run`` of check_carrier_model.py over 25 offsets (-3 to
+                          +3 kHz) in every standard with LMS_ENABLE low (scan script not in
+                          the repository): no true lock lost with the imbalance; 8 of 125
+                          lost with the zeros before the pull-back (a9ef1de), 1 of 125 (L,
+                          +250 Hz) on the release 1.2 model without imbalance
+lms-e5         ec97a78    ``make unit_frontend_lms``: 43 passed, 3 failed (the three cases
+                          of lms-e4); L -57.1 dB and L, AM -82.8 dB with the blanking-level
+                          threshold, the other cases unchanged
+flat-e2        ec97a78    ``flat_tip.py --check``: 16 misses on the first equalizing line as
+                          in flat-e1; L 380 normal lines (326 before), flat 72 to 119
+unit-e3        a9ef1de    ``make unit_frontend_lint unit_frontend_rtl``: 255 passed, 5 failed
+                          (the window-flat assertions of unit-e1)
+tip-e4         780e6f6    ``tip_settling.py`` on the release 1.3 model: the table of
+                          specification 2.6.2
+offset-e1      c753869    ``offset_settling.py``: SYNC_LOCK and weight under ADC offsets
+                          (specification 2.4)
 =============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
