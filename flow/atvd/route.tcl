@@ -48,13 +48,18 @@ flow::report_timing $report_dir 5_global_route
 # ==============================================================================
 # Repair on global-route parasitics
 # ==============================================================================
+# The repair runs without the incremental global route and the block is
+# routed again afterwards. With the frequency detector of release 1.3 the
+# incremental router stopped at the repair's first update with an edge usage
+# of 65532 against 3400 (GRT-0228), an underflow, on every repair sequence
+# tried.
 set hold_margin 0.03
-global_route -start_incremental
 repair_design -match_cell_footprint
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/5_route_congestion_repair.rpt
 
 # ==============================================================================
 # Antennas
