@@ -3281,6 +3281,12 @@ limit of 2046 in place of 2047, which is not in the draw,
 does not change this case's outputs in the model, because the frequency
 detector's sum saturates in the window after the step.
 
+With the image zeros of release 1.3 mutant 14 survives again (run ci-e6):
+the vertical case still takes normalized in-phase samples past the limit,
+and the bench does not see the operand of -1 in place of 4095. Whether the
+frequency detector's sum saturates in that window or the zeros spread the
+difference below the outputs' resolution was not traced.
+
 The draws of release 1.1 differ from those of release 1.0 in number and, in
 the control draw, in content, because the estimator's new logic takes part of
 the draw. The 1.0 survivors 110 (loop bound of the old estimator's sum clear)
