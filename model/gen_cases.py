@@ -63,8 +63,8 @@ IMAGE_PHASE_DEG = -5.0
 L_FIELD_START = 296
 L_FIELD_LINES = 60
 
-# Level step during carrier acquisition, from -30 to -6 dBFS
-STEP_DB = 24.0
+# Level step during carrier acquisition, from -20 to -6 dBFS
+STEP_DB = 14.0
 
 
 # ----------------------------------------------------------------------------
@@ -118,7 +118,7 @@ def build_cases():
         # Field sync with equalizing and broad pulses after lock.  The
         # carrier starts one line frequency off, where the phase error summed
         # over the training windows alone is zero, and the level steps up
-        # 24 dB between two acquisition windows, so that the window after the
+        # 14 dB between two acquisition windows, so that the window after the
         # step drives the normalized in-phase samples past the phase
         # detector's positive limit.  The field sync starts at line 28.
         "vertical": Case(
@@ -295,6 +295,12 @@ def product_error_shows(updates, standard):
 # in-phase sample past the limit, at least half a line after the window
 # before.  The step lands halfway between the two, four ADC samples to a
 # slot.
+#
+# A wrong limit reaches the outputs only through that window's acquisition
+# step, which saturates at 2^23 for a frequency detector sum beyond 2^21.  A
+# step of 24 dB clips both operands and drives the sum past 2^21 with and
+# without the fault, so the step is kept smaller, and the case is replayed
+# with the limit reading -1 and refused if no output changes.
 STEP_WINDOW_MIN = 32
 STEP_GAP_MIN    = 432
 NORM_LIMIT      = (1 << 15) - 1
@@ -351,6 +357,13 @@ def step_window(result, sample):
     return after[0] if after else None
 
 
+def same_outputs(result, other):
+    return (np.array_equal(result.cvbs, other.cvbs) and np.array_equal(result.audio, other.audio)
+            and np.array_equal(result.agc, other.agc)
+            and carrier_freq_word(result.streams["carrier_integ"])
+            == carrier_freq_word(other.streams["carrier_integ"]))
+
+
 def write_case(name, case, directory, taps):
     directory.mkdir(parents=True, exist_ok=True)
     registers = [(ADDR_CONTROL, case.control)] + list(case.registers)
@@ -377,6 +390,9 @@ def write_case(name, case, directory, taps):
         if in_phase_overloads(result, window) == 0:
             raise SystemExit(f"{name}: the window after the level step leaves every "
                              "normalized in-phase sample inside the limit")
+        faulty = chain.run(stim.i, stim.q, stim.ovr, registers, taps=taps, in_phase_overload=-1)
+        if same_outputs(result, faulty):
+            raise SystemExit(f"{name}: an in-phase limit reading -1 changes no output")
 
     adc_words = ((stim.ovr & 1) << 24) | ((stim.q & 0xFFF) << 12) | (stim.i & 0xFFF)
     write_lines(directory / "adc.hex", name, [f"{int(w):07x}" for w in adc_words])

@@ -147,12 +147,16 @@ def nco_cos_sin(phase):
     return cosine, sine
 
 
-def normalize(value, level_bit):
+# overload, when given, replaces a sample above the positive limit.  The case
+# generator uses it to replay a faulty limit.
+def normalize(value, level_bit, overload=None):
     shift_bit = max(level_bit, NORM_MIN_BIT)
     if shift_bit >= NORM_TARGET_BIT:
         scaled = value >> (shift_bit - NORM_TARGET_BIT)
     else:
         scaled = value << (NORM_TARGET_BIT - shift_bit)
+    if overload is not None and scaled > (1 << 15) - 1:
+        return overload
     return saturate(scaled, 16)
 
 
@@ -186,7 +190,8 @@ def initial_state():
     }
 
 
-def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=None):
+def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=None,
+                 in_phase_overload=None):
     """Runs the loop over one sample sequence from the given state.
 
     Returns a dict of per-sample arrays (bb_i, bb_q, bb_window,
@@ -226,7 +231,7 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
         in_window = window[n]
         active = enable[n] and s["level_valid"]
         window_end = (not in_window) and s["last_window"]
-        norm_i = normalize(mix_i, s["level_bit"])
+        norm_i = normalize(mix_i, s["level_bit"], in_phase_overload)
         norm_q = normalize(mix_q, s["level_bit"])
         fd_i = saturate_symmetric(norm_i >> FD_SHIFT, FD_BITS_IN)
         fd_q = saturate_symmetric(norm_q >> FD_SHIFT, FD_BITS_IN)

@@ -66,7 +66,7 @@ class Result:
 # ----------------------------------------------------------------------------
 # Chain
 # ----------------------------------------------------------------------------
-def run(adc_i, adc_q, adc_ovr, registers, taps=NYQ_TAPS_DEFAULT):
+def run(adc_i, adc_q, adc_ovr, registers, taps=NYQ_TAPS_DEFAULT, in_phase_overload=None):
     """Accepted ADC samples and the register writes made before traffic in,
     CVBS FIFO words, audio frames and agc_gain values out."""
     control = control_from_writes(registers)
@@ -88,7 +88,7 @@ def run(adc_i, adc_q, adc_ovr, registers, taps=NYQ_TAPS_DEFAULT):
 
     # Carrier loop
     loop = carrier_loop(front["slot_i"], front["slot_q"], window, line_start, standard,
-                        enable=control.carrier_enable)
+                        enable=control.carrier_enable, in_phase_overload=in_phase_overload)
 
     # Video path
     vid, vid_window, vid_line_start = nyquist_filter(
