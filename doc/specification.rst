@@ -2990,7 +2990,7 @@ signals                  the B/G mirror case, mirror_grey (main sound carrier al
                          the mirror of a flat grey picture, in which every IQ_WEIGHT load
                          must come closer to the correcting weight until it lies within
                          -40 dB, and stay there), and the vertical interval from the
-                         carrier one line frequency off with a 24 dB level step during
+                         carrier one line frequency off with a 14 dB level step during
                          acquisition, each in full with the loop registers compared.
                          image_bg and image_l (colour bars, the standard's sound, an
                          imbalance of -1.0 dB and -5 degrees, LMS_ENABLE low, carrier
@@ -3022,19 +3022,26 @@ off, where the phase error summed over the training windows alone is zero.
 Its output is compared word for word with the model, and the field sync
 follows from line 22.
 
-The same case starts at -30 dBFS and steps up 24 dB between two acquisition
+The same case starts at -20 dBFS and steps up 14 dB between two acquisition
 windows, because only a window at least four times stronger than the last
 full window drives the normalized in-phase samples past the phase detector's
 positive limit (mutant 14 of section 10.6). A step changes no phase, and the
 level of the window after it is set before it, so the case generator places
 the step on a run without it: halfway before the first full acquisition
 window after the level-measuring one in which the step's gain would take a
-normalized in-phase sample past the limit. It refuses a case in which that
-window leaves the loop's acquisition or, with the step, no in-phase sample
-passes the limit. With make cases at 24 taps on the current sources the step
-lands at ADC sample 43,324 (line 12.5), 3 samples of the next window pass the
-limit, and the model's loop locks at line 33, after the field sync, because
-the level then rises one bit per window.
+normalized in-phase sample past the limit.
+
+The limit reaches the outputs only through the acquisition step 4 fd of that
+window, which saturates at 2^23 once abs(fd) exceeds 2^21. A step of 24 dB
+drives both operands to their limits and fd beyond 2^21 whether the limit
+is right or not, so the step is 14 dB. The generator refuses a case in which
+the window after the step leaves the loop's acquisition, in which no
+in-phase sample of it passes the limit, or in which a model run with the
+limit reading -1 leaves every output unchanged. With make cases at 24 taps on
+the current sources the step lands at ADC sample 39,868 (line 11.5), 14
+samples of the next window pass the limit, fd reads 1,369,443 there (318,617
+with the limit reading -1), and the model's loop locks at line 23.05 (21.05
+with it).
 
 Each case runs in full, and the drain after it ends 25 us after the last
 expected CVBS word, audio frame and AGC update, which is longer than one audio
@@ -3274,18 +3281,22 @@ tb_phase_detect passed, and both draws gave the same scores as run tests-h2.
 
 Mutant 14 inverts the sign bit of norm_i's positive limit, which Yosys holds
 as two bits, so the limit reads -1 in place of 32767 and the frequency
-detector's in-phase operand reads -1 in place of 2047. The level step of the
+detector's in-phase operand reads -1 in place of 4095. The level step of the
 vertical case (section 10.3) catches it at the top level. In run func-e1 on
-the release 1.1 sources the signals run failed with it. A positive operand
-limit of 2046 in place of 2047, which is not in the draw,
-does not change this case's outputs in the model, because the frequency
-detector's sum saturates in the window after the step.
+the release 1.1 sources the signals run failed with it.
 
-With the image zeros of release 1.3 mutant 14 survives again (run ci-e6):
-the vertical case still takes normalized in-phase samples past the limit,
-and the bench does not see the operand of -1 in place of 4095. Whether the
-frequency detector's sum saturates in that window or the zeros spread the
-difference below the outputs' resolution was not traced.
+With the image zeros of release 1.3 mutant 14 survived the 24 dB step of the
+vertical case (run ci-e6). The window after that step took 15 in-phase
+samples past the limit, and fd read -2,124,786 with the limit and -6,283,648
+with the mutant. Both lie beyond 2^21, so the acquisition step saturated at
+-2^23 in both, the integrator read -7,277,096 after the window in both, and
+the model's outputs were identical (run mut14-e1). With the 14 dB step the
+model's outputs differ in 33,424 of 69,010 CVBS words, 84 of 123 audio
+frames and the number of AGC updates (14 against 12), and the signals run
+fails on an RTL copy whose norm_i reads -1 above the limit, which passes it
+with the 24 dB step (run mut14-e2).
+A positive operand limit of 4094 in place of 4095, which is not in the draw,
+changes fd in no window of this case in the model (run mut14-e1).
 
 The draws of release 1.1 differ from those of release 1.0 in number and, in
 the control draw, in content, because the estimator's new logic takes part of
