@@ -114,6 +114,18 @@ ci-e6        ac3d5d4    ``.ci/run`` in a fresh clone, HOME unset: check-function
                         mutants 27 of 30 and 18 of 20, survivors 4, 14, 23, 92, 108);
                         ci-flow failed, floorplan check utilization 56.4% against
                         52% +- 3; 22 min
+mut14-e1     0f828fa    the vertical case in the model with norm_i reading -1 above the
+                        limit: at 24 dB fd -2,124,786 against -6,283,648 in the window
+                        after the step, both acquisition steps saturated, outputs
+                        identical; at 14 dB fd 1,369,443 against 318,617, 33,424 of
+                        69,010 CVBS words and 84 of 123 audio frames differ, 14 against 12
+                        AGC updates, lock at line 23.05 against 21.05
+mut14-e2     0f828fa    the bench built with a copy of phase_detect whose norm_i reads -1
+                        above the limit (copy not committed): signals failed with the
+                        14 dB case (first at CVBS word 20,875, agc 12 of 14,
+                        CARRIER_FREQ 0x130b against 0x12db), passed with the 24 dB case
+bench-e6     0f828fa    ``make bench-local``: 12 passed, 0 failed, 51.5 s on a shared
+                        machine (signals 15.8 s, 15.2 and 17.2 s with the 24 dB case)
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record
