@@ -133,6 +133,10 @@ Closed:
   sample refused after a stop, and the IR-drop share of the chip grid at
   1.08 V are stated.
 
+- Issue 28: the specification bounds what an ADC offset does before the DC
+  estimate has settled (section 2.4), and interface 2.1 says when a
+  refusal at the last clk_adc edge before a stop is counted.
+
 - Release 1.2: the sync detector's L sound zero and capture ranges, the
   carrier loop's level, full-window and two-sample error rules, the
   estimator's quiet-line rule, the open keep-out of the abstract and the
@@ -144,8 +148,13 @@ Closed:
 
 Open:
 - Issue 27 (release 1.3): the two mends, their bench and model cases and
-  the specification are in; the layout and sign-off of run r16 are under
-  way (below).
+  the specification are in. Run r16 (a clean clone moved forward to commit
+  0c363b7, 14 flow threads) is past detailed routing and in the ECO; its
+  sign-off has not run yet, so release 1.3 is not signed off. The route
+  stage now repairs without the incremental global router, which stopped
+  with GRT-0228 on this netlist. The floorplan check holds the utilization to
+  56% +- 3, the figure of the planned size on the frozen outline (CI run
+  ci-e6 failed on 52% +- 3 at 56.4%); CI has not been run again since.
 - Noticed and left: the fanout stage runs after the ECO's last hold repair,
   and its split of the clk_aud tree cut the audio FIFO's hold margin at the
   fast corner from 0.061 to 0.017 ns (r15); the next layout should split the
