@@ -27,6 +27,7 @@ r11    c66afe5    final       24     88,842    +0.651       0.000       +0.091  
 r12    b3dfba4    final       24     89,239    +0.590       0.000       +0.065     0         0      1.649      55.79
 r13    fdba407    final       24     90,031    +0.221       0.000       +0.039     0         0      1.663      56.16
 r15    a733f8a    final       24     90,217    +0.568       0.000       +0.063     0         0      1.662      56.15
+r16    0c363b7    final       24     103,571   -0.664       -3.550      +0.138     0         0      1.859      56.13
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -126,6 +127,11 @@ mut14-e2     0f828fa    the bench built with a copy of phase_detect whose norm_i
                         CARRIER_FREQ 0x130b against 0x12db), passed with the 24 dB case
 bench-e6     0f828fa    ``make bench-local``: 12 passed, 0 failed, 51.5 s on a shared
                         machine (signals 15.8 s, 15.2 and 17.2 s with the 24 dB case)
+ci-e7        1e16f30    ``.ci/run`` in a fresh clone, HOME unset, beside r16's sign-off:
+                        design 14 of 14, bench 18 of 18, lines 98.55%, branches 98.39%,
+                        mutants 28 of 30 and 17 of 20 (survivors 4, 23, 92, 99, 108),
+                        floorplan check passed (utilization 55.9% against 56% +- 3),
+                        ``ci: 2 passed, 0 failed``, 17 min
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record

@@ -10,7 +10,7 @@ lost or repeated sample are the block's main job. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
 and chip integration is in `doc/integration.rst`.
 
-![Placement of release 1.2 (run r15), cells coloured by unit](runs/atvd_units.png)
+![Placement of run r16 (release 1.3 sources, not signed off), cells coloured by unit](runs/atvd_units.png)
 
 Release 1.3 is in the checkout's sources. The sync detector places the L
 threshold halfway between the floor and the blanking level that it measures
@@ -30,6 +30,16 @@ the sign-off's RC of that corner. The layout is built from the checkout's
 sources on the 1.0 floorplan with the 1.0 pin shapes, beside a rebuild of
 release 1.0 that the frozen check compares it with.
 
+Release 1.3 is not signed off. Run r16 (`make signoff` in a clean clone
+moved forward to commit bbcc5e1, `runs/r16_release_1_3.rst`) printed
+`SIGNOFF OPEN atvd (not signed off): 28 passed; open: slack`: setup misses
+by 1.0105 ns at the slow corner at 12 endpoints, all in the first stage of
+the frequency detector's zero multipliers, whose registered coefficient bits
+each drive about 84 partial products. The row stands in `signoff/pending`.
+Every other check passed, frozen, rtl, gatesim, ir, drc and lvs included.
+The sources at and after that commit are release 1.3's; the signed-off
+layout is still release 1.2's.
+
 Release 1.2 is signed off. Run r15 (`make signoff` in a clean clone, moved
 forward in two steps to commit a733f8a, `runs/r15_release_1_2.rst`) printed
 `SIGNOFF PASS atvd: 30 passed` and `own checks: 9 passed, 0 open, 0
@@ -40,7 +50,23 @@ made stale.
 
 ## Targets and results
 
-The table compares the specification's targets with the measured figures of
+Run r16 on the release 1.3 sources gave the figures below where they differ
+from release 1.2's.
+
+| target | run r16 (commit bbcc5e1) |
+|---|---|
+| size | 103,571 cells (Yosys), 103,487 (sign-off); planned 102,600 (102,596 in r16's first synthesis at a68a5c7's RTL) |
+| setup | -1.0105 ns at slow (zero multipliers); +2.762 typical, +3.486 fast; scan mode +2.878 slow |
+| hold | +0.0484 ns fast, +0.105 typical, +0.160 slow |
+| slew, load, fanout | met; worst SRAM input slew 0.4929 ns against 0.5952; clock fanout at most 8 |
+| static IR drop | 3.82 mV VDD, 3.78 mV VSS |
+| power | 116.5 mW on the workload run, typical corner |
+| utilization | 56.13% (floorplan check 56% +- 3 on the frozen outline) |
+| coverage | 98.55% lines, 98.39% branches |
+| mutants | 28 of 30, 17 of 20 (survivors 4, 23, 92, 99, 108) |
+| bench time | 46 s |
+
+The table below compares the specification's targets with the measured figures of
 release 1.2 and release 1.1. Run names refer to `runs/README.rst`. r15 is
 `make signoff` for release 1.2 in a clean clone (second pass, commit
 a733f8a), judged by the sign-off command on extracted parasitics at its RC
@@ -148,13 +174,13 @@ Closed:
 
 Open:
 - Issue 27 (release 1.3): the two mends, their bench and model cases and
-  the specification are in. Run r16 (a clean clone moved forward to commit
-  0c363b7, 14 flow threads) is past detailed routing and in the ECO; its
-  sign-off has not run yet, so release 1.3 is not signed off. The route
-  stage now repairs without the incremental global router, which stopped
-  with GRT-0228 on this netlist. The floorplan check holds the utilization to
-  56% +- 3, the figure of the planned size on the frozen outline (CI run
-  ci-e6 failed on 52% +- 3 at 56.4%); CI has not been run again since.
+  the specification are in, and run r16 laid them out, but setup misses by
+  1.0105 ns in the zero multipliers (pending row). The next layout should
+  give each product pair and each half of its split its own copy of the
+  coefficient registers. The route stage now repairs without the
+  incremental global router, which stopped with GRT-0228 on this netlist.
+  The floorplan check holds the utilization to 56% +- 3, the figure of the
+  planned size on the frozen outline (52% was the RTL-freeze figure).
 - Noticed and left: the fanout stage runs after the ECO's last hold repair,
   and its split of the clk_aud tree cut the audio FIFO's hold margin at the
   fast corner from 0.061 to 0.017 ns (r15); the next layout should split the
@@ -190,19 +216,18 @@ Listed misses of the current sources:
   (mn_fm -47.1 dB, 2.7 dB above the run's own limit).
 - The 525-line porch range leaves 1 sample after the nominal end of the
   burst, and the L porch check has no upper level.
-- Mutants 4 and 23 of the general draw and 92 and 108 of the control draw
-  survive (run r15; 99 survived in function-e4 as well).
-- The bench took 37.3 s in r15's sign-off, but 42 s in rel-r15 beside the
-  own checks and 53 s on a loaded machine (function-e3), over the command's
-  40 s guideline.
+- Mutants 4 and 23 of the general draw and 92, 99 and 108 of the control
+  draw survive (run r16 and CI run ci-e7).
+- The bench takes 46 s in r16's sign-off with the three cases of release
+  1.3 (37.3 s in r15's), over the command's 40 s guideline.
 - The hand-off timing models leave out the 5% OCV derates.
 - The kit's extra DRC decks were left out, as at a release; they found no
   marker on the r06 layout (drc-r06).
 
 CI: `make ci` runs the function checks beside the flow through placement.
-`.ci/run` passed in a fresh clone of commit dfb877f with an unset HOME, in
-20 min (run ci-e5: lock, design, bench 18 of 18, coverage and mutants pass;
-early check 4 passed, floorplan check 40 of 40).
+`.ci/run` passed in a fresh clone of commit 1e16f30 with an unset HOME, in
+17 min beside the layout run (run ci-e7: design, bench 18 of 18, coverage
+and mutants pass; early check and floorplan check pass, utilization 55.9%).
 
 ## Use
 
