@@ -120,7 +120,18 @@ output, clock, reset and macro input. The figures were written to the
 clone's runs/signoff.csv; the committed one keeps release 1.2's (r15),
 since release 1.3 is not signed off.
 
-OWN_CHECKS
+Own checks
+----------
+
+``make signoff``'s own pass of the checks ran after the sign-off and
+printed ``own checks: 9 passed, 0 open, 0 failed``. check-clocks read
+insertion 2.635 / 1.082 / 1.378 / 1.470 ns and skew 0.283 / 0.055 / 0.141 /
+0.122 ns at slow (dsp, adc, vid, aud); check-resets read the worst clk_dsp
+recovery +3.090 ns and removal +0.913 ns at slow; check-floorplan,
+check-macro-outputs, check-utilization, check-current-density,
+check-scan-shift, check-xprop and check-views passed. Their figures other
+than these were not copied into the integration notes, which keep release
+1.2's (r15).
 
 Next layout
 -----------
