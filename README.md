@@ -36,7 +36,8 @@ moved forward to commit bbcc5e1, `runs/r16_release_1_3.rst`) printed
 by 1.0105 ns at the slow corner at 12 endpoints, all in the first stage of
 the frequency detector's zero multipliers, whose registered coefficient bits
 each drive about 84 partial products. The row stands in `signoff/pending`.
-Every other check passed, frozen, rtl, gatesim, ir, drc and lvs included.
+Every other check passed, frozen, rtl, gatesim, ir, drc and lvs included,
+and the own checks printed `own checks: 9 passed, 0 open, 0 failed`.
 The sources at and after that commit are release 1.3's; the signed-off
 layout is still release 1.2's.
 
