@@ -10,6 +10,7 @@ module product_pair #(
   parameter bit SUBTRACT = 1'b0,
   parameter int ROUND    = 0,
   parameter int DROP     = 0,
+  parameter bit PARTIAL  = 1'b0,
   parameter int PW       = AW + BW + 1
 ) (
   input  logic                 clk,
@@ -45,17 +46,40 @@ module product_pair #(
   assign p0_low  = a0 * b0_low;
   assign p1_low  = a1 * b1_low;
 
-  // stage 1: partial sums
+  // stage 1: partial sums, or with PARTIAL the four partial products, which
+  // are then summed in stage 2
   logic signed [HW-1:0] high_sum;
   logic signed [LW-1:0] low_sum;
 
-  always_ff @(posedge clk) begin
-    if (SUBTRACT) begin
-      high_sum <= p0_high - p1_high;
-      low_sum  <= p0_low - p1_low + LW'(ROUND);
-    end else begin
-      high_sum <= p0_high + p1_high;
-      low_sum  <= p0_low + p1_low + LW'(ROUND);
+  if (PARTIAL) begin : g_partial
+    logic signed [HW-1:0] p0_high_q;
+    logic signed [HW-1:0] p1_high_q;
+    logic signed [LW-1:0] p0_low_q;
+    logic signed [LW-1:0] p1_low_q;
+
+    always_ff @(posedge clk) begin
+      p0_high_q <= p0_high;
+      p1_high_q <= p1_high;
+      p0_low_q  <= p0_low;
+      p1_low_q  <= p1_low;
+    end
+
+    if (SUBTRACT) begin : g_subtract
+      assign high_sum = p0_high_q - p1_high_q;
+      assign low_sum  = p0_low_q - p1_low_q + LW'(ROUND);
+    end else begin : g_add
+      assign high_sum = p0_high_q + p1_high_q;
+      assign low_sum  = p0_low_q + p1_low_q + LW'(ROUND);
+    end
+  end else begin : g_sums
+    always_ff @(posedge clk) begin
+      if (SUBTRACT) begin
+        high_sum <= p0_high - p1_high;
+        low_sum  <= p0_low - p1_low + LW'(ROUND);
+      end else begin
+        high_sum <= p0_high + p1_high;
+        low_sum  <= p0_low + p1_low + LW'(ROUND);
+      end
     end
   end
 
