@@ -232,7 +232,8 @@ read port feeds a register with no logic between them. The frequency
 detector's zeros and pull-back are the exception: their 21 x 12 product
 pairs add 28 bits in the second stage, the zero that takes a result rounds
 and subtracts it in the same cycle, and the pull-back is scaled in a 41-bit
-sum (section 3.1.3). Pure delay-line
+sum (section 3.1.3). The zeros' two product pairs register the four partial
+products in the first stage and sum them in the second. Pure delay-line
 registers carry no reset. Loop, control and status registers do.
 
 After any reset, a chip reset or a dsp soft reset that leaves the delay lines
@@ -864,8 +865,9 @@ the zeros, and the result is rounded to 12 bits and limited to plus or minus
 2047 for the product. A two-stage complex multiplier serves the gain and the
 three zeros in turn, from cycles 1, 3, 5 and 7 after the sample, each result
 being taken two cycles after its operands, so the last comes before the next
-sample's first. The cross and dot products and the pull-back below have a
-two-stage product pair each.
+sample's first. The multiplier's two product pairs register their four
+partial products in the first stage and sum them in the second. The cross
+and dot products and the pull-back below have a two-stage product pair each.
 
 ========  =========================  ==================================  =====
 standard  zeros (MHz from picture)   coefficients (re, im)               g

@@ -227,52 +227,31 @@ module freq_detect (
     end
   end
 
-  // Each product pair has its own copy of the operand and coefficient
-  // registers, so that a coefficient bit drives the partial products of one
-  // pair only. The copies are kept apart in synthesis.
-  (* keep *) logic signed [20:0] re_operand_i;
-  (* keep *) logic signed [20:0] re_operand_q;
-  (* keep *) logic signed [11:0] re_coefficient_re;
-  (* keep *) logic signed [11:0] re_coefficient_im;
-  (* keep *) logic signed [20:0] im_operand_i;
-  (* keep *) logic signed [20:0] im_operand_q;
-  (* keep *) logic signed [11:0] im_coefficient_re;
-  (* keep *) logic signed [11:0] im_coefficient_im;
-  logic signed [20:0]            next_operand_i;
-  logic signed [20:0]            next_operand_q;
-  logic signed [11:0]            next_coefficient_re;
-  logic signed [11:0]            next_coefficient_im;
-  logic signed [33:0]            product_re;
-  logic signed [33:0]            product_im;
+  logic signed [20:0] operand_i;
+  logic signed [20:0] operand_q;
+  logic signed [11:0] coefficient_re;
+  logic signed [11:0] coefficient_im;
+  logic signed [33:0] product_re;
+  logic signed [33:0] product_im;
 
-  always_comb begin
-    next_operand_i      = 21'(sum_i);
-    next_operand_q      = 21'(sum_q);
-    next_coefficient_re = gain;
-    next_coefficient_im = 12'sd0;
+  always_ff @(posedge clk) begin
+    operand_i      <= 21'(sum_i);
+    operand_q      <= 21'(sum_q);
+    coefficient_re <= gain;
+    coefficient_im <= 12'sd0;
     for (int index = 0; index < 3; index++) begin
       if (step[2*index+3]) begin
-        next_operand_i      = zero_last_i[index];
-        next_operand_q      = zero_last_q[index];
-        next_coefficient_re = zero_re[index];
-        next_coefficient_im = zero_im[index];
+        operand_i      <= zero_last_i[index];
+        operand_q      <= zero_last_q[index];
+        coefficient_re <= zero_re[index];
+        coefficient_im <= zero_im[index];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    re_operand_i      <= next_operand_i;
-    re_operand_q      <= next_operand_q;
-    re_coefficient_re <= next_coefficient_re;
-    re_coefficient_im <= next_coefficient_im;
-    im_operand_i      <= next_operand_i;
-    im_operand_q      <= next_operand_q;
-    im_coefficient_re <= next_coefficient_re;
-    im_coefficient_im <= next_coefficient_im;
-  end
-
-  // The first stage registers the four partial products, the second adds
-  // them, so that each stage holds one product array.
+  // The first stage of each product pair registers its four partial
+  // products and the second sums them, so that each stage holds one product
+  // array.
   product_pair #(
     .AW       (21),
     .BW       (12),
@@ -282,10 +261,10 @@ module freq_detect (
     .PARTIAL  (1'b1)
   ) u_zero_re (
     .clk     (clk),
-    .a0      (re_operand_i),
-    .b0      (re_coefficient_re),
-    .a1      (re_operand_q),
-    .b1      (re_coefficient_im),
+    .a0      (operand_i),
+    .b0      (coefficient_re),
+    .a1      (operand_q),
+    .b1      (coefficient_im),
     .product (product_re)
   );
 
@@ -298,10 +277,10 @@ module freq_detect (
     .PARTIAL  (1'b1)
   ) u_zero_im (
     .clk     (clk),
-    .a0      (im_operand_q),
-    .b0      (im_coefficient_re),
-    .a1      (im_operand_i),
-    .b1      (im_coefficient_im),
+    .a0      (operand_q),
+    .b0      (coefficient_re),
+    .a1      (operand_i),
+    .b1      (coefficient_im),
     .product (product_im)
   );
 
