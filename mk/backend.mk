@@ -16,7 +16,7 @@ KLAYOUT       ?= klayout
 
 # Stages in order, each restarting from the database before it:
 #   3_scan.odb  4_clock.odb  5_route.odb  5_eco1.odb  5_eco.odb  5_fanout.odb
-#   6_final.odb  6_final.gds
+#   5_eco3.odb  6_final.odb  6_final.gds
 
 # ==============================================================================
 # Content stamps
@@ -84,8 +84,9 @@ $(BACKEND_DIR)/5_route.spef: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/stamps/ex
 	$(call backend_stage,flow/atvd/extract.tcl,$<,$@,5_extract,FLOW_SPEF=$@.tmp)
 	mv -f $@.tmp $@
 
-# The ECO runs twice: the second round repairs on an extraction of the
-# first round's routes.
+# The ECO runs three times: the second round repairs on an extraction of the
+# first round's routes, and the third on an extraction of the fanout stage's
+# database, after the clock buffers' split.
 $(BACKEND_DIR)/5_eco1.odb: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/5_route.spef $(BACKEND_DIR)/stamps/eco
 	$(call backend_stage,flow/atvd/eco.tcl,$<,$@,5_eco1,FLOW_SPEF=$(BACKEND_DIR)/5_route.spef \
 	  FLOW_SCAN_PORT_SDC=$(SCAN_PORT_SDC) FLOW_ECO_ROUND=1 FLOW_STAGE=5_eco1 \
@@ -104,8 +105,17 @@ $(BACKEND_DIR)/5_fanout.odb: $(BACKEND_DIR)/5_eco.odb $(BACKEND_DIR)/stamps/fano
 	$(call backend_stage,flow/atvd/fanout.tcl,$<,$@,5_fanout,FLOW_STAGE=5_fanout \
 	  FLOW_PREVIOUS_DRC=$(BACKEND_DIR)/reports/5_eco_drc.rpt)
 
-$(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/5_fanout.odb $(BACKEND_DIR)/stamps/final
-	$(call backend_stage,flow/atvd/final.tcl,$<,$@,6_final)
+$(BACKEND_DIR)/5_fanout.spef: $(BACKEND_DIR)/5_fanout.odb $(BACKEND_DIR)/stamps/extract
+	$(call backend_stage,flow/atvd/extract.tcl,$<,$@,5_fanout_extract,FLOW_SPEF=$@.tmp)
+	mv -f $@.tmp $@
+
+$(BACKEND_DIR)/5_eco3.odb: $(BACKEND_DIR)/5_fanout.odb $(BACKEND_DIR)/5_fanout.spef $(BACKEND_DIR)/stamps/eco
+	$(call backend_stage,flow/atvd/eco.tcl,$<,$@,5_eco3,FLOW_SPEF=$(BACKEND_DIR)/5_fanout.spef \
+	  FLOW_SCAN_PORT_SDC=$(SCAN_PORT_SDC) FLOW_ECO_ROUND=3 FLOW_STAGE=5_eco3 \
+	  FLOW_PREVIOUS_DRC=$(BACKEND_DIR)/reports/5_fanout_drc.rpt)
+
+$(BACKEND_DIR)/6_final.odb: $(BACKEND_DIR)/5_eco3.odb $(BACKEND_DIR)/stamps/final
+	$(call backend_stage,flow/atvd/final.tcl,$<,$@,6_final,FLOW_PREVIOUS_DRC=$(BACKEND_DIR)/reports/5_eco3_drc.rpt)
 
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/stamps/gds
 	$(KLAYOUT) -b -zz -r flow/atvd/gds.py -rd def_file=$(BACKEND_DIR)/6_final.def \
@@ -165,13 +175,14 @@ $(VIEWS_DIR)/atvd_%.sdc: $(BACKEND_DIR)/6_final.odb $(VIEWS_DIR)/atvd_slow.lib $
 # ==============================================================================
 # Targets
 # ==============================================================================
-.PHONY: scan clock route eco fanout final gds views
+.PHONY: scan clock route eco fanout eco3 final gds views
 
 scan:  $(BACKEND_DIR)/3_scan.odb
 clock: $(BACKEND_DIR)/4_clock.odb
 route: $(BACKEND_DIR)/5_route.odb
 eco:   $(BACKEND_DIR)/5_eco.odb
 fanout: $(BACKEND_DIR)/5_fanout.odb
+eco3:  $(BACKEND_DIR)/5_eco3.odb
 final: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.png
 gds:   $(BACKEND_DIR)/6_final.gds
 views: $(VIEWS_DIR)/atvd.gds $(VIEWS_DIR)/atvd.lef $(VIEWS_DIR)/atvd_slow.lib $(VIEWS_DIR)/atvd_fast.lib \

@@ -10,18 +10,22 @@ set report_dir $::env(FLOW_REPORTS)
 set database   $::env(FLOW_DATABASE)
 file mkdir $report_dir
 
-# The ECO runs in two rounds. The first starts from the routed database and
+# The ECO runs in three rounds. The first starts from the routed database and
 # its extraction; the second from the first round's database and a fresh
-# extraction of it. The repair sees no parasitics on the nets it changes
-# (EST-0027): in run r13 the repair ended at +0.103 ns and sign-off read
-# -0.009 ns once the changed nets had their routes. The second round repairs
-# whatever the first round's routes lost, and changes nothing where timing
-# holds its margins on the extracted round.
+# extraction of it; the third from the fanout stage's database, which splits
+# the clock buffers after the second round, and its extraction. The repair
+# sees no parasitics on the nets it changes (EST-0027): in run r13 the repair
+# ended at +0.103 ns and sign-off read -0.009 ns once the changed nets had
+# their routes, and in run r17 the second round ended at +0.119 ns and
+# sign-off read -0.196 ns, behind size-1 and size-2 fan-out buffers that the
+# second round had put on 130 to 140 fF of route. Each later round repairs
+# whatever the round before lost on its routes, hold after the clock split
+# included, and changes nothing where timing holds its margins.
 set round        $::env(FLOW_ECO_ROUND)
 set stage        $::env(FLOW_STAGE)
 set previous_drc $::env(FLOW_PREVIOUS_DRC)
-if {$round ni {1 2}} {
-    error "eco: FLOW_ECO_ROUND is $round, not 1 or 2"
+if {$round ni {1 2 3}} {
+    error "eco: FLOW_ECO_ROUND is $round, not 1, 2 or 3"
 }
 
 set_thread_count $flow_threads
@@ -412,7 +416,7 @@ upsize_scan_reset $scan_reset_bound $scan_reset_margin
 
 # Every data port gets a buffer of its own, so that the block's ports see one
 # known load and driver. The clock ports already drive their root buffers.
-# The second round finds them buffered.
+# The later rounds find them buffered.
 if {$round == 1} {
     buffer_ports -inputs -outputs
 }

@@ -37,7 +37,7 @@ flow::check_supplies
 set antenna_violations [check_antennas -report_file $report_dir/6_final_antennas.txt]
 
 # The router's last DRC report holds one block of lines per marker.
-set handle [open $report_dir/5_fanout_drc.rpt]
+set handle [open $::env(FLOW_PREVIOUS_DRC)]
 set route_markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 
