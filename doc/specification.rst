@@ -2252,6 +2252,8 @@ route      5_route.odb      global route, repair, antenna diodes, detailed route
 (eco)      5_eco1.spef      extraction of the first ECO round
 eco        5_eco.odb        the same repair on that extraction; route of changes
 fanout     5_fanout.odb     clock buffers over the fanout limit split, route of changes
+(eco3)     5_fanout.spef    extraction of the fanout stage's database
+eco3       5_eco3.odb       the same repair on that extraction; route of changes
 final      6_final.odb      fill, checks, DEF, reports on extracted parasitics
 gds        6_final.gds      KLayout stream with the kit's cell layouts
 views      build/views      GDS, LEF, netlist, Liberty and SPEF per corner, SDC
@@ -2269,7 +2271,7 @@ stage  parasitics            repair                         hold margin (ns)
 =====  ====================  =============================  ================
 clock  placement             setup, hold                    0.03
 route  global route          electrical rules, setup, hold  0.03
-eco    extracted, 2 rounds   setup (margin 0.10), hold      0.05
+eco    extracted, 3 rounds   setup (margin 0.10), hold      0.05
 =====  ====================  =============================  ================
 
 The SRAM inputs have a hold time of 0.98 ns in the slow views and 1.29 ns in
@@ -2337,13 +2339,18 @@ at both corners the reset report read +3.885 ns recovery on the audio FIFO's
 restart grant at slow on the 1.0 layout, against +3.6253 ns from the
 sign-off, and with the corner copies it reads +3.625 ns (run trace-r10).
 
-The eco stage runs in two rounds. The repair sees no parasitics on the nets
-that it changes (EST-0027), so a changed net is timed without wire until the
-round's own detailed route gives it one. In run r13 the repair ended at
+The eco stage runs in three rounds. The repair sees no parasitics on the
+nets that it changes (EST-0027), so a changed net is timed without wire until
+the round's own detailed route gives it one. In run r13 the repair ended at
 +0.103 ns on the worst setup endpoint and the sign-off read -0.009 ns. The
 second round therefore starts from the first round's database and an
 extraction of it, repairs with the same margins, and routes only what it
-changes. Ahead of the repair the first round also takes out rebuffer chains:
+changes. In run r17 the second round in turn ended at +0.119 ns and the
+sign-off read -0.196 ns: its fan-out buffers on the standard register's net,
+sizes 1 and 2, drove 130 to 140 fF of route that the repair had timed
+without wire. The third round repairs the same way on an extraction of the
+fanout stage's database, which also puts its hold repair after the split of
+the clock buffers. Ahead of the repair the first round also takes out rebuffer chains:
 rebuffer cells in series, each driving only the next, which setup repair at
 global route strings on a net. In run r13 such a chain of 21 size-1 buffers
 stood between the NCO's cosine[3] and the mixer and took 2.2 ns of the
