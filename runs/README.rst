@@ -28,6 +28,7 @@ r12    b3dfba4    final       24     89,239    +0.590       0.000       +0.065  
 r13    fdba407    final       24     90,031    +0.221       0.000       +0.039     0         0      1.663      56.16
 r15    a733f8a    final       24     90,217    +0.568       0.000       +0.063     0         0      1.662      56.15
 r16    0c363b7    final       24     103,571   -0.664       -3.550      +0.138     0         0      1.859      56.13
+r17    25b5592    final       24     103,364   +0.206       0.000       +0.044     0         0      1.854      56.02
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -132,6 +133,8 @@ ci-e7        1e16f30    ``.ci/run`` in a fresh clone, HOME unset, beside r16's s
                         mutants 28 of 30 and 17 of 20 (survivors 4, 23, 92, 99, 108),
                         floorplan check passed (utilization 55.9% against 56% +- 3),
                         ``ci: 2 passed, 0 failed``, 17 min
+ci-e8        25b5592    ``.ci/run`` in a fresh clone, HOME unset, at nice 10 beside r17's
+                        synthesis and placement: ``ci: 2 passed, 0 failed``, 20 min
 ===========  =========  ==================================================================
 
 Single checks of the sign-off command were run on their own where a record
@@ -244,7 +247,8 @@ Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r06_release_candidate.rst``, ``r07_clean_signoff.rst``,
 ``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``,
 ``r10_clean_signoff.rst``, ``r11_release_1_1.rst``, ``r12_release_1_1.rst``,
-``r13_release_1_2.rst``, ``r15_release_1_2.rst``,
+``r13_release_1_2.rst``, ``r15_release_1_2.rst``, ``r16_release_1_3.rst``,
+``r17_release_1_3.rst``,
 ``e01_estimator_window.rst``,
 ``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the
