@@ -30,16 +30,18 @@ the sign-off's RC of that corner. The layout is built from the checkout's
 sources on the 1.0 floorplan with the 1.0 pin shapes, beside a rebuild of
 release 1.0 that the frozen check compares it with.
 
-Release 1.3 is not signed off. Run r16 (`make signoff` in a clean clone
-moved forward to commit bbcc5e1, `runs/r16_release_1_3.rst`) printed
+Release 1.3 is not signed off. Run r17 (`make signoff` in a clean clone
+moved forward to commit 25b5592, `runs/r17_release_1_3.rst`) printed
 `SIGNOFF OPEN atvd (not signed off): 28 passed; open: slack`: setup misses
-by 1.0105 ns at the slow corner at 12 endpoints, all in the first stage of
-the frequency detector's zero multipliers, whose registered coefficient bits
-each drive about 84 partial products. The row stands in `signoff/pending`.
-Every other check passed, frozen, rtl, gatesim, ir, drc and lvs included,
-and the own checks printed `own checks: 9 passed, 0 open, 0 failed`.
-The sources at and after that commit are release 1.3's; the signed-off
-layout is still release 1.2's.
+by 0.196 ns at the slow corner at 4 endpoints, from the STANDARD field
+through fan-out buffers that the ECO's second round had timed without wire
+into the AGC's step table. The zero multipliers, which missed by 1.0105 ns
+in run r16 (`runs/r16_release_1_3.rst`), meet setup since the first stage
+of their product pairs registers the partial products. The row stands in
+`signoff/pending`. Every other check passed, frozen, rtl, gatesim, ir, drc
+and lvs included. A third ECO round on an extraction of the fanout stage's
+database (commit d0b9dbd) is the next layout, run r18. The sources are
+release 1.3's; the signed-off layout is still release 1.2's.
 
 Release 1.2 is signed off. Run r15 (`make signoff` in a clean clone, moved
 forward in two steps to commit a733f8a, `runs/r15_release_1_2.rst`) printed
@@ -51,21 +53,20 @@ made stale.
 
 ## Targets and results
 
-Run r16 on the release 1.3 sources gave the figures below where they differ
+Run r17 on the release 1.3 sources gave the figures below where they differ
 from release 1.2's.
 
-| target | run r16 (commit bbcc5e1) |
+| target | run r17 (commit 25b5592) |
 |---|---|
-| size | 103,571 cells (Yosys), 103,487 (sign-off); planned 102,600 (102,596 in r16's first synthesis at a68a5c7's RTL) |
-| setup | -1.0105 ns at slow (zero multipliers); +2.762 typical, +3.486 fast; scan mode +2.878 slow |
-| hold | +0.0484 ns fast, +0.105 typical, +0.160 slow |
-| slew, load, fanout | met; worst SRAM input slew 0.4929 ns against 0.5952; clock fanout at most 8 |
-| static IR drop | 3.82 mV VDD, 3.78 mV VSS |
-| power | 116.5 mW on the workload run, typical corner |
-| utilization | 56.13% (floorplan check 56% +- 3 on the frozen outline) |
+| size | 103,364 cells (Yosys), 103,280 (sign-off); planned 103,400 (103,371 in the flow's synthesis) |
+| setup | -0.1960 ns at slow (STANDARD field to the AGC step table); +3.2745 typical, +3.5951 fast; scan mode +3.0394 slow |
+| hold | +0.0468 ns fast, +0.0592 typical and slow |
+| static IR drop | 4.026 mV |
+| power | 118.1 mW on the workload run, typical corner |
+| utilization | 56.02% (floorplan check 56% +- 3 on the frozen outline) |
 | coverage | 98.55% lines, 98.39% branches |
-| mutants | 28 of 30, 17 of 20 (survivors 4, 23, 92, 99, 108) |
-| bench time | 46 s |
+| mutants | 28 of 30, 18 of 20 (survivors 4, 23, 92, 108) |
+| bench time | 49.1 s |
 
 The table below compares the specification's targets with the measured figures of
 release 1.2 and release 1.1. Run names refer to `runs/README.rst`. r15 is
@@ -175,17 +176,15 @@ Closed:
 
 Open:
 - Issue 27 (release 1.3): the two mends, their bench and model cases and
-  the specification are in, and run r16 laid them out, but setup misses by
-  1.0105 ns in the zero multipliers (pending row). The next layout should
-  give each product pair and each half of its split its own copy of the
-  coefficient registers. The route stage now repairs without the
-  incremental global router, which stopped with GRT-0228 on this netlist.
+  the specification are in. Run r16 missed setup by 1.0105 ns in the zero
+  multipliers; with their partial products registered, run r17 misses by
+  0.196 ns behind the ECO's round-2 fan-out buffers (pending row). The ECO
+  now has a third round after the fanout stage (run r18 carries it). The
+  route stage repairs without the incremental global router, which stopped
+  with GRT-0228 on this netlist.
   The floorplan check holds the utilization to 56% +- 3, the figure of the
   planned size on the frozen outline (52% was the RTL-freeze figure).
-- Noticed and left: the fanout stage runs after the ECO's last hold repair,
-  and its split of the clk_aud tree cut the audio FIFO's hold margin at the
-  fast corner from 0.061 to 0.017 ns (r15); the next layout should split the
-  tree ahead of the ECO's second round. In B/G with the image left in, up to
+- Noticed and left: in B/G with the image left in, up to
   17 of the windows in the 40 lines after SYNC_LOCK are cut short by the
   level gate (model run image-e2); they end without effect, and every case
   still locks within 12 lines of SYNC_LOCK.
@@ -217,18 +216,19 @@ Listed misses of the current sources:
   (mn_fm -47.1 dB, 2.7 dB above the run's own limit).
 - The 525-line porch range leaves 1 sample after the nominal end of the
   burst, and the L porch check has no upper level.
-- Mutants 4 and 23 of the general draw and 92, 99 and 108 of the control
-  draw survive (run r16 and CI run ci-e7).
-- The bench takes 46 s in r16's sign-off with the three cases of release
+- Mutants 4 and 23 of the general draw and 92 and 108 of the control draw
+  survive (run r17; mutant 99 survived in r16 and CI run ci-e7).
+- The bench takes 49.1 s in r17's sign-off with the three cases of release
   1.3 (37.3 s in r15's), over the command's 40 s guideline.
 - The hand-off timing models leave out the 5% OCV derates.
 - The kit's extra DRC decks were left out, as at a release; they found no
   marker on the r06 layout (drc-r06).
 
 CI: `make ci` runs the function checks beside the flow through placement.
-`.ci/run` passed in a fresh clone of commit 1e16f30 with an unset HOME, in
-17 min beside the layout run (run ci-e7: design, bench 18 of 18, coverage
-and mutants pass; early check and floorplan check pass, utilization 55.9%).
+`.ci/run` passed in a fresh clone of commit 25b5592 with an unset HOME, in
+20 min beside the layout run (run ci-e8, `ci: 2 passed, 0 failed`); at commit
+1e16f30 (run ci-e7) design, bench 18 of 18, coverage, mutants, the early
+check and the floorplan check passed (utilization 55.9%).
 
 ## Use
 
