@@ -29,6 +29,7 @@ r13    fdba407    final       24     90,031    +0.221       0.000       +0.039  
 r15    a733f8a    final       24     90,217    +0.568       0.000       +0.063     0         0      1.662      56.15
 r16    0c363b7    final       24     103,571   -0.664       -3.550      +0.138     0         0      1.859      56.13
 r17    25b5592    final       24     103,364   +0.206       0.000       +0.044     0         0      1.854      56.02
+r18    d0b9dbd    final       24     103,364   +0.463       0.000       +0.044     0         0      1.854      n/a
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -248,7 +249,7 @@ Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``,
 ``r10_clean_signoff.rst``, ``r11_release_1_1.rst``, ``r12_release_1_1.rst``,
 ``r13_release_1_2.rst``, ``r15_release_1_2.rst``, ``r16_release_1_3.rst``,
-``r17_release_1_3.rst``,
+``r17_release_1_3.rst``, ``r18_release_1_3.rst``,
 ``e01_estimator_window.rst``,
 ``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the

@@ -38,12 +38,15 @@ through fan-out buffers that the ECO's second round had timed without wire
 into the AGC's step table. The zero multipliers, which missed by 1.0105 ns
 in run r16 (`runs/r16_release_1_3.rst`), meet setup since the first stage
 of their product pairs registers the partial products. Every other check
-passed, frozen, rtl, gatesim, ir, drc and lvs included. A third ECO round
-on an extraction of the fanout stage's database (commit d0b9dbd) makes the
-next layout, run r18: it read the same -0.196 ns before its repair and
-+0.152 ns after resizing three cells, so `signoff/pending` no longer
-carries the slack row, and r18's sign-off decides. The sources are release
-1.3's; the signed-off layout is still release 1.2's.
+passed, frozen, rtl, gatesim, ir, drc and lvs included. Run r18
+(`runs/r18_release_1_3.rst`) added a third ECO round on an extraction of
+the fanout stage's database (commit d0b9dbd). That round read the same
+-0.196 ns before its repair and +0.152 ns after it, and the sign-off, run
+with no slack row in `signoff/pending`, failed slack with -0.089 ns at one
+endpoint: the STANDARD field's decode gate drives 249 fF, and the repair
+fails to buffer its net (RSZ-0075). The row stands in `signoff/pending`
+again with r18's figure. The sources are release 1.3's; the signed-off
+layout is still release 1.2's.
 
 Release 1.2 is signed off. Run r15 (`make signoff` in a clean clone, moved
 forward in two steps to commit a733f8a, `runs/r15_release_1_2.rst`) printed
@@ -180,8 +183,12 @@ Open:
 - Issue 27 (release 1.3): the two mends, their bench and model cases and
   the specification are in. Run r16 missed setup by 1.0105 ns in the zero
   multipliers; with their partial products registered, run r17 misses by
-  0.196 ns behind the ECO's round-2 fan-out buffers. The ECO now has a
-  third round after the fanout stage; run r18 carries it. The
+  0.196 ns behind the ECO's round-2 fan-out buffers. With a third ECO
+  round after the fanout stage, run r18 misses by 0.089 ns at one endpoint
+  behind the STANDARD decode gate _090689_ (8 loads, 249 fF, 1.34 ns),
+  whose net the repair fails to buffer (pending row). Next: a scripted ECO
+  that splits that gate's loads, or a registered copy of the decoded
+  standard in the estimator with a test of its one-cycle delay. The
   route stage repairs without the incremental global router, which stopped
   with GRT-0228 on this netlist.
   The floorplan check holds the utilization to 56% +- 3, the figure of the
