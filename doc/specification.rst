@@ -514,7 +514,9 @@ is a line sync, 16 to 47 an equalizing pulse and 160 or more a broad pulse,
 and shorter pulses are ignored. A line sync whose edge lies within 4 samples
 of position 0 is a hit, and an error of 2 or more moves the flywheel by one
 sample. Eight lines with a hit lock the detector (SYNC_LOCK), and 16 lines
-without one unlock it. While unlocked, a line sync moves position 0 onto its
+without one unlock it. With the standard's sound carriers and an I/Q image,
+beats in the envelope can break the tip on some lines, so the first
+SYNC_LOCK can come up to 13 lines later. While unlocked, a line sync moves position 0 onto its
 edge. A line is skipped (skip_line) when the detector is unlocked, when the
 previous line carried a pulse other than a line sync, or from 306 lines (625)
 or 255 lines (525) after the last broad pulse until the next one. Once a
