@@ -90,6 +90,9 @@ class Settings:
     phase_error_deg:   float = 0.0
     dc_i:              float = 0.0
     dc_q:              float = 0.0
+    dc_step_sample:    int   = -1
+    dc_step_i:         float = 0.0
+    dc_step_q:         float = 0.0
     noise_rms:         float = 1.0
     overrange_start:   int   = -1
     overrange_samples: int   = 0
@@ -280,6 +283,9 @@ def synthesize(settings):
 
     in_phase = in_phase + settings.dc_i + rng.normal(0.0, settings.noise_rms, count)
     quadrature = quadrature + settings.dc_q + rng.normal(0.0, settings.noise_rms, count)
+    if settings.dc_step_sample >= 0:
+        in_phase[guard + settings.dc_step_sample:] += settings.dc_step_i
+        quadrature[guard + settings.dc_step_sample:] += settings.dc_step_q
 
     keep = slice(guard, guard + settings.samples)
     i_code, i_over = quantize(in_phase[keep])
