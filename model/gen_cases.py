@@ -56,6 +56,14 @@ IMAGE_LINES     = 74
 IMAGE_GAIN_DB   = -1.0
 IMAGE_PHASE_DEG = -5.0
 
+# An ADC offset that appears once CARRIER_LOCK has held for 30 lines.  The
+# case ends 40 lines later, about two time constants of the DC estimate.  The
+# lock is found on a run without the offset of up to 126 lines, enough for
+# sync lock within 16 lines and carrier lock within 40 lines of it.
+DC_LOCKED_LINES = 30
+DC_STEP_LINES   = 40
+DC_SEARCH_LINES = 126
+
 # L across the second field's vertical interval, which starts at frame line
 # 310 (0 being the first broad-pulse line).  Sync locks within 12 lines,
 # before the interval, and the case ends 21 lines after the picture returns
@@ -77,6 +85,7 @@ class Case:
     registers: list = field(default_factory=list)
     product_error: bool = False
     level_step: bool = False
+    dc_step: bool = False
 
 
 def control_word(standard, lms=1, carrier=1, agc=1, sound=1):
@@ -194,6 +203,45 @@ def build_cases():
                      sound=[Sound(tone_hz=1000.0, depth=0.8)],
                      gain_error_db=IMAGE_GAIN_DB, phase_error_deg=IMAGE_PHASE_DEG, seed=22),
             control_word("l", lms=0)),
+        # D/K acquisition with an ADC offset of (+121, +21) codes from the chip
+        # reset, no imbalance
+        "offset_dk": Case(
+            Settings(standard="dk", samples=line_samples("dk", IMAGE_LINES), video="bars",
+                     carrier_error_hz=1132.0, dc_i=121.0, dc_q=21.0, seed=31),
+            control_word("dk")),
+        # B/G the same with (-62, -163) codes and LMS_ENABLE low
+        "offset_bg": Case(
+            Settings(standard="bg", samples=line_samples("bg", IMAGE_LINES), video="bars",
+                     carrier_error_hz=1453.0, dc_i=-62.0, dc_q=-163.0, seed=32),
+            control_word("bg", lms=0)),
+        # B/G locked without an offset, then (+140, -140) codes from 30 lines
+        # after CARRIER_LOCK on
+        "offset_step_bg": Case(
+            Settings(standard="bg", samples=line_samples("bg", DC_SEARCH_LINES), video="bars",
+                     carrier_error_hz=-1800.0, dc_step_i=140.0, dc_step_q=-140.0, seed=33),
+            control_word("bg"), dc_step=True),
+        # D/K the same with (+100, -100) codes and LMS_ENABLE low
+        "offset_step_dk": Case(
+            Settings(standard="dk", samples=line_samples("dk", DC_SEARCH_LINES), video="bars",
+                     carrier_error_hz=2400.0, dc_step_i=100.0, dc_step_q=-100.0, seed=34),
+            control_word("dk", lms=0), dc_step=True),
+        # The B/G image case with the carrier 60 kHz below nominal
+        "image_bg_low": Case(
+            Settings(standard="bg", samples=line_samples("bg", IMAGE_LINES), video="bars",
+                     carrier_error_hz=-60.0e3, gain_error_db=IMAGE_GAIN_DB,
+                     phase_error_deg=IMAGE_PHASE_DEG, seed=35),
+            control_word("bg", lms=0)),
+        # The same 90 kHz above nominal
+        "image_bg_high": Case(
+            Settings(standard="bg", samples=line_samples("bg", IMAGE_LINES), video="bars",
+                     carrier_error_hz=90.0e3, gain_error_db=IMAGE_GAIN_DB,
+                     phase_error_deg=IMAGE_PHASE_DEG, seed=49),
+            control_word("bg", lms=0)),
+        # B/G 95 kHz below nominal without imbalance, LMS_ENABLE high
+        "pull_in_bg": Case(
+            Settings(standard="bg", samples=line_samples("bg", IMAGE_LINES), video="bars",
+                     carrier_error_hz=-95.0e3, seed=36),
+            control_word("bg")),
         # L colour bars, which start at white, through the second field's
         # equalizing and broad pulses and its blank lines
         "l_vertical": Case(
@@ -364,6 +412,27 @@ def same_outputs(result, other):
             == carrier_freq_word(other.streams["carrier_integ"]))
 
 
+# ----------------------------------------------------------------------------
+# Offset after lock
+# ----------------------------------------------------------------------------
+# The samples before the offset are the same with and without it, so the
+# first CARRIER_LOCK is taken from a run without it, four ADC samples to a
+# slot, and the case is cut to end DC_STEP_LINES after the offset.
+def first_lock(result):
+    locked = np.flatnonzero(result.streams["carrier_lock"] == carrier.MODE_TRACK)
+    return int(locked[0]) if len(locked) else None
+
+
+def dc_step_settings(name, settings, registers, taps):
+    stim = stimulus.synthesize(replace(settings, dc_step_sample=-1))
+    lock = first_lock(chain.run(stim.i, stim.q, stim.ovr, registers, taps=taps))
+    if lock is None:
+        raise SystemExit(f"{name}: no CARRIER_LOCK in {settings.samples} samples without the offset")
+    line = stimulus.STANDARDS[settings.standard].line_samples
+    sample = 4 * lock + DC_LOCKED_LINES * line
+    return replace(settings, dc_step_sample=sample, samples=sample + DC_STEP_LINES * line), lock
+
+
 def write_case(name, case, directory, taps):
     directory.mkdir(parents=True, exist_ok=True)
     registers = [(ADDR_CONTROL, case.control)] + list(case.registers)
@@ -376,9 +445,13 @@ def write_case(name, case, directory, taps):
             raise SystemExit(f"{name}: no acquisition window would pass the positive "
                              "limit after the level step")
         settings = replace(settings, step_sample=sample)
+    if case.dc_step:
+        settings, lock = dc_step_settings(name, settings, registers, taps)
 
     stim = stimulus.synthesize(settings)
     result = chain.run(stim.i, stim.q, stim.ovr, registers, taps=taps)
+    if case.dc_step and first_lock(result) != lock:
+        raise SystemExit(f"{name}: the shortened case takes its first CARRIER_LOCK at another slot")
     if case.product_error and not product_error_shows(result.streams["lms_updates"],
                                                        result.control.standard):
         raise SystemExit(f"{name}: no loaded weight shows an error in bit {PRODUCT_ERROR_BIT} "
@@ -429,6 +502,9 @@ def write_case(name, case, directory, taps):
     ]
     if case.level_step:
         info += [("step_sample", settings.step_sample), ("step_db", settings.step_db)]
+    if case.dc_step:
+        info += [("dc_step_sample", settings.dc_step_sample),
+                 ("dc_step", f"{settings.dc_step_i:+.0f} {settings.dc_step_q:+.0f}")]
     width = max(len(key) for key, _ in info)
     write_lines(directory / "info.txt", name, [f"{key:<{width}} {value}" for key, value in info])
     return result

@@ -288,6 +288,7 @@ module atvd_tb;
   int          info_ideal_im;
   int          info_carrier_error_hz;
   int          info_start_line;
+  int          info_dc_step_sample;
   bit          info_loops;
   logic [15:0] control;
 
@@ -357,6 +358,7 @@ module atvd_tb;
     info_ideal_im         = 0;
     info_carrier_error_hz = 0;
     info_start_line       = 0;
+    info_dc_step_sample   = -1;
     handle = open_case_file("info.txt");
     if (handle != 0) begin
       while ($fgets(line, handle)) begin
@@ -375,6 +377,7 @@ module atvd_tb;
           "ideal_weight_im":   items = $sscanf(value, "%d", info_ideal_im);
           "carrier_error_hz":  items = $sscanf(value, "%d", info_carrier_error_hz);
           "start_line":        items = $sscanf(value, "%d", info_start_line);
+          "dc_step_sample":    items = $sscanf(value, "%d", info_dc_step_sample);
           "last_carrier_freq": begin
             items = $sscanf(value, "%d", info_carrier_freq);
             info_loops = (items == 1);
@@ -1756,21 +1759,21 @@ module atvd_tb;
   endtask
 
   // ==========================================================================
-  // Carrier acquisition with the I/Q image
+  // Carrier acquisition
   // ==========================================================================
-  // LMS_ENABLE is low, so the corrector weight stays 0 and the imbalance of
-  // the stimulus leaves the image of every sound carrier in the signal.  The
-  // loop acquires only on the training windows of a locked sync detector,
+  // The loop acquires only on the training windows of a locked sync detector,
   // so the 40 lines to CARRIER_LOCK count from the line start at which
-  // SYNC_LOCK is first read, by LINE_COUNT.  The carrier lies within 3 kHz
-  // of nominal, where no false lock exists, so CARRIER_LOCK must not fall
-  // once set.  The case stops 16 line starts after CARRIER_LOCK, twice the
-  // 8 windows that a drop takes, and CARRIER_FREQ must then lie within
-  // 100 Hz of the carrier.  The outputs are compared with the model up to
-  // there.
-  localparam int IMAGE_HOLD_LINES = 16;
+  // SYNC_LOCK is first read, by LINE_COUNT.  Acquisition ends only below the
+  // lock threshold, which lies under half the line frequency, so a lock is
+  // never false at any carrier offset and CARRIER_LOCK must not fall once
+  // set.  The case stops 16 line starts after CARRIER_LOCK, twice the 8
+  // windows that a drop takes, and CARRIER_FREQ must then lie within 100 Hz
+  // of the carrier.  A case with an ADC offset that appears after lock plays
+  // to its end instead, and CARRIER_LOCK must be set when the offset arrives.
+  // The outputs are compared with the model up to there.
+  localparam int ACQUIRE_HOLD_LINES = 16;
 
-  task automatic image_acquisition(input string name);
+  task automatic carrier_acquisition(input string name);
     logic [15:0] status;
     logic [15:0] count;
     logic [15:0] word;
@@ -1778,23 +1781,30 @@ module atvd_tb;
     int          lines;
     int          sync_line;
     int          lock_line;
+    int          step_line;
     real         error;
     real         lock_error;
+    string       since_step;
     bit          synced;
     bit          sync_lost;
     bit          locked;
+    bit          stepped;
+    bit          ended;
     bit          done;
 
     errors_before = checker_errors();
     start_case(name);
-    {synced, sync_lost, locked, done} = '0;
+    {synced, sync_lost, locked, stepped, ended, done} = '0;
     sync_line  = 0;
     lock_line  = 0;
+    step_line  = 0;
     lines      = 0;
     error      = 0.0;
     lock_error = 0.0;
-    while (!done && u_adc.next < u_adc.count) begin
+    since_step = "";
+    while (!done && !ended) begin
       wait_ns(POLL_NS);
+      ended = u_adc.next >= u_adc.count;
       read_register(REG_STATUS, status);
       read_register(REG_LINE_COUNT, count);
       lines = int'(count);
@@ -1809,6 +1819,16 @@ module atvd_tb;
         sync_lost = 1'b1;
         fail($sformatf("%s: SYNC_LOCK fell %0d line starts after it was set", name, lines - sync_line));
       end
+
+      // Offset arrival, after lock
+      if (info_dc_step_sample >= 0 && !stepped && u_adc.next >= info_dc_step_sample) begin
+        stepped   = 1'b1;
+        step_line = lines;
+        if (!locked && !status[CARRIER_LOCK])
+          fail($sformatf("%s: the ADC offset arrived %0d line starts after SYNC_LOCK, before CARRIER_LOCK",
+                         name, lines - sync_line));
+      end
+      if (stepped) since_step = $sformatf(", %0d after the ADC offset", lines - step_line);
 
       // Carrier lock within 40 lines, held
       if (status[CARRIER_LOCK] && !locked) begin
@@ -1826,18 +1846,18 @@ module atvd_tb;
       if (locked && !status[CARRIER_LOCK]) begin
         done = 1'b1;
         read_register(REG_CARRIER_FREQ, word);
-        fail($sformatf("%s: CARRIER_LOCK fell %0d line starts after it was set, CARRIER_FREQ %0.0f Hz off the carrier",
-                       name, lines - lock_line, carrier_error(word)));
+        fail($sformatf("%s: CARRIER_LOCK fell %0d line starts after it was set%s, CARRIER_FREQ %0.0f Hz off the carrier",
+                       name, lines - lock_line, since_step, carrier_error(word)));
       end
 
       // Frequency at the end
-      if (locked && !done && lines - lock_line >= IMAGE_HOLD_LINES) begin
+      if (locked && !done && (info_dc_step_sample >= 0 ? ended : lines - lock_line >= ACQUIRE_HOLD_LINES)) begin
         done = 1'b1;
         read_register(REG_CARRIER_FREQ, word);
         error = carrier_error(word);
         if (error > SETTLED_HZ || error < -SETTLED_HZ)
-          fail($sformatf("%s: CARRIER_FREQ %0.0f Hz off the carrier %0d line starts after CARRIER_LOCK, limit %0.0f Hz",
-                         name, error, lines - lock_line, SETTLED_HZ));
+          fail($sformatf("%s: CARRIER_FREQ %0.0f Hz off the carrier %0d line starts after CARRIER_LOCK%s, limit %0.0f Hz",
+                         name, error, lines - lock_line, since_step, SETTLED_HZ));
       end
     end
     if (!synced)
@@ -1845,9 +1865,12 @@ module atvd_tb;
     else if (!done)
       fail($sformatf("%s: the case ended %0d line starts after SYNC_LOCK, before its checks were decided",
                      name, lines - sync_line));
+    else if (info_dc_step_sample >= 0 && !stepped)
+      fail($sformatf("%s: the case stopped before its ADC offset arrived", name));
     if (locked)
-      note($sformatf("%s: SYNC_LOCK at line start %0d, CARRIER_LOCK %0d later %0.0f Hz off, %0.0f Hz off at line start %0d",
-                     name, sync_line, lock_line - sync_line, lock_error, error, lines));
+      note($sformatf("%s: SYNC_LOCK at line start %0d, CARRIER_LOCK %0d later %0.0f Hz off, %0.0f Hz off at line start %0d%s",
+                     name, sync_line, lock_line - sync_line, lock_error, error, lines,
+                     stepped ? $sformatf(", ADC offset at line start %0d", step_line) : ""));
 
     u_cvbs.checking      = 1'b0;
     u_audio.checking     = 1'b0;
@@ -1940,8 +1963,24 @@ module atvd_tb;
     run_case("mirror_bg");
     weight_approach("mirror_grey");
     run_case("vertical");
-    image_acquisition("image_bg");
-    image_acquisition("image_l");
+    carrier_acquisition("image_bg");
+    carrier_acquisition("image_l");
+  endtask
+
+  // ==========================================================================
+  // Run: acquisition
+  // ==========================================================================
+  // Carrier acquisition with an ADC offset from the chip reset, an offset that
+  // appears after lock, and B/G far from the nominal carrier
+  task automatic run_acquisition();
+    power_up();
+    carrier_acquisition("offset_dk");
+    carrier_acquisition("offset_bg");
+    carrier_acquisition("offset_step_bg");
+    carrier_acquisition("offset_step_dk");
+    carrier_acquisition("image_bg_low");
+    carrier_acquisition("image_bg_high");
+    carrier_acquisition("pull_in_bg");
   endtask
 
   // ==========================================================================
@@ -2354,6 +2393,7 @@ module atvd_tb;
       "regs":                   run_regs();
       "standards":              run_standards();
       "signals":                run_signals();
+      "acquisition":            run_acquisition();
       "trim":                   run_trim();
       "ppm":                    run_ppm();
       "fifo_limits":            run_fifo_limits();
@@ -2383,14 +2423,15 @@ module atvd_tb;
     string name;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     case (name)
-      "workload":   watchdog_us = 3000.0;
-      "restart":    watchdog_us = 600.0;
-      "standards":  watchdog_us = 20000.0;
-      "signals":    watchdog_us = 22000.0;
-      "ppm":        watchdog_us = 3000.0;
-      "trim":       watchdog_us = 3000.0;
-      "fifo_rates": watchdog_us = 12000.0;
-      default:      watchdog_us = 2000.0;
+      "workload":    watchdog_us = 3000.0;
+      "restart":     watchdog_us = 600.0;
+      "standards":   watchdog_us = 20000.0;
+      "signals":     watchdog_us = 22000.0;
+      "acquisition": watchdog_us = 40000.0;
+      "ppm":         watchdog_us = 3000.0;
+      "trim":        watchdog_us = 3000.0;
+      "fifo_rates":  watchdog_us = 12000.0;
+      default:       watchdog_us = 2000.0;
     endcase
     #(watchdog_us * 1000.0);
     $display("BENCH FAIL watchdog: run not finished after %0.0f us", watchdog_us);
