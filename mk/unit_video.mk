@@ -104,10 +104,13 @@ $(UNIT_VIDEO_DIR)/back/tb: $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_BACK) tests/unit/video
 
 # Each run passes when its last line is PASS. The image cases carry a -1 dB,
 # -5 degree imbalance in every standard, and the step case must drop a false
-# lock on windows that carry a pull-back.
+# lock on windows that carry a pull-back. The offset cases add a constant
+# offset of 0.16 to 0.17 of the peak carrier, and the far case starts 60 kHz
+# below nominal with the image.
 UNIT_VIDEO_CARRIER_CASES := carrier_bg_line carrier_mn_small carrier_l_lines carrier_dk_zero \
                             carrier_bg_image carrier_dk_image carrier_i_image carrier_l_image \
-                            carrier_mn_image carrier_bg_step
+                            carrier_mn_image carrier_bg_step carrier_bg_offset carrier_dk_offset \
+                            carrier_bg_far
 
 unit_video_carrier: $(UNIT_VIDEO_DIR)/carrier/tb $(UNIT_VIDEO_CASES)/info
 	for name in $(UNIT_VIDEO_CARRIER_CASES); do \

@@ -24,9 +24,8 @@ module freq_detect (
   output logic               window_full
 );
 
-  localparam logic signed [23:0] LOCK_THRESHOLD = 24'sd8192;
+  localparam logic signed [25:0] LOCK_SUM       = 26'sd32768;
   localparam logic signed [23:0] DROP_THRESHOLD = 24'sd32768;
-  localparam logic [3:0]         LOCK_WINDOWS   = 4'd4;
   localparam logic [3:0]         DROP_WINDOWS   = 4'd8;
   localparam logic [4:0]         FULL_PRODUCTS  = 5'd22;
   localparam logic [3:0]         SMOOTH_FILL    = 4'd7;
@@ -165,10 +164,13 @@ module freq_detect (
   // ----------------------------------------------------------------------------
   // Image zeros
   // ----------------------------------------------------------------------------
-  // Three complex zeros per standard, (re + j im) / 128, on the sound images
-  // that an I/Q imbalance puts below the picture carrier and on the sound
-  // carriers and picture image above it. The gain, over 4096, brings the
-  // cascade to unity at DC with 3 fraction bits.
+  // Three complex zeros per standard, (re + j im) / 128: one on the ADC
+  // offset, which the mixer puts 2.75 MHz above the picture carrier (1.75 MHz
+  // for M/N), the others on the sound images 0.5 MHz or more below it, then
+  // on the sound carriers and picture image above it. No zero comes nearer
+  // the carrier, so the response stays flat over the pull-in range. The
+  // gain, over 2048, brings the cascade to unity at DC with 3 fraction bits.
+  // The D/K order keeps every stage within the 21-bit operands.
   logic signed [11:0] gain;
   logic signed [11:0] zero_re [3];
   logic signed [11:0] zero_im [3];
@@ -176,34 +178,34 @@ module freq_detect (
   always_comb begin
     case (standard)
       atvd_pkg::STD_DK: begin
-        gain       = 12'sd1668;
-        zero_re[0] = 12'sd114;   zero_im[0] = -12'sd57;
-        zero_re[1] = 12'sd120;   zero_im[1] = -12'sd44;
-        zero_re[2] = -12'sd107;  zero_im[2] = 12'sd70;
+        gain       = 12'sd1337;
+        zero_re[0] = 12'sd120;   zero_im[0] = -12'sd44;
+        zero_re[1] = 12'sd37;    zero_im[1] = 12'sd123;
+        zero_re[2] = 12'sd114;   zero_im[2] = -12'sd57;
       end
       atvd_pkg::STD_I: begin
-        gain       = 12'sd577;
+        gain       = 12'sd462;
         zero_re[0] = 12'sd125;   zero_im[0] = -12'sd30;
-        zero_re[1] = -12'sd120;  zero_im[1] = 12'sd44;
-        zero_re[2] = -12'sd107;  zero_im[2] = 12'sd70;
+        zero_re[1] = 12'sd37;    zero_im[1] = 12'sd123;
+        zero_re[2] = -12'sd120;  zero_im[2] = 12'sd44;
       end
       atvd_pkg::STD_L: begin
-        gain       = 12'sd292;
+        gain       = 12'sd234;
         zero_re[0] = 12'sd114;   zero_im[0] = -12'sd57;
-        zero_re[1] = -12'sd127;  zero_im[1] = 12'sd15;
-        zero_re[2] = -12'sd107;  zero_im[2] = 12'sd70;
+        zero_re[1] = 12'sd37;    zero_im[1] = 12'sd123;
+        zero_re[2] = -12'sd127;  zero_im[2] = 12'sd15;
       end
       atvd_pkg::STD_MN: begin
-        gain       = 12'sd417;
+        gain       = 12'sd463;
         zero_re[0] = 12'sd113;   zero_im[0] = -12'sd60;
-        zero_re[1] = -12'sd7;    zero_im[1] = 12'sd127;
-        zero_re[2] = -12'sd69;   zero_im[2] = 12'sd108;
+        zero_re[1] = 12'sd88;    zero_im[1] = 12'sd93;
+        zero_re[2] = -12'sd7;    zero_im[2] = 12'sd127;
       end
       default: begin
-        gain       = 12'sd1219;
-        zero_re[0] = 12'sd127;   zero_im[0] = -12'sd14;
+        gain       = 12'sd58;
+        zero_re[0] = 12'sd37;    zero_im[0] = 12'sd123;
         zero_re[1] = -12'sd107;  zero_im[1] = 12'sd70;
-        zero_re[2] = -12'sd128;  zero_im[2] = 12'sd0;
+        zero_re[2] = -12'sd114;  zero_im[2] = 12'sd58;
       end
     endcase
   end
@@ -287,8 +289,8 @@ module freq_detect (
   // gain result in cycle 4, zero results in cycles 6, 8 and 10
   always_ff @(posedge clk) begin
     if (step[4]) begin
-      zero_i <= 21'((product_re + 34'sd2048) >>> 12);
-      zero_q <= 21'((product_im + 34'sd2048) >>> 12);
+      zero_i <= 21'((product_re + 34'sd1024) >>> 11);
+      zero_q <= 21'((product_im + 34'sd1024) >>> 11);
     end else if (step[6] || step[8] || step[10]) begin
       zero_i <= zero_i - 21'((product_re + 34'sd64) >>> 7);
       zero_q <= zero_q - 21'((product_im + 34'sd64) >>> 7);
@@ -512,10 +514,15 @@ module freq_detect (
   // Acquisition step and lock decision
   // ----------------------------------------------------------------------------
   // They act at the sample after the window end, when the window's last
-  // product and pull-back have arrived.
-  logic [3:0] count;
-  logic       below_lock;
-  logic       above_drop;
+  // product and pull-back have arrived. The lock test reads the sum of the
+  // last four full windows, because the beats of the sound images that no
+  // zero reaches change sign from line to line.
+  logic [3:0]         count;
+  logic signed [23:0] recent [3];
+  logic [1:0]         recent_count;
+  logic signed [25:0] recent_sum;
+  logic               below_lock;
+  logic               above_drop;
 
   always_ff @(posedge clk or negedge rst_keep_n) begin
     if (!rst_keep_n) begin
@@ -535,7 +542,8 @@ module freq_detect (
     end
   end
 
-  assign below_lock = (fd < LOCK_THRESHOLD) && (fd > -LOCK_THRESHOLD);
+  assign recent_sum = 26'(fd) + 26'(recent[0]) + 26'(recent[1]) + 26'(recent[2]);
+  assign below_lock = (recent_count == 2'd3) && (recent_sum < LOCK_SUM) && (recent_sum > -LOCK_SUM);
   assign above_drop = (fd_track >= DROP_THRESHOLD) || (fd_track <= -DROP_THRESHOLD);
   assign fd_apply   = decide && pending_active && pending_full && !track;
 
@@ -551,21 +559,26 @@ module freq_detect (
 
   always_ff @(posedge clk or negedge rst_keep_n) begin
     if (!rst_keep_n) begin
-      fd    <= 24'sd0;
-      track <= 1'b0;
-      count <= 4'd0;
+      fd           <= 24'sd0;
+      track        <= 1'b0;
+      count        <= 4'd0;
+      recent[0]    <= 24'sd0;
+      recent[1]    <= 24'sd0;
+      recent[2]    <= 24'sd0;
+      recent_count <= 2'd0;
     end else if (!dsp_quiesce) begin
       if (decide_mode) begin
         fd <= 24'sd0;
         if (pending_active && pending_full) begin
           if (!track) begin
-            if (!below_lock) begin
-              count <= 4'd0;
-            end else if (count + 4'd1 == LOCK_WINDOWS) begin
-              track <= 1'b1;
-              count <= 4'd0;
+            if (below_lock) begin
+              track        <= 1'b1;
+              recent_count <= 2'd0;
             end else begin
-              count <= count + 4'd1;
+              recent[0]    <= fd;
+              recent[1]    <= recent[0];
+              recent[2]    <= recent[1];
+              recent_count <= (recent_count == 2'd3) ? 2'd3 : recent_count + 2'd1;
             end
           end else begin
             if (!above_drop) begin

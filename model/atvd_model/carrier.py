@@ -80,7 +80,7 @@ INTEG_FRACTION   = 6                   # integrator LSB = 2**-6 phase LSB (0.012
 INTEG_BITS       = 24
 FD_BITS          = 24
 FD_GAIN_SHIFT    = 2                   # acquisition: integrator += fd << 2
-LOCK_THRESHOLD   = 1 << 13             # |fd| below: frequency acquired
+LOCK_THRESHOLD   = 1 << 13             # |mean fd| of LOCK_WINDOWS below: frequency acquired
 DROP_THRESHOLD   = 1 << 15             # |fd| at or above: lock lost
 PULL_FIRST       = 4                   # window positions whose phase error the pull-back sum takes
 PULL_LAST        = 25
@@ -93,20 +93,23 @@ MODE_ACQUIRE     = 0
 MODE_TRACK       = 1
 
 
-# Image zeros: three complex zeros per standard after the binomial, on the
-# images of the sound carriers that an I/Q imbalance places below the picture
-# carrier, and on the sound carriers and the picture's own image above it.
+# Image zeros: three complex zeros per standard after the binomial.  One lies
+# on the ADC offset, which the mixer puts 2.75 MHz above the picture carrier
+# (1.75 MHz for M/N).  The others lie on the sound images that an I/Q
+# imbalance places 0.5 MHz or more below the picture carrier, then on the
+# sound carriers and the picture's own image above it.  No zero comes nearer
+# the carrier, so the response stays within 21% over the pull-in range.
 # Coefficients are (re, im) / 128, and the gain brings the cascade to unity at
 # DC with 3 fraction bits.
 ZERO_SHIFT   = 7
-GAIN_SHIFT   = 12
+GAIN_SHIFT   = 11
 ZERO_FILL    = 3
 IMAGE_ZERO_HZ = {
-    STANDARD_BG: (-0.2421875e6, 5.5e6, 6.75e6),
-    STANDARD_DK: (-1.0e6, -0.7578125e6, 5.5e6),
-    STANDARD_I:  (-0.5e6, 6.0e6, 5.5e6),
-    STANDARD_L:  (-1.0e6, 6.5e6, 5.5e6),
-    STANDARD_MN: (-1.05e6, 3.5e6, 4.6e6),
+    STANDARD_BG: (2.75e6, 5.5e6, 5.7421875e6),
+    STANDARD_DK: (-0.7578125e6, 2.75e6, -1.0e6),
+    STANDARD_I:  (-0.5e6, 2.75e6, 6.0e6),
+    STANDARD_L:  (-1.0e6, 2.75e6, 6.5e6),
+    STANDARD_MN: (-1.05e6, 1.75e6, 3.5e6),
 }
 
 
@@ -171,6 +174,7 @@ def initial_state():
         "integ": 0,
         "mode": MODE_ACQUIRE,
         "count": 0,
+        "recent": [],
         "level_bit": NORM_TARGET_BIT,
         "level_valid": 0,
         "level_or": 0,
@@ -262,13 +266,13 @@ def carrier_loop(slot_i, slot_q, window, line_start, standard, enable=1, state=N
                 if s["mode"] == MODE_ACQUIRE:
                     step = saturate(fd << FD_GAIN_SHIFT, INTEG_BITS)
                     s["integ"] = saturate(s["integ"] + step, INTEG_BITS)
-                    if abs(fd) < LOCK_THRESHOLD:
-                        s["count"] += 1
-                        if s["count"] == LOCK_WINDOWS:
-                            s["mode"] = MODE_TRACK
-                            s["count"] = 0
-                    else:
-                        s["count"] = 0
+                    # The lock test reads the mean of the last four full
+                    # windows, because the beats of the sound images that no
+                    # zero reaches change sign from line to line.
+                    s["recent"] = ([fd] + s["recent"])[:LOCK_WINDOWS]
+                    if len(s["recent"]) == LOCK_WINDOWS and abs(sum(s["recent"])) < LOCK_WINDOWS * LOCK_THRESHOLD:
+                        s["mode"] = MODE_TRACK
+                        s["recent"] = []
                 else:
                     if abs(fd_track) >= DROP_THRESHOLD:
                         s["count"] += 1
