@@ -196,10 +196,10 @@ module freq_detect (
         zero_re[2] = -12'sd127;  zero_im[2] = 12'sd15;
       end
       atvd_pkg::STD_MN: begin
-        gain       = 12'sd463;
+        gain       = 12'sd387;
         zero_re[0] = 12'sd113;   zero_im[0] = -12'sd60;
         zero_re[1] = 12'sd88;    zero_im[1] = 12'sd93;
-        zero_re[2] = -12'sd7;    zero_im[2] = 12'sd127;
+        zero_re[2] = -12'sd64;   zero_im[2] = 12'sd111;
       end
       default: begin
         gain       = 12'sd58;

@@ -109,7 +109,7 @@ IMAGE_ZERO_HZ = {
     STANDARD_DK: (-0.7578125e6, 2.75e6, -1.0e6),
     STANDARD_I:  (-0.5e6, 2.75e6, 6.0e6),
     STANDARD_L:  (-1.0e6, 2.75e6, 6.5e6),
-    STANDARD_MN: (-1.05e6, 1.75e6, 3.5e6),
+    STANDARD_MN: (-1.05e6, 1.75e6, 4.5e6),
 }
 
 
