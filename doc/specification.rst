@@ -645,28 +645,25 @@ carrier lock line is the line of the first sample in the tracking mode. The
 B/G case with the default level and sound is standard_case("bg") in
 model/gen_cases.py, and standard_bg is the strong signal with both FM carriers
 at full deviation (section 10.3). The results are given below, from run
-tip-e4 on the model of release 1.3 at NYQ_TAPS 24.
+tip-e5 on the model of release 1.3 at NYQ_TAPS 24.
 
 ========  ===================  ==========  =========  ===========  ==========
 standard  case                 LMS_ENABLE  lock line  lines to     tips after
                                                       settle       60
 ========  ===================  ==========  =========  ===========  ==========
-D/K       standard_dk          1           16         22           15 to 17
-M/N       standard_mn          1           16         not settled  15 to 19
-I         standard_i           1           16         24           14 to 17
-I         standard_i           0           16         22           15 to 17
-B/G       standard_case("bg")  0           14         22           15 to 17
-B/G       standard_case("bg")  1           14         not settled  12 to 20
-B/G       standard_bg          0           14         not settled  14 to 19
-B/G       standard_bg          1           14         not settled  13 to 18
+D/K       standard_dk          1           14         23           16 to 17
+M/N       standard_mn          1           15         not settled  15 to 19
+I         standard_i           1           15         23           15 to 17
+I         standard_i           0           15         23           15 to 17
+B/G       standard_case("bg")  0           15         23           15 to 17
+B/G       standard_case("bg")  1           15         not settled  12 to 20
+B/G       standard_bg          0           15         43           14 to 18
+B/G       standard_bg          1           15         not settled  12 to 19
 ========  ===================  ==========  =========  ===========  ==========
 
 Every case with LMS_ENABLE low but standard_bg, and D/K and I with it high,
-are within the band from line 40 on. M/N with LMS_ENABLE high leaves it by one
-code after line 60, and so does standard_bg with LMS_ENABLE low, once (19).
-This case is marginal rather than changed: over 120 lines the release 1.2
-model and this one give the same tips within one code on every line from 40
-on, and both leave the band at lines 82 (13) and 107 (20).
+are within the band from line 23 on, and standard_bg with LMS_ENABLE low from
+line 43. M/N with LMS_ENABLE high leaves it by one code after line 60.
 A test case shorter than about 40 lines ends inside this settling.
 
 B/G with LMS_ENABLE high still does not settle, although its tip codes now
@@ -854,43 +851,76 @@ thresholds of section 3.1.4 hold for 22 products. A shorter window,
 such as one that the level gate cuts short, ends without effect.
 
 The sum of cross products telescopes to the phase change between the first
-and last samples, so a carrier of relative amplitude s that the filters pass
-adds up to 2s rad of error at the two ends (0.45 rad for the B/G main sound,
-a false reading of up to 44 kHz). The binomial response ((1 + cos w) / 2)^3 is
--65 dB at 5.5 MHz, -36 dB at 4.5 MHz and below -90 dB at 6.0 and 6.5 MHz. An
-I/Q imbalance adds images of the sound carriers below the picture carrier,
-where the binomial filter passes them (0.24 MHz below it for the B/G second
-carrier and 0.5 to 1.22 MHz for the others), and the picture carrier's own
-image at +5.5 MHz (+3.5 MHz for M/N). The three zeros of each standard lie on
-the strongest of these, as listed below. Each zero forms z[n] - c z[n-1] with
-c = (re + j im) / 128, and the gain g brings the cascade to unity at DC. The
-binomial sum is multiplied by g / 4096 and carries three fraction bits through
-the zeros, and the result is rounded to 12 bits and limited to plus or minus
-2047 for the product. A two-stage complex multiplier serves the gain and the
-three zeros in turn, from cycles 1, 3, 5 and 7 after the sample, each result
-being taken two cycles after its operands, so the last comes before the next
-sample's first. The multiplier's two product pairs register their four
-partial products in the first stage and sum them in the second. The cross
-and dot products and the pull-back below have a two-stage product pair each.
+and last samples. A component of relative amplitude s that lies w radians per
+sample from the carrier, and that the filters pass with gain h relative to
+the carrier, therefore adds up to 2sh abs(sin(11 w)) rad of error at the two
+ends (0.45 rad for the B/G main sound without the filters, a false reading of
+up to 44 kHz). The binomial response ((1 + cos w) / 2)^3 is -65 dB at 5.5 MHz,
+-36 dB at 4.5 MHz and below -90 dB at 6.0 and 6.5 MHz, but 0.27 at 2.75 MHz.
+
+Three more kinds of component reach the filter. The mixer places an ADC
+offset 2.75 MHz above the picture carrier (1.75 MHz for M/N) less the tuner
+offset d, and the offset stays until the DC estimate has removed it (section
+2.4). An I/Q imbalance adds images of the sound carriers below the picture
+carrier (on it for the B/G main carrier, 0.24 MHz below it for the B/G
+second carrier and 0.5 to 1.22 MHz below it for the others) and the picture
+carrier's own image at +5.5 MHz (+3.5 MHz for M/N). A tuner offset d moves
+every image by -2d against the picture carrier, so by up to 210 kHz over the
+pull-in range.
+
+Each standard has one zero on the ADC offset, zeros on the sound images that
+lie 0.5 MHz or more below the picture carrier, and the rest on its sound
+carriers above it, as listed below. No zero lies nearer the carrier, so the
+response stays within 21% of its carrier gain over the pull-in range, and the
+ADC offset, always within 105 kHz of its zero, passes at 0.0003 to 0.16 of
+the carrier gain. Each zero forms z[n] - c z[n-1] with c = (re + j im) / 128,
+and the gain g brings the cascade to unity at DC. The binomial sum is
+multiplied by g / 2048 and carries three fraction bits through the zeros,
+and the result is rounded to 12 bits and limited to plus or minus 2047 for
+the product. The zeros are applied in the order listed, which keeps every
+stage within 21 bits for any input. A two-stage complex multiplier serves
+the gain and the three zeros in turn, from cycles 1, 3, 5 and 7 after the
+sample, each result being taken two cycles after its operands, so the last
+comes before the next sample's first. The multiplier's two product pairs
+register their four partial products in the first stage and sum them in the
+second. The cross and dot products and the pull-back below have a two-stage
+product pair each.
 
 ========  =========================  ==================================  =====
 standard  zeros (MHz from picture)   coefficients (re, im)               g
 ========  =========================  ==================================  =====
-B/G       -0.242, +5.5, +6.75        (127, -14) (-107, 70) (-128, 0)     1219
-D/K       -1.0, -0.758, +5.5         (114, -57) (120, -44) (-107, 70)    1668
-I         -0.5, +6.0, +5.5           (125, -30) (-120, 44) (-107, 70)    577
-L         -1.0, +6.5, +5.5           (114, -57) (-127, 15) (-107, 70)    292
-M/N       -1.05, +3.5, +4.6          (113, -60) (-7, 127) (-69, 108)     417
+B/G       +2.75, +5.5, +5.742        (37, 123) (-107, 70) (-114, 58)     58
+D/K       -0.758, +2.75, -1.0        (120, -44) (37, 123) (114, -57)     1337
+I         -0.5, +2.75, +6.0          (125, -30) (37, 123) (-120, 44)     462
+L         -1.0, +2.75, +6.5          (114, -57) (37, 123) (-127, 15)     234
+M/N       -1.05, +1.75, +4.5         (113, -60) (88, 93) (-64, 111)      387
 ========  =========================  ==================================  =====
 
-The error that the carriers of the acquisition cases leave, with the image
-22.8 dB below each carrier (section 3.2.5), is the sum of 2s abs(H(f)) / abs(H(0))
-over the sound carriers, their images and the picture carrier's image, read
-as a frequency over the 22 products. It is given below against that of the
-binomial filter alone (over 25 products), with the L sound at its 80% peak
-against the porch. The image of the B/G main carrier lies on the picture
-carrier, where no zero can reach it. Its FM turns it by at most 0.26 rad in a
-window, which leaves up to 400 Hz more in B/G.
+The error that the acquisition signals leave, with the image 22.8 dB below
+each carrier (section 3.2.5), is the sum of 2sh abs(sin(11 w)) over the
+sound carriers, their images and the picture carrier's image, read as a
+frequency over the 22 products. The table below gives it with the carrier on
+nominal and at the worst tuner offset within plus or minus 105 kHz, with the
+L sound at its 80% peak against the porch, and the error of an ADC offset of
+a fifth of the peak carrier at its worst tuner offset. The last column gives
+the same two errors on nominal for the binomial filter alone. The B/G images
+lie within 0.45 MHz of the carrier, where a zero would also take the
+carrier, so B/G keeps the error of the binomial filter alone. On nominal the
+image of the B/G main carrier lies on the picture carrier, and its FM turns
+it by at most 0.26 rad in a window, which leaves up to 400 Hz more. The beats
+of these images with the carrier change phase from line to line, which the
+lock test of section 3.1.4 relies on.
+
+========  ==========  =============  ==========  =======================
+standard  nominal     worst tuner    ADC offset  binomial alone, nominal
+          (Hz)        offset (Hz)    (Hz)        and offset (Hz)
+========  ==========  =============  ==========  =======================
+B/G       1,460       4,210          170         1,330 and 10,490
+D/K       35          460            5,080       3,340 and 10,490
+I         43          1,470          1,560       1,670 and 10,490
+L         270         4,870          3,260       20,960 and 35,030
+M/N       1,400       2,560          2,170       4,400 and 20,980
+========  ==========  =============  ==========  =======================
 
 In the tracking mode the proportional corrections inside the window turn the
 detector's samples as well. At the equilibrium of the integral path they sum
@@ -906,16 +936,6 @@ I[n-1] I[n] + Q[n-1] Q[n], shifted right by 12, times 201 / 4096
 (32 x 2 pi / 2^24 at that shift, floor) is added to fd with saturation. The
 acquisition test and step read fd alone, because no proportional term acts in
 that mode.
-
-========  ===============  =====================
-standard  error (Hz)       binomial filter alone
-========  ===============  =====================
-B/G       45               1,260
-D/K       11               3,510
-I         69               2,690
-L         240              20,100
-M/N       460              5,390
-========  ===============  =====================
 
 3.1.4 Gains, modes and lock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -950,17 +970,22 @@ decided at the sample after every full window, on the thresholds below.
 ===========  ==============================================  =====================
 mode         action                                          leave when
 ===========  ==============================================  =====================
-acquire      integ += 4 fd (saturating) at the sample        abs(fd) < 8192 for 4
-             after a full window, no P or I term             full windows in a row
-                                                             (760 to 3050 Hz)
+acquire      integ += 4 fd (saturating) at the sample        abs(sum of fd over the
+             after a full window, no P or I term             last 4 full windows)
+                                                             < 32768, a mean below
+                                                             8192 (760 to 3050 Hz)
 track        P and I terms on every window sample after      abs(fd + pull-back)
              the first                                       >= 32768 for 8 full
                                                              windows in a row
                                                              (3.05 to 12.2 kHz)
 ===========  ==============================================  =====================
 
-The lock threshold lies below half the line frequency (7.8 kHz) at every
-level, and a false lock at one line frequency reads at least 41,900, above the
+The lock test reads the mean of the last four full windows in the
+acquisition mode, since a single B/G window can read up to 4.2 kHz from the
+images alone (section 3.1.3), while their beats change phase from line to
+line and largely cancel in the mean. The windows count from the last change
+of mode. The lock threshold lies below half the line frequency (7.8 kHz) at
+every level, and a false lock at one line frequency reads at least 41,900, above the
 lock-loss threshold. At the lowest level the lock-loss threshold corresponds
 to 12.2 kHz, above half the line frequency, so a tracking loop pushed more
 than 7.8 kHz off may first settle into a false lock at one line frequency,
@@ -982,18 +1007,18 @@ same check.
 case            standard  offset (Hz)   lines to lock  release    error (Hz)  phase (deg)
                                                        1.0
 ==============  ========  ============  =============  =========  ==========  ===========
-zero            B/G       0             4.7            4.7        -2.2        -0.01
-3 kHz           B/G       3000          6.7            8.7        -3.1        -0.01
--5 kHz          D/K       -5000         8.7            6.7        0.0         -0.30
-+1 line         B/G       15625         9.7            18.7       -3.8        -0.03
--1 line         I         -15625        11.7           13.7       0.5         0.03
-+3 lines        B/G       46875         10.7           18.7       -2.8        -0.03
--4 lines        D/K       -62500        13.7           19.7       -0.1        -0.24
-+2 lines        L         31250         14.8           18.8       0.5         -0.64
-+1 line         M/N       15734         10.7           6.7        5.2         0.24
-step +1 line    B/G       0, then       17.7 after     20.7       -3.6        -0.03
+zero            B/G       0             4.7            4.7        -2.4        -0.03
+3 kHz           B/G       3000          5.7            8.7        -3.4        -0.01
+-5 kHz          D/K       -5000         6.7            6.7        -0.3        -0.29
++1 line         B/G       15625         8.7            18.7       -3.5        -0.03
+-1 line         I         -15625        9.7            13.7       0.6         0.03
++3 lines        B/G       46875         11.7           18.7       -2.9        -0.03
+-4 lines        D/K       -62500        12.7           19.7       0.0         -0.24
++2 lines        L         31250         10.8           18.8       0.4         -0.64
++1 line         M/N       15734         8.7            6.7        5.1         0.24
+step +1 line    B/G       0, then       17.7 after     20.7       -3.1        -0.04
                           +15625        the step
-step -2 lines   B/G       1000, then    19.7 after     25.7       -3.4        -0.03
+step -2 lines   B/G       1000, then    18.7 after     25.7       -3.1        -0.03
                           -31250        the step
 ==============  ========  ============  =============  =========  ==========  ===========
 
@@ -1011,23 +1036,23 @@ and an imbalance of -1.0 dB and -5 degrees (image at -22.8 dB), at tuner
 offsets of 0, plus or minus 1.5 and plus or minus 3 kHz, with LMS_ENABLE low
 and high (--image). Each case must lock within 40 lines of SYNC_LOCK, stay
 locked to the end of 110 lines and end within 100 Hz. All 50 cases pass. The
-results per standard are given below against those of release 1.2 in the
-same run, in lines from SYNC_LOCK to CARRIER_LOCK over the five offsets.
+results per standard are given below, in lines from SYNC_LOCK to
+CARRIER_LOCK over the five offsets, with the largest final error.
 
-========  ==========  ================  ==========  ==================================
-standard  LMS_ENABLE  lines to lock     error (Hz)  release 1.2
-========  ==========  ================  ==========  ==================================
-B/G       low         5.1 to 11.1       18.2        15.1 to 45.1, one lost at 24.1
-B/G       high        5.1 to 11.1       3.4         15.1 to 23.1, one lost at 24.1
-D/K       low         4.1 to 7.1        4.8         52.1 to 57.1 or never, one lost
-D/K       high        4.1 to 7.1        1.4         16.1 to 29.1, one lost at 31.1
-I         low         4.1 to 7.1        11.8        4.1 to 7.1, one lost at 14.1
-I         high        4.1 to 7.1        1.7         4.1 to 7.1, one lost at 14.1
-L         low         4.1 to 7.1        9.0         never in 3, 4.1 in 2 (one lost)
-L         high        4.1 to 7.1        1.9         4.1 to 36.1
-M/N       low         4.1 to 7.1        13.6        18.1 to 93.1, two lost
-M/N       high        4.1 to 7.1        8.6         16.1 to 34.1
-========  ==========  ================  ==========  ==================================
+========  ==========  ================  ==========
+standard  LMS_ENABLE  lines to lock     error (Hz)
+========  ==========  ================  ==========
+B/G       low         4.1 to 9.1        18.1
+B/G       high        4.1 to 9.1        3.1
+D/K       low         4.1 to 6.1        4.6
+D/K       high        4.1 to 6.1        1.5
+I         low         4.1 to 5.1        12.0
+I         high        4.1 to 5.1        1.7
+L         low         4.1 to 7.1        9.0
+L         high        4.1 to 7.1        1.9
+M/N       low         4.1 to 5.1        13.6
+M/N       high        4.1 to 5.1        8.5
+========  ==========  ================  ==========
 
 The top-level testbench starts the loop one line frequency off in its signals
 run (section 10.3).
