@@ -33,6 +33,15 @@ less the level window, read by a second run of the loop with CARRIER_ENABLE
 low and the integrator preset to the carrier.  These readings are printed
 and not judged, but a case without any fails.
 
+With --offset the same run carries a constant ADC offset on I and Q and no
+imbalance.  From the reset it takes D/K at (+121, +21) codes, B/G at
+(-62, -163), (+100, -100) and (+200, -200), and a seeded draw of every
+standard with 0.07 to 0.2 of the 1024-code peak carrier at any angle,
+judged as --image.  A second group splices (+70, -70), (+100, -100) or
+(+140, -140) into every standard's signal at a line start 60 lines in.
+Its lock must come at least 30 lines ahead of the offset and hold to the
+end of 140 lines within 100 Hz.
+
 With --l-bars the front end runs from a chip reset with every enable on
 over both vertical intervals of a frame, from 22 lines ahead of the first
 to 30 lines after the second field's picture returns.  L carries colour
@@ -45,6 +54,7 @@ import argparse
 import importlib.util
 import pathlib
 import sys
+from collections import namedtuple
 from multiprocessing import Pool
 
 import numpy as np
@@ -324,6 +334,10 @@ IMAGE_GAIN_DB    = -1.0                # Q against I, image at -22.8 dB
 IMAGE_PHASE_DEG  = -5.0
 IMAGE_FD_LIMIT   = carrier.LOCK_THRESHOLD
 
+# standard, tuner offset (Hz), CONTROL less the standard, imbalance, ADC
+# offset (I, Q), line of the offset's splice (None: from the reset)
+ImageCase = namedtuple("ImageCase", "standard offset base image dc dc_line", defaults=(True, (0, 0), None))
+
 # spacing (Hz), level (dB), FM deviation (Hz), tone (Hz), carrier phase (rad), AM depth
 STANDARD_SOUND = {
     carrier.STANDARD_BG: [(5.5e6, -13.0, 25.0e3, 1000.0, 1.3), (5.7421875e6, -20.0, 25.0e3, 1000.0, 0.4)],
@@ -350,29 +364,47 @@ def lines_between(first, last, samples):
     return None if first is None or last is None else (last - first) / samples
 
 
-def image_run(job):
+def image_signal(case, dc, count):
+    """ADC codes of one case with a constant offset dc on I and Q."""
+    imbalance = (IMAGE_GAIN_DB, IMAGE_PHASE_DEG) if case.image else (0.0, 0.0)
+    signal = adc_signal.Signal(standard=case.standard, sound=STANDARD_SOUND[case.standard], video="flat",
+                               field_sync=False, sync_carrier=0.0, carrier_error_hz=case.offset, first_line=300,
+                               level_dbfs=-6.0, gain_error_db=imbalance[0], phase_error_deg=imbalance[1],
+                               dc=dc, seed=5)
+    return adc_signal.synthesize(signal, count)
+
+
+def image_run(case):
     """Front end and carrier loop from a chip reset.  The loop runs a second
     time with CARRIER_ENABLE low and the integrator preset to the carrier,
     so that its windows read fd with the NCO on the right frequency."""
-    standard, offset, base = job
-    word = control_word(base, standard)
+    word = control_word(case.base, case.standard)
     control = chain.control_from_writes([(chain.ADDR_CONTROL, word)])
     samples = carrier.LINE_SAMPLES[control.standard]
-    signal = adc_signal.Signal(standard=control.standard, sound=STANDARD_SOUND[control.standard], video="flat",
-                               field_sync=False, sync_carrier=0.0, carrier_error_hz=offset, first_line=300,
-                               level_dbfs=-6.0, gain_error_db=IMAGE_GAIN_DB, phase_error_deg=IMAGE_PHASE_DEG,
-                               seed=5)
-    adc_i, adc_q, _ = adc_signal.synthesize(signal, IMAGE_LINES * 4 * samples)
+
+    # offset from the reset, or spliced in at a line start
+    if case.dc_line is None:
+        adc_i, adc_q, _ = image_signal(case, case.dc, IMAGE_LINES * 4 * samples)
+        dc_at = None
+    else:
+        count = STEP_LINES * 4 * samples
+        adc_i, adc_q, starts = image_signal(case, (0, 0), count)
+        after_i, after_q, _ = image_signal(case, case.dc, count)
+        cut = starts[case.dc_line]
+        adc_i = np.concatenate((adc_i[:cut], after_i[cut:]))
+        adc_q = np.concatenate((adc_q[:cut], after_q[cut:]))
+        dc_at = cut // 4
+
     front = frontend.FrontEnd(control.standard, lms_enable=control.lms_enable).run(adc_i, adc_q)
     window = front["flags"][:, frontend.FLAG_WINDOW]
     line_start = front["flags"][:, frontend.FLAG_LINE_START]
     loop = carrier.carrier_loop(front["slot_i"], front["slot_q"], window, line_start, control.standard,
                                 enable=control.carrier_enable)
-    preset = dict(carrier.initial_state(), integ=int(round(offset / carrier.integ_to_hz(1.0))))
+    preset = dict(carrier.initial_state(), integ=int(round(case.offset / carrier.integ_to_hz(1.0))))
     still = carrier.carrier_loop(front["slot_i"], front["slot_q"], window, line_start, control.standard,
                                  enable=0, state=preset)
 
-    # SYNC_LOCK, CARRIER_LOCK and its first loss
+    # SYNC_LOCK, CARRIER_LOCK, its first loss and return
     sync = front["lock"]
     lock = loop["lock"]
     rises = np.flatnonzero(sync)
@@ -381,6 +413,8 @@ def image_run(job):
     lock_at = tracking[0] if len(tracking) else None
     losses = [] if lock_at is None else np.flatnonzero(lock[lock_at:] == carrier.MODE_ACQUIRE) + lock_at
     lost_at = losses[0] if len(losses) else None
+    returns = [] if lost_at is None else tracking[tracking > lost_at]
+    back_at = returns[0] if len(returns) else None
 
     # fd at the right frequency over the lock budget, the level window left out
     begins, ends = window_edges(window)
@@ -397,41 +431,116 @@ def image_run(job):
         "lock_lines": lines_between(sync_at, lock_at, samples),
         "lock_held": lock_at is not None and lost_at is None,
         "lost_lines": lines_between(sync_at, lost_at, samples),
-        "error": carrier.integ_to_hz(int(loop["integ"][-1])) - offset,
+        "back_lines": lines_between(sync_at, back_at, samples),
+        "dc_lines": lines_between(sync_at, dc_at, samples),
+        "error": carrier.integ_to_hz(int(loop["integ"][-1])) - case.offset,
         "readings": readings,
         "short": int(np.sum(inside & (lengths < L_WINDOW_LENGTH))),
     }
 
 
+def image_passed(case, result):
+    """Acquisition from the reset, or a lock taken ahead of a spliced offset
+    that holds to the end."""
+    measured = len(result["readings"]) > 0 and result["sync_lines"] is not None
+    if not (measured and result["lock_held"] and abs(result["error"]) <= FREQ_TOLERANCE):
+        return False
+    if case.dc_line is None:
+        return result["sync_held"] and result["lock_lines"] <= LOCK_LIMIT_LINES
+    return result["dc_lines"] - result["lock_lines"] >= STEP_HELD_LINES
+
+
+def text_lines(lines):
+    return "never" if lines is None else "%.1f" % lines
+
+
+def image_table(title, cases, pool):
+    """Runs the cases and prints one row each, the offset and the image
+    ahead of the columns of --image.  Returns the failures."""
+    results = pool.map(image_run, cases)
+    failures = 0
+    print(title)
+    print("%-11s %6s %5s %-4s %7s %9s %6s %10s %8s %9s %8s %8s %9s %6s %6s" % (
+        "dc I, Q", "dc at", "image", "std", "CONTROL", "offset Hz", "sync", "lock after", "lost at",
+        "error Hz", "fd min", "fd max", ">= %d" % IMAGE_FD_LIMIT, "short", "back"))
+    for case, result in zip(cases, results):
+        passed = image_passed(case, result)
+        failures += not passed
+        print("%-11s %6s %5s %s %6s  %s" % (
+            "%+d, %+d" % case.dc, "-" if case.dc_line is None else text_lines(result["dc_lines"]),
+            "yes" if case.image else "no", image_columns(case, result),
+            "-" if result["lost_lines"] is None else text_lines(result["back_lines"]),
+            "pass" if passed else "FAIL"))
+    print("%s: %d of %d cases failed" % (title, failures, len(cases)))
+    return failures
+
+
+def image_columns(case, result):
+    readings = result["readings"]
+    measured = len(readings) > 0
+    if result["lost_lines"] is not None:
+        lost = "%.1f" % result["lost_lines"]
+    else:
+        lost = "held" if result["lock_held"] else "-"
+    return "%-4s %#7x %9.0f %6s %10s %8s %9.1f %8s %8s %9s %6d" % (
+        STANDARD_NAMES[case.standard], result["control"], case.offset, text_lines(result["sync_lines"]),
+        text_lines(result["lock_lines"]), lost, result["error"],
+        "%d" % readings.min() if measured else "-", "%d" % readings.max() if measured else "-",
+        "%d/%d" % (np.sum(np.abs(readings) >= IMAGE_FD_LIMIT), len(readings)), result["short"])
+
+
 def image():
-    jobs = [(standard, offset, base) for base in IMAGE_CONTROLS for standard in sorted(STANDARD_SOUND)
-            for offset in IMAGE_OFFSETS]
+    cases = [ImageCase(standard, offset, base) for base in IMAGE_CONTROLS for standard in sorted(STANDARD_SOUND)
+             for offset in IMAGE_OFFSETS]
     with Pool(WORKERS) as pool:
-        results = pool.map(image_run, jobs)
+        results = pool.map(image_run, cases)
     failures = 0
     print("%-4s %7s %9s %6s %10s %8s %9s %8s %8s %9s %6s" % (
         "std", "CONTROL", "offset Hz", "sync", "lock after", "lost at", "error Hz", "fd min", "fd max",
         ">= %d" % IMAGE_FD_LIMIT, "short"))
-    for (standard, offset, _), result in zip(jobs, results):
-        readings = result["readings"]
-        lock_lines = result["lock_lines"]
-        measured = len(readings) > 0 and result["sync_lines"] is not None
-        passed = (measured and result["sync_held"] and lock_lines is not None and lock_lines <= LOCK_LIMIT_LINES
-                  and result["lock_held"] and abs(result["error"]) <= FREQ_TOLERANCE)
+    for case, result in zip(cases, results):
+        passed = image_passed(case, result)
         failures += not passed
-        if result["lost_lines"] is not None:
-            lost = "%.1f" % result["lost_lines"]
-        else:
-            lost = "held" if result["lock_held"] else "-"
-        print("%-4s %#7x %9.0f %6s %10s %8s %9.1f %8s %8s %9s %6d  %s" % (
-            STANDARD_NAMES[standard], result["control"], offset,
-            "never" if result["sync_lines"] is None else "%.1f" % result["sync_lines"],
-            "never" if lock_lines is None else "%.1f" % lock_lines, lost, result["error"],
-            "%d" % readings.min() if measured else "-", "%d" % readings.max() if measured else "-",
-            "%d/%d" % (np.sum(np.abs(readings) >= IMAGE_FD_LIMIT), len(readings)), result["short"],
-            "pass" if passed else "FAIL"))
+        print("%s  %s" % (image_columns(case, result), "pass" if passed else "FAIL"))
     print("check_carrier_model --image: %s" % (
-        "passed" if failures == 0 else "%d of %d cases failed" % (failures, len(jobs))))
+        "passed" if failures == 0 else "%d of %d cases failed" % (failures, len(cases))))
+    return 1 if failures else 0
+
+
+# ----------------------------------------------------------------------------
+# ADC offset from the reset and after lock
+# ----------------------------------------------------------------------------
+PEAK_CODES       = 1024
+OFFSET_SEED      = 11
+OFFSET_DRAWS     = 20
+OFFSET_EXAMPLES  = (
+    ImageCase(carrier.STANDARD_DK, 1132.0, 0x0F00, False, (121, 21)),
+    ImageCase(carrier.STANDARD_BG, 1453.0, 0x0E00, False, (-62, -163)),
+)
+STEP_LINES       = 140
+STEP_AT_LINE     = 60                  # line start of the splice, from the first sample
+STEP_HELD_LINES  = 30                  # lock held ahead of the offset
+STEP_OFFSETS     = (70, 100, 140)
+
+
+def adc_offset():
+    rng = np.random.default_rng(OFFSET_SEED)
+    standards = sorted(STANDARD_SOUND)
+    drawn = []
+    for number in range(OFFSET_DRAWS):
+        size = rng.uniform(0.07, 0.2) * PEAK_CODES
+        angle = rng.uniform(0.0, 2 * np.pi)
+        drawn.append(ImageCase(standards[number % len(standards)], float(round(rng.uniform(-3000.0, 3000.0))),
+                               IMAGE_CONTROLS[rng.integers(2)], False,
+                               (int(round(size * np.cos(angle))), int(round(size * np.sin(angle))))))
+    fixed = [ImageCase(carrier.STANDARD_BG, 0.0, base, False, (size, -size))
+             for size in (100, 200) for base in IMAGE_CONTROLS]
+    steps = [ImageCase(standard, 0.0, base, False, (size, -size), STEP_AT_LINE)
+             for standard in standards for size in STEP_OFFSETS for base in IMAGE_CONTROLS]
+    with Pool(WORKERS) as pool:
+        failures = (image_table("offset from the reset", list(OFFSET_EXAMPLES) + fixed + drawn, pool)
+                    + image_table("offset after lock", steps, pool))
+    print("check_carrier_model --offset: %s" % ("passed" if failures == 0 else "%d cases failed" % failures))
     return 1 if failures else 0
 
 
@@ -530,6 +639,7 @@ def main():
     parser.add_argument("--false-lock", action="store_true", help="run the step cases without lock loss")
     parser.add_argument("--l-sound", action="store_true", help="run L with AM sound through the front end")
     parser.add_argument("--image", action="store_true", help="acquire with an uncorrected I/Q image")
+    parser.add_argument("--offset", action="store_true", help="acquire and hold the lock with an ADC offset")
     parser.add_argument("--l-bars", action="store_true", help="keep SYNC_LOCK across the fields of L pictures")
     arguments = parser.parse_args()
     if arguments.false_lock:
@@ -538,6 +648,8 @@ def main():
         return l_sound()
     if arguments.image:
         return image()
+    if arguments.offset:
+        return adc_offset()
     if arguments.l_bars:
         return l_bars()
     failures = 0
