@@ -42,6 +42,12 @@ judged as --image.  A second group splices (+70, -70), (+100, -100) or
 Its lock must come at least 30 lines ahead of the offset and hold to the
 end of 140 lines within 100 Hz.
 
+With --pull-in the same run goes across the pull-in range, judged as
+--image: B/G with the image and LMS_ENABLE low from -100 to +100 kHz,
+B/G without imbalance and LMS_ENABLE high from -80 to -100 kHz, and a
+seeded draw of every standard within 100 kHz, each case either with the
+image and LMS_ENABLE low or without imbalance and LMS_ENABLE high.
+
 With --l-bars the front end runs from a chip reset with every enable on
 over both vertical intervals of a frame, from 22 lines ahead of the first
 to 30 lines after the second field's picture returns.  L carries colour
@@ -545,6 +551,33 @@ def adc_offset():
 
 
 # ----------------------------------------------------------------------------
+# Tuner offsets across the pull-in range
+# ----------------------------------------------------------------------------
+PULL_SEED        = 13
+PULL_DRAWS       = 60
+PULL_RANGE_HZ    = 100.0e3
+
+
+def pull_in():
+    rng = np.random.default_rng(PULL_SEED)
+    standards = sorted(STANDARD_SOUND)
+    drawn = []
+    for number in range(PULL_DRAWS):
+        image = bool(rng.integers(2))
+        drawn.append(ImageCase(standards[number % len(standards)],
+                               float(round(rng.uniform(-PULL_RANGE_HZ, PULL_RANGE_HZ))),
+                               IMAGE_CONTROLS[0 if image else 1], image))
+    sweep = [ImageCase(carrier.STANDARD_BG, 1000.0 * khz, IMAGE_CONTROLS[0]) for khz in range(-100, 101, 10)]
+    below = [ImageCase(carrier.STANDARD_BG, -1000.0 * khz, IMAGE_CONTROLS[1], False) for khz in range(80, 101, 5)]
+    with Pool(WORKERS) as pool:
+        failures = (image_table("B/G with the image, LMS_ENABLE low", sweep, pool)
+                    + image_table("B/G without imbalance, LMS_ENABLE high", below, pool)
+                    + image_table("drawn cases", drawn, pool))
+    print("check_carrier_model --pull-in: %s" % ("passed" if failures == 0 else "%d cases failed" % failures))
+    return 1 if failures else 0
+
+
+# ----------------------------------------------------------------------------
 # Pictures across both vertical intervals through the front end
 # ----------------------------------------------------------------------------
 # First line (0-based) of the run, 22 lines ahead of the first vertical
@@ -640,6 +673,7 @@ def main():
     parser.add_argument("--l-sound", action="store_true", help="run L with AM sound through the front end")
     parser.add_argument("--image", action="store_true", help="acquire with an uncorrected I/Q image")
     parser.add_argument("--offset", action="store_true", help="acquire and hold the lock with an ADC offset")
+    parser.add_argument("--pull-in", action="store_true", help="acquire across the pull-in range")
     parser.add_argument("--l-bars", action="store_true", help="keep SYNC_LOCK across the fields of L pictures")
     arguments = parser.parse_args()
     if arguments.false_lock:
@@ -650,6 +684,8 @@ def main():
         return image()
     if arguments.offset:
         return adc_offset()
+    if arguments.pull_in:
+        return pull_in()
     if arguments.l_bars:
         return l_bars()
     failures = 0
