@@ -56,9 +56,11 @@ unit_video_lint:
 # Model: acquisition from line-frequency offsets, lock after a carrier step,
 # the false lock that remains without the lock-loss detector, sync and carrier
 # lock on L with its AM sound through the front end (about three and a half
-# minutes on two processes), acquisition with an uncorrected I/Q image in every
-# standard (about 70 seconds on four processes) and SYNC_LOCK across both
-# vertical intervals of L pictures (about 25 seconds on four processes)
+# minutes on two processes), and on three processes acquisition with an
+# uncorrected I/Q image in every standard (about 50 seconds), with an ADC
+# offset from the reset and after lock (about 70 seconds), across the pull-in
+# range (about 85 seconds) and SYNC_LOCK across both vertical intervals of L
+# pictures (about 25 seconds)
 # ------------------------------------------------------------------------------
 # Every run goes ahead after a failed one, so that a listed miss in one run does
 # not hide the result of the next.
@@ -68,6 +70,8 @@ unit_video_model:
 	$(PYTHON) tests/unit/video/check_carrier_model.py --false-lock || status=1; \
 	$(PYTHON) tests/unit/video/check_carrier_model.py --l-sound || status=1; \
 	$(PYTHON) tests/unit/video/check_carrier_model.py --image || status=1; \
+	$(PYTHON) tests/unit/video/check_carrier_model.py --offset || status=1; \
+	$(PYTHON) tests/unit/video/check_carrier_model.py --pull-in || status=1; \
 	$(PYTHON) tests/unit/video/check_carrier_model.py --l-bars || status=1; \
 	exit $$status
 

@@ -332,7 +332,7 @@ def l_sound():
 # ----------------------------------------------------------------------------
 # Uncorrected I/Q image through the front end
 # ----------------------------------------------------------------------------
-WORKERS          = 4
+WORKERS          = 3
 IMAGE_LINES      = 110
 IMAGE_OFFSETS    = (-3000.0, -1500.0, 0.0, 1500.0, 3000.0)
 IMAGE_CONTROLS   = (0x0E00, 0x0F00)    # LMS_ENABLE low, then high, before the standard code
