@@ -59,8 +59,8 @@ unit_video_lint:
 # minutes on two processes), and on three processes acquisition with an
 # uncorrected I/Q image in every standard (about 50 seconds), with an ADC
 # offset from the reset and after lock (about 70 seconds), across the pull-in
-# range (about 85 seconds) and SYNC_LOCK across both vertical intervals of L
-# pictures (about 25 seconds)
+# range (about 80 seconds) and SYNC_LOCK across both vertical intervals of L
+# pictures (about 15 seconds)
 # ------------------------------------------------------------------------------
 # Every run goes ahead after a failed one, so that a listed miss in one run does
 # not hide the result of the next.
