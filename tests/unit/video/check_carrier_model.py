@@ -44,7 +44,8 @@ end of 140 lines within 100 Hz.
 
 With --pull-in the same run goes across the pull-in range, judged as
 --image: B/G with the image and LMS_ENABLE low from -100 to +100 kHz,
-B/G without imbalance and LMS_ENABLE high from -80 to -100 kHz, and a
+B/G without imbalance and LMS_ENABLE high from -80 to -100 kHz, on a flat
+picture and on colour bars with field sync, and a
 seeded draw of every standard within 100 kHz, each case either with the
 image and LMS_ENABLE low or without imbalance and LMS_ENABLE high.
 
@@ -341,8 +342,11 @@ IMAGE_PHASE_DEG  = -5.0
 IMAGE_FD_LIMIT   = carrier.LOCK_THRESHOLD
 
 # standard, tuner offset (Hz), CONTROL less the standard, imbalance, ADC
-# offset (I, Q), line of the offset's splice (None: from the reset)
-ImageCase = namedtuple("ImageCase", "standard offset base image dc dc_line", defaults=(True, (0, 0), None))
+# offset (I, Q), line of the offset's splice (None: from the reset), and
+# colour bars with field sync in place of a flat picture with a line sync on
+# every line
+ImageCase = namedtuple("ImageCase", "standard offset base image dc dc_line bars",
+                       defaults=(True, (0, 0), None, False))
 
 # spacing (Hz), level (dB), FM deviation (Hz), tone (Hz), carrier phase (rad), AM depth
 STANDARD_SOUND = {
@@ -373,8 +377,9 @@ def lines_between(first, last, samples):
 def image_signal(case, dc, count):
     """ADC codes of one case with a constant offset dc on I and Q."""
     imbalance = (IMAGE_GAIN_DB, IMAGE_PHASE_DEG) if case.image else (0.0, 0.0)
-    signal = adc_signal.Signal(standard=case.standard, sound=STANDARD_SOUND[case.standard], video="flat",
-                               field_sync=False, sync_carrier=0.0, carrier_error_hz=case.offset, first_line=300,
+    signal = adc_signal.Signal(standard=case.standard, sound=STANDARD_SOUND[case.standard],
+                               video="bars" if case.bars else "flat", field_sync=case.bars, sync_carrier=0.0,
+                               carrier_error_hz=case.offset, first_line=300,
                                level_dbfs=-6.0, gain_error_db=imbalance[0], phase_error_deg=imbalance[1],
                                dc=dc, seed=5)
     return adc_signal.synthesize(signal, count)
@@ -569,9 +574,11 @@ def pull_in():
                                IMAGE_CONTROLS[0 if image else 1], image))
     sweep = [ImageCase(carrier.STANDARD_BG, 1000.0 * khz, IMAGE_CONTROLS[0]) for khz in range(-100, 101, 10)]
     below = [ImageCase(carrier.STANDARD_BG, -1000.0 * khz, IMAGE_CONTROLS[1], False) for khz in range(80, 101, 5)]
+    bars = [case._replace(bars=True) for case in below]
     with Pool(WORKERS) as pool:
         failures = (image_table("B/G with the image, LMS_ENABLE low", sweep, pool)
                     + image_table("B/G without imbalance, LMS_ENABLE high", below, pool)
+                    + image_table("the same on colour bars with field sync", bars, pool)
                     + image_table("drawn cases", drawn, pool))
     print("check_carrier_model --pull-in: %s" % ("passed" if failures == 0 else "%d cases failed" % failures))
     return 1 if failures else 0
