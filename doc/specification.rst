@@ -1054,6 +1054,30 @@ M/N       low         4.1 to 5.1        13.6
 M/N       high        4.1 to 5.1        8.5
 ========  ==========  ================  ==========
 
+Two more runs of the same target use that signal and those rules. The
+offset run (--offset) adds a constant ADC offset of 0.07 to 0.2 of the peak
+carrier (up to 205 codes at 1024) from the chip reset in 26 cases without
+imbalance, and in 30 more cases an offset of (+70, -70), (+100, -100) or
+(+140, -140) codes appears 60 lines after the reset, on a lock held for at
+least 30 lines, which must then hold to the end of 140 lines. The pull-in
+run (--pull-in) takes B/G with the image and LMS_ENABLE low from -100 to
++100 kHz in 10 kHz steps, B/G without imbalance and LMS_ENABLE high from -80
+to -100 kHz on a flat picture and on colour bars with field sync, and 60
+drawn cases of every standard anywhere within 100 kHz, with the image and
+LMS_ENABLE low or without imbalance and LMS_ENABLE high. The results are
+given below.
+
+=====================================  =====  ===============  ==========
+group                                  cases  lines to lock    error (Hz)
+=====================================  =====  ===============  ==========
+ADC offset from the reset              26     4.1 to 6.1       4.9
+ADC offset after lock                  30     held             12.5
+B/G with the image, -100 to +100 kHz   21     5.1 to 17.1      26.0
+B/G without imbalance, -80 to -100     10     9.1 to 13.1      1.6
+kHz, flat picture and colour bars
+drawn pull-in cases                    60     4.1 to 22.1      14.2
+=====================================  =====  ===============  ==========
+
 The top-level testbench starts the loop one line frequency off in its signals
 run (section 10.3).
 
