@@ -56,9 +56,11 @@ unit_video_lint:
 # Model: acquisition from line-frequency offsets, lock after a carrier step,
 # the false lock that remains without the lock-loss detector, sync and carrier
 # lock on L with its AM sound through the front end (about three and a half
-# minutes on two processes), acquisition with an uncorrected I/Q image in every
-# standard (about 70 seconds on four processes) and SYNC_LOCK across both
-# vertical intervals of L pictures (about 25 seconds on four processes)
+# minutes on two processes), and on three processes acquisition with an
+# uncorrected I/Q image in every standard (about 50 seconds), with an ADC
+# offset from the reset and after lock (about 70 seconds), across the pull-in
+# range (about 80 seconds) and SYNC_LOCK across both vertical intervals of L
+# pictures (about 15 seconds)
 # ------------------------------------------------------------------------------
 # Every run goes ahead after a failed one, so that a listed miss in one run does
 # not hide the result of the next.
@@ -68,6 +70,8 @@ unit_video_model:
 	$(PYTHON) tests/unit/video/check_carrier_model.py --false-lock || status=1; \
 	$(PYTHON) tests/unit/video/check_carrier_model.py --l-sound || status=1; \
 	$(PYTHON) tests/unit/video/check_carrier_model.py --image || status=1; \
+	$(PYTHON) tests/unit/video/check_carrier_model.py --offset || status=1; \
+	$(PYTHON) tests/unit/video/check_carrier_model.py --pull-in || status=1; \
 	$(PYTHON) tests/unit/video/check_carrier_model.py --l-bars || status=1; \
 	exit $$status
 
@@ -104,10 +108,13 @@ $(UNIT_VIDEO_DIR)/back/tb: $(UNIT_VIDEO_PKG) $(UNIT_VIDEO_BACK) tests/unit/video
 
 # Each run passes when its last line is PASS. The image cases carry a -1 dB,
 # -5 degree imbalance in every standard, and the step case must drop a false
-# lock on windows that carry a pull-back.
+# lock on windows that carry a pull-back. The offset cases add a constant
+# offset of 0.16 to 0.17 of the peak carrier, and the far case starts 60 kHz
+# below nominal with the image.
 UNIT_VIDEO_CARRIER_CASES := carrier_bg_line carrier_mn_small carrier_l_lines carrier_dk_zero \
                             carrier_bg_image carrier_dk_image carrier_i_image carrier_l_image \
-                            carrier_mn_image carrier_bg_step
+                            carrier_mn_image carrier_bg_step carrier_bg_offset carrier_dk_offset \
+                            carrier_bg_far
 
 unit_video_carrier: $(UNIT_VIDEO_DIR)/carrier/tb $(UNIT_VIDEO_CASES)/info
 	for name in $(UNIT_VIDEO_CARRIER_CASES); do \
