@@ -1808,6 +1808,15 @@ module atvd_tb;
       read_register(REG_STATUS, status);
       read_register(REG_LINE_COUNT, count);
       lines = int'(count);
+
+      // Offset arrival, after lock
+      if (info_dc_step_sample >= 0 && !stepped && u_adc.next >= info_dc_step_sample) begin
+        stepped   = 1'b1;
+        step_line = lines;
+        if (!locked && !status[CARRIER_LOCK])
+          fail($sformatf("%s: the ADC offset arrived at line start %0d, before CARRIER_LOCK", name, lines));
+      end
+      if (stepped) since_step = $sformatf(", %0d after the ADC offset", lines - step_line);
       if (!synced && !status[SYNC_LOCK]) continue;
 
       // Sync lock, held once set
@@ -1819,16 +1828,6 @@ module atvd_tb;
         sync_lost = 1'b1;
         fail($sformatf("%s: SYNC_LOCK fell %0d line starts after it was set", name, lines - sync_line));
       end
-
-      // Offset arrival, after lock
-      if (info_dc_step_sample >= 0 && !stepped && u_adc.next >= info_dc_step_sample) begin
-        stepped   = 1'b1;
-        step_line = lines;
-        if (!locked && !status[CARRIER_LOCK])
-          fail($sformatf("%s: the ADC offset arrived %0d line starts after SYNC_LOCK, before CARRIER_LOCK",
-                         name, lines - sync_line));
-      end
-      if (stepped) since_step = $sformatf(", %0d after the ADC offset", lines - step_line);
 
       // Carrier lock within 40 lines, held
       if (status[CARRIER_LOCK] && !locked) begin
