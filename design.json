@@ -106,7 +106,6 @@
       "+test=regs +seed=6",
       "+test=standards +seed=7",
       "+test=signals +seed=10",
-      "+test=acquisition +seed=13",
       "+test=ppm +seed=8",
       "+test=trim +seed=11",
       "+test=fifo_limits +seed=9",

@@ -3047,7 +3047,11 @@ standards                D/K, I and M/N for 14 lines, L for 26, the reserved cod
                          reset, and the AGC must step within two lines. l_vertical
                          (L colour bars from white across the second field's vertical
                          interval, 80 % AM sound) must set SYNC_LOCK within 12 lines
-                         and hold it to the end
+                         and hold it to the end. image_bg_low and image_bg_high (B/G
+                         with the image of the signals run, LMS_ENABLE low, carrier 60
+                         kHz below and 90 kHz above nominal) and pull_in_bg (B/G
+                         without imbalance, LMS_ENABLE high, 95 kHz below) are judged
+                         as the signals run's image cases
 signals                  the B/G mirror case, mirror_grey (main sound carrier alone on
                          the mirror of a flat grey picture, in which every IQ_WEIGHT load
                          must come closer to the correcting weight until it lies within
@@ -3058,7 +3062,13 @@ signals                  the B/G mirror case, mirror_grey (main sound carrier al
                          imbalance of -1.0 dB and -5 degrees, LMS_ENABLE low, carrier
                          2 kHz off) must set CARRIER_LOCK within 40 lines of SYNC_LOCK,
                          hold it, and read CARRIER_FREQ within 100 Hz of the carrier 16
-                         lines after the lock
+                         lines after the lock. offset_dk (D/K, LMS_ENABLE high, +1,132
+                         Hz, ADC offset (+121, +21) from the reset) and offset_bg (B/G,
+                         LMS_ENABLE low, +1,453 Hz, (-62, -163)) are judged the same way
+                         without imbalance. In offset_step_bg (B/G, (+140, -140)) and
+                         offset_step_dk (D/K, LMS_ENABLE low, (+100, -100)) the offset
+                         appears 30 lines after CARRIER_LOCK, and the lock must hold for
+                         the 40 lines after it and end within 100 Hz
 ppm                      clk_aud 200 ppm off nominal in each direction, clk_vid first
                          3,000 ppm fast and then 6,000 ppm slow for a quarter of the run
                          each, so that the CVBS fill leaves its band in a run this short,

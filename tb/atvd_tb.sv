@@ -1456,6 +1456,9 @@ module atvd_tb;
     run_case("standard_mn");
     run_case("standard_reserved");
     run_case("loops_off");
+    carrier_acquisition("image_bg_low");
+    carrier_acquisition("image_bg_high");
+    carrier_acquisition("pull_in_bg");
     standard_change();
   endtask
 
@@ -1964,22 +1967,10 @@ module atvd_tb;
     run_case("vertical");
     carrier_acquisition("image_bg");
     carrier_acquisition("image_l");
-  endtask
-
-  // ==========================================================================
-  // Run: acquisition
-  // ==========================================================================
-  // Carrier acquisition with an ADC offset from the chip reset, an offset that
-  // appears after lock, and B/G far from the nominal carrier
-  task automatic run_acquisition();
-    power_up();
     carrier_acquisition("offset_dk");
     carrier_acquisition("offset_bg");
     carrier_acquisition("offset_step_bg");
     carrier_acquisition("offset_step_dk");
-    carrier_acquisition("image_bg_low");
-    carrier_acquisition("image_bg_high");
-    carrier_acquisition("pull_in_bg");
   endtask
 
   // ==========================================================================
@@ -2392,7 +2383,6 @@ module atvd_tb;
       "regs":                   run_regs();
       "standards":              run_standards();
       "signals":                run_signals();
-      "acquisition":            run_acquisition();
       "trim":                   run_trim();
       "ppm":                    run_ppm();
       "fifo_limits":            run_fifo_limits();
@@ -2424,9 +2414,8 @@ module atvd_tb;
     case (name)
       "workload":    watchdog_us = 3000.0;
       "restart":     watchdog_us = 600.0;
-      "standards":   watchdog_us = 20000.0;
-      "signals":     watchdog_us = 22000.0;
-      "acquisition": watchdog_us = 40000.0;
+      "standards":   watchdog_us = 36000.0;
+      "signals":     watchdog_us = 40000.0;
       "ppm":         watchdog_us = 3000.0;
       "trim":        watchdog_us = 3000.0;
       "fifo_rates":  watchdog_us = 12000.0;
