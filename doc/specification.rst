@@ -221,9 +221,10 @@ sync detector and the carrier loop's level and error rules (sections 2.5 and
 3.1) add about 790 cells, and the estimator's quiet-line rule 186 (90,217
 in run r15). The frequency detector's image zeros and pull-back with their
 two-stage multipliers (section 3.1.3) add 12,379 (102,596 in the synthesis of
-run r16), and the registered partial products of the zero multipliers 775,
-so the planned size is now 103,400 cells (103,371 in the synthesis of run
-r17). The ceiling of 172,000 cells is met by every release.
+run r16), the registered partial products of the zero multipliers 775, and
+the lock test over four windows with the zeros of section 3.1.3 another
+1,379, so the planned size is now 104,800 cells (104,750 in the synthesis of
+run r19). The ceiling of 172,000 cells is met by every release.
 Of the other large units, the carrier loop spends about 5,000 cells on the
 mixer's four multipliers.
 
@@ -1883,10 +1884,9 @@ longer follow the netlist, so a later netlist change moves no macro. The pins
 follow the placement (section 7.4).
 The floorplan stage reports the planned utilization of the netlist at hand,
 and check-utilization that of the placed and routed block. On the frozen
-outline the planned size of release 1.3 (103,400 cells, section 2.3) gives
-about 56%, which the floorplan check holds within 3 points (56.4% with the scan
-growth estimated in the early CI placement of commit ac3d5d4); 52% was the
-figure at RTL freeze.
+outline the planned size of release 1.3 (104,800 cells, section 2.3) gives
+about 58%, which the floorplan check holds within 3 points of 56% (58.6% on
+the scan-inserted placement of run r19); 52% was the figure at RTL freeze.
 
 ====================================  ========================
 quantity                              run r06
