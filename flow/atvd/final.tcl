@@ -51,6 +51,43 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # ==============================================================================
+# Metal patches
+# ==============================================================================
+# The router leaves a few same-net jogs of one grid step that the kit's deck
+# reads as Metal2 notches (M2.b) and its own rules do not. Each patch fills
+# one of them with a rectangle on its own net, written into the wire as the
+# router writes its own patches. A patch holds only for the route it was
+# drawn on, so each names that wire's shape and entry counts, and the stage
+# stops when the route differs.
+#   net  layer  point  rectangle from the point  shapes  entries
+set metal_patches {
+    {net24819 Metal2 {864480 1295610} {-105 -480 105 480} 115 243}
+}
+
+proc patch_metal {net_name layer_name point rectangle shapes entries} {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "final: patch net $net_name has no route"
+    }
+    set wire [$net getWire]
+    if {[$wire count] != $shapes || [$wire length] != $entries} {
+        error "final: $net_name has [$wire count] shapes in [$wire length] entries, not $shapes in $entries;\
+               the patch was drawn on another route"
+    }
+    set encoder [odb::new_dbWireEncoder]
+    $encoder append $wire
+    $encoder newPath [[ord::get_db_tech] findLayer $layer_name] ROUTED
+    $encoder addPoint {*}$point
+    $encoder addRect {*}$rectangle
+    $encoder end
+    puts "final: $layer_name patch on $net_name at $point"
+}
+
+foreach patch $metal_patches {
+    patch_metal {*}$patch
+}
+
+# ==============================================================================
 # Final database
 # ==============================================================================
 # Both are written before extraction, which drops the router's patches.
