@@ -11,16 +11,16 @@ atvd,bench_restart_lost_samples,0
 atvd,bench_restart_repeated_samples,0
 atvd,bench_restart_vid_latency,80
 atvd,bench_restart_vid_stops,20
-atvd,cell_area_um2,1.6623e+06
+atvd,cell_area_um2,1.86949e+06
 atvd,core_area_um2,4.27288e+06
 atvd,die_area_um2,4.36567e+06
-atvd,excepted_endpoints,5964
+atvd,excepted_endpoints,6274
 atvd,exceptions,34
-atvd,hold_slack_ns,0.017357
+atvd,hold_slack_ns,0.048286
 atvd,max_delays_ns,26.085
 atvd,period_ns,8.695
-atvd,power_mw,111.301
-atvd,setup_slack_ns,0.319525
-atvd,synth_cells,90210
-atvd,timed_endpoints,49798
-atvd,wire_length_um,3.94893e+06
+atvd,power_mw,118.241
+atvd,setup_slack_ns,0.215606
+atvd,synth_cells,104743
+atvd,timed_endpoints,53639
+atvd,wire_length_um,4.4594e+06
