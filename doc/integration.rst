@@ -13,13 +13,14 @@ asynchronous chip reset and a valid flag for each stoppable clock. Its ports
 and registers are specified in the interface document and its function in
 the block specification.
 
-Release 1.2 has the layout of run r15, a clean make signoff that gave
+Release 1.3 has the layout of run r19, a clean make signoff that gave
 SIGNOFF PASS, and make check-views read its hand-off views back. The figures
-below are r15's unless another run is named. Release 1.2 keeps the outline,
+below are r19's unless another run is named. Release 1.3 keeps the outline,
 keep-out, ports, pin shapes and pin order of release 1.0 (commit 45e7de3,
-runs r09 and r10), which the frozen check of r15 confirms. A chip built
-around 1.0 or 1.1 keeps its floorplan and wiring, and must take the clock
-arrivals of section 5, which moved by up to 0.19 ns against release 1.1.
+runs r09 and r10), which the frozen check of r19 confirms. A chip built
+around an earlier release keeps its floorplan and wiring, and must take the
+clock arrivals of section 5, which moved by up to 0.10 ns against release
+1.2.
 
 2 Pins
 ======
@@ -28,7 +29,7 @@ The signal pins stand in four groups, each on one side and next to the
 logic that serves it, on Metal3 on the west and east edges and on Metal2 on
 the north edge. Nothing has a pin on the south edge. The groups are listed
 below from south to north and from west to east, with x or y from the
-south-west corner of the block as placed in run r10 and kept in r12 and r15.
+south-west corner of the block as placed in run r10 and kept since.
 
 =====  ==========================================  =====================  ========
 side   ports, in order                             span (um)              layer
@@ -79,8 +80,8 @@ VDD   32     10 x 10, TopMetal2  west, east    91.34, then every 100 to
 
 Every pin on both edges must be connected, because the static IR drop of the
 block is judged with these pins as its only sources. At the LEF's DC limit of
-16 mA/um a pin carries 160 mA. In run r15 the grid's current density reached
-at most 0.24 of the LEF's limit, on a Metal1 rail.
+16 mA/um a pin carries 160 mA. In run r19 the grid's current density reached
+at most 0.23 of the LEF's limit, on a Metal1 rail.
 
 3.2 IR-drop share
 -----------------
@@ -89,14 +90,14 @@ The specification allows a static drop of 3% per rail at its slow corner,
 32.4 mV at 1.08 V. The drop of the chip grid to the strap ends adds to that of
 the block, so the two together must stay within it. The drop of the block
 and what it leaves to the chip grid are given below, from the sign-off ir
-check of run r15 with the activity of the workload run (111 mW in the block,
+check of run r19 with the activity of the workload run (118 mW in the block,
 at 1.20 V with the typical libraries). The shares are of 1.08 V.
 
 ====  ===================  =======================================
 rail  worst drop in block  left to the chip grid at each strap end
 ====  ===================  =======================================
-VDD   4.00 mV (0.37%)      28.40 mV (2.63%)
-VSS   3.95 mV (0.37%)      28.45 mV (2.63%)
+VDD   3.96 mV (0.37%)      28.44 mV (2.63%)
+VSS   4.00 mV (0.37%)      28.40 mV (2.63%)
 ====  ===================  =======================================
 
 4 Keep-out
@@ -114,7 +115,7 @@ place the PLL in the corner and route to it on every layer below TopMetal2,
 while its routing crosses the rest of the block on no layer. The PLL overlaps
 the outline of the block there, and the chip floorplan must allow that
 overlap. The GDS has no cell and no shape below TopMetal2 inside the keep-out
-(runs v01, r10, r12 and r15).
+(runs v01, r10, r12, r15 and r19).
 
 5 Clocks
 ========
@@ -122,17 +123,17 @@ overlap. The GDS has no cell and no shape below TopMetal2 inside the keep-out
 The port budgets count from the mean clock arrival at the registers of the
 block. The chip tree must therefore deliver each clock to its pin early by
 the mean insertion delay of the block, so that the registers see the chip's
-reference edge. The mean arrivals of run r15 with the 5% OCV derates,
+reference edge. The mean arrivals of run r19 with the 5% OCV derates,
 as read by make check-views, are listed below. The hand-off SDC names one register
 clock pin per clock that lies within 0.003 ns of the mean at both corners.
 
 =======  =========  ==========  ==========
 clock    pin side   slow (ns)   fast (ns)
 =======  =========  ==========  ==========
-clk_dsp  north      2.265       1.016
-clk_adc  west       0.620       0.291
-clk_vid  east       0.747       0.356
-clk_aud  east       0.584       0.284
+clk_dsp  north      2.293       1.028
+clk_adc  west       0.610       0.289
+clk_vid  east       0.645       0.309
+clk_aud  east       0.534       0.254
 =======  =========  ==========  ==========
 
 Within each domain the insertion delay is at most 2.7 ns and the skew at most
@@ -173,7 +174,7 @@ clk_aud  aud_ch1, aud_ch2 and aud_strobe     the restart handshake runs and the 
 =======  ==================================  ==================================  ==========
 
 The first-output column is the worst latency of the testbench's restart run
-(cov-r06, r10, r12 and r15), against the limit of 512 cycles of the domain's clock. It
+(cov-r06, r10, r12, r15 and r19), against the limit of 512 cycles of the domain's clock. It
 presumes that clk_adc delivers samples. A short glitch on a flag with the clock running
 resets that domain without losing a sample on the clk_dsp side. The carrier
 loop, imbalance weights, AGC gain and DC estimates survive every clock stop.
@@ -225,7 +226,7 @@ host should lower reg_req while the block is in reset.
 
 These paths are bounded by max-delays in the SDC, not by clocked budgets. The
 timing model still relates the bundled inputs and reg_req to clk_dsp, with
-setup values of -1.86 to -0.59 ns at the slow corner (run r15). Those arcs
+setup values of -1.84 to -0.80 ns at the slow corner. Those arcs
 carry no budget of the block, and the chip bounds the bundle by a max-delay
 from the host.
 
@@ -234,7 +235,7 @@ from the host.
 
 Every port is driven by sg13g2_buf_2 and loaded with 15 fF, and every minimum
 delay is 0.0 ns. The budgets below count from the mean clock arrival of
-section 5. Run r15 met all of them at both corners in the sign-off timing
+section 5. Run r19 met all of them at both corners in the sign-off timing
 checks.
 
 =============  =======  ===================  ==============
@@ -252,9 +253,9 @@ scan ports     by       10.0 in scan mode,   by domain
 The timing models carry the timing of the block at the RC of their corner
 (section 11) without its 5% OCV derates, because the chip derates the arcs
 of the model like those of its cells. With the derates the routed block
-needs up to 0.23 ns more setup, 0.17 ns more hold and 0.19 ns more output
-delay at the slow corner, and 0.09, 0.07 and 0.08 ns at the fast corner,
-than the model states (make check-views in run r15). Each output arc has a single delay table, which a chip
+needs up to 0.21 ns more setup, 0.19 ns more hold and 0.19 ns more output
+delay at the slow corner, and 0.09, 0.08 and 0.08 ns at the fast corner,
+than the model states (make check-views). Each output arc has a single delay table, which a chip
 tool uses for setup and hold alike.
 
 10 Test
@@ -267,13 +268,13 @@ scan shift both are held at 1 and a 25 MHz tester clock drives all four clock
 pins. In scan mode every reset synchronizer is bypassed, so rst_n drives the
 reset trees directly, and every memory enable is held low.
 
-Each chain stays within one clock domain. The chains of run r15 are listed
+Each chain stays within one clock domain. The chains of run r19 are listed
 below, with their lengths as traced by the scan shift simulation.
 
 =====================  =======  ================
 chain                  clock    flops
 =====================  =======  ================
-scan_out_dsp[7:0]      clk_dsp  1,337 or 1,338
+scan_out_dsp[7:0]      clk_dsp  1,447 or 1,448
 scan_out_adc           clk_adc  67
 scan_out_vid           clk_vid  118
 scan_out_aud           clk_aud  122
@@ -323,5 +324,5 @@ reference pins of section 5 for its port budgets and carries the reason for
 every exception beside it. The reference pins belong to the layout they were
 written from, so the SDC is used with the netlist and SPEF of the same
 hand-off. The fast model rests on the SRAMs' fast views, which are
-characterised at -55 C against the cells' -40 C. No port path of run r15
+characterised at -55 C against the cells' -40 C. No port path of run r19
 passes through an SRAM, so no model figure is an estimate.

@@ -30,6 +30,7 @@ r15    a733f8a    final       24     90,217    +0.568       0.000       +0.063  
 r16    0c363b7    final       24     103,571   -0.664       -3.550      +0.138     0         0      1.859      56.13
 r17    25b5592    final       24     103,364   +0.206       0.000       +0.044     0         0      1.854      56.02
 r18    d0b9dbd    final       24     103,364   +0.463       0.000       +0.044     0         0      1.854      n/a
+r19    e4f61b2    final       24     104,750   +0.526       0.000       +0.051     0         0      1.869      61.42
 =====  =========  ==========  =====  ========  ===========  ==========  =========  ========  =====  =========  ======
 
 The testbench runs are recorded the same way.
@@ -241,6 +242,30 @@ tip-e4         780e6f6    ``tip_settling.py`` on the release 1.3 model: the tabl
                           specification 2.6.2
 offset-e1      c753869    ``offset_settling.py``: SYNC_LOCK and weight under ADC offsets
                           (specification 2.4)
+carrier-e1     603c399    the model from a chip reset through the front end (work files, not
+                          in the repository) on B/G with the image from -100 to +100 kHz, 24
+                          ADC-offset cases, 15 offset steps after lock, the 50 image cases,
+                          200 drawn pull-in cases and 120 drawn cases with image, offset and
+                          tuner offset: every case locks within 25.1 lines of SYNC_LOCK and
+                          holds; the release 1.3 model before the change failed 6 of 28, 16
+                          of 24 and 8 of 15 of the first three groups
+unit-e4        603c399    ``make unit_video_lint unit_video_carrier``: 13 cases (3 new: ADC
+                          offset in B/G and D/K, B/G 60 kHz below with the image), 0 errors
+tip-e5         603c399    ``tip_settling.py``: the table of specification 2.6.2;
+                          standard_bg with LMS_ENABLE low settles at line 43
+xprop-e2       8d8cecf    ``make check-xprop``: 2 of 2 runs pass
+model-e3       b0e2483    ``make unit_video_model``: every option passes, --offset 56 of 56
+                          and --pull-in 86 of 86 cases; on 5c154f5 --offset failed 30 and
+                          --pull-in 10
+model-e4       2d5b058    ``check_carrier_model.py --pull-in`` with the B/G cases below
+                          nominal also on colour bars: 91 of 91 pass (-95 kHz on colour bars
+                          failed on the model of 5c154f5, 40.1 lines)
+bench-e2       c7b5c5c    ``make bench-local``: 13 of 13 runs pass with the seven new
+                          acquisition cases; on 5c154f5 all seven fail
+func-e3        c7b5c5c    ``make check-function``: design fails (13 runs, at most 12), bench
+                          19 of 19, coverage 98.0% lines and 97.4% branches by the bench
+                          alone, mutants 28 of 30 and 18 of 20 (survivors 4, 23, 92, 108)
+bench-e3       a9aabd6    ``signoff run --only lock,design,bench``: pass, 12 runs in 46 s
 =============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
@@ -249,11 +274,11 @@ Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,
 ``r08_sram_input_slew.rst``, ``r09_clean_signoff.rst``,
 ``r10_clean_signoff.rst``, ``r11_release_1_1.rst``, ``r12_release_1_1.rst``,
 ``r13_release_1_2.rst``, ``r15_release_1_2.rst``, ``r16_release_1_3.rst``,
-``r17_release_1_3.rst``, ``r18_release_1_3.rst``,
+``r17_release_1_3.rst``, ``r18_release_1_3.rst``, ``r19_release_1_3.rst``,
 ``e01_estimator_window.rst``,
 ``b01_bench.rst``,
 ``v01_views_readback.rst``. The DRC column is the
 router's own marker count; the kit's deck is judged by the sign-off run of
 each record. Hold is the worst at either corner on extracted parasitics. The
 layout picture ``atvd_place.png`` is from r02, ``atvd_final.png`` from r06,
-and ``atvd_units.png`` (cells coloured by unit) from r15.
+and ``atvd_units.png`` (cells coloured by unit) from r19.

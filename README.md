@@ -10,16 +10,19 @@ lost or repeated sample are the block's main job. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
 and chip integration is in `doc/integration.rst`.
 
-![Placement of run r16 (release 1.3 sources, not signed off), cells coloured by unit](runs/atvd_units.png)
+![Routed layout of run r19 (release 1.3), cells coloured by unit](runs/atvd_units.png)
 
 Release 1.3 is in the checkout's sources. The sync detector places the L
 threshold halfway between the floor and the blanking level that it measures
 after each line sync, so the lock holds across the blank lines of every
 field whatever the picture. The carrier loop's frequency detector passes its
-samples through three complex zeros of the standard, on the sound images
-that an uncorrected I/Q imbalance puts near the picture carrier, reads the
-whole normalized range, and adds the proportional term's pull-back to its
-lock-loss test. Release 1.2's mends stand: the sync detector keeps the L
+samples through three complex zeros of the standard, one on the ADC offset
+and the others on the far sound images and the sound carriers, none of them
+near the picture carrier, so that an ADC offset, an uncorrected I/Q image
+and a tuner offset anywhere in the pull-in range leave the acquisition
+alone. It reads the whole normalized range, takes the lock on the mean of
+four windows, and adds the proportional term's pull-back to its lock-loss
+test. Release 1.2's mends stand: the sync detector keeps the L
 sound carrier out of its envelope and places the estimator's capture ranges
 on the flat tip and the back porch, the carrier loop takes its level from the
 picture carrier alone and acts on full windows only, its phase error is a
@@ -30,23 +33,13 @@ the sign-off's RC of that corner. The layout is built from the checkout's
 sources on the 1.0 floorplan with the 1.0 pin shapes, beside a rebuild of
 release 1.0 that the frozen check compares it with.
 
-Release 1.3 is not signed off. Run r17 (`make signoff` in a clean clone
-moved forward to commit 25b5592, `runs/r17_release_1_3.rst`) printed
-`SIGNOFF OPEN atvd (not signed off): 28 passed; open: slack`: setup misses
-by 0.196 ns at the slow corner at 4 endpoints, from the STANDARD field
-through fan-out buffers that the ECO's second round had timed without wire
-into the AGC's step table. The zero multipliers, which missed by 1.0105 ns
-in run r16 (`runs/r16_release_1_3.rst`), meet setup since the first stage
-of their product pairs registers the partial products. Every other check
-passed, frozen, rtl, gatesim, ir, drc and lvs included. Run r18
-(`runs/r18_release_1_3.rst`) added a third ECO round on an extraction of
-the fanout stage's database (commit d0b9dbd). That round read the same
--0.196 ns before its repair and +0.152 ns after it, and the sign-off, run
-with no slack row in `signoff/pending`, failed slack with -0.089 ns at one
-endpoint: the STANDARD field's decode gate drives 249 fF, and the repair
-fails to buffer its net (RSZ-0075). The row stands in `signoff/pending`
-again with r18's figure. The sources are release 1.3's; the signed-off
-layout is still release 1.2's.
+Release 1.3 is signed off. Run r19 (`make signoff` in a clean clone,
+moved forward to commit e4f61b2, `runs/r19_release_1_3.rst`) printed
+`SIGNOFF PASS atvd: 29 passed; not applicable: lock, rebuilt, levels,
+faults, record` and `own checks: 9 passed, 0 open, 0 failed`. Its first
+sign-off failed drc on one Metal2 notch at a same-net jog that the router's
+rules accept, which the final stage now fills (commit e4f61b2). The lock
+check has nothing to compare in a clone outside the project's folder.
 
 Release 1.2 is signed off. Run r15 (`make signoff` in a clean clone, moved
 forward in two steps to commit a733f8a, `runs/r15_release_1_2.rst`) printed
@@ -58,53 +51,39 @@ made stale.
 
 ## Targets and results
 
-Run r17 on the release 1.3 sources gave the figures below where they differ
-from release 1.2's.
-
-| target | run r17 (commit 25b5592) |
-|---|---|
-| size | 103,364 cells (Yosys), 103,280 (sign-off); planned 103,400 (103,371 in the flow's synthesis) |
-| setup | -0.1960 ns at slow (STANDARD field to the AGC step table); +3.2745 typical, +3.5951 fast; scan mode +3.0394 slow |
-| hold | +0.0468 ns fast, +0.0592 typical and slow |
-| static IR drop | 4.026 mV |
-| power | 118.1 mW on the workload run, typical corner |
-| utilization | 56.02% (floorplan check 56% +- 3 on the frozen outline) |
-| coverage | 98.55% lines, 98.39% branches |
-| mutants | 28 of 30, 18 of 20 (survivors 4, 23, 92, 108) |
-| bench time | 49.1 s |
-
 The table below compares the specification's targets with the measured figures of
-release 1.2 and release 1.1. Run names refer to `runs/README.rst`. r15 is
-`make signoff` for release 1.2 in a clean clone (second pass, commit
-a733f8a), judged by the sign-off command on extracted parasitics at its RC
-corners, and r12 is the same for release 1.1 (commit b3dfba4).
+release 1.3 and release 1.2. Run names refer to `runs/README.rst`. r19 is
+`make signoff` for release 1.3 in a clean clone (commit e4f61b2), judged by
+the sign-off command on extracted parasitics at its RC corners, and r15 is
+the same for release 1.2 (commit a733f8a).
 
-| target | specification | release 1.2 | run | release 1.1 (r12) |
+| target | specification | release 1.3 | run | release 1.2 (r15) |
 |---|---|---|---|---|
-| size | ceiling 172,000 cells; planned 90,000 for 1.2 | 90,217 cells (Yosys), 90,128 (sign-off, buffers and ties aside) at NYQ_TAPS 24 | r15 | 89,239 cells (Yosys), 89,232 (sign-off) |
-| outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, ports, pins, pin order and outline frozen against 1.0; 56.14% routed | r15 | 55.79% routed |
-| setup, all corners and modes | slack >= 0 | +0.3195 ns (functional, slow: the NCO's cosine[1] to the mixer); scan-mode recovery of rst_n +3.345 ns | r15 | +0.296 ns; scan-mode recovery +2.581 ns |
-| hold, all corners and modes | slack >= 0 | +0.0174 ns (fast, audio FIFO read pointer to B_ADDR[1]); +0.047 typical, +0.086 slow | r15 | +0.047 ns fast, +0.068 typical, +0.073 slow |
-| skew within each domain | <= 0.6 ns | clk_dsp 0.273, clk_adc 0.047, clk_vid 0.148, clk_aud 0.213 ns, slow corner with its RC, macro pins included | r15, `make check-clocks` | 0.372, 0.045, 0.215, 0.200 ns |
-| insertion delay | <= 2.7 ns | clk_dsp 2.558, clk_adc 1.061, clk_vid 1.392, clk_aud 1.232 ns, slow corner with its RC | r15, `make check-clocks` | 2.506, 1.083, 1.653, 1.548 ns |
-| recovery and removal, per domain | >= 0 at both corners | worst recovery +4.195 / +14.677 / +31.672 / +75.307 ns slow, removal +0.610 / +1.549 / +1.341 / +1.179 ns slow and +0.218 / +0.522 / +0.478 / +0.429 ns fast (dsp, adc, vid, aud), equal to the sign-off's | r15, `make check-resets` | recovery +3.789 ns, removal +0.939 slow, +0.324 fast (dsp) |
-| slew, load and fanout | Liberty's limits | met at every corner and mode; worst SRAM input slew 0.5155 ns against 0.5952 (slow); clock fanout at most 8 | r15 | met; worst SRAM input slew 0.4964 ns |
-| SRAM output loads | <= 64 fF | worst 16.1% of the limit with the wire scaled by 1.12; slew at most 2.9% of its limit | r15, `make check-macro-outputs` | worst 16.0% of the limit |
-| ADC throughput | 54.0 Msps | 54.0015 Msps | r15 | 54.0015 Msps |
-| CVBS throughput | 27.0 Msps | 27.0000 Msps | r15 | 27.0000 Msps |
-| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | r15 | the same |
-| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | r15 | the same |
-| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | r15 | the same |
-| carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` | the same |
-| I/Q image after convergence | -40 dB in the estimator model | 43 of 46 cases pass; bg_a2_50k -40.3 dB and bg_half_line -41.4 dB meet -40 dB but not the run's own -44.4 dB; A2 FM at -100 kHz offset -34.7 dB | lms-e4 | nine 1.0 cases -45.8 to -70.6 dB; A2 FM at -100 kHz offset -36.5 dB (lms-e1) |
+| size | ceiling 172,000 cells; planned 104,800 for 1.3 | 104,743 cells (Yosys), 104,659 (sign-off, buffers and ties aside) at NYQ_TAPS 24 | r19 | 90,217 cells (Yosys), 90,128 (sign-off) |
+| outline, pins | 2,642.88 x 1,651.86 um, fixed at RTL freeze; ports, pins and pin order of 1.0 | as specified, ports, pins, pin order and outline frozen against 1.0; 61.42% with the repair and clock cells routed, 58.6% on the scan-inserted placement (floorplan check 56% +- 3) | r19 | 56.14% routed |
+| setup, all corners and modes | slack >= 0 | +0.2156 ns (functional, slow: the NCO's cosine[5] to the mixer); +3.4677 typical, +5.2989 fast; scan mode +4.4525 slow | r19 | +0.3195 ns |
+| hold, all corners and modes | slack >= 0 | +0.0483 ns (fast, scan_in_vid); +0.0652 typical, +0.0616 slow (ADC FIFO read pointer to B_ADDR[3]) | r19 | +0.0174 ns fast, +0.047 typical, +0.086 slow |
+| skew within each domain | <= 0.6 ns | clk_dsp 0.309, clk_adc 0.036, clk_vid 0.180, clk_aud 0.024 ns, slow corner with its RC, macro pins included | r19, `make check-clocks` | 0.273, 0.047, 0.148, 0.213 ns |
+| insertion delay | <= 2.7 ns | clk_dsp 2.585, clk_adc 1.048, clk_vid 1.255, clk_aud 0.990 ns, slow corner with its RC | r19, `make check-clocks` | 2.558, 1.061, 1.392, 1.232 ns |
+| recovery and removal, per domain | >= 0 at both corners | worst recovery +4.398 / +14.645 / +32.591 / +75.159 ns slow, removal +0.686 / +1.417 / +1.437 / +1.240 ns slow and +0.246 / +0.475 / +0.495 / +0.437 ns fast (dsp, adc, vid, aud) | r19, `make check-resets` | recovery +4.195 ns, removal +0.610 slow, +0.218 fast (dsp) |
+| slew, load and fanout | Liberty's limits | met at every corner and mode | r19 | met; worst SRAM input slew 0.5155 ns |
+| SRAM output loads | <= 64 fF | worst 19.6% of the limit; slew at most 3.0% of its limit | r19, `make check-macro-outputs` | worst 16.1% of the limit |
+| ADC throughput | 54.0 Msps | 54.002 Msps | r19 | 54.0015 Msps |
+| CVBS throughput | 27.0 Msps | 27.0000 Msps | r19 | the same |
+| stop and restart run | < 50,000 clk_dsp cycles; 20, 20, 5 stops | 33,728 cycles; 20, 20, 5 stops | r19 | the same |
+| first valid output after valid returns | <= 512 own cycles | adc 3, vid 80, aud 367 | r19 | the same |
+| samples lost or repeated on the clk_dsp side | 0 | 0 lost, 0 repeated | r19 | the same |
+| carrier-loop round trip | <= 9 clk_dsp cycles | 8 cycles, asserted in the video unit testbench | `make unit_video` (unit-e4) | the same |
+| carrier acquisition | lock within 40 lines of SYNC_LOCK, held, within 100 Hz, across the pull-in range, with an ADC offset up to a fifth of the peak carrier and with the image of section 3.2.5 | every model case locks within 22.1 lines (offset, pull-in and image runs of `make unit_video_model`); the bench's image, offset and pull-in cases pass | model-e3, model-e4, r19 | B/G with the image missed beyond -30 kHz, offsets missed |
+| I/Q image after convergence | -40 dB in the estimator model | 43 of 46 cases pass; bg_a2_50k -40.3 dB and bg_half_line -41.4 dB meet -40 dB but not the run's own -44.4 dB; A2 FM at -100 kHz offset -34.7 dB | lms-e4 | the same |
 | training window inside the flat sync tip | every standard and line type | every normal line; the first equalizing line after lock runs 4 to 7 samples over | flat-e1 | the same |
-| static IR drop | <= 3% per rail, 32.4 mV at 1.08 V | 4.00 mV VDD, 3.95 mV VSS (0.37% of 1.08 V), fed only at the TopMetal2 strap ends | r15 | 4.08 mV (0.38%) |
-| grid current density | within the LEF's DC limits | largest ratio 0.24 of the limit (Metal1 rail) | r15, `make check-current-density` | 0.32 of the limit |
-| power | recorded | 111.3 mW on the workload run, typical corner | r15 | 110.7 mW |
-| DRC | no marker | 0 markers on the kit's main rules; the extra rules left out, as at a release | r15 | 0 markers on the main rules |
-| coverage | 90% of lines and branches | 98.7% lines, 98.5% branches with the unit benches; 98.2% and 97.6% by the testbench alone | r15 | 98.9%, 98.7%; 98.3%, 97.5% alone |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90.0%) | r15 | 29 of 30, 18 of 20 |
-| bench time | under 40 s (command's guideline) | 37.3 s in r15's sign-off; 42 s in the release run beside the own checks | r15, rel-r15 | 22.3 s in r12's sign-off |
+| static IR drop | <= 3% per rail, 32.4 mV at 1.08 V | 3.96 mV VDD, 4.00 mV VSS (0.37% of 1.08 V), fed only at the TopMetal2 strap ends | r19 | 4.00 mV (0.37%) |
+| grid current density | within the LEF's DC limits | largest ratio 0.23 of the limit (Metal1 rail) | r19, `make check-current-density` | 0.24 of the limit |
+| power | recorded | 118.2 mW on the workload run, typical corner | r19 | 111.3 mW |
+| DRC | no marker | 0 markers on the kit's main rules after the final stage's Metal2 patch; the extra rules left out, as at a release | r19 | 0 markers on the main rules |
+| coverage | 90% of lines and branches | 98.5% lines, 98.3% branches with the unit benches; 98.0% and 97.4% by the testbench alone | r19 | 98.7%, 98.5%; 98.2%, 97.6% alone |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90.0%) | r19 | the same |
+| bench time | under 40 s (command's guideline) | 47 s in r19's sign-off, 12 runs | r19 | 37.3 s |
 
 ## Releases
 
@@ -179,24 +158,23 @@ Closed:
   passed with 9 own checks (r15), and the release run passed (rel-r15). The
   integration notes give 1.2's figures.
 
+- Release 1.3: the L threshold between floor and blanking level, and the
+  frequency detector's zeros and lock test, each with bench cases and model
+  cases that fail on the sources before them (bench-e2, model-e3, model-e4).
+  The zeros lie on the ADC offset and on the far sound images, none near
+  the picture carrier, and the lock takes the mean of four windows, so that
+  acquisition meets its 40 lines with an ADC offset, after an offset step,
+  with the image and across the pull-in range. `make signoff` passed with 9
+  own checks (r19). The integration notes give 1.3's figures.
+- The specification bounds how late the first SYNC_LOCK comes with the
+  sound carriers and an I/Q image (section 2.5).
+
 Open:
-- Issue 27 (release 1.3): the two mends, their bench and model cases and
-  the specification are in. Run r16 missed setup by 1.0105 ns in the zero
-  multipliers; with their partial products registered, run r17 misses by
-  0.196 ns behind the ECO's round-2 fan-out buffers. With a third ECO
-  round after the fanout stage, run r18 misses by 0.089 ns at one endpoint
-  behind the STANDARD decode gate _090689_ (8 loads, 249 fF, 1.34 ns),
-  whose net the repair fails to buffer (pending row). Next: a scripted ECO
-  that splits that gate's loads, or a registered copy of the decoded
-  standard in the estimator with a test of its one-cycle delay. The
-  route stage repairs without the incremental global router, which stopped
-  with GRT-0228 on this netlist.
-  The floorplan check holds the utilization to 56% +- 3, the figure of the
-  planned size on the frozen outline (52% was the RTL-freeze figure).
 - Noticed and left: in B/G with the image left in, up to
   17 of the windows in the 40 lines after SYNC_LOCK are cut short by the
-  level gate (model run image-e2); they end without effect, and every case
-  still locks within 12 lines of SYNC_LOCK.
+  level gate (model run image-e2, 15 to 17 in the image run of model-e3);
+  they end without effect, and every case still locks within 9.1 lines of
+  SYNC_LOCK.
 
 Listed misses of the current sources:
 - The estimator misses -40 dB with A2 FM at 50 kHz deviation and a -100 kHz
@@ -209,14 +187,11 @@ Listed misses of the current sources:
   The sixteen-case L experiment of release 1.2 that lost a true lock in four
   cases was not repeated either; the committed model runs hold every true
   lock (image-e2, scan-e1).
-- standard_bg with LMS_ENABLE low leaves the sync-tip band by one code once
-  after line 60 in the 96-line settling test (run tip-e4), as the release 1.2
-  model does at lines 82 and 107 over 120 lines.
 - The first equalizing line after each lock is trained on, and its window
   runs 4 to 7 samples onto the pulse's trailing edge (16 windows in
   unit_frontend_flat, 5 window-flat assertions of unit_frontend_rtl fail).
 - B/G and M/N with LMS_ENABLE high do not settle their sync-tip code within
-  96 lines (12 to 20 and 16 to 19 after line 60). FM sound makes each
+  96 lines (12 to 19 and 15 to 19 after line 60, run tip-e5). FM sound makes each
   estimator update noisy, and the weight folds the main sound carrier onto
   the picture carrier (run trace-bg, specification section 2.6.2). Without
   sound the weight drifts from zero, and the 96-line test never reaches the
@@ -226,9 +201,14 @@ Listed misses of the current sources:
 - The 525-line porch range leaves 1 sample after the nominal end of the
   burst, and the L porch check has no upper level.
 - Mutants 4 and 23 of the general draw and 92 and 108 of the control draw
-  survive (run r17; mutant 99 survived in r16 and CI run ci-e7).
-- The bench takes 49.1 s in r17's sign-off with the three cases of release
-  1.3 (37.3 s in r15's), over the command's 40 s guideline.
+  survive (run r19; mutant 99 survived in r16 and CI run ci-e7).
+- The bench takes 47 s in r19's sign-off with the ten acquisition cases of
+  release 1.3 (37.3 s in r15's), over the command's 40 s guideline.
+- Without imbalance, B/G 90 kHz below nominal with LMS_ENABLE high locked in
+  13 to 28 lines on the bench's stimulus before the zero change, so the
+  bench's case of that kind runs at -95 kHz, and image_bg_high (+90 kHz)
+  fails before the change for only some noise seeds. The model's pull-in
+  run holds both ranges (model-e4).
 - The hand-off timing models leave out the 5% OCV derates.
 - The kit's extra DRC decks were left out, as at a release; they found no
   marker on the r06 layout (drc-r06).
