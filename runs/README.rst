@@ -266,6 +266,12 @@ func-e3        c7b5c5c    ``make check-function``: design fails (13 runs, at mos
                           19 of 19, coverage 98.0% lines and 97.4% branches by the bench
                           alone, mutants 28 of 30 and 18 of 20 (survivors 4, 23, 92, 108)
 bench-e3       a9aabd6    ``signoff run --only lock,design,bench``: pass, 12 runs in 46 s
+rel-r19        c4e70f4    ``signoff run signoff/atvd.toml --release -j 8`` on r19's database:
+                          SIGNOFF PASS, 30 passed, record 27 of 27, in 34 min
+ci-r19         c4e70f4    ``.ci/run`` in a fresh clone with an unset HOME, beside the release
+                          run: pass (2 passed, 0 failed) in 16 min; coverage 98.0% lines
+                          and 97.4% branches by the testbench alone, mutants 28 of 30 and
+                          18 of 20
 =============  =========  ===============================================================
 
 Records: ``r01_first_placement.rst``, ``r02_nyquist_taps.rst``,

@@ -94,6 +94,15 @@ faults`. `make signoff` at that commit still rebuilds it, and release 1.1
 rebuilds its layout from that commit as the start of its frozen check (r12's
 rebuild equals r11's byte for byte).
 
+Release 1.3 is the commit tagged v1.3, which records runs r19 and rel-r19
+and whose runs/signoff.csv holds r19's figures. Its layout is the database
+of r19's second sign-off (commit e4f61b2), with the final stage's Metal2
+patch. The release run rel-r19 (`signoff run signoff/atvd.toml --release -j
+8` on that database, beside CI run ci-r19) printed `SIGNOFF PASS atvd: 30
+passed; not applicable: lock, rebuilt, levels, faults`, with record 27 of
+27, in 34 min. It builds from the checkout's sources, beside the 1.0
+rebuild that its frozen check compares with.
+
 Release 1.2 is the commit tagged v1.2, which records runs r15 and rel-r15
 and whose runs/signoff.csv holds their figures. Its layout is the database
 of r15's second pass (commit a733f8a). The release run rel-r15 (`signoff run
@@ -214,10 +223,10 @@ Listed misses of the current sources:
   marker on the r06 layout (drc-r06).
 
 CI: `make ci` runs the function checks beside the flow through placement.
-`.ci/run` passed in a fresh clone of commit 25b5592 with an unset HOME, in
-20 min beside the layout run (run ci-e8, `ci: 2 passed, 0 failed`); at commit
-1e16f30 (run ci-e7) design, bench 18 of 18, coverage, mutants, the early
-check and the floorplan check passed (utilization 55.9%).
+`.ci/run` passed in a fresh clone of commit c4e70f4 with an unset HOME, in
+16 min beside the release run (run ci-r19, `ci: 2 passed, 0 failed`):
+design, bench 18 of 18, coverage, mutants, the early check and the floorplan
+check (utilization 56.3% with the scan growth estimated).
 
 ## Use
 
